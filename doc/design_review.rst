@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. They confirmed the symbol schedule, a conflict-free mapping of the transform onto four single-port banks, SRAM reads closing at the slow corner, the port budgets, the core outline and the pad count of 69 (13, 15, 25 and 16 a side). A second review of the plan added cases S1 to S5. Each finding below gives the failing case, its severity, the fix, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset synchronizer clocked by spi_sclk loses the first two edges of the first frame after rst_n, so the first write lands shifted or is dropped.
+     - serious
+     - The spi_sclk domain holds only the shift register, the bit counter and holding flops. The shift register and counter are reset while spi_cs_n is high. The register file is in clk.
+     - ``spi``, ``reset_chip``: first write and read after rst_n and after each reset alone.
+   * - R2
+     - Decision-directed references make H and -H both stable. After reset or BIST about half the partitions can lock on -H and their soft bits stay inverted at full weight.
+     - serious
+     - State words are initialized after every reset and BIST run. References are detected differentially and the absolute sign comes from the sync positions of the reference block. An estimate that disagrees in sign with the raw estimate restarts from it.
+     - ``sign`` (channel phase jump of 180 degrees), ``mbist`` (start from the BIST background), model test of sign recovery.
+   * - R3
+     - A window move of d samples turns bin k by 2 pi k d / 2,048. For d = 1 every bin above 512 turns by more than 90 degrees and the estimator locks on -H.
+     - serious
+     - During the skipped symbol the transform engine turns every stored estimate by the twiddle for k d, for \|d\| up to 16. A larger move initializes the state.
+     - ``offset``: moves of +1, -1, +2 and +17 samples.
+   * - R4
+     - With bist_en as a plain mode bit, A_BIST_EN changes next to a functional access, and March C- leaves the macros holding its background, so the following symbols are wrong.
+     - serious
+     - The BIST hold stops the datapath with its memory enables low around every change of A_BIST_EN. Leaving BIST runs the initialization and discards the symbol in flight.
+     - ``mbist``: BIST in mid-traffic, then reception checked against the model.
+   * - R5
+     - A reset of the tuner receiver alone drops the toggle and the core takes the held word as a new sample. A core reset alone accepts the last sample twice. Either slips the window silently.
+     - serious
+     - The receiving side loads its history flop from the synchronizer while the sender or itself is in reset, discards the symbol in flight and sets STATUS.timing_lost.
+     - ``reset_tuner``, ``reset_core``, ``reset_chip``, each in mid-traffic with an access in the first cycle after the reset ends.
+   * - R6
+     - A sideband mode change between the two branches' post-processing adds soft bits of different subcarriers and drains a frame of the wrong length.
+     - serious
+     - All per-symbol configuration is latched at the symbol boundary and used by both branches and the drain. Partitions that a change adds start from initialized state.
+     - ``modes``: changes at several points within a symbol, narrowest to widest and back.
+   * - R7
+     - With reads on even cycles and writes on odd ones, a write-back five cycles after the registered read lands on a read slot of the same macro.
+     - minor
+     - Write-back exactly four cycles after the registered read, with the recursions in one of those cycles.
+     - Assertion in the post-processing RTL that no state macro is read and written in one cycle, active in every run.
+   * - R8
+     - With spi_miso launched on the rising edge, a read's first data bit cannot depend on the last address bit captured at the same edge.
+     - minor
+     - A read frame has eight turnaround bits between address and data.
+     - ``spi``: reads of every register, first read after reset.
+   * - R9
+     - No output pad's Liberty capacitance limit admits the 5 pF board load, and the 4 mA pad misses its transition limit.
+     - minor
+     - Outputs use 16 mA pads, whose tables reach the load, and their pad pins are listed as macro pins held to the tables' range.
+     - Sign-off electrical check.
+   * - R10
+     - The 1.6% drop limit is 2% / 1.25 only for the heavier load. All-macro BIST draws far more than receive.
+     - serious
+     - Sign-off's power workload is the ``mbist`` run, and the grid is sized from its map. The project's IR script evaluates both loads at 1.25 times against 2%.
+     - Sign-off ir on the ``mbist`` run, and the project's IR script on ``workload`` and ``mbist``.
+   * - R11
+     - Strips of 910.5 um leave 1,079.5 um for both logic bands with no halo. At a 40 um halo the turned twiddle macro does not fit in its band.
+     - serious
+     - Bands share 1,079.5 - 4 h um with h = 20 um, and the twiddle halo is at most 30 um. The outline is kept and the arrangement revised if needed.
+     - Floorplan check in CI, and global route without overflow.
+   * - R12
+     - At a 2,700 um die only 35 um remain between the core and the pad ring, too little for the core ring.
+     - minor
+     - About 100 um for the ring and wires on each side, so the die is about 2,830 um.
+     - Floorplan check, and the die size against the outline derivation in the specification.
+   * - S1
+     - Raising spi_cs_n right after the last bit of a write clears the shift register before the core has captured it, so the register takes zeros or a mix.
+     - serious
+     - The completed frame and its toggle are copied on the last spi_sclk edge into holding flops that only rst_n resets.
+     - ``spi``: a write with spi_cs_n raised immediately after bit 31.
+   * - S2
+     - The variance is updated from a decision error that contains the spillover, so under steady interference the variance rises until erasure switches itself off.
+     - serious
+     - The spillover estimate is subtracted from the error power before the variance recursion, limited at zero, and the variance is kept at 1 or more.
+     - ``erasure``, and the model test with signal 100, noise 1, spillover 20 and ratio 4.
+   * - S3
+     - 1/(variance + spillover) applied to equalized symbols is not the branch's SINR, so a weak branch spoils the sum.
+     - serious
+     - Soft bits are the components of conj(H) Y / (V + S), with Y the unequalized bin and both powers measured at that bin.
+     - ``workload`` with unequal branch gains, bit-exact against the model.
+   * - S4
+     - A symbol skipped for a window move is missing from the output, so a host that counts sb_sym_start shifts its deinterleaver.
+     - serious
+     - A skipped symbol is sent as the mode's full count of zero soft bits with sb_sym_start.
+     - ``offset``: each move gives one zero symbol in order.
+   * - S5
+     - A core datapath reset one cycle after sb_clk rises shortens the sb_clk pulse, and data can change inside the host's setup window.
+     - serious
+     - The sb_clk divider is reset by rst_n alone. A datapath reset clears sb_valid, sb_sym_start and sb_data only at the next falling edge of sb_clk.
+     - ``reset_core``: the soft-bit monitor checks sb_clk's shape and that outputs change only at falling edges, in every run.

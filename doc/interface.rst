@@ -1,0 +1,259 @@
+Huangshan-IBOC interface specification
+======================================
+
+This document gives everything that is seen at the pins and the SPI registers of Huangshan-IBOC, fully enough to verify the chip from its ports. The function behind the ports is given to bit level in the Huangshan-IBOC specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Side
+     - Function and timing
+   * - clk
+     - in
+     - west
+     - Core clock, 104.19 MHz (9.598 ns). 20 MHz in scan shift.
+   * - rst_n
+     - in
+     - west
+     - Chip reset, active low, asynchronous assertion. Hold low for at least four clk and four tuner_bclk periods.
+   * - tuner_bclk
+     - in
+     - west
+     - Tuner bit clock, 11.91 MHz (83.96 ns), shared by both tuners.
+   * - tuner_a_ws, tuner_b_ws
+     - in
+     - west
+     - Word select of each tuner, high during the first bit of each sample. Input delay up to 45% of the bit period after the rising edge of tuner_bclk.
+   * - tuner_a_i, tuner_a_q, tuner_b_i, tuner_b_q
+     - in
+     - west
+     - Serial I and Q data of each tuner, most significant bit first. Same timing as the word select.
+   * - spi_sclk
+     - in
+     - north
+     - SPI clock, mode 0, up to 20 MHz.
+   * - spi_cs_n
+     - in
+     - north
+     - SPI chip select, active low. Input delay up to 40% of the spi_sclk period.
+   * - spi_mosi
+     - in
+     - north
+     - SPI data in, sampled on the rising edge of spi_sclk. Input delay up to 40%.
+   * - spi_miso
+     - out
+     - north
+     - SPI data out. Changes just after a rising edge of spi_sclk and is sampled by the host at the next rising edge. Output delay budget 40% of the spi_sclk period. Low outside the data bits of a read frame.
+   * - test_mode
+     - in
+     - north
+     - Low in normal operation. High for scan, static.
+   * - scan_en
+     - in
+     - north
+     - Scan enable, timed in shift at 40% of the 50 ns period. Low in normal operation.
+   * - bist_en
+     - in
+     - north
+     - Memory BIST request, asynchronous, synchronized in clk.
+   * - bist_done, bist_fail
+     - out
+     - north
+     - Result of the last BIST run, static after the run ends, also in the STATUS register.
+   * - sb_clk
+     - out
+     - east
+     - Forwarded soft-bit clock, clk divided by 4 (38.392 ns), high for two clk periods and low for two.
+   * - sb_data[15:0], sb_valid, sb_sym_start
+     - out
+     - east
+     - Soft-bit port. Change on the falling edge of sb_clk and are sampled by the host on the rising edge. Output delay budget 40% of the sb_clk period.
+   * - scan_in[5:0], scan_out[5:0]
+     - in, out
+     - south
+     - Scan chains, 40% of the 50 ns shift period.
+
+Tuner serial format
+-------------------
+
+Each tuner sends one complex sample per 16 cycles of tuner_bclk, which is 744.1875 kS/s. The I and Q lines each carry a 16-bit two's complement value, most significant bit first. The word select is high during bit 15 of a sample and low during bits 14 to 0. All three lines are sampled on the rising edge of tuner_bclk. A sample is complete after bit 0. A high word select always starts a new sample, so a sample cut short by an early word select is dropped. The two tuners share tuner_bclk but their word selects need not be aligned.
+
+The pairing of the two branches' samples, the window and the symbol boundary are described in the Huangshan-IBOC specification (Front end).
+
+SPI
+---
+
+The chip is an SPI mode 0 slave. A frame is 32 bits, from the falling edge of spi_cs_n to its rising edge, and is counted in rising edges of spi_sclk from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - spi_mosi
+     - spi_miso
+   * - 0
+     - R/W: 1 read, 0 write
+     - 0
+   * - 1 to 7
+     - register address, most significant bit first
+     - 0
+   * - 8 to 15
+     - ignored (turnaround)
+     - 0
+   * - 16 to 31
+     - write data, most significant bit first; ignored in a read
+     - read data, most significant bit first, in a read frame
+
+In a read frame the register is read in the clk domain after bit 7, and data bit 15 appears on spi_miso just after rising edge 15, bit 14 after edge 16 and so on. The eight turnaround bits cover the round trip into clk at any spi_sclk up to 20 MHz. A write takes effect when bit 31 has been clocked in: the complete frame is copied into holding flops on that edge, so the write arrives intact however soon spi_cs_n rises afterwards, and it is applied in clk within four clk cycles. A frame cut short by spi_cs_n rising before bit 31 has no effect (a read cut short after bit 7 has read the register, which has no side effect). spi_sclk must not run while spi_cs_n is high. Two frames must be at least 100 ns apart.
+
+Registers
+---------
+
+All registers are 16 bits. Unused bits read as 0 and are ignored when written. Only ``rst_n`` resets the register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 10 58
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - R
+     - 0x1B0C
+     - Chip identifier.
+   * - 0x01
+     - CTRL
+     - R/W
+     - 0x0000
+     - Bit 0 core_reset: holds the core datapath in reset while 1. Bit 1 tuner_reset: holds the tuner receiver in reset while 1.
+   * - 0x02
+     - MODE
+     - R/W
+     - 0x0003
+     - Bits 1:0 sideband mode: 0 for 10 partitions per sideband, 1 for 11, 2 for 12, 3 for 14.
+   * - 0x03
+     - WINDOW
+     - R/W
+     - 0x0000
+     - Bits 10:0 window offset in samples.
+   * - 0x04
+     - ERASE
+     - R/W
+     - 0x0040
+     - Bits 7:0 erase_ratio, unsigned with four fractional bits (0x40 is 4.0).
+   * - 0x05
+     - SMOOTH
+     - R/W
+     - 0x0444
+     - Bits 2:0 est_shift, bits 6:4 var_shift, bits 10:8 spill_shift.
+   * - 0x06
+     - SPILL_RANGE
+     - R/W
+     - 0x0092
+     - Bits 8:0 spill_range in bins (0x92 is 146).
+   * - 0x07
+     - SPILL_GAIN
+     - R/W
+     - 0x0010
+     - Bits 7:0 spill_gain.
+   * - 0x08
+     - SOFT_GAIN
+     - R/W
+     - 0x0008
+     - Bits 3:0 soft_gain.
+   * - 0x09
+     - BLOCK_PHASE
+     - R/W
+     - 0x0000
+     - Bits 4:0 block_phase.
+   * - 0x10
+     - STATUS
+     - R, W1C
+     - 0x0000
+     - Bit 0 timing_lost (sticky, write 1 to clear). Bit 1 busy (initialization or processing in progress). Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move.
+   * - 0x11
+     - BIST_MAP
+     - R
+     - 0x0000
+     - Bits 13:0 one per macro that failed the last BIST run: cap_a0, cap_a1, cap_b0, cap_b1, xf0, xf1, xf2, xf3, twiddle, state_a_lo, state_a_up, state_b_lo, state_b_up, softbit_buf from bit 0.
+   * - 0x12
+     - SYMBOLS
+     - R
+     - 0x0000
+     - Number of symbols sent on the soft-bit port since the last initialization, modulo 65,536.
+   * - 0x13
+     - DEV_A
+     - R
+     - 0x0000
+     - Peak deviation of branch A in the last latched symbol.
+   * - 0x14
+     - DEV_B
+     - R
+     - 0x0000
+     - Peak deviation of branch B in the last latched symbol.
+
+A read of an unused address returns 0, and a write to it has no effect.
+
+Soft-bit port
+-------------
+
+``sb_clk`` runs whenever rst_n is high. Each soft bit of a symbol is sent as one 16-bit word: the METRIC_WIDTH-bit sum of the two branches, sign-extended. ``sb_valid`` is high with every word of a symbol and ``sb_sym_start`` is high with its first word only. Words follow one per sb_clk period without gaps, so a symbol of P partitions takes 72 P periods (1,008 words for P = 14). Between symbols ``sb_valid`` and ``sb_sym_start`` are low and ``sb_data`` is 0. The word order is given in the Huangshan-IBOC specification (Output order). A symbol skipped for a window move is sent as 72 P words of zero, with ``sb_sym_start``, at the time its boundary passes.
+
+The latency from the tuner_bclk edge that completes the last useful sample of the later branch to the sb_clk edge that presents that symbol's ``sb_sym_start`` is at most 26,000 clk cycles.
+
+Memory BIST
+-----------
+
+A rising edge of ``bist_en`` (after its synchronizer) starts a March C- run over all 14 macros. The datapath is stopped, with its memory enables low from one cycle before the BIST enables of the macros rise until one cycle after they fall. ``bist_done`` and ``bist_fail`` go low when a run starts. When it ends, ``bist_done`` rises, ``bist_fail`` shows whether any macro failed, and BIST_MAP shows which ones. Both stay until the next run or rst_n. The run takes about 10,250 cycles. While ``bist_en`` stays high after the run, the datapath remains stopped. When ``bist_en`` falls, the chip initializes as after a core reset (the twiddle table and the state words are rewritten because the March test overwrites every macro) and resumes reception with the next complete sample pair. A symbol whose processing or drain was cut by the run is lost: the port ends it at the next falling edge of sb_clk.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - rst_n
+     - Everything, including the register file, the sb_clk divider and the SPI holding flops. Outputs are low during reset. After release the chip initializes, and the first complete sample pair has position 0.
+   * - CTRL.core_reset
+     - The core datapath: front end, transform engine, post-processing, sequencer and soft-bit port. The register file and the sb_clk divider keep running. Samples arriving during the reset are ignored. A symbol being sent is ended at the next falling edge of sb_clk (sb_valid, sb_sym_start and sb_data go low there, never in between). On release the chip initializes, discards the symbol in flight, sets STATUS.timing_lost, and takes the next complete sample pair as position 0. The sample handshake is reloaded from its synchronizer, so a sample held across the reset is not taken twice.
+   * - CTRL.tuner_reset
+     - The tuner receiver alone. Its partial samples are dropped. While it is in reset the core ignores the handshake, and on release the core discards the symbol in flight, sets STATUS.timing_lost and takes the next complete pair as position 0.
+   * - spi_cs_n high
+     - The SPI shift register and bit counter. A frame in progress is abandoned with no effect; a completed write is kept.
+
+Shared resources and ordering
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - A register write and the symbol boundary in the same clk cycle
+     - The boundary latches the old value; the write takes effect at the next boundary.
+   * - Two writes to one register before a boundary
+     - The last one is latched.
+   * - Capture banks: front end writes and transform pass 0 reads
+     - Never meet: pass 0 of both branches ends before the first useful sample of the next symbol (15,680 cycles after the boundary).
+   * - Transform banks: transform, post-processing and drain
+     - Never meet: they run in sequence and the drain of a symbol ends about 260,000 cycles before the next transform starts.
+   * - BIST and the function
+     - BIST wins: the function stops and restarts with initialization, as described under Memory BIST.
+   * - core_reset or tuner_reset during a BIST run
+     - The BIST run continues; the datapath initializes when both the reset and bist_en are low.
+   * - A write to CTRL.core_reset while a read frame is in progress
+     - The register file is not reset, so the read completes normally.

@@ -1,0 +1,433 @@
+Huangshan-IBOC specification
+============================
+
+Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal received by two tuners tuned to one station. Each branch is transformed by a 2,048-point FFT, equalized against a channel estimate taken from the reference subcarriers, tracked against spillover from the analog FM host, and weighted by its own signal-to-interference-plus-noise ratio. The two branches are then summed into one stream of soft bits for the host's deinterleaver and Viterbi decoder.
+
+The core clock ``clk`` runs at 104.19 MHz (9.598 ns), which is 140 times the tuner sample rate of 744.1875 kS/s. One OFDM symbol is 2,160 samples (a 112-sample cyclic prefix and 2,048 useful samples), so it lasts 302,400 core cycles. The ports, the SPI registers and the behaviour seen at the pins are given in the Interface specification. This document gives the function to bit level, the schedule, the memories, the clocks and resets, the floorplan, the power grid and the test structures.
+
+The design is implemented flat as one level, ``iboc_chip``, which contains the pad ring and the core ``iboc_core``. At about 31,000 cells a hardened partition would add boundary budgets, abstract views and antenna work at its edge and would save no run time.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Tuner receiver
+     - ``tuner_rx``
+     - tuner_bclk
+     - Deserializes the I, Q and word-select lines of both tuners into 32-bit samples and hands each to the core by a toggle handshake with held data.
+   * - Front end
+     - ``front_end``, ``deviation_meter``
+     - clk
+     - Pairs the samples of the two branches, counts them modulo 2,160 from the window offset, writes the 2,048 useful samples of each branch to its capture banks and measures the FM deviation of each branch.
+   * - Transform engine
+     - ``fft_engine``, ``twiddle_gen``
+     - clk
+     - Radix-2 decimation-in-frequency FFT, one butterfly per cycle, in place in four transform banks. Fills the twiddle table after every reset and BIST run, and turns the stored channel estimates after a window offset change.
+   * - Channel estimator
+     - ``channel_est``
+     - clk
+     - Raw estimates on the reference subcarriers, linear interpolation across each partition and smoothing over symbols.
+   * - Host tracker
+     - ``host_tracker``
+     - clk
+     - Per subcarrier, a spillover power estimate driven by the peak deviation and the subcarrier's distance from the host, and a noise variance updated from the decision error.
+   * - Weighting pipeline
+     - ``weighting``
+     - clk
+     - Erases subcarriers whose spillover swamps their noise, scales the rest by 1/(variance + spillover), stores the first branch's soft bits and adds the second branch's to them.
+   * - Post-processing control
+     - ``postproc``
+     - clk
+     - Orders the subcarriers, owns the state and soft-bit memories during post-processing and initializes the state words.
+   * - Soft-bit port
+     - ``softbit_port``
+     - clk
+     - Drains the combined soft bits of a symbol, one 16-bit word per four cycles, with the forwarded quarter-rate clock ``sb_clk``.
+   * - Control
+     - ``spi_slave``, ``spi_regs``, ``sequencer``
+     - spi_sclk, clk
+     - SPI mode 0 slave (only the shift register, bit counter and holding flops run on spi_sclk), the register file in clk, and the per-symbol schedule of the memories.
+   * - Memory BIST
+     - ``mbist``
+     - clk
+     - March C- test of all 14 macros at once through their BIST ports.
+
+Number formats
+--------------
+
+Samples, bins and channel estimates are complex values with a 16-bit two's complement real part (I) and imaginary part (Q). A 32-bit memory word holds I in bits 31 to 16 and Q in bits 15 to 0. Twiddles are 16-bit cosine and sine values in Q1.15.
+
+The following operators are used below. ``x >>> n`` is an arithmetic right shift (rounding towards minus infinity). ``sat16(x)`` limits x to -32,768 to 32,767, ``satu16(x)`` limits x to 0 to 65,535, and ``satm(x)`` limits x to the signed range of ``METRIC_WIDTH`` bits. Products are exact. ``bitrev11(k)`` reverses the 11 bits of k.
+
+The metric path (soft bits and the branch sum) is ``METRIC_WIDTH`` bits wide, planned at 14 and accepted from 12 to 16. It is a parameter of ``iboc_core``.
+
+Front end
+---------
+
+Sample pairing
+~~~~~~~~~~~~~~
+
+Each branch delivers one sample per 140 cycles. A sample of branch A and a sample of branch B form a pair. The front end holds the first sample of a pair to arrive until the other one arrives, and then processes the pair in one step. If a branch delivers a second sample while its first is still waiting for the other branch, the pair is broken: the waiting sample is replaced, the symbol in flight is discarded and the timing-lost status bit is set.
+
+Window and position
+~~~~~~~~~~~~~~~~~~~
+
+A position counter ``pos`` counts pairs from 0 to 2,159. Positions 0 to 111 are the cyclic prefix and are not stored. At position 112 + n, with n from 0 to 2,047, sample n of each branch is written to its capture banks: address n of ``cap_a0`` (``cap_b0``) for n below 1,024, and address n - 1,024 of ``cap_a1`` (``cap_b1``) otherwise. The symbol boundary is the step in which the pair at position 2,159 is written. After a reset of the core datapath, after a BIST run and after a broken pair, the first complete pair has position 0.
+
+Window offset changes
+~~~~~~~~~~~~~~~~~~~~~
+
+The window offset register (11 bits, 0 to 2,047 samples) is latched at every symbol boundary with the rest of the per-symbol configuration. When the latched value differs from the previous one by d = new - old, the window moves d samples later. The symbol that ends at this boundary was captured with the old window and is processed normally. The next symbol is skipped: its length is 2,160 + d pairs, none of its samples is stored, and its boundary produces an output symbol of zero soft bits (the mode's full count, with ``sb_sym_start``) so that the host's symbol count stays aligned. Every later symbol has 2,160 pairs again.
+
+A move of d samples turns bin k by 2 pi k d / 2,048, where k is the signed subcarrier index (k from -546 to 546). For \|d\| up to 16 the transform engine turns every stored channel estimate by that angle during the skipped symbol (see Estimate rotation). For a larger \|d\| the state words are initialized instead.
+
+Deviation measurement
+~~~~~~~~~~~~~~~~~~~~~
+
+For each branch and each pair, with x the new sample and p the previous sample of that branch (zero after an initialization):
+
+.. code-block:: text
+
+   zr = (xr*pr + xi*pi) >>> 16          (17-bit signed)
+   zi = (xi*pr - xr*pi) >>> 16
+   if zr < 0:  x0 = -zr, y0 = -zi, a0 = (zi >= 0) ? 32768 : -32768
+   else:       x0 = zr,  y0 = zi,  a0 = 0
+   for i in 0..13:                     (x, y 20-bit signed, a 18-bit signed)
+       if y >= 0: x, y, a = x + (y >>> i), y - (x >>> i), a + ATAN[i]
+       else:      x, y, a = x - (y >>> i), y + (x >>> i), a - ATAN[i]
+   dev = min(|a|, 65535)
+
+``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``, that is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The angle unit is 2 pi / 65,536 per sample, so one FFT bin spacing (363.4 Hz) is 32 units. The peak of ``dev`` over all pairs of a symbol, prefix included, is kept per branch. At the symbol boundary it is latched as that symbol's peak deviation and the running peak is cleared. A skipped symbol's peak is measured and discarded.
+
+Transform engine
+----------------
+
+Butterfly
+~~~~~~~~~
+
+The transform is a 2,048-point radix-2 decimation-in-frequency FFT in 11 passes, s = 0 to 10, with span h = 1,024 >> s. In pass s each butterfly takes the points i and i + h, where bit 10 - s of i is 0, and the twiddle index m = (i mod h) << s.
+
+.. code-block:: text
+
+   ar = xr[i] + xr[i+h]        ai = xi[i] + xi[i+h]        (17-bit)
+   dr = xr[i] - xr[i+h]        di = xi[i] - xi[i+h]
+   out[i]   = ((ar + 1) >>> 1, (ai + 1) >>> 1)
+   pr = dr*c + di*s            pi = di*c - dr*s
+   out[i+h] = (sat16((pr + 32768) >>> 16), sat16((pi + 32768) >>> 16))
+
+where (c, s) is the twiddle for m (W^m = c - j s). Every pass divides by two, so the transform computes X[k] = (1 / 2,048) sum x[n] W^(nk) within rounding. After pass 10, bin k lies at point bitrev11(k). Pass 0 reads point n from the capture banks (n below 1,024 from bank 0 at address n, the rest from bank 1 at address n - 1,024) and writes the transform banks. Passes 1 to 10 read and write the transform banks in place.
+
+Bank mapping and butterfly order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Point a (11 bits) lies in transform bank ``2 * parity(a) + a[0]`` (``xf0`` to ``xf3``) at word address a[10:2]. The two points of a butterfly always differ in parity. In passes 0 to 9 they share a[0], so a butterfly uses banks {a[0], a[0] + 2}. In pass 10 they differ in a[0] and a butterfly uses banks {0, 3} or {1, 2} by the parity of i.
+
+Butterflies are issued one per cycle in an order that alternates the pair of banks from cycle to cycle: in passes 0 to 9 in ascending i, and in pass 10 with i = 2j, where j[9:1] is a 9-bit count and j[0] = count parity XOR the parity of j[9:1] for cycle count c, so that parity(j) = c[0]. The latency from the read of a butterfly to the write of its results is odd, so in every cycle the two reads and the two writes fall on four different banks. The model checks this over all 11 passes. A pass starts when the writes of the previous pass are complete.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+The ``twiddle`` macro holds entry k (0 to 511) as c in bits 31 to 16 and s in bits 15 to 0, for the angle 2 pi k / 2,048. The generator builds entry k = 32 h + l from two constant tables of 16 and 32 entries:
+
+.. code-block:: text
+
+   CH[h] = round(32767 cos(2 pi 32 h / 2048))     SH[h] = round(32767 sin(2 pi 32 h / 2048))
+   CL[l] = round(32767 cos(2 pi l / 2048))        SL[l] = round(32767 sin(2 pi l / 2048))
+   c = (CH*CL - SH*SL + 16384) >>> 15
+   s = (SH*CL + CH*SL + 16384) >>> 15
+
+A twiddle for m from 0 to 1,023 is entry m when m is below 512, and (-s, c) of entry m - 512 otherwise. For a full-circle index m from 1,024 to 2,047 the twiddle is the negation of that for m - 1,024.
+
+Estimate rotation
+~~~~~~~~~~~~~~~~~
+
+After a window move of d samples with \|d\| up to 16, every state word of both branches, active or not, has its estimate turned. For the word of subcarrier k (signed) the index is m = (k * d) mod 2,048 and (c, s) its full-circle twiddle:
+
+.. code-block:: text
+
+   hr' = sat16((hr*c - hi*s + 16384) >>> 15)
+   hi' = sat16((hi*c + hr*s + 16384) >>> 15)
+
+This multiplies the estimate by e^(+j 2 pi k d / 2048). Variance and spillover are unchanged, and an estimate of zero stays zero.
+
+Subcarriers, partitions and processing order
+--------------------------------------------
+
+A sideband has up to 14 partitions of 19 subcarriers. Subcarrier k of the upper sideband is k = 280 + u, and of the lower sideband k = -(280 + u), with the distance index u from 0 to 266. The bin of subcarrier k lies at point bitrev11(k mod 2,048). Its state word lies at address u of the sideband's state macro (``state_a_lo``, ``state_a_up``, ``state_b_lo``, ``state_b_up``).
+
+Subcarriers with u a multiple of 19 are reference subcarriers. The others carry QPSK data. Partition p covers u from 19 p to 19 p + 19, including the reference subcarriers at both ends. The sideband mode gives the number of partitions P (10, 11, 12 or 14), and the active subcarriers are those with u at least u0 = 266 - 19 P. P = 14 gives 267 subcarriers per sideband, 504 data subcarriers per branch and 1,008 soft bits per symbol; P = 10 gives 191, 360 and 720.
+
+Post-processing takes the subcarriers of one sideband in steps: the reference at u0, then for each partition p from u0 / 19 to 13 the reference at 19 (p + 1) followed by the data subcarriers 19 p + 1 to 19 p + 18. The two sidebands are interleaved step by step, lower first, one step every two cycles. Reads of the state macros and of the bins fall on even cycles and writes on odd cycles. A step's state word is written back exactly four cycles after its read data is registered, so a write never meets a read of the same macro.
+
+Channel estimator
+-----------------
+
+Inputs of a step are the bin Y = (yr, yi), the stored estimate H = (hr, hi), the variance V and the spillover S of the state word, and the symbol's block position b (see Reference sequence). A stored estimate of exactly zero means not acquired.
+
+For a reference subcarrier:
+
+.. code-block:: text
+
+   if b is a sync position:  t = SYNC[b]
+   else:                     t = (yr*hr + yi*hi >= 0) ? +1 : -1
+   raw = (sat16(t*yr), sat16(t*yi))
+
+For a data subcarrier u = 19 p + j, with R0 and R1 the raw estimates of the references at 19 p and 19 (p + 1) in this symbol and W[j] = floor(j * 65536 / 19 + 1/2):
+
+.. code-block:: text
+
+   rawr = R0r + (((R1r - R0r) * W[j]) >>> 16)
+   rawi = R0i + (((R1i - R0i) * W[j]) >>> 16)
+
+The smoothed estimate, for every subcarrier, with the estimate shift ``est_shift`` from the configuration:
+
+.. code-block:: text
+
+   if (hr == 0 and hi == 0) or (rawr*hr + rawi*hi < 0):  H' = raw
+   else:  H' = (hr + ((rawr - hr) >>> est_shift), hi + ((rawi - hi) >>> est_shift))
+
+The second condition catches an estimate that has locked on -H. On a reference subcarrier at a sync position it restarts the estimate from the known sign, so every partition recovers within one reference block after an initialization or a wrong start.
+
+Reference sequence
+~~~~~~~~~~~~~~~~~~
+
+All reference subcarriers of a symbol carry the same BPSK value. The values are differentially coded and unknown, except at the sync positions of a 32-symbol block, where they are known absolutely. The block position of a symbol is b = (symbol count + ``block_phase``) mod 32, where the symbol count counts boundaries, skipped symbols included, since the last initialization, and ``block_phase`` is a register that the host sets once it has found block sync. The sync positions and values are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - b
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SYNC[b]
+     - +1
+     - +1
+     - -1
+     - +1
+     - -1
+     - -1
+     - +1
+     - -1
+
+Host tracker
+------------
+
+Decision error. For a reference subcarrier the expected bin is t H and the error is e = Y - t H. For a data subcarrier the QPSK decision is taken against the stored estimate:
+
+.. code-block:: text
+
+   zr = yr*hr + yi*hi            zi = yi*hr - yr*hi
+   ar = (zr >= 0) ? +1 : -1      ai = (zi >= 0) ? +1 : -1
+   gr = (hr*23170 + 16384) >>> 15    gi = (hi*23170 + 16384) >>> 15
+   er = yr - (gr*ar - gi*ai)     ei = yi - (gr*ai + gi*ar)
+
+In both cases E = satu16(er^2 + ei^2).
+
+Spillover. With the symbol's peak deviation ``dev`` of the branch and the distance 280 + u in bins:
+
+.. code-block:: text
+
+   x  = max(0, spill_range + (dev >> 5) - (280 + u))
+   St = satu16(spill_gain * x)
+   S' = S + ((St - S) >>> spill_shift)
+
+Variance. The spillover estimate is taken out of the error power before the recursion, so that steady interference does not raise the variance and switch its own erasure off:
+
+.. code-block:: text
+
+   Ec = max(0, E - S)
+   V' = max(1, V + ((Ec - V) >>> var_shift))
+
+The state word written back is H' in bits 63 to 32 (hr' in 63 to 48), V' in bits 31 to 16 and S' in bits 15 to 0.
+
+Weighting and branch sum
+------------------------
+
+Only data subcarriers give soft bits. Both powers are measured at the unequalized bin, and the soft bits are the components of conj(H') Y / (V' + S'), which is maximum-ratio combining across the two branches:
+
+.. code-block:: text
+
+   pr = h'r*yr + h'i*yi          pi = h'r*yi - h'i*yr
+   D  = V' + S'                  (17 bits, at least 1)
+   e  = position of the leading one of D (0 to 16)
+   f  = ((D << 6) >> e) & 63
+   RM = floor(2^21 / (64 + f) + 1/2)
+   erase = 16*S' > erase_ratio * V'
+   soft_i = erase ? 0 : satm((pr*RM) >>> (15 + e - soft_gain))
+   soft_q = erase ? 0 : satm((pi*RM) >>> (15 + e - soft_gain))
+
+``erase_ratio`` is an 8-bit ratio with four fractional bits and ``soft_gain`` a 4-bit shift. The data steps of a branch are numbered n = 0 to 36 P - 1 in processing order. Branch A writes soft_i and soft_q, sign-extended to 16 bits, to ``softbit_buf`` addresses 2 n and 2 n + 1. Branch B reads them back and writes satm(A + B) for I in bits 31 to 16 and for Q in bits 15 to 0, sign-extended, into the transform-bank word that held its bin.
+
+Output order
+~~~~~~~~~~~~
+
+The soft-bit port sends the data subcarriers of the lower sideband in ascending k (u from 266 down to u0), then those of the upper sideband in ascending k (u from u0 to 266), I before Q, one 16-bit word each. A symbol is 72 P words.
+
+Symbol schedule
+---------------
+
+Cycle counts are from the symbol boundary, for P = 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Memories
+   * - A transform: pass 0 reads cap_a0 and cap_a1, passes 1 to 10 xf0 to xf3
+     - 11 x (1,024 + drain) = about 11,380
+     - cap_a*, xf*, twiddle
+   * - A post-processing
+     - 534 steps x 2 + pipeline = about 1,085
+     - xf* (read), state_a_*, softbit_buf (write)
+   * - B transform
+     - about 11,380, pass 0 from about 12,465 to 13,500
+     - cap_b*, xf*, twiddle
+   * - B post-processing
+     - about 1,085
+     - xf* (read and write), state_b_*, softbit_buf (read)
+   * - Total until the drain starts
+     - about 24,930
+     -
+   * - Drain, overlapping the next capture
+     - 72 P x 4 = 4,032
+     - xf* (read)
+
+The requirement is 26,000 cycles from the tuner bit-clock edge that completes the last useful sample of the later branch to the ``sb_clk`` edge that presents ``sb_sym_start``. The next symbol's first useful sample lands 112 x 140 = 15,680 cycles after the boundary, after B's first pass has read the capture banks.
+
+Per-symbol configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sideband mode, window offset, erasure ratio, smoothing shifts, spillover range and gain, soft gain and block phase are latched at the symbol boundary. Both branches and the drain of that symbol use the latched copy. A register write that lands in the boundary cycle takes effect at the next boundary. When a mode change adds partitions, their state words are initialized before A's post-processing reaches them (during A's transform).
+
+Initialization
+~~~~~~~~~~~~~~
+
+After every reset of the core datapath and after every BIST run, the twiddle table is filled and every state word of the four state macros is written to its start value (estimate zero, variance 1,024, spillover zero). This takes about 530 cycles. The symbol in flight is discarded, the symbol count restarts at zero and the deviation history is cleared.
+
+Memories
+--------
+
+Every macro sits behind ``sram_sp``, which ties A_DLY high, connects the BIST port to ``mbist`` and registers A_DOUT in flip-flops at the macro's pins with no logic in between. All macros are clocked by clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - cap_a0, cap_a1, cap_b0, cap_b1
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - samples 0 to 1,023 and 1,024 to 2,047 of each branch
+   * - xf0 to xf3
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - one branch's 2,048 points; after B's post-processing the combined soft-bit pairs
+   * - twiddle
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - cos and sin for 0 to pi/2 in 512 steps
+   * - state_a_lo, state_a_up, state_b_lo, state_b_up
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - estimate, variance and spillover of each subcarrier, one macro per sideband per branch
+   * - softbit_buf
+     - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 236.8 x 336.46
+     - branch A's soft bits of a symbol
+
+The macros total 1.639 mm2.
+
+Owners by schedule step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Users
+     - Exclusion
+   * - capture banks
+     - front end (write, positions 112 to 2,159), transform pass 0 (read)
+     - pass 0 of B ends about 2,200 cycles before the first useful write of the next symbol
+   * - transform banks
+     - transform engine, post-processing, soft-bit port (drain)
+     - the drain ends long before the next symbol's transform starts
+   * - twiddle
+     - transform engine (fill, butterflies, rotation)
+     - one user
+   * - state macros
+     - post-processing, initialization, estimate rotation
+     - the sequencer starts them in turn
+   * - softbit_buf
+     - post-processing
+     - one user
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - clk
+     - pad, west
+     - 9.598 ns (func, mbist), 50 ns (shift)
+     - all macros and the datapath
+   * - tuner_bclk
+     - pad, west
+     - 83.96 ns
+     - tuner receiver
+   * - spi_sclk
+     - pad, north
+     - 50 ns at least
+     - SPI shift register, bit counter and holding flops
+   * - sb_clk
+     - clk divided by 4, pad, east
+     - 38.392 ns
+     - forwarded with the soft-bit port
+
+All clocks are asynchronous to each other. Every crossing is a two-flop synchronizer or a toggle handshake with held data. In test mode a wrapped clock mux switches the tuner_bclk and spi_sclk domains to clk.
+
+``rst_n`` asserts asynchronously and is released through a reset synchronizer in clk and in tuner_bclk. The spi_sclk domain has no reset synchronizer because spi_sclk runs only within a frame. Its shift register and bit counter are held in reset while ``spi_cs_n`` is high, and its holding flops are reset by ``rst_n`` alone. Two SPI register bits reset the core datapath and the tuner receiver alone. The effect of each reset on the ports is given in the Interface specification.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+     - Clocks
+   * - func
+     - test_mode 0, scan_en 0, bist_en 0
+     - all four
+   * - shift
+     - test_mode 1, scan_en timed
+     - clk at 20 MHz only
+   * - mbist
+     - as func with bist_en 1
+     - all four
+
+Test
+----
+
+Six scan chains of equal length are stitched by location, with their pins on the south edge and lockup latches where a chain passes between clock trees. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
