@@ -5,7 +5,7 @@ module clock_mux (
   output logic clk_out
 );
 
-  sg13g2_mux2_2 cell (
+  sg13g2_mux2_2 mux (
     .A0(clk_func),
     .A1(clk_test),
     .S(select_test),
