@@ -79,14 +79,14 @@ Each branch delivers one sample per 140 cycles. A sample of branch A and a sampl
 Window and position
 ~~~~~~~~~~~~~~~~~~~
 
-A position counter ``pos`` counts pairs from 0 to 2,159. Positions 0 to 111 are the cyclic prefix and are not stored. At position 112 + n, with n from 0 to 2,047, sample n of each branch is written to its capture banks: address n of ``cap_a0`` (``cap_b0``) for n below 1,024, and address n - 1,024 of ``cap_a1`` (``cap_b1``) otherwise. The symbol boundary is the step in which the pair at position 2,159 is written. After a reset of the core datapath, after a BIST run and after a broken pair, the first complete pair has position 0.
+A position counter ``pos`` counts pairs from 0 to 2,159. Positions 0 to 111 are the cyclic prefix and are not stored. At position 112 + n, with n from 0 to 2,047, sample n of each branch is written to its capture banks: address n of ``cap_a0`` (``cap_b0``) for n below 1,024, and address n - 1,024 of ``cap_a1`` (``cap_b1``) otherwise. The symbol boundary is the step in which the pair at position 2,159 is written. After a reset of the core datapath or of the tuner receiver, after a BIST run and after a broken pair, positions restart: the first complete pair accepted after the release (or after the broken pair) has position 0. The front end accepts pairs during the initialization that follows a reset, because no capture write falls in the first 112 positions. A restart discards only the symbol being captured. A symbol whose boundary has passed is still processed and sent. The running peaks are cleared and a pending skip is cancelled. The previous samples of the deviation measurement, the symbol count and the state words are kept, except where the reset itself initializes them.
 
 Window offset changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The window offset register (11 bits, 0 to 2,047 samples) is latched at every symbol boundary with the rest of the per-symbol configuration. When the latched value differs from the previous one by d = new - old, the window moves d samples later. The symbol that ends at this boundary was captured with the old window and is processed normally. The next symbol is skipped: its length is 2,160 + d pairs, none of its samples is stored, and its boundary produces an output symbol of zero soft bits (the mode's full count, with ``sb_sym_start``) so that the host's symbol count stays aligned. Every later symbol has 2,160 pairs again.
+The window offset register (11 bits, 0 to 2,047 samples) is latched at every symbol boundary, skipped ones included, with the rest of the per-symbol configuration, and once more when the first pair after a restart is accepted. When the latched value differs from the previous one by d = new - old (the plain difference of the two 11-bit values, without wrap-around), the window moves d samples later. The symbol that ends at this boundary was captured with the old window and is processed normally. The next symbol is skipped: its length is 2,160 + d pairs, none of its samples is stored, and its boundary produces an output symbol of zero soft bits (the full count of the mode latched at that boundary, with ``sb_sym_start``) so that the host's symbol count stays aligned. Every later symbol has 2,160 pairs again. The boundary of a skipped symbol counts in the symbol count. A further move latched there starts another skipped symbol, with its own rotation or initialization. The peak deviation of a skipped symbol is discarded, and DEV_A and DEV_B keep their values.
 
-A move of d samples turns bin k by 2 pi k d / 2,048, where k is the signed subcarrier index (k from -546 to 546). For \|d\| up to 16 the transform engine turns every stored channel estimate by that angle during the skipped symbol (see Estimate rotation). For a larger \|d\| the state words are initialized instead.
+A move of d samples turns bin k by 2 pi k d / 2,048, where k is the signed subcarrier index (k from -546 to 546). For \|d\| up to 16 the transform engine turns every stored channel estimate by that angle during the skipped symbol (see Estimate rotation). For a larger \|d\| the state words are initialized instead. The twiddle table is kept.
 
 Deviation measurement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -97,6 +97,7 @@ For each branch and each pair, with x the new sample and p the previous sample o
 
    zr = (xr*pr + xi*pi) >>> 16          (17-bit signed)
    zi = (xi*pr - xr*pi) >>> 16
+   if zr == 0 and zi == 0: dev = 0, and the steps below are skipped
    if zr < 0:  x0 = -zr, y0 = -zi, a0 = (zi >= 0) ? 32768 : -32768
    else:       x0 = zr,  y0 = zi,  a0 = 0
    for i in 0..13:                     (x, y 20-bit signed, a 18-bit signed)
@@ -104,7 +105,7 @@ For each branch and each pair, with x the new sample and p the previous sample o
        else:      x, y, a = x - (y >>> i), y + (x >>> i), a - ATAN[i]
    dev = min(|a|, 65535)
 
-``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``, that is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The angle unit is 2 pi / 65,536 per sample, so one FFT bin spacing (363.4 Hz) is 32 units. The peak of ``dev`` over all pairs of a symbol, prefix included, is kept per branch. At the symbol boundary it is latched as that symbol's peak deviation and the running peak is cleared. A skipped symbol's peak is measured and discarded.
+The zero vector occurs after every initialization, where the previous sample is zero, and would otherwise read as a large angle. ``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``, that is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The angle unit is 2 pi / 65,536 per sample, so one FFT bin spacing (363.4 Hz) is 32 units. The peak of ``dev`` over all pairs of a symbol, prefix included, is kept per branch. At the symbol boundary it is latched as that symbol's peak deviation and the running peak is cleared. A skipped symbol's peak is measured and discarded.
 
 Transform engine
 ----------------
@@ -198,7 +199,7 @@ The second condition catches an estimate that has locked on -H. On a reference s
 Reference sequence
 ~~~~~~~~~~~~~~~~~~
 
-All reference subcarriers of a symbol carry the same BPSK value. The values are differentially coded and unknown, except at the sync positions of a 32-symbol block, where they are known absolutely. The block position of a symbol is b = (symbol count + ``block_phase``) mod 32, where the symbol count counts boundaries, skipped symbols included, since the last initialization, and ``block_phase`` is a register that the host sets once it has found block sync. The sync positions and values are:
+All reference subcarriers of a symbol carry the same BPSK value. The values are differentially coded and unknown, except at the sync positions of a 32-symbol block, where they are known absolutely. The block position of a symbol is b = (symbol count + ``block_phase``) mod 32, where the symbol count counts boundaries, skipped symbols included, since the last initialization (the first symbol after an initialization has count 0), and ``block_phase`` is a register that the host sets once it has found block sync. The sync positions and values are:
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +249,7 @@ Variance. The spillover estimate is taken out of the error power before the recu
 
 .. code-block:: text
 
-   Ec = max(0, E - S)
+   Ec = max(0, E - S)          (S is the stored spillover, before its own update)
    V' = max(1, V + ((Ec - V) >>> var_shift))
 
 The state word written back is H' in bits 63 to 32 (hr' in 63 to 48), V' in bits 31 to 16 and S' in bits 15 to 0.
@@ -311,7 +312,7 @@ The requirement is 26,000 cycles from the tuner bit-clock edge that completes th
 Per-symbol configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sideband mode, window offset, erasure ratio, smoothing shifts, spillover range and gain, soft gain and block phase are latched at the symbol boundary. Both branches and the drain of that symbol use the latched copy. A register write that lands in the boundary cycle takes effect at the next boundary. When a mode change adds partitions, their state words are initialized before A's post-processing reaches them (during A's transform).
+Sideband mode, window offset, erasure ratio, smoothing shifts, spillover range and gain, soft gain and block phase are latched at the symbol boundary. Both branches and the drain of that symbol use the latched copy. A register write that lands in the boundary cycle takes effect at the next boundary. When a mode change adds partitions, their state words are initialized before A's post-processing reaches them (during A's transform). Partitions are compared at processed boundaries only, against the partitions of the last processed symbol, which are 14 after an initialization.
 
 Initialization
 ~~~~~~~~~~~~~~

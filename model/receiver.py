@@ -1,0 +1,272 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .fixed import NPOINTS
+from .fft import fft_points
+from .frontend import deviation
+from .postproc import (DEFAULT_METRIC_WIDTH, Config, block_position, combine, first_active, initialize_state,
+                       new_state, output_words, postproc_branch, rotate_estimates)
+
+WIDEST = 14
+
+SYMBOL_PAIRS = 2160
+PREFIX = 112
+ROTATION_LIMIT = 16
+
+WRITE, CORE_RESET, CORE_RELEASE, TUNER_RESET, TUNER_RELEASE = 0x01, 0x02, 0x03, 0x04, 0x05
+BIST_START, BIST_END, CHIP_RESET, CHIP_RELEASE, MARKER, END = 0x06, 0x07, 0x08, 0x09, 0x10, 0xFF
+
+REGISTER_RESET = {0x00: 0x1B0C, 0x01: 0x0000, 0x02: 0x0003, 0x03: 0x0000, 0x04: 0x0040, 0x05: 0x0444,
+                  0x06: 0x0092, 0x07: 0x0010, 0x08: 0x0008, 0x09: 0x0000}
+REGISTER_MASK = {0x01: 0x0003, 0x02: 0x0003, 0x03: 0x07FF, 0x04: 0x00FF, 0x05: 0x0777, 0x06: 0x01FF,
+                 0x07: 0x00FF, 0x08: 0x000F, 0x09: 0x001F}
+STATUS = 0x10
+
+FLAG_ZERO = 1
+FLAG_MAY_CUT = 2
+# a symbol's processing and drain end about 29,000 cycles (207 pairs) after its boundary
+DRAIN_PAIRS = 240
+
+
+@dataclass
+class Symbol:
+    words: list
+    flags: int
+    boundary_pair: int
+    count: int
+    block_pos: int
+    config: Config
+    dev: tuple = (0, 0)
+    move: int = 0
+    first_pair: int = 0
+    detail: dict = field(default_factory=dict, repr=False)
+
+    @property
+    def skipped(self):
+        return bool(self.flags & FLAG_ZERO)
+
+
+class Receiver:
+    def __init__(self, metric_width=DEFAULT_METRIC_WIDTH, process=True, keep_detail=False):
+        self.metric_width = metric_width
+        self.process = process
+        self.keep_detail = keep_detail
+        self.registers = dict(REGISTER_RESET)
+        # the first start after rst_n is a restart of the front end too
+        self.timing_lost = 1
+        self.skipped_status = 0
+        self.symbols = []
+        self.state = [new_state(), new_state()]
+        self.core_reset = self.tuner_reset = self.bist = self.chip_reset = False
+        self.initialize()
+        self.pending_init = False
+        self.pending_restart = False
+
+    # control
+
+    def initialize(self):
+        for state in self.state:
+            initialize_state(state)
+        self.symbol_count = 0
+        self.latched_window = 0
+        self.state_partitions = WIDEST
+        self.dev = (0, 0)
+        self.previous = np.zeros(4, dtype=np.int64)
+        self.previous_index = None
+        self.restart()
+
+    def restart(self):
+        self.position = 0
+        self.length = SYMBOL_PAIRS
+        self.skipping = False
+        self.peak = [0, 0]
+        self.capture = np.zeros((NPOINTS, 4), dtype=np.int64)
+        self.first_pair = None
+        self.fresh = True
+
+    def write_register(self, addr, value):
+        if addr == STATUS:
+            if value & 1:
+                self.timing_lost = 0
+            if value & 0x10:
+                self.skipped_status = 0
+        elif addr in REGISTER_MASK:
+            self.registers[addr] = value & REGISTER_MASK[addr]
+            if addr == 0x01:
+                self.core_reset_bits(value)
+
+    def core_reset_bits(self, value):
+        core, tuner = bool(value & 1), bool(value & 2)
+        if core != self.core_reset:
+            self.event(CORE_RESET if core else CORE_RELEASE, 0, 0, from_register=True)
+        if tuner != self.tuner_reset:
+            self.event(TUNER_RESET if tuner else TUNER_RELEASE, 0, 0, from_register=True)
+
+    def stop_datapath(self, pair_index):
+        for symbol in reversed(self.symbols):
+            if pair_index - symbol.boundary_pair > DRAIN_PAIRS:
+                break
+            symbol.flags |= FLAG_MAY_CUT
+
+    def event(self, kind, addr, value, pair_index=0, from_register=False):
+        if kind == WRITE:
+            if not self.chip_reset:
+                self.write_register(addr, value)
+            return
+        if kind == CORE_RESET:
+            self.core_reset = True
+            if not from_register:
+                self.registers[0x01] |= 1
+            self.stop_datapath(pair_index)
+        elif kind == CORE_RELEASE:
+            self.core_reset = False
+            if not from_register:
+                self.registers[0x01] &= ~1
+            self.pending_init = True
+            self.timing_lost = 1
+        elif kind == TUNER_RESET:
+            self.tuner_reset = True
+            if not from_register:
+                self.registers[0x01] |= 2
+        elif kind == TUNER_RELEASE:
+            self.tuner_reset = False
+            if not from_register:
+                self.registers[0x01] &= ~2
+            self.pending_restart = True
+            self.timing_lost = 1
+        elif kind == BIST_START:
+            self.bist = True
+            self.stop_datapath(pair_index)
+        elif kind == BIST_END:
+            self.bist = False
+            self.pending_init = True
+            self.timing_lost = 1
+        elif kind == CHIP_RESET:
+            self.chip_reset = True
+            self.registers = dict(REGISTER_RESET)
+            self.core_reset = self.tuner_reset = False
+            self.timing_lost = 0
+            self.skipped_status = 0
+            self.stop_datapath(pair_index)
+        elif kind == CHIP_RELEASE:
+            self.chip_reset = False
+            self.pending_init = True
+            self.timing_lost = 1
+
+    @property
+    def holding(self):
+        return self.core_reset or self.tuner_reset or self.bist or self.chip_reset
+
+    # data path
+
+    def run(self, pairs, events=(), broken_pairs=()):
+        pairs = np.asarray(pairs, dtype=np.int64)
+        events = sorted((e for e in events if e[1] != END), key=lambda e: e[0])
+        broken = set(int(j) for j in broken_pairs)
+        deviations = self.pair_deviations(pairs)
+        next_event = 0
+        for j in range(len(pairs)):
+            while next_event < len(events) and events[next_event][0] <= j:
+                pair_index, kind, addr, value = events[next_event][:4]
+                self.event(kind, addr, value, pair_index)
+                next_event += 1
+            if self.holding:
+                continue
+            if j in broken:
+                self.pending_restart = True
+                self.timing_lost = 1
+                continue
+            if self.pending_init:
+                self.initialize()
+                self.pending_init = self.pending_restart = False
+            elif self.pending_restart:
+                self.restart()
+                self.pending_restart = False
+            if self.previous_index == j - 1:
+                dev = deviations[j]
+            else:
+                dev = (int(deviation(pairs[j, 0], pairs[j, 1], self.previous[0], self.previous[1])),
+                       int(deviation(pairs[j, 2], pairs[j, 3], self.previous[2], self.previous[3])))
+            self.previous = pairs[j]
+            self.previous_index = j
+            self.accept(j, pairs[j], dev)
+        while next_event < len(events):
+            pair_index, kind, addr, value = events[next_event][:4]
+            self.event(kind, addr, value, pair_index)
+            next_event += 1
+        return self.symbols
+
+    @staticmethod
+    def pair_deviations(pairs):
+        previous = np.vstack([np.zeros((1, 4), dtype=np.int64), pairs[:-1]])
+        dev_a = deviation(pairs[:, 0], pairs[:, 1], previous[:, 0], previous[:, 1])
+        dev_b = deviation(pairs[:, 2], pairs[:, 3], previous[:, 2], previous[:, 3])
+        return list(zip(dev_a.tolist(), dev_b.tolist()))
+
+    def accept(self, j, pair, dev):
+        self.peak = [max(self.peak[0], dev[0]), max(self.peak[1], dev[1])]
+        if self.first_pair is None:
+            self.first_pair = j
+        if self.fresh:
+            self.latched_window = self.registers[0x03]
+            self.fresh = False
+        if not self.skipping and self.position >= PREFIX:
+            self.capture[self.position - PREFIX] = pair
+        if self.position == self.length - 1:
+            self.boundary(j)
+        else:
+            self.position += 1
+
+    def boundary(self, j):
+        config = Config.from_registers(self.registers)
+        b = block_position(self.symbol_count, config.block_phase)
+        move = config.window - self.latched_window
+        self.latched_window = config.window
+        count = 72 * config.partitions
+        if self.skipping:
+            symbol = Symbol([0] * count, FLAG_ZERO, j, self.symbol_count, b, config, self.dev, move, self.first_pair)
+        else:
+            if config.partitions > self.state_partitions:
+                for state in self.state:
+                    initialize_state(state, first_active(config.partitions), first_active(self.state_partitions))
+            self.state_partitions = config.partitions
+            self.dev = tuple(self.peak)
+            symbol = Symbol([], 0, j, self.symbol_count, b, config, self.dev, move, self.first_pair)
+            if self.process:
+                self.process_symbol(symbol)
+        self.peak = [0, 0]
+        self.symbols.append(symbol)
+        self.symbol_count += 1
+        if move:
+            if abs(move) <= ROTATION_LIMIT:
+                for state in self.state:
+                    rotate_estimates(state, move)
+            else:
+                for state in self.state:
+                    initialize_state(state)
+            self.skipping = True
+            self.skipped_status = 1
+            self.length = SYMBOL_PAIRS + move
+        else:
+            self.skipping = False
+            self.length = SYMBOL_PAIRS
+        self.position = 0
+        self.first_pair = None
+
+    def process_symbol(self, symbol):
+        config = symbol.config
+        before = [state.copy() for state in self.state] if self.keep_detail else None
+        steps = []
+        points = []
+        for branch in (0, 1):
+            point_r, point_i = fft_points(self.capture[:, 2 * branch], self.capture[:, 2 * branch + 1])
+            points.append((point_r, point_i))
+            steps.append(postproc_branch(point_r, point_i, self.state[branch], config, symbol.dev[branch],
+                                         symbol.block_pos, self.metric_width))
+        combined = combine(steps[0], steps[1], self.metric_width)
+        symbol.words = output_words(combined, config.partitions)
+        if self.keep_detail:
+            symbol.detail = {"capture": self.capture.copy(), "points": points, "steps": steps,
+                             "combined": combined, "state_before": before,
+                             "state_after": [state.copy() for state in self.state]}

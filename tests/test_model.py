@@ -1,0 +1,156 @@
+import numpy as np
+
+from model import (SYNC, Config, Receiver, check_bank_schedule, cordic_angle, deviation, fft_bins, new_state,
+                   output_order, point_of, postproc_branch, process_step, twiddle_full, twiddle_table)
+from model.generator import Channel, Generator, Host
+from model.make_cases import CASES_DIR, build, cases, compare
+from model.postproc import HI, HR, LOWER, SUBCARRIERS, UPPER, VAR, is_reference, subcarrier
+
+
+def test_bank_schedule_conflict_free_for_odd_latency():
+    for latency in (3, 5, 7, 9):
+        assert check_bank_schedule(latency) == []
+
+
+def test_bank_schedule_detects_even_latency():
+    assert check_bank_schedule(4)
+
+
+def test_fft_against_numpy():
+    random = np.random.default_rng(5)
+    n = np.arange(2048)
+    chirp = np.round(16000 * np.exp(2j * np.pi * (0.03 * n + 0.0001 * n * n)))
+    inputs = [random.normal(0, scale, (2, 2048)).round() for scale in (30, 300, 3000, 8000)]
+    inputs.append(np.array([chirp.real, chirp.imag]))
+    for samples in inputs:
+        samples = samples.astype(np.int64)
+        re, im = fft_bins(samples[0], samples[1])
+        ideal = np.fft.fft(samples[0] + 1j * samples[1]) / 2048
+        error = np.concatenate([re - ideal.real, im - ideal.imag])
+        assert np.abs(error).max() <= 4
+        assert np.sqrt(np.mean(error ** 2)) <= 0.75
+
+
+def test_twiddle_table_within_two_lsb():
+    cos, sin = twiddle_table()
+    angle = 2 * np.pi * np.arange(512) / 2048
+    assert np.abs(cos - np.round(32767 * np.cos(angle))).max() <= 2
+    assert np.abs(sin - np.round(32767 * np.sin(angle))).max() <= 2
+    cos, sin = twiddle_full(np.arange(2048))
+    angle = 2 * np.pi * np.arange(2048) / 2048
+    assert np.abs(cos - np.round(32767 * np.cos(angle))).max() <= 2
+    assert np.abs(sin - np.round(32767 * np.sin(angle))).max() <= 2
+
+
+def test_cordic_against_atan2():
+    random = np.random.default_rng(6)
+    angle = random.uniform(-np.pi, np.pi, 100000)
+    for low, bound in ((4096, 10), (16384, 5)):
+        magnitude = random.uniform(low, 32000, angle.size)
+        zr = np.round(magnitude * np.cos(angle)).astype(np.int64)
+        zi = np.round(magnitude * np.sin(angle)).astype(np.int64)
+        error = (cordic_angle(zr, zi) - np.arctan2(zi, zr) * 65536 / (2 * np.pi) + 32768) % 65536 - 32768
+        assert np.abs(error).max() <= bound
+
+
+def test_deviation_of_a_tone():
+    n = np.arange(4000)
+    for step in (0.01, 0.05, -0.12):
+        x = np.round(20000 * np.exp(2j * np.pi * step * n))
+        xr, xi = x.real.astype(np.int64), x.imag.astype(np.int64)
+        dev = deviation(xr[1:], xi[1:], xr[:-1], xi[:-1])
+        assert np.abs(dev - abs(step) * 65536).max() <= 10
+    assert deviation(0, 0, 0, 0) == 0
+
+
+def test_soft_bit_signs_on_clean_channel():
+    generator = Generator(seed=21, host=Host(peak_deviation=10e3),
+                          channels=(Channel(gain=0.9 * np.exp(0.4j), echo=0.2, noise=0.0),
+                                    Channel(gain=0.7 * np.exp(-1.9j), noise=0.0)))
+    symbols = Receiver().run(generator.pairs(3 * 2160))
+    assert len(symbols) == 3
+    for symbol in symbols:
+        words = np.array(symbol.words)
+        signs = np.array(generator.expected_signs(symbol.boundary_pair - 2047, output_order(14)))
+        assert np.all(np.sign(words) == signs)
+
+
+def test_erasure_under_strong_spillover():
+    case = next(c for c in cases() if c.name == "erasure")
+    _, _, symbols, _ = build(case)
+    last = symbols[-1]
+    order = output_order(last.config.partitions)
+    erased = np.all(np.array(last.words).reshape(-1, 2) == 0, axis=1)
+    distance = np.array([u for _, u in order])
+    assert np.all(erased[(distance >= 57) & (distance < 114)])
+    assert not np.any(erased[distance >= 190])
+
+
+def partition_bins(h_true, values):
+    points_r = np.zeros(2048, dtype=np.int64)
+    points_i = np.zeros(2048, dtype=np.int64)
+    for (side, u), h in h_true.items():
+        y = h * values[(side, u)]
+        point = point_of(side, u)
+        points_r[point], points_i[point] = int(round(y.real)), int(round(y.imag))
+    return points_r, points_i
+
+
+def symbol_values(random, reference):
+    values = {}
+    for side in (LOWER, UPPER):
+        for u in range(SUBCARRIERS):
+            if is_reference(u):
+                values[(side, u)] = reference
+            else:
+                values[(side, u)] = (random.choice([-1, 1]) + 1j * random.choice([-1, 1])) / np.sqrt(2)
+    return values
+
+
+def soft_sign_agreement(steps, values):
+    agree = []
+    for step in steps:
+        if not step.reference:
+            x = values[(step.side, step.u)]
+            agree.append(np.sign(step.soft[0]) == np.sign(x.real) and np.sign(step.soft[1]) == np.sign(x.imag))
+    return np.mean(agree)
+
+
+def test_inverted_estimate_recovers_at_sync_position():
+    random = np.random.default_rng(7)
+    config = Config(spill_gain=0)
+    h_true = {(side, u): 50 * np.exp(1j * (0.7 + 0.01 * subcarrier(side, u)))
+              for side in (LOWER, UPPER) for u in range(SUBCARRIERS)}
+    state = new_state()
+    for (side, u), h in h_true.items():
+        state[side, u, HR], state[side, u, HI] = -int(round(h.real)), -int(round(h.imag))
+        state[side, u, VAR] = 4
+    for block_pos, expected in ((12, 0.0), (13, 0.0), (5, 1.0), (14, 1.0)):
+        values = symbol_values(random, SYNC[block_pos] if block_pos < len(SYNC) else random.choice([-1, 1]))
+        points_r, points_i = partition_bins(h_true, values)
+        steps = postproc_branch(points_r, points_i, state, config, 0, block_pos)
+        assert soft_sign_agreement(steps, values) == expected
+
+
+def test_variance_does_not_absorb_steady_spillover():
+    random = np.random.default_rng(8)
+    u = 5
+    config = Config(spill_gain=20, spill_range=280 + u + 1, erase_ratio=0x40)
+    h = (10, 0)
+    word = (10, 0, 1024, 20)
+    erased = []
+    for symbol in range(400):
+        x = (random.choice([-1, 1]) + 1j * random.choice([-1, 1])) / np.sqrt(2)
+        noise = (random.standard_normal() + 1j * random.standard_normal()) / np.sqrt(2)
+        spill = np.sqrt(20) * np.exp(2j * np.pi * random.uniform())
+        y = 10 * x + noise + spill
+        step = process_step(UPPER, u, (int(round(y.real)), int(round(y.imag))), word, h, config, 0)
+        assert step.target == 20
+        word = (step.h_new[0], step.h_new[1], step.v_new, step.s_new)
+        erased.append(step.erased)
+    assert all(erased[150:])
+    assert word[2] < 8
+
+
+def test_case_files_match_a_fresh_generation():
+    assert compare(CASES_DIR) == []
