@@ -68,7 +68,12 @@ module iboc_core #(
     .rst_sync_n(chip_sync_n)
   );
 
-  assign chip_rst_n = test_mode ? rst_n : chip_sync_n;
+  reset_mux u_chip_reset_mux (
+    .rst_func_n(chip_sync_n),
+    .rst_test_n(rst_n),
+    .select_test(test_mode),
+    .rst_out_n(chip_rst_n)
+  );
 
   assign tuner_async_n = rst_n & ~tuner_reset;
 
@@ -78,7 +83,12 @@ module iboc_core #(
     .rst_sync_n(tuner_sync_n)
   );
 
-  assign tuner_rst_n = test_mode ? rst_n : tuner_sync_n;
+  reset_mux u_tuner_reset_mux (
+    .rst_func_n(tuner_sync_n),
+    .rst_test_n(rst_n),
+    .select_test(test_mode),
+    .rst_out_n(tuner_rst_n)
+  );
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
@@ -88,7 +98,12 @@ module iboc_core #(
     end
   end
 
-  assign datapath_rst_n = test_mode ? rst_n : datapath_flop_n;
+  reset_mux u_datapath_reset_mux (
+    .rst_func_n(datapath_flop_n),
+    .rst_test_n(rst_n),
+    .select_test(test_mode),
+    .rst_out_n(datapath_rst_n)
+  );
 
   // bist request
   logic bist_en_sync;

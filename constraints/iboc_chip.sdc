@@ -1,0 +1,152 @@
+# mode: func, shift or mbist
+set mode func
+if {[info exists ::env(TIMING_MODE)]} {
+    set mode $::env(TIMING_MODE)
+}
+if {$mode ni {func shift mbist}} {
+    error "iboc_chip.sdc: TIMING_MODE is $mode, not func, shift or mbist"
+}
+
+# periods
+set core_period [expr {$mode eq "shift" ? 50.0 : 9.598}]
+set tuner_period 83.96
+set spi_period 50.0
+set softbit_period [expr {4 * $core_period}]
+set crossing_bound 9.598
+
+# core clock
+create_clock -name clk -period $core_period [get_ports clk]
+set periods [list clk $core_period]
+
+# tuner, spi and soft-bit clocks
+if {$mode ne "shift"} {
+    create_clock -name tuner_bclk -period $tuner_period [get_ports tuner_bclk]
+    create_clock -name spi_sclk -period $spi_period [get_ports spi_sclk]
+    create_generated_clock -name sb_clk -source [get_ports clk] -divide_by 4 [get_ports sb_clk]
+    lappend periods tuner_bclk $tuner_period spi_sclk $spi_period sb_clk $softbit_period
+}
+
+# uncertainty, 3% of the period for setup
+foreach {clock period} $periods {
+    set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] [get_clocks $clock]
+    set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# mode pins
+if {$mode eq "shift"} {
+    # test_mode switches the tuner and spi domains to clk, so that every chain shifts on one clock
+    set_case_analysis 1 [get_ports test_mode]
+    # the tester holds the reset released while the chains shift
+    set_case_analysis 1 [get_ports rst_n]
+    # the tester holds the memory test off while the chains shift
+    set_case_analysis 0 [get_ports bist_en]
+} else {
+    # functional clocks reach the tuner and spi domains only with test_mode low
+    set_case_analysis 0 [get_ports test_mode]
+    # scan_en is low outside shift, so clock gates and flops take functional data
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "func"} {
+    # receive runs with the memory test off, which mbist times on its own
+    set_case_analysis 0 [get_ports bist_en]
+}
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+# port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set tester_delay [expr {0.4 * $core_period}]
+
+# tuner ports, launched by the tuner after the falling edge of tuner_bclk and sampled on the rising edge
+set tuner_inputs [get_ports {tuner_a_ws tuner_a_i tuner_a_q tuner_b_ws tuner_b_i tuner_b_q}]
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_reference -max $tester_delay $tuner_inputs
+    set_input_delay {*}$core_reference -min 0.0 $tuner_inputs
+} else {
+    set tuner_reference [at_mean_arrival tuner_bclk]
+    set_input_delay {*}$tuner_reference -clock_fall -max [expr {0.45 * $tuner_period}] $tuner_inputs
+    set_input_delay {*}$tuner_reference -clock_fall -min 0.0 $tuner_inputs
+}
+
+# spi ports in mode 0, where the host shifts mosi out after the falling edge and samples miso on the rising edge
+set spi_inputs [get_ports {spi_cs_n spi_mosi}]
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_reference -max $tester_delay $spi_inputs
+    set_input_delay {*}$core_reference -min 0.0 $spi_inputs
+    set_output_delay {*}$core_reference -max $tester_delay [get_ports spi_miso]
+    set_output_delay {*}$core_reference -min 0.0 [get_ports spi_miso]
+} else {
+    set spi_reference [at_mean_arrival spi_sclk]
+    set_input_delay {*}$spi_reference -clock_fall -max [expr {0.4 * $spi_period}] $spi_inputs
+    set_input_delay {*}$spi_reference -clock_fall -min 0.0 $spi_inputs
+    set_output_delay {*}$spi_reference -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
+    set_output_delay {*}$spi_reference -min 0.0 [get_ports spi_miso]
+}
+
+# soft-bit port
+set softbit_outputs [get_ports {sb_data[*] sb_valid sb_sym_start}]
+if {$mode eq "shift"} {
+    set_output_delay {*}$core_reference -max $tester_delay [get_ports sb_clk]
+    set_output_delay {*}$core_reference -min 0.0 [get_ports sb_clk]
+    set_output_delay {*}$core_reference -max $tester_delay $softbit_outputs
+    set_output_delay {*}$core_reference -min 0.0 $softbit_outputs
+} else {
+    set_output_delay -clock sb_clk -max [expr {0.4 * $softbit_period}] $softbit_outputs
+    set_output_delay -clock sb_clk -min 0.0 $softbit_outputs
+
+    # the soft-bit registers load only at the clk edge that takes sb_clk low, so a word is launched
+    # two clk periods ahead of the sb_clk rising edge that samples it
+    set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $softbit_outputs
+    # the next word leaves at the following sb_clk falling edge, two clk periods after that rising edge
+    set_multicycle_path -hold -start 3 -from [get_clocks clk] -to $softbit_outputs
+}
+
+# test pins and memory test status
+set test_inputs [get_ports {scan_in[*]}]
+if {$mode eq "shift"} {
+    set test_inputs [get_ports {scan_en scan_in[*]}]
+}
+set_input_delay {*}$core_reference -max $tester_delay $test_inputs
+set_input_delay {*}$core_reference -min 0.0 $test_inputs
+set_output_delay {*}$core_reference -max $tester_delay [get_ports {scan_out[*] bist_done bist_fail}]
+set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
+
+# clock domain crossings
+if {$mode ne "shift"} {
+    # tuner samples cross into clk by a toggle handshake, and the 32-bit word is held for many clk periods
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tuner_bclk] -to [get_clocks clk]
+    # the handshake's synchronizer and held word make hold across it meaningless
+    set_false_path -hold -from [get_clocks tuner_bclk] -to [get_clocks clk]
+
+    # the tuner receiver's reset request leaves clk through the tuner_bclk reset synchronizer
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tuner_bclk]
+    # the request is synchronized and released on the second tuner_bclk edge, so hold has no meaning
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tuner_bclk]
+
+    # a finished spi frame crosses into clk by a toggle, and the frame is held until the next one ends
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+    # the toggle is synchronized and the frame is held, so hold has no meaning
+    set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+
+    # read data waits in a clk register and is loaded by the spi shift register eight bit periods later
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+    # the read data is stable for eight bit periods before it is loaded, so hold has no meaning
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+}
+
+# rst_n is asynchronous and reaches only reset synchronizers and the spi holding flops
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+# release goes through synchronizers, or to spi flops whose clock is stopped outside a frame, so removal has no meaning
+set_false_path -hold -from [get_ports rst_n]
+
+# bist_en is asynchronous and goes through a two-flop synchronizer in clk
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports bist_en]
+# the synchronizer takes either value, so hold has no meaning
+set_false_path -hold -from [get_ports bist_en]
