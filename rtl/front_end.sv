@@ -1,0 +1,274 @@
+module front_end (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic tuner_in_reset,
+  input  logic stopped,
+  input  logic [31:0] word_a,
+  input  logic [31:0] word_b,
+  input  logic toggle_a,
+  input  logic toggle_b,
+  input  logic [10:0] window_offset,
+  output logic cap_wen,
+  output logic cap_bank,
+  output logic [9:0] cap_addr,
+  output logic [31:0] cap_a_din,
+  output logic [31:0] cap_b_din,
+  output logic boundary,
+  output logic skip_boundary,
+  output logic signed [11:0] move_d,
+  output logic [15:0] dev_a,
+  output logic [15:0] dev_b,
+  output logic timing_lost
+);
+
+  localparam logic [12:0] SYMBOL_LAST = 13'd2159;
+  localparam logic [12:0] PREFIX = 13'd112;
+
+  logic toggle_a_sync;
+  logic toggle_b_sync;
+  logic history_a;
+  logic history_b;
+  logic [1:0] settle;
+  logic ready;
+  logic ignore;
+  logic tuner_reset_delayed;
+  logic edge_a;
+  logic edge_b;
+  logic arrive_a;
+  logic arrive_b;
+  logic [31:0] sample_a;
+  logic [31:0] sample_b;
+  logic waiting_a;
+  logic waiting_b;
+  logic [31:0] held_a;
+  logic [31:0] held_b;
+  logic pair_valid;
+  logic [31:0] pair_a;
+  logic [31:0] pair_b;
+  logic broken;
+  logic restart;
+  logic fresh;
+  logic [12:0] position;
+  logic [12:0] position_last;
+  logic skip_current;
+  logic [10:0] sample_index;
+  logic step;
+  logic at_last;
+  logic pending;
+  logic pending_skipped;
+  logic meter_done;
+  logic [10:0] offset_latched;
+  logic signed [11:0] move;
+
+  // toggle synchronizers
+  sync_2ff u_sync_a (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(toggle_a),
+    .q(toggle_a_sync)
+  );
+
+  sync_2ff u_sync_b (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(toggle_b),
+    .q(toggle_b_sync)
+  );
+
+  // The synchronizers restart from zero with rst_n, so toggles are ignored
+  // for three cycles after release while the history flops reload from them.
+  assign ready = (settle == 2'd3);
+  assign ignore = tuner_in_reset || !ready;
+  assign edge_a = (toggle_a_sync != history_a) && !ignore;
+  assign edge_b = (toggle_b_sync != history_b) && !ignore;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+      history_a <= 1'b0;
+      history_b <= 1'b0;
+      tuner_reset_delayed <= 1'b0;
+    end else begin
+      if (!ready) begin
+        settle <= settle + 2'd1;
+      end
+      history_a <= toggle_a_sync;
+      history_b <= toggle_b_sync;
+      tuner_reset_delayed <= tuner_in_reset;
+    end
+  end
+
+  // held words, taken on a synchronized toggle edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_a <= 1'b0;
+      arrive_b <= 1'b0;
+      sample_a <= '0;
+      sample_b <= '0;
+    end else begin
+      arrive_a <= edge_a;
+      arrive_b <= edge_b;
+      if (edge_a) begin
+        sample_a <= word_a;
+      end
+      if (edge_b) begin
+        sample_b <= word_b;
+      end
+    end
+  end
+
+  // pairing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_a <= 1'b0;
+      waiting_b <= 1'b0;
+      held_a <= '0;
+      held_b <= '0;
+      pair_valid <= 1'b0;
+      pair_a <= '0;
+      pair_b <= '0;
+      broken <= 1'b0;
+    end else begin
+      pair_valid <= 1'b0;
+      broken <= 1'b0;
+      if (ignore) begin
+        waiting_a <= 1'b0;
+        waiting_b <= 1'b0;
+      end else if (waiting_a) begin
+        if (arrive_b) begin
+          pair_valid <= 1'b1;
+          pair_a <= held_a;
+          pair_b <= sample_b;
+          waiting_a <= arrive_a;
+        end else if (arrive_a) begin
+          broken <= 1'b1;
+        end
+        if (arrive_a) begin
+          held_a <= sample_a;
+        end
+      end else if (waiting_b) begin
+        if (arrive_a) begin
+          pair_valid <= 1'b1;
+          pair_a <= sample_a;
+          pair_b <= held_b;
+          waiting_b <= arrive_b;
+        end else if (arrive_b) begin
+          broken <= 1'b1;
+        end
+        if (arrive_b) begin
+          held_b <= sample_b;
+        end
+      end else if (arrive_a && arrive_b) begin
+        pair_valid <= 1'b1;
+        pair_a <= sample_a;
+        pair_b <= sample_b;
+      end else if (arrive_a) begin
+        waiting_a <= 1'b1;
+        held_a <= sample_a;
+      end else if (arrive_b) begin
+        waiting_b <= 1'b1;
+        held_b <= sample_b;
+      end
+    end
+  end
+
+  // the pair registers hold their samples until the next pair, long after
+  // the capture write and the deviation measurement
+  assign cap_a_din = pair_a;
+  assign cap_b_din = pair_b;
+
+  // position within the symbol
+  assign restart = ignore || broken;
+  assign step = pair_valid && !stopped && !restart;
+  assign at_last = (position == position_last);
+  assign sample_index = 11'(position - PREFIX);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+      cap_wen <= 1'b0;
+      cap_bank <= 1'b0;
+      cap_addr <= '0;
+    end else begin
+      cap_wen <= 1'b0;
+      if (restart) begin
+        position <= '0;
+      end else if (step) begin
+        position <= at_last ? 13'd0 : position + 13'd1;
+        if (!skip_current && position >= PREFIX) begin
+          cap_wen <= 1'b1;
+          cap_bank <= sample_index[10];
+          cap_addr <= sample_index[9:0];
+        end
+      end
+    end
+  end
+
+  deviation_meter u_deviation_meter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(step),
+    .sample_a(pair_a),
+    .sample_b(pair_b),
+    .last(at_last),
+    .skipped(skip_current),
+    .clear(restart),
+    .done(meter_done),
+    .dev_a(dev_a),
+    .dev_b(dev_b)
+  );
+
+  // boundary, window offset latch and the skipped symbol
+  assign move = $signed({1'b0, window_offset}) - $signed({1'b0, offset_latched});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+      offset_latched <= '0;
+      pending <= 1'b0;
+      pending_skipped <= 1'b0;
+      skip_current <= 1'b0;
+      position_last <= SYMBOL_LAST;
+      boundary <= 1'b0;
+      skip_boundary <= 1'b0;
+      move_d <= '0;
+    end else begin
+      boundary <= 1'b0;
+      skip_boundary <= 1'b0;
+      if (restart) begin
+        fresh <= 1'b1;
+        pending <= 1'b0;
+        skip_current <= 1'b0;
+        position_last <= SYMBOL_LAST;
+      end else begin
+        if (step) begin
+          fresh <= 1'b0;
+        end
+        if (step && at_last) begin
+          pending <= 1'b1;
+          pending_skipped <= skip_current;
+        end else if (meter_done && pending) begin
+          pending <= 1'b0;
+          boundary <= !pending_skipped;
+          skip_boundary <= pending_skipped;
+          move_d <= move;
+          offset_latched <= window_offset;
+          skip_current <= (move != 12'sd0);
+          position_last <= SYMBOL_LAST + 13'(move);
+        end
+      end
+      if (fresh) begin
+        offset_latched <= window_offset;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_lost <= 1'b0;
+    end else begin
+      timing_lost <= broken || (settle == 2'd2) || (tuner_reset_delayed && !tuner_in_reset);
+    end
+  end
+
+endmodule
