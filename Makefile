@@ -1,0 +1,86 @@
+TOP := iboc_chip
+BUILD ?= build/flow
+THREADS ?= 8
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+RC_TCL := $(PLATFORM)/setRC.tcl
+SRAMS := 1024x32 512x32 512x64 1024x16
+
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+BONDPAD_LEF := $(PLATFORM)/lef/bondpad_70x70.lef
+SRAM_LEFS := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(s)_c2_bm_bist.lef)
+
+STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_LIB_SLOW := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+# corner and filler cells have only an empty view
+IO_LIB_EMPTY := $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib
+SRAM_LIBS_SLOW := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# the core RTL and the constraints can be pointed elsewhere while they are written
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/iboc_chip.sdc
+# the constraints source the sign-off helper from here
+SDC_DIR ?= /opt/signoff
+
+export TOP THREADS TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STDCELL_LIB_SLOW IO_LIB_SLOW IO_LIB_EMPTY SRAM_LIBS_SLOW
+export RTL_FILES SDC_FILE SDC_DIR RC_TCL
+
+include tools/tools.mk
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
+GRID := $(BUILD)/pdn/$(TOP).odb
+GLOBAL := $(BUILD)/global_place/$(TOP).odb
+PLACED := $(BUILD)/place/$(TOP).odb
+
+.PHONY: synth floorplan pdn global_place place congestion picture check-floorplan ci-flow clean-flow
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+pdn: $(GRID)
+global_place: $(GLOBAL)
+place: $(PLACED)
+
+# synthesis
+$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_DIR=$(abspath $(@D)) $(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	python3 scripts/cell_stats.py $(@D)/cells.txt | tee $(@D)/stats.txt
+
+# layout stages, each from the checkpoint before it
+$(BUILD)/%/$(TOP).odb: flow/%.tcl flow/settings.tcl flow/load.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) $(LAYOUT) $< > $(@D)/$*.log 2>&1 || (tail -30 $(@D)/$*.log; exit 1)
+
+$(FLOORPLAN): $(NETLIST)
+$(GRID): $(FLOORPLAN)
+$(GLOBAL): $(GRID) flow/scan.tcl flow/checks.tcl
+$(PLACED): $(GLOBAL)
+
+# global route of the placed design, for its overflow only
+congestion: $(PLACED) flow/congestion.tcl
+	mkdir -p $(BUILD)/congestion
+	STAGE_DIR=$(abspath $(BUILD))/congestion BUILD_DIR=$(abspath $(BUILD)) $(LAYOUT) flow/congestion.tcl \
+	  > $(BUILD)/congestion/congestion.log 2>&1 || (tail -30 $(BUILD)/congestion/congestion.log; exit 1)
+	@echo "congested gcell edges: $$(cat $(BUILD)/congestion/congestion.rpt 2>/dev/null | grep -c '^violation')"
+
+picture: runs/placed.png
+runs/placed.png: $(PLACED)
+	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+check-floorplan: $(PLACED)
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def flow/settings.tcl $(BUILD)/place/scan_chains.txt \
+	  $(BUILD)/synth/stats.txt --lef $(CELL_LEF) $(IO_LEF) $(SRAM_LEFS)
+
+# the flow that every landing runs: its stages stop on an unconstrained endpoint, a constraint that
+# matches nothing, a misplaced macro or an open supply, and the floorplan check reads the placed layout
+ci-flow: $(GLOBAL)
+	python3 tests/test_check_floorplan.py
+	$(MAKE) check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,244 @@
+source flow/settings.tcl
+source flow/load.tcl
+read_verilog $::env(BUILD_DIR)/synth/$top.v
+link_design $top
+read_constraints $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDefUnits])}] }
+proc snap {value pitch} { return [expr {ceil($value / $pitch - 1e-9) * $pitch}] }
+
+# outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE" || [string match "CORE_*" [$master getType]]} {
+    set cell_area [expr {$cell_area + $area}]
+  } elseif {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  }
+}
+if {$frozen_core_side ne ""} {
+  set core_side $frozen_core_side
+} else {
+  set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+}
+set core_width [expr {round($core_side / $site_width) * $site_width}]
+set core_height [expr {round($core_side / $row_height) * $row_height}]
+set margin [expr {$ring_space + $io_cell_depth + $bond_pad_size + $seal_space}]
+set core_x [snap $margin $site_width]
+set core_y [snap $margin $row_height]
+set die_side [expr {round(max($core_x + $core_width, $core_y + $core_height) + $margin)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %d um, utilization %.4f" \
+  $cell_area $macro_area $core_width $core_height $die_side [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+# supplies of cells, macros and pads
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VDD -pin_pattern {^vdd$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VSS -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+# pad ring
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_cornerSite \
+  -offset [expr {$bond_pad_size + $seal_space}]
+
+set row_start [expr {$bond_pad_size + $seal_space + $io_cell_depth}]
+set row_length [expr {$die_side - 2 * $row_start}]
+foreach side {north east south west} row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  set pads [lsort [lmap inst [$block getInsts] {
+    if {![string match "pad_${side}_*" [$inst getName]]} continue
+    $inst getName
+  }]]
+  set count [llength $pads]
+  set pitch [expr {$row_length / $count}]
+  set index 0
+  foreach pad $pads {
+    set width [um [[[$block findInst $pad] getMaster] getWidth]]
+    set offset [expr {round($index * $pitch + ($pitch - $width) / 2.0)}]
+    # pads are numbered clockwise, so east and south count down from their first corner
+    if {$side eq "north" || $side eq "west"} {
+      set location [expr {$row_start + $offset}]
+    } else {
+      set location [expr {$row_start + $row_length - $offset - $width}]
+    }
+    place_pad -row $row -location $location $pad
+    incr index
+  }
+}
+
+# corner cells of the netlist go onto the corner sites
+foreach corner {north_west north_east south_east south_west} {
+  set name IO_CORNER_[string toupper $corner]
+  set row [lsearch -inline -exact -index 0 [lmap row [$block getRows] {list [$row getName] $row}] $name]
+  set row [lindex $row 1]
+  set inst [$block findInst corner_$corner]
+  set box [$row getBBox]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [$box xMin] [$box yMin]
+  set placed [$inst getBBox]
+  $inst setLocation [expr {2 * [$box xMin] - [$placed xMin]}] [expr {2 * [$box yMin] - [$placed yMin]}]
+  $inst setPlacementStatus FIRM
+}
+
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$io_fillers
+}
+global_connect
+connect_by_abutment
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] pad_*
+place_io_terminals */pad
+remove_io_rows
+
+# routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# macros by wrapper name
+proc macro {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [regexp "\[./\]${name}\[./\]" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro for wrapper $name"
+}
+
+# place a macro by its lower left corner in core coordinates, snapped to sites and rows
+proc put {name x y orient} {
+  global core_x core_y site_width row_height
+  set inst [macro $name]
+  set x [expr {$core_x + floor($x / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_y + floor($y / $row_height + 1e-6) * $row_height}]
+  set dbu [[ord::get_db_block] getDefUnits]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * round($x * $dbu) - [$box xMin]}] [expr {2 * round($y * $dbu) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
+proc size {name} {
+  set master [[macro $name] getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+lassign [size state_b_lo] state_width state_height
+lassign [size xf0] xf_width xf_height
+lassign [size cap_a0] cap_width cap_height
+lassign [size softbit_buf] softbit_width softbit_height
+lassign [size twiddle] twiddle_height twiddle_width
+
+# band heights from the cell area that each band holds
+set south_area 0.0
+set north_area 0.0
+set other_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set name [$inst getName]
+  set band other
+  foreach unit $south_band_units {
+    if {[string match "$unit*" $name]} { set band south }
+  }
+  foreach unit $north_band_units {
+    if {[string match "$unit*" $name]} { set band north }
+  }
+  set ${band}_area [expr {[set ${band}_area] + $area}]
+}
+set south_area [expr {$south_area + $other_area / 2}]
+set north_area [expr {$north_area + $other_area / 2}]
+
+set strips [expr {$state_height + 2 * $state_height + $strip_gap + $cap_height}]
+set bands [expr {$core_height - $strips}]
+set south_loss [expr {($softbit_width + $band_halo) * ($softbit_height - $state_height)}]
+set north_loss [expr {($twiddle_width + $band_halo) * $twiddle_height}]
+set south_share [expr {$south_area / ($south_area + $north_area)}]
+set south_height [expr {($south_share * ($core_width * $bands - $south_loss - $north_loss) + $south_loss) / $core_width}]
+set south_height [expr {max($south_height, $softbit_height - $state_height + 2 * $band_halo)}]
+set south_height [expr {min($south_height, $bands - $twiddle_height - 2 * $band_halo)}]
+set north_height [expr {$bands - $south_height}]
+puts [format "bands: south %.1f um for %.0f um2, north %.1f um for %.0f um2" \
+  $south_height $south_area $north_height $north_area]
+
+# south strip, pins up
+put state_b_lo 0 0 MX
+put state_b_up [expr {$state_width + $macro_gap}] 0 MX
+put softbit_buf [expr {$core_width - $softbit_width}] 0 MX
+
+# middle strip: state macros pins down, transform banks back to back above them pins up
+set middle [expr {$state_height + $south_height}]
+put state_a_lo 0 $middle R0
+put state_a_up [expr {$state_width + $macro_gap}] $middle R0
+set xf_bottom [expr {$middle + $state_height + $strip_gap}]
+foreach bank {xf0 xf1 xf2 xf3} index {0 1 2 3} {
+  put $bank [expr {$index * ($xf_width + $macro_gap)}] $xf_bottom MX
+}
+set channel [expr {$core_width - 4 * $xf_width - 3 * $macro_gap}]
+if {$channel < $east_channel_min} {
+  error [format "east channel of the middle strip is %.1f um, below %.1f" $channel $east_channel_min]
+}
+
+# north strip, pins down, with the gap for the serial control wires in the middle
+set north [expr {$core_height - $cap_height}]
+put cap_a0 0 $north R0
+put cap_a1 [expr {$cap_width + $macro_gap}] $north R0
+put cap_b0 [expr {$core_width - 2 * $cap_width - $macro_gap}] $north R0
+put cap_b1 [expr {$core_width - $cap_width}] $north R0
+
+# twiddle table turned so that its pins face east, centred at the west end of band N
+set band_north_bottom [expr {$xf_bottom + $xf_height}]
+put twiddle 0 [expr {$band_north_bottom + ($north - $band_north_bottom - $twiddle_height) / 2}] R90
+
+# rows outside the strips and their halos
+cut_rows -halo_width_x $band_halo -halo_width_y $band_halo
+
+# the wires between the bands turn at the east end of the middle strip: the pocket under the last
+# transform bank stays empty, and the channel itself is filled only in part
+set state_box [[macro state_a_up] getBBox]
+set xf_box [[macro xf3] getBBox]
+set halo [expr {round($band_halo * $dbu)}]
+odb::dbBlockage_create $block [$state_box xMax] [$state_box yMin] [$xf_box xMax] [$xf_box yMin]
+set channel_blockage [odb::dbBlockage_create $block [$xf_box xMax] [expr {[$state_box yMin] - $halo}] \
+  [[$block getCoreArea] xMax] [expr {[$xf_box yMax] + $halo}]]
+$channel_blockage setMaxDensity $channel_density
+
+# every macro inside the core, on the site grid and clear of the others
+set core [$block getCoreArea]
+set blocks [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set inst
+}]
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % round($site_width * $dbu) != 0} {
+    error "macro [$inst getName] is off the site grid"
+  }
+  foreach other $blocks {
+    if {$other eq $inst} continue
+    set far [$other getBBox]
+    if {[$box xMin] < [$far xMax] && [$far xMin] < [$box xMax] && [$box yMin] < [$far yMax] && [$far yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+write_db $::env(STAGE_DIR)/$top.odb
+write_def $::env(STAGE_DIR)/$top.def

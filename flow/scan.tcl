@@ -1,0 +1,164 @@
+# scan flip-flops and chains are made by database edits, since the layout tool inserts no scan
+
+proc pad_net {pattern pin} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+      $iterm connect $net
+    }
+    return $net
+  }
+  error "no pad $pattern"
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# replace each plain flip-flop by its scan twin under the same name, scan enable from its pad
+proc scan_swap {pairs enable_pad} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [pad_net $enable_pad p2c]
+  set flops [lmap inst [$block getInsts] {
+    if {![dict exists $pairs [[$inst getMaster] getName]]} continue
+    set inst
+  }]
+  foreach inst $flops {
+    set name [$inst getName]
+    set master [$db findMaster [dict get $pairs [[$inst getMaster] getName]]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $pins {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SCE] connect $enable
+  }
+  puts "scan: [llength $flops] flip-flops swapped"
+}
+
+# order by horizontal stripes, alternating direction, so that neighbours in a chain lie close
+proc snake {flops stripe} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $stripe)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# stitch the placed scan flip-flops into balanced chains between the scan pads
+proc scan_stitch {chains latch_master tie_master first_stage report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDefUnits]
+
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    dict lappend domains [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+
+  # the largest tree fills the chains in snake order; each other tree opens a chain of its own, so that
+  # every lockup latch sits on a crossing into the core clock, which the constraints already bound
+  set order [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} \
+    [lmap {clock flops} $domains {list $clock $flops}]]
+  set main [snake [lindex $order 0 1] [expr {round(60 * $dbu)}]]
+  set prefixes [lrepeat $chains {}]
+  set index 0
+  foreach item [lrange $order 1 end] {
+    set chain [expr {$index % $chains}]
+    lset prefixes $chain [concat [lindex $prefixes $chain] [snake [lindex $item 1] [expr {round(60 * $dbu)}]]]
+    incr index
+  }
+  set total [expr {[llength $main] + [llength [concat {*}$prefixes]]}]
+  set start 0
+  set file [open $report w]
+  set latches 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+    set prefix [lindex $prefixes $chain]
+    set take [expr {$length - [llength $prefix]}]
+    set members [concat $prefix [lrange $main $start [expr {$start + $take - 1}]]]
+    incr start $take
+
+    # a chain may not end on the first stage of a synchronizer
+    set last [lindex $members end]
+    set index [expr {[llength $members] - 1}]
+    while {[string match $first_stage [[lindex $members $index] getName]]} {
+      incr index -1
+    }
+    if {$index != [llength $members] - 1} {
+      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
+
+    set previous [pad_net "pad_*_scan_in_$chain" p2c]
+    set previous_clock ""
+    set count 0
+    foreach inst $members {
+      set clock [[$inst findITerm CLK] getNet]
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
+        set latch [odb::dbInst_create $block [$db findMaster $latch_master] "scan_lockup_${chain}_$latches"]
+        set tie [odb::dbInst_create $block [$db findMaster $tie_master] "scan_lockup_${chain}_${latches}_tie"]
+        set high [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_high"]
+        set out [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+        [$tie findITerm L_HI] connect $high
+        [$latch findITerm RESET_B] connect $high
+        [$latch findITerm D] connect $previous
+        [$latch findITerm GATE_N] connect $previous_clock
+        [$latch findITerm Q] connect $out
+        lassign [$inst getLocation] x y
+        foreach cell [list $latch $tie] {
+          $cell setLocation $x $y
+          $cell setPlacementStatus PLACED
+        }
+        puts $file "chain $chain lockup [$latch getName]"
+        set previous $out
+        incr latches
+      }
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $inst Q]
+      set previous_clock $clock
+      puts $file "chain $chain flop [$inst getName]"
+      incr count
+    }
+
+    # the scan output pad leaves its tie cell for the last flip-flop
+    set pad_in [lindex [lmap inst [$block getInsts] {
+      if {![string match "pad_*_scan_out_$chain" [$inst getName]]} continue
+      $inst findITerm c2p
+    }] 0]
+    set tied [$pad_in getNet]
+    $pad_in disconnect
+    $pad_in connect $previous
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+      set driver [[lindex [$tied getITerms] 0] getInst]
+      if {[string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tied
+      }
+    }
+    puts $file "chain $chain length $count"
+    puts "scan: chain $chain has $count flip-flops"
+  }
+  close $file
+  puts "scan: $latches lockup latches"
+}
