@@ -115,8 +115,16 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$core_reference -max $tester_delay $test_inputs
 set_input_delay {*}$core_reference -min 0.0 $test_inputs
-set_output_delay {*}$core_reference -max $tester_delay [get_ports {scan_out[*] bist_done bist_fail}]
-set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
+set test_outputs [get_ports {scan_out[*] bist_done bist_fail}]
+if {$mode eq "shift"} {
+    set_output_delay {*}$core_reference -max $tester_delay $test_outputs
+    set_output_delay {*}$core_reference -min 0.0 $test_outputs
+} else {
+    # outside shift the scan outputs carry no data and the bist results are static once a run ends,
+    # so these pins are only held to arrive within one period
+    set_output_delay {*}$core_reference -max 0.0 $test_outputs
+    set_output_delay {*}$core_reference -min 0.0 $test_outputs
+}
 
 # clock domain crossings
 if {$mode ne "shift"} {

@@ -13,12 +13,38 @@ module tuner_rx (
   output logic toggle_b
 );
 
+  logic pin_a_ws;
+  logic pin_a_i;
+  logic pin_a_q;
+  logic pin_b_ws;
+  logic pin_b_i;
+  logic pin_b_q;
   logic [14:0] shift_a_i;
   logic [14:0] shift_a_q;
   logic [3:0] count_a;
   logic [14:0] shift_b_i;
   logic [14:0] shift_b_q;
   logic [3:0] count_b;
+
+  // input registers at the pads
+  // the tuner data arrives late in the bit period, so each line goes straight into a flip-flop
+  always_ff @(posedge tuner_bclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_a_ws <= 1'b0;
+      pin_a_i <= 1'b0;
+      pin_a_q <= 1'b0;
+      pin_b_ws <= 1'b0;
+      pin_b_i <= 1'b0;
+      pin_b_q <= 1'b0;
+    end else begin
+      pin_a_ws <= a_ws;
+      pin_a_i <= a_i;
+      pin_a_q <= a_q;
+      pin_b_ws <= b_ws;
+      pin_b_i <= b_i;
+      pin_b_q <= b_q;
+    end
+  end
 
   // branch A: count 0 is idle, 1 to 15 are bits received
   always_ff @(posedge tuner_bclk or negedge rst_n) begin
@@ -29,12 +55,12 @@ module tuner_rx (
       word_a <= '0;
       toggle_a <= 1'b0;
     end else begin
-      shift_a_i <= {shift_a_i[13:0], a_i};
-      shift_a_q <= {shift_a_q[13:0], a_q};
-      if (a_ws) begin
+      shift_a_i <= {shift_a_i[13:0], pin_a_i};
+      shift_a_q <= {shift_a_q[13:0], pin_a_q};
+      if (pin_a_ws) begin
         count_a <= 4'd1;
       end else if (count_a == 4'd15) begin
-        word_a <= {shift_a_i, a_i, shift_a_q, a_q};
+        word_a <= {shift_a_i, pin_a_i, shift_a_q, pin_a_q};
         toggle_a <= ~toggle_a;
         count_a <= 4'd0;
       end else if (count_a != 4'd0) begin
@@ -52,12 +78,12 @@ module tuner_rx (
       word_b <= '0;
       toggle_b <= 1'b0;
     end else begin
-      shift_b_i <= {shift_b_i[13:0], b_i};
-      shift_b_q <= {shift_b_q[13:0], b_q};
-      if (b_ws) begin
+      shift_b_i <= {shift_b_i[13:0], pin_b_i};
+      shift_b_q <= {shift_b_q[13:0], pin_b_q};
+      if (pin_b_ws) begin
         count_b <= 4'd1;
       end else if (count_b == 4'd15) begin
-        word_b <= {shift_b_i, b_i, shift_b_q, b_q};
+        word_b <= {shift_b_i, pin_b_i, shift_b_q, pin_b_q};
         toggle_b <= ~toggle_b;
         count_b <= 4'd0;
       end else if (count_b != 4'd0) begin

@@ -56,10 +56,9 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "bist_done", "bist_fail"]
+name = ["scan_in*"]
 modes = ["func", "mbist"]
 input_pct = [0, 40]
-output_pct = [0, 40]
 
 # board load on the output pads
 [[timing.macro_pin]]

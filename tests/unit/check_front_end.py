@@ -44,7 +44,8 @@ def main():
         cut = {ev[3] for ev in events if ev[0] == "C" and ev[1] == branch}
         expected = []
         for start, value in sent:
-            edges = [start + BCLK_PS // 2 + k * BCLK_PS for k in range(16)]
+            # sixteen bit edges and one more for the input register at the pads
+            edges = [start + BCLK_PS // 2 + k * BCLK_PS for k in range(17)]
             if value in cut or any(in_window("tuner", t) for t in edges) or edges[-1] >= end_time:
                 continue
             expected.append((edges[-1], value))
