@@ -66,7 +66,7 @@ Samples, bins and channel estimates are complex values with a 16-bit two's compl
 
 The following operators are used below. ``x >>> n`` is an arithmetic right shift (rounding towards minus infinity). ``sat16(x)`` limits x to -32,768 to 32,767, ``satu16(x)`` limits x to 0 to 65,535, and ``satm(x)`` limits x to the signed range of ``METRIC_WIDTH`` bits. Products are exact. ``bitrev11(k)`` reverses the 11 bits of k.
 
-The metric path (soft bits and the branch sum) is ``METRIC_WIDTH`` bits wide, planned at 14 and accepted from 12 to 16. It is a parameter of ``iboc_core``.
+The metric path (soft bits and the branch sum) is ``METRIC_WIDTH`` bits wide, accepted from 12 to 16. It is a parameter of ``iboc_chip`` and ``iboc_core`` and is set to 12, the width that brings the cell count nearest the planned size (see Size).
 
 Front end
 ---------
@@ -427,6 +427,33 @@ Modes
    * - mbist
      - as func with bist_en 1
      - all four
+
+Size
+----
+
+The plan put the chip at about 31,000 cells with the metric path at 14 bits, and expected the width to move the count most. Synthesis of the full RTL gave the counts below (standard cells, pads and macros excluded). The width moves the count by less than 1%, because the metric path ends in the soft-bit buffer and the branch sum. Most of the logic is in the post-processing pipeline (about 18,000 cells, eight multiplier pairs shared between even and odd cycles) and the transform engine (about 7,900 cells). The width is therefore set to 12, and the planned size is corrected to the figure below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - METRIC_WIDTH
+     - Cells
+     - Cells without buffers and ties
+     - Area (um2)
+   * - 12
+     - 35,390
+     - 34,202
+     - 464,943
+   * - 14
+     - 35,644
+     - 34,265
+     - 468,223
+   * - 16
+     - 35,607
+     - 34,233
+     - 466,941
+
+The corrected planned size is 35,400 cells at synthesis. Scan, the clock trees, repair buffers, decap and spare cells come on top in the layout.
 
 Test
 ----

@@ -15,7 +15,7 @@ MODE_PARTITIONS = {0: 10, 1: 11, 2: 12, 3: 14}
 LOWER, UPPER = 0, 1
 HR, HI, VAR, SPILL = 0, 1, 2, 3
 INTERPOLATION = [(j * 65536 * 2 + 19) // 38 for j in range(PARTITION)]
-DEFAULT_METRIC_WIDTH = 14
+DEFAULT_METRIC_WIDTH = 12
 
 
 @dataclass(frozen=True)

@@ -1,4 +1,6 @@
-module iboc_chip (
+module iboc_chip #(
+  parameter int METRIC_WIDTH = 12
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic tuner_bclk,
@@ -51,7 +53,7 @@ module iboc_chip (
   logic sb_sym_start_core;
   logic [5:0] scan_out_core;
 
-  iboc_core #(.METRIC_WIDTH(14)) u_core (
+  iboc_core #(.METRIC_WIDTH(METRIC_WIDTH)) u_core (
     .clk(clk_core),
     .rst_n(rst_n_core),
     .tuner_bclk(tuner_bclk_core),

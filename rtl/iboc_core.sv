@@ -1,5 +1,5 @@
 module iboc_core #(
-  parameter int METRIC_WIDTH = 14
+  parameter int METRIC_WIDTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
