@@ -2,7 +2,6 @@ module front_end (
   input  logic clk,
   input  logic rst_n,
   input  logic tuner_in_reset,
-  input  logic stopped,
   input  logic [31:0] word_a,
   input  logic [31:0] word_b,
   input  logic toggle_a,
@@ -179,7 +178,7 @@ module front_end (
 
   // position within the symbol
   assign restart = ignore || broken;
-  assign step = pair_valid && !stopped && !restart;
+  assign step = pair_valid && !restart;
   assign at_last = (position == position_last);
   assign sample_index = 11'(position - PREFIX);
 

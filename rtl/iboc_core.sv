@@ -229,7 +229,6 @@ module iboc_core #(
     .clk(clk),
     .rst_n(datapath_rst_n),
     .tuner_in_reset(tuner_reset),
-    .stopped(initializing || mbist_hold),
     .word_a(word_a),
     .word_b(word_b),
     .toggle_a(toggle_a),

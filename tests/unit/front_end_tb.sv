@@ -61,7 +61,6 @@ module front_end_tb;
     .clk(clk),
     .rst_n(core_rst_n),
     .tuner_in_reset(tuner_in_reset),
-    .stopped(1'b0),
     .word_a(word_a),
     .word_b(word_b),
     .toggle_a(toggle_a),
