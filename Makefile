@@ -7,7 +7,8 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 RC_TCL := $(PLATFORM)/setRC.tcl
 SRAMS := 1024x32 512x32 512x64 1024x16
 
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the flow platform's technology LEF, whose via rule names sign-off reads back from the DEF
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
 BONDPAD_LEF := $(PLATFORM)/lef/bondpad_70x70.lef
@@ -84,3 +85,9 @@ ci-flow: $(GLOBAL)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include flow/backend.mk
+
+include flow/checks.mk
+
+include tools/equivalence.mk

@@ -64,15 +64,15 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set tester_delay [expr {0.4 * $core_period}]
 
-# tuner ports, launched by the tuner after the falling edge of tuner_bclk and sampled on the rising edge
+# tuner ports, valid at most 45% of the bit period after the rising edge of tuner_bclk and sampled on the next one
 set tuner_inputs [get_ports {tuner_a_ws tuner_a_i tuner_a_q tuner_b_ws tuner_b_i tuner_b_q}]
 if {$mode eq "shift"} {
     set_input_delay {*}$core_reference -max $tester_delay $tuner_inputs
     set_input_delay {*}$core_reference -min 0.0 $tuner_inputs
 } else {
     set tuner_reference [at_mean_arrival tuner_bclk]
-    set_input_delay {*}$tuner_reference -clock_fall -max [expr {0.45 * $tuner_period}] $tuner_inputs
-    set_input_delay {*}$tuner_reference -clock_fall -min 0.0 $tuner_inputs
+    set_input_delay {*}$tuner_reference -max [expr {0.45 * $tuner_period}] $tuner_inputs
+    set_input_delay {*}$tuner_reference -min 0.0 $tuner_inputs
 }
 
 # spi ports in mode 0, where the host shifts mosi out after the falling edge and samples miso on the rising edge
@@ -158,3 +158,12 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports bist_en]
 # the synchronizer takes either value, so hold has no meaning
 set_false_path -hold -from [get_ports bist_en]
+
+# scan data inputs
+# the synthesized netlist has no scan flip-flops yet, so this stands only once they are in
+set scan_data [get_pins -quiet -hierarchical */SCD]
+if {$mode ne "shift" && [llength $scan_data] > 0} {
+    # scan_en is held low outside shift, so no flip-flop selects its scan data input and nothing
+    # launched into it is captured; chain hops across clock domains would otherwise count as crossings
+    set_false_path -to $scan_data
+}

@@ -7,8 +7,9 @@ set unconstrained [sta::redirect_string_end]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    if {[get_property $source object_type] eq "port"} {
-      lappend clock_ports [get_full_name $source]
+    set name [get_full_name $source]
+    if {[llength [get_ports -quiet $name]] > 0} {
+      lappend clock_ports $name
     }
   }
 }

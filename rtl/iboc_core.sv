@@ -75,7 +75,13 @@ module iboc_core #(
     .rst_out_n(chip_rst_n)
   );
 
-  assign tuner_async_n = rst_n & ~tuner_reset;
+  // the tuner reset bit is a scanned register, so in test mode only the pin reaches the synchronizer
+  reset_mux u_tuner_request_mux (
+    .rst_func_n(rst_n & ~tuner_reset),
+    .rst_test_n(rst_n),
+    .select_test(test_mode),
+    .rst_out_n(tuner_async_n)
+  );
 
   reset_sync u_tuner_reset_sync (
     .clk(tuner_clk),

@@ -22,18 +22,18 @@ name = "mbist"
 sdc = ["constraints/iboc_chip.sdc"]
 vars = { TIMING_MODE = "mbist" }
 
-# pad cells, whose Liberty names carry the I/O supply as well
+# pad cells, whose Liberty names carry the I/O supply as well; corners and fillers have only the empty view
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
 
 # memories
 [[macro]]
@@ -59,6 +59,11 @@ output_pct = [0, 40]
 name = ["scan_in*"]
 modes = ["func", "mbist"]
 input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_out*", "bist_done", "bist_fail"]
+modes = ["func", "mbist"]
+output_ns = [0, 0]
 
 # board load on the output pads
 [[timing.macro_pin]]
