@@ -86,6 +86,16 @@ ci-flow: $(GLOBAL)
 clean-flow:
 	rm -rf $(BUILD)
 
+# early sign-off on the placed layout of the same flow; its best verdict is a partial one
+EARLY_DIR := build/early
+EARLY_CONFIG ?= signoff/$(TOP).toml
+EARLY_CORES ?= 4
+
+.PHONY: early
+
+early: $(GLOBAL)
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/global_place/$(TOP).def --out $(EARLY_DIR)/$(TOP) -j $(EARLY_CORES)
+
 include flow/backend.mk
 
 include flow/checks.mk

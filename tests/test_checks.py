@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Each layout check must fail on its faulty input, for the fault it was given."""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = "tests/checks"
+SELFTEST = ["CHECK_STAGE=selftest"]
+
+RUNS = [
+    ("scan shift", ["scan-shift", f"CHECK_NETLIST={CASES}/scan_broken.v", f"CHECK_CHAINS={CASES}/scan_broken_chains.txt"],
+     ["chain 4 delivered", "scan shift: FAIL"]),
+    ("four-state", ["fourstate", f"FOURSTATE_NETLIST={CASES}/x_output.v"],
+     ["FOURSTATE sb_valid is x", "four-state: FAIL"]),
+    ("flat timing", ["flat-timing", f"CHECK_DEF={CASES}/bad_timing.v"],
+     ["func slow_1p08V_125C setup WNS", "flat timing: FAIL"]),
+    ("port skew", ["port-skew", f"CHECK_DEF={CASES}/bad_timing.v"],
+     ["from the mean, over 0.192 ns", "port skew: FAIL"]),
+    ("utilization", ["utilization", f"UTILIZATION_DEF={CASES}/overfull.def"],
+     ["utilization 0.6564 is outside", "utilization: FAIL"]),
+]
+
+
+def main():
+    subprocess.run([sys.executable, os.path.join(ROOT, CASES, "make_bad_inputs.py")], check=True)
+    failures = 0
+    for name, arguments, expected in RUNS:
+        run = subprocess.run(["make", "-s", "-C", ROOT, *arguments, *SELFTEST], capture_output=True, text=True)
+        output = run.stdout + run.stderr
+        missing = [text for text in expected if text not in output]
+        if run.returncode == 0 or missing:
+            failures += 1
+            print(output[-3000:])
+            print(f"{name}: the faulty input was not caught (status {run.returncode}, missing {missing})")
+        else:
+            print(f"{name}: fails on its faulty input, as it must")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
