@@ -86,6 +86,28 @@ ci-flow: $(GLOBAL)
 clean-flow:
 	rm -rf $(BUILD)
 
+# what every landing runs: the model and the own checks' tests, the cases against a fresh generation,
+# sign-off's lock, design, bench and mutant checks, the flow through global placement with the
+# floorplan check, equivalence of its netlist with the RTL, and early sign-off on its layout
+SIGNOFF_CI_DIR := build/signoff_ci
+
+.PHONY: ci cases check-cases test signoff-ci
+
+cases:
+	python3 -m model.make_cases
+
+check-cases:
+	python3 -m model.make_cases --check
+
+test:
+	python3 -m pytest -q tests
+	python3 tests/test_checks.py
+
+signoff-ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR) -j $(THREADS)
+
+ci: test check-cases signoff-ci ci-flow equivalence early
+
 # early sign-off on the placed layout of the same flow; its best verdict is a partial one
 EARLY_DIR := build/early
 EARLY_CONFIG ?= signoff/$(TOP).toml

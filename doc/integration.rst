@@ -36,4 +36,4 @@ Raising bist_en stops reception and runs a March C- test over all 14 macros in a
 Scan
 ----
 
-With test_mode high, all flip-flops are clocked by clk, and six chains of equal length shift from scan_in to scan_out at up to 20 MHz while scan_en is high.
+With test_mode high, all flip-flops are clocked by clk, and six chains shift from scan_in to scan_out at up to 20 MHz while scan_en is high. The chains differ in length by one flip-flop at most. In test mode every internal reset is taken from rst_n, which the tester holds high while shifting. spi_cs_n must be held low during scan, because it resets the SPI frame flip-flops asynchronously.

@@ -458,4 +458,4 @@ The corrected planned size is 35,400 cells at synthesis. Scan, the clock trees, 
 Test
 ----
 
-Six scan chains of equal length are stitched by location, with their pins on the south edge and lockup latches where a chain passes between clock trees. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
+Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between clock trees. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk and tuner_bclk synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.

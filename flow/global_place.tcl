@@ -20,7 +20,7 @@ remove_buffers
 global_placement -density $place_density -routability_driven -timing_driven
 
 # chains by location, then the latches and ties they added get supplies
-scan_stitch $scan_chains $lockup_latch $tie_high $sync_first_stage $::env(STAGE_DIR)/scan_chains.txt
+scan_stitch $scan_chains $lockup_latch $tie_high $sync_first_stage $scan_chain_end $::env(STAGE_DIR)/scan_chains.txt
 global_connect
 
 source flow/checks.tcl

@@ -53,6 +53,31 @@ proc scan_swap {pairs enable_pad} {
   puts "scan: [llength $flops] flip-flops swapped"
 }
 
+# a reset pin driven by logic, not by a tie cell; repair may have put buffers and inverters after the tie
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "sg13g2_tie*" $master]} {
+      return 0
+    }
+    if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_inv_*" $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # order by horizontal stripes, alternating direction, so that neighbours in a chain lie close
 proc snake {flops stripe} {
   set keyed {}
@@ -66,7 +91,7 @@ proc snake {flops stripe} {
 }
 
 # stitch the placed scan flip-flops into balanced chains between the scan pads
-proc scan_stitch {chains latch_master tie_master first_stage report} {
+proc scan_stitch {chains latch_master tie_master first_stage end_pattern report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDefUnits]
@@ -82,6 +107,26 @@ proc scan_stitch {chains latch_master tie_master first_stage report} {
   set order [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} \
     [lmap {clock flops} $domains {list $clock $flops}]]
   set main [snake [lindex $order 0 1] [expr {round(60 * $dbu)}]]
+
+  # each chain ends on a register-file flip-flop: it has a live reset and never takes memory data, so the
+  # scan outputs are known after reset in functional mode; the southernmost are nearest the scan pads
+  set candidates {}
+  foreach inst $main {
+    if {[string match $end_pattern [$inst getName]] && [has_reset $inst]} {
+      lappend candidates [list [lindex [$inst getLocation] 1] $inst]
+    }
+  }
+  set ends [lmap item [lrange [lsort -integer -index 0 $candidates] 0 [expr {$chains - 1}]] {lindex $item 1}]
+  if {[llength $ends] < $chains} {
+    error "scan: only [llength $ends] flip-flops match $end_pattern to end the chains"
+  }
+  set rest {}
+  foreach inst $main {
+    if {$inst ni $ends} {
+      lappend rest $inst
+    }
+  }
+  set main $rest
   set prefixes [lrepeat $chains {}]
   set index 0
   foreach item [lrange $order 1 end] {
@@ -89,21 +134,21 @@ proc scan_stitch {chains latch_master tie_master first_stage report} {
     lset prefixes $chain [concat [lindex $prefixes $chain] [snake [lindex $item 1] [expr {round(60 * $dbu)}]]]
     incr index
   }
-  set total [expr {[llength $main] + [llength [concat {*}$prefixes]]}]
+  set total [expr {[llength $main] + [llength [concat {*}$prefixes]] + $chains}]
   set start 0
   set file [open $report w]
   set latches 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
     set prefix [lindex $prefixes $chain]
-    set take [expr {$length - [llength $prefix]}]
-    set members [concat $prefix [lrange $main $start [expr {$start + $take - 1}]]]
+    set take [expr {$length - [llength $prefix] - 1}]
+    set members [concat $prefix [lrange $main $start [expr {$start + $take - 1}]] [list [lindex $ends $chain]]]
     incr start $take
 
-    # a chain may not end on the first stage of a synchronizer
-    set last [lindex $members end]
+    # a chain ends on a flip-flop with a live reset, so that its scan output is known after reset,
+    # and never on the first stage of a synchronizer
     set index [expr {[llength $members] - 1}]
-    while {[string match $first_stage [[lindex $members $index] getName]]} {
+    while {[string match $first_stage [[lindex $members $index] getName]] || ![has_reset [lindex $members $index]]} {
       incr index -1
     }
     if {$index != [llength $members] - 1} {

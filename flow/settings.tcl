@@ -41,6 +41,7 @@ set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_
 set lockup_latch sg13g2_dllrq_1
 set tie_high sg13g2_tiehi
 set sync_first_stage {*.stage1$*}
+set scan_chain_end {u_core.u_regs.*}
 
 # placed timing
 set ocv_derate 0.05

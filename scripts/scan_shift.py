@@ -41,8 +41,9 @@ def main():
     for chain in range(CHAINS):
         if flops.get(chain, 0) != lengths[chain]:
             faults.append(f"chain {chain} lists {flops.get(chain, 0)} flip-flops for a length of {lengths[chain]}")
-    if len(set(lengths.values())) != 1:
-        faults.append("chain lengths differ: " + ", ".join(str(lengths[c]) for c in range(CHAINS)))
+    # the flip-flop count need not divide by six, so the chains may differ by one
+    if max(lengths.values()) - min(lengths.values()) > 1:
+        faults.append("chain lengths differ by more than one: " + ", ".join(str(lengths[c]) for c in range(CHAINS)))
 
     # two-state build; every register starts at a random value
     os.makedirs(args.work, exist_ok=True)

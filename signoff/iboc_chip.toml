@@ -140,3 +140,5 @@ reason = "scan flops and chains are inserted after placement, and scan_en is low
 [power]
 mode = "mbist"
 workload = "test=mbist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"

@@ -165,6 +165,7 @@ module iboc_tb;
   bit bist_ran = 1'b0;
   bit bist_running = 1'b0;
   realtime bist_start = 0.0;
+  realtime bist_end = 0.0;
   realtime last_init = 0.0;
   realtime last_chip_reset = 0.0;
   int init_events = 0;
@@ -277,6 +278,7 @@ module iboc_tb;
       if (!bist_running) begin
         fail("bist_done rose with no BIST run");
       end else begin
+        bist_end = $realtime;
         note($sformatf("BIST done after %0d clk cycles, bist_fail %b", int'(($realtime - bist_start) / clk_period),
                        bist_fail));
         if (bist_fail !== 1'b0) begin
@@ -729,6 +731,11 @@ module iboc_tb;
   endtask
 
   task automatic end_run();
+    // the memory test's window, over which the heavier load is measured for power
+    if (bist_end > bist_start) begin
+      $display("FIGURE bist_start_ns %0d", longint'(bist_start));
+      $display("FIGURE bist_end_ns %0d", longint'(bist_end));
+    end
     note($sformatf("%0d symbols matched (%0d of them zero), %0d cut, %0d missing, %0d failed; %0d SPI frames; %0d errors",
                    u_monitor.matched, u_monitor.zero_seen, u_monitor.cut, u_monitor.missing, u_monitor.failed_symbols, u_spi.frames,
                    error_count));
