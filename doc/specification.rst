@@ -378,6 +378,102 @@ Owners by schedule step:
      - post-processing
      - one user
 
+Timing budgets
+--------------
+
+At the slow corner a 1,024-word read takes 7.25 to 7.5 ns and a 512-word read 6.4 to 6.6 ns. With the 3% setup uncertainty (0.288 ns) and the 5% derate, a read that goes straight into the wrapper's register leaves 1.0 to 1.3 ns of the 9.598 ns period, so the wrappers put no logic in that cycle. Every other stage is planned for about 7.5 ns of logic, which holds one 17 x 16 multiply and an adder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget from the specification
+     - What remains inside the chip
+   * - Tuner inputs
+     - valid 45% (37.78 ns) after the rising edge of tuner_bclk
+     - 46.18 ns, less 2.52 ns of uncertainty, for the pad, the wire and the input register at the pad
+   * - SPI inputs
+     - valid 40% (20 ns) after the falling edge of spi_sclk, sampled at the rising edge
+     - 5 ns, less 1.5 ns of uncertainty, for the pad and the first register
+   * - spi_miso
+     - 40% output delay, launched at a rising edge and sampled at the next
+     - 30 ns, less 1.5 ns
+   * - Soft-bit port
+     - 40% (15.36 ns) output delay against sb_clk, launched where sb_clk falls, two clk periods before the rising edge that samples it
+     - 3.84 ns, less 1.15 ns, plus the delay of sb_clk itself from its divider through its pad, which the data shares
+   * - Crossings and asynchronous inputs
+     - at most one core period
+     - 9.598 ns from launch to the first synchronizer stage or the held-data register
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist at RTL freeze. At METRIC_WIDTH 12 the standard cells take 465,882 um2 and the macros 1,639,414 um2, so a utilization of 56% needs 3.759 mm2 of core. On the row grid (3.78 um) and the site grid (0.48 um) the core is 1,938.72 x 1,939.14 um. Each side adds 100 um for the core ring and the pad-to-core wires, 180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring, so the die is 2,783 um square. Decap, spare cells, fill and every buffer of the layout fit inside this outline.
+
+The 14 macros lie in three horizontal strips, with their pins, which are all on the bottom edge on Metal2, facing the logic. The strips block Metal1 to Metal4, so signals cross them only in their gaps or on Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From south to north
+     - Contents
+     - Height (um)
+   * - South strip, pins up
+     - state_b_lo and state_b_up from the west edge, softbit_buf at the east edge
+     - 191.34 (336.46 at softbit_buf)
+   * - Band S
+     - channel estimator, host tracker, weighting, soft-bit port at the east end
+     - 460.5
+   * - Middle strip
+     - state_a_lo and state_a_up with pins down into band S, xf0 to xf3 above them with pins up into band N, and a channel at the east end that joins the bands
+     - 386.46
+   * - Band N
+     - front end and the twiddle macro (turned so that its pins face east) at the west end, transform engine in the middle, SPI registers and sequencer under the north gap
+     - 564.4
+   * - North strip, pins down
+     - cap_a0, cap_a1, cap_b0, cap_b1, with a gap in the middle for the SPI wires
+     - 336.46
+
+The strips take 914.26 um of the core's height. The remaining 1,024.88 um is split between the bands in proportion to the cell area that each holds (214,086 um2 south, 251,796 um2 north), after the area that softbit_buf and the twiddle macro take from them. Every strip edge facing a band has a halo of 20 um, and the turned twiddle macro, 416.64 um tall, fits its band with the same halo. The east channel of the middle strip is 257.04 um wide and has a placement density limit of 50%, so that the wires between the bands have room to turn. Scan pins come in through the gap between state_b_up and softbit_buf.
+
+Pads
+----
+
+The pad ring has 69 pads: 49 signal pads, six core VDD, six core VSS, four IOVDD and four IOVSS, and four corner cells. Inputs are sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, whose delay tables reach the 5 pF board load. Supply pads that would abut are separated by an I/O filler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Signals
+     - Supplies
+   * - West
+     - 13
+     - clk, rst_n, tuner_bclk, tuner_a_ws, tuner_a_i, tuner_a_q, tuner_b_ws, tuner_b_i, tuner_b_q
+     - 2 VDD, 2 VSS
+   * - North
+     - 15
+     - spi_sclk, spi_cs_n, spi_mosi, spi_miso, test_mode, scan_en, bist_en, bist_done, bist_fail
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+   * - East
+     - 25
+     - sb_clk, sb_data[15:0], sb_valid, sb_sym_start
+     - VDD, VSS, 2 IOVDD, 2 IOVSS
+   * - South
+     - 16
+     - scan_in[5:0], scan_out[5:0]
+     - VDD, VSS, IOVDD, IOVSS
+
+The pad list in bonding order, with each pad's position, is generated from the placed pad ring by ``scripts/pad_list.py`` into ``doc/pad_list.csv``.
+
+Power
+-----
+
+The core grid has Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wide at a pitch of 75.6 um, and a core ring on TopMetal1 and TopMetal2, 20 um wide, joined to the core supply pads. Over each macro, Metal5 stripes 2 um wide at a pitch of 20.16 um cross the macro's Metal4 VDD!, VDDARRAY! and VSS! pins and join the TopMetal1 straps. The grid is fed only from the six VDD and six VSS pads.
+
+The static drop limit is 2% of the supply per rail at 1.25 times the heavier of two loads: full-load receive (both branches, widest mode) and the memory BIST, which runs all 14 macros at once. Static drop is linear in current, so at a workload's own power the limit is 1.6%. The BIST draws about 77 mW in the macros alone against about 23 mW for receive, so the BIST run is sign-off's power workload, measured over the BIST window of the ``mbist`` testbench run. The project's own IR script evaluates both loads at 1.25 times against 2%, the receive load over the processing interval of one symbol. Decap of at least 4% of the standard-cell area is inserted before detailed routing, and spare cells (at least 1% of instances, gates and scan flip-flops with tied inputs) lie on a grid no coarser than 280 um, so that no core cell is more than 200 um from one.
+
 Clocks and resets
 -----------------
 
