@@ -74,6 +74,7 @@
    "+test=erasure",
    "+test=mbist",
    "+test=sign",
+   "+test=window_short",
    "+test=pairing"
   ]
  },

@@ -10,8 +10,8 @@ import numpy as np
 from .fixed import to_hex
 from .generator import SYMBOL_PAIRS, Channel, Generator, Host
 from .postproc import DEFAULT_METRIC_WIDTH
-from .receiver import (BIST_END, BIST_START, CHIP_RELEASE, CHIP_RESET, CORE_RELEASE, CORE_RESET, END, MARKER,
-                       TUNER_RELEASE, TUNER_RESET, WRITE, Receiver)
+from .receiver import (BIST_END, BIST_START, CHIP_RELEASE, CHIP_RESET, CORE_RELEASE, CORE_RESET, END, FLAG_ZERO,
+                       MARKER, TUNER_RELEASE, TUNER_RESET, WRITE, Receiver)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 TAIL_PAIRS = 280
@@ -52,9 +52,9 @@ def cases():
         Case("reset_chip", 2, Generator(seed=104, host=moderate, channels=two_branches()),
              [write(10, SOFT_GAIN, 6), write(20, BLOCK_PHASE, 5),
               (3860, CHIP_RESET, 0, 0), (4320, CHIP_RELEASE, 0, 0), write(4321, SPILL_GAIN, 0x18)]),
-        Case("spi", 2, Generator(seed=105, host=moderate, channels=two_branches()),
+        Case("spi", 2, Generator(seed=105, host=moderate, channels=two_branches(gain_b=0.05 * np.exp(-2.0j))),
              [(400, MARKER, SOFT_GAIN, 0x000F), write(600, SOFT_GAIN, 7), (1500, MARKER, MODE, 0x0000),
-              write(2600, ERASE, 0x30), (3000, MARKER, SMOOTH, 0x0000), write(4000, SOFT_GAIN, 9)]),
+              write(2600, ERASE, 0x30), (3000, MARKER, SMOOTH, 0x0000), write(4000, SOFT_GAIN, 10)]),
         Case("modes", 5, Generator(seed=106, host=moderate, channels=two_branches()),
              [write(20, MODE, 0),
               write(2460, MODE, 1), write(4160, MODE, 3),
@@ -71,12 +71,15 @@ def cases():
         Case("sign", 3, Generator(seed=110, host=moderate, references={0: 1},
                                   channels=two_branches(a={"jumps": ((2168, -1.0),)})),
              [write(10, BLOCK_PHASE, 30), (2168, MARKER, MARK_JUMP, 0)]),
+        Case("window_short", 3, Generator(seed=112, host=moderate, channels=two_branches()),
+             [write(0, WINDOW, 2047), write(1, BLOCK_PHASE, 1), write(1000, WINDOW, 47)]),
         Case("pairing", 2, Generator(seed=111, start=2, host=moderate, channels=two_branches()),
              [(4299, MARKER, MARK_BROKEN, 1)], broken_pair=4299, word_select_offset=9),
     ]
     # timing_lost is set by the start after rst_n, so every case clears it first
     for case in result:
         case.events.insert(0, write(5, STATUS, 0x0001))
+        case.events.sort(key=lambda event: event[0])
     return result
 
 
@@ -105,6 +108,17 @@ def build(case, metric_width=DEFAULT_METRIC_WIDTH):
     return pairs, events, symbols, receiver
 
 
+def lost_before_tuner_reset(case, pairs, events):
+    """STATUS.timing_lost as the tuner receiver is put in reset, or 1 where the case has no such reset."""
+    starts = [e[0] for e in events if e[1] == TUNER_RESET]
+    if not starts:
+        return 1
+    broken = [case.broken_pair] if case.broken_pair is not None and case.broken_pair < starts[0] else []
+    receiver = Receiver(process=False)
+    receiver.run(pairs[:starts[0]], [e for e in events if e[0] < starts[0]], broken)
+    return receiver.timing_lost
+
+
 def write_case(case, directory, metric_width=DEFAULT_METRIC_WIDTH):
     pairs, events, symbols, receiver = build(case, metric_width)
     directory.mkdir(parents=True, exist_ok=True)
@@ -117,8 +131,10 @@ def write_case(case, directory, metric_width=DEFAULT_METRIC_WIDTH):
     (directory / "out.hex").write_text("\n".join(words) + "\n")
     lines = [to_hex(len(symbols), 32)] + [to_hex(s.flags, 16) + to_hex(len(s.words), 16) for s in symbols]
     (directory / "sym.hex").write_text("\n".join(lines) + "\n")
+    processed = [symbol for symbol in symbols if not symbol.flags & FLAG_ZERO]
     params = [len(pairs), case.word_select_offset, len(symbols), receiver.timing_lost,
-              NO_PAIR if case.broken_pair is None else case.broken_pair, metric_width]
+              NO_PAIR if case.broken_pair is None else case.broken_pair, metric_width,
+              processed[-1].dev[0], processed[-1].dev[1], lost_before_tuner_reset(case, pairs, events)]
     (directory / "params.hex").write_text("\n".join(to_hex(p, 32) for p in params) + "\n")
     return symbols
 

@@ -166,6 +166,8 @@ module iboc_tb;
   bit bist_running = 1'b0;
   realtime bist_start = 0.0;
   realtime bist_end = 0.0;
+  logic [15:0] held_status;
+  logic [31:0] expect_lost_before;
   realtime last_init = 0.0;
   realtime last_chip_reset = 0.0;
   int init_events = 0;
@@ -538,7 +540,16 @@ module iboc_tb;
         init_events++;
         access_after_release(number, STATUS_TIMING);
       end
-      8'h04: spi_write(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0002, quick);
+      8'h04: begin
+        spi_write(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0002, quick);
+        // timing_lost is set when the receiver leaves reset, not while it is held
+        if (expect_lost_before[0] == 1'b0) begin
+          u_spi.read(ADDR_STATUS, held_status);
+          if (held_status[0] !== 1'b0) begin
+            fail("STATUS.timing_lost set while the tuner receiver is still held in reset");
+          end
+        end
+      end
       8'h05: begin
         spi_write(ADDR_CTRL, shadow[ADDR_CTRL] & ~16'h0002, quick);
         access_after_release(number, STATUS_TIMING);
@@ -653,6 +664,10 @@ module iboc_tb;
     u_spi.read(ADDR_DEV_A, status);
     u_spi.read(ADDR_DEV_B, symbols);
     note($sformatf("DEV_A %0d, DEV_B %0d", status, symbols));
+    if ({status, symbols} !== {params[6][15:0], params[7][15:0]}) begin
+      fail($sformatf("DEV_A %0d and DEV_B %0d, the last processed symbol had %0d and %0d", status, symbols,
+                     params[6], params[7]));
+    end
 
     u_spi.read(ADDR_STATUS, status);
     if (status[0] !== expect_timing_lost[0]) begin
@@ -775,6 +790,7 @@ module iboc_tb;
       params[i] = '0;
     end
     params[4] = 32'hFFFFFFFF;
+    params[8] = 32'h1;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -791,6 +807,7 @@ module iboc_tb;
     b_offset = params[1];
     stop_symbols = params[2];
     expect_timing_lost = params[3];
+    expect_lost_before = params[8];
     if (params[4] != 32'hFFFFFFFF) begin
       missing_b = params[4];
     end
