@@ -75,7 +75,8 @@ if {$mode eq "shift"} {
     set_input_delay {*}$tuner_reference -min 0.0 $tuner_inputs
 }
 
-# spi ports in mode 0, where the host shifts mosi out after the falling edge and samples miso on the rising edge
+# spi ports, valid at most 40% of the period after a rising edge of spi_sclk and sampled on the next one,
+# in the same full-cycle scheme as spi_miso
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 if {$mode eq "shift"} {
     set_input_delay {*}$core_reference -max $tester_delay $spi_inputs
@@ -84,8 +85,8 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_reference -min 0.0 [get_ports spi_miso]
 } else {
     set spi_reference [at_mean_arrival spi_sclk]
-    set_input_delay {*}$spi_reference -clock_fall -max [expr {0.4 * $spi_period}] $spi_inputs
-    set_input_delay {*}$spi_reference -clock_fall -min 0.0 $spi_inputs
+    set_input_delay {*}$spi_reference -max [expr {0.4 * $spi_period}] $spi_inputs
+    set_input_delay {*}$spi_reference -min 0.0 $spi_inputs
     set_output_delay {*}$spi_reference -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
     set_output_delay {*}$spi_reference -min 0.0 [get_ports spi_miso]
 }

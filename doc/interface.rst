@@ -41,11 +41,11 @@ Ports
    * - spi_cs_n
      - in
      - north
-     - SPI chip select, active low. Input delay up to 40% of the spi_sclk period.
+     - SPI chip select, active low. Changes just after a rising edge of spi_sclk, valid at most 40% of the period after it, and is sampled on the next rising edge.
    * - spi_mosi
      - in
      - north
-     - SPI data in, sampled on the rising edge of spi_sclk. Input delay up to 40%.
+     - SPI data in. Changes just after a rising edge of spi_sclk, valid at most 40% of the period after it, and is sampled on the next rising edge.
    * - spi_miso
      - out
      - north
@@ -89,7 +89,7 @@ The pairing of the two branches' samples, the window and the symbol boundary are
 SPI
 ---
 
-The chip is an SPI mode 0 slave. A frame is 32 bits, from the falling edge of spi_cs_n to its rising edge, and is counted in rising edges of spi_sclk from 0.
+The chip is an SPI slave with mode 0 polarity (spi_sclk low when idle, data sampled on its rising edge). Both directions use full-cycle timing: the host changes spi_mosi and spi_cs_n just after a rising edge, the chip changes spi_miso just after a rising edge, and each side samples at the next rising edge. A frame is 32 bits, from the falling edge of spi_cs_n to its rising edge, and is counted in rising edges of spi_sclk from 0.
 
 .. list-table::
    :header-rows: 1

@@ -393,8 +393,8 @@ At the slow corner a 1,024-word read takes 7.25 to 7.5 ns and a 512-word read 6.
      - valid 45% (37.78 ns) after the rising edge of tuner_bclk
      - 46.18 ns, less 2.52 ns of uncertainty, for the pad, the wire and the input register at the pad
    * - SPI inputs
-     - valid 40% (20 ns) after the falling edge of spi_sclk, sampled at the rising edge
-     - 5 ns, less 1.5 ns of uncertainty, for the pad and the first register
+     - valid 40% (20 ns) after a rising edge of spi_sclk, sampled at the next rising edge
+     - 30 ns, less 1.5 ns of uncertainty, for the pad, the wire and the first register
    * - spi_miso
      - 40% output delay, launched at a rising edge and sampled at the next
      - 30 ns, less 1.5 ns

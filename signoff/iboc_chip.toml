@@ -1,10 +1,14 @@
 include = "signoff/iboc_chip.limits.toml"
 design = "design.json"
 
+# the flow's build folder; another one is named with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/iboc_chip.v"
-def = "build/flow/final/iboc_chip.def"
-gds = "build/flow/final/iboc_chip.gds"
+synth = "$build/synth/iboc_chip.v"
+def = "$build/final/iboc_chip.def"
+gds = "$build/final/iboc_chip.gds"
 
 # modes, each from the one SDC
 [[mode]]

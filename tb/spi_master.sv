@@ -58,11 +58,13 @@ module spi_master (
         spi_cs_n = 1'b1;
         spi_sclk = 1'b0;
       end else begin
-        #(HALF_PERIOD);
-        spi_sclk = 1'b0;
+        // the next bit changes just after the rising edge, within 40% of the period
+        #(0.1 * HALF_PERIOD);
         if (k < 31) begin
           spi_mosi = word[30 - k];
         end
+        #(0.9 * HALF_PERIOD);
+        spi_sclk = 1'b0;
         #(HALF_PERIOD);
       end
     end

@@ -36,11 +36,13 @@ module tuner_source (
     next_edge <= next_edge + 1;
   end
 
-  // bits change on the falling edge for the rising edge that follows
-  always @(negedge tuner_bclk) begin
+  // bits change 10 ns after a rising edge, well inside the 45% budget, for the rising edge that follows
+  always @(posedge tuner_bclk) begin
     int bit_a;
     int bit_b;
     int position;
+
+    #(10.0);
 
     bit_a = next_edge - first_edge;
     bit_b = bit_a - offset;
