@@ -10,3 +10,11 @@ check_no_blockage,2026-12-22,uncommitted,detailed placement,-2.465,-94.473,not a
 check_old_chain_order,2026-12-22,uncommitted,detailed placement,-2.876,-99.206,not analysed,2 edges,not routed,594346,as check_final with the small clock trees in one chain
 check_old_pad_order,2026-12-22,uncommitted,detailed placement,-2.435,-106.819,not analysed,0 edges,not routed,594814,as check_final with the first west pad order
 check_no_tie_repair,2026-12-22,uncommitted,detailed placement,-2.707,-96.333,not analysed,3 edges,not routed,594355,as check_final without the separate tie repair; identical timing so the repair was dropped
+memory_clock_sinks,2026-12-22,uncommitted,clock tree,not kept,not kept,not kept,not routed,not routed,not measured,macros as sinks of the clk tree were its earliest clock pins (0.88 ns against a tree latency of 1.59 to 1.76 ns)
+memory_clock_leaves,2026-12-22,uncommitted,clock tree,-1.860,-133.535,0.100,not routed,not routed,not measured,memory clock pins on leaves of seven registers of the register tree; 733 buffers and 71 ps of skew
+backend_first_route,2026-12-22,uncommitted,detailed routing,-6.032,-635.664,-0.069,12 edges over adjusted capacity,0,784989,first clean route on the 59171-instance netlist; register paths -0.050 setup and -0.040 hold after extraction
+backend_route,2026-12-22,uncommitted,finish,-5.972,-644.198,0.038,9 edges over adjusted capacity,0,590453,frozen netlist with decap and spares; register paths -0.050 setup and +0.040 hold; port paths carry 1.6 pF of bond pad; tuner inputs still against the falling edge
+backend_route_spare_clock,2026-12-22,uncommitted,finish,-3.874,-182.689,0.020,12 edges over adjusted capacity,0,591879,tuner inputs against the rising edge; spare flip-flops on the clk tree; register paths +0.300 setup and +0.020 hold after extraction
+backend_route_scan_sdc,2026-12-22,uncommitted,finish,-3.924,-174.042,0.030,9 edges over adjusted capacity,0,592694,scan data pins out of timing outside shift; clk paths +0.360 after extraction; the spi port paths alone miss
+metal_fill,2026-12-22,uncommitted,GDS,-3.924,-174.042,0.030,9 edges over adjusted capacity,0 density markers,592694,kit density deck passes on the final GDS (Activ 35.67 %, GatPoly 16.08 %, Metal2 38.94 %)
+metal_fill_keepout,2026-12-22,uncommitted,GDS,-3.924,-174.042,0.030,9 edges over adjusted capacity,0 fill markers,592694,fill squares placed by their own box; MFil.c markers 31262 -> 0

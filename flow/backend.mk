@@ -1,0 +1,90 @@
+# stages after detailed placement: clock tree, decap and spare cells, routing, finish and GDS
+
+STDCELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+IO_LIB_FAST := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+SRAM_LIBS_FAST := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_fast_1p32V_m55C.lib)
+STDCELL_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIBS_TYP := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_typ_1p20V_25C.lib)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+IO_GDS := $(KIT)/sg13g2_io/gds/sg13g2_io.gds
+BONDPAD_GDS := $(PLATFORM)/gds/bondpad_70x70.gds
+SRAM_GDS := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_$(s)_c2_bm_bist.gds)
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+
+RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+LAYOUT_HOOKS ?= $(wildcard tools/backend_hooks.tcl)
+
+export STDCELL_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST RCX_RULES LAYOUT_HOOKS
+
+# every stage runs on the same cores, at most THREADS of them
+CPUS ?= 0-$(shell expr $(THREADS) - 1)
+PINNED := taskset -c $(CPUS)
+
+CTS := $(BUILD)/cts/$(TOP).odb
+DECAP := $(BUILD)/decap_spares/$(TOP).odb
+ROUTED := $(BUILD)/route/$(TOP).odb
+FINAL := $(BUILD)/final/$(TOP).odb
+GDS := $(BUILD)/final/$(TOP).gds
+BACKEND_SETTINGS := flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl
+
+.PHONY: cts decap_spares route finish gds backend-checks pad-list routed-picture
+
+cts: $(CTS)
+decap_spares: $(DECAP)
+route: $(ROUTED)
+finish: $(FINAL)
+gds: $(GDS)
+
+# one layout stage: script, log, and the tail of the log on a failure
+define run_stage
+	mkdir -p $(@D)
+	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) $(PINNED) $(LAYOUT) $< > $(@D)/$(notdir $(basename $<)).log 2>&1 \
+	  || (tail -30 $(@D)/$(notdir $(basename $<)).log; exit 1)
+endef
+
+$(CTS): flow/cts.tcl $(BACKEND_SETTINGS) $(PLACED) $(SDC_FILE)
+	$(run_stage)
+
+$(DECAP): flow/decap_spares.tcl $(BACKEND_SETTINGS) $(CTS)
+	$(run_stage)
+
+$(ROUTED): flow/route.tcl $(BACKEND_SETTINGS) $(DECAP)
+	$(run_stage)
+
+$(FINAL): flow/finish.tcl $(BACKEND_SETTINGS) $(ROUTED)
+	$(run_stage)
+
+# seal ring from the kit's generator, then cells, memories, pads, fill and seal ring in one GDS
+$(BUILD)/final/sealring.gds: $(FINAL)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd width=$$(cat $(BUILD)/final/die_um.txt) -rd height=$$(cat $(BUILD)/final/die_um.txt) -rd output=$@ \
+	  > $(BUILD)/final/sealring.log 2>&1 || (tail -20 $(BUILD)/final/sealring.log; exit 1)
+
+$(GDS): $(FINAL) $(BUILD)/final/sealring.gds scripts/stream_gds.py
+	$(PINNED) $(PYTHON_KLAYOUT) scripts/stream_gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) \
+	  --gds $(CELL_GDS) $(IO_GDS) $(BONDPAD_GDS) $(SRAM_GDS) --map $(LAYER_MAP) \
+	  --seal-ring $(BUILD)/final/sealring.gds -o $@ > $(BUILD)/final/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
+
+# hand-off figures of the finished layout
+LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
+TYP_LIBS := $(STDCELL_LIB_TYP) $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(SRAM_LIBS_TYP)
+
+backend-checks: $(FINAL)
+	python3 scripts/check_spares.py $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS)
+	python3 scripts/check_decap.py $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS)
+	python3 scripts/pad_list.py $(BUILD)/floorplan/$(TOP).def --lef $(LAYOUT_LEFS) --check doc/pad_list.csv
+	$(PINNED) python3 scripts/ir_drop.py --def $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS) --lib $(TYP_LIBS) \
+	  --sdc $(SDC_FILE) --work $(BUILD)/ir
+	python3 tests/test_backend_checks.py
+
+pad-list: $(FLOORPLAN)
+	python3 scripts/pad_list.py $(BUILD)/floorplan/$(TOP).def --lef $(LAYOUT_LEFS) -o doc/pad_list.csv
+
+routed-picture: runs/routed.png
+runs/routed.png: $(FINAL)
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1

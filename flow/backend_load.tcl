@@ -1,0 +1,151 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(IO_LEF)
+read_lef $::env(BONDPAD_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+
+# setup at the slow corner, hold at the fast one, both in one session
+define_corners slow fast
+foreach corner {slow fast} {
+  set suffix [string toupper $corner]
+  read_liberty -corner $corner $::env(STDCELL_LIB_$suffix)
+  read_liberty -corner $corner $::env(IO_LIB_$suffix)
+  foreach lib $::env(SRAM_LIBS_$suffix) {
+    read_liberty -corner $corner $lib
+  }
+}
+set_thread_count $threads
+
+# constraints must match what they name
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  read_sdc $file
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[regexp {not found|does nothing} $messages]} {
+    error "constraints in $file name objects that do not exist"
+  }
+}
+
+# worst slack of register to register paths alone, which port budgets leave out
+proc register_slack {check corner} {
+  sta::redirect_string_begin
+  report_checks -path_delay $check -corner $corner -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -format slack_only
+  set text [sta::redirect_string_end]
+  set slacks [regexp -all -inline {[-]?[0-9]+\.[0-9]+} $text]
+  if {![llength $slacks]} {
+    error "no register to register slack in: $text"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+# worst slack and TNS of each corner, and of register paths alone, into STAGE_DIR/timing.txt
+proc write_timing {} {
+  set file [open $::env(STAGE_DIR)/timing.txt w]
+  foreach corner {slow fast} {
+    foreach {check kind} {max setup min hold} {
+      puts $file [format "%s_%s_ns %.3f" $corner $kind [worst_slack -$check -corner $corner]]
+      puts $file [format "%s_%s_tns_ns %.3f" $corner $kind [total_negative_slack -$check -corner $corner]]
+    }
+  }
+  puts $file [format "register_setup_ns %.3f" [register_slack max slow]]
+  puts $file [format "register_hold_ns %.3f" [register_slack min fast]]
+  close $file
+  set handle [open $::env(STAGE_DIR)/timing.txt]
+  puts [read $handle]
+  close $handle
+}
+
+# violations of the routed layout by the router's own checker; a count that can't be read fails
+proc router_violations {report} {
+  sta::redirect_string_begin
+  detailed_route -check_only -output_drc $report
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
+  if {![llength $counts]} {
+    error "the router's check printed no count"
+  }
+  return [lindex $counts end]
+}
+
+# extraction of the routed layout; the router's hooks may replace this
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+# net behind the input pad of a port
+proc input_pad_net {port} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^pad_\[a-z\]+_\[0-9\]+_${port}$" [$inst getName]]} {
+      return [[$inst findITerm p2c] getNet]
+    }
+  }
+  error "no input pad for $port"
+}
+
+# nets of a clock tree whose buffer drives registers
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set register_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        lappend pending [output_of $inst]
+      } else {
+        incr register_loads
+      }
+    }
+    if {$register_loads > 0 && [string match "sg13g2_buf_*" [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# connect a pin to the nearest leaf of a clock tree with fewer loads than the limit
+proc hang_on_leaf {iterm leaves limit} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set best ""
+  set best_distance 1e18
+  foreach net $leaves {
+    if {[load_count $net] >= $limit} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the clock tree has room for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  return [list $best [expr {$best_distance / double([[ord::get_db_block] getDefUnits])}]]
+}

@@ -1,0 +1,36 @@
+# clock tree
+set clock_fanout 8
+# one pin of every leaf stays free for a memory clock pin nearby
+set clock_cluster 7
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_skew 0.2
+
+# timing repair after the tree; reads from the memories need the wider hold margin
+set setup_margin 0.0
+set hold_margin 0.1
+set scan_enable_fanout 8
+
+# decap and spare cells
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.05
+set spare_pitch 250.0
+set spare_reach 200.0
+set spare_share 0.012
+set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_and2_1 sg13g2_xor2_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops_per_cluster 2
+set spare_clock_pin CLK
+set tie_low sg13g2_tielo
+set tie_fanout 8
+
+# routing
+# wires grow from global to detailed routing, so hold is repaired with more in hand there
+set route_hold_margin 0.15
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set detail_route_hours 1.0
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

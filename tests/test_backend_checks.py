@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+"""The spare-cell, decap, pad-list and IR-drop checks must reject their bad inputs."""
+
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+CASES = os.path.join(HERE, "backend_checks")
+KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+LEFS = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+        os.path.join(KIT, "sg13g2_io", "lef", "sg13g2_io.lef"),
+        os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "bondpad_70x70.lef")]
+
+CHECKS = [
+    (["check_spares.py", os.path.join(CASES, "spares.def"), "--lef", *LEFS],
+     ["spare cells are 0.79 % of the instances", "1 spare inputs are not tied",
+      "1 spare flip-flops are off the clock tree", "farther than 200 um from every spare cell"]),
+    (["check_decap.py", os.path.join(CASES, "decap.def"), "--lef", *LEFS],
+     ["decap is 1.00 % of the standard-cell area, below 4 %"]),
+    (["pad_list.py", os.path.join(CASES, "pads.def"), "--lef", *LEFS],
+     ["4 distinct signal pads of 4, not 49", "4 pads on the west side, not 13", "0 pads on the east side, not 25",
+      "0 VDD pads on the west side, not 2"]),
+    (["ir_drop.py", "--work", os.path.join(CASES, "ir"), "--judge-only"],
+     ["receive VDD drop is 2.60 %, over 2 %"]),
+]
+
+failed = []
+for command, expected in CHECKS:
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", command[0]), *command[1:]],
+                            capture_output=True, text=True)
+    print(result.stdout, end="")
+    missing = [text for text in expected if text not in result.stdout]
+    if result.returncode != 1 or missing:
+        failed.append(f"{command[0]} passed a bad input or missed: {missing}")
+for line in failed:
+    print(line)
+if failed:
+    sys.exit(1)
+print("the layout checks reject every bad input")
