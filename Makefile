@@ -102,6 +102,7 @@ check-cases:
 test:
 	python3 -m pytest -q tests
 	python3 tests/test_checks.py
+	python3 tests/test_backend_checks.py
 
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR) -j $(THREADS)
