@@ -4,6 +4,10 @@ design = "design.json"
 # the flow's build folder; another one is named with -D build=FOLDER
 [vars]
 build = "build/flow"
+power_mode = "mbist"
+power_test = "mbist"
+power_from = "bist_start_ns"
+power_to = "bist_end_ns"
 
 [files]
 synth = "$build/synth/iboc_chip.v"
@@ -39,6 +43,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
 
+# the kit's views, with the pad cells and bond pads of the pad ring added to the standard cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
 # memories
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
@@ -62,7 +74,7 @@ output_pct = [0, 40]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "mbist"]
-input_pct = [0, 40]
+input_ns = [0, 0]
 
 [[timing.port]]
 name = ["scan_out*", "bist_done", "bist_fail"]
@@ -133,6 +145,12 @@ from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "rst_n asserts asynchronously and is released through the clk and tuner_bclk reset synchronizers"
 
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where a scan chain passes from one clock tree to another; open while its clock is low, it holds the bit for half a cycle so that the chain shifts across the trees without a hold race"
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
@@ -140,9 +158,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement, and scan_en is low in functional operation"
 
-# the memory test draws more than full-load receive, so it sizes the grid
+# the load that sizes the grid: the memory test by default; the other load is judged with
+# -D power_mode=func -D power_test=workload -D power_from=busy_start_ns -D power_to=busy_end_ns
 [power]
-mode = "mbist"
-workload = "test=mbist"
-from_ns = "bist_start_ns"
-to_ns = "bist_end_ns"
+mode = "$power_mode"
+workload = "test=$power_test"
+from_ns = "$power_from"
+to_ns = "$power_to"
