@@ -32,6 +32,11 @@ foreach {clock period} $periods {
     set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 }
 
+# behind the clock tree, every clock arrives through its pad and its tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -59,9 +64,10 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
-# port budgets against the mean clock arrival
-source /opt/signoff/sdc.tcl
-set core_reference [at_mean_arrival clk]
+# port budgets against the clock's edge at its pin: the ports are pads, and the board sees the clock
+# and the data at the package pins, so the clock's insertion delay through the pad and the tree is
+# part of every port path
+set core_reference [list -clock clk]
 set tester_delay [expr {0.4 * $core_period}]
 
 # tuner ports, valid at most 45% of the bit period after the rising edge of tuner_bclk and sampled on the next one
@@ -70,7 +76,7 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_reference -max $tester_delay $tuner_inputs
     set_input_delay {*}$core_reference -min 0.0 $tuner_inputs
 } else {
-    set tuner_reference [at_mean_arrival tuner_bclk]
+    set tuner_reference [list -clock tuner_bclk]
     set_input_delay {*}$tuner_reference -max [expr {0.45 * $tuner_period}] $tuner_inputs
     set_input_delay {*}$tuner_reference -min 0.0 $tuner_inputs
 }
@@ -84,7 +90,7 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_reference -max $tester_delay [get_ports spi_miso]
     set_output_delay {*}$core_reference -min 0.0 [get_ports spi_miso]
 } else {
-    set spi_reference [at_mean_arrival spi_sclk]
+    set spi_reference [list -clock spi_sclk]
     set_input_delay {*}$spi_reference -max [expr {0.4 * $spi_period}] $spi_inputs
     set_input_delay {*}$spi_reference -min 0.0 $spi_inputs
     set_output_delay {*}$spi_reference -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
@@ -103,7 +109,9 @@ if {$mode eq "shift"} {
     set_output_delay -clock sb_clk -min 0.0 $softbit_outputs
 
     # the soft-bit registers load only at the clk edge that takes sb_clk low, so a word is launched
-    # two clk periods ahead of the sb_clk rising edge that samples it
+    # two clk periods ahead of the sb_clk rising edge that samples it; the testbench's soft-bit
+    # monitor fails every run in which these outputs change away from a falling edge of sb_clk, or
+    # in which a level of sb_clk lasts other than two clk periods
     set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $softbit_outputs
     # the next word leaves at the following sb_clk falling edge, two clk periods after that rising edge
     set_multicycle_path -hold -start 3 -from [get_clocks clk] -to $softbit_outputs
@@ -114,7 +122,14 @@ set test_inputs [get_ports {scan_in[*]}]
 if {$mode eq "shift"} {
     set test_inputs [get_ports {scan_en scan_in[*]}]
 }
-set_input_delay {*}$core_reference -max $tester_delay $test_inputs
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_reference -max $tester_delay $test_inputs
+} else {
+    # outside shift no flip-flop takes scan data, and the tester holds scan_in with the clock edge;
+    # a chain that starts in the tuner or spi domain then keeps the hold delay that shift needs
+    # within the crossing bound
+    set_input_delay {*}$core_reference -max 0.0 $test_inputs
+}
 set_input_delay {*}$core_reference -min 0.0 $test_inputs
 set test_outputs [get_ports {scan_out[*] bist_done bist_fail}]
 if {$mode eq "shift"} {
@@ -160,11 +175,3 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports bist_en]
 # the synchronizer takes either value, so hold has no meaning
 set_false_path -hold -from [get_ports bist_en]
 
-# scan data inputs
-# the synthesized netlist has no scan flip-flops yet, so this stands only once they are in
-set scan_data [get_pins -quiet -hierarchical */SCD]
-if {$mode ne "shift" && [llength $scan_data] > 0} {
-    # scan_en is held low outside shift, so no flip-flop selects its scan data input and nothing
-    # launched into it is captured; chain hops across clock domains would otherwise count as crossings
-    set_false_path -to $scan_data
-}
