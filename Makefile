@@ -31,6 +31,16 @@ export RTL_FILES SDC_FILE SDC_DIR RC_TCL
 
 include tools/tools.mk
 
+# a stage is redone when the content of its inputs changes, not their dates: each source file stands
+# behind a stamp in the build folder that is rewritten only when the file's checksum changes
+STAMPS = $(BUILD)/stamps
+content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+source_of = $(patsubst $(STAMPS)/%.sha256,%,$(1))
+
+.PHONY: FORCE
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D); sha256sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
 GRID := $(BUILD)/pdn/$(TOP).odb
@@ -46,19 +56,19 @@ global_place: $(GLOBAL)
 place: $(PLACED)
 
 # synthesis
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+$(NETLIST): $(call content,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_DIR=$(abspath $(@D)) $(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	python3 scripts/cell_stats.py $(@D)/cells.txt | tee $(@D)/stats.txt
 
 # layout stages, each from the checkpoint before it
-$(BUILD)/%/$(TOP).odb: flow/%.tcl flow/settings.tcl flow/load.tcl
+$(BUILD)/%/$(TOP).odb: $(STAMPS)/flow/%.tcl.sha256 $(call content,flow/settings.tcl flow/load.tcl)
 	mkdir -p $(@D)
-	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) $(LAYOUT) $< > $(@D)/$*.log 2>&1 || (tail -30 $(@D)/$*.log; exit 1)
+	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) $(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || (tail -30 $(@D)/$*.log; exit 1)
 
 $(FLOORPLAN): $(NETLIST)
 $(GRID): $(FLOORPLAN)
-$(GLOBAL): $(GRID) flow/scan.tcl flow/checks.tcl
+$(GLOBAL): $(GRID) $(call content,flow/scan.tcl flow/checks.tcl)
 $(PLACED): $(GLOBAL)
 
 # global route of the placed design, for its overflow only

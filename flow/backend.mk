@@ -2,6 +2,7 @@
 
 STDCELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 IO_LIB_FAST := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+IO_LIB_TYP := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 SRAM_LIBS_FAST := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_fast_1p32V_m55C.lib)
 STDCELL_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LIBS_TYP := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_typ_1p20V_25C.lib)
@@ -16,7 +17,7 @@ PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 LAYOUT_HOOKS ?= $(wildcard tools/backend_hooks.tcl)
 
-export STDCELL_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST RCX_RULES LAYOUT_HOOKS
+export STDCELL_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST STDCELL_LIB_TYP IO_LIB_TYP SRAM_LIBS_TYP RCX_RULES LAYOUT_HOOKS
 
 # every stage runs on the same cores, at most THREADS of them
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
@@ -25,35 +26,61 @@ PINNED := taskset -c $(CPUS)
 CTS := $(BUILD)/cts/$(TOP).odb
 DECAP := $(BUILD)/decap_spares/$(TOP).odb
 ROUTED := $(BUILD)/route/$(TOP).odb
+ECO := $(BUILD)/eco/$(TOP).odb
 FINAL := $(BUILD)/final/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
-BACKEND_SETTINGS := flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl
+BACKEND_SETTINGS = $(call content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(LAYOUT_HOOKS))
 
-.PHONY: cts decap_spares route finish gds backend-checks pad-list routed-picture
+.PHONY: cts decap_spares route eco finish gds backend-checks pad-list routed-picture
 
 cts: $(CTS)
 decap_spares: $(DECAP)
 route: $(ROUTED)
+eco: $(ECO)
 finish: $(FINAL)
 gds: $(GDS)
 
 # one layout stage: script, log, and the tail of the log on a failure
 define run_stage
 	mkdir -p $(@D)
-	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) $(PINNED) $(LAYOUT) $< > $(@D)/$(notdir $(basename $<)).log 2>&1 \
-	  || (tail -30 $(@D)/$(notdir $(basename $<)).log; exit 1)
+	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) $(PINNED) $(LAYOUT) $(call source_of,$<) \
+	  > $(@D)/$(notdir $(basename $(call source_of,$<))).log 2>&1 || (tail -30 $(@D)/$(notdir $(basename $(call source_of,$<))).log; exit 1)
 endef
 
-$(CTS): flow/cts.tcl $(BACKEND_SETTINGS) $(PLACED) $(SDC_FILE)
+$(CTS): $(call content,flow/cts.tcl $(SDC_FILE)) $(BACKEND_SETTINGS) $(PLACED)
 	$(run_stage)
 
-$(DECAP): flow/decap_spares.tcl $(BACKEND_SETTINGS) $(CTS)
+$(DECAP): $(call content,flow/decap_spares.tcl) $(BACKEND_SETTINGS) $(CTS)
 	$(run_stage)
 
-$(ROUTED): flow/route.tcl $(BACKEND_SETTINGS) $(DECAP)
+$(ROUTED): $(call content,flow/route.tcl) $(BACKEND_SETTINGS) $(DECAP)
 	$(run_stage)
 
-$(FINAL): flow/finish.tcl $(BACKEND_SETTINGS) $(ROUTED)
+# antenna ratios by OpenROAD's checker, which counts wires at the memories' pins that the layout tool's
+# own check passes; the ECO puts a diode beside each pin that it lists, and after the ECO it must list none
+define antenna_check
+	ANTENNA_DEF=$< ANTENNA_REPORT=$@ openroad -exit -no_init -threads $(THREADS) flow/antenna_check.tcl \
+	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+	grep -q "Found [0-9]* net violations" $(basename $@).log || (echo "antenna check printed no count"; exit 1)
+endef
+
+$(BUILD)/route/antenna_open.rpt: $(BUILD)/route/$(TOP).def $(call content,flow/antenna_check.tcl)
+	$(antenna_check)
+
+$(BUILD)/route/$(TOP).def: $(ROUTED)
+
+$(ECO): $(call content,flow/eco.tcl $(SDC_FILE)) $(BACKEND_SETTINGS) $(ROUTED) $(BUILD)/route/antenna_open.rpt
+	mkdir -p $(@D)
+	ANTENNA_REPORT=$(abspath $(BUILD))/route/antenna_open.rpt STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) \
+	  $(PINNED) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
+
+$(BUILD)/eco/antenna_open.rpt: $(BUILD)/eco/$(TOP).def $(call content,flow/antenna_check.tcl)
+	$(antenna_check)
+	grep -q "Found 0 net violations" $(basename $@).log || (grep "net violations" $(basename $@).log; exit 1)
+
+$(BUILD)/eco/$(TOP).def: $(ECO)
+
+$(FINAL): $(call content,flow/finish.tcl) $(BACKEND_SETTINGS) $(ECO) $(BUILD)/eco/antenna_open.rpt
 	$(run_stage)
 
 # seal ring from the kit's generator, then cells, memories, pads, fill and seal ring in one GDS
@@ -62,7 +89,7 @@ $(BUILD)/final/sealring.gds: $(FINAL)
 	  -rd width=$$(cat $(BUILD)/final/die_um.txt) -rd height=$$(cat $(BUILD)/final/die_um.txt) -rd output=$@ \
 	  > $(BUILD)/final/sealring.log 2>&1 || (tail -20 $(BUILD)/final/sealring.log; exit 1)
 
-$(GDS): $(FINAL) $(BUILD)/final/sealring.gds scripts/stream_gds.py
+$(GDS): $(FINAL) $(BUILD)/final/sealring.gds $(call content,scripts/stream_gds.py)
 	$(PINNED) $(PYTHON_KLAYOUT) scripts/stream_gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) \
 	  --gds $(CELL_GDS) $(IO_GDS) $(BONDPAD_GDS) $(SRAM_GDS) --map $(LAYER_MAP) \
@@ -88,3 +115,9 @@ routed-picture: runs/routed.png
 runs/routed.png: $(FINAL)
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+# a layout script of one's own in the flow's settings, for experiments: make layout-script SCRIPT=FILE
+.PHONY: layout-script
+layout-script:
+	mkdir -p $(BUILD)/scratch
+	STAGE_DIR=$(abspath $(BUILD))/scratch BUILD_DIR=$(abspath $(BUILD)) $(PINNED) $(LAYOUT) $(SCRIPT)

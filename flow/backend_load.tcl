@@ -6,9 +6,12 @@ foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
 
-# setup at the slow corner, hold at the fast one, both in one session
-define_corners slow fast
-foreach corner {slow fast} {
+# setup at the slow corner, hold at the fast one, both in one session; a stage may add the typical one
+if {![info exists layout_corners]} {
+  set layout_corners {slow fast}
+}
+define_corners {*}$layout_corners
+foreach corner $layout_corners {
   set suffix [string toupper $corner]
   read_liberty -corner $corner $::env(STDCELL_LIB_$suffix)
   read_liberty -corner $corner $::env(IO_LIB_$suffix)

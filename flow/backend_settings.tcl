@@ -21,6 +21,9 @@ set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_a
 set spare_flop sg13g2_sdfrbpq_1
 set spare_flops_per_cluster 2
 set spare_clock_pin CLK
+# a spare flip-flop further than this from its clock leaf has that leaf driven by a stronger buffer
+set spare_clock_reach 30.0
+set spare_leaf_buffer sg13g2_buf_8
 set tie_low sg13g2_tielo
 set tie_fanout 8
 
@@ -31,6 +34,12 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set detail_route_hours 1.0
+
+# ECO on the routed database, in every mode; sign-off's slow corner takes 12% more wire capacitance
+# than the extraction here, which cost up to 0.11 ns on the worst path of the first full pass
+set eco_modes {func shift mbist}
+set eco_setup_margin 0.2
+set eco_hold_margin 0.08
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

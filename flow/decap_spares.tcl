@@ -145,13 +145,30 @@ if {$far ne ""} {
   error "spare cells leave [$far getName] out of reach"
 }
 set leaves [tree_leaves [input_pad_net clk]]
+set far_leaves {}
 foreach inst $spare_cells {
   set iterm [$inst findITerm $spare_clock_pin]
   if {$iterm ne "NULL"} {
-    hang_on_leaf $iterm $leaves $clock_fanout
+    lassign [hang_on_leaf $iterm $leaves $clock_fanout] leaf distance
+    if {$distance > $spare_clock_reach} {
+      lappend far_leaves $leaf
+    }
   }
   set_dont_touch [$inst getName]
 }
+# a leaf that reaches out to a spare flip-flop gets a stronger driver, which keeps the clock's slew
+# at the tree's own flip-flops and at the spare within the limit
+set stronger [[ord::get_db] findMaster $spare_leaf_buffer]
+set resized 0
+foreach leaf [lsort -unique $far_leaves] {
+  set driver [[$leaf getFirstOutput] getInst]
+  if {[[$driver getMaster] getWidth] < [$stronger getWidth]} {
+    $driver swapMaster $stronger
+    incr resized
+  }
+}
+puts "spares: $resized leaf buffers resized for far spare flip-flops"
+detailed_placement
 puts "spares: [llength $spare_cells] cells in $cluster_count clusters"
 
 # decap: a share of the cell area, spread in proportion to the cell area near each place

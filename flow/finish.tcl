@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/backend_load.tcl
-read_db $::env(BUILD_DIR)/route/$top.odb
+read_db $::env(BUILD_DIR)/eco/$top.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(RC_TCL)
@@ -21,7 +21,7 @@ if {$violations != 0} {
 write_db $::env(STAGE_DIR)/$top.odb
 write_def $::env(STAGE_DIR)/$top.def
 write_verilog $::env(STAGE_DIR)/$top.v
-file copy -force $::env(BUILD_DIR)/route/scan_chains.txt $::env(STAGE_DIR)/scan_chains.txt
+file copy -force $::env(BUILD_DIR)/eco/scan_chains.txt $::env(STAGE_DIR)/scan_chains.txt
 
 # die side for the seal ring
 set die [$block getDieArea]

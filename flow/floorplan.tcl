@@ -99,7 +99,29 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 global_connect
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] pad_*
-place_io_terminals */pad
+
+# one terminal for each signal port, on the Metal5 plate of its bond pad, since signals keep to
+# Metal1 to Metal5 and the router takes one pin a terminal; the supplies keep theirs on TopMetal2
+set port_layer [[ord::get_db_tech] findLayer $signal_port_layer]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set bond ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set bond [$iterm getInst]
+    }
+  }
+  if {$bond eq ""} {
+    error "port [$bterm getName] has no bond pad"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set box [$bond getBBox]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+}
 remove_io_rows
 
 # routing tracks on the cells' grid

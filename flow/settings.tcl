@@ -12,6 +12,7 @@ set frozen_core_side {}
 set ring_space 100.0
 set io_cell_depth 180.0
 set bond_pad_size 70.0
+set signal_port_layer Metal5
 set seal_space 70.0
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 

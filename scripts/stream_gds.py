@@ -24,12 +24,13 @@ SLIT_DATATYPE = 24
 # metal fill: layer, side of the large and the small squares, least space between squares and space
 # kept to the layer's own drawing (um), and the global density aimed at; the pitch of the large
 # squares follows from the free area
+# squares keep to the kit's least fill width of 1.0 um on Metal1 to Metal5 (MnFil.a1)
 METAL_FILL = [
-    ("Metal1", 8, 3.0, 0.8, 0.6, 0.45, 0.45),
-    ("Metal2", 10, 3.0, 0.8, 0.6, 0.45, 0.45),
-    ("Metal3", 30, 3.0, 0.8, 0.6, 0.45, 0.45),
-    ("Metal4", 50, 3.0, 0.8, 0.6, 0.45, 0.45),
-    ("Metal5", 67, 3.0, 0.8, 0.6, 0.45, 0.45),
+    ("Metal1", 8, 3.0, 1.2, 0.6, 0.45, 0.45),
+    ("Metal2", 10, 3.0, 1.2, 0.6, 0.45, 0.45),
+    ("Metal3", 30, 3.0, 1.2, 0.6, 0.45, 0.45),
+    ("Metal4", 50, 3.0, 1.2, 0.6, 0.45, 0.45),
+    ("Metal5", 67, 3.0, 1.2, 0.6, 0.45, 0.45),
     ("TopMetal1", 126, 8.0, 5.0, 3.0, 3.5, 0.40),
     ("TopMetal2", 134, 8.0, 5.0, 3.0, 3.5, 0.40),
 ]
