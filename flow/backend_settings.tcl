@@ -40,6 +40,9 @@ set detail_route_hours 1.0
 set eco_modes {func shift mbist}
 set eco_setup_margin 0.2
 set eco_hold_margin 0.08
+# loads and slews kept under their limits by as much, in percent, for the same 12%
+set eco_cap_margin 15
+set eco_slew_margin 10
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # limits first, then setup with a margin for the sign-off extraction's slower corner, then hold
-repair_design
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -34,6 +34,8 @@ read_def {def_file}
 set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
+# a timing update gives the generated clock its period, which input activities are counted against
+report_worst_slack -max
 {activity}
 report_power
 foreach net {{VDD VSS}} {{
