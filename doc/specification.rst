@@ -408,7 +408,7 @@ At the slow corner a 1,024-word read takes 7.25 to 7.5 ns and a 512-word read 6.
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist at RTL freeze. At METRIC_WIDTH 12 the standard cells take 465,882 um2 and the macros 1,639,414 um2, so a utilization of 56% needs 3.759 mm2 of core. On the row grid (3.78 um) and the site grid (0.48 um) the core is 1,938.72 x 1,939.14 um. Each side adds 100 um for the core ring and the pad-to-core wires, 180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring, so the die is 2,783 um square. Decap, spare cells, fill and every buffer of the layout fit inside this outline.
+The outline is derived from the synthesized netlist at RTL freeze (see Size). At METRIC_WIDTH 12 the standard cells take 468,124 um2 by their LEF outlines and the macros 1,639,414 um2, so a utilization of 56% needs 3.763 mm2 of core, a square of 1,939.96 um. On the row grid (3.78 um) and the site grid (0.48 um) the core is 1,940.16 x 1,939.14 um, at 56.02%. Each side adds 100 um for the core ring and the pad-to-core wires, 180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring, so the die is 2,783 um square. Decap, spare cells, fill and every buffer of the layout fit inside this outline.
 
 The 14 macros lie in three horizontal strips, with their pins, which are all on the bottom edge on Metal2, facing the logic. The strips block Metal1 to Metal4, so signals cross them only in their gaps or on Metal5.
 
@@ -434,7 +434,7 @@ The 14 macros lie in three horizontal strips, with their pins, which are all on 
      - cap_a0, cap_a1, cap_b0, cap_b1, with a gap in the middle for the SPI wires
      - 336.46
 
-The strips take 914.26 um of the core's height. The remaining 1,024.88 um is split between the bands in proportion to the cell area that each holds (214,086 um2 south, 251,796 um2 north), after the area that softbit_buf and the twiddle macro take from them. Every strip edge facing a band has a halo of 20 um, and the turned twiddle macro, 416.64 um tall, fits its band with the same halo. The east channel of the middle strip is 257.04 um wide and has a placement density limit of 50%, so that the wires between the bands have room to turn. Scan pins come in through the gap between state_b_up and softbit_buf.
+The strips take 914.26 um of the core's height. The remaining 1,024.88 um is split between the bands in proportion to the cell area that each holds (215,210 um2 south, 252,915 um2 north, giving 460.7 and 564.2 um), after the area that softbit_buf and the twiddle macro take from them. Every strip edge facing a band has a halo of 20 um, and the turned twiddle macro, 416.64 um tall, fits its band with the same halo. The east channel of the middle strip is 257.04 um wide and has a placement density limit of 50%, so that the wires between the bands have room to turn. Scan pins come in through the gap between state_b_up and softbit_buf.
 
 Pads
 ----
@@ -550,6 +550,11 @@ The plan put the chip at about 31,000 cells with the metric path at 14 bits, and
      - 466,941
 
 The corrected planned size is 35,400 cells at synthesis. Scan, the clock trees, repair buffers, decap and spare cells come on top in the layout.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. A later RTL change names, in its commit, the report, review finding or failing test that calls for it.
 
 Test
 ----
