@@ -126,8 +126,14 @@ EARLY_CORES ?= 4
 
 .PHONY: early
 
-early: $(GLOBAL)
+early: $(GLOBAL) $(IO_FILLER_LIB)
 	signoff run $(EARLY_CONFIG) --early $(BUILD)/global_place/$(TOP).def --out $(EARLY_DIR)/$(TOP) -j $(EARLY_CORES)
+
+# the pad ring's corner and filler cells for timing, apart from the placeholder pads beside them
+IO_FILLER_LIB = $(BUILD)/kit/iboc_io_fillers.lib
+$(IO_FILLER_LIB): $(call content,scripts/io_filler_lib.py)
+	mkdir -p $(@D)
+	python3 scripts/io_filler_lib.py $(IO_LIB_EMPTY) -o $@
 
 include flow/backend.mk
 

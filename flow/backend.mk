@@ -38,7 +38,7 @@ decap_spares: $(DECAP)
 route: $(ROUTED)
 eco: $(ECO)
 finish: $(FINAL)
-gds: $(GDS)
+gds: $(GDS) $(IO_FILLER_LIB)
 
 # one layout stage: script, log, and the tail of the log on a failure
 define run_stage

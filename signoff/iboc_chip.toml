@@ -30,21 +30,20 @@ name = "mbist"
 sdc = ["constraints/iboc_chip.sdc"]
 vars = { TIMING_MODE = "mbist" }
 
-# pad cells, whose Liberty names carry the I/O supply as well; corners and fillers have only the
-# kit's placeholder view, which is read first: it describes the pad cells too, with an input slew
-# limit of 0.2 ns that their characterised views do not have, and those views, read after it,
-# take their place
+# pad cells, whose Liberty names carry the I/O supply as well; corners and fillers come from a
+# run-time view that the flow writes with those cells alone (scripts/io_filler_lib.py), since the
+# kit's placeholder library, their only view, also describes the pads with limits of its own
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", "$build/kit/iboc_io_fillers.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", "$build/kit/iboc_io_fillers.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "$build/kit/iboc_io_fillers.lib"]
 
 # the kit's views, with the pad cells and bond pads of the pad ring added to the standard cells
 [platform]
