@@ -38,6 +38,7 @@ content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 source_of = $(patsubst $(STAMPS)/%.sha256,%,$(1))
 
 .PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.sha256
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D); sha256sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
