@@ -20,6 +20,10 @@ IO_LIB_SLOW := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 IO_LIB_EMPTY := $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib
 SRAM_LIBS_SLOW := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_slow_1p08V_125C.lib)
 
+# the pad ring's corner and filler cells for timing, written once for every build folder, since
+# every sign-off run reads it
+IO_FILLER_LIB := build/kit/iboc_io_fillers.lib
+
 # the core RTL and the constraints can be pointed elsewhere while they are written
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/iboc_chip.sdc
@@ -98,7 +102,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # what every landing runs: the model and the own checks' tests, the cases against a fresh generation,
-# sign-off's lock, design, bench and mutant checks, the flow through global placement with the
+# sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with the
 # floorplan check, equivalence of its netlist with the RTL, and early sign-off on its layout
 SIGNOFF_CI_DIR := build/signoff_ci
 
@@ -115,8 +119,8 @@ test:
 	python3 tests/test_checks.py
 	python3 tests/test_backend_checks.py
 
-signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR) -j $(THREADS)
+signoff-ci: $(IO_FILLER_LIB)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_DIR) -j $(THREADS)
 
 ci: test check-cases signoff-ci ci-flow equivalence early
 
@@ -131,7 +135,6 @@ early: $(GLOBAL) $(IO_FILLER_LIB)
 	signoff run $(EARLY_CONFIG) --early $(BUILD)/global_place/$(TOP).def --out $(EARLY_DIR)/$(TOP) -j $(EARLY_CORES)
 
 # the pad ring's corner and filler cells for timing, apart from the placeholder pads beside them
-IO_FILLER_LIB = $(BUILD)/kit/iboc_io_fillers.lib
 $(IO_FILLER_LIB): $(call content,scripts/io_filler_lib.py)
 	mkdir -p $(@D)
 	python3 scripts/io_filler_lib.py $(IO_LIB_EMPTY) -o $@

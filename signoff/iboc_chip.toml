@@ -35,15 +35,15 @@ vars = { TIMING_MODE = "mbist" }
 # kit's placeholder library, their only view, also describes the pads with limits of its own
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", "$build/kit/iboc_io_fillers.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", "build/kit/iboc_io_fillers.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", "$build/kit/iboc_io_fillers.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", "build/kit/iboc_io_fillers.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "$build/kit/iboc_io_fillers.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "build/kit/iboc_io_fillers.lib"]
 
 # the kit's views, with the pad cells and bond pads of the pad ring added to the standard cells
 [platform]
