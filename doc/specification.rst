@@ -401,9 +401,20 @@ At the slow corner a 1,024-word read takes 7.25 to 7.5 ns and a 512-word read 6.
    * - Soft-bit port
      - 40% (15.36 ns) output delay against sb_clk, launched where sb_clk falls, two clk periods before the rising edge that samples it
      - 3.84 ns, less 1.15 ns, plus the delay of sb_clk itself from its divider through its pad, which the data shares
+   * - Scan inputs
+     - in shift, valid 40% (20 ns) after the rising edge of clk; outside shift, scan_in carries nothing and is held with the clock edge
+     - in shift, 30 ns less 1.5 ns; outside shift, the crossing bound where a chain starts in the tuner or SPI domain
+   * - scan_out, bist_done, bist_fail
+     - in shift, 40% output delay; outside shift, valid within one core period
+     - outside shift, 9.31 ns for the clock's way to the register, the register, the wire and the pad into 5 pF
    * - Crossings and asynchronous inputs
      - at most one core period
      - 9.598 ns from launch to the first synchronizer stage or the held-data register
+
+Every port budget counts from the clock's edge at its package pin, as the board sees it. The
+clock's own way through its pad and its tree is therefore part of each port path: it adds to the
+time of an input and is taken from that of an output, and the hold of every input register has to
+cover it.
 
 Floorplan
 ---------
