@@ -147,6 +147,23 @@ def fill(layout, top, region, layer, datatype, patterns, name):
     return count
 
 
+def drop_close(layout, top, layer, datatype, names, least_space):
+    """Delete the fill squares that stand closer than least_space to another one. The fill of each
+    part of the free region has an origin of its own, so squares in two parts that lie close
+    together can come nearer than the pattern's own space. Returns the number deleted."""
+    cells = {layout.cell(name).cell_index() for name in names if layout.cell(name) is not None}
+    squares = db.Region(top.begin_shapes_rec(layout.layer(layer, datatype)))
+    pairs = squares.space_check(round(least_space / layout.dbu))
+    doomed = {}
+    for pair in pairs.each():
+        for inst in top.each_overlapping_inst(pair.bbox().enlarged(1, 1)):
+            if inst.cell_index in cells:
+                doomed[(inst.cell_index, inst.bbox().p1.x, inst.bbox().p1.y)] = inst
+    for inst in doomed.values():
+        inst.delete()
+    return len(doomed)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -213,6 +230,11 @@ def main():
         pitch = max(side + least_space, round(side / share ** 0.5 / 0.005) * 0.005)
         patterns = [(side, side, pitch, pitch), (small, small, small + least_space, small + least_space)]
         count = fill(layout, top, free, layer, FILL_DATATYPE, patterns, f"fill_{name}")
+        dropped = drop_close(layout, top, layer, FILL_DATATYPE, [f"fill_{name}_{i}" for i in range(len(patterns))],
+                             least_space)
+        count -= dropped
+        if dropped:
+            log(f"{name}: {dropped} fill squares closer than {least_space} um to another one taken out")
         log(f"{name}: {100 * now / die_area:.1f} % drawn, squares at a pitch of {pitch:.3f} um in "
             f"{free.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free, {count} fill instances")
 
