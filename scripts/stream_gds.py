@@ -38,6 +38,9 @@ METAL_FILL = [
 # large and small boxes as width, height and pitch in x and y (um)
 ACTIV_FILL = [(4.0, 4.0, 5.0, 5.0), (1.6, 1.6, 2.6, 2.6)]
 GATPOLY_FILL = [(5.0, 3.0, 5.8, 3.8), (2.0, 1.0, 2.8, 1.8)]
+# the kit's least space between fill shapes of active (AFil.b) and gate poly (GFil.c)
+ACTIV_FILL_SPACE = 0.42
+GATPOLY_FILL_SPACE = 0.8
 FILL_YIELD = 0.8
 POLY_AIM = 0.16
 TILE_UM = 48.0
@@ -266,10 +269,14 @@ def main():
             index += 1
     poly_free = (free & poly_tiles).sized(round(-0.55 * um))
     count = fill(layout, top, poly_free, GATPOLY[0], FILL_DATATYPE, GATPOLY_FILL, "fill_GatPoly")
-    log(f"GatPoly: {count} fill instances")
+    dropped = drop_close(layout, top, GATPOLY[0], FILL_DATATYPE, [f"fill_GatPoly_{i}" for i in range(len(GATPOLY_FILL))],
+                         GATPOLY_FILL_SPACE)
+    log(f"GatPoly: {count - dropped} fill instances, {dropped} taken out as too close to another one")
     activ_free = (free - poly_tiles).sized(round(-0.55 * um))
     count = fill(layout, top, activ_free, ACTIV[0], FILL_DATATYPE, ACTIV_FILL, "fill_Activ")
-    log(f"Activ: {count} fill instances")
+    dropped = drop_close(layout, top, ACTIV[0], FILL_DATATYPE, [f"fill_Activ_{i}" for i in range(len(ACTIV_FILL))],
+                         ACTIV_FILL_SPACE)
+    log(f"Activ: {count - dropped} fill instances, {dropped} taken out as too close to another one")
     for name, layer in [("Activ", ACTIV[0]), ("GatPoly", GATPOLY[0])] + [(name, layer) for name, layer, *_ in METAL_FILL]:
         log(f"{name}: {100 * layer_area(layout, top, layer) / die_area:.1f} % of the die, cells summed one by one")
 
