@@ -31,7 +31,7 @@ SDC_FILE ?= constraints/iboc_chip.sdc
 SDC_DIR ?= /opt/signoff
 
 export TOP THREADS TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STDCELL_LIB_SLOW IO_LIB_SLOW IO_LIB_EMPTY SRAM_LIBS_SLOW
-export RTL_FILES SDC_FILE SDC_DIR RC_TCL
+export RTL_FILES SDC_FILE SDC_DIR RC_TCL IO_FILLER_LIB
 
 include tools/tools.mk
 
@@ -114,7 +114,7 @@ cases:
 check-cases:
 	python3 -m model.make_cases --check
 
-test:
+test: $(IO_FILLER_LIB)
 	python3 -m pytest -q tests
 	python3 tests/test_checks.py
 	python3 tests/test_backend_checks.py

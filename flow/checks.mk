@@ -42,12 +42,12 @@ scan-shift: $(CHECK_NETLIST) $(CHECKS)/$(CHECK_STAGE)/liberty_cells.v
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --models $(CHECKS)/$(CHECK_STAGE)/liberty_cells.v \
 	  --bench tests/gates/scan_shift_tb.sv --work $(CHECKS)/$(CHECK_STAGE)/scan --threads $(CHECK_THREADS)
 
-flat-timing: $(CHECK_DEF)
+flat-timing: $(CHECK_DEF) $(IO_FILLER_LIB)
 	python3 scripts/flat_timing.py $(CHECK_DEF) --work $(CHECKS)/$(CHECK_STAGE)/flat_timing --threads $(CHECK_THREADS) \
 	  --timer "$(TIMER)" --signoff-report $(SIGNOFF_OUT)/report.json \
 	  $(if $(CHECK_SPEF),--spef $(filter-out typ%,$(CHECK_SPEF)))
 
-port-skew: $(CHECK_DEF)
+port-skew: $(CHECK_DEF) $(IO_FILLER_LIB)
 	python3 scripts/port_skew.py $(CHECK_DEF) --work $(CHECKS)/$(CHECK_STAGE)/port_skew --threads $(CHECK_THREADS) \
 	  --timer "$(TIMER)" $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 
@@ -57,7 +57,7 @@ utilization: $(UTILIZATION_DEF)
 	python3 scripts/utilization.py $< --lef $(CHECK_LEFS) $(if $(wildcard $(BUILD)/synth/stats.txt),--synthesis-stats $(BUILD)/synth/stats.txt)
 
 # each check must fail on its faulty input
-checks-selftest:
+checks-selftest: $(IO_FILLER_LIB)
 	python3 tests/test_checks.py
 
 include tools/fourstate.mk

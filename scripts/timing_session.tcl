@@ -19,13 +19,7 @@ if {[file extension $::env(CHECK_LAYOUT)] eq ".v"} {
 }
 set_thread_count $::env(CHECK_THREADS)
 
-set parasitics none
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics $::env(CHECK_SPEF)
-}
-
-# the constraints move their port budgets to the mean register arrival once a tree is built
+# the constraints propagate the clocks once a tree is built
 set ::env(TIMING_MODE) $::env(CHECK_MODE)
 if {$::env(CHECK_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
@@ -39,4 +33,12 @@ if {[regexp {not found|does nothing} $messages]} {
 }
 if {$::env(CHECK_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
+}
+
+# parasitics after the constraints: a load that the constraints set after the parasitics is
+# timed without them
+set parasitics none
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set parasitics $::env(CHECK_SPEF)
 }

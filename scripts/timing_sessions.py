@@ -15,12 +15,20 @@ CORNERS = {
 
 
 def corner_libraries(corner):
+    """The views that sign-off times with: the flow platform's copy of the standard cells and of those
+    memories that it has, which differ from the kit's own files in pin capacitance ranges (the kit's
+    read some 0.3 ns slower on the worst path), the kit's pads and other memories, and the corner and
+    filler pads from their run-time view."""
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib")
     cells, pads, memories = CORNERS[corner]
-    libraries = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{cells}.lib",
+    libraries = [f"{platform}/sg13g2_stdcell_{cells}.lib",
                  f"{kit}/sg13g2_io/lib/sg13g2_io_{pads}.lib",
-                 f"{kit}/sg13g2_io/lib/sg13g2_io_dummy.lib"]
-    libraries += [f"{kit}/sg13g2_sram/lib/RM_IHPSG13_1P_{size}_c2_bm_bist_{memories}.lib" for size in SRAMS]
+                 os.environ.get("IO_FILLER_LIB", "build/kit/iboc_io_fillers.lib")]
+    for size in SRAMS:
+        name = f"RM_IHPSG13_1P_{size}_c2_bm_bist_{memories}.lib"
+        own = os.path.join(platform, name)
+        libraries.append(own if os.path.exists(own) else f"{kit}/sg13g2_sram/lib/{name}")
     for library in libraries:
         if not os.path.exists(library):
             raise FileNotFoundError(library)
