@@ -102,7 +102,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # what every landing runs: the model and the own checks' tests, the cases against a fresh generation,
-# sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with the
+# sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the
 # floorplan check, equivalence of its netlist with the RTL, and early sign-off on its layout
 SIGNOFF_CI_DIR := build/signoff_ci
 
@@ -122,7 +122,7 @@ test: $(IO_FILLER_LIB)
 signoff-ci: $(IO_FILLER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_DIR) -j $(THREADS)
 
-ci: test check-cases signoff-ci ci-flow equivalence early
+ci: test check-cases signoff-ci bench-sim ci-flow equivalence early
 
 # early sign-off on the placed layout of the same flow; its best verdict is a partial one
 EARLY_DIR := build/early
@@ -144,3 +144,5 @@ include flow/backend.mk
 include flow/checks.mk
 
 include tools/equivalence.mk
+
+include tools/bench.mk
