@@ -66,8 +66,9 @@ def cases():
         Case("erasure", 3, Generator(seed=108, host=Host(peak_deviation=110e3, tones=((1300.0, 1.0), (4100.0, 0.5))),
                                      channels=two_branches(noise_a=1.0, noise_b=1.5)),
              [write(10, SMOOTH, 0x0112), write(11, SPILL_RANGE, 0x10), write(12, SPILL_GAIN, 0xFF)]),
-        Case("mbist", 2, Generator(seed=109, host=moderate, channels=two_branches()),
-             [(3360, BIST_START, 0, 0), (4320, BIST_END, 0, 0)]),
+        # the chip reset after the memory test must clear bist_done
+        Case("mbist", 3, Generator(seed=109, host=moderate, channels=two_branches()),
+             [(3360, BIST_START, 0, 0), (4320, BIST_END, 0, 0), (4500, CHIP_RESET, 0, 0), (4960, CHIP_RELEASE, 0, 0)]),
         Case("sign", 3, Generator(seed=110, host=moderate, references={0: 1},
                                   channels=two_branches(a={"jumps": ((2168, -1.0),)})),
              [write(10, BLOCK_PHASE, 30), (2168, MARKER, MARK_JUMP, 0)]),
