@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. They confirmed the symbol schedule, a conflict-free mapping of the transform onto four single-port banks, SRAM reads closing at the slow corner, the port budgets, the core outline and the pad count of 69 (13, 15, 25 and 16 a side). A second review of the plan added cases S1 to S5. Each finding below gives the failing case, its severity, the fix, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``).
+The review of the plan, made before design work from the requirements and the plan alone, worked concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. It confirmed the symbol schedule, a conflict-free mapping of the transform onto four single-port banks, SRAM reads closing at the slow corner, the port budgets, the core outline and the pad count of 69 (13, 15, 25 and 16 a side). A second review of the plan added cases S1 to S5. Each finding below gives the failing case, its severity, the fix, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,38 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The sb_clk divider is reset by rst_n alone. A datapath reset clears sb_valid, sb_sym_start and sb_data only at the next falling edge of sb_clk.
      - ``reset_core``: the soft-bit monitor checks sb_clk's shape and that outputs change only at falling edges, in every run.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check passes (90% of all mutants and 80% of the control mutants killed, on the
+release run). These mutants survive the testbench; each is listed with what is known of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - State
+   * - 90
+     - ``u_core.u_mbist.done`` never reset
+     - Answered: the ``mbist`` run now pulses rst_n after the memory test, and the mutant then fails on bist_done and STATUS.bist_done (run in the simulator with the mutant applied by hand).
+   * - 3
+     - ``!(SHALLOW[m] && high_2)`` stuck at 0 in the mismatch logic of the memory test (rtl/mbist.sv)
+     - Open: the term masks the reads above a 512-word memory's depth; stuck at 0 it masks every read, so that no mismatch is ever flagged. The kit's memory models pass every March C- read, so no run makes a mismatch: a test needs a memory with an injected fault, which the bench does not have.
+   * - 24
+     - ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``
+     - Open: not analysed.
+   * - 26
+     - ``u_core.u_postproc.u_channel_est.error_first`` stuck at 0
+     - Probably equivalent, not proved: at the first reference of a sideband the base and slope written with the mutant differ, but at the second reference both designs write the first reference's raw value as the base and the difference of the two as the slope.
+   * - 92
+     - the case match for ``INIT_START`` stuck at 0 in the logic of ``u_core.u_sequencer.fft_waiting``
+     - Open: not analysed.
+   * - 93
+     - ``u_core.u_front_end.arrive_a`` stuck at 0 as the condition of ``if (arrive_a)`` in the logic of ``pair_a``
+     - Open: not analysed.
+   * - 103
+     - ``u_core.u_postproc.pipe`` never reset
+     - Open: the pipeline is written before it is read after every reset in every run; whether any reset can leave a stale step in it is not analysed.
+
