@@ -21,3 +21,6 @@ metal_fill_keepout,2026-12-22,uncommitted,GDS,-3.924,-174.042,0.030,9 edges over
 first_signoff,2026-12-22,991416f,whole sign-off (drc stopped after 35 min),-0.269,-0.456,-0.616,not recorded,drc not finished; router 0,not recorded,first whole sign-off run (runs/first_signoff.rst): port budgets against the mean arrival; shift-mode hold unrepaired; one antenna; pad terminals on TopMetal2
 eco_r2,2026-12-22,c8d6f27,whole sign-off (stopped in drc),met,0.0,met,36 edges over adjusted capacity,router 0,609807,ECO stage in every mode (runs/eco_stage.rst): sign-off slack 63 of 63; electrical failed on a placeholder pad view and 329 fF loads
 eco_r3,2026-12-22,d97f8ff,whole sign-off (stopped in drc),met,0.0,met,36 edges over adjusted capacity,router 0,609925,ECO load and slew margins: electrical 28 of 28; sdc failed on pad derates once the placeholder view was read first
+release,2026-12-22,9ca7c7f,GDS and whole sign-off,met (+0.309 sign-off),0.0,met (+0.152 sign-off),36 edges over adjusted capacity,router 0; drc 96 fill markers (fixed in the GDS since),609925,release build at RTL freeze; sign-off failed drc alone on fill spacing (runs/signoff_release.rst)
+test_clock_mux_r4,2026-12-22,de50582+cts change,ECO,+0.022 (flow),0.0,+0.073 (flow),not recorded,router 0,not recorded,test clock muxes fed from early clk tree nets: shift port skew 1.263 -> 0.093 ns but setup margin lost (runs/test_clock_mux.rst); not kept
+test_clock_mux_r5,2026-12-22,de50582+cts change,clock tree (stopped),not recorded,not recorded,not recorded,not routed,not routed,not recorded,wire length weighted: tuner mux still 0.9 ns late; stopped; not kept
