@@ -24,3 +24,4 @@ eco_r3,2026-12-22,d97f8ff,whole sign-off (stopped in drc),met,0.0,met,36 edges o
 release,2026-12-22,9ca7c7f,GDS and whole sign-off,met (+0.309 sign-off),0.0,met (+0.152 sign-off),36 edges over adjusted capacity,router 0; drc 96 fill markers (fixed in the GDS since),609925,release build at RTL freeze; sign-off failed drc alone on fill spacing (runs/signoff_release.rst)
 test_clock_mux_r4,2026-12-22,de50582+cts change,ECO,+0.022 (flow),0.0,+0.073 (flow),not recorded,router 0,not recorded,test clock muxes fed from early clk tree nets: shift port skew 1.263 -> 0.093 ns but setup margin lost (runs/test_clock_mux.rst); not kept
 test_clock_mux_r5,2026-12-22,de50582+cts change,clock tree (stopped),not recorded,not recorded,not recorded,not routed,not routed,not recorded,wire length weighted: tuner mux still 0.9 ns late; stopped; not kept
+release_signoff,2026-12-22,9a35cc8,whole sign-off,+0.309,0.0,+0.152,36 edges over adjusted capacity,0,609925,SIGNOFF PASS on the release layout (layout of 9ca7c7f; GDS of f8ce441); runs/signoff_release.rst

@@ -13,7 +13,7 @@ iboc_chip,hold_slack_ns,0.151637
 iboc_chip,max_delays_ns,9.598
 iboc_chip,multicycles,5
 iboc_chip,period_ns,9.598
-iboc_chip,power_mw,70.0512
+iboc_chip,power_mw,70.0525
 iboc_chip,setup_slack_ns,0.309204
 iboc_chip,synth_cells,35601
 iboc_chip,timed_endpoints,31862
