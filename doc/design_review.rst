@@ -102,7 +102,7 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check passes (90% of all mutants and 80% of the control mutants killed, on the
-release run). These mutants survive the testbench; each is listed with what is known of it.
+release run). These mutants survive the testbench; each is listed with what is known of it. "Probably equivalent" rests on reading the RTL; no proof was run.
 
 .. list-table::
    :header-rows: 1
@@ -118,16 +118,16 @@ release run). These mutants survive the testbench; each is listed with what is k
      - Open: the term masks the reads above a 512-word memory's depth; stuck at 0 it masks every read, so that no mismatch is ever flagged. The kit's memory models pass every March C- read, so no run makes a mismatch: a test needs a memory with an injected fault, which the bench does not have.
    * - 24
      - ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``
-     - Open: not analysed.
+     - Probably equivalent, not proved: the condition is false only at a boundary that comes while the sequencer is not idle, and processing takes at most 24,874 of the 302,400 cycles of a symbol and initialization a few hundred, so no run has such a boundary. A test would need a boundary during initialization, which the schedule does not allow.
    * - 26
      - ``u_core.u_postproc.u_channel_est.error_first`` stuck at 0
      - Probably equivalent, not proved: at the first reference of a sideband the base and slope written with the mutant differ, but at the second reference both designs write the first reference's raw value as the base and the difference of the two as the slope.
    * - 92
      - the case match for ``INIT_START`` stuck at 0 in the logic of ``u_core.u_sequencer.fft_waiting``
-     - Open: not analysed.
+     - Probably equivalent, not proved: initialization then waits for the state initialization alone, and the twiddle fill that starts with it ends long before the first symbol boundary, 2,160 sample pairs after the restart, when the transform engine is first asked for.
    * - 93
      - ``u_core.u_front_end.arrive_a`` stuck at 0 as the condition of ``if (arrive_a)`` in the logic of ``pair_a``
-     - Open: not analysed.
+     - Open: with the mutant a waiting A sample is not replaced when A delivers again. In the runs this happens only at the broken pair of ``pairing``, where the stale sample forms the pair at position 0 after the restart; that position lies in the cyclic prefix and is not stored, so the sample reaches only the deviation measurement at positions 0 and 1. A test would need the broken pair where the stale sample sets the symbol's peak deviation, or branch B lagging A by a whole sample.
    * - 103
      - ``u_core.u_postproc.pipe`` never reset
      - Open: the pipeline is written before it is read after every reset in every run; whether any reset can leave a stale step in it is not analysed.
