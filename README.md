@@ -43,7 +43,7 @@ Runs: `release` is `make gds BUILD=build/release THREADS=8`, built at commit 9ca
 
 - Clock skew at the port registers in shift mode, by the project's own script: the tuner and SPI domains hang below their test clock muxes, which take clk from a leaf of its tree (`signoff/pending`, `runs/test_clock_mux.rst`). Sign-off's clocks check passes.
 - The project's IR script runs on estimated activity, and puts receive (101 mW) above the memory test (84 mW); sign-off, from the testbench's activity on the final netlist, measures 44.3 mW for receive and 70.1 mW for the memory test. Both loads pass either way; the power grid is judged by sign-off on the memory test.
-- Six mutants survive the testbench (`doc/design_review.rst`, Surviving mutants); one is probably equivalent and four are not analysed.
+- Six mutants survive the testbench (`doc/design_review.rst`, Surviving mutants): three read as equivalent from the RTL (24, 26, 92) with no proof run, and three want tests that the bench cannot yet make (3, a faulty memory; 93, a stale sample that sets a symbol's peak deviation; 103, not analysed).
 - In the simulator with `-nospecify`, every SPI read returns zero; with the kit models' specify blocks (as `make bench-sim` runs) and in Verilator the bench passes. The cause is not diagnosed; a sampling race in the testbench at the spi_sclk edge on which the chip changes spi_miso is the likely one.
 - From a random two-state start in the simulator, the first SPI write after rst_n was lost in the spi run. The SPI frame state's asynchronous reset (spi_cs_n high or rst_n low) is written on its rising edge, and it is already high when simulation starts, so that the bit counter keeps its random start value until the first frame; in silicon the reset acts on its level. Not changed.
 - The flow's own synthesis and layout time with the kit's standard-cell Liberty, whose pin capacitance ranges read the worst path some 0.3 ns slower than the flow platform's copy that sign-off uses; the flow is the more pessimistic of the two.
