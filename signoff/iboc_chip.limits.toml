@@ -111,3 +111,9 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 26000
+
+# outline fixed at RTL freeze: 56% starting utilization of the frozen netlist and the 14 macros
+# gives a 1,940.16 x 1,939.14 um core and a 2,783 x 2,783 um die
+[[goal]]
+figure = "die_area_um2"
+max = 7745100
