@@ -81,8 +81,7 @@ if {$mode eq "shift"} {
     set_input_delay {*}$tuner_reference -min 0.0 $tuner_inputs
 }
 
-# spi ports, valid at most 40% of the period after a rising edge of spi_sclk and sampled on the next one,
-# in the same full-cycle scheme as spi_miso
+# spi ports, valid at most 40% of the period after an edge of spi_sclk and sampled on the next rising one
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 if {$mode eq "shift"} {
     set_input_delay {*}$core_reference -max $tester_delay $spi_inputs
@@ -93,8 +92,14 @@ if {$mode eq "shift"} {
     set spi_reference [list -clock spi_sclk]
     set_input_delay {*}$spi_reference -max [expr {0.4 * $spi_period}] $spi_inputs
     set_input_delay {*}$spi_reference -min 0.0 $spi_inputs
+    # a standard mode 0 host changes spi_mosi and lowers spi_cs_n after the falling edge, which leaves
+    # the chip half a period less than a host that changes them after the rising edge
+    set_input_delay {*}$spi_reference -clock_fall -add_delay -max [expr {0.4 * $spi_period}] $spi_inputs
+    set_input_delay {*}$spi_reference -clock_fall -add_delay -min 0.0 $spi_inputs
     set_output_delay {*}$spi_reference -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
-    set_output_delay {*}$spi_reference -min 0.0 [get_ports spi_miso]
+    # spi_miso changes just after the rising edge on which the host samples the bit before, so the
+    # host's hold time is taken from the chip's own clock-to-output; 2 ns of it is held
+    set_output_delay {*}$spi_reference -min -2.0 [get_ports spi_miso]
 }
 
 # soft-bit port
