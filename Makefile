@@ -146,3 +146,5 @@ include flow/checks.mk
 include tools/equivalence.mk
 
 include tools/bench.mk
+
+include flow/metal_eco.mk

@@ -1,0 +1,38 @@
+diff -ru a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -180,7 +180,7 @@
+      - STATUS
+      - R, W1C
+      - 0x0000
+-     - Bit 0 timing_lost (sticky, write 1 to clear): the front end restarted its positions, after rst_n, after the release of core_reset or tuner_reset, after a BIST run, or at a broken pair. Bit 1 busy (initialization or processing in progress). Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move.
++     - Bit 0 timing_lost (sticky, write 1 to clear): the front end restarted its positions, after rst_n, after the release of core_reset or tuner_reset, after a BIST run, or at a broken pair. Bit 1 idle (neither initialization nor processing in progress). Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move.
+    * - 0x11
+      - BIST_MAP
+      - R
+diff -ru a/rtl/spi_regs.sv b/rtl/spi_regs.sv
+--- a/rtl/spi_regs.sv
++++ b/rtl/spi_regs.sv
+@@ -193,7 +193,7 @@
+       ADDR_SPILL_GAIN: read_value = {8'd0, spill_gain};
+       ADDR_SOFT_GAIN: read_value = {12'd0, soft_gain};
+       ADDR_BLOCK_PHASE: read_value = {11'd0, block_phase};
+-      ADDR_STATUS: read_value = {11'd0, skipped_flag, bist_fail, bist_done, busy, timing_lost_flag};
++      ADDR_STATUS: read_value = {11'd0, skipped_flag, bist_fail, bist_done, !busy, timing_lost_flag};
+       ADDR_BIST_MAP: read_value = {2'd0, bist_map};
+       ADDR_SYMBOLS: read_value = symbols;
+       ADDR_DEV_A: read_value = dev_a;
+diff -ru a/tb/iboc_tb.sv b/tb/iboc_tb.sv
+--- a/tb/iboc_tb.sv
++++ b/tb/iboc_tb.sv
+@@ -338,8 +338,8 @@
+         spi_check(ADDR_STATUS, 16'h0004, 16'h000C, "BIST status");
+         spi_check(ADDR_BIST_MAP, 16'h0000, 16'hFFFF, "BIST_MAP");
+       end
+-      BUSY_HIGH: spi_check(ADDR_STATUS, 16'h0002, 16'h0002, "busy during processing");
+-      BUSY_LOW: spi_check(ADDR_STATUS, 16'h0000, 16'h0002, "busy after the drain");
++      BUSY_HIGH: spi_check(ADDR_STATUS, 16'h0000, 16'h0002, "idle clear during processing");
++      BUSY_LOW: spi_check(ADDR_STATUS, 16'h0002, 16'h0002, "idle set after the drain");
+       CUT_FRAMES: begin
+         // none of these frames may act
+         u_spi.frame(1'b0, ADDR_CTRL, 16'h0001, 31, 1'b0, data);

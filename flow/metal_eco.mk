@@ -1,0 +1,98 @@
+# metal-only ECO on the finished layout of BUILD: make metal-eco BUILD=build/release ECO_BUILD=build/metal_eco
+# BUILD is read as files and never remade here, so its layout is built first (make gds)
+
+ECO_BUILD ?= build/metal_eco
+ECO_PATCH ?= eco/status_idle.patch
+ECO_CHANGE ?= eco/status_idle.tcl
+ECO_THREADS ?= 4
+ECO_CPUS ?= 0-$(shell expr $(ECO_THREADS) - 1)
+ECO_PINNED := taskset -c $(ECO_CPUS)
+ECO_CONFIG ?= signoff/$(TOP)_metal_eco.toml
+ECO_CHECKS ?= design,bench,gatesim,equiv,rtl,structure,frozen,placement,routing,antenna,parasitics,slack,electrical
+
+include tools/metal_eco.mk
+
+# stamps of the ECO's own inputs stay in its folder, so that the release folder is never written
+ECO_STAMPS = $(ECO_BUILD)/stamps
+eco_content = $(patsubst %,$(ECO_STAMPS)/%.sha256,$(1))
+
+.PRECIOUS: $(ECO_STAMPS)/%.sha256
+$(ECO_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D); sha256sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+ECO_START := $(ECO_BUILD)/start/$(TOP).odb
+ECO_EDIT := $(ECO_BUILD)/edit/$(TOP).odb
+ECO_ROUTED := $(ECO_BUILD)/route/$(TOP).odb
+ECO_FINAL := $(ECO_BUILD)/final/$(TOP).odb
+ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
+ECO_SETTINGS = $(call eco_content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(LAYOUT_HOOKS) \
+  $(SDC_FILE) $(ECO_CHANGE))
+
+.PHONY: metal-eco metal-eco-source metal-eco-synth metal-eco-signoff
+
+metal-eco: $(ECO_GDS) $(ECO_NETLIST) $(ECO_BUILD)/route/antenna_open.rpt
+metal-eco-source: $(ECO_DESIGN)
+metal-eco-synth: $(ECO_NETLIST)
+
+# the patched copy of the RTL, testbench and documents, and its design description
+$(ECO_DESIGN): $(call eco_content,$(ECO_PATCH) design.json scripts/metal_eco_design.py $(RTL_FILES) \
+    $(wildcard tb/*.sv doc/*.rst))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb doc $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --forward < $(ECO_PATCH)
+	python3 scripts/metal_eco_design.py design.json --copy $(ECO_SOURCE) -o $@
+
+# the patched RTL synthesized as the frozen one was, for equivalence with the ECO layout
+$(ECO_NETLIST): $(ECO_DESIGN) $(call eco_content,$(SDC_FILE) tools/synth.tcl tools/metal_eco.mk)
+	mkdir -p $(@D)
+	SYNTH_DIR=$(abspath $(@D)) RTL_FILES="$(ECO_RTL)" THREADS=$(ECO_THREADS) $(ECO_PINNED) $(ECO_SYNTHESIS) \
+	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	python3 scripts/cell_stats.py $(@D)/cells.txt > $(@D)/stats.txt
+
+# a copy of the finished layout, which the frozen comparison also reads
+$(ECO_START): $(BUILD)/final/$(TOP).def
+	mkdir -p $(@D)
+	cp $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/scan_chains.txt \
+	  $(BUILD)/final/sealring.gds $(@D)/
+
+define eco_stage
+	mkdir -p $(@D)
+	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_CHANGE=$(ECO_CHANGE) THREADS=$(ECO_THREADS) \
+	  $(ECO_PINNED) $(LAYOUT) $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
+	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1)
+endef
+
+$(ECO_EDIT): $(call eco_content,flow/metal_eco_edit.tcl) $(ECO_SETTINGS) $(ECO_START)
+	$(call eco_stage,flow/metal_eco_edit.tcl)
+
+$(ECO_ROUTED): $(call eco_content,flow/metal_eco_route.tcl) $(ECO_SETTINGS) $(ECO_EDIT)
+	$(call eco_stage,flow/metal_eco_route.tcl)
+
+$(ECO_BUILD)/route/$(TOP).def: $(ECO_ROUTED)
+
+# OpenROAD's antenna checker as well, as after the flow's own ECO
+$(ECO_BUILD)/route/antenna_open.rpt: $(ECO_BUILD)/route/$(TOP).def $(call eco_content,flow/antenna_check.tcl)
+	ANTENNA_DEF=$< ANTENNA_REPORT=$@ $(ECO_PINNED) openroad -exit -no_init -threads $(ECO_THREADS) flow/antenna_check.tcl \
+	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+	grep -q "Found 0 net violations" $(basename $@).log || (grep "net violations" $(basename $@).log; exit 1)
+
+$(ECO_FINAL): $(call eco_content,flow/metal_eco_finish.tcl) $(ECO_SETTINGS) $(ECO_ROUTED) $(ECO_BUILD)/route/antenna_open.rpt
+	$(call eco_stage,flow/metal_eco_finish.tcl)
+
+# the same die, so the start's seal ring serves
+$(ECO_GDS): $(ECO_FINAL) $(call eco_content,scripts/stream_gds.py)
+	cp $(ECO_BUILD)/start/sealring.gds $(ECO_BUILD)/final/sealring.gds
+	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/stream_gds.py --def $(ECO_BUILD)/final/$(TOP).def --top $(TOP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) \
+	  --gds $(CELL_GDS) $(IO_GDS) $(BONDPAD_GDS) $(SRAM_GDS) --map $(LAYER_MAP) \
+	  --seal-ring $(ECO_BUILD)/final/sealring.gds -o $@ > $(ECO_BUILD)/final/gds.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/final/gds.log; exit 1)
+
+# sign-off of the ECO layout against the patched RTL; DRC and LVS are left out unless named
+metal-eco-signoff: $(ECO_GDS) $(ECO_NETLIST)
+	signoff run $(ECO_CONFIG) -D eco_build=$(ECO_BUILD) --only $(ECO_CHECKS) -j $(ECO_THREADS) --out $(ECO_BUILD)/signoff
