@@ -61,3 +61,4 @@ checks-selftest: $(IO_FILLER_LIB)
 	python3 tests/test_checks.py
 
 include tools/fourstate.mk
+include tools/activity.mk

@@ -24,6 +24,8 @@ CHECKS = [
       "0 VDD pads on the west side, not 2"]),
     (["ir_drop.py", "--work", os.path.join(CASES, "ir"), "--judge-only"],
      ["receive VDD drop is 2.60 %, over 2 %"]),
+    (["ir_drop.py", "--work", os.path.join(CASES, "ir_sparse"), "--judge-only"],
+     ["receive activity covers 0.0 % of the pins, below 95 %", "bist activity covers 0.0 % of the pins, below 95 %"]),
 ]
 
 failed = []

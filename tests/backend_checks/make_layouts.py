@@ -65,17 +65,28 @@ def pads():
 
 
 def ir_results():
-    """Runs of both loads in which the receive load drops 25 mV on VDD."""
-    for load, vdd, vss in (("receive", 1.175, 0.004), ("bist", 1.195, 0.003)):
-        work = os.path.join(HERE, "ir", load)
-        os.makedirs(work, exist_ok=True)
-        with open(os.path.join(work, "ir.log"), "w") as handle:
-            handle.write("Total                  9.00e-02   1.00e-02   1.00e-05   1.00e-01 100.0%\n")
-        for net, volts in (("VDD", vdd), ("VSS", vss)):
-            with open(os.path.join(work, f"{net}.voltages.csv"), "w") as handle:
-                handle.write("Instance,Terminal,Layer,X location,Y location,Voltage\n")
-                handle.write(f"cell_a,{net},Metal1,10.0,10.0,{volts}\n")
-                handle.write(f"cell_b,{net},Metal1,20.0,10.0,{1.2 if net == 'VDD' else 0.0}\n")
+    """Runs of both loads in which the receive load drops 25 mV on VDD, and runs whose activity reached
+    the ports alone."""
+    annotated = {"ir": 150580, "ir_sparse": 49}
+    for folder, pins in annotated.items():
+        for load, vdd, vss in (("receive", 1.175, 0.004), ("bist", 1.195, 0.003)):
+            if folder == "ir_sparse":
+                vdd, vss = 1.196, 0.002
+            work = os.path.join(HERE, folder, load)
+            os.makedirs(work, exist_ok=True)
+            with open(os.path.join(work, "activity.txt"), "w") as handle:
+                handle.write(f"build/activity/{load}.vcd\n")
+            with open(os.path.join(work, "ir.log"), "w") as handle:
+                handle.write(f"Annotated {pins} pin activities.\n")
+                handle.write(f"vcd         {pins}\n")
+                handle.write(f"unannotated {151340 - pins:5d}\n")
+                handle.write("Macro                  4.00e-02   0.00e+00   4.00e-06   4.00e-02  40.0%\n")
+                handle.write("Total                  9.00e-02   1.00e-02   1.00e-05   1.00e-01 100.0%\n")
+            for net, volts in (("VDD", vdd), ("VSS", vss)):
+                with open(os.path.join(work, f"{net}.voltages.csv"), "w") as handle:
+                    handle.write("Instance,Terminal,Layer,X location,Y location,Voltage\n")
+                    handle.write(f"cell_a,{net},Metal1,10.0,10.0,{volts}\n")
+                    handle.write(f"cell_b,{net},Metal1,20.0,10.0,{1.2 if net == 'VDD' else 0.0}\n")
 
 
 if __name__ == "__main__":
