@@ -41,15 +41,15 @@ Ports
    * - spi_cs_n
      - in
      - north
-     - SPI chip select, active low. Changes just after a rising edge of spi_sclk, valid at most 40% of the period after it, and is sampled on the next rising edge.
+     - SPI chip select, active low. Changes after a rising or a falling edge of spi_sclk, valid at most 40% of the period after it, and is sampled on the next rising edge.
    * - spi_mosi
      - in
      - north
-     - SPI data in. Changes just after a rising edge of spi_sclk, valid at most 40% of the period after it, and is sampled on the next rising edge.
+     - SPI data in. Changes after a rising or a falling edge of spi_sclk, valid at most 40% of the period after it, and is sampled on the next rising edge.
    * - spi_miso
      - out
      - north
-     - SPI data out. Changes just after a rising edge of spi_sclk and is sampled by the host at the next rising edge. Output delay budget 40% of the spi_sclk period. Low outside the data bits of a read frame.
+     - SPI data out. Changes after a rising edge of spi_sclk, no sooner than 2 ns after it, and is sampled by the host at the next rising edge. Output delay budget 40% of the spi_sclk period. Low outside the data bits of a read frame.
    * - test_mode
      - in
      - north
@@ -89,7 +89,11 @@ The pairing of the two branches' samples, the window and the symbol boundary are
 SPI
 ---
 
-The chip is an SPI slave with mode 0 polarity (spi_sclk low when idle, data sampled on its rising edge). Both directions use full-cycle timing: the host changes spi_mosi and spi_cs_n just after a rising edge, the chip changes spi_miso just after a rising edge, and each side samples at the next rising edge. A frame is 32 bits, from the falling edge of spi_cs_n to its rising edge, and is counted in rising edges of spi_sclk from 0.
+The chip is an SPI slave in mode 0 (spi_sclk low when idle, data sampled on its rising edge). A frame is 32 bits, from the falling edge of spi_cs_n to its rising edge, and is counted in rising edges of spi_sclk from 0.
+
+Two kinds of host are supported. A standard mode 0 host changes spi_mosi after the falling edge of spi_sclk and lowers spi_cs_n half a period or more before the first rising edge. A full-cycle host changes both just after a rising edge. Either must have them valid at the chip's pins within 40% of the spi_sclk period after the edge that launches them, and hold them until the rising edge at the pins. The chip samples them on the next rising edge, so the standard host leaves the chip 10% of the period and the full-cycle host 60%. The constraints time both launches.
+
+The chip changes spi_miso after each rising edge, and the host samples it at the next rising edge. spi_miso is valid at the pins within 60% of the period after the launching edge, less the clock uncertainty, and it does not change until at least 2 ns after that edge. A host that needs more than 2 ns of hold on spi_miso, with the board's skew between spi_sclk and spi_miso included, is not supported. The figures that the release layout gives are listed in the Integration notes (Board timing).
 
 .. list-table::
    :header-rows: 1

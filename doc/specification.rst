@@ -393,11 +393,11 @@ At the slow corner a 1,024-word read takes 7.25 to 7.5 ns and a 512-word read 6.
      - valid 45% (37.78 ns) after the rising edge of tuner_bclk
      - 46.18 ns, less 2.52 ns of uncertainty, for the pad, the wire and the input register at the pad
    * - SPI inputs
-     - valid 40% (20 ns) after a rising edge of spi_sclk, sampled at the next rising edge
-     - 30 ns, less 1.5 ns of uncertainty, for the pad, the wire and the first register
+     - valid 40% (20 ns) after a rising edge of spi_sclk, or after a falling edge for a standard mode 0 host, sampled at the next rising edge
+     - 5 ns from a falling edge and 30 ns from a rising edge, less 1.5 ns of uncertainty, for the pad, the wire and the first register
    * - spi_miso
-     - 40% output delay, launched at a rising edge and sampled at the next
-     - 30 ns, less 1.5 ns
+     - 40% output delay, launched at a rising edge and sampled at the next; held 2 ns after the launching edge for the host's hold time
+     - 30 ns, less 1.5 ns; at least 2.05 ns from the clock pin to spi_miso (2 ns and the 50 ps hold uncertainty)
    * - Soft-bit port
      - 40% (15.36 ns) output delay against sb_clk, launched where sb_clk falls, two clk periods before the rising edge that samples it
      - 3.84 ns, less 1.15 ns, plus the delay of sb_clk itself from its divider through its pad, which the data shares
