@@ -514,6 +514,14 @@ Clocks and resets
 
 All clocks are asynchronous to each other. Every crossing is a two-flop synchronizer or a toggle handshake with held data. In test mode a wrapped clock mux switches the tuner_bclk and spi_sclk domains to clk.
 
+Each clock has a tree of its own, built by the layout flow from its pad with a fanout of eight at most. The tuner and SPI trees start at the outputs of their test clock muxes, so in func and mbist they carry tuner_bclk and spi_sclk. In shift every flip-flop takes scan_en, so every one of them is a port register and must be clocked within 0.300 ns of the mean (2% of the 50 ns period is 1 ns, and the 0.300 ns floor is the tighter). The clk input of each test clock mux is therefore not hung on a leaf of the clk tree, which would put the whole clk tree in front of the domain's own tree. It is fed by a line of its own instead, built after the trees:
+
+* The target arrival at the mux input is the mean arrival at the clk registers, less the domain tree's mean latency from the mux output and the mux's own delay, all at the slow corner with placement estimates.
+* The line starts on the clk pad's net, or on a net of the clk tree whose arrival leaves room for the line, and is repeated by ``sg13g2_buf_16`` cells at most 600 um apart.
+* Delay cells (``sg13g2_dlygate4sd*`` and ``sg13g2_buf_2``) are then put in front of the mux, the longest first, until the line reaches its target within 30 ps.
+
+The lines are marked do-not-touch, so that timing repair leaves them as sized. Lockup latches are placed beside the flip-flop that launches into them, on its tree, so that a latch does not stretch a small domain's tree across the die.
+
 ``rst_n`` asserts asynchronously and is released through a reset synchronizer in clk and in tuner_bclk. The spi_sclk domain has no reset synchronizer because spi_sclk runs only within a frame. Its shift register and bit counter are held in reset while ``spi_cs_n`` is high, and its holding flops are reset by ``rst_n`` alone. Two SPI register bits reset the core datapath and the tuner receiver alone. The effect of each reset on the ports is given in the Interface specification.
 
 Modes
@@ -570,4 +578,4 @@ The RTL is frozen at the state of the first full layout pass. Its synthesis at M
 Test
 ----
 
-Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between clock trees. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk and tuner_bclk synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
+Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between clock trees. A lockup latch is clocked and placed with the flip-flop before it. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk and tuner_bclk synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.

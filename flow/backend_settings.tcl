@@ -6,6 +6,17 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.2
 
+# test clock lines from the clock pad to the test clock muxes, repeated and then delayed until the
+# tuner and spi registers are clocked with the core registers in shift
+set test_clock_muxes {u_core.u_*_clk_mux.mux}
+set test_clock_pin A1
+set test_clock_repeater sg13g2_buf_16
+set test_clock_spacing 600.0
+# arrival along a repeated line, ns per mm at the slow corner, as measured on the first such lines
+set test_clock_rate 0.65
+set test_clock_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set test_clock_tolerance 0.03
+
 # timing repair after the tree; reads from the memories need the wider hold margin
 set setup_margin 0.0
 set hold_margin 0.1

@@ -45,6 +45,17 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins: [llength $memory_pins]"
 
+# the test clock muxes come off clk too; the tree builder would hang them on a leaf of clk, and their
+# domains' trees would then come on top of the whole clk tree in shift
+set test_mux_pins {}
+foreach inst [$block getInsts] {
+  if {![string match $test_clock_muxes [$inst getName]]} continue
+  set iterm [$inst findITerm $test_clock_pin]
+  lappend test_mux_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+puts "test clock mux pins: [llength $test_mux_pins]"
+
 clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] -sink_clustering_size $clock_cluster \
   -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
@@ -63,6 +74,193 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 report_clock_latency > $::env(STAGE_DIR)/clock_latency.txt
+
+# test clock lines
+proc pin_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
+    error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $arrival
+}
+
+# clock pins under a net, through buffers, inverters and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] eq "BLOCK"} continue
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [$master getName]]} {
+        lappend pending [output_of [$iterm getInst]]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [pin_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# a cell put in front of a pin, on the pin's net
+proc insert_before {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set cell [new_cell $master $name $x $y]
+  set out [odb::dbNet_create $block "${name}_out"]
+  [$cell findITerm A] connect $net
+  $iterm disconnect
+  $iterm connect $out
+  [$cell findITerm X] connect $out
+  return $cell
+}
+
+proc remove_before {iterm cell} {
+  set net [[$cell findITerm A] getNet]
+  set out [$iterm getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out
+  $iterm connect $net
+}
+
+set clock_source [input_pad_net clk]
+set core_sinks [clock_sinks $clock_source]
+set core_mean [mean_arrival $core_sinks]
+puts [format "clk: %d registers, mean arrival %.3f ns" [llength $core_sinks] $core_mean]
+set dbu [$block getDefUnits]
+
+# a line may start on the clock pad's net or on any net of the clk tree that feeds further buffers,
+# at the arrival of its driver
+set sources {}
+set pending [list $clock_source]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend children [output_of [$iterm getInst]]
+    }
+  }
+  if {![llength $children]} continue
+  set driver [$net getFirstOutput]
+  if {$net eq $clock_source} {
+    set driver [lindex [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }] 0]
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lappend sources [list $net [pin_arrival $driver] $x $y]
+  lappend pending {*}$children
+}
+
+# targets first, since each line loads the tree a little
+set lines {}
+foreach item $test_mux_pins {
+  lassign $item mux_pin -
+  set mux [$mux_pin getInst]
+  set sinks [clock_sinks [[$mux findITerm X] getNet]]
+  set mux_delay [expr {[pin_arrival [$mux findITerm X]] - [pin_arrival [$mux findITerm A0]]}]
+  set tree [expr {[mean_arrival $sinks] - [pin_arrival [$mux findITerm X]]}]
+  set target [expr {$core_mean - $tree - $mux_delay}]
+  lappend lines [list $mux_pin $target [llength $sinks] $tree $mux_delay]
+}
+
+# the nearest source from which the line, at its rate per millimetre, arrives in time
+foreach item $lines {
+  lassign $item mux_pin target
+  set mux [$mux_pin getInst]
+  set domain [lindex [split [$mux getName] .] 1]
+  lassign [$mux getLocation] mux_x mux_y
+  set best ""
+  foreach source $sources {
+    lassign $source net arrival x y
+    set distance [expr {(abs($mux_x - $x) + abs($mux_y - $y)) / double($dbu) / 1000.0}]
+    set estimate [expr {$arrival + $test_clock_rate * $distance}]
+    set key [expr {$estimate <= $target - $test_clock_tolerance ? $distance : 1e6 + $estimate}]
+    if {$best eq "" || $key < [lindex $best 0]} {
+      set best [list $key $net $x $y $estimate]
+    }
+  }
+  lassign $best - net source_x source_y estimate
+  puts [format "test clock %s: from %s, estimated %.3f ns against %.3f" $domain [$net getName] $estimate $target]
+
+  # repeaters on the straight line from the source to the mux
+  set distance [expr {abs($mux_x - $source_x) + abs($mux_y - $source_y)}]
+  set stages [expr {max(1, int(ceil($distance / ($test_clock_spacing * $dbu))))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {$source_x + ($mux_x - $source_x) * $stage / double($stages)}]
+    set y [expr {$source_y + ($mux_y - $source_y) * $stage / double($stages)}]
+    set repeater [new_cell $test_clock_repeater "test_clock_${domain}_$stage" $x $y]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block "test_clock_${domain}_$stage"]
+    [$repeater findITerm X] connect $net
+  }
+  $mux_pin connect $net
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach item $lines {
+  lassign $item mux_pin target sinks tree mux_delay
+  set domain [lindex [split [[$mux_pin getInst] getName] .] 1]
+  set arrival [pin_arrival $mux_pin]
+  set line $arrival
+
+  # delay cells in front of the mux, the longest that still fits, until the target is reached
+  set delays 0
+  foreach master $test_clock_delays {
+    while {$arrival < $target - $test_clock_tolerance} {
+      set cell [insert_before $mux_pin $master "test_clock_${domain}_delay_$delays"]
+      estimate_parasitics -placement
+      set later [pin_arrival $mux_pin]
+      if {$later > $target + $test_clock_tolerance} {
+        remove_before $mux_pin $cell
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $later
+      incr delays
+    }
+  }
+  puts [format "test clock %s: %d sinks, tree %.3f ns, mux %.3f ns, target %.3f ns at the mux, line %.3f ns, %d delay cells give %.3f ns" \
+    $domain $sinks $tree $mux_delay $target $line $delays $arrival]
+}
+
+# repair must leave the lines as they were sized
+foreach inst [$block getInsts] {
+  if {[string match test_clock_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [output_of $inst] setDoNotTouch 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach item $test_mux_pins {
+  lassign $item mux_pin -
+  puts [format "test clock %s: %.3f ns at the mux after legalization" [[$mux_pin getInst] getName] [pin_arrival $mux_pin]]
+}
 
 # repair at both corners: setup at the slow one, hold at the fast one
 repair_design

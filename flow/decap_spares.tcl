@@ -144,7 +144,11 @@ for {set round 0} {$round < 5} {incr round} {
 if {$far ne ""} {
   error "spare cells leave [$far getName] out of reach"
 }
-set leaves [tree_leaves [input_pad_net clk]]
+# the test clock lines are sized to their targets and take no spare
+set leaves [lmap net [tree_leaves [input_pad_net clk]] {
+  if {[$net isDoNotTouch]} continue
+  set net
+}]
 set far_leaves {}
 foreach inst $spare_cells {
   set iterm [$inst findITerm $spare_clock_pin]

@@ -170,7 +170,9 @@ proc scan_stitch {chains latch_master tie_master first_stage end_pattern report}
         [$latch findITerm D] connect $previous
         [$latch findITerm GATE_N] connect $previous_clock
         [$latch findITerm Q] connect $out
-        lassign [$inst getLocation] x y
+        # the latch stands by the flip-flop that launches into it, on that flip-flop's clock tree, so
+        # that it does not pull the tree of a small domain across the die
+        lassign [$previous_inst getLocation] x y
         foreach cell [list $latch $tie] {
           $cell setLocation $x $y
           $cell setPlacementStatus PLACED
@@ -182,6 +184,7 @@ proc scan_stitch {chains latch_master tie_master first_stage end_pattern report}
       [$inst findITerm SCD] connect $previous
       set previous [output_net $inst Q]
       set previous_clock $clock
+      set previous_inst $inst
       puts $file "chain $chain flop [$inst getName]"
       incr count
     }
