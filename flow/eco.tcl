@@ -71,6 +71,11 @@ repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# a setup repair that costs hold slack is taken back, and before the hold repair every path that
+# shift mode's scan data shares has a hold miss; setup is therefore repaired once more with hold met
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
 # an antenna diode beside each memory or cell pin that the open checker finds over its ratio
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
