@@ -69,12 +69,16 @@ set_load 5.0 [all_outputs]
 # part of every port path
 set core_reference [list -clock clk]
 set tester_delay [expr {0.4 * $core_period}]
+# in shift the tester changes the tuner and spi inputs no sooner than 10% of the period after the clk
+# edge; held only from the edge itself, the spi inputs needed 0.9 ns of hold delay at the fast corner,
+# which is 2.9 ns at the slow one and more than a mode 0 host leaves after the falling edge
+set tester_hold [expr {0.1 * $core_period}]
 
 # tuner ports, valid at most 45% of the bit period after the rising edge of tuner_bclk and sampled on the next one
 set tuner_inputs [get_ports {tuner_a_ws tuner_a_i tuner_a_q tuner_b_ws tuner_b_i tuner_b_q}]
 if {$mode eq "shift"} {
     set_input_delay {*}$core_reference -max $tester_delay $tuner_inputs
-    set_input_delay {*}$core_reference -min 0.0 $tuner_inputs
+    set_input_delay {*}$core_reference -min $tester_hold $tuner_inputs
 } else {
     set tuner_reference [list -clock tuner_bclk]
     set_input_delay {*}$tuner_reference -max [expr {0.45 * $tuner_period}] $tuner_inputs
@@ -85,7 +89,7 @@ if {$mode eq "shift"} {
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 if {$mode eq "shift"} {
     set_input_delay {*}$core_reference -max $tester_delay $spi_inputs
-    set_input_delay {*}$core_reference -min 0.0 $spi_inputs
+    set_input_delay {*}$core_reference -min $tester_hold $spi_inputs
     set_output_delay {*}$core_reference -max $tester_delay [get_ports spi_miso]
     set_output_delay {*}$core_reference -min 0.0 [get_ports spi_miso]
 } else {
