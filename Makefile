@@ -148,3 +148,5 @@ include tools/equivalence.mk
 include tools/bench.mk
 
 include flow/metal_eco.mk
+
+include flow/signoff.mk
