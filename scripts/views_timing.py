@@ -17,17 +17,30 @@ CORNERS = {
     "fast_1p32V_m40C": ("fast_1p32V_3p6V_m40C", "fast_1p32V_m55C"),
 }
 SRAMS = ("1024x32", "512x32", "512x64", "1024x16")
-VIEWS = ("flow", "signoff")
+VIEWS = ("flow", "signoff", "flow_without_ranges")
 
 
-def libraries(view, corner):
-    """The two views differ in the standard cells alone. The flow platform's memory views differ from the
-    kit's only in how one limit is written, so both views take the kit's."""
+def without_ranges(source, work, write=False):
+    """A copy of a Liberty file without its pin capacitance ranges, so that every pin keeps one value."""
+    copy = os.path.join(work, "liberty", os.path.basename(source))
+    if write:
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        with open(source) as original, open(copy, "w") as stripped:
+            stripped.writelines(line for line in original if "capacitance_range" not in line)
+    return copy
+
+
+def libraries(view, corner, work=None):
+    """The views differ in the standard cells alone. The flow platform's memory views differ from the
+    kit's only in how one limit is written, so every view takes the kit's."""
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib")
     pads, memories = CORNERS[corner]
-    cells = f"{kit}/sg13g2_stdcell/lib" if view == "flow" else platform
-    files = [f"{cells}/sg13g2_stdcell_{corner}.lib", f"{kit}/sg13g2_io/lib/sg13g2_io_{pads}.lib",
+    cells = platform if view == "signoff" else f"{kit}/sg13g2_stdcell/lib"
+    standard = f"{cells}/sg13g2_stdcell_{corner}.lib"
+    if view == "flow_without_ranges":
+        standard = without_ranges(standard, work)
+    files = [standard, f"{kit}/sg13g2_io/lib/sg13g2_io_{pads}.lib",
              os.environ.get("IO_FILLER_LIB", "build/kit/iboc_io_fillers.lib")]
     files += [f"{kit}/sg13g2_sram/lib/RM_IHPSG13_1P_{size}_c2_bm_bist_{memories}.lib" for size in SRAMS]
     for path in files:
@@ -90,7 +103,7 @@ def run(script, timer, layout, spef, work, job):
     if os.path.exists(output):
         os.remove(output)
     environment = dict(os.environ, CHECK_LAYOUT=layout, CHECK_MODE=mode, CHECK_CLOCKS="propagated",
-                       CHECK_LIBS=" ".join(libraries(view, corner)), CHECK_OUT=output, CHECK_SPEF=spef[corner],
+                       CHECK_LIBS=" ".join(libraries(view, corner, work)), CHECK_OUT=output, CHECK_SPEF=spef[corner],
                        CHECK_THREADS="1")
     log = os.path.join(work, f"{view}_{mode}_{corner}.log")
     with open(log, "w") as handle:
@@ -118,6 +131,8 @@ def main():
         if not os.path.exists(path):
             sys.exit(f"views: FAIL, {path} does not exist")
     os.makedirs(args.work, exist_ok=True)
+    for corner in CORNERS:
+        without_ranges(libraries("flow", corner)[0], args.work, write=True)
     jobs = [(view, mode, corner) for mode in MODES for corner in CORNERS for view in VIEWS]
     try:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
@@ -128,12 +143,14 @@ def main():
     for corner in CORNERS:
         print(f"parasitics at {corner}: {spef[corner]}")
     print("worst slack and total negative slack in ns; flow: the kit's standard-cell Liberty, "
-          "signoff: the flow platform's")
+          "signoff: the flow platform's, no ranges: the kit's without its pin capacitance ranges; "
+          "the shift of the endpoints that both views list, from flow to signoff")
     print(f"{'mode':6} {'corner':16} {'kind':6} {'flow WNS':>9} {'signoff WNS':>11} {'difference':>10} "
-          f"{'flow TNS':>9} {'signoff TNS':>11} {'common ends':>11} {'mean':>7} {'largest':>7}")
+          f"{'no ranges':>9} {'flow TNS':>9} {'signoff TNS':>11} {'common ends':>11} {'mean':>7} {'largest':>7}")
     for mode in MODES:
         for corner in CORNERS:
             flow, signoff = results[("flow", mode, corner)], results[("signoff", mode, corner)]
+            stripped = results[("flow_without_ranges", mode, corner)]
             for kind in ("setup", "hold"):
                 ours, theirs = flow["end"][kind], signoff["end"][kind]
                 common = sorted(set(ours) & set(theirs))
@@ -141,7 +158,8 @@ def main():
                 mean = sum(shifts) / len(shifts) if shifts else float("nan")
                 largest = max(shifts, key=abs) if shifts else float("nan")
                 print(f"{mode:6} {corner:16} {kind:6} {flow[kind][0]:9.3f} {signoff[kind][0]:11.3f} "
-                      f"{signoff[kind][0] - flow[kind][0]:10.3f} {flow[kind][1]:9.3f} {signoff[kind][1]:11.3f} "
+                      f"{signoff[kind][0] - flow[kind][0]:10.3f} {stripped[kind][0]:9.3f} "
+                      f"{flow[kind][1]:9.3f} {signoff[kind][1]:11.3f} "
                       f"{len(common):11d} {mean:7.3f} {largest:7.3f}")
 
     # the worst setup path at the slow corner and the worst hold path at the fast one, stage by stage
@@ -166,7 +184,7 @@ def main():
                   f"reconvergence {pessimism:.4f}, library {library:.4f}, slack {slack:.4f}")
 
     # input pin capacitance of the path's cells in the two slow Liberty files
-    kit_file, platform_file = (libraries(view, "slow_1p08V_125C")[0] for view in VIEWS)
+    kit_file, platform_file = (libraries(view, "slow_1p08V_125C")[0] for view in ("flow", "signoff"))
     ours, theirs = pin_capacitances(kit_file, cells), pin_capacitances(platform_file, cells)
     if not ours or not theirs:
         sys.exit("views: FAIL, no pin capacitance read for the cells of the worst path")
