@@ -32,10 +32,15 @@ failed = []
 for command, expected in CHECKS:
     result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", command[0]), *command[1:]],
                             capture_output=True, text=True)
-    print(result.stdout, end="")
     missing = [text for text in expected if text not in result.stdout]
+    # the bad inputs' misses are printed only when the check fails to find them, so that a log of the
+    # real layout's checks never carries them
     if result.returncode != 1 or missing:
+        print(result.stdout, end="")
         failed.append(f"{command[0]} passed a bad input or missed: {missing}")
+    else:
+        case = next(argument for argument in command if argument.startswith(CASES))
+        print(f"{command[0]} rejects {os.path.relpath(case, CASES)}")
 for line in failed:
     print(line)
 if failed:
