@@ -150,3 +150,5 @@ include tools/bench.mk
 include flow/metal_eco.mk
 
 include flow/signoff.mk
+
+include flow/handoff.mk

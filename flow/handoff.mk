@@ -1,0 +1,113 @@
+# hand-off views of the finished layout of BUILD, into BUILD/handoff: make handoff BUILD=build/release
+# the layout is read as files and never remade here, so it is built first (make gds); its files are
+# named by their absolute paths, which no stage's rule names, so that make takes them as they are
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_DEF := $(abspath $(BUILD)/final/$(TOP).def)
+HANDOFF_GDS := $(abspath $(BUILD)/final/$(TOP).gds)
+HANDOFF_CHAINS := $(abspath $(BUILD)/final/scan_chains.txt)
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift mbist
+HANDOFF_TEXT := pad_list.csv scan_chains.txt scan_pattern.txt spare_cells.csv memory_test.txt
+# views that rebuild equal at the same thread count, kept in handoff/ and compared by sign-off
+HANDOFF_KEPT := $(HANDOFF_TEXT) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+HANDOFF_VIEWS := $(TOP).gds $(TOP).def $(TOP).v $(TOP)_power.v $(TOP).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).sdf $(TOP)_$(corner).lib) \
+  $(HANDOFF_KEPT)
+
+# stamps of the hand-off's own scripts stay in its folder, so that nothing else in BUILD is written
+HANDOFF_STAMPS = $(HANDOFF)/stamps
+handoff_content = $(patsubst %,$(HANDOFF_STAMPS)/%.sha256,$(1))
+
+.PRECIOUS: $(HANDOFF_STAMPS)/%.sha256
+$(HANDOFF_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D); sha256sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the views that sign-off times with, as the own timing checks take them
+handoff_libs = $(shell python3 -c "import sys; sys.path.insert(0, 'scripts'); \
+  from timing_sessions import corner_libraries; print(' '.join(corner_libraries('$(1)')))")
+
+.PHONY: handoff handoff-files handoff-pictures
+
+handoff: $(HANDOFF)/manifest.tsv
+
+$(HANDOFF)/manifest.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(call handoff_content,scripts/handoff_manifest.py)
+	python3 scripts/handoff_manifest.py $(HANDOFF) --top $(TOP) -o $@
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).def: $(HANDOFF_DEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+# netlists, abstract and typical parasitics, in one layout session
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef &: \
+    $(HANDOFF_DEF) $(call handoff_content,flow/handoff.tcl flow/settings.tcl flow/backend_settings.tcl \
+    flow/backend_load.tcl $(LAYOUT_HOOKS))
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF) $(PINNED) $(LAYOUT) flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/layout.log 2>&1 || (tail -20 $(HANDOFF_WORK)/layout.log; exit 1)
+
+# the kit has extraction rules for the typical process alone; max and min RC are taken as 12% more and
+# less capacitance, as sign-off times its slow and fast corners
+$(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(HANDOFF)/$(TOP)_fast_1p32V_m40C.spef &: \
+    $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef $(call handoff_content,scripts/handoff_spef.py)
+	python3 scripts/handoff_spef.py $< --scale $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef 1.12 \
+	  --scale $(HANDOFF)/$(TOP)_fast_1p32V_m40C.spef 0.88
+
+# a timing model counts an input's driving cell into every arc, so the models are written without it
+$(HANDOFF_WORK)/model.sdc: $(call handoff_content,$(SDC_FILE))
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $(SDC_FILE) > $@
+
+# delays and timing model of one corner, in a session of its own: with several corners loaded, the
+# fast model takes the slow clock-to-output
+$(HANDOFF)/$(TOP)_%.sdf $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/model.sdc \
+    $(call handoff_content,flow/handoff_timing.tcl flow/settings.tcl)
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" \
+	  HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_REPORT=$(HANDOFF_WORK)/timing_$*.txt \
+	  $(PINNED) $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1)
+	cat $(HANDOFF_WORK)/timing_$*.txt
+
+# each mode's constraints as OpenROAD reads them for sign-off, behind the clock tree
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP).v $(call handoff_content,$(SDC_FILE) flow/handoff_sdc.tcl)
+	HANDOFF_NETLIST=$< HANDOFF_MODE=$* HANDOFF_OUT=$@ HANDOFF_LIBS="$(call handoff_libs,slow_1p08V_125C)" \
+	  $(PINNED) openroad -exit -no_init -threads 1 flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_TEXT)) &: $(HANDOFF_DEF) $(HANDOFF_CHAINS) \
+    $(call handoff_content,scripts/handoff_text.py scripts/pad_list.py scripts/def_reader.py tests/gates/scan_shift_tb.sv)
+	python3 scripts/handoff_text.py --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --chains $(HANDOFF_CHAINS) \
+	  --bench tests/gates/scan_shift_tb.sv --out $(HANDOFF)
+
+# the small views and the manifest into handoff/, for a build that is handed over
+handoff-files: $(HANDOFF)/manifest.tsv
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_KEPT)) $(HANDOFF)/manifest.tsv handoff/
+
+# pictures of the finished layout: the memory test's static drop as sign-off solved it, the clock
+# trees, the router's overflow at global routing and the bonding diagram
+HANDOFF_PICTURES := runs/ir_mbist.png runs/clock_trees.png runs/congestion.png runs/bonding.png
+HANDOFF_PICTURE = $(PYTHON_KLAYOUT) scripts/handoff_pictures.py
+
+handoff-pictures: $(HANDOFF_PICTURES)
+
+runs/ir_mbist.png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(HANDOFF_DEF) \
+    scripts/handoff_pictures.py
+	$(HANDOFF_PICTURE) ir --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
+	  --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv -o $@
+
+runs/clock_trees.png: $(HANDOFF_DEF) scripts/handoff_pictures.py
+	$(HANDOFF_PICTURE) clocks --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) -o $@
+
+HANDOFF_CONGESTION := $(abspath $(BUILD)/route/first_congestion.rpt $(BUILD)/route/second_congestion.rpt)
+
+runs/congestion.png: $(HANDOFF_CONGESTION) $(HANDOFF_DEF) scripts/handoff_pictures.py
+	$(HANDOFF_PICTURE) congestion --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --reports $(HANDOFF_CONGESTION) -o $@
+
+runs/bonding.png: $(HANDOFF)/pad_list.csv $(HANDOFF_DEF) scripts/handoff_pictures.py
+	$(HANDOFF_PICTURE) bonding --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --pads $(HANDOFF)/pad_list.csv -o $@
