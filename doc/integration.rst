@@ -136,7 +136,7 @@ Every port is timed against the edge of its clock at the chip's pins, as the boa
      - valid within one clk period of the register
      - valid 3.11 ns before the next clk edge
 
-The SPI input figures are mostly delay cells that hold repair inserted. On the release layout spi_mosi passes through 12 of them, 7.55 ns at the slow corner, where the hold of that input in scan shift needs about 1.3 ns of delay at the fast corner.
+The SPI input figures are mostly delay cells that hold repair inserted. On the release layout spi_mosi passes through 12 of them, 7.55 ns at the slow corner, for the hold of that input in scan shift. The current constraints let the tester hold the tuner and SPI inputs for 10% of the shift period after the clk edge, so that the next layout needs far less of that delay.
 
 The two SPI hosts of the interface specification differ only in the edge on which they launch. A full-cycle host, which changes spi_mosi and spi_cs_n just after a rising edge, leaves the chip 30 ns at 20 MHz, and the release layout has 20.3 ns of it to spare. A standard mode 0 host, which changes them after the falling edge, leaves 5 ns. The release layout was built before that launch was constrained and misses it by 4.66 ns on spi_mosi and 0.21 ns on spi_cs_n at the slow corner (1.54 ns on spi_mosi at the typical corner). Until the layout is built again with the current constraints, a mode 0 host at 20 MHz must have spi_mosi valid at the chip within 15.3 ns of the falling edge, and spi_cs_n must be low at the chip's pin at least 5.2 ns before the first rising edge. With the full 40% budget, a mode 0 host is met at about 8.5 MHz or less.
 
@@ -167,7 +167,7 @@ Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the
    * - clk
      - at most 20 MHz (50 ns)
    * - spi_sclk, tuner_bclk and the other inputs
-     - held constant (0)
+     - held constant (0). A tuner or SPI input that changes must not do so until 5 ns (10%) after the rising edge of clk.
    * - scan_in[5:0]
      - changed after the falling edge of clk, valid 5.29 ns before the rising edge and held -0.42 ns after it
    * - scan_out[5:0]
@@ -240,7 +240,7 @@ Open items
 The final figures of these items will be filled in once the layout has been built again with the current constraints.
 
 * Clock skew at the port registers in scan shift: 1.263 ns at the slow corner against 0.300 ns, by the project's own port-skew script.
-* The standard mode 0 SPI launch is not met by the release layout (spi_mosi 4.66 ns and spi_cs_n 0.21 ns short at the slow corner). The next layout must close it while it keeps the hold that shift needs on the same inputs.
+* The standard mode 0 SPI launch is not met by the release layout (spi_mosi 4.66 ns and spi_cs_n 0.21 ns short at the slow corner). The next layout, built with the current constraints, must close it.
 * The hold that spi_miso gives the host, 2.20 ns on the release layout, and the 2 ns that the constraints hold.
 * Sign-off times with the flow platform's copy of the standard-cell Liberty, which is up to 0.3 ns more favourable in setup at the slow corner than the kit's current file that the flow uses. The release layout meets setup on both.
 * The 886 Pad.fR markers of the kit's bond pad against its I/O cell.
