@@ -32,20 +32,25 @@ ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
 ECO_SETTINGS = $(call eco_content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(LAYOUT_HOOKS) \
   $(SDC_FILE) $(ECO_CHANGE))
 
-.PHONY: metal-eco metal-eco-source metal-eco-synth metal-eco-signoff
+.PHONY: metal-eco metal-eco-source metal-eco-synth metal-eco-masks metal-eco-signoff
 
 metal-eco: $(ECO_GDS) $(ECO_NETLIST) $(ECO_BUILD)/route/antenna_open.rpt
 metal-eco-source: $(ECO_DESIGN)
 metal-eco-synth: $(ECO_NETLIST)
 
-# the patched copy of the RTL, testbench and documents, and its design description
-$(ECO_DESIGN): $(call eco_content,$(ECO_PATCH) design.json scripts/metal_eco_design.py $(RTL_FILES) \
-    $(wildcard tb/*.sv doc/*.rst))
+# the committed RTL, testbench and documents of ECO_REVISION, patched, with their design description;
+# the copy is taken from git so that work in progress in the checkout stays out of it
+ECO_REVISION ?= HEAD
+$(ECO_STAMPS)/sources.txt: FORCE
+	@mkdir -p $(@D); git rev-parse $(addprefix $(ECO_REVISION):,rtl tb doc design.json) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DESIGN): $(ECO_STAMPS)/sources.txt $(call eco_content,$(ECO_PATCH) scripts/metal_eco_design.py)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb doc $(ECO_SOURCE)/
+	git archive $(ECO_REVISION) rtl tb doc design.json | tar -x -C $(ECO_SOURCE)
 	patch -d $(ECO_SOURCE) -p1 --forward < $(ECO_PATCH)
-	python3 scripts/metal_eco_design.py design.json --copy $(ECO_SOURCE) -o $@
+	python3 scripts/metal_eco_design.py $(ECO_SOURCE)/design.json --copy $(ECO_SOURCE) -o $@
 
 # the patched RTL synthesized as the frozen one was, for equivalence with the ECO layout
 $(ECO_NETLIST): $(ECO_DESIGN) $(call eco_content,$(SDC_FILE) tools/synth.tcl tools/metal_eco.mk)
@@ -92,6 +97,13 @@ $(ECO_GDS): $(ECO_FINAL) $(call eco_content,scripts/stream_gds.py)
 	  --gds $(CELL_GDS) $(IO_GDS) $(BONDPAD_GDS) $(SRAM_GDS) --map $(LAYER_MAP) \
 	  --seal-ring $(ECO_BUILD)/final/sealring.gds -o $@ > $(ECO_BUILD)/final/gds.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/final/gds.log; exit 1)
+
+# GDS layers that differ from the start's GDS; drawing, fill (22) and no-fill (23) datatypes of Metal1 to
+# Metal5 and Via1 to Via4 (GDS layers 8, 19, 10, 29, 30, 49, 50, 66, 67) may, any other layer fails
+ECO_MASK_LAYERS := $(foreach layer,8 19 10 29 30 49 50 66 67,$(foreach datatype,0 22 23,$(layer)/$(datatype)))
+metal-eco-masks: $(ECO_GDS)
+	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/metal_eco_masks.py $(BUILD)/final/$(TOP).gds $(ECO_GDS) --top $(TOP) \
+	  --allow $(ECO_MASK_LAYERS) -o $(ECO_BUILD)/final/masks.txt
 
 # sign-off of the ECO layout against the patched RTL; DRC and LVS are left out unless named
 metal-eco-signoff: $(ECO_GDS) $(ECO_NETLIST)
