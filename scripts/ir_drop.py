@@ -302,7 +302,8 @@ def main():
         powers[load], found = judge(os.path.join(args.work, load))
         misses += found
     heavier = max(powers, key=powers.get)
-    print(f"heavier load: {heavier} ({powers[heavier]:.1f} mW)")
+    estimated = any(open(os.path.join(args.work, load, "activity.txt")).read().startswith("estimate") for load in MODES)
+    print(f"heavier load: {heavier} ({powers[heavier]:.1f} mW{', estimated, no result' if estimated else ''})")
     for miss in misses:
         print(f"MISS: {miss}")
     sys.exit(1 if misses else 0)
