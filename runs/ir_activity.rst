@@ -40,7 +40,9 @@ pad                       10.4                2.3                 2.3
 total                     101.0               45.1                70.8
 ========================  ==================  ==================  ==================
 
-The estimate of the memory test was 83.8 mW (macros 62.9 mW).
+The estimate of the memory test was 83.8 mW (macros 62.9 mW). Both estimates were read without
+parasitics. With the layout's parasitics, ``--estimate`` now gives 109.0 mW for receive and 86.6 mW for
+the memory test (0.69% and 0.57% on VDD at 1.25 times), so the order stays wrong.
 
 Fix
 ---
