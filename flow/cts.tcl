@@ -214,7 +214,8 @@ foreach item $lines {
     set y [expr {$source_y + ($mux_y - $source_y) * $stage / double($stages)}]
     set repeater [new_cell $test_clock_repeater "test_clock_${domain}_$stage" $x $y]
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block "test_clock_${domain}_$stage"]
+    # a net named like an instance is written to the parasitics file under the instance's index
+    set net [odb::dbNet_create $block "test_clock_${domain}_wire_$stage"]
     [$repeater findITerm X] connect $net
   }
   $mux_pin connect $net
