@@ -168,3 +168,36 @@ mode = "$power_mode"
 workload = "test=$power_test"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# faults that the project's own layout checks must catch, each made in a copy of the final layout
+[[fault]]
+name = "layout_spare_far"
+build = "python3 tests/faults/layout_damage.py spare_far $build"
+command = "make backend-checks BUILD=$build THREADS=3"
+says = "farther than 200 um from every spare cell"
+needs = ["$build/final/iboc_chip.def", "$build/final/iboc_chip.v", "$build/final/iboc_chip.spef", "$build/floorplan/iboc_chip.def"]
+release = true
+
+[[fault]]
+name = "layout_decap_low"
+build = "python3 tests/faults/layout_damage.py decap_low $build"
+command = "make backend-checks BUILD=$build THREADS=3"
+says = "of the standard-cell area, below 4 %"
+needs = ["$build/final/iboc_chip.def", "$build/final/iboc_chip.v", "$build/final/iboc_chip.spef", "$build/floorplan/iboc_chip.def"]
+release = true
+
+[[fault]]
+name = "layout_scan_cut"
+build = "python3 tests/faults/layout_damage.py scan_cut $build"
+command = "make scan-shift BUILD=$build CHECK_THREADS=3"
+says = "bits wrong"
+needs = ["$build/final/iboc_chip.def"]
+release = true
+
+[[fault]]
+name = "layout_scan_swap"
+build = "python3 tests/faults/layout_damage.py scan_swap $build"
+command = "make scan-shift BUILD=$build CHECK_THREADS=3"
+says = "links out of the chain file's order"
+needs = ["$build/final/iboc_chip.def"]
+release = true
