@@ -1,0 +1,229 @@
+Hand-off views
+==============
+
+Huangshan-IBOC is handed over as one flat chip, ``iboc_chip``, with its pad ring, seal ring and fill.
+Its views are written from the finished layout of a build folder by ``make handoff`` into
+``BUILD/handoff``. The layout is read as it stands and is never rebuilt there, so ``make gds`` must
+have finished first. The release views come from ``make handoff BUILD=build/release THREADS=2``.
+
+The small text views and the constraints rebuild equal from the same layout. ``make handoff-files``
+copies them into ``handoff/`` with the manifest, and sign-off compares the copies with a fresh build
+(``[[rebuilt]]``). The other views are rebuilt, not kept. ``handoff/manifest.tsv`` lists the size and
+SHA-256 of every view of the release build.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - File
+     - Contents
+     - Made by
+   * - ``iboc_chip.gds``
+     - Final GDS with seal ring, metal and active fill
+     - Copy of ``final/iboc_chip.gds`` (``make gds``)
+   * - ``iboc_chip.def``
+     - Final placed and routed DEF
+     - Copy of ``final/iboc_chip.def``
+   * - ``iboc_chip.v``, ``iboc_chip_power.v``
+     - Final netlist without and with the supply pins (VDD, VSS, IOVDD, IOVSS)
+     - ``flow/handoff.tcl`` on the final DEF
+   * - ``iboc_chip.lef``
+     - Abstract of the die: 2,783 x 2,783 um, pins on the TopMetal2 bond pads, every layer in use blocked
+     - ``flow/handoff.tcl``
+   * - ``iboc_chip_CORNER.spef``
+     - Parasitics at each corner (see Parasitics)
+     - ``flow/handoff.tcl``, ``scripts/handoff_spef.py``
+   * - ``iboc_chip_CORNER.sdf``
+     - Cell and wire delays of each corner, func mode
+     - ``flow/handoff_timing.tcl``, one session a corner
+   * - ``iboc_chip_CORNER.lib``
+     - Timing model of the chip at each corner, func mode
+     - ``flow/handoff_timing.tcl``, one session a corner
+   * - ``iboc_chip_MODE.sdc``
+     - Constraints of func, shift and mbist, written after ``constraints/iboc_chip.sdc`` is read with
+       ``TIMING_MODE`` set and the clock tree built, as sign-off reads them
+     - ``flow/handoff_sdc.tcl`` (OpenROAD's ``write_sdc``)
+   * - ``pad_list.csv``
+     - Pads in bonding order with bond pad centre, instance, cell, net and direction
+     - ``scripts/handoff_text.py``
+   * - ``scan_chains.txt``, ``scan_pattern.txt``
+     - Scan chain definition with the shift settings, and a short shift pattern with its expected output
+     - ``scripts/handoff_text.py``
+   * - ``spare_cells.csv``
+     - Spare cells with instance, cell, cluster, placement origin and orientation
+     - ``scripts/handoff_text.py``
+   * - ``memory_test.txt``
+     - Memory test procedure and expected result
+     - ``scripts/handoff_text.py``
+
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C, and MODE is func, shift or mbist.
+Every corner is written in a session of its own, because with several corners loaded the fast
+model takes the slow clock-to-output delays. The timing models are written from a copy of the
+constraints without ``set_driving_cell``, which a model would otherwise count into every input arc.
+The layout tool writes IOVDD in each model's ``voltage_map`` at the core voltage of the corner. The
+pad supply is 3.3 V nominal and 3.0 V at the slow corner.
+
+Parasitics
+----------
+
+The kit gives extraction rules for the typical process only, so the SPEF is extracted once, at the
+typical corner, by the flow's extraction of the routed layout. The slow and fast files are the same
+parasitics with every ground and coupling capacitance multiplied by 1.12 and 0.88 (``*C_UNIT``),
+the way sign-off derives its maximum and minimum RC. Resistance is the same at every corner.
+
+The flow's extraction reads more wire capacitance than sign-off's own. On the release layout the
+sum over all nets is 555.8 pF at the typical corner, against 467.0 pF in sign-off's extraction.
+Delays in these views are therefore somewhat slower than those that sign-off judged, which is
+pessimistic for setup and optimistic for hold.
+
+The worst slack of the views in func mode, read in the same sessions that wrote them, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Sign-off, release (ns)
+   * - slow_1p08V_125C
+     - -4.602
+     - 0.438
+     - setup 0.309
+   * - typ_1p20V_25C
+     - -1.558
+     - 0.264
+     -
+   * - fast_1p32V_m40C
+     - 0.135
+     - 0.152
+     - hold 0.152
+
+Every negative figure is on the spi_sclk inputs (spi_cs_n and spi_mosi to the SPI frame flip-flops,
+setup and recovery). The constraints now also time these inputs from the falling edge of spi_sclk,
+which the release layout was not built for. The worst path of clk has 0.19 ns at the slow corner,
+against sign-off's 0.309 ns with its own extraction.
+
+Pads
+----
+
+``pad_list.csv`` numbers the 69 pads counter-clockwise from the north end of the west side:
+bonds 1 to 13 on the west side, 14 to 29 south, 30 to 54 east and 55 to 69 north. Coordinates are
+the centres of the 70 um bond pads in um from the die's lower left corner. The list has 21 inputs,
+28 outputs, 12 core supply pads and 8 pad supply pads, and it equals ``doc/pad_list.csv``, which is
+written from the floorplan. ``runs/bonding.png`` is the bonding diagram of the die, drawn from the
+list (``make handoff-pictures``). Every core supply pad must be bonded, because the core grid is fed
+from those pads alone.
+
+Scan
+----
+
+During shift the tester holds the following pins, with clk at a period of 50 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Pin
+     - Value
+     - Reason
+   * - test_mode
+     - 1
+     - Every flip-flop is clocked by clk, and every internal reset comes from rst_n.
+   * - scan_en
+     - 1
+     - Every flip-flop takes its scan input.
+   * - rst_n
+     - 1
+     - The resets are released.
+   * - bist_en
+     - 0
+     - The memory test is off.
+   * - spi_cs_n
+     - 0
+     - spi_cs_n high resets the SPI frame flip-flops asynchronously.
+
+There are six chains from ``scan_in[n]`` to ``scan_out[n]``: five of 557 flip-flops and one of 556.
+Chain 0 starts with the 142 flip-flops of the tuner_bclk domain and chain 1 with the 67 of the
+spi_sclk domain. Each of them then passes into the clk tree through a lockup latch
+(``scan_lockup_0_0`` and ``scan_lockup_1_1``), which takes no shift edge. ``scan_chains.txt`` lists
+every cell of each chain from scan_in to scan_out with its functional clock. The script checks every
+connection of the list against the final layout's nets, through the buffers and inverter pairs that
+repair put on the scan paths.
+
+``scan_pattern.txt`` gives 620 shift edges. scan_in carries the pattern of the scan flush run
+(``tests/gates/scan_shift_tb.sv``, an xorshift from 0x9e3779b9), and scan_out is compared for the
+first 64 words of each chain. A bit applied before edge k appears at scan_out after edge
+k + L - 1 for a chain of length L. The flush run on the release netlist (``make scan-shift``) checked
+256 words of every chain with no bit wrong. The 64-word pattern of this file was not simulated on
+its own.
+
+Memory test
+-----------
+
+The memory test runs March C- over all 14 macros at once (``memory_test.txt``) with test_mode and
+scan_en low and clk at 104.19 MHz:
+
+1. Release rst_n and wait about 600 clk cycles for the initialization.
+2. Raise bist_en. bist_done and bist_fail go low within 8 cycles.
+3. bist_done rises 10,253 clk cycles after bist_en, or one later where bist_en meets a clk edge.
+   bist_done and bist_fail then hold.
+4. Read STATUS (0x10) and BIST_MAP (0x11) over SPI, then lower bist_en. The chip then initializes
+   as after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal or register
+     - Expected
+   * - bist_done
+     - 1
+   * - bist_fail
+     - 0
+   * - STATUS bits 3:2
+     - 01 (bist_fail 0, bist_done 1)
+   * - BIST_MAP
+     - 0x0000; bit n set names a failing macro, in the order that the Huangshan-IBOC interface specification gives (Registers)
+
+The run length is 8 cycles to start, 10 operations on each of 1,024 words and 5 cycles to end. The
+testbench's mbist run on the final netlist of the release build measured the same 10,253 cycles
+with bist_fail low, in sign-off's gate-level simulation.
+
+Spare cells
+-----------
+
+``spare_cells.csv`` lists 704 spare cells in 64 clusters of 11: one each of sg13g2_nand2_2,
+sg13g2_nor2_2, sg13g2_inv_4, sg13g2_buf_4, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1,
+sg13g2_and2_1 and sg13g2_xor2_1, and two sg13g2_sdfrbpq_1. Their data inputs are tied low by
+``spare_N_tie_M`` cells, and the flip-flops' clocks hang on leaves of the clk tree. An ECO
+disconnects an input from its tie net before it uses it.
+
+Pictures
+--------
+
+``make handoff-pictures`` draws these from the finished layout with KLayout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Picture
+     - Contents
+   * - ``runs/ir_mbist.png``
+     - Static drop of VDD and rise of VSS during the memory test, the heavier load, as sign-off's ir
+       check solved it at the workload's own power (70.1 mW): worst 4.61 mV (0.384%) on VDD and
+       3.77 mV on VSS. Each 20 um tile shows its worst point.
+   * - ``runs/clock_trees.png``
+     - The three clock trees, each net drawn from its driver to its loads: clk 662 nets and 3,951
+       loads, tuner_bclk 47 and 189, spi_sclk 19 and 86.
+   * - ``runs/congestion.png``
+     - The gcells over capacity in the route stage's two global routes: 8 over by 9 tracks in the
+       first and 35 over by 36 in the second, which detailed routing cleared. Track usage was 10.3%.
+   * - ``runs/bonding.png``
+     - Bond pads in bonding order with number and net, coloured by direction.
+
+``runs/routed.png`` is the routed chip.
