@@ -24,7 +24,7 @@ handoff_content = $(patsubst %,$(HANDOFF_STAMPS)/%.sha256,$(1))
 $(HANDOFF_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D); sha256sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the views that sign-off times with, as the own timing checks take them
+# Liberty of each corner as sign-off times with it, taken as the own timing checks take it
 handoff_libs = $(shell python3 -c "import sys; sys.path.insert(0, 'scripts'); \
   from timing_sessions import corner_libraries; print(' '.join(corner_libraries('$(1)')))")
 
