@@ -52,6 +52,8 @@
   "top": "iboc_tb",
   "files": [
    "tb/iboc_tb_pkg.sv",
+   "tb/memory_fault.sv",
+   "tb/state_writeback.sv",
    "tb/tuner_source.sv",
    "tb/spi_master.sv",
    "tb/softbit_monitor.sv",
@@ -65,17 +67,17 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=reset_core",
+   "+test=reset_core,reset_pipe",
    "+test=reset_tuner",
    "+test=reset_chip",
    "+test=spi",
    "+test=modes",
-   "+test=offset",
+   "+test=offset,window_short",
    "+test=erasure",
    "+test=mbist",
    "+test=sign",
-   "+test=window_short",
-   "+test=pairing"
+   "+test=pairing,pairing_lead",
+   "+test=memory_fault +stuck=cap_a1,xf2,state_b_up,softbit_buf +transition=cap_b0,twiddle,state_a_lo,softbit_buf"
   ]
  },
  "spec": "doc/specification.rst",

@@ -24,7 +24,7 @@ module iboc_tb;
 
   // chip pins
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic tuner_bclk = 1'b0;
   logic tuner_a_ws;
   logic tuner_a_i;
@@ -77,6 +77,7 @@ module iboc_tb;
 
   // case files
   string test_name = "";
+  string case_root = "";
   string case_dir = "";
   logic [63:0] pairs [MAX_PAIRS];
   logic [63:0] events [MAX_EVENTS];
@@ -164,8 +165,10 @@ module iboc_tb;
   logic [15:0] writable [128];
   bit bist_ran = 1'b0;
   bit bist_running = 1'b0;
+  bit bist_fail_expected = 1'b0;
   realtime bist_start = 0.0;
   realtime bist_end = 0.0;
+  bit bist_in_case = 1'b0;
   logic [15:0] held_status;
   logic [31:0] expect_lost_before;
   realtime last_init = 0.0;
@@ -193,6 +196,7 @@ module iboc_tb;
     writable[7'h08] = 16'h000F;
     writable[7'h09] = 16'h001F;
     bist_ran = 1'b0;
+    bist_fail_expected = 1'b0;
   endfunction
 
   // time of rising edge m of tuner_bclk
@@ -200,13 +204,14 @@ module iboc_tb;
     return BCLK_PHASE + real'(m) * BCLK_PERIOD;
   endfunction
 
-  // rising edge that clocks in bit 0 of pair j, later branch
+  // rising edge that clocks in bit 0 of pair j, later branch; a negative b_offset puts tuner_b first
   function automatic longint pair_edge(input longint j);
-    return longint'(first_edge) + b_offset + 16 * j + 15;
+    return longint'(first_edge) + (b_offset > 0 ? b_offset : 0) + 16 * j + 15;
   endfunction
 
-  function automatic longint a_edge(input longint j);
-    return longint'(first_edge) + 16 * j + 15;
+  // the same for the earlier branch
+  function automatic longint early_edge(input longint j);
+    return longint'(first_edge) + (b_offset < 0 ? b_offset : 0) + 16 * j + 15;
   endfunction
 
   // accesses
@@ -270,7 +275,7 @@ module iboc_tb;
 
   // the BIST result holds from the end of a run until the next run or rst_n
   always @(bist_done or bist_fail) begin
-    if (armed && rst_n && !bist_running && {bist_done, bist_fail} !== {bist_ran, 1'b0}) begin
+    if (armed && rst_n && !bist_running && {bist_done, bist_fail} !== {bist_ran, bist_fail_expected}) begin
       fail($sformatf("bist_done %b bist_fail %b changed with no BIST run", bist_done, bist_fail));
     end
   end
@@ -283,8 +288,8 @@ module iboc_tb;
         bist_end = $realtime;
         note($sformatf("BIST done after %0d clk cycles, bist_fail %b", int'(($realtime - bist_start) / clk_period),
                        bist_fail));
-        if (bist_fail !== 1'b0) begin
-          fail("bist_fail is set");
+        if (bist_fail !== bist_fail_expected) begin
+          fail($sformatf("bist_fail is %b, expected %b", bist_fail, bist_fail_expected));
         end
       end
     end
@@ -301,7 +306,8 @@ module iboc_tb;
     BUSY_LOW,
     CUT_FRAMES,
     ALL_REGISTERS,
-    UNUSED_WRITE
+    UNUSED_WRITE,
+    INIT_BUSY
   } job_kind;
 
   job_kind job_queue [$];
@@ -381,6 +387,7 @@ module iboc_tb;
         u_spi.write(7'h0A, 16'hFFFF, 1'b1);
         spi_check(7'h0A, 16'h0000, 16'hFFFF, "unused address after a write");
       end
+      INIT_BUSY: spi_check(ADDR_STATUS, 16'h0002, 16'h0002, "busy during the initialization");
       default: ;
     endcase
     note($sformatf("checked %s", kind.name()));
@@ -429,18 +436,18 @@ module iboc_tb;
     case (events[number][31:24])
       8'h03, 8'h07: begin
         earliest = edge_time(pair_edge(index - 1)) + 100.0;
-        latest = edge_time(a_edge(index)) - 100.0;
+        latest = edge_time(early_edge(index)) - 100.0;
         target = earliest + 200.0;
       end
       8'h04: begin
         earliest = edge_time(pair_edge(index - 1)) + 100.0;
-        latest = edge_time(a_edge(index) - 4) - 50.0;
+        latest = edge_time(early_edge(index) - 4) - 50.0;
         target = (earliest + latest) / 2.0;
       end
       8'h05, 8'h09: begin
         // the tuner receiver leaves reset two tuner_bclk edges after the release
         earliest = edge_time(pair_edge(index - 1) - 17) + 20.0;
-        latest = edge_time(a_edge(index) - 17) - 60.0;
+        latest = edge_time(early_edge(index) - 17) - 60.0;
         target = (earliest + latest) / 2.0;
       end
       default: begin
@@ -556,6 +563,7 @@ module iboc_tb;
       end
       8'h06: begin
         bist_en = 1'b1;
+        bist_in_case = 1'b1;
         bist_running = 1'b1;
         bist_start = $realtime;
         bist_ran = 1'b1;
@@ -747,13 +755,11 @@ module iboc_tb;
 
   task automatic end_run();
     // the memory test's window, over which the heavier load is measured for power
-    if (bist_end > bist_start) begin
+    if (bist_in_case && bist_end > bist_start) begin
       $display("FIGURE bist_start_ns %0d", longint'(bist_start));
       $display("FIGURE bist_end_ns %0d", longint'(bist_end));
     end
-    note($sformatf("%0d symbols matched (%0d of them zero), %0d cut, %0d missing, %0d failed; %0d SPI frames; %0d errors",
-                   u_monitor.matched, u_monitor.zero_seen, u_monitor.cut, u_monitor.missing, u_monitor.failed_symbols, u_spi.frames,
-                   error_count));
+    note($sformatf("%0d SPI frames; %0d errors", u_spi.frames, error_count));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -762,24 +768,61 @@ module iboc_tb;
     $finish;
   endtask
 
+  // the watchdog's limit, set by each case
+  realtime deadline = 2.0e6;
+
   initial begin
-    realtime limit;
     #(1000.0);
-    limit = edge_time(pair_edge(pair_total)) + 700000.0;
-    while ($realtime < limit && error_count <= 200) begin
+    while ($realtime < deadline && error_count <= 200) begin
       #(50000.0);
     end
     fail(error_count > 200 ? "too many errors" : "watchdog: the run did not end in time");
     end_run();
   end
 
-  // main sequence
+  // power-up: the board's pull-up holds rst_n high until the reset supervisor pulls it low, and the
+  // host drives spi_cs_n only after that, all before the first clock edge. In a two-state simulation
+  // an asynchronous reset that is already active at time 0 never acts, so both resets of the SPI
+  // slave are given an edge here.
   initial begin
-    realtime release_time;
-    realtime traffic_start;
-    realtime traffic_end;
+    #(1.0);
+    rst_n = 1'b0;
+    #(1.0);
+    u_spi.deselect();
+  end
 
+  realtime release_time;
+
+  // rst_n held for 40 clk periods, more than the four tuner_bclk periods it needs, and released
+  // just after a falling edge of clk
+  task automatic chip_reset();
+    if (rst_n !== 1'b0) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+    end
+    #(20.0 * clk_period);
+    armed = 1'b1;
+    check_outputs_low("during rst_n");
+    #(20.0 * clk_period);
+    @(negedge clk);
+    #(1.3);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    last_init = release_time;
+    last_chip_reset = release_time;
+  endtask
+
+  task automatic load_case(input string name);
     reset_shadow();
+    bist_running = 1'b0;
+    init_events = 0;
+    skipped_cleared = 0.0;
+    hurry = 1'b0;
+    job_queue.delete();
+    job_after.delete();
+    first_edge = -1;
+    missing_b = -1;
+    event_total = 0;
     for (int i = 0; i < MAX_PAIRS; i++) begin
       pairs[i] = '0;
     end
@@ -792,13 +835,8 @@ module iboc_tb;
     params[4] = 32'hFFFFFFFF;
     params[8] = 32'h1;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("cases=%s", case_dir)) begin
-      case_dir = "tests/cases";
-    end
-    case_dir = {case_dir, "/", test_name};
+    test_name = name;
+    case_dir = {case_root, "/", name};
     $readmemh({case_dir, "/in.hex"}, pairs);
     $readmemh({case_dir, "/events.hex"}, events);
     $readmemh({case_dir, "/params.hex"}, params);
@@ -816,27 +854,23 @@ module iboc_tb;
     end
     note($sformatf("case %s: %0d pairs, tuner_b offset %0d, %0d events, %0d symbols expected, stop after %0d",
                    case_dir, pair_total, b_offset, event_total, u_monitor.symbol_total, stop_symbols));
-    if (pair_total < 1 || pair_total > MAX_PAIRS || b_offset > 15 || stop_symbols < 1 ||
+    if (pair_total < 1 || pair_total > MAX_PAIRS || b_offset > 15 || b_offset < -15 || stop_symbols < 1 ||
         stop_symbols > u_monitor.symbol_total) begin
       fail("case parameters out of range");
       end_run();
     end
     predict_boundaries();
+  endtask
 
-    // reset: outputs are judged once it has acted
-    #(20.0 * clk_period);
-    armed = 1'b1;
-    check_outputs_low("during rst_n");
-    @(negedge clk);
-    #(1.3);
-    rst_n = 1'b1;
-    release_time = $realtime;
-    last_init = release_time;
-    last_chip_reset = release_time;
+  task automatic play_case(input string name);
+    realtime traffic_end;
+
+    load_case(name);
+    chip_reset();
 
     // pair 0 starts once initialization has had 1,000 clk cycles
-    traffic_start = release_time + 1000.0 * clk_period;
-    first_edge = int'((traffic_start - BCLK_PHASE) / BCLK_PERIOD) + 1;
+    first_edge = int'((release_time + 1000.0 * clk_period - BCLK_PHASE) / BCLK_PERIOD) + 1;
+    deadline = edge_time(pair_edge(pair_total)) + 700000.0;
     traffic_end = edge_time(pair_edge(pair_total - 1));
 
     // first frame in the first clk cycle after the release
@@ -845,6 +879,8 @@ module iboc_tb;
       add_job(READ_ID, 0.0);
     end else begin
       run_job(READ_ID);
+      // sampled about 380 clk cycles after the release, within the initialization
+      add_job(INIT_BUSY, release_time + 3230.0);
       add_job(SCRATCH, 0.0);
     end
     add_job(CONFIG, 0.0);
@@ -872,7 +908,7 @@ module iboc_tb;
       end
     end
 
-    // the run ends with its last expected symbol
+    // the case ends with its last expected symbol
     while (u_monitor.next_symbol < stop_symbols &&
            $realtime < traffic_end + 40000.0 * clk_period) begin
       run_jobs_until($realtime + 300000.0);
@@ -885,6 +921,139 @@ module iboc_tb;
     final_checks();
     if (test_name == "workload") begin
       report_figures();
+    end
+    note($sformatf("case %s: %0d symbols matched (%0d of them zero), %0d cut, %0d missing, %0d failed",
+                   name, u_monitor.matched, u_monitor.zero_seen, u_monitor.cut, u_monitor.missing,
+                   u_monitor.failed_symbols));
+
+    // a following case starts from rst_n, with the traffic of this one stopped
+    first_edge = -1;
+    armed = 1'b0;
+  endtask
+
+  // memory test with cell faults
+  function automatic logic [15:0] fault_map(input string list);
+    string names [14] = '{"cap_a0", "cap_a1", "cap_b0", "cap_b1", "xf0", "xf1", "xf2", "xf3", "twiddle",
+                          "state_a_lo", "state_a_up", "state_b_lo", "state_b_up", "softbit_buf"};
+    logic [15:0] map;
+    int from;
+    string name;
+    bit known;
+    map = '0;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(from, i - 1);
+        from = i + 1;
+        known = 1'b0;
+        for (int m = 0; m < 14; m++) begin
+          if (name == names[m]) begin
+            map[m] = 1'b1;
+            known = 1'b1;
+          end
+        end
+        if (!known) begin
+          fail($sformatf("no macro is named %s", name));
+        end
+      end
+    end
+    return map;
+  endfunction
+
+  task automatic faulty_bist(input int kind, input logic [15:0] expected_map, input string what);
+    logic [15:0] status;
+    logic [15:0] map;
+
+    fault_kind = kind;
+    bist_fail_expected = expected_map != '0;
+    bist_en = 1'b1;
+    bist_running = 1'b1;
+    bist_start = $realtime;
+    bist_ran = 1'b1;
+    wait_until($realtime + 11000.0 * clk_period);
+    if (bist_done !== 1'b1 || bist_fail !== bist_fail_expected) begin
+      fail($sformatf("%s: bist_done %b bist_fail %b after the run", what, bist_done, bist_fail));
+    end
+    u_spi.read(ADDR_STATUS, status);
+    u_spi.read(ADDR_BIST_MAP, map);
+    note($sformatf("%s: STATUS %04h, BIST_MAP %04h", what, status, map));
+    if (status[3:2] !== {bist_fail_expected, 1'b1}) begin
+      fail($sformatf("%s: STATUS.bist_done %b, bist_fail %b", what, status[2], status[3]));
+    end
+    if (map !== expected_map) begin
+      fail($sformatf("%s: BIST_MAP reads %04h, expected %04h", what, map, expected_map));
+    end
+
+    bist_en = 1'b0;
+    fault_kind = FAULT_NONE;
+    #(10.0 * clk_period);
+    bist_running = 1'b0;
+    #(1000.0 * clk_period);
+  endtask
+
+  task automatic memory_fault_run();
+    string stuck_list;
+    string transition_list;
+    logic [15:0] stuck_map;
+    logic [15:0] transition_map;
+
+    test_name = "memory_fault";
+    reset_shadow();
+    if (!$value$plusargs("stuck=%s", stuck_list) || !$value$plusargs("transition=%s", transition_list)) begin
+      fail("the memory fault run needs +stuck= and +transition=");
+      end_run();
+    end
+    stuck_map = fault_map(stuck_list);
+    transition_map = fault_map(transition_list);
+    chip_reset();
+    deadline = $realtime + 100000.0 * clk_period;
+    if (faulty_macros[FAULT_STUCK] != $countones(stuck_map) ||
+        faulty_macros[FAULT_TRANSITION] != $countones(transition_map) || faulty_macros[FAULT_EVERY] != 14) begin
+      fail($sformatf("faults bound in %0d and %0d of %0d macros, %0d and %0d named", faulty_macros[FAULT_STUCK],
+                     faulty_macros[FAULT_TRANSITION], faulty_macros[FAULT_EVERY], $countones(stuck_map),
+                     $countones(transition_map)));
+    end
+    #(1000.0 * clk_period);
+
+    faulty_bist(FAULT_STUCK, stuck_map, "stuck-at faults");
+    faulty_bist(FAULT_TRANSITION, transition_map, "transition faults");
+    faulty_bist(FAULT_EVERY, 16'h3FFF, "stuck-at faults in every macro");
+    faulty_bist(FAULT_NONE, 16'h0000, "no fault");
+
+    // rst_n clears the result
+    faulty_bist(FAULT_STUCK, stuck_map, "stuck-at faults again");
+    rst_n = 1'b0;
+    reset_shadow();
+    #(5.0 * clk_period);
+    check_outputs_low("during rst_n after a failed memory test");
+    chip_reset();
+    spi_check(ADDR_BIST_MAP, 16'h0000, 16'hFFFF, "BIST_MAP after rst_n");
+    spi_check(ADDR_STATUS, 16'h0000, 16'h000C, "BIST status after rst_n");
+  endtask
+
+  // main sequence: one case, or several in turn, each from rst_n
+  initial begin
+    string list;
+    int from;
+
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
+    end
+    wait (rst_n === 1'b0);
+
+    if (list == "memory_fault") begin
+      memory_fault_run();
+    end else begin
+      from = 0;
+      for (int i = 0; i <= list.len() && error_count <= 200; i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          play_case(list.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
     end
     end_run();
   end

@@ -49,6 +49,16 @@ module softbit_monitor (
 
   function automatic void load(input string directory);
     int total;
+    next_symbol = 0;
+    matched = 0;
+    cut = 0;
+    missing = 0;
+    zero_seen = 0;
+    failed_symbols = 0;
+    last_irregular = -1.0;
+    received = 0;
+    word_count = 0;
+    in_symbol = 1'b0;
     for (int i = 0; i < MAX_WORDS; i++) begin
       expected_words[i] = 16'hxxxx;
     end
@@ -281,7 +291,7 @@ module softbit_monitor (
 
   // a symbol cut by a reset ends with the reset
   always @(negedge rst_n) begin
-    if (in_symbol) begin
+    if (armed && in_symbol) begin
       in_symbol = 1'b0;
       finish_symbol();
     end

@@ -11,6 +11,8 @@ module spi_master (
 
   localparam real HALF_PERIOD = 25.0;
   localparam real FRAME_GAP = 100.0;
+  localparam real SETUP = 5.0;
+  localparam real OUTPUT_DELAY = 0.4 * 2.0 * HALF_PERIOD;
 
   // time from the falling edge of spi_cs_n to rising edge 31
   localparam real LAST_EDGE = HALF_PERIOD + 31.0 * 2.0 * HALF_PERIOD;
@@ -18,10 +20,34 @@ module spi_master (
   realtime free_at = 0.0;
   int frames = 0;
 
+  // spi_cs_n stays low until the host has started
   initial begin
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
+  end
+
+  task automatic deselect();
+    spi_cs_n = 1'b1;
+  endtask
+
+  // spi_miso changes within the output delay after a rising edge, and is stable from the host's
+  // setup time before the next one until that edge
+  realtime last_rise = 0.0;
+  realtime miso_changed = 0.0;
+
+  always @(posedge spi_sclk) begin
+    if (!spi_cs_n && miso_changed > $realtime - SETUP && miso_changed < $realtime) begin
+      fail($sformatf("spi_miso changed %0.3f ns before a rising edge of spi_sclk", $realtime - miso_changed));
+    end
+    last_rise = $realtime;
+  end
+
+  always @(spi_miso) begin
+    miso_changed = $realtime;
+    if (!spi_cs_n && $realtime - last_rise > OUTPUT_DELAY) begin
+      fail($sformatf("spi_miso changed %0.3f ns after a rising edge of spi_sclk", $realtime - last_rise));
+    end
   end
 
   function automatic realtime frame_length(input bit quick_end);
@@ -48,10 +74,11 @@ module spi_master (
 
     spi_cs_n = 1'b0;
     spi_mosi = word[31];
-    #(HALF_PERIOD);
+    #(HALF_PERIOD - SETUP);
     for (int k = 0; k < edges; k++) begin
-      // sampled before the edge that the host samples it on
+      // taken at the setup time before the rising edge, so that a bit launched on that edge is not seen
       seen[31 - k] = spi_miso;
+      #(SETUP);
       spi_sclk = 1'b1;
       if (k == 31 && quick_end) begin
         #2.0;
@@ -65,8 +92,11 @@ module spi_master (
         end
         #(0.9 * HALF_PERIOD);
         spi_sclk = 1'b0;
-        #(HALF_PERIOD);
+        #(HALF_PERIOD - SETUP);
       end
+    end
+    if (!(quick_end && edges == 32)) begin
+      #(SETUP);
     end
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
