@@ -98,11 +98,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
-# port budgets the specification leaves to the implementation
+# port budgets the specification leaves to the implementation; in shift the tester holds the tuner and
+# spi inputs for 10% of the period after the clk edge
 [[timing.port]]
 name = ["tuner_a_*", "tuner_b_*", "spi_cs_n", "spi_mosi", "spi_miso", "sb_clk", "sb_data*", "sb_valid", "sb_sym_start", "bist_done", "bist_fail"]
 modes = ["shift"]
-input_pct = [0, 40]
+input_pct = [10, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
