@@ -201,3 +201,16 @@ command = "make scan-shift BUILD=$build CHECK_THREADS=3"
 says = "links out of the chain file's order"
 needs = ["$build/final/iboc_chip.def"]
 release = true
+
+# hand-off views that rebuild equal from the finished layout (make handoff); handoff/ holds the release's
+[[rebuilt]]
+committed = "handoff/*.csv"
+built = "$build/handoff/*.csv"
+
+[[rebuilt]]
+committed = "handoff/*.txt"
+built = "$build/handoff/*.txt"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "$build/handoff/*.sdc"
