@@ -483,7 +483,7 @@ Power
 
 The core grid has Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wide at a pitch of 75.6 um, and a core ring on TopMetal1 and TopMetal2, 20 um wide, joined to the core supply pads. Over each macro, Metal5 stripes 2 um wide at a pitch of 20.16 um cross the macro's Metal4 VDD!, VDDARRAY! and VSS! pins and join the TopMetal1 straps. The grid is fed only from the six VDD and six VSS pads.
 
-The static drop limit is 2% of the supply per rail at 1.25 times the heavier of two loads: full-load receive (both branches, widest mode) and the memory BIST, which runs all 14 macros at once. Static drop is linear in current, so at a workload's own power the limit is 1.6%. The BIST draws about 77 mW in the macros alone against about 23 mW for receive, so the BIST run is sign-off's power workload, measured over the BIST window of the ``mbist`` testbench run. On the release layout sign-off measured 70.1 mW for the memory test (46.6 mW of it in the macros) with a static drop of 0.384%, and 44.3 mW for receive with 0.324%, from the testbench's activity on the final netlist. The project's own IR script evaluates both loads at 1.25 times against 2%, the receive load over the processing interval of one symbol. Decap of at least 4% of the standard-cell area is inserted before detailed routing, and spare cells (at least 1% of instances, gates and scan flip-flops with tied inputs) lie on a grid no coarser than 280 um, so that no core cell is more than 200 um from one.
+The static drop limit is 2% of the supply per rail at 1.25 times the heavier of two loads: full-load receive (both branches, widest mode) and the memory BIST, which runs all 14 macros at once. Static drop is linear in current, so at a workload's own power the limit is 1.6%. The BIST draws about 77 mW in the macros alone against about 23 mW for receive, so the BIST run is sign-off's power workload, measured over the BIST window of the ``mbist`` testbench run. On the release layout sign-off measured 70.1 mW for the memory test (46.6 mW of it in the macros) with a static drop of 0.384%, and 44.3 mW for receive with 0.324%, from the testbench's activity on the final netlist. The project's own IR script evaluates both loads at 1.25 times against 2%, from the testbench's switching activity on the final netlist over the same intervals as sign-off (the processing interval of one symbol for receive). On the earlier release layout it found 45.1 mW for receive and 70.8 mW for the memory test, within 2% of sign-off. Its activity estimate without a testbench (``--estimate``) gives every macro the same enable duty and is a floorplanning figure only, not a result. Decap of at least 4% of the standard-cell area is inserted before detailed routing, and spare cells (at least 1% of instances, gates and scan flip-flops with tied inputs) lie on a grid no coarser than 280 um, so that no core cell is more than 200 um from one.
 
 Clocks and resets
 -----------------
