@@ -5,8 +5,8 @@ Build ``build/metal_eco``: ``make metal-eco BUILD=build/release ECO_BUILD=build/
 commit 7754818 (flow of 43eca51), on the release layout of commit 9ca7c7f, with 4 threads. The run
 took the constraints of commit 5546020, with which the release was signed off, by
 ``SDC_FILE=build/metal_eco_sdc/iboc_chip.sdc`` (``git show 5546020:constraints/iboc_chip.sdc``).
-Commit bcc5931 has since added the SPI falling-edge input delays and the 2 ns spi_miso hold, and
-neither the release nor this ECO has been timed with them.
+Commits bcc5931 and 8d98613 have since changed the SPI and shift-mode input constraints; the ECO
+layout's timing with them is given under Results.
 
 Change
 ------
@@ -109,6 +109,20 @@ unchanged, and so is Metal1's fill.
   67/22: 219.360 um2 changed    (Metal5 fill)
   13 of 58 layers differ
 
+With the committed configuration and the current constraints (commit 8d98613,
+``--only slack,sdc,constrained,electrical -j 1``), sdc, constrained and electrical pass and slack
+fails on SPI input paths in func and mbist, none of them through the changed nets:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -4.657 ns (at least 0), spi_mosi to u_core.u_spi_slave.frame_addr[0]$_DFFE_PN0P_/D; 5 of 8152 endpoints miss, by 22.51 ns in all
+  fail recovery/func/slow_1p08V_125C: -0.20809 ns (at least 0), spi_cs_n to u_core.u_spi_slave.shift[5]$_DFFE_PN0P_/RESET_B; 4 of 1973 endpoints miss, by 0.8316 ns in all
+  fail setup/func/typ_1p20V_25C: -1.5448 ns (at least 0), spi_mosi to u_core.u_spi_slave.frame_addr[0]$_DFFE_PN0P_/D; 5 of 8152 endpoints miss, by 7.288 ns in all
+
+These are the falling-edge launches that the new constraints add. They belong to the release layout
+as it stands, which a rebuild from the current constraints has to close before the ECO is made
+again on it.
+
 Checks seen to fail
 -------------------
 
@@ -126,11 +140,11 @@ Each check that judges the ECO was run once on an input where it must fail:
 Not run or not checked
 ----------------------
 
-* DRC and LVS of the ECO GDS: see the last section.
 * power, ir, crossings, sdc, constrained, exceptions, size, macros, grid, coverage, mutants, lock
   and record were not run on the ECO. One inverter adds no measurable load to the grid, and the
   crossings did not change, but neither was checked.
-* The constraints of commit bcc5931 were not applied (see the first paragraph).
+* The changed constraints of commits bcc5931 and 8d98613 fail on the SPI input paths (see Results),
+  which the ECO does not touch and the release layout was not built for.
 * The project's own scripts (scan flush, four-state run, port skew, IR of both loads, spare and
   decap counts) were not run on the ECO layout. One of the 704 spare cells is now in use.
 * The testbench reads the changed bit in the workload run only, twice.
@@ -169,4 +183,12 @@ Limits of the method
 DRC and LVS
 -----------
 
-Not yet run when this record was written.
+``--only drc,lvs -j 3`` on the ECO GDS, with the kit's decks as the configuration sets them:
+
+::
+
+  PASS  lvs          27 of 27 items passed, 1864 s
+  PASS  drc          3 of 3 items passed, 2709 s
+          note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The 886 pad markers are the release's own (``runs/signoff_release.rst``).
