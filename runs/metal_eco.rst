@@ -40,6 +40,9 @@ detailed routing routes them with all other wires loaded as they are.
   antenna violations: 0
   [INFO ANT-0002] Found 0 net violations.          (OpenROAD's checker on the routed DEF)
 
+A second run from an empty folder (``ECO_BUILD=build/metal_eco/rerun ECO_THREADS=1``, current
+constraints) gave the same netlist and the same wires on every net.
+
 Touched nets: ``u_core.u_sequencer.busy``, ``spare_37_low_407`` (the tie net, which keeps its
 other loads) and the new ``eco_status_idle``. The layout stages took 15 s and the GDS 3 minutes;
 the synthesis of the copy 10 s.
@@ -177,6 +180,9 @@ Limits of the method
 * make reads the finished layout of BUILD as files and does not remake it; the release must be
   built with ``make gds`` first. The copy of the sources is taken from git, so the ECO needs the
   repository, and changes that are not committed are left out on purpose.
+* ``signoff/iboc_chip_metal_eco.toml`` repeats the implementation part of the chip's own
+  configuration (modes, corners, views, port budgets, crossings) and must follow its edits; the
+  chip's [[fault]] entries are left out, since they damage the chip's own build.
 * Timing was judged with the constraints of the release's sign-off, and only the checks listed
   above were run.
 
