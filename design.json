@@ -52,8 +52,6 @@
   "top": "iboc_tb",
   "files": [
    "tb/iboc_tb_pkg.sv",
-   "tb/memory_fault.sv",
-   "tb/state_writeback.sv",
    "tb/tuner_source.sv",
    "tb/spi_master.sv",
    "tb/softbit_monitor.sv",

@@ -960,11 +960,11 @@ module iboc_tb;
     return map;
   endfunction
 
-  task automatic faulty_bist(input int kind, input logic [15:0] expected_map, input string what);
+  // the memory models apply the faults of each memory test in turn (tb/sram_models.sv)
+  task automatic faulty_bist(input logic [15:0] expected_map, input string what);
     logic [15:0] status;
     logic [15:0] map;
 
-    fault_kind = kind;
     bist_fail_expected = expected_map != '0;
     bist_en = 1'b1;
     bist_running = 1'b1;
@@ -985,7 +985,6 @@ module iboc_tb;
     end
 
     bist_en = 1'b0;
-    fault_kind = FAULT_NONE;
     #(10.0 * clk_period);
     bist_running = 1'b0;
     #(1000.0 * clk_period);
@@ -1007,21 +1006,15 @@ module iboc_tb;
     transition_map = fault_map(transition_list);
     chip_reset();
     deadline = $realtime + 100000.0 * clk_period;
-    if (faulty_macros[FAULT_STUCK] != $countones(stuck_map) ||
-        faulty_macros[FAULT_TRANSITION] != $countones(transition_map) || faulty_macros[FAULT_EVERY] != 14) begin
-      fail($sformatf("faults bound in %0d and %0d of %0d macros, %0d and %0d named", faulty_macros[FAULT_STUCK],
-                     faulty_macros[FAULT_TRANSITION], faulty_macros[FAULT_EVERY], $countones(stuck_map),
-                     $countones(transition_map)));
-    end
     #(1000.0 * clk_period);
 
-    faulty_bist(FAULT_STUCK, stuck_map, "stuck-at faults");
-    faulty_bist(FAULT_TRANSITION, transition_map, "transition faults");
-    faulty_bist(FAULT_EVERY, 16'h3FFF, "stuck-at faults in every macro");
-    faulty_bist(FAULT_NONE, 16'h0000, "no fault");
+    faulty_bist(stuck_map, "stuck-at faults");
+    faulty_bist(transition_map, "transition faults");
+    faulty_bist(16'h3FFF, "stuck-at faults in every macro");
+    faulty_bist(16'h0000, "no fault");
 
     // rst_n clears the result
-    faulty_bist(FAULT_STUCK, stuck_map, "stuck-at faults again");
+    faulty_bist(stuck_map, "stuck-at faults again");
     rst_n = 1'b0;
     reset_shadow();
     #(5.0 * clk_period);

@@ -5,14 +5,6 @@ package iboc_tb_pkg;
   int error_count = 0;
   int printed_errors = 0;
 
-  // memory cell faults of the memory test run
-  localparam int FAULT_NONE = 0;
-  localparam int FAULT_STUCK = 1;
-  localparam int FAULT_TRANSITION = 2;
-  localparam int FAULT_EVERY = 3;
-  int fault_kind = FAULT_NONE;
-  int faulty_macros [4] = '{0, 0, 0, 0};
-
   // prints the first 40 errors, then only counts them
   function automatic void fail(string message);
     error_count++;
