@@ -6,8 +6,8 @@
 BENCH_SIM_DIR ?= build/bench_sim
 BENCH_SIM_JOBS ?= 3
 BENCH_SIM_OPTIONS ?=
-BENCH_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(s)_c2_bm_bist.v) \
+# the memories are the testbench's own models, as in sign-off's configuration
+BENCH_MODELS := tb/sram_models.sv \
   $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 
