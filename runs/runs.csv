@@ -25,3 +25,5 @@ release,2026-12-22,9ca7c7f,GDS and whole sign-off,met (+0.309 sign-off),0.0,met 
 test_clock_mux_r4,2026-12-22,de50582+cts change,ECO,+0.022 (flow),0.0,+0.073 (flow),not recorded,router 0,not recorded,test clock muxes fed from early clk tree nets: shift port skew 1.263 -> 0.093 ns but setup margin lost (runs/test_clock_mux.rst); not kept
 test_clock_mux_r5,2026-12-22,de50582+cts change,clock tree (stopped),not recorded,not recorded,not recorded,not routed,not routed,not recorded,wire length weighted: tuner mux still 0.9 ns late; stopped; not kept
 release_signoff,2026-12-22,9a35cc8,whole sign-off,+0.309,0.0,+0.152,36 edges over adjusted capacity,0,609925,SIGNOFF PASS on the release layout (layout of 9ca7c7f; GDS of f8ce441); runs/signoff_release.rst
+test_clock_lines_tm,2026-12-22,35e66e1,whole sign-off without bench (tm),+0.712 (sign-off),0.0,+0.141 (sign-off),see route log,0,606970,test clock lines and lockup latches beside their launching flops: shift port skew 1.263 -> 0.241 ns (runs/test_clock_mux.rst); 23 checks pass incl. drc and lvs
+metal_eco,2026-12-22,7754818,GDS and sign-off (bench gatesim equiv rtl frozen slack routing antenna drc lvs and others),+0.309 (sign-off),0.0,+0.152 (sign-off),incremental global route of 3 nets,router 0; drc 0,609925,metal-only ECO on the earlier release layout (runs/metal_eco.rst): STATUS bit 1 reads idle through spare inverter spare_37_2; 3 nets routed again; 13 GDS layers differ (Metal1-5 and Via1-4 and their fill); constraints of 5546020
