@@ -101,34 +101,35 @@ The review of the plan, made before design work from the requirements and the pl
 Surviving mutants
 -----------------
 
-Sign-off's mutant check passes (90% of all mutants and 80% of the control mutants killed, on the
-release run). These mutants survive the testbench; each is listed with what is known of it. "Probably equivalent" rests on reading the RTL; no proof was run.
+Sign-off's mutant check draws the same mutants in every run. On the release run it passed with 90% of all mutants and 85% of the control mutants killed, and six survived. Each survivor now has a test that kills it or a proof, as listed below. The run ``signoff run build/h_bench/iboc_chip.toml --only mutants -j 3`` (the sign-off configuration with the testbench's memory models) passed with 93% of all mutants (28 of 30) and 100% of the control mutants (20 of 20) killed. Mutants 24 and 26 still survive it: 26 is proved equivalent by the project's own proofs, and 24 is open.
+
+Test names are runs of the top-level testbench. A proof is run by ``tests/unit/proofs/prove.sh NAME OUT`` with SymbiYosys (PDR), and again with ``bad`` on a copy that breaks what it holds, where it must fail.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 30 62
 
    * - Mutant
      - Change
      - State
    * - 90
      - ``u_core.u_mbist.done`` never reset
-     - Answered: the ``mbist`` run now pulses rst_n after the memory test, and the mutant then fails on bist_done and STATUS.bist_done (run in the simulator with the mutant applied by hand).
+     - Killed by ``mbist``: rst_n is pulsed after the memory test, and bist_done and STATUS.bist_done must fall.
    * - 3
-     - ``!(SHALLOW[m] && high_2)`` stuck at 0 in the mismatch logic of the memory test (rtl/mbist.sv)
-     - Open: the term masks the reads above a 512-word memory's depth; stuck at 0 it masks every read, so that no mismatch is ever flagged. The kit's memory models pass every March C- read, so no run makes a mismatch: a test needs a memory with an injected fault, which the bench does not have.
+     - ``!(SHALLOW[m] && high_2)`` stuck at 0 in the mismatch logic of the memory test, for xf3 (rtl/mbist.sv)
+     - Killed by ``memory_fault``. The testbench's memory models (``tb/sram_models.sv``) hold a stuck-at-1 bit in cap_a1, xf2, state_b_up and softbit_buf, then a rising transition fault in cap_b0, twiddle, state_a_lo and softbit_buf, then a stuck-at-1 bit in every macro. Each memory test must end with bist_fail and STATUS.bist_fail set and BIST_MAP equal to the faulty macros, and a test without faults must pass. The mutant leaves bit 7 (xf3) out of BIST_MAP in the test with every macro faulty. This run is also the memory test seen to fail on a bad memory.
    * - 24
      - ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``
-     - Probably equivalent, not proved: the condition is false only at a boundary that comes while the sequencer is not idle, and processing takes at most 24,874 of the 302,400 cycles of a symbol and initialization a few hundred, so no run has such a boundary. A test would need a boundary during initialization, which the schedule does not allow.
+     - Open, proof undecided. The mutant differs only where a boundary comes while the sequencer is not idle. Every boundary comes 2,160 pairs (302,400 cycles) after the last boundary of either kind or restart, while the sequencer leaves IDLE for at most about 55,000 cycles (two transforms, two post-processing runs, a drain wait, a rotation and a queued rotation or initialization). ``boundary_idle`` states this with the other units held to those time bounds, and PDR had not decided it after 25 minutes. No test can reach the case within the specified sample rate.
    * - 26
      - ``u_core.u_postproc.u_channel_est.error_first`` stuck at 0
-     - Probably equivalent, not proved: at the first reference of a sideband the base and slope written with the mutant differ, but at the second reference both designs write the first reference's raw value as the base and the difference of the two as the slope.
+     - Survives sign-off's check, whose own proof did not decide it. Proved equivalent by the project's proofs. The signal only selects the base written at a reference. ``channel_order`` proves on the post-processing RTL, from reset and for any command sequence, that no data subcarrier of a sideband is interpolated between its first reference and its next one, which are the only readers of base and slope besides the next reference. ``first_base`` proves that the next reference then reads back the first reference's raw value as its base for any stale base and slope, at the widths of channel_est, so both designs hold the same base and slope from there on. The bad inputs (a data step right after the first reference, and a slope taken from zero) fail.
    * - 92
      - the case match for ``INIT_START`` stuck at 0 in the logic of ``u_core.u_sequencer.fft_waiting``
-     - Probably equivalent, not proved: initialization then waits for the state initialization alone, and the twiddle fill that starts with it ends long before the first symbol boundary, 2,160 sample pairs after the restart, when the transform engine is first asked for.
+     - Killed by every run that plays a case, ``spi`` aside: STATUS.busy is read about 380 cycles after each release of rst_n and must be set. With the mutant the initialization ends when the 267 state words are written, about 250 cycles before the twiddle fill ends, and busy falls early.
    * - 93
      - ``u_core.u_front_end.arrive_a`` stuck at 0 as the condition of ``if (arrive_a)`` in the logic of ``pair_a``
-     - Open: with the mutant a waiting A sample is not replaced when A delivers again. In the runs this happens only at the broken pair of ``pairing``, where the stale sample forms the pair at position 0 after the restart; that position lies in the cyclic prefix and is not stored, so the sample reaches only the deviation measurement at positions 0 and 1. A test would need the broken pair where the stale sample sets the symbol's peak deviation, or branch B lagging A by a whole sample.
+     - Killed by ``pairing`` (case ``pairing_lead``). The condition belongs to the branch in which tuner_b's sample has arrived first and waits for tuner_a's, which no earlier case reached: with the mutant the pair takes the previous A sample. In ``pairing_lead`` tuner_b's word select is 7 bit clocks ahead of tuner_a's, so every pair goes through that branch. The earlier reading (a stale sample at the broken pair) was wrong, and a case in which the step across the broken pair sets the peak deviation did not kill it.
    * - 103
      - ``u_core.u_postproc.pipe`` never reset
-     - Open: the pipeline is written before it is read after every reset in every run; whether any reset can leave a stale step in it is not analysed.
-
+     - Killed by ``reset_core`` (case ``reset_pipe``). A core datapath reset 84 pairs after a boundary cuts A's post-processing. The mutant keeps valid steps in the pipeline, whose write strobes then write stale state words until the next post-processing, and the first symbol after the release differs from the model in 1,007 of 1,008 words (the mutant's bench run by hand). In sign-off's run ``spi`` killed it first: from a random start the pipeline's start values are never cleared.
