@@ -110,9 +110,20 @@ SIGNOFF_CI_DIR := build/signoff_ci
 
 cases:
 	python3 -m model.make_cases
+	python3 tests/cases/more_cases.py
 
 check-cases:
 	python3 -m model.make_cases --check
+	python3 tests/cases/more_cases.py --check
+
+# proofs that answer surviving mutants, each also run on its bad input, where it must fail
+PROOF_DIR := build/proofs
+.PHONY: proofs
+proofs:
+	for name in channel_order first_base; do \
+	  tests/unit/proofs/prove.sh $$name $(PROOF_DIR)/good && \
+	  tests/unit/proofs/prove.sh $$name $(PROOF_DIR)/bad bad || exit 1; \
+	done
 
 test: $(IO_FILLER_LIB)
 	python3 -m pytest -q tests
