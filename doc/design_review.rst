@@ -98,10 +98,56 @@ The review of the plan, made before design work from the requirements and the pl
      - The sb_clk divider is reset by rst_n alone. A datapath reset clears sb_valid, sb_sym_start and sb_data only at the next falling edge of sb_clk.
      - ``reset_core``: the soft-bit monitor checks sb_clk's shape and that outputs change only at falling edges, in every run.
 
+Findings after the first release
+--------------------------------
+
+The release layout that first passed sign-off was read again against the plan. These findings were
+fixed on the rebuilt layout, or written down where no fix is due.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - In shift every flip-flop takes scan_en and is a port register. The tuner and SPI flip-flops were clocked through the test clock muxes, hung on a leaf of clk, up to 1.263 ns from the mean (limit 0.300 ns).
+     - serious
+     - Lockup latches beside their launching flip-flop, and a test clock line of its own to each mux, delayed to the clk registers' mean (specification, Clocks and resets).
+     - ``make port-skew``, 0.241 ns at slow; ``runs/test_clock_mux.rst``
+   * - C2
+     - A standard mode 0 host changes spi_mosi and spi_cs_n after the falling edge of spi_sclk, which the constraints never timed. On the first release layout such a host at 20 MHz missed by 4.7 ns, because shift mode's hold repair had put 7.6 ns of delay on spi_mosi.
+     - serious
+     - The falling-edge launch is timed with the same 40% budget, and in shift the tester holds the tuner and SPI inputs for 10% of the period, so that no hold delay is needed on them.
+     - sign-off slack on the rebuilt layout; Interface specification, SPI
+   * - C3
+     - The constraints' minimum output delay of 0 on spi_miso promised the host no hold time.
+     - minor
+     - spi_miso is constrained to hold 2 ns after the rising edge of spi_sclk; the fast corner gives 2.196 ns on the first release layout.
+     - sign-off slack (output hold); Integration notes
+   * - C4
+     - The project's IR script, on estimated activity, put receive (101 mW) above the memory test (84 mW), against sign-off's 44.3 and 70.1 mW.
+     - minor
+     - The script runs on the testbench's activity of the final netlist over the same intervals; the estimate is a floorplanning figure only.
+     - ``make backend-checks``; ``runs/ir_activity.rst``
+   * - C5
+     - The flow times with the kit's standard-cell Liberty and sign-off with the flow platform's copy, 0.3 ns apart on the worst path.
+     - minor
+     - Measured at every corner and written down; the kit's pin capacitance ranges are the cause, and the flow keeps the more pessimistic views.
+     - ``runs/flow_views.rst``
+   * - C6
+     - In the simulator without specify blocks every SPI read returned zero, and a random two-state start lost the first SPI write.
+     - minor
+     - The testbench had held rst_n low from time 0, so the SPI holding flops never saw a reset edge. It now has a power-up sequence, and its SPI host samples 5 ns before the rising edge and checks the data window.
+     - ``make bench-sim`` with -nospecify and from random two-state starts
+
 Surviving mutants
 -----------------
 
-Sign-off's mutant check draws the same mutants in every run. On the release run it passed with 90% of all mutants and 85% of the control mutants killed, and six survived. Each survivor now has a test that kills it or a proof, as listed below. The run ``signoff run build/h_bench/iboc_chip.toml --only mutants -j 3`` (the sign-off configuration with the testbench's memory models) passed with 93% of all mutants (28 of 30) and 100% of the control mutants (20 of 20) killed. Mutants 24 and 26 still survive it: 26 is proved equivalent by the project's own proofs, and 24 is open.
+Sign-off's mutant check draws the same mutants in every run. On the release run it passed with 90% of all mutants and 85% of the control mutants killed, and six survived. Each survivor now has a test that kills it or a proof, as listed below. A run of sign-off's mutant check with the testbench's memory models passed with 93% of all mutants (28 of 30) and 100% of the control mutants (20 of 20) killed. Mutants 24 and 26 still survive it: 26 is proved equivalent by the project's own proofs, and 24 is open.
 
 Test names are runs of the top-level testbench. A proof is run by ``tests/unit/proofs/prove.sh NAME OUT`` with SymbiYosys (PDR), and again with ``bad`` on a copy that breaks what it holds, where it must fail.
 
