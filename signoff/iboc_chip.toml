@@ -53,18 +53,23 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
-# memories
+# memories, simulated by the testbench's own models, which can hold a cell fault and check the
+# write-back latency of the state macros
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 # port budgets the specification leaves to the implementation; in shift the tester holds the tuner and
 # spi inputs for 10% of the period after the clk edge
@@ -214,3 +219,16 @@ built = "$build/handoff/*.txt"
 [[rebuilt]]
 committed = "handoff/*.sdc"
 built = "$build/handoff/*.sdc"
+
+# faults that the testbench's own checks must catch
+[[fault]]
+patch = "tests/faults/masked_memory_test.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/softbit_launch_off_edge.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/late_state_writeback.patch"
+fails = "bench:run/test=workload"
