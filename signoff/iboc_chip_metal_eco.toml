@@ -85,18 +85,22 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
-# memories
+# memories, simulated by the testbench's own models as in the chip's configuration
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = "$eco_build/src/tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = "$eco_build/src/tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "$eco_build/src/tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = "$eco_build/src/tb/sram_models.sv"
 
 # port budgets the specification leaves to the implementation; in shift the tester holds the tuner and
 # spi inputs for 10% of the period after the clk edge
