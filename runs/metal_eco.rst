@@ -126,6 +126,27 @@ These are the falling-edge launches that the new constraints add. They belong to
 as it stands, which a rebuild from the current constraints has to close before the ECO is made
 again on it.
 
+On release 1.0
+--------------
+
+The ECO was made again on the layout of release 1.0 (build ``tm2``, whose DEF equals the release
+build's) with ``make metal-eco BUILD=build/tm2 ECO_BUILD=build/metal_eco_rel`` and judged with
+``make metal-eco-signoff`` on the checks design, bench, equiv, rtl, frozen, routing, antenna,
+parasitics, slack, electrical and goals. The edit script chose another spare (``spare_29_2``, an
+``sg13g2_inv_4`` 317.7 um of path from the reader ``_61969_/B1``). The first run failed the bench,
+because the testbench had gained a check of busy during initialization that the ECO's patch did not
+change; the patch now changes it too. The second run passed every check but one goal::
+
+  PASS  frozen       9 of 9 items passed
+  PASS  slack        63 of 63 items passed
+  FAIL  goals        5 of 7 items passed
+          fail nets_rerouted: 4 (at most 3)
+
+The fourth net is ``spare_29_low_323``, the tie net of a neighbouring spare, which the router moved
+to make room, although the ECO had not touched it. This is the limit named below: nothing holds
+untouched wires in place. The goal stays at three, and this ECO on release 1.0 is therefore not
+signed off. The die-area goal reads no figure in this subset, which leaves out the placement check.
+
 Checks seen to fail
 -------------------
 
