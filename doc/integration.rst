@@ -102,7 +102,7 @@ Each symbol then gives 72 P soft-bit words on the port about 25,000 clk cycles a
 Board timing
 ------------
 
-Every port is timed against the edge of its clock at the chip's pins, as the board sees it. The chip's own clock insertion delay is therefore inside the figures below. The budgets are those of the Huangshan-IBOC interface specification. The measured figures come from the port timing run: ``python3 scripts/timing_ports.py`` on the release layout (``build/release/final``), on sign-off's views, with sign-off's extracted parasitics of its last whole run, at the slow, typical and fast corners, with the constraints of commit bcc5931. Each figure is the worst over the corners, at the pins, and includes the clock uncertainty (3% of the period in setup, 50 ps in hold) and the 5% derate. An input needs the data at its pin the given time before the sampling edge and held the given time after it. A negative hold means that no hold is needed.
+Every port is timed against the edge of its clock at the chip's pins, as the board sees it. The chip's own clock insertion delay is therefore inside the figures below. The budgets are those of the Huangshan-IBOC interface specification. The measured figures come from the port timing run: ``python3 scripts/timing_ports.py`` on the layout of release 1.0 (build ``tm``, whose DEF equals the release build's), on sign-off's views, with sign-off's extracted parasitics of that layout, at the slow, typical and fast corners, with the release constraints. Each figure is the worst over the corners, at the pins, and includes the clock uncertainty (3% of the period in setup, 50 ps in hold) and the 5% derate. An input needs the data at its pin the given time before the sampling edge and held the given time after it. A negative hold means that no hold is needed.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -110,39 +110,37 @@ Every port is timed against the edge of its clock at the chip's pins, as the boa
    * - Port
      - Reference
      - Budget for the board
-     - Chip, release layout
+     - Chip, release 1.0
    * - tuner_a_ws, tuner_a_i, tuner_a_q, tuner_b_ws, tuner_b_i, tuner_b_q
      - rising edge of tuner_bclk
      - valid 37.78 ns (45%) after one rising edge, held until the next
-     - setup 10.55 ns, hold -1.70 ns
+     - setup 6.15 ns, hold -0.37 ns
    * - spi_mosi
      - rising edge of spi_sclk
      - valid 20 ns (40%) after the launching edge, rising or falling, held until the sampling edge
-     - setup 9.66 ns, hold -2.41 ns
+     - setup 3.38 ns, hold -0.20 ns
    * - spi_cs_n
      - rising edge of spi_sclk
      - as spi_mosi
-     - setup 5.21 ns, hold -1.03 ns
+     - setup 3.21 ns, hold -0.29 ns
    * - spi_miso
      - rising edge of spi_sclk
      - valid 30 ns (60%) after the launching edge less 1.5 ns, held at least 2 ns after it
-     - valid 7.01 ns after the edge, held 2.20 ns (fast corner)
+     - valid 10.33 ns after the edge, held 3.56 ns (fast corner)
    * - sb_data[15:0], sb_valid, sb_sym_start
      - rising edge of sb_clk
      - valid 15.36 ns (40%) plus 1.15 ns before the rising edge
-     - valid 19.11 ns before the rising edge, held 17.73 ns after it
+     - valid 18.84 ns before the rising edge, held 17.87 ns after it
    * - bist_done, bist_fail
      - none, static
      - valid within one clk period of the register
-     - valid 3.11 ns before the next clk edge
+     - valid 2.55 ns before the next clk edge
 
-The SPI input figures are mostly delay cells that hold repair inserted. On the release layout spi_mosi passes through 12 of them, 7.55 ns at the slow corner, for the hold of that input in scan shift. The current constraints let the tester hold the tuner and SPI inputs for 10% of the shift period after the clk edge, so that the next layout needs far less of that delay.
+The two SPI hosts of the interface specification differ only in the edge on which they launch. A full-cycle host, which changes spi_mosi and spi_cs_n just after a rising edge, leaves the chip 30 ns at 20 MHz. A standard mode 0 host, which changes them after the falling edge, leaves 5 ns. Release 1.0 needs spi_mosi 3.38 ns and spi_cs_n 3.21 ns before the sampling edge at the slow corner, so both hosts are supported at 20 MHz with the full 40% budget, the mode 0 host with 1.6 ns to spare. This rests on the tester's hold in scan shift (see Scan): on the earlier release layout, built when the inputs were held only from the clk edge in shift, 7.55 ns of hold delay stood on spi_mosi and a mode 0 host missed by 4.66 ns.
 
-The two SPI hosts of the interface specification differ only in the edge on which they launch. A full-cycle host, which changes spi_mosi and spi_cs_n just after a rising edge, leaves the chip 30 ns at 20 MHz, and the release layout has 20.3 ns of it to spare. A standard mode 0 host, which changes them after the falling edge, leaves 5 ns. The release layout was built before that launch was constrained and misses it by 4.66 ns on spi_mosi and 0.21 ns on spi_cs_n at the slow corner (1.54 ns on spi_mosi at the typical corner). Until the layout is built again with the current constraints, a mode 0 host at 20 MHz must have spi_mosi valid at the chip within 15.3 ns of the falling edge, and spi_cs_n must be low at the chip's pin at least 5.2 ns before the first rising edge. With the full 40% budget, a mode 0 host is met at about 8.5 MHz or less.
+spi_miso does not change until 3.56 ns after the rising edge of spi_sclk at the pins (fast corner), and the constraints hold at least 2 ns. The host's hold time on spi_miso, with the board's skew between spi_sclk and spi_miso added, must not exceed 2 ns.
 
-spi_miso does not change until 2.20 ns after the rising edge of spi_sclk at the pins (fast corner), and the constraints hold at least 2 ns. The host's hold time on spi_miso, with the board's skew between spi_sclk and spi_miso added, must not exceed 2 ns.
-
-The soft-bit outputs change on the falling edge of sb_clk and are sampled on its rising edge. sb_clk leaves through the same pad cell as the data and is timed into the same 5 pF load, so that the data is valid about half a period on either side of the rising edge at the pins. The host sees 19.11 ns of setup and 17.73 ns of hold before its own setup, hold and the board's skew are taken off.
+The soft-bit outputs change on the falling edge of sb_clk and are sampled on its rising edge. sb_clk leaves through the same pad cell as the data and is timed into the same 5 pF load, so that the data is valid about half a period on either side of the rising edge at the pins. The host sees 18.84 ns of setup and 17.87 ns of hold before its own setup, hold and the board's skew are taken off.
 
 Scan shift
 ----------
@@ -173,7 +171,7 @@ Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the
    * - scan_out[5:0]
      - strobed before the next rising edge: valid 7.02 ns after a rising edge and held 2.24 ns after it
 
-The bit that is applied before rising edge k appears on scan_out after edge k + L - 1, where L is the chain's length. A flush test shifts a pattern through all six chains and compares scan_out with scan_in delayed by L cycles. On the final netlist of the release layout, 256 pseudo-random bits per chain came out with no error (``make scan-shift``, scan shift run of the release checks). scan_en is timed in shift with 14.90 ns of setup and -1.73 ns of hold at the pins (port timing run). No capture procedure or pattern set is delivered, and only shifting has been verified.
+The bit that is applied before rising edge k appears on scan_out after edge k + L - 1, where L is the chain's length. A flush test shifts a pattern through all six chains and compares scan_out with scan_in delayed by L cycles. On the final netlist of the release layout, 256 pseudo-random bits per chain came out with no error (``make scan-shift``, scan shift run of the release checks). scan_en is timed in shift with 12.72 ns of setup and -1.61 ns of hold at the pins (port timing run). No capture procedure or pattern set is delivered, and only shifting has been verified.
 
 Memory test
 -----------
@@ -217,7 +215,7 @@ bist_en is asynchronous and goes through a two-flop synchronizer in clk, and its
      - 11
      - one bit set for each failing macro
 
-The datapath stays stopped while bist_en is high. When bist_en falls, the chip initializes as after a core reset, because the test overwrites every macro, and reception starts again. The results stay until the next test or rst_n. The memory test is the heaviest load on the supplies: sign-off measured 70.1 mW on the release layout, against 44.3 mW for receive, and the power grid is judged at that load.
+The datapath stays stopped while bist_en is high. When bist_en falls, the chip initializes as after a core reset, because the test overwrites every macro, and reception starts again. The results stay until the next test or rst_n. The memory test is the heaviest load on the supplies: sign-off measured 70.2 mW on release 1.0, against 44.3 mW for receive, and the power grid is judged at that load.
 
 Pad markers of the DRC
 ----------------------
@@ -237,10 +235,10 @@ The markers would go only with a change to the kit's I/O cell or bond pad, which
 Open items
 ----------
 
-The final figures of these items will be filled in once the layout has been built again with the current constraints.
+Release 1.0 passes sign-off at the release bars, and every target of the project's own scripts is met. These remain:
 
-* Clock skew at the port registers in scan shift: 1.263 ns at the slow corner against 0.300 ns, by the project's own port-skew script.
-* The standard mode 0 SPI launch is not met by the release layout (spi_mosi 4.66 ns and spi_cs_n 0.21 ns short at the slow corner). The next layout, built with the current constraints, must close it.
-* The hold that spi_miso gives the host, 2.20 ns on the release layout, and the 2 ns that the constraints hold.
-* Sign-off times with the flow platform's copy of the standard-cell Liberty, which is up to 0.3 ns more favourable in setup at the slow corner than the kit's current file that the flow uses. The release layout meets setup on both.
-* The 886 Pad.fR markers of the kit's bond pad against its I/O cell.
+* Mutant 24 survives sign-off's mutant check, and its bounded proof was undecided after 25 minutes (Design review, Surviving mutants).
+* The mode 0 SPI host is met on the tester hold of 5 ns in scan shift that the constraints take (Scan). A tester that changes the tuner and SPI inputs with the clk edge needs the hold delay on those inputs again.
+* Sign-off times with the flow platform's copy of the standard-cell Liberty, which is up to 0.3 ns more favourable in setup at the slow corner than the kit's current file that the flow uses. Release 1.0 meets setup on both.
+* No scan capture procedure or pattern set is delivered; only shifting has been verified.
+* The 886 Pad.fR markers of the kit's bond pad against its I/O cell (see above).

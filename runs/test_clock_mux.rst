@@ -101,7 +101,10 @@ port-skew``)::
      - +0.712
      - +0.141
 
-Sign-off's parasitics, slack, clocks and electrical checks pass on build ``tm``. The tuner registers
+Sign-off's parasitics, slack, clocks and electrical checks pass on build ``tm``, and a run of every
+layout, timing, logic and deck check on it (``--only`` without the lock, bench, coverage, mutants and
+faults) passed 23 of them, DRC with the kit's extra rules among them (3 of 3, no marker counted);
+its goals check failed only for want of the bench's figure, which that run left out. The tuner registers
 are the earliest in shift at the slow corner, 0.059 ns inside the limit: the line is sized on
 placement estimates, and the routed clk tree comes out later than they predict. The row
 port_skew_shift leaves ``signoff/pending``.
