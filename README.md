@@ -1,52 +1,55 @@
 # Huangshan-IBOC
 
-Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal from two tuners on one station. Each branch is transformed by a 2,048-point FFT, equalized from its reference subcarriers, tracked against spillover from the analog FM host, weighted by its own SINR and summed with the other branch into soft bits for the host's deinterleaver and Viterbi decoder. The core runs at 104.19 MHz, 140 times the 744.1875 kS/s sample rate, with 14 SRAM macros, 35,552 standard cells at synthesis, 69 pads and a die of 2,783 x 2,783 um.
+Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal from two tuners on one station. Each branch is transformed by a 2,048-point FFT, equalized from its reference subcarriers, tracked against spillover from the analog FM host, weighted by its own SINR and summed with the other branch into soft bits for the host's deinterleaver and Viterbi decoder. The core runs at 104.19 MHz, 140 times the 744.1875 kS/s sample rate, with 14 SRAM macros, 35,428 standard cells at synthesis, 69 pads and a die of 2,783 x 2,783 um.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed and filled chip of the release build (`make gds`, commit 9ca7c7f).
+The picture is the routed and filled chip of release 1.0 (`make signoff`, commit 686447c).
 
 ## Status
 
-**SIGNOFF PASS** on the release layout: `signoff run signoff/iboc_chip.toml -D build=build/release --record` passed all 29 checks that apply, in func, shift and mbist at the slow, typical and fast corners (run at commit 9a35cc8, `runs/signoff_release.rst`). The RTL is frozen (see the specification, Size), and `make gds` rebuilds the release layout from the committed files.
-
-One target of the project's own scripts is open and stands in `signoff/pending`: clock skew at the port registers in shift mode (1.263 ns at the slow corner against 0.300 ns; see `runs/test_clock_mux.rst`). Further weaknesses that are known and not closed are listed under Open below.
+**Release 1.0 is signed off.** `make signoff`, run from a clean checkout with an empty build folder, rebuilt the layout and the hand-off views from the committed files and ended its whole sign-off run at the release bars in **SIGNOFF PASS** (31 checks passed; lock, frozen and levels not applicable). The layout and hand-off were built at commit 5016080 and the sign-off steps ran at commit 686447c, whose only change is the order of those steps in `flow/signoff.mk`. That second `make signoff` stopped after the release run, at its receive-load step, because a receive run started by hand in the same folder with the same command (at four cores) was still running; that run passed, and the own checks and pictures were then made by hand with the recipe's targets. `runs/release_1_0.rst` gives each step. The record is `runs/release_1_0.rst`, with the sign-off figures in `runs/signoff.csv`. `signoff/pending` holds no row: every target of sign-off and of the project's own scripts is met.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Symbol latency, both branches, widest mode | at most 26,000 cycles | 24,874 cycles | sign-off bench, workload run (release) | met |
-| Testbench in Verilator and in the simulator | passes | 17 of 17 bench items and 24 of 24 gate-level items on the synthesized and final netlists (Verilator); 12 of 12 runs in the simulator | sign-off bench and gatesim (release); `make bench-sim` | met |
-| Coverage | 90% of lines and branches | lines 97.3%, branches 95.5% | sign-off coverage (release) | met |
-| Mutants | sign-off's bar | 90% killed (control 85%), passes; six survivors listed in `doc/design_review.rst` | sign-off mutants (release) | met |
-| Cell count at synthesis | 31,000 planned, corrected to 35,400 at METRIC_WIDTH 12 | 35,552 (sign-off counts 35,601 with ties and pads' buffers); 34,097 logic cells | `make synth` at RTL freeze; sign-off size | met (within 0.5% of the corrected plan) |
-| Starting utilization and outline | 56% | 56.02%; core 1,940.16 x 1,939.14 um, die 2,783 x 2,783 um | `make utilization` (release) | met |
-| Setup, every mode, slow corner, extracted | no violation | worst +0.309 ns (func and mbist), shift +15.1 ns | sign-off slack (release); own flat timing agrees to the picosecond | met |
-| Hold, every mode and corner | no violation | worst +0.152 ns (fast corner) | sign-off slack (release) | met |
-| Port budgets against the clock pin, crossings, exceptions | as the limits | constrained 26 of 26, sdc 34 of 34, crossings 15 of 15 | sign-off (release) | met |
-| Clock tree | fanout 8, clock slew 150 ps at typical | clocks 27 of 27; clock slew 81 ps | sign-off clocks (release) | met |
-| Clock skew at port registers, own script | the tighter of 2% of the period and 300 ps | func and mbist: met (largest spread 0.086 ns); shift: 1.263 ns at slow | `make port-skew` (release) | open in shift, see `signoff/pending` |
-| Slew, load, fanout | Liberty's limits, 5 pF board load | electrical 28 of 28 | sign-off electrical (release) | met |
-| Static IR drop, heavier load (memory test, 70.1 mW) | 1.6% at the load, 2% at 1.25 times | 0.384% (4.61 mV) | sign-off ir (release) | met |
-| Static IR drop, receive load (44.3 mW) | as above | 0.324% (3.9 mV) | sign-off ir with the receive workload (`-D power_mode=func ...`, build r3) | met |
-| Static IR drop of both loads at 1.25 times, own script | 2% per rail | receive 0.63% VDD, 0.37% VSS; memory test 0.55%, 0.32% (estimated activity) | `make backend-checks` (release) | met |
-| Spare cells | 1% of instances, every cell within 200 um | 1.58% (704 cells), farthest 159.5 um | `make backend-checks` (release) | met |
-| Decap | 4% of the standard-cell area | 4.86% | `make backend-checks` (release) | met |
-| Scan | six chains, flushed | 557 x 5 and 556, 0 bits wrong | `make scan-shift` on the final netlist (release) | met |
-| Control outputs after reset | none unknown | none unknown in 2,000 cycles | `make fourstate` on the final netlist (release) | met |
-| Equivalence | proved | sign-off equiv 6 of 6 and rtl 7 of 7; placed netlist proved by `make equivalence` | sign-off (release); CI | met |
-| Routing | Metal1 to Metal5, no violation, no open or short | routing 6 of 6, 0 violations; antenna 1 of 1 | sign-off (release) | met |
-| DRC and LVS of the final GDS | clean, the kit's decks with the extra rules and density | DRC 3 of 3, no marker (sign-off does not count the 886 Pad.fR markers where the kit's bond pad meets its I/O cell); LVS 27 of 27 | sign-off drc and lvs (release) | met |
+| Symbol latency, both branches, widest mode | at most 26,000 cycles | 24,875 cycles | sign-off bench, workload run | met |
+| Testbench in Verilator and in the simulator | passes | 17 of 17 bench items, and 24 of 24 gate-level items on the synthesized and final netlists, each from three random starts and from all ones (Verilator); 12 of 12 runs in the simulator | sign-off bench and gatesim; `make bench-sim` | met |
+| Coverage | 90% of lines and branches | lines 97.95%, branches 96.34% | sign-off coverage | met |
+| Mutants | sign-off's bar | 93.3% killed (control 100%); survivors 24 (open) and 26 (proved equivalent by `make proofs`) | sign-off mutants; `make proofs` | met |
+| Cell count at synthesis | 31,000 planned, corrected to 35,400 at METRIC_WIDTH 12 | 35,428 (sign-off counts 35,477 with ties and pads' buffers); 34,134 logic cells | `make synth`; sign-off size | met (within 0.1% of the corrected plan) |
+| Starting utilization and outline | 56%, die area at most 7,745,100 um2 | 55.95%; core 1,940.16 x 1,939.14 um, die 2,783 x 2,783 um (7,745,089 um2) | `make utilization`; sign-off goals | met |
+| Setup, every mode, slow corner, extracted | no violation | worst +0.712 ns (func and mbist), shift +17.3 ns | sign-off slack | met |
+| Hold, every mode and corner | no violation | worst +0.141 ns (fast corner) | sign-off slack | met |
+| Port budgets against the clock pin, crossings, exceptions | as the limits | constrained 26 of 26, sdc 34 of 34, crossings 15 of 15 | sign-off | met |
+| Clock tree | fanout 8, clock slew 150 ps at typical | clocks 27 of 27 | sign-off clocks | met |
+| Clock skew at port registers, own script | the tighter of 2% of the period and 300 ps | shift 0.241 ns at slow (0.167 typical, 0.121 fast); func and mbist 0.050 ns | `make port-skew` | met |
+| Slew, load, fanout | Liberty's limits, 5 pF board load | electrical 28 of 28 | sign-off electrical | met |
+| Static IR drop, heavier load (memory test, 70.2 mW) | 1.6% at the load, 2% at 1.25 times | 0.425% (5.10 mV) | sign-off ir | met |
+| Static IR drop, receive load (44.3 mW) | as above | 0.335% (4.02 mV) | `make signoff-receive` | met |
+| Static IR drop of both loads at 1.25 times, own script | 2% per rail | receive 44.9 mW: 0.42% VDD, 0.29% VSS; memory test 70.9 mW: 0.54%, 0.29% (testbench activity of the final netlist) | `make backend-checks` (testbench activity) | met |
+| Spare cells | 1% of instances, every cell within 200 um | 1.58% (704 cells, 576 gates and 128 scan flip-flops), farthest 159.5 um | `make backend-checks` | met |
+| Decap | 4% of the standard-cell area | 4.88% | `make backend-checks` | met |
+| Scan | six chains, flushed | 557 x 5 and 556, 0 bits wrong | `make scan-shift` on the final netlist | met |
+| Control outputs after reset | none unknown | none unknown in 2,000 cycles | `make fourstate` on the final netlist | met |
+| Equivalence | proved | sign-off equiv 6 of 6 and rtl 7 of 7; placed netlist proved by `make equivalence` | sign-off; CI | met |
+| Routing | Metal1 to Metal5, no violation, no open or short | routing 6 of 6, 0 violations; antenna 1 of 1 | sign-off | met |
+| DRC and LVS of the final GDS | clean, the kit's decks and density | DRC 3 of 3 and LVS 27 of 27 at the release (main rules, as a release of over 10,000 cells takes them); the same layout also passed with the extra rules in build `tm` (`runs/test_clock_mux.rst`); sign-off does not count the 886 Pad.fR markers where the kit's bond pad meets its I/O cell (`doc/integration.rst`) | sign-off drc and lvs | met |
+| Faults that the project's checks must catch | caught | 7 of 7: the masked memory compare, a soft-bit word launched off the falling edge and a late state write-back (testbench); a scan chain cut, two flip-flops swapped, a spare cluster moved away and decap halved (own layout checks) | sign-off faults at the release | met |
+| Hand-off views that rebuild | equal | 8 of 8: pad list, scan chains and pattern, spare cells, memory test and the three SDCs | sign-off rebuilt | met |
 
-Runs: `release` is `make gds BUILD=build/release THREADS=8`, built at commit 9ca7c7f with its GDS streamed again at f8ce441; at the current commit `make gds` finds it up to date. "r3" is a build of `runs/eco_stage.rst` with the same ECO result as the release build. The sign-off report's excerpts are in `runs/signoff_release.rst` and its figures in `runs/signoff.csv` (written by `--record`). Earlier runs and what each decided are in `runs/`, with their rows in `runs/runs.csv`.
+## Release 1.0
+
+Release 1.0 is commit 686447c. To rebuild it, check it out with `build/` a link to an empty folder outside the checkout, and run `make signoff`. It builds the layout from synthesis to the final GDS at eight threads (`make gds BUILD=build/release THREADS=8`, about eight minutes) with the hand-off views (`make handoff`), records the main figures, runs the whole sign-off at the release bars (`signoff run signoff/iboc_chip.toml -D build=build/release --release`), the receive load's power and drop (`make signoff-receive`), the project's own checks (`make checks backend-checks`) and the pictures. The layout repeats exactly at that thread count: the clean build's DEF at every stage equalled build `tm`'s.
+
+Closed in this release: the port-register skew in shift (test clock lines and lockup latches beside their launching flip-flops, `runs/test_clock_mux.rst`); the SPI launch of a standard mode 0 host, now timed, and the 2 ns hold that spi_miso gives the host (`doc/interface.rst`); the project's IR script on the testbench's activity (`runs/ir_activity.rst`); four of the six surviving mutants killed and one proved equivalent (`doc/design_review.rst`); the simulation findings without specify blocks and from random two-state starts; the hand-off views (`doc/handoff.rst`, `handoff/`) and the integration notes (`doc/integration.rst`); the metal-only ECO path (`runs/metal_eco.rst`).
 
 ## Open
 
-- Clock skew at the port registers in shift mode, by the project's own script: the tuner and SPI domains hang below their test clock muxes, which take clk from a leaf of its tree (`signoff/pending`, `runs/test_clock_mux.rst`). Sign-off's clocks check passes.
-- The project's IR script runs on estimated activity, and puts receive (101 mW) above the memory test (84 mW); sign-off, from the testbench's activity on the final netlist, measures 44.3 mW for receive and 70.1 mW for the memory test. Both loads pass either way; the power grid is judged by sign-off on the memory test.
-- Six mutants survive the testbench (`doc/design_review.rst`, Surviving mutants): three read as equivalent from the RTL (24, 26, 92) with no proof run, and three want tests that the bench cannot yet make (3, a faulty memory; 93, a stale sample that sets a symbol's peak deviation; 103, not analysed).
-- In the simulator with `-nospecify`, every SPI read returns zero; with the kit models' specify blocks (as `make bench-sim` runs) and in Verilator the bench passes. The cause is not diagnosed; a sampling race in the testbench at the spi_sclk edge on which the chip changes spi_miso is the likely one.
-- From a random two-state start in the simulator, the first SPI write after rst_n was lost in the spi run. The SPI frame state's asynchronous reset (spi_cs_n high or rst_n low) is written on its rising edge, and it is already high when simulation starts, so that the bit counter keeps its random start value until the first frame; in silicon the reset acts on its level. Not changed.
-- The flow's own synthesis and layout time with the kit's standard-cell Liberty, whose pin capacitance ranges read the worst path some 0.3 ns slower than the flow platform's copy that sign-off uses; the flow is the more pessimistic of the two.
+- Mutant 24 (``state == IDLE`` stuck at 1 in the sequencer's block position) survives sign-off's mutant check. It needs a symbol boundary while the sequencer is busy, which the specified sample rate does not allow, and its bounded proof (`tests/unit/proofs/boundary_idle`) was undecided after 25 minutes. Mutant 26 also survives sign-off's check, and the project's own proofs (`make proofs`) show it equivalent.
+- In the simulator from one random two-state start, three runs print BENCH PASS but exit 1: the post-processing's state-macro assertion fires at 4.8 ns, because the reset mux cell's output is not evaluated again at the random start. Every run passes without specify blocks and from the other random starts.
+- The flow's synthesis and layout time with the kit's standard-cell Liberty (revision 0.1.4), sign-off with the flow platform's copy (0.1.3). Their delay tables agree within 0.3%, but the kit's file gives every input pin a capacitance range, and the timer loads setup paths with its top and hold paths with its bottom. On the earlier release layout the worst setup slack was 0.012 ns on the kit's views and 0.309 ns on the platform's; elsewhere they differ by 0.18 ns or less in setup and 0.02 ns or less in hold. The flow keeps the kit's views, the more pessimistic (`runs/flow_views.rst`).
+- A standard mode 0 SPI host is met with the full 40% budget after the falling edge only because the tester's hold on the tuner and SPI inputs in shift is taken as 10% of the period (5 ns); a tester that changes them with the clk edge would need hold delay on those inputs again (`doc/integration.rst`, Scan).
+- The metal-only ECO maps one kind of edit, a one-input spare gate put in front of a signal's readers, and chooses the spare by distance (`runs/metal_eco.rst`, Limits).
 - Fill is the project's own (`scripts/stream_gds.py`): the squares of each part of the free region lie on an origin of their own, and those that come too near a neighbour are taken out.
 
 ## Building
@@ -56,16 +59,21 @@ Runs: `release` is `make gds BUILD=build/release THREADS=8`, built at commit 9ca
 | Target | What it does |
 |---|---|
 | `make synth` ... `make place` | synthesis, floorplan with pad ring, power grid, global placement with scan stitching, detailed placement |
-| `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock trees, decap and spares, routing, the ECO on the routed database in every mode, fill cells, seal ring, metal and active fill and the merged GDS |
+| `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock trees with the test clock lines, decap and spares, routing, the ECO on the routed database in every mode, fill cells, seal ring, metal and active fill and the merged GDS |
+| `make signoff` | the release: layout, hand-off views, recorded figures, the whole sign-off at the release bars, the receive load, the own checks and pictures |
+| `make signoff-receive`, `make signoff-run` | sign-off's power and drop on the receive load; the whole run at the ordinary bars |
+| `make handoff`, `make handoff-files`, `make handoff-pictures` | hand-off views into BUILD/handoff, the small ones into `handoff/`, and the pictures (`doc/handoff.rst`) |
+| `make metal-eco`, `make metal-eco-masks`, `make metal-eco-signoff` | the metal-only ECO on the finished layout of BUILD, its changed GDS layers and its sign-off (`runs/metal_eco.rst`) |
 | `make test` | the model's tests and the own checks' tests on their faulty inputs |
 | `make cases` | the test cases from the reference model |
+| `make proofs` | the proofs that answer surviving mutants, each also on its bad input |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks` | scan flush, four-state run, flat timing, port-register skew, starting utilization |
-| `make backend-checks` | spare cells, decap, pad list and static IR drop of both loads on the final layout |
+| `make backend-checks` | spare cells, decap, pad list and static IR drop of both loads on the testbench's activity |
 | `make early` | sign-off's early checks on the placed layout |
 | `make ci` | what every landing runs: the README's test command |
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests, sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout.
+The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests, sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout.
 
 ## Tools
 
@@ -82,7 +90,9 @@ Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.to
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | one Tcl script per layout stage, with the settings by stage |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface specification, integration notes, design review, pad list |
+| `signoff/` | sign-off configurations of the chip and of the metal-only ECO, locked limits |
+| `handoff/` | the small hand-off views of the release and their manifest, written by `make handoff-files` |
+| `eco/` | the metal-only ECO's RTL patch and its netlist change |
+| `doc/` | specification, interface specification, integration notes, hand-off reference, design review, pad list |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | tool-specific make include, synthesis script, hooks and notes |
