@@ -74,12 +74,13 @@ typical corner, by the flow's extraction of the routed layout. The slow and fast
 parasitics with every ground and coupling capacitance multiplied by 1.12 and 0.88 (``*C_UNIT``),
 the way sign-off derives its maximum and minimum RC. Resistance is the same at every corner.
 
-The flow's extraction reads more wire capacitance than sign-off's own. On the release layout the
-sum over all nets is 555.8 pF at the typical corner, against 467.0 pF in sign-off's extraction.
-Delays in these views are therefore somewhat slower than those that sign-off judged, which is
-pessimistic for setup and optimistic for hold.
+The flow's extraction reads more wire capacitance than sign-off's own. On the earlier release
+layout the sum over all nets was 555.8 pF at the typical corner, against 467.0 pF in sign-off's
+extraction. Delays in these views are therefore somewhat slower than those that sign-off judged,
+which is pessimistic for setup and optimistic for hold.
 
-The worst slack of the views in func mode, read in the same sessions that wrote them, is:
+The worst slack of the views of release 1.0 in func mode, read in the same sessions that wrote them
+(``make signoff``, ``build/release/handoff/work/timing_*.txt``), is:
 
 .. list-table::
    :header-rows: 1
@@ -88,24 +89,19 @@ The worst slack of the views in func mode, read in the same sessions that wrote 
    * - Corner
      - Setup (ns)
      - Hold (ns)
-     - Sign-off, release (ns)
+     - Sign-off, release 1.0 (ns)
    * - slow_1p08V_125C
-     - -4.602
-     - 0.438
-     - setup 0.309
+     - 0.643
+     - 0.362
+     - setup 0.712
    * - typ_1p20V_25C
-     - -1.558
-     - 0.264
+     - 2.331
+     - 0.227
      -
    * - fast_1p32V_m40C
-     - 0.135
-     - 0.152
-     - hold 0.152
-
-Every negative figure is on the spi_sclk inputs (spi_cs_n and spi_mosi to the SPI frame flip-flops,
-setup and recovery). The constraints now also time these inputs from the falling edge of spi_sclk,
-which the release layout was not built for. The worst path of clk has 0.19 ns at the slow corner,
-against sign-off's 0.309 ns with its own extraction.
+     - 2.439
+     - 0.141
+     - hold 0.141
 
 Pads
 ----
@@ -215,8 +211,8 @@ Pictures
      - Contents
    * - ``runs/ir_mbist.png``
      - Static drop of VDD and rise of VSS during the memory test, the heavier load, as sign-off's ir
-       check solved it at the workload's own power (70.1 mW): worst 4.61 mV (0.384%) on VDD and
-       3.77 mV on VSS. Each 20 um tile shows its worst point.
+       check solved it at the workload's own power (70.2 mW on release 1.0): worst 5.10 mV (0.425%) on
+       VDD and 3.77 mV on VSS. Each 20 um tile shows its worst point.
    * - ``runs/clock_trees.png``
      - The three clock trees, each net drawn from its driver to its loads: clk 662 nets and 3,951
        loads, tuner_bclk 47 and 189, spi_sclk 19 and 86.

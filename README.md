@@ -41,7 +41,7 @@ The picture is the routed and filled chip of release 1.0 (`make signoff`, commit
 
 Release 1.0 is commit 686447c. To rebuild it, check it out with `build/` a link to an empty folder outside the checkout, and run `make signoff`. It builds the layout from synthesis to the final GDS at eight threads (`make gds BUILD=build/release THREADS=8`, about eight minutes) with the hand-off views (`make handoff`), records the main figures, runs the whole sign-off at the release bars (`signoff run signoff/iboc_chip.toml -D build=build/release --release`), the receive load's power and drop (`make signoff-receive`), the project's own checks (`make checks backend-checks`) and the pictures. The layout repeats exactly at that thread count: the clean build's DEF at every stage equalled build `tm`'s.
 
-Closed in this release: the port-register skew in shift (test clock lines and lockup latches beside their launching flip-flops, `runs/test_clock_mux.rst`); the SPI launch of a standard mode 0 host, now timed, and the 2 ns hold that spi_miso gives the host (`doc/interface.rst`); the project's IR script on the testbench's activity (`runs/ir_activity.rst`); four of the six surviving mutants killed and one proved equivalent (`doc/design_review.rst`); the simulation findings without specify blocks and from random two-state starts; the hand-off views (`doc/handoff.rst`, `handoff/`) and the integration notes (`doc/integration.rst`); the metal-only ECO path (`runs/metal_eco.rst`).
+Closed in this release: the port-register skew in shift (test clock lines and lockup latches beside their launching flip-flops, `runs/test_clock_mux.rst`); the SPI launch of a standard mode 0 host, now timed, and the 2 ns hold that spi_miso gives the host (`doc/interface.rst`); the project's IR script on the testbench's activity (`runs/ir_activity.rst`); four of the six surviving mutants killed and one proved equivalent (`doc/design_review.rst`); the simulation findings without specify blocks and from random two-state starts; the hand-off views (`doc/handoff.rst`, `handoff/`) and the integration notes (`doc/integration.rst`); the metal-only ECO path, signed off on the earlier release layout (`runs/metal_eco.rst`).
 
 ## Open
 
@@ -49,7 +49,7 @@ Closed in this release: the port-register skew in shift (test clock lines and lo
 - In the simulator from one random two-state start, three runs print BENCH PASS but exit 1: the post-processing's state-macro assertion fires at 4.8 ns, because the reset mux cell's output is not evaluated again at the random start. Every run passes without specify blocks and from the other random starts.
 - The flow's synthesis and layout time with the kit's standard-cell Liberty (revision 0.1.4), sign-off with the flow platform's copy (0.1.3). Their delay tables agree within 0.3%, but the kit's file gives every input pin a capacitance range, and the timer loads setup paths with its top and hold paths with its bottom. On the earlier release layout the worst setup slack was 0.012 ns on the kit's views and 0.309 ns on the platform's; elsewhere they differ by 0.18 ns or less in setup and 0.02 ns or less in hold. The flow keeps the kit's views, the more pessimistic (`runs/flow_views.rst`).
 - A standard mode 0 SPI host is met with the full 40% budget after the falling edge only because the tester's hold on the tuner and SPI inputs in shift is taken as 10% of the period (5 ns); a tester that changes them with the clk edge would need hold delay on those inputs again (`doc/integration.rst`, Scan).
-- The metal-only ECO maps one kind of edit, a one-input spare gate put in front of a signal's readers, and chooses the spare by distance (`runs/metal_eco.rst`, Limits).
+- The metal-only ECO maps one kind of edit, a one-input spare gate put in front of a signal's readers, and chooses the spare by distance. Its sign-off passed on the earlier release layout. On release 1.0 every check that was run passed, but the router also moved a neighbouring spare's tie net, so the ECO's own goal of at most three rerouted nets fails (four), and that ECO is not signed off (`runs/metal_eco.rst`).
 - Fill is the project's own (`scripts/stream_gds.py`): the squares of each part of the free region lie on an origin of their own, and those that come too near a neighbour are taken out.
 
 ## Building
