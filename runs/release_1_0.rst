@@ -8,7 +8,7 @@ eight threads and the hand-off views, and then stopped, because a release run ca
 Commit 686447c put a recorded run of its own before the release run in ``flow/signoff.mk``; the same
 checkout was brought to it and ``make signoff`` ran again, finding the layout and the hand-off views
 up to date, and ran the rest. Commits after it change only documents and the metal-only ECO's
-files. The layout equals build ``tm`` of ``runs/test_clock_mux.rst`` at every stage (the DEFs of
+files, besides one sentence of the specification between the two. The layout equals build ``tm`` of ``runs/test_clock_mux.rst`` at every stage (the DEFs of
 synthesis, clock tree, ECO and finish compared equal).
 
 Sign-off at the release bars

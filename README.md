@@ -8,7 +8,7 @@ The picture is the routed and filled chip of release 1.0 (`make signoff`, commit
 
 ## Status
 
-**Release 1.0 is signed off.** `make signoff`, run from a clean checkout with an empty build folder, rebuilt the layout and the hand-off views from the committed files and ended its whole sign-off run at the release bars in **SIGNOFF PASS** (31 checks passed; lock, frozen and levels not applicable). The layout and hand-off were built at commit 5016080 and the sign-off steps ran at commit 686447c, whose only change is the order of those steps in `flow/signoff.mk`. That second `make signoff` stopped after the release run, at its receive-load step, because a receive run started by hand in the same folder with the same command (at four cores) was still running; that run passed, and the own checks and pictures were then made by hand with the recipe's targets. `runs/release_1_0.rst` gives each step. The record is `runs/release_1_0.rst`, with the sign-off figures in `runs/signoff.csv`. `signoff/pending` holds no row: every target of sign-off and of the project's own scripts is met.
+**Release 1.0 is signed off.** `make signoff`, run from a clean checkout with an empty build folder, rebuilt the layout and the hand-off views from the committed files and ended its whole sign-off run at the release bars in **SIGNOFF PASS** (31 checks passed; lock, frozen and levels not applicable). The layout and hand-off were built at commit 5016080 and the sign-off steps ran at commit 686447c, which changes only the order of those steps in `flow/signoff.mk` and one sentence of the specification. That second `make signoff` stopped after the release run, at its receive-load step, because a receive run started by hand in the same folder with the same command (at four cores) was still running; that run passed, and the own checks and pictures were then made by hand with the recipe's targets. `runs/release_1_0.rst` gives each step. The record is `runs/release_1_0.rst`, with the sign-off figures in `runs/signoff.csv`. `signoff/pending` holds no row: every target of sign-off and of the project's own scripts is met.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
