@@ -5,11 +5,16 @@ Release 1.0 is commit 686447c. A clean checkout of commit 5016080, with ``build/
 folder, ran ``make signoff``. Its first recipe built the layout from synthesis to the final GDS at
 eight threads and the hand-off views, and then stopped, because a release run can't write the record
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``).
-Commit 686447c put a recorded run of its own before the release run in ``flow/signoff.mk``; the same
-checkout was brought to it and ``make signoff`` ran again, finding the layout and the hand-off views
-up to date, and ran the rest. Commits after it change only documents and the metal-only ECO's
-files, besides one sentence of the specification between the two. The layout equals build ``tm`` of ``runs/test_clock_mux.rst`` at every stage (the DEFs of
-synthesis, clock tree, ECO and finish compared equal).
+Commit 686447c put a recorded run of its own before the release run in ``flow/signoff.mk``; besides
+that it changes one sentence of the specification. The same checkout was brought to it and ``make
+signoff`` ran again, found the layout and the hand-off views up to date, recorded the main figures
+and passed the release run. It then stopped at its receive-load step, because a receive run started
+by hand in the same folder with the same command (at four cores instead of ten) was still running
+(``SIGNOFF ERROR: another run is using .../iboc_chip_receive``). That run passed, and the remaining
+targets of the recipe (``make checks backend-checks handoff-pictures BUILD=build/release``) were run
+by hand in the same checkout. Commits after 686447c change only documents, records and the
+metal-only ECO's files. The layout equals build ``tm`` of ``runs/test_clock_mux.rst`` at every
+stage (the DEFs of synthesis, clock tree, ECO and finish compared equal).
 
 Sign-off at the release bars
 ----------------------------
