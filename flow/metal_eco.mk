@@ -65,6 +65,21 @@ $(ECO_START): $(BUILD)/final/$(TOP).def
 	cp $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/scan_chains.txt \
 	  $(BUILD)/final/sealring.gds $(@D)/
 
+# the edit's plan: the nets that it taps, found by their function in the start's netlist, and the
+# spare cells that it takes
+ECO_PLANNER ?= eco/status_clipped_plan.py
+ECO_PLAN := $(ECO_BUILD)/plan/plan.tcl
+ECO_METRIC_WIDTH := $(shell sed -n 's/.*parameter int METRIC_WIDTH = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+
+$(ECO_PLAN): $(ECO_START) $(call eco_content,$(ECO_PLANNER))
+	mkdir -p $(@D)
+	python3 $(ECO_PLANNER) --netlist $(ECO_BUILD)/start/$(TOP).v --def $(ECO_BUILD)/start/$(TOP).def \
+	  --liberty $(STDCELL_LIB_SLOW) --macro-lef $(SRAM_LEFS) --metric-width $(ECO_METRIC_WIDTH) \
+	  -o $@ --report $(@D)/plan.txt > $(@D)/plan.log 2>&1 || (tail -5 $(@D)/plan.log; exit 1)
+
+.PHONY: metal-eco-plan
+metal-eco-plan: $(ECO_PLAN)
+
 define eco_stage
 	mkdir -p $(@D)
 	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_CHANGE=$(ECO_CHANGE) THREADS=$(ECO_THREADS) \
