@@ -6,13 +6,22 @@ ACTIVITY_THREADS ?= 1
 ACTIVITY_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(s)_c2_bm_bist.v)
-ACTIVITY_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-ACTIVITY_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+# the design description that names the RTL and the testbench; a metal-only ECO names its patched copy's
+ACTIVITY_DESIGN ?= design.json
+ACTIVITY_RTL := $(if $(wildcard $(ACTIVITY_DESIGN)),$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ACTIVITY_DESIGN)'))['files']))"))
+ACTIVITY_BENCH := $(if $(wildcard $(ACTIVITY_DESIGN)),$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ACTIVITY_DESIGN)'))['bench']['files']))"))
 ACTIVITY_WINDOW := tests/backend_checks/activity_window.sv
 
 # the FIGURE lines that bound each run's interval
 WINDOW_workload := busy_start_ns busy_end_ns
 WINDOW_mbist := bist_start_ns bist_end_ns
+
+# a run's plusargs as the design description lists them, so that a copy's testbench reads the copy's cases
+activity_plusargs = $(shell python3 -c "import json; runs = [run if isinstance(run, str) else run['plusargs'] \
+  for run in json.load(open('$(ACTIVITY_DESIGN)'))['bench']['plusargs']]; \
+  print(next((run for run in runs if run.split()[0] == '+test=$(1)'), '+test=$(1)'))")
 
 .PHONY: activity
 .PRECIOUS: $(ACTIVITY_DIR)/%.rtl.log
@@ -20,10 +29,10 @@ WINDOW_mbist := bist_start_ns bist_end_ns
 activity: $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/mbist.vcd
 
 # the models keep their specify blocks, as in make bench-sim
-$(ACTIVITY_DIR)/%.rtl.log: $(call content,$(ACTIVITY_RTL) $(ACTIVITY_BENCH) design.json)
+$(ACTIVITY_DIR)/%.rtl.log: $(call content,$(ACTIVITY_RTL) $(ACTIVITY_BENCH) $(ACTIVITY_DESIGN))
 	mkdir -p $(@D)
 	printf '%s\n' $(ACTIVITY_RTL) $(addprefix -v ,$(ACTIVITY_MODELS)) $(ACTIVITY_BENCH) > $(ACTIVITY_DIR)/rtl.f
-	poppy sim -f $(ACTIVITY_DIR)/rtl.f --top iboc_tb --seed 1 --timescale 1ns/1ps --threads 1 +test=$* \
+	poppy sim -f $(ACTIVITY_DIR)/rtl.f --top iboc_tb --seed 1 --timescale 1ns/1ps --threads 1 $(call activity_plusargs,$*) \
 	  +period_ns=9.598 > $@.new 2>&1 && grep -q '^BENCH PASS' $@.new \
 	  || { echo "activity: the $* run on the RTL failed, see $@.new"; exit 1; }
 	mv $@.new $@
@@ -39,7 +48,7 @@ $(ACTIVITY_DIR)/%.vcd: $(ACTIVITY_DIR)/%.rtl.log $(ACTIVITY_DIR)/gates.f
 	  [ -n "$$from" ] && [ -n "$$to" ] || { echo "activity: $< prints no $(WINDOW_$*)"; exit 1; }; \
 	  echo "activity: $* run on $(ACTIVITY_NETLIST) from $$from to $$to ns"; \
 	  poppy sim -f $(ACTIVITY_DIR)/gates.f --top iboc_tb --top activity_window --seed 1 --timescale 1ns/1ps \
-	    --threads $(ACTIVITY_THREADS) +test=$* +period_ns=9.598 +activity_vcd=$@.new +activity_from_ns=$$from \
+	    --threads $(ACTIVITY_THREADS) $(call activity_plusargs,$*) +period_ns=9.598 +activity_vcd=$@.new +activity_from_ns=$$from \
 	    +activity_to_ns=$$to > $(ACTIVITY_DIR)/$*.gates.log 2>&1 && grep -q '^ACTIVITY window' $(ACTIVITY_DIR)/$*.gates.log \
 	  || { echo "activity: the $* run on the netlist failed, see $(ACTIVITY_DIR)/$*.gates.log"; exit 1; }
 	mv $@.new $@

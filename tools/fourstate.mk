@@ -1,7 +1,7 @@
 # four-state run of the layout's netlist from X, with the kit's cell models and no timing
 
 FOURSTATE_NETLIST ?= $(CHECK_NETLIST)
-FOURSTATE_DIR ?= $(CHECKS)/$(CHECK_STAGE)/fourstate
+FOURSTATE_DIR ?= $(CHECKS_DIR)/$(CHECK_STAGE)/fourstate
 FOURSTATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(s)_c2_bm_bist.v)
