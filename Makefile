@@ -163,3 +163,5 @@ include flow/metal_eco.mk
 include flow/signoff.mk
 
 include flow/handoff.mk
+
+include flow/release_1_1.mk

@@ -100,13 +100,17 @@ $(GDS): $(FINAL) $(BUILD)/final/sealring.gds $(call content,scripts/stream_gds.p
 LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 TYP_LIBS := $(STDCELL_LIB_TYP) $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(SRAM_LIBS_TYP)
 
+# a metal-only ECO has no floorplan of its own, and names the plan whose spare cells it uses
+FLOORPLAN_DIR ?= $(BUILD)/floorplan
+SPARES_USED ?=
+
 # the checks read the finished layout's files and have no rule that rebuilds it, so that they can
 # run on a copy of a build; make finish first
 backend-checks:
 	test -f $(BUILD)/final/$(TOP).def || { echo "backend checks: no final layout in $(BUILD)"; exit 1; }
-	python3 scripts/check_spares.py $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS)
+	python3 scripts/check_spares.py $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS)$(if $(SPARES_USED), --used $(SPARES_USED))
 	python3 scripts/check_decap.py $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS)
-	python3 scripts/pad_list.py $(BUILD)/floorplan/$(TOP).def --lef $(LAYOUT_LEFS) --check doc/pad_list.csv
+	python3 scripts/pad_list.py $(FLOORPLAN_DIR)/$(TOP).def --lef $(LAYOUT_LEFS) --check doc/pad_list.csv
 	$(MAKE) --no-print-directory activity
 	$(PINNED) python3 scripts/ir_drop.py --def $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS) --lib $(TYP_LIBS) \
 	  --sdc $(SDC_FILE) --spef $(BUILD)/final/$(TOP).spef --work $(BUILD)/ir \

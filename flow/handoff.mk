@@ -10,8 +10,13 @@ HANDOFF_CHAINS := $(abspath $(BUILD)/final/scan_chains.txt)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift mbist
 HANDOFF_TEXT := pad_list.csv scan_chains.txt scan_pattern.txt spare_cells.csv memory_test.txt
-# views that rebuild equal at the same thread count, kept in handoff/ and compared by sign-off
-HANDOFF_KEPT := $(HANDOFF_TEXT) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+# a metal-only ECO's hand-off also lists the GDS layers that it changed (make metal-eco-masks), and its
+# spare list marks the spares of its plan (SPARES_USED) as used
+HANDOFF_MASKS ?=
+HANDOFF_ECO := $(if $(HANDOFF_MASKS),changed_masks.txt)
+# views that rebuild equal at the same thread count, kept in HANDOFF_DIR and compared by sign-off
+HANDOFF_DIR ?= handoff
+HANDOFF_KEPT := $(HANDOFF_TEXT) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(HANDOFF_ECO)
 HANDOFF_VIEWS := $(TOP).gds $(TOP).def $(TOP).v $(TOP)_power.v $(TOP).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).sdf $(TOP)_$(corner).lib) \
   $(HANDOFF_KEPT)
@@ -33,7 +38,7 @@ handoff_libs = $(shell python3 -c "import sys; sys.path.insert(0, 'scripts'); \
 handoff: $(HANDOFF)/manifest.tsv
 
 $(HANDOFF)/manifest.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(call handoff_content,scripts/handoff_manifest.py)
-	python3 scripts/handoff_manifest.py $(HANDOFF) --top $(TOP) -o $@
+	python3 scripts/handoff_manifest.py $(HANDOFF) --top $(TOP)$(if $(HANDOFF_MASKS), --masks) -o $@
 
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
@@ -79,15 +84,21 @@ $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP).v $(call handoff_content,$(SDC_FILE) 
 	  $(PINNED) openroad -exit -no_init -threads 1 flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
 
-$(addprefix $(HANDOFF)/,$(HANDOFF_TEXT)) &: $(HANDOFF_DEF) $(HANDOFF_CHAINS) \
+$(addprefix $(HANDOFF)/,$(HANDOFF_TEXT)) &: $(HANDOFF_DEF) $(HANDOFF_CHAINS) $(abspath $(SPARES_USED)) \
     $(call handoff_content,scripts/handoff_text.py scripts/pad_list.py scripts/def_reader.py tests/gates/scan_shift_tb.sv)
 	python3 scripts/handoff_text.py --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --chains $(HANDOFF_CHAINS) \
-	  --bench tests/gates/scan_shift_tb.sv --out $(HANDOFF)
+	  --bench tests/gates/scan_shift_tb.sv$(if $(SPARES_USED), --used $(SPARES_USED)) --out $(HANDOFF)
 
-# the small views and the manifest into handoff/, for a build that is handed over
+ifneq ($(HANDOFF_MASKS),)
+$(HANDOFF)/changed_masks.txt: $(abspath $(HANDOFF_MASKS))
+	mkdir -p $(@D)
+	cp $< $@
+endif
+
+# the small views and the manifest into HANDOFF_DIR, for a build that is handed over
 handoff-files: $(HANDOFF)/manifest.tsv
-	mkdir -p handoff
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_KEPT)) $(HANDOFF)/manifest.tsv handoff/
+	mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_KEPT)) $(HANDOFF)/manifest.tsv $(HANDOFF_DIR)/
 
 # pictures of the finished layout: the memory test's static drop as sign-off solved it, the clock
 # trees, the router's overflow at global routing and the bonding diagram

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Pictures of the finished layout for the hand-off: static IR drop, clock trees, global-route overflow
-and the bonding diagram, drawn with KLayout."""
+"""Pictures of the finished layout for the hand-off: static IR drop, clock trees, global-route overflow,
+the bonding diagram and a metal-only ECO's cells and wires, drawn with KLayout."""
 
 import argparse
 import csv
@@ -11,6 +11,7 @@ import klayout.db as db
 import klayout.lay as lay
 import numpy
 
+from check_spares import read_used
 from def_reader import Design, read_lef
 
 SUPPLY_VOLTS = 1.2
@@ -21,6 +22,9 @@ CLOCK_COLOURS = (0xC0392B, 0x1F77B4, 0x2CA02C)
 # functional input, so that each domain keeps its own colour
 CLOCK_INPUTS = {"sg13g2_buf_": "A", "sg13g2_inv_": "A", "sg13g2_slgcp_": "CLK", "sg13g2_mux2_": "A0"}
 PAD_COLOURS = {"input": 0x1F77B4, "output": 0xD62728, "core supply": 0x2CA02C, "pad supply": 0x9467BD}
+LAYER_COLOURS = {"Metal1": 0x1F77B4, "Metal2": 0x2CA02C, "Metal3": 0x9467BD, "Metal4": 0xFF7F0E, "Metal5": 0x17BECF}
+ECO_INSETS = 4
+ECO_INSET_UM = 120.0
 # dark blue to dark red, for the heat map
 SCALE = [(0.0, 0x30123B), (0.25, 0x4686FB), (0.5, 0x1AE4B6), (0.75, 0xFABA39), (1.0, 0x7A0403)]
 
@@ -297,15 +301,152 @@ def draw_bonding(args):
     print(f"{args.output}: {len(rows)} pads")
 
 
+def net_wires(path, names):
+    """Routed segments of the named nets, as (layer, points) in um, from the NETS section of a DEF."""
+    text = open(path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no NETS")
+    wires = {}
+    for entry in section.group(1).split(";"):
+        words = entry.split(None, 2)
+        if len(words) < 2 or words[0] != "-" or words[1].replace("\\", "") not in names:
+            continue
+        segments = []
+        for piece in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            if "RECT" in piece:
+                continue
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", piece):
+                points.append((points[-1][0] if x == "*" else float(x) / scale,
+                               points[-1][1] if y == "*" else float(y) / scale))
+            if len(points) > 1:
+                segments.append((piece.split()[0], points))
+        wires[words[1].replace("\\", "")] = segments
+    return wires
+
+
+def clip(start, end, box):
+    """The part of a Manhattan segment inside a box, or None."""
+    x0, y0, x1, y1 = box
+    (ax, ay), (bx, by) = start, end
+    if ay == by and y0 <= ay <= y1:
+        low, high = max(min(ax, bx), x0), min(max(ax, bx), x1)
+        return ((low, ay), (high, ay)) if low <= high else None
+    if ax == bx and x0 <= ax <= x1:
+        low, high = max(min(ay, by), y0), min(max(ay, by), y1)
+        return ((ax, low), (ax, high)) if low <= high else None
+    return None
+
+
+def draw_eco(args):
+    design = Design(args.def_file, read_lef(args.lef))
+    left, bottom, right, top = design.die
+    used = read_used(args.used)
+    missing = [name for name in used if name not in design.instances]
+    if missing:
+        raise ValueError(f"spare cells of the plan missing from the layout: {' '.join(missing)}")
+    with open(args.nets) as handle:
+        names = {word.strip("{}").replace("\\", "") for word in handle.read().split()}
+    wires = net_wires(args.def_file, names)
+    unrouted = sorted(names - set(wires))
+    if unrouted:
+        raise ValueError(f"nets of the edit missing from the layout: {' '.join(unrouted[:5])}")
+    attached = set()
+    for net in names:
+        attached.update(instance for instance, _ in design.nets.get(net, []) if instance in design.instances)
+    attached -= set(used)
+    length = sum(abs(x1 - x0) + abs(y1 - y0) for segments in wires.values() for _, points in segments
+                 for (x0, y0), (x1, y1) in zip(points, points[1:]))
+
+    # insets on the clusters with the most spare cells in use, in a column beside the die
+    clusters = {}
+    for name in used:
+        clusters.setdefault(name.rsplit("_", 1)[0], []).append(design.instances[name].center())
+    chosen = sorted(clusters, key=lambda cluster: (-len(clusters[cluster]), cluster))[:ECO_INSETS]
+    gap = 150.0
+    side = (top - bottom - gap * (len(chosen) - 1)) / len(chosen)
+    column = right + 2 * gap
+
+    canvas = Canvas()
+    outline(canvas, design, with_cells=True)
+    ink = canvas.layer(0x000000)
+    frames = canvas.layer(0x000000, solid=False)
+    grey = canvas.layer(0xDDDDDD, frame=0xAAAAAA)
+    orange = canvas.layer(0xF5A623)
+    red = canvas.layer(0xD62728)
+    layers = {layer: canvas.layer(colour) for layer, colour in LAYER_COLOURS.items()}
+
+    for segments in wires.values():
+        for layer, points in segments:
+            canvas.line(layers.get(layer, ink), points, 8.0)
+    for name in used:
+        x, y = design.instances[name].center()
+        canvas.box(red, x - 15, y - 15, x + 15, y + 15)
+
+    for index, cluster in enumerate(chosen):
+        xs = [x for x, _ in clusters[cluster]]
+        ys = [y for _, y in clusters[cluster]]
+        half = max(ECO_INSET_UM, max(xs) - min(xs) + 20, max(ys) - min(ys) + 20) / 2
+        cx, cy = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+        x0, y0, x1, y1 = cx - half, cy - half, cx + half, cy + half
+        zoom = side / (2 * half)
+        ox, oy = column, top - (index + 1) * side - index * gap
+
+        def place(x, y):
+            return ox + (x - x0) * zoom, oy + (y - y0) * zoom
+
+        canvas.box(frames, x0, y0, x1, y1)
+        canvas.text(ink, str(index + 1), x1 + 15, y1, 45)
+        for inst in design.instances.values():
+            if not inst.master.kind.startswith("CORE") or inst.master.name.startswith("sg13g2_fill"):
+                continue
+            width, height = inst.size()
+            if inst.x + width < x0 or inst.x > x1 or inst.y + height < y0 or inst.y > y1:
+                continue
+            layer = red if inst.name in used else orange if inst.name in attached else grey
+            (px0, py0), (px1, py1) = place(max(inst.x, x0), max(inst.y, y0)), \
+                place(min(inst.x + width, x1), min(inst.y + height, y1))
+            canvas.box(layer, px0, py0, px1, py1)
+        for segments in wires.values():
+            for layer, points in segments:
+                for start, end in zip(points, points[1:]):
+                    inside = clip(start, end, (x0, y0, x1, y1))
+                    if inside:
+                        canvas.line(layers.get(layer, ink), [place(*point) for point in inside], 0.4 * zoom)
+        canvas.box(frames, ox, oy, ox + side, oy + side)
+        in_use = sum(1 for name in used if name.rsplit("_", 1)[0] == cluster)
+        canvas.text(ink, f"{index + 1} {cluster}: {in_use} in use", ox, oy + side + 35, 40)
+
+    line = top + 90
+    canvas.box(red, left, line - 20, left + 40, line + 20)
+    canvas.text(ink, f"{len(used)} spare cells in use", left + 70, line, 50)
+    canvas.box(orange, left + 900, line - 20, left + 940, line + 20)
+    canvas.text(ink, "cells on the edit's nets", left + 970, line, 50)
+    canvas.text(ink, f"{len(wires)} nets, {length:.0f} um of wire", left + 2000, line, 50)
+    line += 90
+    x = left
+    for layer, index in layers.items():
+        canvas.box(index, x, line - 20, x + 40, line + 20)
+        canvas.text(ink, layer, x + 70, line, 50)
+        x += 400
+    canvas.text(ink, args.title, left, line + 130, 70)
+    canvas.save(args.output, (left - 50, bottom - 50, column + side + 50, line + 230), args.width)
+    print(f"{args.output}: {len(used)} spare cells in use, {len(wires)} nets, {length:.0f} um of wire")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("picture", choices=("ir", "clocks", "congestion", "bonding"))
+    parser.add_argument("picture", choices=("ir", "clocks", "congestion", "bonding", "eco"))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--vdd", help="sign-off's voltages of VDD, for ir")
     parser.add_argument("--vss", help="sign-off's voltages of VSS, for ir")
     parser.add_argument("--reports", nargs="+", help="the router's congestion reports, for congestion")
     parser.add_argument("--pads", help="the pad list, for bonding")
+    parser.add_argument("--used", help="the metal-only ECO's plan, whose spare cells in use are marked, for eco")
+    parser.add_argument("--nets", help="the nets of the ECO's edit, for eco")
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("-o", "--output", required=True)
@@ -315,9 +456,11 @@ def main():
         "clocks": "iboc_chip: clock trees, each driver to its loads",
         "congestion": "iboc_chip: global-route overflow in the route stage",
         "bonding": "iboc_chip: bond pads in bonding order",
+        "eco": "iboc_chip: the metal-only ECO's spare cells and wires",
     }
     args.title = args.title or titles[args.picture]
-    {"ir": draw_ir, "clocks": draw_clocks, "congestion": draw_congestion, "bonding": draw_bonding}[args.picture](args)
+    {"ir": draw_ir, "clocks": draw_clocks, "congestion": draw_congestion, "bonding": draw_bonding,
+     "eco": draw_eco}[args.picture](args)
 
 
 if __name__ == "__main__":

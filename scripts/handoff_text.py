@@ -9,6 +9,7 @@ import os
 import re
 import sys
 
+from check_spares import read_used
 from def_reader import Design, read_lef
 from pad_list import SUPPLIES, misses_of, pad_rows
 
@@ -206,7 +207,7 @@ def shift_pattern(lengths, bench):
     return text.getvalue()
 
 
-def spare_cells(design):
+def spare_cells(design, used=None):
     rows = []
     for inst in design.instances.values():
         match = SPARE_NAME.match(inst.name)
@@ -216,11 +217,20 @@ def spare_cells(design):
     rows.sort(key=lambda row: row[:2])
     text = io.StringIO()
     text.write(header("spare cells", "placement origin in um; data inputs tied low, flip-flop clocks on the clk tree"))
+    columns = ["instance", "cell", "kind", "cluster", "x_um", "y_um", "orient"]
+    if used is not None:
+        text.write("# a used spare is wired into the metal-only ECO, and its inputs are no longer all tied\n")
+        columns.append("use")
     writer = csv.writer(text, lineterminator="\n")
-    writer.writerow(["instance", "cell", "kind", "cluster", "x_um", "y_um", "orient"])
+    writer.writerow(columns)
     for cluster, _, inst, kind in rows:
-        writer.writerow([inst.name, inst.master.name, kind, cluster, f"{inst.x:.2f}", f"{inst.y:.2f}", inst.orient])
+        row = [inst.name, inst.master.name, kind, cluster, f"{inst.x:.2f}", f"{inst.y:.2f}", inst.orient]
+        if used is not None:
+            row.append("used" if inst.name in used else "free")
+        writer.writerow(row)
     misses = [] if rows else ["no spare cells in the layout"]
+    names = {inst.name for _, _, inst, _ in rows}
+    misses += [f"{name} is listed as used, but is no spare cell of the layout" for name in used or [] if name not in names]
     return text.getvalue(), misses, len(rows)
 
 
@@ -262,6 +272,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True, help="scan chains that the layout stitched")
     parser.add_argument("--bench", required=True, help="testbench of the scan flush run")
+    parser.add_argument("--used", help="plan of a metal-only ECO, whose spare cells in use the spare list marks")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -272,7 +283,8 @@ def main():
     views["pad_list.csv"], misses = pad_list(design)
     views["scan_chains.txt"], scan_misses = scan_chains(netlist, chains, lengths)
     views["scan_pattern.txt"] = shift_pattern(lengths, args.bench)
-    views["spare_cells.csv"], spare_misses, spares = spare_cells(design)
+    used = read_used(args.used) if args.used else None
+    views["spare_cells.csv"], spare_misses, spares = spare_cells(design, used)
     views["memory_test.txt"] = memory_test()
     misses += scan_misses + spare_misses
 
@@ -282,7 +294,7 @@ def main():
             handle.write(text)
     print(f"pads: {text_rows(views['pad_list.csv'])}, chains: "
           + ", ".join(str(lengths.get(chain)) for chain in range(CHAINS))
-          + f", spare cells: {spares}")
+          + f", spare cells: {spares}" + (f", {len(used)} in use" if used is not None else ""))
     for miss in misses:
         print(f"MISS: {miss}")
     sys.exit(1 if misses else 0)

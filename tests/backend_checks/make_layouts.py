@@ -36,6 +36,26 @@ def spares():
     write_def(os.path.join(HERE, "spares.def"), components, nets)
 
 
+def spares_used():
+    """A metal-only ECO's plan that takes a spare gate, a spare flip-flop whose scan input was moved onto
+    a logic net, a spare flip-flop whose inputs are all still tied and a spare that the layout lacks."""
+    components = [component(f"logic_{index}", "sg13g2_nand2_1", 20 + 60 * (index % 16), 20 + 60 * (index // 16))
+                  for index in range(250)]
+    components.append(component("spare_0_0", "sg13g2_nand2_1", 30, 30))
+    components.append(component("spare_0_1", "sg13g2_sdfrbpq_1", 40, 30))
+    components.append(component("spare_0_2", "sg13g2_sdfrbpq_1", 60, 30))
+    components.append(component("spare_0_tie_0", "sg13g2_tielo", 80, 30))
+    components.append(component("clock_buffer", "sg13g2_buf_4", 100, 30))
+    tied = " ".join(f"( spare_0_2 {pin} )" for pin in ("D", "SCD", "SCE", "RESET_B"))
+    nets = [f"    - spare_0_low_0 ( spare_0_tie_0 L_LO ) ( spare_0_0 B ) ( spare_0_1 SCE ) ( spare_0_1 RESET_B ) {tied} ;",
+            "    - eco_a ( logic_0 Y ) ( spare_0_0 A ) ;",
+            "    - eco_b ( spare_0_0 Y ) ( spare_0_1 D ) ( spare_0_1 SCD ) ;",
+            "    - clock ( clock_buffer X ) ( spare_0_1 CLK ) ( spare_0_2 CLK ) ;"]
+    write_def(os.path.join(HERE, "spares_used.def"), components, nets)
+    with open(os.path.join(HERE, "spares_plan.tcl"), "w") as handle:
+        handle.write("set eco_spares_used {spare_0_0 spare_0_1 spare_0_2 spare_7_1}\n")
+
+
 def decap():
     """100 gates and one small decap cell."""
     components = [component(f"logic_{index}", "sg13g2_nand2_1", 10 + 5 * (index % 20), 10 + 3.78 * (index // 20))
@@ -91,6 +111,7 @@ def ir_results():
 
 if __name__ == "__main__":
     spares()
+    spares_used()
     decap()
     pads()
     ir_results()
