@@ -255,6 +255,13 @@ built = "$eco_build/handoff/*.txt"
 committed = "handoff/release_1_1/*.sdc"
 built = "$eco_build/handoff/*.sdc"
 
+# the flag set without the buffer write strobe; sign-off's own patch step works at the project's root,
+# whose frozen RTL has no clip_event, so the build step remakes the copy and patches it there
+[[fault]]
+name = "clip_unqualified"
+build = "rm -f $eco_build/stamps/sources.txt && make metal-eco-source ECO_BUILD=$eco_build ECO_PATCH=eco/status_clipped.patch && patch -d $eco_build/src -p1 --forward < tests/faults/clip_unqualified.patch"
+fails = "bench:run/test=erasure,clipped"
+
 # faults that the testbench's own checks must catch; sign-off patches the project's rtl, which this
 # configuration does not read, so each build step patches the same file of the copy as well
 [[fault]]
