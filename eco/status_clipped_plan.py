@@ -159,6 +159,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--macro-lef", nargs="+", required=True)
     parser.add_argument("--metric-width", type=int, required=True)
+    parser.add_argument("--pin-access", required=True, help="the spare pins' Via1 access, from scripts/spare_pin_access.py")
+    parser.add_argument("--avoid", help="spare cells not to take, one a line with its reason")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -358,53 +360,69 @@ def main():
     say(f"tap STATUS read decode: {status_read_net} ({loads(status_read_net)} loads)")
     say(f"tap rd_data[5] read value: {read_value}, read by {' '.join(c + '/' + p for c, p in read_loads)}")
 
-    # spare clusters that are still whole: every input of a spare still on a tie cell
-    clusters = collections.defaultdict(dict)
+    # spare cells that are still free (every input on a tie cell), and input pins that a Via1 can reach
+    # with every other wire held where it lies
+    reachable = set()
+    for line in open(arguments.pin_access):
+        words = line.split()
+        if len(words) >= 5 and words[4] == "free":
+            reachable.add((words[0], words[1]))
+    if not reachable:
+        sys.exit(f"status_clipped_plan: {arguments.pin_access} lists no reachable spare pin")
+    avoided = set()
+    if arguments.avoid:
+        for line in open(arguments.avoid):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                if len(words) < 2:
+                    sys.exit(f"status_clipped_plan: {words[0]} is avoided without a reason")
+                avoided.add(words[0])
+    spares = {}
     for name, (master, x, y, orientation) in places.items():
-        match = re.fullmatch(r"(spare_\d+)_(\d+)", name)
-        if not match or name not in netlist.cells:
+        if not re.fullmatch(r"spare_\d+_\d+", name) or name not in netlist.cells:
             continue
         pins = netlist.cells[name][1]
         tied = all(netlist.master(netlist.driver[net][0]).startswith("sg13g2_tielo")
                    for pin, net in pins.items()
                    if pin not in functions[master] and pin != "CLK" and net in netlist.driver)
-        if tied:
-            clusters[match.group(1)].setdefault(master, []).append((name, x, y))
-
-    def center(cluster):
-        cells = [cell for group in clusters[cluster].values() for cell in group]
-        return (sum(c[1] for c in cells) / len(cells), sum(c[2] for c in cells) / len(cells))
-
+        if tied and name not in avoided:
+            spares[name] = (master, x, y)
     taken = set()
 
-    def take(cluster, master):
-        for cell in sorted(clusters[cluster].get(master, [])):
-            if cell[0] not in taken:
-                taken.add(cell[0])
-                return cell[0]
-        return None
-
-    def nearest_cluster(point, masters):
-        usable = [c for c in clusters
-                  if all(sum(1 for cell in clusters[c].get(m, []) if cell[0] not in taken) >= masters.count(m)
-                         for m in set(masters))]
-        return min(usable, key=lambda c: (distance(center(c), point), c))
+    def take(master, point, inputs):
+        usable = [name for name, (kind, x, y) in spares.items()
+                  if kind == master and name not in taken and all((name, pin) in reachable for pin in inputs)]
+        if not usable:
+            sys.exit(f"status_clipped_plan: no free {master} with pins {' '.join(inputs)} reachable")
+        chosen = min(usable, key=lambda name: (distance(spares[name][1:], point), name))
+        taken.add(chosen)
+        return chosen
 
     def centroid(nets):
         points = [where(net) for net in nets]
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    south_masters = ["sg13g2_a21oi_1", "sg13g2_nor2_2", "sg13g2_sdfrbpq_1"]
     south_point = centroid([high_net, low_a, low_b])
-    south = nearest_cluster(south_point, south_masters)
-    north_masters = ["sg13g2_nor2_2", "sg13g2_nand2_2", "sg13g2_a21oi_1", "sg13g2_inv_4", "sg13g2_and2_1",
-                     "sg13g2_xor2_1", "sg13g2_sdfrbpq_1"]
     north_point = centroid([status_write_n, status_read_net, read_value, data_bit])
-    north_cluster = nearest_cluster(north_point, north_masters)
-    south_cells = {master: take(south, master) for master in south_masters}
-    north_cells = {master: take(north_cluster, master) for master in north_masters}
-    say(f"south cluster {south} at {center(south)[0]:.0f} {center(south)[1]:.0f} um, "
-        f"north cluster {north_cluster} at {center(north_cluster)[0]:.0f} {center(north_cluster)[1]:.0f} um")
+    # gates that take taps go near them; the rest of each group near the gate that drives it
+    def place(cell):
+        return spares[cell][1:]
+
+    south_cells = {"limit": take("sg13g2_a21oi_1", south_point, ["A1", "A2", "B1"])}
+    south_cells["event"] = take("sg13g2_nor2_2", place(south_cells["limit"]), ["A", "B"])
+    south_cells["flop"] = take("sg13g2_sdfrbpq_1", place(south_cells["event"]), ["D", "RESET_B"])
+    north_cells = {
+        "write": take("sg13g2_nor2_2", north_point, ["A", "B"]),
+        "clear": take("sg13g2_nand2_2", north_point, ["A", "B"]),
+        "next_n": take("sg13g2_a21oi_1", north_point, ["A1", "A2", "B1"]),
+        "read": take("sg13g2_and2_1", north_point, ["A", "B"]),
+        "value": take("sg13g2_xor2_1", north_point, ["A", "B"]),
+    }
+    north_cells["next"] = take("sg13g2_inv_4", place(north_cells["next_n"]), ["A"])
+    north_cells["flop"] = take("sg13g2_sdfrbpq_1", place(north_cells["next"]), ["D", "RESET_B"])
+    for side, chosen in (("beside the weighting", south_cells), ("beside the register file", north_cells)):
+        say(f"spares {side}: " + " ".join(f"{cell} ({spares[cell][1]:.0f} {spares[cell][2]:.0f})"
+                                          for cell in chosen.values()))
 
     def nearest_copy(copies, point):
         near = [net for net in copies if where(net) and distance(where(net), point) <= REACH_UM]
@@ -412,10 +430,10 @@ def main():
             return min(near, key=lambda net: (loads(net), net))
         return min((net for net in copies if where(net)), key=lambda net: distance(where(net), point))
 
-    strobe_n = nearest_copy(inverted, center(south))
-    data_copy = nearest_copy(buffered_copies(data_bit), center(north_cluster))
-    datapath_copy = nearest_copy(tree_of(datapath_reset), center(south))
-    chip_copy = nearest_copy(tree_of(chip_reset), center(north_cluster))
+    strobe_n = nearest_copy(inverted, place(south_cells["event"]))
+    data_copy = nearest_copy(buffered_copies(data_bit), place(north_cells["clear"]))
+    datapath_copy = nearest_copy(tree_of(datapath_reset), place(south_cells["flop"]))
+    chip_copy = nearest_copy(tree_of(chip_reset), place(north_cells["flop"]))
     say(f"tap buffer write strobe, inverted: {strobe_n} ({loads(strobe_n)} loads, {len(inverted)} copies)")
     say(f"tap wr_data[5]: {data_copy}; datapath reset: {datapath_copy}; chip reset: {chip_copy}")
 
@@ -437,8 +455,8 @@ def main():
     strip_right = max(x + (size[1] if o in ("W", "E", "FW", "FE") else size[0])
                       for (x, y, size), o in zip(strip, [places[n][3] for n in places if ".xf" in n
                                                          and places[n][0] in sizes]))
-    start, end = center(south), center(north_cluster)
-    east = [center(c) for c in clusters if center(c)[0] > strip_right]
+    start, end = place(south_cells["flop"]), place(north_cells["next_n"])
+    east = [spares[name][1:] for name in spares if spares[name][1] > strip_right]
     channel_x = min(east, key=lambda p: p[0])[0] if east else strip_right
     waypoints = [start, (channel_x, start[1]), (channel_x, end[1]), end]
     length = sum(distance(a, b) for a, b in zip(waypoints, waypoints[1:]))
@@ -454,18 +472,17 @@ def main():
                 point = (a[0] + (b[0] - a[0]) * fraction, a[1] + (b[1] - a[1]) * fraction)
                 break
             walked += leg
-        cluster = nearest_cluster(point, ["sg13g2_buf_4"])
-        repeaters.append(take(cluster, "sg13g2_buf_4"))
+        repeaters.append(take("sg13g2_buf_4", point, ["A"]))
     say(f"wire between the bands: {length:.0f} um by the channel at x {channel_x:.0f} um, "
         f"repeaters {' '.join(repeaters)}")
 
     # the plan
     cells = []
-    flop_south = south_cells["sg13g2_sdfrbpq_1"]
-    flop_north = north_cells["sg13g2_sdfrbpq_1"]
-    cells.append((south_cells["sg13g2_a21oi_1"], "sg13g2_a21oi_1",
+    flop_south = south_cells["flop"]
+    flop_north = north_cells["flop"]
+    cells.append((south_cells["limit"], "sg13g2_a21oi_1",
                   [("A1", low_a), ("A2", low_b), ("B1", high_net), ("Y", "eco_soft_limited_n")]))
-    cells.append((south_cells["sg13g2_nor2_2"], "sg13g2_nor2_2",
+    cells.append((south_cells["event"], "sg13g2_nor2_2",
                   [("A", "eco_soft_limited_n"), ("B", strobe_n), ("Y", "eco_clip_event_d")]))
     cells.append((flop_south, "sg13g2_sdfrbpq_1",
                   [("D", "eco_clip_event_d"), ("RESET_B", datapath_copy), ("Q", "eco_clip_event")]))
@@ -473,19 +490,19 @@ def main():
     for index, repeater in enumerate(repeaters, 1):
         cells.append((repeater, "sg13g2_buf_4", [("A", previous), ("X", f"eco_clip_event_{index}")]))
         previous = f"eco_clip_event_{index}"
-    cells.append((north_cells["sg13g2_nor2_2"], "sg13g2_nor2_2",
+    cells.append((north_cells["write"], "sg13g2_nor2_2",
                   [("A", status_write_n), ("B", status_write_n), ("Y", "eco_status_write")]))
-    cells.append((north_cells["sg13g2_nand2_2"], "sg13g2_nand2_2",
+    cells.append((north_cells["clear"], "sg13g2_nand2_2",
                   [("A", "eco_status_write"), ("B", data_copy), ("Y", "eco_clear_clipped_n")]))
-    cells.append((north_cells["sg13g2_a21oi_1"], "sg13g2_a21oi_1",
+    cells.append((north_cells["next_n"], "sg13g2_a21oi_1",
                   [("A1", "eco_clipped"), ("A2", "eco_clear_clipped_n"), ("B1", previous),
                    ("Y", "eco_clipped_next_n")]))
-    cells.append((north_cells["sg13g2_inv_4"], "sg13g2_inv_4", [("A", "eco_clipped_next_n"), ("Y", "eco_clipped_next")]))
+    cells.append((north_cells["next"], "sg13g2_inv_4", [("A", "eco_clipped_next_n"), ("Y", "eco_clipped_next")]))
     cells.append((flop_north, "sg13g2_sdfrbpq_1",
                   [("D", "eco_clipped_next"), ("RESET_B", chip_copy), ("Q", "eco_clipped")]))
-    cells.append((north_cells["sg13g2_and2_1"], "sg13g2_and2_1",
+    cells.append((north_cells["read"], "sg13g2_and2_1",
                   [("A", status_read_net), ("B", "eco_clipped"), ("X", "eco_read_clipped")]))
-    cells.append((north_cells["sg13g2_xor2_1"], "sg13g2_xor2_1",
+    cells.append((north_cells["value"], "sg13g2_xor2_1",
                   [("A", read_value), ("B", "eco_read_clipped"), ("X", "eco_read_value")]))
     moves = [(cell, pin, "eco_read_value") for cell, pin in read_loads]
 

@@ -4,6 +4,19 @@
 ECO_BUILD ?= build/metal_eco
 ECO_PATCH ?= eco/status_idle.patch
 ECO_CHANGE ?= eco/status_idle.tcl
+
+# the edit by query of ECO_CHANGE by default; ECO_METHOD=plan takes the edit from a plan of spare pins and
+# nets (ECO_PLAN), routes only the plan's nets and holds every other wire where it lies
+ECO_METHOD ?= query
+ifeq ($(ECO_METHOD),plan)
+ECO_EDIT_TCL ?= flow/eco_edit.tcl
+ECO_ROUTE_TCL ?= flow/eco_route.tcl
+ECO_FINISH_TCL ?= flow/eco_finish.tcl
+endif
+ECO_EDIT_TCL ?= flow/metal_eco_edit.tcl
+ECO_ROUTE_TCL ?= flow/metal_eco_route.tcl
+ECO_FINISH_TCL ?= flow/metal_eco_finish.tcl
+
 ECO_THREADS ?= 4
 ECO_CPUS ?= 0-$(shell expr $(ECO_THREADS) - 1)
 ECO_PINNED := taskset -c $(ECO_CPUS)
@@ -30,27 +43,30 @@ ECO_ROUTED := $(ECO_BUILD)/route/$(TOP).odb
 ECO_FINAL := $(ECO_BUILD)/final/$(TOP).odb
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
 ECO_SETTINGS = $(call eco_content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(LAYOUT_HOOKS) \
-  $(SDC_FILE) $(ECO_CHANGE))
+  $(SDC_FILE) $(if $(filter plan,$(ECO_METHOD)),$(ECO_PLAN),$(ECO_CHANGE)))
 
-.PHONY: metal-eco metal-eco-source metal-eco-synth metal-eco-masks metal-eco-signoff
+.PHONY: metal-eco metal-eco-layout metal-eco-source metal-eco-synth metal-eco-masks metal-eco-signoff
 
 metal-eco: $(ECO_GDS) $(ECO_NETLIST) $(ECO_BUILD)/route/antenna_open.rpt
+metal-eco-layout: $(ECO_GDS) $(ECO_BUILD)/route/antenna_open.rpt $(if $(filter plan,$(ECO_METHOD)),$(ECO_BUILD)/final/antenna_open.rpt)
 metal-eco-source: $(ECO_DESIGN)
 metal-eco-synth: $(ECO_NETLIST)
 
-# the committed RTL, testbench and documents of ECO_REVISION, patched, with their design description;
-# the copy is taken from git so that work in progress in the checkout stays out of it
+# the committed RTL, testbench, documents, reference model and tests of ECO_REVISION, patched, with their
+# design description, whose bench reads the copy's cases; the copy is taken from git so that work in
+# progress in the checkout stays out of it, and is made again when another patch is named
 ECO_REVISION ?= HEAD
+ECO_COPIED := rtl tb doc design.json model tests
 $(ECO_STAMPS)/sources.txt: FORCE
-	@mkdir -p $(@D); git rev-parse $(addprefix $(ECO_REVISION):,rtl tb doc design.json) > $@.new; \
+	@mkdir -p $(@D); { git rev-parse $(addprefix $(ECO_REVISION):,$(ECO_COPIED)); echo $(ECO_PATCH); } > $@.new; \
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DESIGN): $(ECO_STAMPS)/sources.txt $(call eco_content,$(ECO_PATCH) scripts/metal_eco_design.py)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	git archive $(ECO_REVISION) rtl tb doc design.json | tar -x -C $(ECO_SOURCE)
+	git archive $(ECO_REVISION) $(ECO_COPIED) | tar -x -C $(ECO_SOURCE)
 	patch -d $(ECO_SOURCE) -p1 --forward < $(ECO_PATCH)
-	python3 scripts/metal_eco_design.py $(ECO_SOURCE)/design.json --copy $(ECO_SOURCE) -o $@
+	python3 scripts/metal_eco_design.py $(ECO_SOURCE)/design.json --copy $(ECO_SOURCE) --data-plusarg cases=tests/cases -o $@
 
 # the patched RTL synthesized as the frozen one was, for equivalence with the ECO layout
 $(ECO_NETLIST): $(ECO_DESIGN) $(call eco_content,$(SDC_FILE) tools/synth.tcl tools/metal_eco.mk)
@@ -68,41 +84,82 @@ $(ECO_START): $(BUILD)/final/$(TOP).def
 # the edit's plan: the nets that it taps, found by their function in the start's netlist, and the
 # spare cells that it takes
 ECO_PLANNER ?= eco/status_clipped_plan.py
+ECO_AVOID ?= $(ECO_PLANNER:_plan.py=_avoid.txt)
 ECO_PLAN := $(ECO_BUILD)/plan/plan.tcl
 ECO_METRIC_WIDTH := $(shell sed -n 's/.*parameter int METRIC_WIDTH = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
 
-$(ECO_PLAN): $(ECO_START) $(call eco_content,$(ECO_PLANNER))
+# spare inputs that a Via1 can reach with every other wire held where it lies
+$(ECO_BUILD)/plan/pin_access.txt: $(ECO_START) $(call eco_content,scripts/spare_pin_access.py)
+	mkdir -p $(@D)
+	python3 scripts/spare_pin_access.py $(ECO_BUILD)/start/$(TOP).def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	  -o $@ > $(@D)/pin_access.log 2>&1 || (tail -5 $(@D)/pin_access.log; exit 1)
+	cat $(@D)/pin_access.log
+
+$(ECO_PLAN): $(ECO_START) $(ECO_BUILD)/plan/pin_access.txt $(call eco_content,$(ECO_PLANNER) $(wildcard $(ECO_AVOID)))
 	mkdir -p $(@D)
 	python3 $(ECO_PLANNER) --netlist $(ECO_BUILD)/start/$(TOP).v --def $(ECO_BUILD)/start/$(TOP).def \
 	  --liberty $(STDCELL_LIB_SLOW) --macro-lef $(SRAM_LEFS) --metric-width $(ECO_METRIC_WIDTH) \
-	  -o $@ --report $(@D)/plan.txt > $(@D)/plan.log 2>&1 || (tail -5 $(@D)/plan.log; exit 1)
+	  --pin-access $(ECO_BUILD)/plan/pin_access.txt $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID)) \
+	  -o $@ --report $(@D)/plan.txt > $(@D)/plan.log 2>&1 \
+	  || (tail -5 $(@D)/plan.log; exit 1)
 
 .PHONY: metal-eco-plan
 metal-eco-plan: $(ECO_PLAN)
 
 define eco_stage
 	mkdir -p $(@D)
-	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_CHANGE=$(ECO_CHANGE) THREADS=$(ECO_THREADS) \
+	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_CHANGE=$(ECO_CHANGE) ECO_PLAN=$(ECO_PLAN) THREADS=$(ECO_THREADS) \
 	  $(ECO_PINNED) $(LAYOUT) $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
 	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1)
 endef
 
-$(ECO_EDIT): $(call eco_content,flow/metal_eco_edit.tcl) $(ECO_SETTINGS) $(ECO_START)
-	$(call eco_stage,flow/metal_eco_edit.tcl)
+ifeq ($(ECO_METHOD),plan)
+$(call eco_content,$(ECO_PLAN)): $(ECO_PLAN)
+endif
 
-$(ECO_ROUTED): $(call eco_content,flow/metal_eco_route.tcl) $(ECO_SETTINGS) $(ECO_EDIT)
-	$(call eco_stage,flow/metal_eco_route.tcl)
+$(ECO_EDIT): $(call eco_content,$(ECO_EDIT_TCL)) $(ECO_SETTINGS) $(ECO_START)
+	$(call eco_stage,$(ECO_EDIT_TCL))
+
+ifeq ($(ECO_METHOD),plan)
+# the plan's nets are routed in a scratch session in which all other nets are held, their wiring is
+# spliced into the edited DEF, and a fresh session reads the result back
+$(ECO_ROUTED): $(call eco_content,$(ECO_ROUTE_TCL) scripts/splice_def_nets.py flow/eco_read_routed.tcl) \
+  $(ECO_SETTINGS) $(ECO_EDIT)
+	$(call eco_stage,$(ECO_ROUTE_TCL))
+	$(ECO_PINNED) python3 scripts/splice_def_nets.py $(ECO_BUILD)/edit/$(TOP).def $(@D)/scratch.def --nets $(ECO_BUILD)/edit/nets.txt \
+	  -o $(@D)/$(TOP).def > $(@D)/splice.log 2>&1 || (cat $(@D)/splice.log; exit 1)
+	cat $(@D)/splice.log
+	$(call eco_stage,flow/eco_read_routed.tcl)
+	cmp $(@D)/$(TOP).def $(@D)/readback.def
+else
+$(ECO_ROUTED): $(call eco_content,$(ECO_ROUTE_TCL)) $(ECO_SETTINGS) $(ECO_EDIT)
+	$(call eco_stage,$(ECO_ROUTE_TCL))
+endif
 
 $(ECO_BUILD)/route/$(TOP).def: $(ECO_ROUTED)
 
-# OpenROAD's antenna checker as well, as after the flow's own ECO
-$(ECO_BUILD)/route/antenna_open.rpt: $(ECO_BUILD)/route/$(TOP).def $(call eco_content,flow/antenna_check.tcl)
+# OpenROAD's antenna checker as well, as after the flow's own ECO; the final DEF of a plan's edit is
+# written from a database read back from DEF, and is checked again
+$(ECO_BUILD)/route/antenna_open.rpt $(ECO_BUILD)/final/antenna_open.rpt: $(ECO_BUILD)/%/antenna_open.rpt: \
+  $(ECO_BUILD)/%/$(TOP).def $(call eco_content,flow/antenna_check.tcl)
 	ANTENNA_DEF=$< ANTENNA_REPORT=$@ $(ECO_PINNED) openroad -exit -no_init -threads $(ECO_THREADS) flow/antenna_check.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 	grep -q "Found 0 net violations" $(basename $@).log || (grep "net violations" $(basename $@).log; exit 1)
 
-$(ECO_FINAL): $(call eco_content,flow/metal_eco_finish.tcl) $(ECO_SETTINGS) $(ECO_ROUTED) $(ECO_BUILD)/route/antenna_open.rpt
-	$(call eco_stage,flow/metal_eco_finish.tcl)
+ifeq ($(ECO_METHOD),plan)
+# every net whose wiring or pins differ from the start's must be one of the plan's
+$(ECO_FINAL): $(call eco_content,$(ECO_FINISH_TCL) scripts/compare_def_nets.py) $(ECO_SETTINGS) $(ECO_ROUTED) \
+  $(ECO_BUILD)/route/antenna_open.rpt
+	$(call eco_stage,$(ECO_FINISH_TCL))
+	$(ECO_PINNED) python3 scripts/compare_def_nets.py $(ECO_BUILD)/start/$(TOP).def $(@D)/$(TOP).def --nets $(ECO_BUILD)/edit/nets.txt \
+	  -o $(@D)/net_changes.txt > $(@D)/compare.log 2>&1 || (cat $(@D)/compare.log; exit 1)
+	cat $(@D)/compare.log
+else
+$(ECO_FINAL): $(call eco_content,$(ECO_FINISH_TCL)) $(ECO_SETTINGS) $(ECO_ROUTED) $(ECO_BUILD)/route/antenna_open.rpt
+	$(call eco_stage,$(ECO_FINISH_TCL))
+endif
+
+$(ECO_BUILD)/final/$(TOP).def: $(ECO_FINAL)
 
 # the same die, so the start's seal ring serves
 $(ECO_GDS): $(ECO_FINAL) $(call eco_content,scripts/stream_gds.py)

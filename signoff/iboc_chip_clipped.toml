@@ -22,7 +22,7 @@ gds = "$eco_build/final/iboc_chip.gds"
 start = "$eco_build/start/iboc_chip.def"
 keep = ["logic", "base_layers", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_core.u_regs.rd_data[5]", "spare_49_10", "spare_37_10"]
+except = ["u_core.u_regs.rd_data[5]", "spare_49_9", "spare_38_10"]
 reason = "the change itself: STATUS bit 5 reads the clipped flag, so the read multiplexer of rd_data[5] takes it through spare gates, and two spare flip-flops are wired as clip_event and clipped_flag, keeping their spare names"
 
 # nothing is added, removed, resized or moved, and only the nets of the edit are routed again
@@ -42,11 +42,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the edit's own nets as its plan lists them: 13 new, 10 tapped or with a moved pin, and 11 tie nets
+# the edit's own nets as its plan lists them: 14 new, 10 tapped or with a moved pin, and 14 tie nets
 # whose spare inputs leave them
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 38
 
 # modes, each from the one SDC
 [[mode]]
