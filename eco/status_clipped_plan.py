@@ -13,7 +13,7 @@ import random
 import re
 import sys
 
-VECTORS = 16384
+VECTORS = 32768
 MASK = (1 << VECTORS) - 1
 
 WEIGHTING = "u_core.u_postproc.u_weighting."
@@ -21,6 +21,10 @@ POSTPROC = "u_core.u_postproc."
 REGS = "u_core.u_regs."
 SLAVE = "u_core.u_spi_slave."
 STATUS_ADDRESS = 0x10
+# the new flip-flops' outputs carry the names of the patched RTL's registers, by which equivalence
+# pairs them
+EVENT_NET = "u_core.u_postproc.clip_event"
+FLAG_NET = "u_core.u_regs.clipped_flag"
 REACH_UM = 150.0
 REPEATER_STEP_UM = 500.0
 
@@ -196,18 +200,33 @@ def main():
     soft_ends = [netlist.pin_net(netlist.register(f"{POSTPROC}sb_din[{bit}]"), "D") for bit in range(16)]
     order, leaves = netlist.cone(soft_ends)
 
+    # values about the limits at every shift, and over the whole register: uniform, powers of two and
+    # numbers of every length of either sign, since a decision that is right near the limits can still
+    # be wrong far from them
+    def register_value():
+        amount = rng.randrange(32)
+        kind = rng.random()
+        if kind < 0.4:
+            width = rng.choice([rng.randrange(0, arguments.metric_width - 2), arguments.metric_width - 2,
+                                arguments.metric_width - 1, arguments.metric_width - 1, arguments.metric_width,
+                                arguments.metric_width, rng.randrange(arguments.metric_width, 36)])
+            magnitude = rng.getrandbits(width) if width else 0
+            if rng.random() < 0.3:
+                magnitude = limit_high - 1 + rng.randrange(3)
+            value = -magnitude - (rng.random() < 0.5) if rng.random() < 0.5 else magnitude
+            register = (value << amount) | (rng.getrandbits(amount) if amount else 0)
+        elif kind < 0.55:
+            register = rng.getrandbits(50) - (1 << 49)
+        elif kind < 0.7:
+            register = rng.choice([1, -1]) * (1 << rng.randrange(50)) + rng.randrange(-2, 3)
+        else:
+            register = rng.getrandbits(rng.randrange(1, 50))
+            register = -register if kind < 0.85 else register
+        return max(min(register, (1 << 49) - 1), -(1 << 49)), amount
+
     samples = []
     for _ in range(VECTORS):
-        amount = rng.randrange(32)
-        width = rng.choice([rng.randrange(0, arguments.metric_width - 2), arguments.metric_width - 2,
-                            arguments.metric_width - 1, arguments.metric_width - 1, arguments.metric_width,
-                            arguments.metric_width, rng.randrange(arguments.metric_width, 36)])
-        magnitude = rng.getrandbits(width) if width else 0
-        if rng.random() < 0.3:
-            magnitude = limit_high - 1 + rng.randrange(3)
-        value = -magnitude - (rng.random() < 0.5) if rng.random() < 0.5 else magnitude
-        register = (value << amount) | (rng.getrandbits(amount) if amount else 0)
-        register = max(min(register, (1 << 49) - 1), -(1 << 49))
+        register, amount = register_value()
         samples.append((register, amount, rng.random() < 0.2))
     values = {net: rng.getrandbits(VECTORS) for net in leaves}
     for bit in range(50):
@@ -485,8 +504,8 @@ def main():
     cells.append((south_cells["event"], "sg13g2_nor2_2",
                   [("A", "eco_soft_limited_n"), ("B", strobe_n), ("Y", "eco_clip_event_d")]))
     cells.append((flop_south, "sg13g2_sdfrbpq_1",
-                  [("D", "eco_clip_event_d"), ("RESET_B", datapath_copy), ("Q", "eco_clip_event")]))
-    previous = "eco_clip_event"
+                  [("D", "eco_clip_event_d"), ("RESET_B", datapath_copy), ("Q", EVENT_NET)]))
+    previous = EVENT_NET
     for index, repeater in enumerate(repeaters, 1):
         cells.append((repeater, "sg13g2_buf_4", [("A", previous), ("X", f"eco_clip_event_{index}")]))
         previous = f"eco_clip_event_{index}"
@@ -495,13 +514,13 @@ def main():
     cells.append((north_cells["clear"], "sg13g2_nand2_2",
                   [("A", "eco_status_write"), ("B", data_copy), ("Y", "eco_clear_clipped_n")]))
     cells.append((north_cells["next_n"], "sg13g2_a21oi_1",
-                  [("A1", "eco_clipped"), ("A2", "eco_clear_clipped_n"), ("B1", previous),
+                  [("A1", FLAG_NET), ("A2", "eco_clear_clipped_n"), ("B1", previous),
                    ("Y", "eco_clipped_next_n")]))
     cells.append((north_cells["next"], "sg13g2_inv_4", [("A", "eco_clipped_next_n"), ("Y", "eco_clipped_next")]))
     cells.append((flop_north, "sg13g2_sdfrbpq_1",
-                  [("D", "eco_clipped_next"), ("RESET_B", chip_copy), ("Q", "eco_clipped")]))
+                  [("D", "eco_clipped_next"), ("RESET_B", chip_copy), ("Q", FLAG_NET)]))
     cells.append((north_cells["read"], "sg13g2_and2_1",
-                  [("A", status_read_net), ("B", "eco_clipped"), ("X", "eco_read_clipped")]))
+                  [("A", status_read_net), ("B", FLAG_NET), ("X", "eco_read_clipped")]))
     cells.append((north_cells["value"], "sg13g2_xor2_1",
                   [("A", read_value), ("B", "eco_read_clipped"), ("X", "eco_read_value")]))
     moves = [(cell, pin, "eco_read_value") for cell, pin in read_loads]
@@ -512,7 +531,7 @@ def main():
     for cell, master, pins in cells:
         for pin, net in pins:
             touched.add(net)
-            if net.startswith("eco_"):
+            if net not in netlist.driver and net not in netlist.loads:
                 if net not in markers:
                     markers.append(net)
             old = netlist.pin_net(cell, pin) if pin in netlist.cells[cell][1] else None

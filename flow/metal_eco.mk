@@ -161,14 +161,19 @@ endif
 
 $(ECO_BUILD)/final/$(TOP).def: $(ECO_FINAL)
 
-# the same die, so the start's seal ring serves
-$(ECO_GDS): $(ECO_FINAL) $(call eco_content,scripts/stream_gds.py)
+# the same die, so the start's seal ring serves; the active and gate poly fill are the start's own,
+# since streaming them again can move whole tiles of them
+$(ECO_GDS): $(ECO_FINAL) $(call eco_content,scripts/stream_gds.py scripts/keep_base_fill.py)
 	cp $(ECO_BUILD)/start/sealring.gds $(ECO_BUILD)/final/sealring.gds
 	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/stream_gds.py --def $(ECO_BUILD)/final/$(TOP).def --top $(TOP) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) \
 	  --gds $(CELL_GDS) $(IO_GDS) $(BONDPAD_GDS) $(SRAM_GDS) --map $(LAYER_MAP) \
-	  --seal-ring $(ECO_BUILD)/final/sealring.gds -o $@ > $(ECO_BUILD)/final/gds.log 2>&1 \
+	  --seal-ring $(ECO_BUILD)/final/sealring.gds -o $(ECO_BUILD)/final/streamed.gds > $(ECO_BUILD)/final/gds.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/final/gds.log; exit 1)
+	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/keep_base_fill.py $(BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/streamed.gds \
+	  --top $(TOP) -o $@ > $(ECO_BUILD)/final/keep_fill.log 2>&1 || (cat $(ECO_BUILD)/final/keep_fill.log; exit 1)
+	cat $(ECO_BUILD)/final/keep_fill.log
+	rm $(ECO_BUILD)/final/streamed.gds
 
 # GDS layers that differ from the start's GDS; drawing, fill (22) and no-fill (23) datatypes of Metal1 to
 # Metal5 and Via1 to Via4 (GDS layers 8, 19, 10, 29, 30, 49, 50, 66, 67) may, any other layer fails
