@@ -144,6 +144,47 @@ fixed on the rebuilt layout, or written down where no fix is due.
      - The testbench had held rst_n low from time 0, so the SPI holding flops never saw a reset edge. It now has a power-up sequence, and its SPI host samples 5 ns before the rising edge and checks the data window.
      - ``make bench-sim`` with -nospecify and from random two-state starts
 
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 adds STATUS.clipped as a change in metal only on the layout of release 1.0. A reading of
+its plan against the requirements and the release netlist found these faults before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The ECO's copy took only the RTL, testbench, documents and design description, so its testbench would have played release 1.0's cases. The testbench has at most twelve runs, and all twelve are taken.
+     - serious
+     - The copy also takes the reference model and the tests, and every run of its testbench is pointed at the copy's cases. The new case joins the erasure run.
+     - ECO bench, run ``erasure,clipped``; a word changed only in the copy's cases fails the bench
+   * - E2
+     - RTL written before the edit is known can't be matched by the placed spares, and a wire across the transform strip from a combinational limit decision can't meet timing.
+     - serious
+     - The edit is planned on the release netlist first (``eco/status_clipped_plan.py``), and the RTL patch has exactly its registers. The qualified event is registered beside the weighting, so the only wire between the bands starts at a register. Branch B's send strobes exist only in the north band, so only branch A's limits are observed, as the specification says.
+     - sign-off equivalence of the ECO netlist with the patched RTL; slack through the new nets
+   * - E3
+     - A branch A soft bit can't be followed to the branch sum across a core reset or a memory test between the branches.
+     - minor
+     - A branch A soft bit counts when the buffer takes it. clip_event and the buffer's write enable are registered from the same strobe and reset together, and the flag is on rst_n alone.
+     - case ``clipped`` (core reset between the branches, then a memory test)
+   * - E4
+     - The router moves neighbours' wires, so the rerouted-nets goal can't hold (release 1.0's one-inverter ECO rerouted four nets for three).
+     - serious
+     - Every net outside the plan is held as special wiring in a scratch session, only the plan's nets are routed, and their wiring is spliced into the edited layout. The goal is the plan's own net count, set before the run.
+     - ECO finish stage's net comparison; sign-off goal nets_rerouted
+   * - E5
+     - make signoff, the project's own checks and the hand-off wrote to fixed folders for one configuration, so the ECO's checks would have read release 1.0's parasitics and reports.
+     - serious
+     - Folders are make variables, the ECO has its own sign-off configuration with a recorded run, and make release-1.1 runs its checks and hand-off in folders of its own. Release 1.0's commands are unchanged.
+     - make release-1.1; make signoff for release 1.0
+
 Surviving mutants
 -----------------
 

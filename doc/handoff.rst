@@ -198,6 +198,17 @@ sg13g2_and2_1 and sg13g2_xor2_1, and two sg13g2_sdfrbpq_1. Their data inputs are
 ``spare_N_tie_M`` cells, and the flip-flops' clocks hang on leaves of the clk tree. An ECO
 disconnects an input from its tie net before it uses it.
 
+Release 1.1
+-----------
+
+Release 1.1 is a change in metal only on the layout of release 1.0, so its views are written by the
+same rules from its own build folder, and its small views are kept in ``handoff/release_1_1/``
+(``make release-1.1-handoff-files``); release 1.0's views in ``handoff/`` stay as they are. Its
+``spare_cells.csv`` has a column ``use`` that marks the 14 spare cells that the edit takes as used, and
+``changed_masks.txt`` lists each GDS layer that differs from release 1.0 with its changed area. Only
+Metal1 to Metal5, Via1 to Via4 and the metal fill may differ. The two new flip-flops stay outside the
+scan chains. The chain definition and the shift pattern are written from the edited netlist.
+
 Pictures
 --------
 
