@@ -28,3 +28,5 @@ release_signoff,2026-12-22,9a35cc8,whole sign-off,+0.309,0.0,+0.152,36 edges ove
 test_clock_lines_tm,2026-12-22,35e66e1,whole sign-off without bench (tm),+0.712 (sign-off),0.0,+0.141 (sign-off),see route log,0,606970,test clock lines and lockup latches beside their launching flops: shift port skew 1.263 -> 0.241 ns (runs/test_clock_mux.rst); 23 checks pass incl. drc and lvs
 metal_eco,2026-12-22,7754818,GDS and sign-off (bench gatesim equiv rtl frozen slack routing antenna drc lvs and others),+0.309 (sign-off),0.0,+0.152 (sign-off),incremental global route of 3 nets,router 0; drc 0,609925,metal-only ECO on the earlier release layout (runs/metal_eco.rst): STATUS bit 1 reads idle through spare inverter spare_37_2; 3 nets routed again; 13 GDS layers differ (Metal1-5 and Via1-4 and their fill); constraints of 5546020
 release_1_0,2026-12-22,686447c,whole sign-off at the release bars (clean checkout),+0.712 (sign-off),0.0,+0.141 (sign-off),8 gcell edges over capacity at the second global route,0,606968,SIGNOFF PASS at the release bars; 31 checks; layout of 5016080 equal to build tm; runs/release_1_0.rst
+release_1_0_again,2026-12-23,e035f2f,whole sign-off at the release bars (clean checkout),+0.712 (sign-off),0.0,+0.141 (sign-off),8 gcell edges over capacity at the second global route,0,606968,make signoff again after release 1.1's folder variables: layout equal to release 1.0; SIGNOFF PASS; 32 checks with lock; runs/release_1_1.rst
+release_1_1,2026-12-23,0587b26,metal-only ECO and whole sign-off at the release bars (clean checkout),+0.712 (sign-off),0.0,+0.141 (sign-off),held-wire route of the plan's 38 nets,0,606968,STATUS.clipped in metal only on release 1.0: 14 spare cells; 38 nets rerouted; 13 GDS layers differ; SIGNOFF PASS; 33 checks with frozen; runs/release_1_1.rst

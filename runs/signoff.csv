@@ -18,3 +18,22 @@ iboc_chip,setup_slack_ns,0.711676
 iboc_chip,synth_cells,35477
 iboc_chip,timed_endpoints,31863
 iboc_chip,wire_length_um,3.16393e+06
+iboc_chip-clipped,bench_bist_end_ns,4.62238e+06
+iboc_chip-clipped,bench_bist_start_ns,4.52398e+06
+iboc_chip-clipped,bench_busy_end_ns,6.05205e+06
+iboc_chip-clipped,bench_busy_start_ns,5.81331e+06
+iboc_chip-clipped,bench_symbol_cycles,24875
+iboc_chip-clipped,cell_area_um2,606968
+iboc_chip-clipped,core_area_um2,3.76224e+06
+iboc_chip-clipped,die_area_um2,7.74509e+06
+iboc_chip-clipped,excepted_endpoints,1050
+iboc_chip-clipped,exceptions,20
+iboc_chip-clipped,hold_slack_ns,0.141227
+iboc_chip-clipped,max_delays_ns,9.598
+iboc_chip-clipped,multicycles,5
+iboc_chip-clipped,period_ns,9.598
+iboc_chip-clipped,power_mw,70.2057
+iboc_chip-clipped,setup_slack_ns,0.711672
+iboc_chip-clipped,synth_cells,35538
+iboc_chip-clipped,timed_endpoints,31873
+iboc_chip-clipped,wire_length_um,3.16746e+06

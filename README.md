@@ -8,6 +8,8 @@ The picture is the routed and filled chip of release 1.0 (`make signoff`, commit
 
 ## Status
 
+Both releases are signed off. **Release 1.1** (STATUS.clipped, a change in metal only on release 1.0's layout) ended `make release-1.1` in SIGNOFF PASS at commit 0587b26; its section below gives the figures. **Release 1.0** ended `make signoff` in SIGNOFF PASS again at commit e035f2f, after release 1.1's folder variables had landed (32 checks with lock, from a clean checkout beside the project; the layout equal to release 1.0's). The table below is release 1.0's.
+
 **Release 1.0 is signed off.** `make signoff`, run from a clean checkout with an empty build folder, rebuilt the layout and the hand-off views from the committed files and ended its whole sign-off run at the release bars in **SIGNOFF PASS** (31 checks passed; lock, frozen and levels not applicable). The layout and hand-off were built at commit 5016080 and the sign-off steps ran at commit 686447c, which changes only the order of those steps in `flow/signoff.mk` and one sentence of the specification. That second `make signoff` stopped after the release run, at its receive-load step, because a receive run started by hand in the same folder with the same command (at four cores) was still running; that run passed, and the own checks and pictures were then made by hand with the recipe's targets. `runs/release_1_0.rst` gives each step. The record is `runs/release_1_0.rst`, with the sign-off figures in `runs/signoff.csv`. `signoff/pending` holds no row: every target of sign-off and of the project's own scripts is met.
 
 | Target | Specification | Measured | Source | State |
@@ -43,13 +45,36 @@ Release 1.0 is commit 686447c. To rebuild it, check it out with `build/` a link 
 
 Closed in this release: the port-register skew in shift (test clock lines and lockup latches beside their launching flip-flops, `runs/test_clock_mux.rst`); the SPI launch of a standard mode 0 host, now timed, and the 2 ns hold that spi_miso gives the host (`doc/interface.rst`); the project's IR script on the testbench's activity (`runs/ir_activity.rst`); four of the six surviving mutants killed and one proved equivalent (`doc/design_review.rst`); the simulation findings without specify blocks and from random two-state starts; the hand-off views (`doc/handoff.rst`, `handoff/`) and the integration notes (`doc/integration.rst`); the metal-only ECO path, signed off on the earlier release layout (`runs/metal_eco.rst`).
 
+## Release 1.1
+
+Release 1.1 adds STATUS bit 5, `clipped`, as a change in metal only on the layout of release 1.0: sticky and cleared by writing 1, it is set when a branch A soft bit that the soft-bit buffer takes was limited to the metric range. Branch B's soft bits and the branch sums are not observed, because the release netlist has branch B's send strobes only across the transform strip from the limit decisions. The specification, interface specification, model, cases, testbench and RTL change only in `eco/status_clipped.patch`, which make applies to a copy; the frozen files stay those of release 1.0.
+
+**Release 1.1 is signed off.** `make release-1.1`, run from a clean checkout at commit 0587b26 with an empty build folder, rebuilt release 1.0's layout (equal to it), made the ECO and ended the whole run of its own sign-off configuration at the release bars in **SIGNOFF PASS** (33 checks passed, frozen among them; levels not applicable). Equivalence proves the ECO's netlist equal to the patched RTL, the frozen check finds nothing changed outside the edit's three registers and no cell added, removed, resized or moved, and 38 nets were routed again, the plan's own 38. The receive load and every own check on the ECO layout passed too. The commits after 0587b26 change only the README, the records and `tools/README.rst`.
+
+The edit takes twelve spare gates and two spare flip-flops, moves one pin and changes 38 nets (`eco/status_clipped_plan.py` finds the tapped nets by function on the release netlist). Every other wire is held where it lies while the edit's nets are routed, so only Metal1 to Metal5, Via1 to Via4 and the metal fill differ from release 1.0 (13 of 58 GDS layers). The new flip-flops stay outside the scan chains. `runs/release_1_1.rst` is the record, `handoff/release_1_1/` holds the small hand-off views, and `runs/release_1_1.png` shows the edit's cells and wires.
+
+| Figure | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|
+| Sign-off verdict at the release bars | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks (with frozen) | `make signoff`; `make release-1.1` |
+| Setup, func and mbist, slow; hold, fast | +0.712 ns; +0.141 ns | +0.712 ns; +0.141 ns | sign-off slack |
+| New paths, setup at slow; hold at fast | | +4.195 ns; +0.388 ns | flow extraction, ECO finish stage |
+| Cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 38 (goal at most 38) | sign-off frozen and goals |
+| Changed GDS layers | | 13 of 58: Metal1 to Metal5, Via1 to Via4, metal fill of Metal2 to Metal5 | `make metal-eco-masks` |
+| Memory test power and drop; receive | 70.2 mW, 0.425%; 44.3 mW, 0.335% | 70.2 mW, 0.425%; 44.3 mW, 0.335% | sign-off power and ir |
+| Mutants, control; coverage | 93.3%, 100%; 97.95%, 96.34% | 93.3%, 100%; 97.97%, 96.37% | sign-off, on the patched RTL for 1.1 |
+| Faults caught | 7 of 7 | 8 of 8 (with the flag set without the write strobe) | sign-off faults |
+| Spares free, farthest cell; decap | 704, 159.5 um; 4.88% | 690, 159.5 um; 4.88% | `make release-1.1-checks` |
+| Scan flush; four-state; port skew in shift | 0 bits wrong; none unknown; 0.241 ns | 0 bits wrong; none unknown; 0.242 ns | own checks |
+
+To rebuild it, run `make release-1.1` from a clean checkout with `build/` a link to an empty folder: it builds release 1.0's layout, the ECO (`make release-1.1-eco`), the hand-off views, the recorded and the whole sign-off run of `signoff/iboc_chip_clipped.toml`, the receive load (`make release-1.1-receive`), the own checks (`make release-1.1-checks`) and the picture, each in release 1.1's own folders.
+
 ## Open
 
 - Mutant 24 (``state == IDLE`` stuck at 1 in the sequencer's block position) survives sign-off's mutant check. It needs a symbol boundary while the sequencer is busy, which the specified sample rate does not allow, and its bounded proof (`tests/unit/proofs/boundary_idle`) was undecided after 25 minutes. Mutant 26 also survives sign-off's check, and the project's own proofs (`make proofs`) show it equivalent.
 - In the simulator from one random two-state start, three runs print BENCH PASS but exit 1: the post-processing's state-macro assertion fires at 4.8 ns, because the reset mux cell's output is not evaluated again at the random start. Every run passes without specify blocks and from the other random starts.
 - The flow's synthesis and layout time with the kit's standard-cell Liberty (revision 0.1.4), sign-off with the flow platform's copy (0.1.3). Their delay tables agree within 0.3%, but the kit's file gives every input pin a capacitance range, and the timer loads setup paths with its top and hold paths with its bottom. On the earlier release layout the worst setup slack was 0.012 ns on the kit's views and 0.309 ns on the platform's; elsewhere they differ by 0.18 ns or less in setup and 0.02 ns or less in hold. The flow keeps the kit's views, the more pessimistic (`runs/flow_views.rst`).
 - A standard mode 0 SPI host is met with the full 40% budget after the falling edge only because the tester's hold on the tuner and SPI inputs in shift is taken as 10% of the period (5 ns); a tester that changes them with the clk edge would need hold delay on those inputs again (`doc/integration.rst`, Scan).
-- The metal-only ECO maps one kind of edit, a one-input spare gate put in front of a signal's readers, and chooses the spare by distance. Its sign-off passed on the earlier release layout. On release 1.0 every check that was run passed, but the router also moved a neighbouring spare's tie net, so the ECO's own goal of at most three rerouted nets fails (four), and that ECO is not signed off (`runs/metal_eco.rst`).
+- The first metal-only ECO (STATUS bit 1 reading idle through one spare inverter, `eco/status_idle.*`) routed its nets without holding the others; on release 1.0 the router also moved a neighbouring spare's tie net, so its goal of at most three rerouted nets fails (four), and it is not signed off on release 1.0 (`runs/metal_eco.rst`). Release 1.1's ECO holds every other wire.
 - Fill is the project's own (`scripts/stream_gds.py`): the squares of each part of the free region lie on an origin of their own, and those that come too near a neighbour are taken out.
 
 ## Building
@@ -64,6 +89,8 @@ Closed in this release: the port-register skew in shift (test clock lines and lo
 | `make signoff-receive`, `make signoff-run` | sign-off's power and drop on the receive load; the whole run at the ordinary bars |
 | `make handoff`, `make handoff-files`, `make handoff-pictures` | hand-off views into BUILD/handoff, the small ones into `handoff/`, and the pictures (`doc/handoff.rst`) |
 | `make metal-eco`, `make metal-eco-masks`, `make metal-eco-signoff` | the metal-only ECO on the finished layout of BUILD, its changed GDS layers and its sign-off (`runs/metal_eco.rst`) |
+| `make release-1.1` | release 1.1 from a clean checkout: release 1.0's layout, the ECO by plan, hand-off views, recorded and whole sign-off, receive load, own checks and picture |
+| `make release-1.1-eco`, `make release-1.1-receive`, `make release-1.1-checks`, `make release-1.1-handoff-files` | its steps one at a time; the ECO alone is `make metal-eco metal-eco-layout ECO_METHOD=plan` with ECO_BUILD, ECO_PATCH and ECO_PLANNER |
 | `make test` | the model's tests and the own checks' tests on their faulty inputs |
 | `make cases` | the test cases from the reference model |
 | `make proofs` | the proofs that answer surviving mutants, each also on its bad input |
@@ -90,9 +117,9 @@ Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.to
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | one Tcl script per layout stage, with the settings by stage |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations of the chip and of the metal-only ECO, locked limits |
-| `handoff/` | the small hand-off views of the release and their manifest, written by `make handoff-files` |
-| `eco/` | the metal-only ECO's RTL patch and its netlist change |
+| `signoff/` | sign-off configurations of the chip, of release 1.1's ECO (`iboc_chip_clipped.toml`) and of the first metal-only ECO, locked limits |
+| `handoff/` | the small hand-off views of release 1.0 and their manifest, written by `make handoff-files`; release 1.1's in `handoff/release_1_1/` |
+| `eco/` | the ECOs' patches to a copy of the frozen tree, release 1.1's planner and its list of spares not to take, and the first ECO's netlist change |
 | `doc/` | specification, interface specification, integration notes, hand-off reference, design review, pad list |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | tool-specific make include, synthesis script, hooks and notes |
