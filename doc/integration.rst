@@ -99,6 +99,8 @@ Power-up and reset
 
 Each symbol then gives 72 P soft-bit words on the port about 25,000 clk cycles after its last sample, where P is the number of partitions per sideband. STATUS.timing_lost tells the host that the symbol timing was restarted (after a reset of either side, a broken sample pair or a memory test), and the host must then find block sync again.
 
+Release 1.1 adds STATUS bit 5, clipped (sticky, write 1 to clear). It is set when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. Branch B's soft bits and the branch sums are not observed. Release 1.0 reads the bit as 0. The flag's full definition is in release 1.1's interface specification, which the release's build folder holds (``build/release_1_1/src/doc``, made by ``make release-1.1-eco``). The ports, pads and timing of the two releases are the same.
+
 Board timing
 ------------
 

@@ -75,6 +75,9 @@ To rebuild it, run `make release-1.1` from a clean checkout with `build/` a link
 - The flow's synthesis and layout time with the kit's standard-cell Liberty (revision 0.1.4), sign-off with the flow platform's copy (0.1.3). Their delay tables agree within 0.3%, but the kit's file gives every input pin a capacitance range, and the timer loads setup paths with its top and hold paths with its bottom. On the earlier release layout the worst setup slack was 0.012 ns on the kit's views and 0.309 ns on the platform's; elsewhere they differ by 0.18 ns or less in setup and 0.02 ns or less in hold. The flow keeps the kit's views, the more pessimistic (`runs/flow_views.rst`).
 - A standard mode 0 SPI host is met with the full 40% budget after the falling edge only because the tester's hold on the tuner and SPI inputs in shift is taken as 10% of the period (5 ns); a tester that changes them with the clk edge would need hold delay on those inputs again (`doc/integration.rst`, Scan).
 - The first metal-only ECO (STATUS bit 1 reading idle through one spare inverter, `eco/status_idle.*`) routed its nets without holding the others; on release 1.0 the router also moved a neighbouring spare's tie net, so its goal of at most three rerouted nets fails (four), and it is not signed off on release 1.0 (`runs/metal_eco.rst`). Release 1.1's ECO holds every other wire.
+- Release 1.1's flag observes branch A's soft bits only: the release netlist has branch B's send strobes only across the transform strip from the limit decisions (Release 1.1 above). Its testbench does not reach, at cycle level, a core reset that falls between clip_event and the flag's update, nor a window move while the flag is set; both hold by construction (the same register stage and reset as the buffer's write enable, and a flag on rst_n alone). The model places branch A's writes by a cycle constant measured at 14 partitions.
+- Release 1.1 changes nine masks (Metal1 to Metal5, Via1 to Via4). Routing the edit's nets on Metal2 and Metal3 alone would have kept it to five, and keeping the start's metal fill outside the new wires' surroundings would have kept Metal5's fill, which moved over most of the die because its pitch follows the layer's free area (`runs/release_1_1.rst`).
+- The new flip-flops of release 1.1 are outside the scan chains, so its twelve gates and two flip-flops are tested only through STATUS.
 - Fill is the project's own (`scripts/stream_gds.py`): the squares of each part of the free region lie on an origin of their own, and those that come too near a neighbour are taken out.
 
 ## Building
