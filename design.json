@@ -71,7 +71,7 @@
    "+test=spi",
    "+test=modes",
    "+test=offset,window_short",
-   "+test=erasure",
+   "+test=erasure,clipped",
    "+test=mbist",
    "+test=sign",
    "+test=pairing,pairing_lead",

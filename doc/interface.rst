@@ -184,7 +184,7 @@ All registers are 16 bits. Unused bits read as 0 and are ignored when written. O
      - STATUS
      - R, W1C
      - 0x0000
-     - Bit 0 timing_lost (sticky, write 1 to clear): the front end restarted its positions, after rst_n, after the release of core_reset or tuner_reset, after a BIST run, or at a broken pair. Bit 1 busy (initialization or processing in progress). Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move.
+     - Bit 0 timing_lost (sticky, write 1 to clear): the front end restarted its positions, after rst_n, after the release of core_reset or tuner_reset, after a BIST run, or at a broken pair. Bit 1 busy (initialization or processing in progress). Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move. Bit 5 clipped (sticky, write 1 to clear): branch A wrote to the soft-bit buffer a soft bit of a subcarrier that is not erased and that the weighting limited to the METRIC_WIDTH range; erased subcarriers, the zero words of a skipped symbol, branch B's soft bits and the branch sums never set it (Huangshan-IBOC specification, Limit flag). A limit in the cycle of the clearing write wins. Only rst_n and the write clear it: core_reset, tuner_reset, a BIST run and a window move keep it.
    * - 0x11
      - BIST_MAP
      - R

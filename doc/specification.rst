@@ -272,6 +272,20 @@ Only data subcarriers give soft bits. Both powers are measured at the unequalize
 
 ``erase_ratio`` is an 8-bit ratio with four fractional bits and ``soft_gain`` a 4-bit shift. The data steps of a branch are numbered n = 0 to 36 P - 1 in processing order. Branch A writes soft_i and soft_q, sign-extended to 16 bits, to ``softbit_buf`` addresses 2 n and 2 n + 1. Branch B reads them back and writes satm(A + B) for I in bits 31 to 16 and for Q in bits 15 to 0, sign-extended, into the transform-bank word that held its bin.
 
+Limit flag
+~~~~~~~~~~
+
+STATUS.clipped (bit 5, see the Interface specification) records that the weighting limited a soft bit of branch A. It is set when branch A writes to ``softbit_buf`` a soft bit of a subcarrier that is not erased and whose value before the limit, ``(pr*RM) >>> (15 + e - soft_gain)`` or ``(pi*RM) >>> (15 + e - soft_gain)``, is above 2^(METRIC_WIDTH - 1) - 1 or below -2^(METRIC_WIDTH - 1), so that satm changed it. Nothing else sets it:
+
+* An erased subcarrier never sets it: its soft bit is 0 whatever its scaled value.
+* The weighting's pipeline registers between symbols, and in every cycle in which branch A writes no soft bit, do not set it: the buffer's write strobe qualifies the limit.
+* The zero words of a skipped symbol do not set it: they are not made by the pipeline.
+* Branch B's soft bits and the branch sums are not observed, although satm may limit them too. The flag is a change made in metal on the release 1.0 layout, and the release netlist holds branch B's send strobes (the enables of the sum word) only in band N beside the transform-bank registers, across the transform strip from the weighting's limit decisions; joining them would need a combinational wire across the strip in the same cycle, which the change does not make. Branch A's buffer-write strobe has buffered copies beside the weighting, so only branch A's limit events are observed.
+
+The buffer's write strobe and the limit of its soft bit are registered together in post-processing, in a register that the datapath's own reset clears (CTRL.core_reset, a memory test run and rst_n), and the flag in the register file is set from that register one cycle later. A write that a core reset or a memory test cuts off before the buffer takes it therefore does not set the flag, and a soft bit that the buffer has taken has set it, however soon such a reset follows. The flag is cleared only by rst_n and by a write of STATUS with bit 5 set, and a limit event in the cycle of that write wins over the clear, as for timing_lost and skipped. Like them it lies in the register file, so CTRL.core_reset, CTRL.tuner_reset, a memory test run and a window move leave it as it is.
+
+``soft_gain`` is latched at the symbol boundary with the rest of the per-symbol configuration, so a write of SOFT_GAIN shows in the flag from the first symbol whose boundary comes after the write (from the next one for a write in the boundary cycle). Branch A's soft bits of a symbol are written during its post-processing, about 11,400 to 12,500 cycles after its boundary.
+
 Output order
 ~~~~~~~~~~~~
 

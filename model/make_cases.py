@@ -10,8 +10,9 @@ import numpy as np
 from .fixed import to_hex
 from .generator import SYMBOL_PAIRS, Channel, Generator, Host
 from .postproc import DEFAULT_METRIC_WIDTH
-from .receiver import (BIST_END, BIST_START, CHIP_RELEASE, CHIP_RESET, CORE_RELEASE, CORE_RESET, END, FLAG_ZERO,
-                       MARKER, TUNER_RELEASE, TUNER_RESET, WRITE, Receiver)
+from .receiver import (A_LAST_PAIR, BIST_END, BIST_START, CHECK_CLIPPED, CHIP_RELEASE, CHIP_RESET, CLIPPED,
+                       CORE_RELEASE, CORE_RESET, END, FLAG_ZERO, MARKER, TIMED_CLEAR, TIMED_READ, TUNER_RELEASE,
+                       TUNER_RESET, WRITE, Receiver)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 TAIL_PAIRS = 280
@@ -19,6 +20,8 @@ NO_PAIR = 0xFFFFFFFF
 MARK_JUMP, MARK_BROKEN = 0x80, 0x81
 MODE, WINDOW, ERASE, SMOOTH, SPILL_RANGE, SPILL_GAIN, SOFT_GAIN, BLOCK_PHASE = 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09
 STATUS = 0x10
+# a soft gain at which many of branch A's soft bits are limited
+CLIP_GAIN = 10
 
 
 @dataclass
@@ -29,10 +32,36 @@ class Case:
     events: list = field(default_factory=list)
     broken_pair: int = None
     word_select_offset: int = 0
+    # events timed to branch A's limited soft bits, from the symbols of a first run: timed(symbols) -> events
+    timed: object = None
 
 
 def write(pair, addr, value):
     return (pair, WRITE, addr, value)
+
+
+def check_clipped(pair):
+    """A read of STATUS at the pair; the model fills in the expected clipped bit."""
+    return (pair, CHECK_CLIPPED, STATUS, 0)
+
+
+def clipped_timing(boundaries):
+    """Reads and clears of STATUS timed to branch A's first or last limited soft bit after the given boundaries.
+
+    boundaries: {symbol number: [(kind, "first" or "last", cycles added)]}. A read in the cycle of the first
+    limited soft bit sees the flag still clear and one a cycle later sees it set, which fixes that cycle; a
+    clear in the cycle of the last one leaves the flag set and one a cycle later clears it.
+    """
+    def timed(symbols):
+        events = []
+        for number, accesses in boundaries.items():
+            symbol = symbols[number]
+            assert symbol.clip_cycles, ("no limited soft bit to time against", number)
+            for kind, which, extra in accesses:
+                cycle = (symbol.clip_cycles[0] if which == "first" else symbol.clip_cycles[-1]) + extra
+                events.append((symbol.boundary_pair, kind, STATUS, cycle))
+        return events
+    return timed
 
 
 def two_branches(gain_a=1.0 * np.exp(0.3j), gain_b=0.75 * np.exp(-2.0j), noise_a=1.5, noise_b=3.0, **extra):
@@ -76,12 +105,45 @@ def cases():
              [write(0, WINDOW, 2047), write(1, BLOCK_PHASE, 1), write(1000, WINDOW, 47)]),
         Case("pairing", 2, Generator(seed=111, start=2, host=moderate, channels=two_branches()),
              [(4299, MARKER, MARK_BROKEN, 1)], broken_pair=4299, word_select_offset=9),
+        clipped_case(moderate),
     ]
     # timing_lost is set by the start after rst_n, so every case clears it first
     for case in result:
         case.events.insert(0, write(5, STATUS, 0x0001))
         case.events.sort(key=lambda event: event[0])
     return result
+
+
+def clipped_case(host):
+    """STATUS.clipped: set by branch A's limited soft bits, cleared by a write of 1, and not by branch B."""
+    b = [SYMBOL_PAIRS - 1 + SYMBOL_PAIRS * k for k in range(5)]
+    release = b[4] + 160
+    bist = release + 100
+    after = bist + 960 + SYMBOL_PAIRS - 1
+    events = [write(10, SOFT_GAIN, CLIP_GAIN),
+              # set by branch A, cleared by a write of 1; branch B's limited soft bits leave it clear, and so
+              # do the pipeline registers between symbols after a clear that follows branch B
+              check_clipped(b[0] + 110), write(b[0] + 115, STATUS, CLIPPED), check_clipped(b[0] + 120),
+              check_clipped(b[0] + 250), write(b[0] + 300, STATUS, CLIPPED), check_clipped(b[0] + 1500),
+              # a set wins over a clear in the same cycle
+              check_clipped(b[1] + 110), write(b[1] + 115, STATUS, CLIPPED),
+              check_clipped(b[2] + 110),
+              # a symbol with no limited soft bit, after a clear that follows branch B
+              write(b[2] + 200, STATUS, CLIPPED), write(b[2] + 300, SOFT_GAIN, 6), check_clipped(b[2] + 1500),
+              check_clipped(b[3] + 110),
+              write(b[3] + 300, SOFT_GAIN, CLIP_GAIN),
+              # a core reset between branch A's and branch B's post-processing keeps the flag, and so does a
+              # memory test
+              (b[4] + 120, CORE_RESET, 0, 0), (release, CORE_RELEASE, 0, 0), check_clipped(release + 20),
+              (bist, BIST_START, 0, 0), (bist + 960, BIST_END, 0, 0), check_clipped(bist + 980),
+              write(bist + 1000, STATUS, CLIPPED), check_clipped(bist + 1020),
+              # every subcarrier erased at the highest gain
+              write(bist + 1040, ERASE, 0), write(bist + 1050, SPILL_RANGE, 0x1FF), write(bist + 1060, SOFT_GAIN, 15),
+              check_clipped(after + 110)]
+    timed = clipped_timing({0: [(TIMED_READ, "first", 0)],
+                            1: [(TIMED_READ, "first", 1), (TIMED_CLEAR, "last", 0)],
+                            2: [(TIMED_READ, "first", 0), (TIMED_CLEAR, "last", 1)]})
+    return Case("clipped", 6, Generator(seed=115, host=host, channels=two_branches()), events, timed=timed)
 
 
 def plan(case):
@@ -105,8 +167,26 @@ def build(case, metric_width=DEFAULT_METRIC_WIDTH):
     broken = [case.broken_pair] if case.broken_pair is not None else []
     receiver = Receiver(metric_width=metric_width)
     symbols = receiver.run(pairs, events, broken)
+    if case.timed:
+        events = sorted(events + case.timed(symbols), key=lambda event: event[0])
+        receiver = Receiver(metric_width=metric_width)
+        symbols = receiver.run(pairs, events, broken)
     assert len(symbols) == case.symbols, (case.name, len(symbols))
+    # the timed accesses of a boundary come first in time among the events up to its branch A writes
+    for pair, kind, _, _ in events:
+        if kind in (TIMED_CLEAR, TIMED_READ):
+            assert all(other[0] <= pair or other[0] > pair + A_LAST_PAIR for other in events), (case.name, pair)
     return pairs, events, symbols, receiver
+
+
+def expected_value(receiver, event):
+    """The value that an event carries in the case file: the expected flag of a check of STATUS.clipped."""
+    pair, kind, addr, value = event
+    if kind == CHECK_CLIPPED:
+        return receiver.expected[event]
+    if kind == TIMED_READ:
+        return receiver.expected[event] << 15 | value
+    return value
 
 
 def lost_before_tuner_reset(case, pairs, events):
@@ -125,7 +205,8 @@ def write_case(case, directory, metric_width=DEFAULT_METRIC_WIDTH):
     directory.mkdir(parents=True, exist_ok=True)
     lines = ["".join(to_hex(v, 16) for v in row) for row in pairs.tolist()]
     (directory / "in.hex").write_text("\n".join(lines) + "\n")
-    lines = [to_hex(j, 32) + to_hex(kind, 8) + to_hex(addr, 8) + to_hex(value, 16) for j, kind, addr, value in events]
+    lines = [to_hex(j, 32) + to_hex(kind, 8) + to_hex(addr, 8) + to_hex(expected_value(receiver, (j, kind, addr, value)), 16)
+             for j, kind, addr, value in events]
     lines.append(to_hex(NO_PAIR, 32) + to_hex(END, 8) + "00" + "0000")
     (directory / "events.hex").write_text("\n".join(lines) + "\n")
     words = [to_hex(w, 16) for symbol in symbols for w in symbol.words]
@@ -135,7 +216,7 @@ def write_case(case, directory, metric_width=DEFAULT_METRIC_WIDTH):
     processed = [symbol for symbol in symbols if not symbol.flags & FLAG_ZERO]
     params = [len(pairs), case.word_select_offset, len(symbols), receiver.timing_lost,
               NO_PAIR if case.broken_pair is None else case.broken_pair, metric_width,
-              processed[-1].dev[0], processed[-1].dev[1], lost_before_tuner_reset(case, pairs, events)]
+              processed[-1].dev[0], processed[-1].dev[1], lost_before_tuner_reset(case, pairs, events), receiver.clipped]
     (directory / "params.hex").write_text("\n".join(to_hex(p, 32) for p in params) + "\n")
     return symbols
 

@@ -199,17 +199,29 @@ def reciprocal(denominator):
     return e, (2 ** 22 // (64 + f) + 1) >> 1
 
 
-def weight(y, h, v, s, config, metric_width=DEFAULT_METRIC_WIDTH):
+def scaled(y, h, v, s, config):
+    """Both soft bits before the limit, and the erasure."""
     yr, yi = y
     hr, hi = h
     pr = hr * yr + hi * yi
     pi = hr * yi - hi * yr
     e, rm = reciprocal(v + s)
     erase = 16 * s > config.erase_ratio * v
+    shift = 15 + e - config.soft_gain
+    return (pr * rm) >> shift, (pi * rm) >> shift, erase
+
+
+def weight(y, h, v, s, config, metric_width=DEFAULT_METRIC_WIDTH):
+    soft_i, soft_q, erase = scaled(y, h, v, s, config)
     if erase:
         return 0, 0, True
-    shift = 15 + e - config.soft_gain
-    return sat((pr * rm) >> shift, metric_width), sat((pi * rm) >> shift, metric_width), False
+    return sat(soft_i, metric_width), sat(soft_q, metric_width), False
+
+
+def limited(y, h, v, s, config, metric_width=DEFAULT_METRIC_WIDTH):
+    """Whether each soft bit of a subcarrier that is not erased was limited to the metric range."""
+    soft_i, soft_q, erase = scaled(y, h, v, s, config)
+    return (not erase and sat(soft_i, metric_width) != soft_i, not erase and sat(soft_q, metric_width) != soft_q)
 
 
 @dataclass
@@ -231,6 +243,7 @@ class Step:
     target: int
     soft: tuple = (0, 0)
     erased: bool = False
+    limited: tuple = (False, False)
     number: int = -1
 
 
@@ -250,6 +263,7 @@ def process_step(side, u, y, word, raw, config, dev, t=None, metric_width=DEFAUL
         soft_i, soft_q, erased = weight(y, h_new, v_new, s_new, config, metric_width)
         step.soft = (soft_i, soft_q)
         step.erased = erased
+        step.limited = limited(y, h_new, v_new, s_new, config, metric_width)
     return step
 
 

@@ -16,6 +16,8 @@ ROTATION_LIMIT = 16
 
 WRITE, CORE_RESET, CORE_RELEASE, TUNER_RESET, TUNER_RELEASE = 0x01, 0x02, 0x03, 0x04, 0x05
 BIST_START, BIST_END, CHIP_RESET, CHIP_RELEASE, MARKER, END = 0x06, 0x07, 0x08, 0x09, 0x10, 0xFF
+# STATUS.clipped read at a pair; a clear and a read of STATUS timed to a clk cycle after a boundary
+CHECK_CLIPPED, TIMED_CLEAR, TIMED_READ = 0x0A, 0x0B, 0x0C
 
 REGISTER_RESET = {0x00: 0x1B0C, 0x01: 0x0000, 0x02: 0x0003, 0x03: 0x0000, 0x04: 0x0040, 0x05: 0x0444,
                   0x06: 0x0092, 0x07: 0x0010, 0x08: 0x0008, 0x09: 0x0000}
@@ -27,6 +29,15 @@ FLAG_ZERO = 1
 FLAG_MAY_CUT = 2
 # a symbol's processing and drain end about 29,000 cycles (207 pairs) after its boundary
 DRAIN_PAIRS = 240
+# Branch A writes the soft bits of its processing step i (references included) to the buffer in the
+# clk cycles A_WRITE_CYCLE + 2 i (Q) and A_WRITE_CYCLE + 2 i + 1 (I), counted from the first rising edge
+# of clk after the tuner_bclk edge that completes the boundary pair (the RTL's schedule). In pairs the
+# writes lie between A_FIRST_PAIR and A_LAST_PAIR after the boundary, with a margin for the SPI frame
+# that reads or clears STATUS; an access or a reset in between can't be predicted at pair level.
+A_WRITE_CYCLE = 11393
+A_FIRST_PAIR = 78
+A_LAST_PAIR = 95
+CLIPPED = 0x20
 
 
 @dataclass
@@ -40,6 +51,7 @@ class Symbol:
     dev: tuple = (0, 0)
     move: int = 0
     first_pair: int = 0
+    clip_cycles: list = field(default_factory=list, repr=False)
     detail: dict = field(default_factory=dict, repr=False)
 
     @property
@@ -56,6 +68,12 @@ class Receiver:
         # the first start after rst_n is a restart of the front end too
         self.timing_lost = 1
         self.skipped_status = 0
+        self.clipped = 0
+        # branch A's limited soft bits of a processed symbol, as (boundary pair, clk cycles), not yet in the flag
+        self.pending_clips = []
+        self.timed = {}
+        # the expected STATUS.clipped of each check, by event
+        self.expected = {}
         self.symbols = []
         self.state = [new_state(), new_state()]
         self.core_reset = self.tuner_reset = self.bist = self.chip_reset = False
@@ -91,6 +109,8 @@ class Receiver:
                 self.timing_lost = 0
             if value & 0x10:
                 self.skipped_status = 0
+            if value & CLIPPED:
+                self.clipped = 0
         elif addr in REGISTER_MASK:
             self.registers[addr] = value & REGISTER_MASK[addr]
             if addr == 0x01:
@@ -109,7 +129,52 @@ class Receiver:
                 break
             symbol.flags |= FLAG_MAY_CUT
 
+    def settle_clips(self, pair_index, event=None):
+        """Branch A's writes that lie before an event at the pair (None: all of them) enter the flag.
+
+        An event is placed between pairs pair_index - 1 and pair_index, so writes within A_FIRST_PAIR to
+        A_LAST_PAIR of a boundary may fall on either side of it. Returns the writes that come after it.
+        """
+        later = []
+        for boundary_pair, cycles in self.pending_clips:
+            if event is None or pair_index - 1 >= boundary_pair + A_LAST_PAIR:
+                self.clipped = self.timed_flag(boundary_pair, cycles)
+            elif pair_index <= boundary_pair + A_FIRST_PAIR:
+                later.append((boundary_pair, cycles))
+            elif cycles or self.timed.get(boundary_pair):
+                raise ValueError("event %s at pair %d falls within branch A's soft-bit writes after the boundary at pair %d"
+                                 % (event, pair_index, boundary_pair))
+        self.pending_clips = later
+        return later
+
+    def timed_flag(self, boundary_pair, cycles):
+        """The flag after branch A's writes in the given cycles and the timed accesses of that boundary, cycle by cycle.
+
+        A read sees the flag of its cycle, and a limited soft bit in the cycle of a clear wins over it.
+        """
+        flag = self.clipped
+        accesses = self.timed.pop(boundary_pair, [])
+        for cycle in sorted(set(cycles) | {access[3] for access, _ in accesses}):
+            for access, kind in accesses:
+                if access[3] == cycle and kind == TIMED_READ:
+                    self.expected[access] = flag
+            if cycle in cycles:
+                flag = 1
+            elif any(access[3] == cycle and kind == TIMED_CLEAR for access, kind in accesses):
+                flag = 0
+        return flag
+
     def event(self, kind, addr, value, pair_index=0, from_register=False):
+        if kind in (CHECK_CLIPPED, CORE_RESET, BIST_START, CHIP_RESET) or (kind == WRITE and addr == STATUS and value & CLIPPED):
+            if self.settle_clips(pair_index, (pair_index, kind, addr, value)) and kind != CHECK_CLIPPED and kind != WRITE:
+                # the datapath stops before branch A's writes of the symbol in flight
+                self.pending_clips = []
+        if kind == CHECK_CLIPPED:
+            self.expected[(pair_index, kind, addr, value)] = self.clipped
+            return
+        if kind in (TIMED_CLEAR, TIMED_READ):
+            self.timed.setdefault(pair_index, []).append(((pair_index, kind, addr, value), kind))
+            return
         if kind == WRITE:
             if not self.chip_reset:
                 self.write_register(addr, value)
@@ -148,6 +213,7 @@ class Receiver:
             self.core_reset = self.tuner_reset = False
             self.timing_lost = 0
             self.skipped_status = 0
+            self.clipped = 0
             self.stop_datapath(pair_index)
         elif kind == CHIP_RELEASE:
             self.chip_reset = False
@@ -195,6 +261,7 @@ class Receiver:
             pair_index, kind, addr, value = events[next_event][:4]
             self.event(kind, addr, value, pair_index)
             next_event += 1
+        self.settle_clips(len(pairs))
         return self.symbols
 
     @staticmethod
@@ -264,6 +331,10 @@ class Receiver:
             points.append((point_r, point_i))
             steps.append(postproc_branch(point_r, point_i, self.state[branch], config, symbol.dev[branch],
                                          symbol.block_pos, self.metric_width))
+        # only branch A's soft bits are observed for STATUS.clipped, Q before I
+        symbol.clip_cycles = [A_WRITE_CYCLE + 2 * i + q for i, step in enumerate(steps[0])
+                              for q, limit in enumerate(reversed(step.limited)) if limit]
+        self.pending_clips.append((symbol.boundary_pair, symbol.clip_cycles))
         combined = combine(steps[0], steps[1], self.metric_width)
         symbol.words = output_words(combined, config.partitions)
         if self.keep_detail:

@@ -187,6 +187,7 @@ module iboc_core #(
   logic        initializing;
   logic [13:0] bist_map;
   logic        symbol_sent;
+  logic        clip_event;
 
   spi_regs u_regs (
     .clk(clk),
@@ -211,6 +212,7 @@ module iboc_core #(
     .block_phase(block_phase),
     .timing_lost(timing_lost),
     .skipped(skip_boundary),
+    .clip_event(clip_event),
     .busy(busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
@@ -447,7 +449,8 @@ module iboc_core #(
     .sb_ren(sb_ren),
     .sb_addr(sb_addr),
     .sb_din(sb_din),
-    .sb_dout(sb_dout)
+    .sb_dout(sb_dout),
+    .clip_event(clip_event)
   );
 
   // soft-bit port

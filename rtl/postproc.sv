@@ -37,7 +37,8 @@ module postproc #(
   output logic sb_ren,
   output logic [9:0] sb_addr,
   output logic [15:0] sb_din,
-  input  logic [15:0] sb_dout
+  input  logic [15:0] sb_dout,
+  output logic clip_event
 );
 
   localparam logic [63:0] INIT_WORD = {32'd0, 16'd1024, 16'd0};
@@ -309,6 +310,7 @@ module postproc #(
   logic [15:0] spillover_new;
   logic signed [METRIC_WIDTH-1:0] soft_bit;
   logic signed [METRIC_WIDTH-1:0] branch_sum;
+  logic soft_limited;
 
   channel_est u_channel_est (
     .clk(clk),
@@ -381,6 +383,7 @@ module postproc #(
     .soft_gain(soft_gain),
     .product(product),
     .soft_bit(soft_bit),
+    .soft_limited(soft_limited),
     .other(sb_dout),
     .branch_sum(branch_sum)
   );
@@ -514,6 +517,15 @@ module postproc #(
           data_count <= data_count + 9'd1;
         end
       end
+    end
+  end
+
+  // a branch A soft bit written to the buffer was limited
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_event <= 1'b0;
+    end else begin
+      clip_event <= buffer_write && soft_limited;
     end
   end
 

@@ -24,6 +24,7 @@ module spi_regs (
 
   input  logic        timing_lost,
   input  logic        skipped,
+  input  logic        clip_event,
   input  logic        busy,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -130,16 +131,20 @@ module spi_regs (
   // sticky status, a new event wins over a clear in the same cycle
   logic timing_lost_flag;
   logic skipped_flag;
+  logic clipped_flag;
   logic clear_timing_lost;
   logic clear_skipped;
+  logic clear_clipped;
 
   assign clear_timing_lost = write_strobe && wr_addr == ADDR_STATUS && wr_data[0];
   assign clear_skipped = write_strobe && wr_addr == ADDR_STATUS && wr_data[4];
+  assign clear_clipped = write_strobe && wr_addr == ADDR_STATUS && wr_data[5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_lost_flag <= 1'b0;
       skipped_flag <= 1'b0;
+      clipped_flag <= 1'b0;
     end else begin
       if (timing_lost) begin
         timing_lost_flag <= 1'b1;
@@ -151,6 +156,12 @@ module spi_regs (
         skipped_flag <= 1'b1;
       end else if (clear_skipped) begin
         skipped_flag <= 1'b0;
+      end
+
+      if (clip_event) begin
+        clipped_flag <= 1'b1;
+      end else if (clear_clipped) begin
+        clipped_flag <= 1'b0;
       end
     end
   end
@@ -193,7 +204,7 @@ module spi_regs (
       ADDR_SPILL_GAIN: read_value = {8'd0, spill_gain};
       ADDR_SOFT_GAIN: read_value = {12'd0, soft_gain};
       ADDR_BLOCK_PHASE: read_value = {11'd0, block_phase};
-      ADDR_STATUS: read_value = {11'd0, skipped_flag, bist_fail, bist_done, busy, timing_lost_flag};
+      ADDR_STATUS: read_value = {10'd0, clipped_flag, skipped_flag, bist_fail, bist_done, busy, timing_lost_flag};
       ADDR_BIST_MAP: read_value = {2'd0, bist_map};
       ADDR_SYMBOLS: read_value = symbols;
       ADDR_DEV_A: read_value = dev_a;

@@ -9,6 +9,7 @@ module weighting #(
   input  logic [3:0] soft_gain,
   input  logic signed [32:0] product,
   output logic signed [METRIC_WIDTH-1:0] soft_bit,
+  output logic soft_limited,
   input  logic signed [15:0] other,
   output logic signed [METRIC_WIDTH-1:0] branch_sum
 );
@@ -149,5 +150,11 @@ module weighting #(
   // soft bit and the branch sum
   assign soft_bit = erase_t ? '0 : limit(scaled >>> shift_t);
   assign branch_sum = limit(50'(other) + 50'(soft_bit));
+
+  // a soft bit of a subcarrier that is not erased, limited to the metric range
+  logic signed [49:0] shifted;
+
+  assign shifted = scaled >>> shift_t;
+  assign soft_limited = !erase_t && (shifted > 50'(METRIC_MAX) || shifted < 50'(METRIC_MIN));
 
 endmodule

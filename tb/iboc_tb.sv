@@ -86,6 +86,7 @@ module iboc_tb;
   int b_offset = 0;
   int stop_symbols = 0;
   int expect_timing_lost = 0;
+  int expect_clipped = 0;
 
   // tuners
   int first_edge = -1;
@@ -372,7 +373,7 @@ module iboc_tb;
             fail($sformatf("ID reads %04h", data));
           end else if (a >= 1 && a <= 9 && data !== shadow[a]) begin
             fail($sformatf("register 0x%02h reads %04h, expected %04h", a, data, shadow[a]));
-          end else if (a == 7'h10 && data[15:5] !== '0) begin
+          end else if (a == 7'h10 && data[15:6] !== '0) begin
             fail($sformatf("STATUS reads %04h, unused bits set", data));
           end else if (a == 7'h11 && data !== 16'h0000) begin
             fail($sformatf("BIST_MAP reads %04h", data));
@@ -425,7 +426,21 @@ module iboc_tb;
   function automatic bit spi_event(input int number);
     logic [7:0] kind;
     kind = events[number][31:24];
-    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05} || (kind == 8'h10 && events[number][23:16] < 8'h80);
+    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C} ||
+           (kind == 8'h10 && events[number][23:16] < 8'h80);
+  endfunction
+
+  // first rising edge of clk after a time; clk rises at 4.799 ns and every period after it
+  function automatic realtime clk_rise_after(input realtime when);
+    return 4.799 + clk_period * real'(longint'($floor((when - 4.799) / clk_period)) + 1);
+  endfunction
+
+  // time for the spi_sclk edge that toggles a request, so that its strobe in clk is high in the given
+  // cycle after a boundary pair: cycle 0 starts at the first rising edge of clk after the tuner_bclk
+  // edge that completes the pair, and the request's two synchronizer stages take the two edges before
+  // the cycle, so the spi_sclk edge falls half a period before the first of them
+  function automatic realtime strobe_edge(input longint pair, input int cycle);
+    return clk_rise_after(edge_time(pair_edge(pair))) + real'(cycle - 1) * clk_period - clk_period / 2.0;
   endfunction
 
   // interval for an event's last SPI edge, or for its pin change
@@ -434,6 +449,12 @@ module iboc_tb;
     longint index;
     index = longint'(events[number][63:32]);
     case (events[number][31:24])
+      8'h0B, 8'h0C: begin
+        // timed: a write's last edge, or a read's edge 7, 1,200 ns before its last edge
+        target = strobe_edge(index, int'(events[number][14:0])) + (events[number][31:24] == 8'h0C ? 1200.0 : 0.0);
+        earliest = target;
+        latest = target;
+      end
       8'h03, 8'h07: begin
         earliest = edge_time(pair_edge(index - 1)) + 100.0;
         latest = edge_time(early_edge(index)) - 100.0;
@@ -522,6 +543,11 @@ module iboc_tb;
       start = u_spi.free_at;
       target = on_spi ? start + SPI_LAST_EDGE : start;
     end
+    if (kind inside {8'h0B, 8'h0C} && (start < $realtime || target > latest)) begin
+      fail($sformatf("event %0d (kind %02h after pair %0d) cannot be timed to clk cycle %0d", number, kind, index,
+                     events[number][14:0]));
+      return;
+    end
     if (kind == 8'h10) begin
       // a cut frame has no effect, so its place is free
       run_jobs_until(start);
@@ -609,6 +635,12 @@ module iboc_tb;
         add_job(SCRATCH, 0.0);
         add_job(CONFIG, 0.0);
       end
+      // STATUS.clipped read, or cleared or read in a given clk cycle after a boundary
+      8'h0A: spi_check(ADDR_STATUS, {10'd0, value[0], 5'd0}, 16'h0020,
+                       $sformatf("STATUS.clipped at pair %0d", index));
+      8'h0B: spi_write(ADDR_STATUS, 16'h0020, 1'b0);
+      8'h0C: spi_check(ADDR_STATUS, {10'd0, value[15], 5'd0}, 16'h0020,
+                       $sformatf("STATUS.clipped read in clk cycle %0d after pair %0d", value[14:0], index));
       default: fail($sformatf("event %0d has an unknown kind %02h", number, kind));
     endcase
     note($sformatf("event %0d: kind %02h for pair %0d acted at %0.1f ns; pairs %0d and %0d complete at %0.1f and %0.1f ns",
@@ -687,7 +719,10 @@ module iboc_tb;
     if (status[3] !== 1'b0 || bist_fail !== 1'b0) begin
       fail($sformatf("STATUS.bist_fail %b, pin %b", status[3], bist_fail));
     end
-    if (status[15:5] !== '0) begin
+    if (status[5] !== expect_clipped[0]) begin
+      fail($sformatf("STATUS.clipped is %b, the case expects %0d", status[5], expect_clipped));
+    end
+    if (status[15:6] !== '0) begin
       fail($sformatf("STATUS reads %04h", status));
     end
 
@@ -846,6 +881,7 @@ module iboc_tb;
     stop_symbols = params[2];
     expect_timing_lost = params[3];
     expect_lost_before = params[8];
+    expect_clipped = params[9];
     if (params[4] != 32'hFFFFFFFF) begin
       missing_b = params[4];
     end
