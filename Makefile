@@ -164,4 +164,4 @@ include flow/signoff.mk
 
 include flow/handoff.mk
 
-include flow/release_1_1.mk
+include flow/power.mk

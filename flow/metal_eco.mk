@@ -82,8 +82,8 @@ $(ECO_START): $(BUILD)/final/$(TOP).def
 	  $(BUILD)/final/sealring.gds $(@D)/
 
 # the edit's plan: the nets that it taps, found by their function in the start's netlist, and the
-# spare cells that it takes
-ECO_PLANNER ?= eco/status_clipped_plan.py
+# spare cells that it takes; each change has a planner of its own, named with ECO_PLANNER
+ECO_PLANNER ?=
 ECO_AVOID ?= $(ECO_PLANNER:_plan.py=_avoid.txt)
 ECO_PLAN := $(ECO_BUILD)/plan/plan.tcl
 ECO_METRIC_WIDTH := $(shell sed -n 's/.*parameter int METRIC_WIDTH = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
@@ -96,6 +96,7 @@ $(ECO_BUILD)/plan/pin_access.txt: $(ECO_START) $(call eco_content,scripts/spare_
 	cat $(@D)/pin_access.log
 
 $(ECO_PLAN): $(ECO_START) $(ECO_BUILD)/plan/pin_access.txt $(call eco_content,$(ECO_PLANNER) $(wildcard $(ECO_AVOID)))
+	@test -n "$(ECO_PLANNER)" || (echo "ECO_METHOD=plan needs ECO_PLANNER, the change's planner"; exit 1)
 	mkdir -p $(@D)
 	python3 $(ECO_PLANNER) --netlist $(ECO_BUILD)/start/$(TOP).v --def $(ECO_BUILD)/start/$(TOP).def \
 	  --liberty $(STDCELL_LIB_SLOW) --macro-lef $(SRAM_LEFS) --metric-width $(ECO_METRIC_WIDTH) \

@@ -232,3 +232,7 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/late_state_writeback.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/clip_unqualified.patch"
+fails = "bench:run/test=erasure,clipped"
