@@ -8,8 +8,8 @@ STATUS row, the reference model, the cases, the testbench and the RTL are change
 ``eco/status_clipped.patch`` on a copy of the frozen tree; the frozen files themselves are those of
 release 1.0, and ``make signoff`` still builds and signs off release 1.0.
 
-``make release-1.1`` ran from a clean checkout at commit 0587b26 (``/work`` beside the project,
-``build/`` a link to an empty folder, sign-off at 12 cores). It rebuilt release 1.0's layout (its DEF
+``make release-1.1`` ran from a clean checkout of commit 0587b26, with ``build/`` a link to an empty
+folder and sign-off at 12 cores. It rebuilt release 1.0's layout (its DEF
 equal to release 1.0's), made the copy and its synthesis, planned, edited, routed and finished the
 ECO at four threads, wrote the GDS and the hand-off views, recorded the ECO configuration's main
 figures, ran its whole sign-off at the release bars, the receive load and the project's own checks.
