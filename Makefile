@@ -165,3 +165,5 @@ include flow/signoff.mk
 include flow/handoff.mk
 
 include flow/power.mk
+
+include flow/gating.mk

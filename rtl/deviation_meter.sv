@@ -9,7 +9,8 @@ module deviation_meter (
   input  logic clear,
   output logic done,
   output logic [15:0] dev_a,
-  output logic [15:0] dev_b
+  output logic [15:0] dev_b,
+  input  logic scan_en
 );
 
   localparam int STEP_LAST = 22;
@@ -46,6 +47,16 @@ module deviation_meter (
   assign current = branch ? sample_b : sample_a;
   assign previous = branch ? previous_b : previous_a;
 
+  // the meter runs for 46 cycles of each pair and holds in between
+  logic meter_clk;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(start || busy || done || clear),
+    .test_enable(scan_en),
+    .gated_clk(meter_clk)
+  );
+
   // atan(2^-i) in units of 2 pi / 65536
   always_comb begin
     case (iteration)
@@ -74,7 +85,7 @@ module deviation_meter (
   assign deviation = zero_vector ? 16'd0 : (magnitude > 18'd65535) ? 16'hffff : magnitude[15:0];
 
   // step sequence of one branch
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge meter_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       branch <= 1'b0;
@@ -99,7 +110,7 @@ module deviation_meter (
   end
 
   // products xr*pr, xi*pi, xi*pr, xr*pi, with registered operands
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge meter_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_x <= '0;
       operand_p <= '0;
@@ -140,7 +151,7 @@ module deviation_meter (
   end
 
   // vectoring rotation, starting from the right half plane
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge meter_clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= '0;
       y <= '0;
@@ -176,7 +187,7 @@ module deviation_meter (
   end
 
   // history, running peaks and the latched peaks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge meter_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_a <= '0;
       previous_b <= '0;

@@ -6,6 +6,7 @@ module fft_engine (
   input  logic branch,
   input  logic signed [11:0] rotate_d,
   output logic done,
+  output logic active,
   output logic cap_men,
   output logic cap_ren,
   output logic [9:0] cap_addr,
@@ -214,6 +215,11 @@ module fft_engine (
       end
     end
   end
+
+  // Once done has cleared, the control and memory port registers hold. The
+  // datapath registers would follow read data that other units change, but a
+  // new command reloads them before any write takes them.
+  assign active = busy || done;
 
   // pipeline
   always_ff @(posedge clk or negedge rst_n) begin

@@ -17,7 +17,8 @@ module front_end (
   output logic signed [11:0] move_d,
   output logic [15:0] dev_a,
   output logic [15:0] dev_b,
-  output logic timing_lost
+  output logic timing_lost,
+  input  logic scan_en
 );
 
   localparam logic [12:0] SYMBOL_LAST = 13'd2159;
@@ -97,8 +98,23 @@ module front_end (
     end
   end
 
+  // Between sample pairs the registers below hold, so their clock runs only
+  // around an arrival, a pair, a restart and the boundary.
+  logic capture_active;
+  logic capture_clk;
+
+  assign capture_active = edge_a || edge_b || arrive_a || arrive_b || pair_valid || broken || cap_wen
+                          || ignore || fresh || boundary || skip_boundary || (pending && meter_done);
+
+  clock_gate u_capture_clock_gate (
+    .clk(clk),
+    .enable(capture_active),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
   // held words, taken on a synchronized toggle edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrive_a <= 1'b0;
       arrive_b <= 1'b0;
@@ -117,7 +133,7 @@ module front_end (
   end
 
   // pairing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_a <= 1'b0;
       waiting_b <= 1'b0;
@@ -182,7 +198,7 @@ module front_end (
   assign at_last = (position == position_last);
   assign sample_index = 11'(position - PREFIX);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       cap_wen <= 1'b0;
@@ -214,13 +230,14 @@ module front_end (
     .clear(restart),
     .done(meter_done),
     .dev_a(dev_a),
-    .dev_b(dev_b)
+    .dev_b(dev_b),
+    .scan_en(scan_en)
   );
 
   // boundary, window offset latch and the skipped symbol
   assign move = $signed({1'b0, window_offset}) - $signed({1'b0, offset_latched});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b1;
       offset_latched <= '0;

@@ -223,7 +223,8 @@ module iboc_core #(
     .dev_a_in(front_dev_a),
     .dev_b_in(front_dev_b),
     .dev_a(dev_a),
-    .dev_b(dev_b)
+    .dev_b(dev_b),
+    .scan_en(scan_en)
   );
 
   // front end
@@ -252,7 +253,8 @@ module iboc_core #(
     .move_d(move_d),
     .dev_a(front_dev_a),
     .dev_b(front_dev_b),
-    .timing_lost(timing_lost)
+    .timing_lost(timing_lost),
+    .scan_en(scan_en)
   );
 
   // sequencer
@@ -283,9 +285,18 @@ module iboc_core #(
   logic        xf_sel_fft;
   logic        xf_sel_post;
   logic        st_sel_fft;
+  logic        sequencer_active;
+  logic        sequencer_clk;
+
+  clock_gate u_sequencer_clock_gate (
+    .clk(clk),
+    .enable(sequencer_active),
+    .test_enable(scan_en),
+    .gated_clk(sequencer_clk)
+  );
 
   sequencer u_sequencer (
-    .clk(clk),
+    .clk(sequencer_clk),
     .rst_n(datapath_rst_n),
     .boundary(boundary),
     .skip_boundary(skip_boundary),
@@ -327,7 +338,8 @@ module iboc_core #(
     .xf_sel_post(xf_sel_post),
     .st_sel_fft(st_sel_fft),
     .initializing(initializing),
-    .busy(busy)
+    .busy(busy),
+    .active(sequencer_active)
   );
 
   // memory read data
@@ -359,15 +371,27 @@ module iboc_core #(
   logic [3:0]  fft_st_ren;
   logic [3:0][8:0] fft_st_addr;
   logic [3:0][63:0] fft_st_din;
+  logic        fft_active;
+  logic        fft_clk;
+
+  // The start pulse opens the gate in its own cycle, so the engine's first
+  // edge sees it.
+  clock_gate u_fft_clock_gate (
+    .clk(clk),
+    .enable(fft_start || fft_active),
+    .test_enable(scan_en),
+    .gated_clk(fft_clk)
+  );
 
   fft_engine u_fft (
-    .clk(clk),
+    .clk(fft_clk),
     .rst_n(datapath_rst_n),
     .start(fft_start),
     .command(fft_command),
     .branch(fft_branch),
     .rotate_d(rotate_d),
     .done(fft_done),
+    .active(fft_active),
     .cap_men(fft_cap_men),
     .cap_ren(fft_cap_ren),
     .cap_addr(fft_cap_addr),
@@ -409,11 +433,20 @@ module iboc_core #(
   logic        sb_ren;
   logic [9:0]  sb_addr;
   logic [15:0] sb_din;
+  logic        post_active;
+  logic        post_clk;
+
+  clock_gate u_post_clock_gate (
+    .clk(clk),
+    .enable(post_start || post_active),
+    .test_enable(scan_en),
+    .gated_clk(post_clk)
+  );
 
   postproc #(
     .METRIC_WIDTH(METRIC_WIDTH)
   ) u_postproc (
-    .clk(clk),
+    .clk(post_clk),
     .rst_n(datapath_rst_n),
     .start(post_start),
     .command(post_command),
@@ -421,6 +454,7 @@ module iboc_core #(
     .init_first(init_first),
     .init_last(init_last),
     .done(post_done),
+    .active(post_active),
     .partitions(symbol_partitions),
     .est_shift(symbol_est_shift),
     .var_shift(symbol_var_shift),
@@ -474,7 +508,8 @@ module iboc_core #(
     .sb_valid(sb_valid),
     .sb_sym_start(sb_sym_start),
     .sb_data(sb_data),
-    .symbol_sent(symbol_sent)
+    .symbol_sent(symbol_sent),
+    .scan_en(scan_en)
   );
 
   // memory bist
@@ -486,9 +521,19 @@ module iboc_core #(
   logic        bist_data;
   logic        bist_men_low;
   logic [13:0][63:0] bist_dout;
+  logic        mbist_clk;
+
+  // The sequencer is held in reset during a test, so the engine's gate is
+  // opened from the chip-reset domain alone.
+  clock_gate u_mbist_clock_gate (
+    .clk(clk),
+    .enable(bist_en_sync || mbist_hold),
+    .test_enable(scan_en),
+    .gated_clk(mbist_clk)
+  );
 
   mbist u_mbist (
-    .clk(clk),
+    .clk(mbist_clk),
     .rst_n(chip_rst_n),
     .bist_en(bist_en_sync),
     .hold(mbist_hold),
@@ -548,7 +593,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(1024), .BITS(32)) cap_a1 (
@@ -564,7 +610,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(1024), .BITS(32)) cap_b0 (
@@ -580,7 +627,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(1024), .BITS(32)) cap_b1 (
@@ -596,7 +644,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   // transform banks: transform engine, post-processing, or the port's drain
@@ -640,7 +689,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(512), .BITS(32)) xf1 (
@@ -656,7 +706,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(512), .BITS(32)) xf2 (
@@ -672,7 +723,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(512), .BITS(32)) xf3 (
@@ -688,7 +740,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   // twiddle table
@@ -705,7 +758,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .scan_en(scan_en)
   );
 
   // state macros: post-processing, or the transform engine during estimate rotation
@@ -734,7 +788,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(512), .BITS(64)) state_a_up (
@@ -750,7 +805,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(512), .BITS(64)) state_b_lo (
@@ -766,7 +822,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .scan_en(scan_en)
   );
 
   sram_sp #(.WORDS(512), .BITS(64)) state_b_up (
@@ -782,7 +839,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[8:0]),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .scan_en(scan_en)
   );
 
   // branch A soft bits
@@ -799,7 +857,8 @@ module iboc_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({16{bist_data}})
+    .bist_din({16{bist_data}}),
+    .scan_en(scan_en)
   );
 
 endmodule

@@ -9,6 +9,7 @@ module postproc #(
   input  logic [8:0] init_first,
   input  logic [8:0] init_last,
   output logic done,
+  output logic active,
   input  logic [3:0] partitions,
   input  logic [2:0] est_shift,
   input  logic [2:0] var_shift,
@@ -78,6 +79,7 @@ module postproc #(
   logic issue;
 
   assign idle = !initializing && !processing;
+  assign active = !idle || done || clip_event;
   assign init_write = initializing && init_addr < init_end;
   assign issue = processing && issuing && odd;
 

@@ -48,7 +48,8 @@ module sequencer (
   output logic        xf_sel_post,
   output logic        st_sel_fft,
   output logic        initializing,
-  output logic        busy
+  output logic        busy,
+  output logic        active
 );
 
   localparam logic [1:0] FFT_TRANSFORM = 2'd0;
@@ -121,6 +122,10 @@ module sequencer (
   assign post_pending = post_waiting && !post_done;
   assign port_free = !port_busy && !port_launching;
   assign zero_allowed = state == IDLE || state == ROTATE || state == STATE_INIT;
+
+  // in IDLE with none of these, every register holds
+  assign active = state != IDLE || boundary || skip_boundary || skip_move_pending || zero_pending
+                  || port_start || port_launching || fft_done || post_done;
 
   // boundaries since initialization, skipped ones included
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,7 +14,8 @@ module softbit_port (
   output logic sb_valid,
   output logic sb_sym_start,
   output logic [15:0] sb_data,
-  output logic symbol_sent
+  output logic symbol_sent,
+  input  logic scan_en
 );
 
   localparam logic [10:0] LOWER_FIRST = 11'd1503;
@@ -59,6 +60,17 @@ module softbit_port (
     end
   end
 
+  // The divider above runs on clk, because sb_clk never stops. Between
+  // symbols, once the last word has left the port, the rest holds.
+  logic port_clk;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(start || busy || sb_valid),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
   // point a = bitrev11(m) lies in bank 2 * parity(a) + a[0] at word a[10:2]
   assign bank = {^point, point[10]};
   always_comb begin
@@ -73,7 +85,7 @@ module softbit_port (
 
   // walk through the data subcarriers: the point rises by one, and by two
   // across each reference subcarrier, in both sidebands
-  always_ff @(posedge clk or negedge chip_rst_n) begin
+  always_ff @(posedge port_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       busy <= 1'b0;
       issuing <= 1'b0;
@@ -156,7 +168,7 @@ module softbit_port (
   end
 
   // port outputs change only where sb_clk falls
-  always_ff @(posedge clk or negedge chip_rst_n) begin
+  always_ff @(posedge port_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       sb_valid <= 1'b0;
       sb_sym_start <= 1'b0;

@@ -35,7 +35,8 @@ module spi_regs (
   input  logic [15:0] dev_a_in,
   input  logic [15:0] dev_b_in,
   output logic [15:0] dev_a,
-  output logic [15:0] dev_b
+  output logic [15:0] dev_b,
+  input  logic        scan_en
 );
 
   localparam logic [6:0] ADDR_ID = 7'h00;
@@ -90,8 +91,19 @@ module spi_regs (
   assign write_strobe = wr_toggle_sync ^ wr_toggle_seen;
   assign read_strobe = rd_toggle_sync ^ rd_toggle_seen;
 
+  // every register below changes only on one of these
+  logic register_clk;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(write_strobe || read_strobe || boundary || symbol_sent || symbols_clear
+            || timing_lost || skipped || clip_event),
+    .test_enable(scan_en),
+    .gated_clk(register_clk)
+  );
+
   // control and configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_reset <= 1'b0;
       tuner_reset <= 1'b0;
@@ -140,7 +152,7 @@ module spi_regs (
   assign clear_skipped = write_strobe && wr_addr == ADDR_STATUS && wr_data[4];
   assign clear_clipped = write_strobe && wr_addr == ADDR_STATUS && wr_data[5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_lost_flag <= 1'b0;
       skipped_flag <= 1'b0;
@@ -169,7 +181,7 @@ module spi_regs (
   // symbols sent and deviation of the last latched symbol
   logic [15:0] symbols;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbols <= '0;
     end else if (symbols_clear) begin
@@ -179,7 +191,7 @@ module spi_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       dev_a <= '0;
       dev_b <= '0;
@@ -213,7 +225,7 @@ module spi_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= '0;
     end else if (read_strobe) begin

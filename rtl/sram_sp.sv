@@ -15,13 +15,31 @@ module sram_sp #(
   input  logic                 bist_wen,
   input  logic                 bist_ren,
   input  logic [ADDR_BITS-1:0] bist_addr,
-  input  logic [BITS-1:0]      bist_din
+  input  logic [BITS-1:0]      bist_din,
+  input  logic                 scan_en
 );
 
   logic [BITS-1:0] macro_dout;
+  logic read_strobe;
+  logic dout_load;
+  logic dout_clk;
+
+  // A_DOUT changes only after a read, so the data register is clocked only in the cycle after one
+  assign read_strobe = bist_en ? bist_men && bist_ren : men && ren;
+
+  always_ff @(posedge clk) begin
+    dout_load <= read_strobe;
+  end
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(dout_load),
+    .test_enable(scan_en),
+    .gated_clk(dout_clk)
+  );
 
   // read data register at the macro pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dout_clk) begin
     dout <= macro_dout;
   end
 

@@ -236,3 +236,7 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/clip_unqualified.patch"
 fails = "bench:run/test=erasure,clipped"
+
+[[fault]]
+patch = "tests/faults/gate_enable_late.patch"
+fails = "bench:run/test=workload"

@@ -1,0 +1,12 @@
+# the testbench's runs with the clock gates as built and with every gate open; the chip's ports must
+# not differ in any cycle
+
+GATING_ROOT ?= .
+GATING_DIR ?= build/gating
+GATING_THREADS ?= 4
+
+.PHONY: gating-check
+
+gating-check:
+	taskset -c 0-$$(($(GATING_THREADS) - 1)) python3 tests/gating/check_gating.py --root $(GATING_ROOT) \
+	  --out $(GATING_DIR) --threads $(GATING_THREADS)
