@@ -106,23 +106,36 @@ proc input_pad_net {port} {
   error "no input pad for $port"
 }
 
-# nets of a clock tree whose buffer drives registers
-proc tree_leaves {root} {
+# nets of a clock tree whose buffer drives registers, behind clock gates too; a net that feeds a gate
+# is no leaf, since it comes well ahead of the registers behind the gate. With flops_only, the search
+# stays in front of the gates, and a net that also drives a latch or a memory is no leaf either.
+proc tree_leaves {root {flops_only 0}} {
   set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
     set pending [lassign $pending net]
-    set register_loads 0
+    set flops 0
+    set gates 0
+    set others 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match "sg13g2_buf_*" $master]} {
         lappend pending [output_of $inst]
+      } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+        incr gates
+        if {!$flops_only} {
+          lappend pending [output_of $inst]
+        }
+      } elseif {$master in $::scan_flops} {
+        incr flops
       } else {
-        incr register_loads
+        incr others
       }
     }
-    if {$register_loads > 0 && [string match "sg13g2_buf_*" [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set leaf [expr {$flops_only ? $flops > 0 && !$others : $flops + $others > 0}]
+    if {$leaf && !$gates && [string match "sg13g2_buf_*" [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
       lappend leaves $net
     }
   }

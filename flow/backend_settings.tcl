@@ -5,6 +5,8 @@ set clock_cluster 7
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.2
+# a memory behind a gated wrapper gets a leaf buffer of its own
+set memory_clock_buffer sg13g2_buf_4
 
 # test clock lines from the clock pad to the test clock muxes, repeated and then delayed until the
 # tuner and spi registers are clocked with the core registers in shift

@@ -7,23 +7,28 @@ source $::env(RC_TCL)
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
-# clock nets from each clock pad through the test muxes and clock gates to the registers
+# clock nets from each clock pad through the test muxes and clock gates to the registers, with the
+# number of clock gates in front of each
 set passing {sg13g2_mux2_* sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
 set clock_nets {}
+set gate_depth {}
 set pending {}
 foreach clock {clk tuner_bclk spi_sclk} {
-  lappend pending [input_pad_net $clock]
+  lappend pending [list [input_pad_net $clock] 0]
 }
 while {[llength $pending]} {
-  set pending [lassign $pending net]
+  set pending [lassign $pending item]
+  lassign $item net depth
   if {$net in $clock_nets} continue
   lappend clock_nets $net
+  dict set gate_depth [$net getName] $depth
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} continue
+    set master [[$inst getMaster] getName]
     foreach pattern $passing {
-      if {[string match $pattern [[$inst getMaster] getName]] && [output_of $inst] ne "NULL"} {
-        lappend pending [output_of $inst]
+      if {[string match $pattern $master] && [output_of $inst] ne "NULL"} {
+        lappend pending [list [output_of $inst] [expr {$depth + [string match {sg13g2_*lgcp_*} $master]}]]
       }
     }
   }
@@ -56,16 +61,98 @@ foreach inst [$block getInsts] {
 }
 puts "test clock mux pins: [llength $test_mux_pins]"
 
-clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] -sink_clustering_size $clock_cluster \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-
-# each memory clock pin goes onto the nearest leaf of its own tree that has room
-foreach item $memory_pins {
-  lassign $item iterm root
-  lassign [hang_on_leaf $iterm [tree_leaves [$block findNet $root]] $clock_fanout] leaf distance
-  puts [format "memory pin %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf getName] $distance]
+# the trees behind the clock gates are built first, deepest first, so that the tree in front of a
+# gate is balanced with the latency behind it; built in one pass, the gated registers came 0.85 ns
+# after the free ones
+for {set depth [tcl::mathfunc::max {*}[dict values $gate_depth]]} {$depth >= 0} {incr depth -1} {
+  set nets [dict keys [dict filter $gate_depth value $depth]]
+  puts "clock tree pass behind $depth gates: [llength $nets] nets"
+  clock_tree_synthesis -clk_nets $nets -sink_clustering_size $clock_cluster \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 }
+
+# wrapper registers of each memory, the flip-flops on its read data behind the buffers that repair
+# put there
+set wrapper_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set registers {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set master [[[$load getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend pending [output_of [$load getInst]]
+      } elseif {$master in $scan_flops && [[$load getMTerm] getName] eq "D"} {
+        lappend registers [[$load getInst] getName]
+      }
+    }
+  }
+  dict set wrapper_registers [$inst getName] [lsort -unique $registers]
+}
+
+# a memory whose wrapper registers are free goes onto the nearest leaf of flip-flops alone that has
+# room; behind a clock gate, the memory gets a leaf buffer of its own at its pins, fed from the net in
+# front of that gate and delayed below until it arrives with the registers, since a net that feeds
+# a gate comes 0.4 to 0.6 ns ahead of the registers behind it
+set memory_leaves {}
+dict for {memory registers} $wrapper_registers {
+  set pins [lmap item $memory_pins {
+    set iterm [lindex $item 0]
+    if {[[$iterm getInst] getName] ne $memory} continue
+    set iterm
+  }]
+  if {![llength $registers]} {
+    error "no wrapper registers found on the read data of $memory"
+  }
+  set net [[[$block findInst [lindex $registers 0]] findITerm CLK] getNet]
+  set gate ""
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      if {[regexp {^sg13g2_s?lgcp_} [[$driver getMaster] getName]]} {
+        set gate $driver
+      }
+      break
+    }
+  }
+
+  if {$gate eq ""} {
+    foreach iterm $pins {
+      set root [lindex [lsearch -inline -index 0 $memory_pins $iterm] 1]
+      lassign [hang_on_leaf $iterm [tree_leaves [$block findNet $root] 1] $clock_fanout] leaf distance
+      puts [format "memory pin %s/%s on %s, %.1f um from its buffer" $memory [[$iterm getMTerm] getName] \
+        [$leaf getName] $distance]
+    }
+    continue
+  }
+  set name "memory_clock_[llength $memory_leaves]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $name]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  if {!$found} {
+    lassign [[$block findInst $memory] getLocation] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+  set wire [odb::dbNet_create $block "${name}_wire"]
+  [$buffer findITerm X] connect $wire
+  foreach iterm $pins {
+    $iterm connect $wire
+  }
+  lappend memory_leaves [list $memory $buffer [lindex $pins 0]]
+  puts "memory $memory: clock pins on $name from [[[$gate findITerm CLK] getNet] getName], in front of [$gate getName]"
+}
+detailed_placement
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -85,7 +172,7 @@ proc pin_arrival {iterm} {
   return $arrival
 }
 
-# clock pins under a net, through buffers, inverters and clock gates
+# clock pins under a net, through buffers, inverters, clock gates and the delay cells of memory leaves
 proc clock_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -95,7 +182,7 @@ proc clock_sinks {net} {
       if {[$iterm isOutputSignal]} continue
       set master [[$iterm getInst] getMaster]
       if {[$master getType] eq "BLOCK"} continue
-      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [$master getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [$master getName]]} {
         lappend pending [output_of [$iterm getInst]]
       } else {
         lappend sinks $iterm
@@ -141,6 +228,38 @@ proc remove_before {iterm cell} {
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $out
   $iterm connect $net
+}
+
+# delay cells in front of a pin, the longest that still fits, until the measured pin behind it
+# arrives at the target
+proc delay_to_target {iterm measured target prefix} {
+  set arrival [pin_arrival $measured]
+  set delays 0
+  foreach master $::test_clock_delays {
+    while {$arrival < $target - $::test_clock_tolerance} {
+      set cell [insert_before $iterm $master "${prefix}_delay_$delays"]
+      estimate_parasitics -placement
+      set later [pin_arrival $measured]
+      if {$later > $target + $::test_clock_tolerance} {
+        remove_before $iterm $cell
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $later
+      incr delays
+    }
+  }
+  return [list $delays $arrival]
+}
+
+# memory leaves, delayed to the mean arrival of their wrapper registers
+foreach item $memory_leaves {
+  lassign $item memory buffer pin
+  set target [mean_arrival [lmap name [dict get $wrapper_registers $memory] {[$block findInst $name] findITerm CLK}]]
+  set early [pin_arrival $pin]
+  lassign [delay_to_target [$buffer findITerm A] $pin $target [$buffer getName]] delays arrival
+  puts [format "memory %s: registers at %.3f ns, leaf %.3f ns, %d delay cells give %.3f ns" $memory $target $early \
+    $delays $arrival]
 }
 
 set clock_source [input_pad_net clk]
@@ -226,32 +345,15 @@ estimate_parasitics -placement
 foreach item $lines {
   lassign $item mux_pin target sinks tree mux_delay
   set domain [lindex [split [[$mux_pin getInst] getName] .] 1]
-  set arrival [pin_arrival $mux_pin]
-  set line $arrival
-
-  # delay cells in front of the mux, the longest that still fits, until the target is reached
-  set delays 0
-  foreach master $test_clock_delays {
-    while {$arrival < $target - $test_clock_tolerance} {
-      set cell [insert_before $mux_pin $master "test_clock_${domain}_delay_$delays"]
-      estimate_parasitics -placement
-      set later [pin_arrival $mux_pin]
-      if {$later > $target + $test_clock_tolerance} {
-        remove_before $mux_pin $cell
-        estimate_parasitics -placement
-        break
-      }
-      set arrival $later
-      incr delays
-    }
-  }
+  set line [pin_arrival $mux_pin]
+  lassign [delay_to_target $mux_pin $mux_pin $target "test_clock_$domain"] delays arrival
   puts [format "test clock %s: %d sinks, tree %.3f ns, mux %.3f ns, target %.3f ns at the mux, line %.3f ns, %d delay cells give %.3f ns" \
     $domain $sinks $tree $mux_delay $target $line $delays $arrival]
 }
 
-# repair must leave the lines as they were sized
+# repair must leave the lines and memory leaves as they were sized
 foreach inst [$block getInsts] {
-  if {[string match test_clock_* [$inst getName]]} {
+  if {[string match test_clock_* [$inst getName]] || [string match memory_clock_* [$inst getName]]} {
     $inst setDoNotTouch 1
     [output_of $inst] setDoNotTouch 1
   }
@@ -306,6 +408,122 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance sl
 write_timing
 report_design_area
 
+# clock tree: gated branches against the free registers of clk, and memory clock pins against their
+# wrapper registers; late arrival is the slow corner's, early the fast one's
+proc arrival_figures {pins} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set figures {}
+  foreach values [list $late $early] {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend figures $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+  }
+  return $figures
+}
+
+# flip-flop clock pins alone, without the test clock muxes and lockup latches on the tree
+proc sink_pins {iterms} {
+  return [lmap iterm $iterms {
+    if {[[[$iterm getInst] getMaster] getName] ni $::scan_flops} continue
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+}
+
+set report [open $::env(STAGE_DIR)/clock_tree.txt w]
+puts $report [format "%-44s %6s  %-23s  %-23s" branch sinks "late mean (min max)" "early mean (min max)"]
+set gated {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+  lappend gated {*}$sinks
+  lassign [arrival_figures [sink_pins $sinks]] late low high early early_low early_high
+  puts $report [format "%-44s %6d  %6.3f (%6.3f %6.3f)  %6.3f (%6.3f %6.3f)" [$inst getName] [llength [sink_pins $sinks]] \
+    $late $low $high $early $early_low $early_high]
+}
+set free [lmap iterm [clock_sinks $clock_source] {
+  if {$iterm in $gated} continue
+  set iterm
+}]
+lassign [arrival_figures [sink_pins $free]] late low high early early_low early_high
+puts $report [format "%-44s %6d  %6.3f (%6.3f %6.3f)  %6.3f (%6.3f %6.3f)" "free registers of clk" [llength [sink_pins $free]] \
+  $late $low $high $early $early_low $early_high]
+if {[llength $gated]} {
+  lassign [arrival_figures [sink_pins $gated]] late low high early early_low early_high
+  puts $report [format "%-44s %6d  %6.3f (%6.3f %6.3f)  %6.3f (%6.3f %6.3f)" "gated registers of clk" [llength [sink_pins $gated]] \
+    $late $low $high $early $early_low $early_high]
+}
+
+puts $report ""
+puts $report [format "%-44s %6s  %-23s  %-23s" "memory clock pin" registers "late pin, registers" "early pin, registers"]
+foreach item $memory_pins {
+  lassign $item iterm
+  set memory [[$iterm getInst] getName]
+  set pin [get_pins "$memory/[[$iterm getMTerm] getName]"]
+  set registers [lmap name [dict get $wrapper_registers $memory] {get_pins $name/CLK}]
+  if {![llength $registers]} {
+    puts $report [format "%-44s %6d  no wrapper registers found" [get_full_name $pin] 0]
+    continue
+  }
+  lassign [arrival_figures $registers] late - - early
+  puts $report [format "%-44s %6d  %6.3f %6.3f  %+6.3f  %6.3f %6.3f  %+6.3f" [get_full_name $pin] [llength $registers] \
+    [get_property $pin arrival_max_rise] $late [expr {[get_property $pin arrival_max_rise] - $late}] \
+    [get_property $pin arrival_min_rise] $early [expr {[get_property $pin arrival_min_rise] - $early}]]
+}
+close $report
+set handle [open $::env(STAGE_DIR)/clock_tree.txt]
+puts [read $handle]
+close $handle
+
 write_db $::env(STAGE_DIR)/$top.odb
 write_def $::env(STAGE_DIR)/$top.def
 file copy -force $::env(BUILD_DIR)/place/scan_chains.txt $::env(STAGE_DIR)/scan_chains.txt
+
+# clock gating checks in every mode: the enable against the gate's clock, and the test enable, which
+# is timed in shift only
+set gate_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+    lappend gate_pins [get_pins "[$inst getName]/GATE"] [get_pins "[$inst getName]/SCE"]
+  }
+}
+if {![llength $gate_pins]} {
+  puts "gating checks: no clock gates"
+} else {
+  set libraries(slow) [concat $::env(STDCELL_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIBS_SLOW)]
+  set libraries(fast) [concat $::env(STDCELL_LIB_FAST) $::env(IO_LIB_FAST) $::env(SRAM_LIBS_FAST)]
+  set gating_modes {func shift mbist}
+  foreach mode $gating_modes {
+    set ::env(TIMING_MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+  }
+  foreach mode $gating_modes {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
+    }
+  }
+  estimate_parasitics -placement
+  set report $::env(STAGE_DIR)/gating_checks.txt
+  file delete $report
+  foreach mode $gating_modes {
+    foreach {corner check} {slow max fast min} {
+      set scene ${mode}_$corner
+      set handle [open $report a]
+      puts $handle "$mode mode, $corner corner"
+      close $handle
+      report_checks -to $gate_pins -scenes $scene -path_delay $check -format end -group_path_count 1000 \
+        -endpoint_path_count 1 >> $report
+      sta::redirect_string_begin
+      report_checks -to $gate_pins -scenes $scene -path_delay $check -format slack_only
+      set slacks [regexp -all -inline {[-]?[0-9]+\.[0-9]+} [sta::redirect_string_end]]
+      if {![llength $slacks]} {
+        error "no gating check timed in $scene"
+      }
+      puts [format "gating checks %-11s %s %8.3f ns" $scene [expr {$check eq "max" ? "setup" : "hold "}] \
+        [tcl::mathfunc::min {*}$slacks]]
+    }
+  }
+}

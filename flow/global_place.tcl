@@ -19,8 +19,52 @@ global_connect
 remove_buffers
 global_placement -density $place_density -routability_driven -timing_driven
 
+# the placer can leave a clock gate away from its registers, whose clock wire it sees as one net;
+# a gate further than the reach from their centroid is moved onto it before the tree is built
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set gate 0
+  foreach pattern $clock_gates {
+    if {[string match $pattern $master]} {
+      set gate 1
+    }
+  }
+  if {!$gate} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + [$box xCenter]}]
+    set sum_y [expr {$sum_y + [$box yCenter]}]
+    incr loads
+  }
+  if {!$loads} continue
+  incr gates
+  set box [$inst getBBox]
+  set center_x [expr {$sum_x / $loads}]
+  set center_y [expr {$sum_y / $loads}]
+  set distance [expr {(abs($center_x - [$box xCenter]) + abs($center_y - [$box yCenter])) / double($dbu)}]
+  if {$distance > $clock_gate_reach} {
+    $inst setLocation [expr {round($center_x - [$box getDX] / 2.0)}] [expr {round($center_y - [$box getDY] / 2.0)}]
+    incr moved
+    puts [format "clock gate %s moved %.1f um to the centroid of its %d loads" [$inst getName] $distance $loads]
+  } else {
+    puts [format "clock gate %s stays, %.1f um from the centroid of its %d loads" [$inst getName] $distance $loads]
+  }
+}
+puts "clock gates: $gates, $moved moved"
+
 # chains by location, then the latches and ties they added get supplies
-scan_stitch $scan_chains $lockup_latch $tie_high $sync_first_stage $scan_chain_end $::env(STAGE_DIR)/scan_chains.txt
+scan_stitch $scan_chains $lockup_latch $tie_high $sync_first_stage $scan_chain_end $clock_passing \
+  $::env(STAGE_DIR)/scan_chains.txt
 global_connect
 
 source flow/checks.tcl

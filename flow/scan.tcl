@@ -78,6 +78,34 @@ proc has_reset {inst} {
   return 0
 }
 
+# net at the root of a clock pin, back through the cells that pass the clock; a gated, buffered or
+# inverted branch has the root of the net in front of it
+proc root_clock {net passing} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set input ""
+    foreach {pattern pin} $passing {
+      if {[string match $pattern $master]} {
+        set input $pin
+        break
+      }
+    }
+    if {$input eq ""} {
+      return $net
+    }
+    set next [[[$driver getInst] findITerm $input] getNet]
+    if {$next eq "NULL"} {
+      return $net
+    }
+    set net $next
+  }
+  error "scan: no root for the clock net [$net getName]"
+}
+
 # order by horizontal stripes, alternating direction, so that neighbours in a chain lie close
 proc snake {flops stripe} {
   set keyed {}
@@ -91,15 +119,24 @@ proc snake {flops stripe} {
 }
 
 # stitch the placed scan flip-flops into balanced chains between the scan pads
-proc scan_stitch {chains latch_master tie_master first_stage end_pattern report} {
+proc scan_stitch {chains latch_master tie_master first_stage end_pattern passing report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDefUnits]
 
+  # flip-flops are grouped by root clock, so that those behind clock gates join the snake of their root
+  set roots {}
   set domains {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-    dict lappend domains [[[$inst findITerm CLK] getNet] getName] $inst
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $roots $net]} {
+      dict set roots $net [[root_clock $net $passing] getName]
+    }
+    dict lappend domains [dict get $roots $net] $inst
+  }
+  dict for {root flops} $domains {
+    puts "scan: root clock $root has [llength $flops] flip-flops"
   }
 
   # the largest tree fills the chains in snake order; each other tree opens a chain of its own, so that
@@ -157,10 +194,12 @@ proc scan_stitch {chains latch_master tie_master first_stage end_pattern report}
 
     set previous [pad_net "pad_*_scan_in_$chain" p2c]
     set previous_clock ""
+    set previous_root ""
     set count 0
     foreach inst $members {
       set clock [[$inst findITerm CLK] getNet]
-      if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set root [dict get $roots $clock]
+      if {$previous_root ne "" && $root ne $previous_root} {
         set latch [odb::dbInst_create $block [$db findMaster $latch_master] "scan_lockup_${chain}_$latches"]
         set tie [odb::dbInst_create $block [$db findMaster $tie_master] "scan_lockup_${chain}_${latches}_tie"]
         set high [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_high"]
@@ -184,6 +223,7 @@ proc scan_stitch {chains latch_master tie_master first_stage end_pattern report}
       [$inst findITerm SCD] connect $previous
       set previous [output_net $inst Q]
       set previous_clock $clock
+      set previous_root $root
       set previous_inst $inst
       puts $file "chain $chain flop [$inst getName]"
       incr count

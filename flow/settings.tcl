@@ -44,6 +44,14 @@ set tie_high sg13g2_tiehi
 set sync_first_stage {*.stage1$*}
 set scan_chain_end {u_core.u_regs.*}
 
+# cells that pass a clock from this input to their output; a flip-flop's root clock is traced back
+# through them, and through the test clock muxes' functional input
+set clock_passing {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK sg13g2_lgcp_* CLK sg13g2_mux2_* A0}
+
+# a clock gate placed further than this from the centroid of its registers is moved onto it
+set clock_gates {sg13g2_slgcp_* sg13g2_lgcp_*}
+set clock_gate_reach 40.0
+
 # placed timing
 set ocv_derate 0.05
 

@@ -37,17 +37,24 @@ def read_settings(path):
     return settings
 
 
-def read_sizes(paths):
+def read_lefs(paths):
     sizes = {}
+    outputs = {}
     for path in paths:
         macro = None
+        pin = None
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 macro = words[1]
+                pin = None
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                outputs.setdefault(macro, set()).add(pin)
+    return sizes, outputs
 
 
 def section(text, name):
@@ -78,8 +85,46 @@ def read_def(path):
         match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
         name = item.split()[1]
         pins[name] = (int(match.group(1)) / units, int(match.group(2)) / units) if match else None
-    routed = set(re.findall(r"(?:ROUTED|NEW) (\w+)", section_text(text, "NETS")))
-    return units, die, rows, components, pins, routed
+    nets_text = section_text(text, "NETS")
+    routed = set(re.findall(r"(?:ROUTED|NEW) (\w+)", nets_text))
+    connections = {}
+    for item in nets_text.split(";"):
+        item = item.strip()
+        if not item.startswith("-"):
+            continue
+        head = item.split("+", 1)[0]
+        name = head.split()[1]
+        connections[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    return units, die, rows, components, pins, routed, connections
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def root_clocks(components, connections, outputs, passing):
+    """Net at the root of each cell's CLK pin, traced back through the cells that pass a clock."""
+    masters = {unescape(component[0]): component[1] for component in components}
+    net_of = {}
+    for net, members in connections.items():
+        for member in members:
+            net_of[member] = net
+    roots = {}
+    for inst in masters:
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                break
+            driver = next((member for member in connections[net]
+                           if member[1] in outputs.get(masters.get(member[0]), ())), None)
+            through = None
+            if driver:
+                through = next((pin for pattern, pin in passing if fnmatch.fnmatchcase(masters[driver[0]], pattern)), None)
+            if through is None or (driver[0], through) not in net_of:
+                break
+            net = net_of[(driver[0], through)]
+        roots[inst] = net
+    return roots
 
 
 def section_text(text, name):
@@ -105,8 +150,8 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    sizes = read_sizes(args.lef)
-    units, die, rows, components, pins, routed = read_def(args.layout)
+    sizes, outputs = read_lefs(args.lef)
+    units, die, rows, components, pins, routed, connections = read_def(args.layout)
     faults = []
 
     # outline
@@ -196,11 +241,14 @@ def main():
     # scan chains
     lengths = {}
     last = {}
+    order = {}
     for line in open(args.chains):
         words = line.split()
         if words[2] == "flop":
             lengths[words[1]] = lengths.get(words[1], 0) + 1
             last[words[1]] = words[3]
+        if words[2] in ("flop", "lockup"):
+            order.setdefault(words[1], []).append((words[2], unescape(words[3])))
     if len(lengths) != CHAINS or int(settings["scan_chains"]) != CHAINS:
         faults.append(f"{len(lengths)} scan chains, not {CHAINS}")
     if lengths and max(lengths.values()) - min(lengths.values()) > 1:
@@ -215,6 +263,36 @@ def main():
         if fnmatch.fnmatchcase(flop, settings["sync_first_stage"]):
             faults.append(f"chain {chain} ends on the synchronizer stage {flop}")
 
+    # flip-flops behind clock gates, buffers and the test clock muxes share their root's chains, and a
+    # lockup latch stands exactly where a chain passes from one root clock to another
+    passing = settings.get("clock_passing", "").split()
+    if not passing or len(passing) % 2:
+        faults.append("no clock_passing setting to trace root clocks by")
+    roots = root_clocks(components, connections, outputs, list(zip(passing[0::2], passing[1::2])))
+    latches = 0
+    unclocked = []
+    for chain, items in sorted(order.items()):
+        previous = None
+        between = 0
+        for kind, name in items:
+            if kind == "lockup":
+                between += 1
+                latches += 1
+                continue
+            root = roots.get(name)
+            if root is None:
+                unclocked.append(name)
+            elif previous and previous[1] is not None:
+                if root != previous[1] and not between:
+                    faults.append(f"chain {chain} passes from {previous[0]} ({previous[1]}) to {name} ({root}) "
+                                  "without a lockup latch")
+                if root == previous[1] and between:
+                    faults.append(f"chain {chain} has a lockup latch between {previous[0]} and {name}, both on {root}")
+            previous = (name, root)
+            between = 0
+    if unclocked:
+        faults.append(f"{len(unclocked)} chain flip-flops have no clock net in the layout, such as {unclocked[0]}")
+
     # routing layers
     if settings["signal_layers"] != SIGNAL_LAYERS:
         faults.append(f"signal layers {settings['signal_layers']}, not {SIGNAL_LAYERS}")
@@ -226,7 +304,10 @@ def main():
     if len(faults) > 50:
         print(f"FAIL and {len(faults) - 50} more")
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, outline utilization {utilization:.4f}, "
-          f"{len(macros)} macros, {len(cells)} cells, chains {sorted(lengths.values())}")
+          f"{len(macros)} macros, {len(cells)} cells, chains {sorted(lengths.values())}, {latches} lockup latches")
+    members = [name for items in order.values() for kind, name in items if kind == "flop"]
+    for root in sorted({roots.get(name) for name in members} - {None}):
+        print(f"root clock {root}: {sum(roots.get(name) == root for name in members)} chain flip-flops")
     sys.exit(1 if faults else 0)
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock arrival at the registers on port paths, its spread against the mean per clock, in every mode and corner."""
+"""Clock arrival at the registers on port paths, its spread against the mean per clock, and the checks of clock gates
+on port paths, in every mode and corner."""
 
 import argparse
 import os
@@ -16,6 +17,7 @@ MACRO_BOUND = (0.03, 0.500)
 def read_result(path):
     periods = {}
     registers = []
+    gates = []
     info = {}
     for line in open(path):
         words = line.split()
@@ -23,11 +25,22 @@ def read_result(path):
             periods[words[1]] = float(words[2])
         elif words[0] == "register":
             registers.append((words[1], words[2], words[3], words[4] == "1", float(words[5]), float(words[6])))
+        elif words[0] == "gate":
+            gates.append((words[1], words[2], float(words[3]), float(words[4]), words[5], slack(words[6]), slack(words[7])))
         elif words[0] in ("clocks", "parasitics"):
             info[words[0]] = " ".join(words[1:])
         else:
             raise ValueError(f"{path}: unread line: {line.strip()}")
-    return periods, registers, info
+    return periods, registers, gates, info
+
+
+def slack(text):
+    """A slack in ns, or None where the timer has no check on the pin."""
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if abs(value) < 1e6 else None
 
 
 def main():
@@ -54,7 +67,7 @@ def main():
     faults = []
     for mode in MODES:
         for corner in CORNERS:
-            periods, registers, _ = results[(mode, corner)]
+            periods, registers, _, _ = results[(mode, corner)]
             clocks = sorted({register[1] for register in registers})
             if not registers:
                 faults.append(f"{mode} {corner}: no port registers found")
@@ -68,6 +81,25 @@ def main():
                 print(f"{mode:6} {corner:16} {clock:11} {len(members):5d} {mean:8.3f} {spread:9.3f} {limit:8.3f}  {worst[0]}")
                 if spread > limit:
                     faults.append(f"{mode} {corner} {clock}: {worst[0]} is {spread:.3f} ns from the mean, over {limit:.3f} ns")
+
+    # clock gates whose test enable or enable is a port path are held by their own checks, not by the bound
+    print()
+    print("clock gates on port paths, apart from the registers above")
+    print(f"{'mode':6} {'corner':16} {'clock':11} {'arrival ns':>10} {'to mean ns':>10} {'pin':4} {'setup ns':>8} "
+          f"{'hold ns':>8}  gate")
+    for mode in MODES:
+        for corner in CORNERS:
+            _, registers, gates, _ = results[(mode, corner)]
+            for name, clock, late, early, pin, setup, hold in sorted(gates):
+                members = [register[4] for register in registers if register[1] == clock]
+                offset = late - sum(members) / len(members) if members else float("nan")
+                shown = [f"{value:8.3f}" if value is not None else f"{'none':>8}" for value in (setup, hold)]
+                print(f"{mode:6} {corner:16} {clock:11} {late:10.3f} {offset:10.3f} {pin:4} {shown[0]} {shown[1]}  {name}")
+                for check, value in (("setup", setup), ("hold", hold)):
+                    if value is None:
+                        faults.append(f"{mode} {corner}: clock gate {name} {pin} has no {check} check")
+                    elif value < 0:
+                        faults.append(f"{mode} {corner}: clock gate {name} {pin} {check} slack {value:.3f} ns")
     for fault in faults:
         print(f"fault: {fault}")
     print(f"port skew: {'FAIL' if faults else 'PASS'}")

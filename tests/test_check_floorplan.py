@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The floorplan check must reject a layout with a turned macro, a cell in a halo and a short scan set."""
+"""The floorplan check must reject a layout with a turned macro, a cell in a halo, a short scan set and misplaced lockup latches."""
 
 import os
 import subprocess
@@ -18,6 +18,8 @@ EXPECTED = [
     "5 scan chains, not 6",
     "flip-flops without scan",
     "chain 4 ends on the synchronizer stage",
+    "chain 0 has a lockup latch between u_core.chain0_bit0 and u_core.chain0_bit1, both on clk_core",
+    "chain 1 passes from u_core.chain1_bit0 (clk_core) to u_core.chain1_bit1 (tuner_bclk_core) without a lockup latch",
 ]
 
 result = subprocess.run(

@@ -17,7 +17,7 @@ RUNS = [
     ("flat timing", ["flat-timing", f"CHECK_DEF={CASES}/bad_timing.v"],
      ["func slow_1p08V_125C setup WNS", "flat timing: FAIL"]),
     ("port skew", ["port-skew", f"CHECK_DEF={CASES}/bad_timing.v"],
-     ["from the mean, over 0.192 ns", "port skew: FAIL"]),
+     ["from the mean, over 0.192 ns", "clock gate late_gate SCE hold slack", "port skew: FAIL"]),
     ("utilization", ["utilization", f"UTILIZATION_DEF={CASES}/overfull.def"],
      ["utilization 0.6564 is outside", "utilization: FAIL"]),
 ]

@@ -9,7 +9,7 @@ ROW ROW_0_3 CoreSite 2013600 423360 N DO 329 BY 1 STEP 480 0 ;
 ROW ROW_56_1 CoreSite 420000 635040 N DO 3649 BY 1 STEP 480 0 ;
 ROW ROW_185_3 CoreSite 2013600 1122660 FS DO 865 BY 1 STEP 480 0 ;
 
-COMPONENTS 89 ;
+COMPONENTS 95 ;
     - corner_north_east sg13g2_Corner + FIXED ( 2531000 2531000 ) S ;
     - corner_north_west sg13g2_Corner + FIXED ( 140000 2531000 ) FS ;
     - corner_south_east sg13g2_Corner + FIXED ( 2531000 140000 ) FN ;
@@ -99,6 +99,12 @@ COMPONENTS 89 ;
     - u_core.xf3.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1684800 1341900 ) FS ;
     - u_core.stray_cell sg13g2_nand2_1 + PLACED ( 616620 1702890 ) N ;
     - u_core.plain_flop sg13g2_dfrbpq_1 + PLACED ( 720000 1702890 ) N ;
+    - u_core.chain0_bit0 sg13g2_sdfrbpq_1 + PLACED ( 1200000 1000000 ) N ;
+    - u_core.chain0_bit1 sg13g2_sdfrbpq_1 + PLACED ( 1220160 1000000 ) N ;
+    - u_core.chain1_bit0 sg13g2_sdfrbpq_1 + PLACED ( 1200000 1003780 ) FS ;
+    - u_core.chain1_bit1 sg13g2_sdfrbpq_1 + PLACED ( 1220160 1003780 ) FS ;
+    - u_core.unit_gate sg13g2_slgcp_1 + PLACED ( 1240320 1000000 ) N ;
+    - u_core.tuner_clk_mux sg13g2_mux2_2 + PLACED ( 1240320 1003780 ) FS ;
 END COMPONENTS
 
 PINS 53 ;
@@ -511,7 +517,11 @@ PINS 53 ;
         + FIXED ( 105000 2276000 ) N ;
 END PINS
 
-NETS 0 ;
+NETS 4 ;
+    - clk_core ( pad_west_07_clk p2c ) ( u_core.chain0_bit0 CLK ) ( u_core.unit_gate CLK ) ( u_core.chain1_bit0 CLK ) ( u_core.tuner_clk_mux A1 ) + USE SIGNAL ;
+    - clk_gated ( u_core.unit_gate GCLK ) ( u_core.chain0_bit1 CLK ) + USE SIGNAL ;
+    - tuner_bclk_core ( pad_west_12_tuner_bclk p2c ) ( u_core.tuner_clk_mux A0 ) + USE SIGNAL ;
+    - tuner_clk ( u_core.tuner_clk_mux X ) ( u_core.chain1_bit1 CLK ) + USE SIGNAL ;
 END NETS
 
 END DESIGN

@@ -1,4 +1,4 @@
-// a 200-inverter path between clk flops misses setup, and the bist_done flop is clocked 40 buffers late
+// a 200-inverter path between clk flops misses setup, and the bist_done flop and a clock gate whose test enable then misses hold in shift are clocked 40 buffers late
 module iboc_chip (clk, rst_n, tuner_bclk, tuner_a_ws, tuner_a_i, tuner_a_q, tuner_b_ws, tuner_b_i, tuner_b_q, spi_sclk, spi_cs_n,
   spi_mosi, test_mode, scan_en, bist_en, scan_in, spi_miso, bist_done, bist_fail, sb_clk, sb_data, sb_valid,
   sb_sym_start, scan_out);
@@ -33,6 +33,7 @@ module iboc_chip (clk, rst_n, tuner_bclk, tuner_a_ws, tuner_a_i, tuner_a_q, tune
   wire divide_d;
   wire [200:0] chain;
   wire [40:0] late_clock;
+  wire gated_clock;
 
   sg13g2_inv_1 divide_inv (.A(divide_q), .Y(divide_d));
   sg13g2_dfrbpq_1 divide (.CLK(clk), .RESET_B(rst_n), .D(divide_d), .Q(divide_q));
@@ -283,6 +284,7 @@ module iboc_chip (clk, rst_n, tuner_bclk, tuner_a_ws, tuner_a_i, tuner_a_q, tune
   sg13g2_buf_1 late_37 (.A(late_clock[37]), .X(late_clock[38]));
   sg13g2_buf_1 late_38 (.A(late_clock[38]), .X(late_clock[39]));
   sg13g2_buf_1 late_39 (.A(late_clock[39]), .X(late_clock[40]));
+  sg13g2_slgcp_1 late_gate (.CLK(late_clock[40]), .GATE(1'b0), .SCE(scan_en), .GCLK(gated_clock));
   sg13g2_dfrbpq_1 done_flop (.CLK(late_clock[40]), .RESET_B(rst_n), .D(scan_in[0]), .Q(bist_done));
   sg13g2_dfrbpq_1 fail_flop (.CLK(clk), .RESET_B(rst_n), .D(scan_in[1]), .Q(bist_fail));
 

@@ -69,7 +69,7 @@ def x_output():
 
 def bad_timing():
     lines = ["  wire launch_q;", "  wire capture_q;", "  wire divide_q;", "  wire divide_d;", "  wire [200:0] chain;",
-             "  wire [40:0] late_clock;", "",
+             "  wire [40:0] late_clock;", "  wire gated_clock;", "",
              "  sg13g2_inv_1 divide_inv (.A(divide_q), .Y(divide_d));",
              "  sg13g2_dfrbpq_1 divide (.CLK(clk), .RESET_B(rst_n), .D(divide_d), .Q(divide_q));",
              "  assign sb_clk = divide_q;", "",
@@ -79,11 +79,13 @@ def bad_timing():
     lines += ["  sg13g2_dfrbpq_1 capture (.CLK(clk), .RESET_B(rst_n), .D(chain[200]), .Q(capture_q));", "",
               "  assign late_clock[0] = clk;"]
     lines += [f"  sg13g2_buf_1 late_{i} (.A(late_clock[{i}]), .X(late_clock[{i + 1}]));" for i in range(40)]
+    lines += ["  sg13g2_slgcp_1 late_gate (.CLK(late_clock[40]), .GATE(1'b0), .SCE(scan_en), .GCLK(gated_clock));"]
     lines += ["  sg13g2_dfrbpq_1 done_flop (.CLK(late_clock[40]), .RESET_B(rst_n), .D(scan_in[0]), .Q(bist_done));",
               "  sg13g2_dfrbpq_1 fail_flop (.CLK(clk), .RESET_B(rst_n), .D(scan_in[1]), .Q(bist_fail));", "",
               "  assign spi_miso = 1'b0;", "  assign sb_data = 16'b0;", "  assign sb_valid = 1'b0;",
               "  assign sb_sym_start = 1'b0;", "  assign scan_out = 6'b0;"]
-    return module("a 200-inverter path between clk flops misses setup, and the bist_done flop is clocked 40 buffers late",
+    return module("a 200-inverter path between clk flops misses setup, and the bist_done flop and a clock gate whose "
+                  "test enable then misses hold in shift are clocked 40 buffers late",
                   "\n".join(lines) + "\n")
 
 
