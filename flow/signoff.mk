@@ -1,7 +1,7 @@
 # the release: the layout rebuilt from the committed files at a pinned thread count with its hand-off
 # views, the recorded figures, the whole sign-off run on it at the release bars (every check, and the
-# faults that need the layout), the receive load's power and drop, the project's own checks and the
-# pictures
+# faults that need the layout), the receive load's power and drop, the power over one symbol, the
+# project's own checks and the pictures
 
 RELEASE := build/release
 RELEASE_THREADS := 8
@@ -26,7 +26,8 @@ signoff:
 	signoff run signoff/$(TOP).toml -D build=$(RELEASE) --only $(RECORDED_CHECKS) -j $(SIGNOFF_CORES) --record --out $(RECORD_DIR)
 	signoff run signoff/$(TOP).toml -D build=$(RELEASE) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
 	$(MAKE) signoff-receive
-	$(MAKE) checks backend-checks handoff-pictures BUILD=$(RELEASE)
+	$(MAKE) power-symbol
+	$(MAKE) checks backend-checks gating-check handoff-pictures BUILD=$(RELEASE)
 
 signoff-receive:
 	signoff run signoff/$(TOP).toml -D build=$(RELEASE) $(RECEIVE_LOAD) --only power,ir -j $(SIGNOFF_CORES) --out $(RECEIVE_DIR)

@@ -24,8 +24,10 @@ module sram_sp #(
   logic dout_load;
   logic dout_clk;
 
-  // A_DOUT changes only after a read, so the data register is clocked only in the cycle after one
-  assign read_strobe = bist_en ? bist_men && bist_ren : men && ren;
+  // A_DOUT changes only after a read, so the data register is clocked only in the cycle after one.
+  // During a memory test it loads in every cycle, which keeps the test engine's read strobes, which
+  // cross the die, off this register.
+  assign read_strobe = bist_en || (men && ren);
 
   always_ff @(posedge clk) begin
     dout_load <= read_strobe;
