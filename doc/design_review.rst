@@ -167,7 +167,7 @@ its plan against the requirements and the release netlist found these faults bef
    * - E2
      - RTL written before the edit is known can't be matched by the placed spares, and a wire across the transform strip from a combinational limit decision can't meet timing.
      - serious
-     - The edit is planned on the release netlist first (``eco/status_clipped_plan.py``), and the RTL patch has exactly its registers. The qualified event is registered beside the weighting, so the only wire between the bands starts at a register. Branch B's send strobes exist only in the north band, so only branch A's limits are observed, as the specification says.
+     - The edit is planned on the release netlist first (release 1.1's planner, in its commit 0587b26), and the RTL patch has exactly its registers. The qualified event is registered beside the weighting, so the only wire between the bands starts at a register. Branch B's send strobes exist only in the north band, so only branch A's limits are observed, as the specification says.
      - sign-off equivalence of the ECO netlist with the patched RTL; slack through the new nets
    * - E3
      - A branch A soft bit can't be followed to the branch sum across a core reset or a memory test between the branches.
@@ -184,6 +184,90 @@ its plan against the requirements and the release netlist found these faults bef
      - serious
      - Folders are make variables, the ECO has its own sign-off configuration with a recorded run, and make release-1.1 runs its checks and hand-off in folders of its own. Release 1.0's commands are unchanged.
      - make release-1.1; make signoff for release 1.0
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 cuts the receive power averaged over a symbol by clock gating, as a new revision of every
+layer with release 1.1's function. A reading of its plan against the requirements and the release 1.1
+design, flow and records found these faults before any work on it. Register counts were estimates
+from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The sequencer has no bist_en and is held in reset from one cycle after the memory test engine raises hold, so a gate that the sequencer opens never lets the engine see bist_en, and hold never falls.
+     - serious
+     - The engine's gate opens on the synchronized bist_en or the engine's hold, both flip-flops of the chip-reset clk domain, and never on the sequencer.
+     - runs ``mbist`` and ``memory_fault`` on the RTL and both netlists (sign-off bench and gatesim); BIST started in mid-traffic in run ``mbist``
+   * - P2
+     - The transform engine's and post-processing's starts are one-cycle pulses. An enable registered from the sequencer rises one edge late and the unit never starts; a start delayed instead moves branch A's soft bits by a cycle, which the locked ``clipped`` case fails.
+     - serious
+     - Each unit's enable is its start pulse or its own busy and done state, combinational into the gate, so the unit's first edge sees the start. The gates open with the initialization start after reset. The schedule is the same to the cycle.
+     - every bench run on the RTL and both netlists, symbol latency 24,875 cycles; ``make gating-check`` (ports equal with every gate open, and fails on ``tests/faults/gate_enable_late.patch``)
+   * - P3
+     - In shift scan_en reaches every gate's test enable, which has setup and hold checks, so every gate is a port register, and a unit gate arrives about 0.9 ns before the mean of the port registers, against the 0.300 ns bound.
+     - serious
+     - The 0.300 ns bound is the specification's own, for flip-flops and latches that capture data. Each gate's test enable is held by its own setup and hold check in shift, and the port-skew script reports the gates apart with their arrivals. Sign-off's clocks check applies unchanged.
+     - ``make port-skew`` at three corners; sign-off clocks and slack (gating checks) in shift
+   * - P4
+     - Scan stitching grouped flip-flops by the net on their clock pin, so each gated net would be a domain of its own, handed whole to one chain.
+     - serious
+     - Flip-flops are grouped by their root clock, traced back through gates, buffers and the test clock muxes, so gated flip-flops join the main snake. The chains stay six, within one of each other.
+     - chain lengths in the floorplan check; ``make scan-shift`` on the final netlist
+   * - P5
+     - The tree builder's leaves include a buffer-driven net whose only non-buffer load is a gate, so a macro's clock pin could hang on the net that feeds a unit's gate, about 0.6 ns before its output registers.
+     - minor
+     - Only nets whose non-buffer loads are flip-flops are leaves for the macro clock pins.
+     - the clock-tree stage's report of macro pin arrivals against their output registers; sign-off slack at the macro pins
+   * - P6
+     - The idle part of a symbol is about 273,500 cycles, and a power check that can't run 302,400 cycles can't run that part either.
+     - minor
+     - The window is measured whole where the power check runs it, else tiled exactly by windows of about the busy window's length. Sign-off's check ran the whole window.
+     - ``make power-baseline`` and ``make power-symbol`` (``runs/power_recovery.rst``)
+   * - P7
+     - A window that ends at the slowest symbol's busy_end_ns moves between symbols on a one-cycle difference, and 302,400 clk cycles are 81 cycles longer than the testbench's symbol, so two releases could be measured on different windows.
+     - minor
+     - The window is 2,160 sample periods of the testbench's sample clock, fixed in absolute times from release 1.0's workload run around its second processed symbol, and used for both releases.
+     - ``flow/power.mk``; ``runs/power_recovery.rst`` names the window
+
+Findings after release 1.1
+--------------------------
+
+The runs and documents of release 1.1 were read again. These findings are answered by release 2.0,
+or written down where no fix is due yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - ``make signoff`` built release 1.0 only, while every level is to be rebuilt with its ECOs.
+     - serious
+     - Release 1.1's function is folded into the sources, so ``make signoff`` builds the whole current release. Releases 1.0 and 1.1 are rebuilt from their own commits.
+     - ``make signoff`` of release 2.0
+   * - F2
+     - The specification's Test section described clock gates behind ``clock_gate``, but no release had one and the wrapper stood unused in the file list.
+     - minor
+     - Release 2.0 has 22 gates, each behind ``clock_gate`` with its test enable on scan_en.
+     - synthesis keeps 22 ``sg13g2_slgcp_1``; ``make gating-check``; ``make scan-shift``
+   * - F3
+     - Release 1.1 changed nine masks where five would have served, and its Metal5 fill moved over most of the die.
+     - minor
+     - Not yet fixed: the next change in metal only routes on the fewest layers and keeps the start's fill outside the new wires' surroundings.
+     - open
 
 Surviving mutants
 -----------------

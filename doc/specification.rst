@@ -499,6 +499,62 @@ The core grid has Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wi
 
 The static drop limit is 2% of the supply per rail at 1.25 times the heavier of two loads: full-load receive (both branches, widest mode) and the memory BIST, which runs all 14 macros at once. Static drop is linear in current, so at a workload's own power the limit is 1.6%. The BIST draws about 77 mW in the macros alone against about 23 mW for receive, so the BIST run is sign-off's power workload, measured over the BIST window of the ``mbist`` testbench run. On the release layout sign-off measured 70.1 mW for the memory test (46.6 mW of it in the macros) with a static drop of 0.384%, and 44.3 mW for receive with 0.324%, from the testbench's activity on the final netlist. The project's own IR script evaluates both loads at 1.25 times against 2%, from the testbench's switching activity on the final netlist over the same intervals as sign-off (the processing interval of one symbol for receive). On the earlier release layout it found 45.1 mW for receive and 70.8 mW for the memory test, within 2% of sign-off. Its activity estimate without a testbench (``--estimate``) gives every macro the same enable duty and is a floorplanning figure only, not a result. Decap of at least 4% of the standard-cell area is inserted before detailed routing, and spare cells (at least 1% of instances, gates and scan flip-flops with tied inputs) lie on a grid no coarser than 280 um, so that no core cell is more than 200 um from one.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every unit that idles between symbols, and every group of registers that holds between events, is
+clocked through a gate of its own. Each gate is ``sg13g2_slgcp_1`` behind ``clock_gate``. Its latch
+passes the enable in clk's low phase, so an enable that rises in a cycle clocks the registers at the
+end of that cycle. Its test enable is scan_en, so shift clocks every flip-flop. The sb_clk divider,
+the synchronizers and the output registers' load flags stay on clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_fft_clock_gate``
+     - transform engine with its twiddle generator (669)
+     - fft_start, or the engine busy or done
+   * - ``u_post_clock_gate``
+     - post-processing: channel estimator, host tracker and weighting (843)
+     - post_start, or the unit initializing, processing or done, or clip_event set
+   * - ``u_sequencer_clock_gate``
+     - sequencer (130)
+     - state other than IDLE, a boundary, a skipped boundary, a pending rotation or zero symbol, a port start in flight, or a done from either unit
+   * - ``u_mbist_clock_gate``
+     - memory test engine (59)
+     - the synchronized bist_en, or the engine's hold
+   * - ``u_front_end.u_capture_clock_gate``
+     - front end: held words, pairing, position, capture address, boundary and window latch (265)
+     - a toggle edge, an arrival, a pair or a broken pair, a capture write, a boundary, or a pending measurement that ends
+   * - ``u_deviation_meter.u_clock_gate``
+     - deviation meter (332)
+     - a start, busy, done or clear
+   * - ``u_regs.u_clock_gate``
+     - register file (125)
+     - a write or read request, a boundary, a sent symbol, a counter clear, or a status event
+   * - ``u_port.u_clock_gate``
+     - soft-bit port, without its sb_clk divider (127)
+     - a start, busy, or sb_valid set
+   * - ``u_clock_gate`` of each memory wrapper
+     - the read data register (16, 32 or 64)
+     - a read in the cycle before, or a memory test in progress
+
+The transform engine's and post-processing's enables rise with their start pulses in the same cycle
+and hold through the last write-back and the done pulse, so the symbol schedule is the same to the
+cycle as without gates. The sequencer's and the memory test engine's gates are open out of reset, and
+the units' gates open with the initialization start. The memory test engine's gate is opened from the
+chip-reset domain alone, because the sequencer is held in reset during a test. 3,110 of the 3,148
+flip-flops on clk are gated.
+
+A gated register that loads read data while its unit is idle (the transform engine's operands and
+products, post-processing's products and error terms) keeps its last value instead. Such a register is
+only used under its unit's valid strobe, and a new start loads it before any write takes it, so no
+port changes in any cycle (``make gating-check`` compares the chip's ports in every run of the
+testbench with the gates as built and with every gate open).
+
 Clocks and resets
 -----------------
 

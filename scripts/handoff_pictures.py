@@ -220,6 +220,38 @@ def draw_clocks(args):
         canvas.text(ink, f"{port}: {len(trees[port])} nets, {sinks} loads", left + 140, line, 55)
         print(f"clock tree {port}: {len(trees[port])} nets, {sinks} loads")
         line += 90
+    # clock gates drawn over the trees, each with a frame around the registers that it drives
+    gates = [inst for inst in design.instances.values() if inst.master.name.startswith("sg13g2_slgcp_")]
+    marks = canvas.layer(0xFFB000)
+    frames = canvas.layer(0xFFB000, solid=False, frame=0xFFB000)
+    outputs = {}
+    for (instance, pin), net in design.pin_nets().items():
+        inst = design.instances.get(instance)
+        if inst is not None and pin in inst.master.outputs:
+            outputs.setdefault(instance, []).append(net)
+    for gate in gates:
+        x, y = gate.center()
+        canvas.box(marks, x - 25, y - 25, x + 25, y + 25)
+        points = []
+        pending = list(outputs.get(gate.name, []))
+        while pending:
+            net = pending.pop()
+            for instance, pin in design.nets[net]:
+                inst = design.instances.get(instance)
+                if inst is None or pin in inst.master.outputs:
+                    continue
+                if inst.master.name.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+                    pending.extend(outputs.get(instance, []))
+                else:
+                    points.append(inst.center())
+        if len(points) > 1:
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            canvas.box(frames, min(xs), min(ys), max(xs), max(ys))
+    canvas.box(marks, left + 30, line - 20, left + 110, line + 20)
+    canvas.text(ink, f"clock gates: {len(gates)}, each framed with the registers that it drives", left + 140, line, 55)
+    print(f"clock gates: {len(gates)}")
+    line += 90
     canvas.text(ink, args.title, left, line + 40, 70)
     canvas.save(args.output, (left - 50, bottom - 50, right + 50, line + 140), args.width)
 

@@ -240,3 +240,13 @@ fails = "bench:run/test=erasure,clipped"
 [[fault]]
 patch = "tests/faults/gate_enable_late.patch"
 fails = "bench:run/test=workload"
+
+# a clock gate whose test enable is tied low stops its registers in shift; the testbench never
+# shifts, so the scan flush on the final netlist must catch it
+[[fault]]
+name = "layout_gate_test_low"
+build = "python3 tests/faults/layout_damage.py gate_test_low $build"
+command = "make scan-shift BUILD=$build CHECK_THREADS=3"
+says = "bits wrong"
+needs = ["$build/final/iboc_chip.def"]
+release = true

@@ -153,9 +153,21 @@ def scan_swap(lines, build):
     print(f"layout fault: chain {SWAP_CHAIN} stitched {second} before {first}")
 
 
+def gate_test_low(lines):
+    """The transform engine's clock gate with its test enable tied low, so that shift clocks its
+    registers only when the gate's functional enable happens to be set."""
+    connections = net_lines(lines)
+    gate = next((instance for instance, pin in connections if pin == "SCE" and "u_fft_clock_gate" in instance), None)
+    if gate is None:
+        sys.exit("layout fault: no test enable of the transform engine's clock gate in the layout")
+    tie = next(index for (instance, pin), index in connections.items() if pin == "L_LO")
+    move_pin(lines, connections, gate, "SCE", tie)
+    print(f"layout fault: {gate} has its test enable tied low")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["spare_far", "decap_low", "scan_cut", "scan_swap"])
+    parser.add_argument("kind", choices=["spare_far", "decap_low", "scan_cut", "scan_swap", "gate_test_low"])
     parser.add_argument("build")
     args = parser.parse_args()
     if os.path.isabs(args.build):
@@ -170,8 +182,10 @@ def main():
         decap_low(lines)
     elif args.kind == "scan_cut":
         scan_cut(lines, args.build)
-    else:
+    elif args.kind == "scan_swap":
         scan_swap(lines, args.build)
+    else:
+        gate_test_low(lines)
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
