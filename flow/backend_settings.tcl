@@ -51,10 +51,10 @@ set detail_route_hours 1.0
 # ECO on the routed database, in every mode; sign-off's slow corner takes 12% more wire capacitance
 # than the extraction here, which cost up to 0.11 ns on the worst path of the first full pass
 set eco_modes {func shift mbist}
-set eco_setup_margin 0.2
+set eco_setup_margin 0.4
 set eco_hold_margin 0.08
 # loads and slews kept under their limits by as much, in percent, for the same 12%
-set eco_cap_margin 15
+set eco_cap_margin 30
 set eco_slew_margin 10
 
 # finish
