@@ -79,8 +79,8 @@ layout the sum over all nets was 555.8 pF at the typical corner, against 467.0 p
 extraction. Delays in these views are therefore somewhat slower than those that sign-off judged,
 which is pessimistic for setup and optimistic for hold.
 
-The worst slack of the views of release 1.0 in func mode, read in the same sessions that wrote them
-(``make signoff``, ``build/release/handoff/work/timing_*.txt``), is:
+The worst slack of the views of release 2.0 in func mode, read in the same sessions that wrote them
+(``make signoff`` at commit b38cb12, ``build/release/handoff/work/timing_*.txt``), is:
 
 .. list-table::
    :header-rows: 1
@@ -89,19 +89,19 @@ The worst slack of the views of release 1.0 in func mode, read in the same sessi
    * - Corner
      - Setup (ns)
      - Hold (ns)
-     - Sign-off, release 1.0 (ns)
+     - Sign-off, release 2.0 (ns)
    * - slow_1p08V_125C
-     - 0.643
-     - 0.362
-     - setup 0.712
+     - 0.119
+     - 0.404
+     - setup 0.215
    * - typ_1p20V_25C
-     - 2.331
-     - 0.227
+     - 2.204
+     - 0.234
      -
    * - fast_1p32V_m40C
-     - 2.439
-     - 0.141
-     - hold 0.141
+     - 2.364
+     - 0.130
+     - hold 0.128
 
 Pads
 ----
@@ -142,7 +142,7 @@ During shift the tester holds the following pins, with clk at a period of 50 ns:
      - 0
      - spi_cs_n high resets the SPI frame flip-flops asynchronously.
 
-There are six chains from ``scan_in[n]`` to ``scan_out[n]``: five of 557 flip-flops and one of 556.
+There are six chains from ``scan_in[n]`` to ``scan_out[n]``: three of 560 flip-flops and three of 559. Flip-flops are grouped by their root clock, so the registers behind the clock gates are in the chains of clk.
 Chain 0 starts with the 142 flip-flops of the tuner_bclk domain and chain 1 with the 67 of the
 spi_sclk domain. Each of them then passes into the clk tree through a lockup latch
 (``scan_lockup_0_0`` and ``scan_lockup_1_1``), which takes no shift edge. ``scan_chains.txt`` lists
@@ -201,13 +201,11 @@ disconnects an input from its tie net before it uses it.
 Release 1.1
 -----------
 
-Release 1.1 is a change in metal only on the layout of release 1.0, so its views are written by the
-same rules from its own build folder, and its small views are kept in ``handoff/release_1_1/``
-(``make release-1.1-handoff-files``); release 1.0's views in ``handoff/`` stay as they are. Its
-``spare_cells.csv`` has a column ``use`` that marks the 14 spare cells that the edit takes as used, and
-``changed_masks.txt`` lists each GDS layer that differs from release 1.0 with its changed area. Only
-Metal1 to Metal5, Via1 to Via4 and the metal fill may differ. The two new flip-flops stay outside the
-scan chains. The chain definition and the shift pattern are written from the edited netlist.
+Release 1.1 was a change in metal only on the layout of release 1.0, and its small views stay in
+``handoff/release_1_1/`` as its commit (0587b26) wrote them, with a column ``use`` in
+``spare_cells.csv`` that marks the 14 spare cells that its edit took and ``changed_masks.txt`` with
+each GDS layer that differed from release 1.0. Release 2.0's views in ``handoff/`` replace release
+1.0's, which its commit (686447c) holds.
 
 Pictures
 --------
@@ -222,14 +220,14 @@ Pictures
      - Contents
    * - ``runs/ir_mbist.png``
      - Static drop of VDD and rise of VSS during the memory test, the heavier load, as sign-off's ir
-       check solved it at the workload's own power (70.2 mW on release 1.0): worst 5.10 mV (0.425%) on
-       VDD and 3.77 mV on VSS. Each 20 um tile shows its worst point.
+       check solved it at the workload's own power (64.2 mW on release 2.0): worst 4.41 mV (0.368%) on
+       VDD and 3.80 mV on VSS. Each 20 um tile shows its worst point.
    * - ``runs/clock_trees.png``
-     - The three clock trees, each net drawn from its driver to its loads: clk 662 nets and 3,951
-       loads, tuner_bclk 47 and 189, spi_sclk 19 and 86.
+     - The three clock trees, each net drawn from its driver to its loads, and the 22 clock gates,
+       each framed with the registers that it drives.
    * - ``runs/congestion.png``
-     - The gcells over capacity in the route stage's two global routes: 8 over by 9 tracks in the
-       first and 35 over by 36 in the second, which detailed routing cleared. Track usage was 10.3%.
+     - The gcells over capacity in the route stage's two global routes of release 2.0: 15 edges over
+       by 16 tracks in the first and 18 over by 21 in the second, which detailed routing cleared.
    * - ``runs/bonding.png``
      - Bond pads in bonding order with number and net, coloured by direction.
 

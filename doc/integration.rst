@@ -99,7 +99,7 @@ Power-up and reset
 
 Each symbol then gives 72 P soft-bit words on the port about 25,000 clk cycles after its last sample, where P is the number of partitions per sideband. STATUS.timing_lost tells the host that the symbol timing was restarted (after a reset of either side, a broken sample pair or a memory test), and the host must then find block sync again.
 
-Release 1.1 adds STATUS bit 5, clipped (sticky, write 1 to clear). It is set when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. Branch B's soft bits and the branch sums are not observed. Release 1.0 reads the bit as 0. The flag's full definition is in release 1.1's interface specification, which the release's build folder holds (``build/release_1_1/src/doc``, made by ``make release-1.1-eco``). The ports, pads and timing of the two releases are the same.
+STATUS bit 5, clipped (sticky, write 1 to clear), came with release 1.1 and is part of release 2.0's sources. It is set when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. Branch B's soft bits and the branch sums are not observed. Release 1.0 reads the bit as 0. The ports and pads of the three releases are the same.
 
 Board timing
 ------------
@@ -147,7 +147,7 @@ The soft-bit outputs change on the falling edge of sb_clk and are sampled on its
 Scan shift
 ----------
 
-Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the release layout, chains 0 to 4 hold 557 flip-flops and chain 5 holds 556. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, and every generated reset is taken from rst_n, so that all flip-flops shift on clk.
+Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On release 2.0's layout, chains 0 to 2 hold 560 flip-flops and chains 3 to 5 hold 559 (release 1.0: 557 and 556). Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, and every generated reset is taken from rst_n, so that all flip-flops shift on clk.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ bist_en is asynchronous and goes through a two-flop synchronizer in clk, and its
      - 11
      - one bit set for each failing macro
 
-The datapath stays stopped while bist_en is high. When bist_en falls, the chip initializes as after a core reset, because the test overwrites every macro, and reception starts again. The results stay until the next test or rst_n. The memory test is the heaviest load on the supplies: sign-off measured 70.2 mW on release 1.0, against 44.3 mW for receive, and the power grid is judged at that load.
+The datapath stays stopped while bist_en is high. When bist_en falls, the chip initializes as after a core reset, because the test overwrites every macro, and reception starts again. The results stay until the next test or rst_n. The memory test is the heaviest load on the supplies: sign-off measured 64.2 mW on release 2.0 (release 1.0: 70.2 mW), against 35.4 mW for receive over the busy interval of a symbol, and the power grid is judged at that load. Averaged over a whole symbol, receive draws 6.58 mW on release 2.0 (release 1.0: 23.89 mW), because the units that idle between symbols have their clocks gated. The supply current therefore rises for about 240 us in every 2.9 ms symbol, from about 5 mW to about 35 mW.
 
 Pad markers of the DRC
 ----------------------

@@ -57,7 +57,7 @@ Ports
    * - scan_en
      - in
      - north
-     - Scan enable, timed in shift at 40% of the 50 ns period. Low in normal operation.
+     - Scan enable, timed in shift at 40% of the 50 ns period. Low in normal operation. It is also the test enable of every clock gate, so that shift clocks every flip-flop.
    * - bist_en
      - in
      - north

@@ -497,7 +497,9 @@ Power
 
 The core grid has Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wide at a pitch of 75.6 um, and a core ring on TopMetal1 and TopMetal2, 20 um wide, joined to the core supply pads. Over each macro, Metal5 stripes 2 um wide at a pitch of 20.16 um cross the macro's Metal4 VDD!, VDDARRAY! and VSS! pins and join the TopMetal1 straps. The grid is fed only from the six VDD and six VSS pads.
 
-The static drop limit is 2% of the supply per rail at 1.25 times the heavier of two loads: full-load receive (both branches, widest mode) and the memory BIST, which runs all 14 macros at once. Static drop is linear in current, so at a workload's own power the limit is 1.6%. The BIST draws about 77 mW in the macros alone against about 23 mW for receive, so the BIST run is sign-off's power workload, measured over the BIST window of the ``mbist`` testbench run. On the release layout sign-off measured 70.1 mW for the memory test (46.6 mW of it in the macros) with a static drop of 0.384%, and 44.3 mW for receive with 0.324%, from the testbench's activity on the final netlist. The project's own IR script evaluates both loads at 1.25 times against 2%, from the testbench's switching activity on the final netlist over the same intervals as sign-off (the processing interval of one symbol for receive). On the earlier release layout it found 45.1 mW for receive and 70.8 mW for the memory test, within 2% of sign-off. Its activity estimate without a testbench (``--estimate``) gives every macro the same enable duty and is a floorplanning figure only, not a result. Decap of at least 4% of the standard-cell area is inserted before detailed routing, and spare cells (at least 1% of instances, gates and scan flip-flops with tied inputs) lie on a grid no coarser than 280 um, so that no core cell is more than 200 um from one.
+The static drop limit is 2% of the supply per rail at 1.25 times the heavier of two loads: full-load receive (both branches, widest mode) and the memory BIST, which runs all 14 macros at once. Static drop is linear in current, so at a workload's own power the limit is 1.6%. The BIST draws about 77 mW in the macros alone against about 23 mW for receive, so the BIST run is sign-off's power workload, measured over the BIST window of the ``mbist`` testbench run. On release 2.0's layout sign-off measured 64.2 mW for the memory test (46.6 mW of it in the macros) with a static drop of 0.368%, and 35.4 mW for receive with 0.291%, from the testbench's activity on the final netlist (release 1.0: 70.2 mW and 44.3 mW). The project's own IR script evaluates both loads at 1.25 times against 2%, from the testbench's switching activity on the final netlist over the same intervals as sign-off (the processing interval of one symbol for receive). On the earlier release layout it found 45.1 mW for receive and 70.8 mW for the memory test, within 2% of sign-off. Its activity estimate without a testbench (``--estimate``) gives every macro the same enable duty and is a floorplanning figure only, not a result. Decap of at least 4% of the standard-cell area is inserted before detailed routing, and spare cells (at least 1% of instances, gates and scan flip-flops with tied inputs) lie on a grid no coarser than 280 um, so that no core cell is more than 200 um from one.
+
+Receive power is also given averaged over one symbol of the testbench's sample clock, 2,160 sample periods of the workload run from 3,150,395.4 to 6,052,053 ns, a window that ends at the busy_end_ns of its second processed symbol and is fixed in absolute times for every release. Over that window release 2.0 draws 6.58 mW, against 23.89 mW for release 1.0, and 5.03 mW over its idle part, most of it sb_clk's pad and the clock tree in front of the gates.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -592,6 +594,8 @@ Each clock has a tree of its own, built by the layout flow from its pad with a f
 
 The lines are marked do-not-touch, so that timing repair leaves them as sized. Lockup latches are placed beside the flip-flop that launches into them, on its tree, so that a latch does not stretch a small domain's tree across the die.
 
+The clk tree passes through the 22 clock gates of Clock gating. Each gate is placed at the centroid of its registers, and the trees behind the gates are built first, so that the tree in front of them balances the gated branches against the free registers. The memories' clock pins stay on the free tree, because a macro must see the edge of every access. A memory whose output registers are gated gets a leaf buffer of its own at its pins, fed from the net in front of the wrapper's gate and delayed until it arrives with those registers. In shift scan_en is also the test enable of every gate, which has its own setup and hold check, so every gate is a port register too. The 0.300 ns bound applies to the flip-flops and latches that capture data, and the gates are held by their test enables' own checks. Sign-off's clocks check applies unchanged to whatever it counts.
+
 ``rst_n`` asserts asynchronously and is released through a reset synchronizer in clk and in tuner_bclk. The spi_sclk domain has no reset synchronizer because spi_sclk runs only within a frame. Its shift register and bit counter are held in reset while ``spi_cs_n`` is high, and its holding flops are reset by ``rst_n`` alone. Two SPI register bits reset the core datapath and the tuner receiver alone. The effect of each reset on the ports is given in the Interface specification.
 
 Modes
@@ -643,9 +647,9 @@ The corrected planned size is 35,400 cells at synthesis. Scan, the clock trees, 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it.
+The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline.
 
 Test
 ----
 
-Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between clock trees. A lockup latch is clocked and placed with the flip-flop before it. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk and tuner_bclk synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
+Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between root clocks. A flip-flop's root clock is traced back through clock gates, buffers and the test clock muxes' functional input, so the gated registers join the chains of clk like any other. A lockup latch is clocked and placed with the flip-flop before it. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk and tuner_bclk synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``, so shift clocks every flip-flop whatever the gates' functional enables hold. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.

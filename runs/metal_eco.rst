@@ -219,3 +219,15 @@ DRC and LVS
           note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
 The 886 pad markers are the release's own (``runs/signoff_release.rst``).
+
+On release 2.0's layout
+-----------------------
+
+After release 1.1's function was folded into the sources, the ECO's patch was written again against
+them (the STATUS row now holds the clipped bit). ``make metal-eco metal-eco-layout BUILD=build/r2d
+ECO_BUILD=build/r2d_eco ECO_THREADS=4``, on the layout that release 2.0's clean build repeats, found
+the read multiplexer's load of ``u_core.u_sequencer.busy`` in the cone of ``rd_data[1]`` (a cone of 62
+cells), took the spare ``spare_45_2`` (``sg13g2_inv_4``, 183.7 um of path) and its tie net
+``spare_45_low_495``, and routed the touched nets with 0 router and 0 antenna violations. Its GDS,
+netlist and synthesis of the patched copy were written. Its sign-off configuration was not run on
+this layout.

@@ -147,3 +147,154 @@ electrical checks on the run's final layout.
      - +0.128
      - pass
      - the step found no register: the flow's extraction put the two ends of post-processing's tree 0.15 ns apart where sign-off's puts them 0.57 ns apart, so the step was taken out again; the layout equals r2d's
+   * - r2f
+     - as r2d, with r2b's gate copies made at the start of the tree stage, after the placed netlist that equivalence takes
+     - +0.236
+     - +0.153
+     - a leaf at fanout 9 (a memory leaf on the net in front of a copied gate)
+     - the worst path moved to the memory test engine's broadcast data into the far state macro; shift skew 0.507 ns; not kept
+
+Clock skew at the port registers
+--------------------------------
+
+The project's port-skew script, on sign-off's extracted parasitics, is the check that these runs did
+not close. In shift every flip-flop is a port register, and release 1.0 held them within 0.241 ns of
+the mean. With 22 gated trees the spread after routing was 0.516 ns at slow in r2d, 0.306 in r2c and
+0.507 in r2f, where the tree stage's own estimate had been 0.2 ns or less. On r2d the late end is the
+state macros' output registers (+0.21 to +0.25 ns) and two leaves of the transform engine (+0.5 ns),
+and the early end the spi_sclk domain behind its test clock line (-0.51 ns), whose delay was set
+against the tree stage's mean. In func the 30 port registers on clk (the chains' first and last
+flip-flops, among them a state macro's output register, and the memory test's status) spread 0.374
+ns against the 0.192 ns of 2% of the period.
+
+The flow's own extraction does not see it: on r2f it put the clock latency at about 4.4 ns where
+sign-off's parasitics give 2.7 ns, and its spread at 0.387 ns where sign-off's give 0.507 ns, with
+other registers at the ends. A balancing step after routing, which would have to rest on that
+extraction, was therefore not written.
+
+Release 2.0
+-----------
+
+``make signoff`` from a clean checkout of commit b38cb12 rebuilt r2d's layout (its hand-off views
+equal to those committed from r2d), ended the whole sign-off run at the release bars in SIGNOFF PASS
+(32 checks; frozen and levels not applicable), and measured the receive load and both windows on it
+(``make power-symbol``; ``runs/power_release_2_0.csv``, written by ``scripts/power_breakdown.py``). Its last
+step stopped where the port-skew script failed (scan flush, four-state run and flat timing had passed);
+the rest of that step (``make -k utilization backend-checks gating-check handoff-pictures
+routed-picture BUILD=build/release``) was then run by hand in the same checkout, and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Symbol, release 1.0
+     - Symbol, release 2.0
+     - Idle part, release 2.0
+     - Busy part, release 1.0
+     - Busy part, release 2.0
+   * - Total
+     - 23.89
+     - 6.58
+     - 5.03
+     - 44.34
+     - 35.44
+   * - Clock tree
+     - 6.74
+     - 2.35
+     - 2.02
+     - 6.74
+     - 5.95
+   * - Sequential
+     - 14.31
+     - 1.35
+     - 0.83
+     - 15.20
+     - 6.46
+   * - Combinational
+     - 0.68
+     - 0.72
+     - 0.18
+     - 6.12
+     - 6.76
+   * - Macro
+     - 0.19
+     - 0.19
+     - 0.01
+     - 14.40
+     - 14.40
+   * - Pad
+     - 1.98
+     - 1.98
+     - 1.99
+     - 1.88
+     - 1.88
+   * - Leakage
+     - 0.01
+     - 0.02
+     - 0.02
+     - 0.01
+     - 0.02
+
+The symbol's receive power falls by 72%, against the 40% asked for, and the busy interval's by 20%.
+Over the idle part, what remains is sb_clk's pad (1.99 mW), which runs whenever rst_n is high, the
+tree in front of the gates with the memory leaves (1.82 mW in tree buffers), the front end, which
+takes a sample pair every 140 cycles (0.57 mW), and the tuner receiver (0.09 mW). The memory test, the
+heavier load, draws 64.2 mW against 70.2 mW, with a static drop of 0.368%.
+
+Lines from the release run's log (``make signoff`` at b38cb12), the whole sign-off run first:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      8 of 8 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  placement    3 of 3 items passed, 73 s
+   PASS  antenna      1 of 1 items passed, 74 s
+   PASS  grid         11 of 11 items passed, 107 s
+   PASS  crossings    15 of 15 items passed, 125 s
+   PASS  bench        17 of 17 items passed, 162 s
+   PASS  equiv        6 of 6 items passed, 175 s
+   PASS  parasitics   3 of 3 items passed, 200 s
+   PASS  electrical   28 of 28 items passed, 202 s
+   PASS  slack        63 of 63 items passed, 204 s
+   PASS  corners      21 of 21 items passed, 207 s
+   PASS  coverage     3 of 3 items passed, 209 s
+   PASS  constrained  26 of 26 items passed, 437 s
+   PASS  clocks       27 of 27 items passed, 440 s
+   PASS  sdc          34 of 34 items passed, 516 s
+   PASS  exceptions   3 of 3 items passed, 554 s
+   PASS  macros       19 of 19 items passed, 556 s
+   PASS  gatesim      24 of 24 items passed, 594 s
+   PASS  power        5 of 5 items passed, 660 s
+   PASS  routing      6 of 6 items passed, 693 s
+   PASS  ir           2 of 2 items passed, 750 s
+   PASS  rtl          7 of 7 items passed, 775 s
+   PASS  mutants      2 of 2 items passed, 1052 s
+   PASS  lvs          27 of 27 items passed, 1450 s
+   PASS  drc          3 of 3 items passed, 1824 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 442 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS iboc_chip: 32 passed; not applicable: frozen, levels
+
+The receive load, the symbol and its idle part, and the own checks:
+
+::
+
+   figures: power_mw=35.445
+   figures: power_mw=6.583
+   figures: power_mw=5.0251
+   scan shift: PASS (iboc_chip.v, 6 chains)
+   four-state: PASS
+   flat timing: PASS (routed, extracted)
+   fault: func slow_1p08V_125C clk: u_core.state_a_up.dout[61]$_DFF_P_ is 0.374 ns from the mean, over 0.192 ns
+   fault: shift slow_1p08V_125C clk: u_core.u_spi_slave.rd_addr[1]$_DFFE_PN0P_ is 0.516 ns from the mean, over 0.300 ns
+   port skew: FAIL
+   utilization: PASS
+   spare cells: 704 of 46783 instances (1.50 %), 576 gates and 128 scan flip-flops
+   decap: 2767 cells, 30767 um2, 4.77 % of 645676 um2 of standard cells
+   gating-check: PASS, 12 runs with identical ports

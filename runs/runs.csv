@@ -30,3 +30,10 @@ metal_eco,2026-12-22,7754818,GDS and sign-off (bench gatesim equiv rtl frozen sl
 release_1_0,2026-12-22,686447c,whole sign-off at the release bars (clean checkout),+0.712 (sign-off),0.0,+0.141 (sign-off),8 gcell edges over capacity at the second global route,0,606968,SIGNOFF PASS at the release bars; 31 checks; layout of 5016080 equal to build tm; runs/release_1_0.rst
 release_1_0_again,2026-12-23,e035f2f,whole sign-off at the release bars (clean checkout),+0.712 (sign-off),0.0,+0.141 (sign-off),8 gcell edges over capacity at the second global route,0,606968,make signoff again after release 1.1's folder variables: layout equal to release 1.0; SIGNOFF PASS; 32 checks with lock; runs/release_1_1.rst
 release_1_1,2026-12-23,0587b26,metal-only ECO and whole sign-off at the release bars (clean checkout),+0.712 (sign-off),0.0,+0.141 (sign-off),held-wire route of the plan's 38 nets,0,606968,STATUS.clipped in metal only on release 1.0: 14 spare cells; 38 nets rerouted; 13 GDS layers differ; SIGNOFF PASS; 33 checks with frozen; runs/release_1_1.rst
+power_baseline,2026-12-23,d4328e6,release 1.0 rebuilt from 686447c and its symbol window measured,+0.712 (sign-off),0.0,+0.141 (sign-off),8 gcell edges over capacity at the second global route,0,606968,make power-baseline: final DEF equal to release 1.0; receive over one symbol 23.89 mW; idle part 23.28 mW; busy 44.34 mW; runs/power_recovery.rst
+r2a,2026-12-23,49da707,GDS,+0.231 (sign-off),0.0,+0.106 (sign-off),18 gcell edges over by 21 tracks at the second global route,0,not recorded,first gated layout: symbol power 6.58 mW; one net at 333 fF; post-processing's gated tree spans the middle strip; runs/power_recovery.rst
+r2b,2026-12-23,uncommitted,GDS,+0.150 (sign-off),0.0,+0.151 (sign-off),11 gcell edges over by 12 tracks,0,not recorded,gate copies north of the middle strip at global placement; equivalence of the placed netlist undecided; not kept
+r2c,2026-12-23,uncommitted,GDS,+0.385 (sign-off),0.0,+0.151 (sign-off),11 gcell edges over by 12 tracks,0,not recorded,as r2b with ECO margins 0.4 ns and 30%; one pin over its slew limit; shift port skew 0.306 ns; not kept (copies)
+r2d,2026-12-23,1f5e3db,GDS,+0.215 (sign-off),0.0,+0.128 (sign-off),18 gcell edges over by 21 tracks,0,645676,ECO margins 0.4 ns and 30%: electrical clean; shift port skew 0.516 ns; kept
+r2f,2026-12-23,uncommitted,GDS,+0.236 (sign-off),0.0,+0.153 (sign-off),38 gcell edges over by 40 tracks,0,not recorded,gate copies at the tree stage; a leaf at fanout 9; shift port skew 0.507 ns; not kept
+release_2_0,2026-12-23,b38cb12,whole sign-off at the release bars (clean checkout),+0.215 (sign-off),0.0,+0.128 (sign-off),18 gcell edges over by 21 tracks at the second global route,0,645676,SIGNOFF PASS at the release bars; 32 checks; layout equal to r2d; symbol power 6.58 mW; own port-skew check fails (listed); runs/power_recovery.rst

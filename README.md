@@ -1,83 +1,93 @@
 # Huangshan-IBOC
 
-Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal from two tuners on one station. Each branch is transformed by a 2,048-point FFT, equalized from its reference subcarriers, tracked against spillover from the analog FM host, weighted by its own SINR and summed with the other branch into soft bits for the host's deinterleaver and Viterbi decoder. The core runs at 104.19 MHz, 140 times the 744.1875 kS/s sample rate, with 14 SRAM macros, 35,428 standard cells at synthesis, 69 pads and a die of 2,783 x 2,783 um.
+Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal from two tuners on one station. Each branch is transformed by a 2,048-point FFT, equalized from its reference subcarriers, tracked against spillover from the analog FM host, weighted by its own SINR and summed with the other branch into soft bits for the host's deinterleaver and Viterbi decoder. The core runs at 104.19 MHz, 140 times the 744.1875 kS/s sample rate, with 14 SRAM macros, 35,485 standard cells at synthesis behind 22 clock gates, 69 pads and a die of 2,783 x 2,783 um.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed and filled chip of release 1.0 (`make signoff`, commit 686447c).
+The picture is the routed and filled chip of release 2.0 (`make signoff`, commit b38cb12).
 
 ## Status
 
-Both releases are signed off. **Release 1.1** (STATUS.clipped, a change in metal only on release 1.0's layout) ended `make release-1.1` in SIGNOFF PASS at commit 0587b26; its section below gives the figures. **Release 1.0** ended `make signoff` in SIGNOFF PASS again at commit e035f2f, after release 1.1's folder variables had landed (32 checks with lock, from a clean checkout beside the project; the layout equal to release 1.0's). The table below is release 1.0's.
+**Release 2.0 passes sign-off but is not signed off**, because one of the project's own scripts, the port-register skew check, fails, and the requirements sign a design off only when the sign-off run passes and those scripts pass. `make signoff`, run from a clean checkout of commit b38cb12 with an empty build folder and the locked testbench in place, rebuilt the layout at eight threads and the hand-off views, recorded the main figures and ended the whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed; frozen and levels not applicable). Release 2.0 has release 1.1's function in its sources and cuts the receive power averaged over a symbol from 23.89 mW to 6.58 mW (72%) by clock gating, on release 1.0's die, pads, floorplan, grid and scan pins. Two targets of the release are missed and listed in `tb/pending` with their figures: the port-register skew, and the setup margin of +0.3 ns (sign-off itself has no violation). Releases 1.0 and 1.1 stay signed off at their own commits. The run's last step stopped at the failing port-skew check, and the rest of that step (utilization, layout checks, gating check, pictures) was run by hand with the same targets in the same checkout. The commits after b38cb12 change only the records, the documents, the pictures, the README and `tools/README.rst`. `runs/power_recovery.rst` is the record.
 
-**Release 1.0 is signed off.** `make signoff`, run from a clean checkout with an empty build folder, rebuilt the layout and the hand-off views from the committed files and ended its whole sign-off run at the release bars in **SIGNOFF PASS** (31 checks passed; lock, frozen and levels not applicable). The layout and hand-off were built at commit 5016080 and the sign-off steps ran at commit 686447c, which changes only the order of those steps in `flow/signoff.mk` and one sentence of the specification. That second `make signoff` stopped after the release run, at its receive-load step, because a receive run started by hand in the same folder with the same command (at four cores) was still running; that run passed, and the own checks and pictures were then made by hand with the recipe's targets. `runs/release_1_0.rst` gives each step. The record is `runs/release_1_0.rst`, with the sign-off figures in `runs/signoff.csv`. `signoff/pending` holds no row: every target of sign-off and of the project's own scripts is met.
-
-| Target | Specification | Measured | Source | State |
+| Target | Specification | Release 2.0 | Source | State |
 |---|---|---|---|---|
-| Symbol latency, both branches, widest mode | at most 26,000 cycles | 24,875 cycles | sign-off bench, workload run | met |
-| Testbench in Verilator and in the simulator | passes | 17 of 17 bench items, and 24 of 24 gate-level items on the synthesized and final netlists, each from three random starts and from all ones (Verilator); 12 of 12 runs in the simulator | sign-off bench and gatesim; `make bench-sim` | met |
-| Coverage | 90% of lines and branches | lines 97.95%, branches 96.34% | sign-off coverage | met |
-| Mutants | sign-off's bar | 93.3% killed (control 100%); survivors 24 (open) and 26 (proved equivalent by `make proofs`) | sign-off mutants; `make proofs` | met |
-| Cell count at synthesis | 31,000 planned, corrected to 35,400 at METRIC_WIDTH 12 | 35,428 (sign-off counts 35,477 with ties and pads' buffers); 34,134 logic cells | `make synth`; sign-off size | met (within 0.1% of the corrected plan) |
-| Starting utilization and outline | 56%, die area at most 7,745,100 um2 | 55.95%; core 1,940.16 x 1,939.14 um, die 2,783 x 2,783 um (7,745,089 um2) | `make utilization`; sign-off goals | met |
-| Setup, every mode, slow corner, extracted | no violation | worst +0.712 ns (func and mbist), shift +17.3 ns | sign-off slack | met |
-| Hold, every mode and corner | no violation | worst +0.141 ns (fast corner) | sign-off slack | met |
-| Port budgets against the clock pin, crossings, exceptions | as the limits | constrained 26 of 26, sdc 34 of 34, crossings 15 of 15 | sign-off | met |
-| Clock tree | fanout 8, clock slew 150 ps at typical | clocks 27 of 27 | sign-off clocks | met |
-| Clock skew at port registers, own script | the tighter of 2% of the period and 300 ps | shift 0.241 ns at slow (0.167 typical, 0.121 fast); func and mbist 0.050 ns | `make port-skew` | met |
-| Slew, load, fanout | Liberty's limits, 5 pF board load | electrical 28 of 28 | sign-off electrical | met |
-| Static IR drop, heavier load (memory test, 70.2 mW) | 1.6% at the load, 2% at 1.25 times | 0.425% (5.10 mV) | sign-off ir | met |
-| Static IR drop, receive load (44.3 mW) | as above | 0.335% (4.02 mV) | `make signoff-receive` | met |
-| Static IR drop of both loads at 1.25 times, own script | 2% per rail | receive 44.9 mW: 0.42% VDD, 0.29% VSS; memory test 70.9 mW: 0.54%, 0.29% (testbench activity of the final netlist) | `make backend-checks` (testbench activity) | met |
-| Spare cells | 1% of instances, every cell within 200 um | 1.58% (704 cells, 576 gates and 128 scan flip-flops), farthest 159.5 um | `make backend-checks` | met |
-| Decap | 4% of the standard-cell area | 4.88% | `make backend-checks` | met |
-| Scan | six chains, flushed | 557 x 5 and 556, 0 bits wrong | `make scan-shift` on the final netlist | met |
-| Control outputs after reset | none unknown | none unknown in 2,000 cycles | `make fourstate` on the final netlist | met |
-| Equivalence | proved | sign-off equiv 6 of 6 and rtl 7 of 7; placed netlist proved by `make equivalence` | sign-off; CI | met |
-| Routing | Metal1 to Metal5, no violation, no open or short | routing 6 of 6, 0 violations; antenna 1 of 1 | sign-off | met |
-| DRC and LVS of the final GDS | clean, the kit's decks and density | DRC 3 of 3 and LVS 27 of 27 at the release (main rules, as a release of over 10,000 cells takes them); the same layout also passed with the extra rules in build `tm` (`runs/test_clock_mux.rst`); sign-off does not count the 886 Pad.fR markers where the kit's bond pad meets its I/O cell (`doc/integration.rst`) | sign-off drc and lvs | met |
-| Faults that the project's checks must catch | caught | 7 of 7: the masked memory compare, a soft-bit word launched off the falling edge and a late state write-back (testbench); a scan chain cut, two flip-flops swapped, a spare cluster moved away and decap halved (own layout checks) | sign-off faults at the release | met |
-| Hand-off views that rebuild | equal | 8 of 8: pad list, scan chains and pattern, spare cells, memory test and the three SDCs | sign-off rebuilt | met |
+| Receive power over one symbol (2,160 sample periods of the workload run, fixed window) | at least 40% below release 1.0's 23.89 mW | 6.58 mW, 72% below | `make power-symbol`, `make power-baseline` | met |
+| Receive power over the busy interval | not above release 1.0's 44.3 mW | 35.4 mW | `make signoff-receive` | met |
+| Memory test power; static drop of both loads | not above 70.2 mW; 1.6% at the load | 64.2 mW, 0.368%; receive 0.291% | sign-off power and ir | met |
+| Symbol latency, both branches, widest mode | 24,875 cycles as before, at most 26,000 | 24,875 cycles | sign-off bench, workload run | met |
+| Testbench (locked), Verilator and the simulator | passes | 17 of 17 bench items and 24 of 24 gate-level items; 12 of 12 runs in the simulator | sign-off bench and gatesim; `make bench-sim` | met |
+| Ports with every gate open | equal in every cycle | 12 of 12 runs equal | `make gating-check` | met |
+| Coverage | 90% of lines and branches | lines 97.70%, branches 96.06% | sign-off coverage | met |
+| Mutants | sign-off's bar | 93.3% (28 of 30), control 100% | sign-off mutants | met |
+| Setup, func and mbist, slow | at least +0.3 ns (release 1.0: +0.712) | +0.215 ns | sign-off slack | missed, listed |
+| Hold, every mode and corner | no violation | worst +0.128 ns (fast) | sign-off slack | met |
+| Clock tree | fanout 8, clock slew 150 ps at typical | clocks 27 of 27, slew 53 ps | sign-off clocks | met |
+| Port-register skew, own script | 0.300 ns in shift, 2% of the period in func | shift 0.516 ns at slow, func 0.374 ns; gates reported apart, every test-enable check met | `make port-skew` | missed, listed |
+| Cell count at synthesis | 35,400 planned | 35,485 (sign-off counts 35,534 with ties and pad buffers) | `make synth`; sign-off size | met |
+| Outline and utilization | die at most 7,745,100 um2, 56% at freeze | 2,783 x 2,783 um (7,745,089 um2), outline as frozen | sign-off goals | met |
+| Routing, antenna, DRC, LVS | clean | routing 6 of 6, antenna 1 of 1, DRC 3 of 3 (886 Pad.fR markers of the kit's pads not counted), LVS 27 of 27 | sign-off | met |
+| Electrical, crossings, port budgets, exceptions | as the limits | electrical 28 of 28, crossings 15 of 15, constrained 26 of 26, sdc 34 of 34 | sign-off | met |
+| Faults the project's checks must catch | caught | 10 of 10, with a gate enable one edge late and a gate's test enable tied low | sign-off faults | met |
+| Hand-off views that rebuild | equal | 8 of 8 | sign-off rebuilt | met |
 
-## Release 1.0
+The own layout checks of release 2.0 (scan flush, four-state run, flat timing, spares, decap, pad list, IR drop) are in its section below.
 
-Release 1.0 is commit 686447c. To rebuild it, check it out with `build/` a link to an empty folder outside the checkout, and run `make signoff`. It builds the layout from synthesis to the final GDS at eight threads (`make gds BUILD=build/release THREADS=8`, about eight minutes) with the hand-off views (`make handoff`), records the main figures, runs the whole sign-off at the release bars (`signoff run signoff/iboc_chip.toml -D build=build/release --release`), the receive load's power and drop (`make signoff-receive`), the project's own checks (`make checks backend-checks`) and the pictures. The layout repeats exactly at that thread count: the clean build's DEF at every stage equalled build `tm`'s.
+## Release 2.0
 
-Closed in this release: the port-register skew in shift (test clock lines and lockup latches beside their launching flip-flops, `runs/test_clock_mux.rst`); the SPI launch of a standard mode 0 host, now timed, and the 2 ns hold that spi_miso gives the host (`doc/interface.rst`); the project's IR script on the testbench's activity (`runs/ir_activity.rst`); four of the six surviving mutants killed and one proved equivalent (`doc/design_review.rst`); the simulation findings without specify blocks and from random two-state starts; the hand-off views (`doc/handoff.rst`, `handoff/`) and the integration notes (`doc/integration.rst`); the metal-only ECO path, signed off on the earlier release layout (`runs/metal_eco.rst`).
+Release 2.0 is a revision of every layer with release 1.1's function, on release 1.0's die, pads, bonding order, pin places, macro placement, power grid and scan pins. Release 1.1's change (STATUS bit 5, clipped) is folded into the sources, and the testbench and cases are the locked ones of release 1.1. Release 1.0 clocked every register in every cycle, and over the symbol's idle part, about 92% of it, 21.1 of its 23.3 mW were the clock tree and the flip-flops' clock pins. Release 2.0 adds 22 clock gates behind `clock_gate`, with scan_en as every gate's test enable: unit gates for the transform engine and post-processing that open with their start pulses in the same cycle, so the schedule is unchanged to the cycle, a gate for the memory test engine opened from the chip-reset domain, and fine gates for the sequencer, front end, deviation meter, register file, soft-bit port and the 14 memory output registers (Specification, Clock gating). 3,110 of the 3,148 flip-flops on clk are gated. The layout flow groups scan flip-flops by root clock, places each gate at its registers' centroid, builds the trees behind the gates first and gives each memory a leaf of its own on the free tree.
 
-## Release 1.1
+Receive power over one symbol of the testbench's sample clock (2,160 sample periods, fixed in absolute times from release 1.0's workload run), from sign-off's power check on each final netlist with extracted parasitics:
 
-Release 1.1 adds STATUS bit 5, `clipped`, as a change in metal only on the layout of release 1.0: sticky and cleared by writing 1, it is set when a branch A soft bit that the soft-bit buffer takes was limited to the metric range. Branch B's soft bits and the branch sums are not observed, because the release netlist has branch B's send strobes only across the transform strip from the limit decisions. The specification, interface specification, model, cases, testbench and RTL change only in `eco/status_clipped.patch`, which make applies to a copy; the frozen files stay those of release 1.0.
+| Power (mW) | Release 1.0 | Release 2.0 |
+|---|---|---|
+| Symbol, 3,150,395.4 to 6,052,053 ns | 23.89 | 6.58 |
+| Idle part, to 5,813,309 ns | 23.28 | 5.03 |
+| Busy part (the receive load) | 44.34 | 35.44 |
+| Memory test (sign-off's power load) | 70.2 | 64.2 |
 
-**Release 1.1 is signed off.** `make release-1.1`, run from a clean checkout at commit 0587b26 with an empty build folder, rebuilt release 1.0's layout (equal to it), made the ECO and ended the whole run of its own sign-off configuration at the release bars in **SIGNOFF PASS** (33 checks passed, frozen among them; levels not applicable). Equivalence proves the ECO's netlist equal to the patched RTL, the frozen check finds nothing changed outside the edit's three registers and no cell added, removed, resized or moved, and 38 nets were routed again, the plan's own 38. The receive load and every own check on the ECO layout passed too. The commits after 0587b26 change only the README, the records and `tools/README.rst`.
+`make power-baseline` rebuilds release 1.0 from commit 686447c and measures it (its final DEF equals the release's), and `make power-symbol` measures the current release. `runs/power_recovery.rst` gives the groups and units of both, and each run that decided something.
 
-The edit takes twelve spare gates and two spare flip-flops, moves one pin and changes 38 nets (`eco/status_clipped_plan.py` finds the tapped nets by function on the release netlist). Every other wire is held where it lies while the edit's nets are routed, so only Metal1 to Metal5, Via1 to Via4 and the metal fill differ from release 1.0 (13 of 58 GDS layers). The new flip-flops stay outside the scan chains. `runs/release_1_1.rst` is the record, `handoff/release_1_1/` holds the small hand-off views, and `runs/release_1_1.png` shows the edit's cells and wires.
+| Own check on release 2.0's layout | Result |
+|---|---|
+| Scan flush | six chains of 560, 560, 560, 559, 559, 559, 0 bits wrong |
+| Four-state run | no control output unknown after reset |
+| Flat timing | equal to sign-off |
+| Port-register skew | fails: shift 0.516 ns at slow against 0.300, func 0.374 ns against 0.192; the 22 gates arrive 0.42 to 1.26 ns before the mean in shift, with every test-enable setup and hold met (at least 11.7 and 2.1 ns) |
+| Spare cells; decap | 704 of 46,783 instances (1.50%), 576 gates and 128 scan flip-flops, every input tied, farthest core cell 159.5 um; decap 4.77% of the standard-cell area |
+| Static drop of both loads at 1.25 times, own script | receive 36.1 mW: 0.37% VDD, 0.27% VSS; memory test 64.9 mW: 0.47%, 0.27% (testbench activity of the final netlist) |
+| Gating check | 12 of 12 runs with the ports equal with every gate open |
 
-| Figure | Release 1.0 | Release 1.1 | Source |
+## Release 1.0 and release 1.1
+
+| Figure | Release 1.0 | Release 1.1 | Release 2.0 |
 |---|---|---|---|
-| Sign-off verdict at the release bars | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks (with frozen) | `make signoff`; `make release-1.1` |
-| Setup, func and mbist, slow; hold, fast | +0.712 ns; +0.141 ns | +0.712 ns; +0.141 ns | sign-off slack |
-| New paths, setup at slow; hold at fast | | +4.195 ns; +0.388 ns | flow extraction, ECO finish stage |
-| Cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 38 (goal at most 38) | sign-off frozen and goals |
-| Changed GDS layers | | 13 of 58: Metal1 to Metal5, Via1 to Via4, metal fill of Metal2 to Metal5 | `make metal-eco-masks` |
-| Memory test power and drop; receive | 70.2 mW, 0.425%; 44.3 mW, 0.335% | 70.2 mW, 0.425%; 44.3 mW, 0.335% | sign-off power and ir |
-| Mutants, control; coverage | 93.3%, 100%; 97.95%, 96.34% | 93.3%, 100%; 97.97%, 96.37% | sign-off, on the patched RTL for 1.1 |
-| Faults caught | 7 of 7 | 8 of 8 (with the flag set without the write strobe) | sign-off faults |
-| Spares free, farthest cell; decap | 704, 159.5 um; 4.88% | 690, 159.5 um; 4.88% | `make release-1.1-checks` |
-| Scan flush; four-state; port skew in shift | 0 bits wrong; none unknown; 0.241 ns | 0 bits wrong; none unknown; 0.242 ns | own checks |
+| Commit and command | 686447c, `make signoff` | 0587b26, `make release-1.1` | b38cb12, `make signoff` |
+| Sign-off verdict at the release bars | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks (with frozen) | SIGNOFF PASS, 32 checks |
+| Setup, func and mbist, slow; hold, fast | +0.712 ns; +0.141 ns | +0.712 ns; +0.141 ns | +0.215 ns; +0.128 ns |
+| Receive over one symbol; busy interval | 23.89 mW; 44.3 mW | not measured; 44.3 mW | 6.58 mW; 35.4 mW |
+| Memory test power and drop | 70.2 mW, 0.425% | 70.2 mW, 0.425% | 64.2 mW, 0.368% |
+| Placed cell area | 606,968 um2 | 606,968 um2 | 645,676 um2 |
+| Mutants, control; coverage | 93.3%, 100%; 97.95%, 96.34% | 93.3%, 100%; 97.97%, 96.37% | 93.3%, 100%; 97.70%, 96.06% |
+| Faults caught | 7 of 7 | 8 of 8 | 10 of 10 |
+| Scan chains; port skew in shift | 557 x 5 and 556; 0.241 ns | as 1.0; 0.242 ns | 560 x 3 and 559 x 3; 0.516 ns |
 
-To rebuild it, run `make release-1.1` from a clean checkout with `build/` a link to an empty folder: it builds release 1.0's layout, the ECO (`make release-1.1-eco`), the hand-off views, the recorded and the whole sign-off run of `signoff/iboc_chip_clipped.toml`, the receive load (`make release-1.1-receive`), the own checks (`make release-1.1-checks`) and the picture, each in release 1.1's own folders.
+Each release is rebuilt from its own commit, checked out with `build/` a link to an empty folder outside the checkout. Release 1.0 (`make signoff` at 686447c) builds the layout from synthesis to GDS at eight threads, the hand-off views, the recorded and the whole sign-off run, the receive load, the own checks and the pictures; `runs/release_1_0.rst` is its record. Release 1.1 (`make release-1.1` at 0587b26) is STATUS.clipped as a change in metal only on release 1.0's layout: twelve spare gates and two spare flip-flops, 38 nets routed again with every other wire held, 13 of 58 GDS layers changed; `runs/release_1_1.rst` is its record and `handoff/release_1_1/` holds its small hand-off views. Main no longer carries release 1.1's own make targets and ECO files, because its function is in the sources.
 
 ## Open
 
-- Mutant 24 (``state == IDLE`` stuck at 1 in the sequencer's block position) survives sign-off's mutant check. It needs a symbol boundary while the sequencer is busy, which the specified sample rate does not allow, and its bounded proof (`tests/unit/proofs/boundary_idle`) was undecided after 25 minutes. Mutant 26 also survives sign-off's check, and the project's own proofs (`make proofs`) show it equivalent.
-- In the simulator from one random two-state start, three runs print BENCH PASS but exit 1: the post-processing's state-macro assertion fires at 4.8 ns, because the reset mux cell's output is not evaluated again at the random start. Every run passes without specify blocks and from the other random starts.
-- The flow's synthesis and layout time with the kit's standard-cell Liberty (revision 0.1.4), sign-off with the flow platform's copy (0.1.3). Their delay tables agree within 0.3%, but the kit's file gives every input pin a capacitance range, and the timer loads setup paths with its top and hold paths with its bottom. On the earlier release layout the worst setup slack was 0.012 ns on the kit's views and 0.309 ns on the platform's; elsewhere they differ by 0.18 ns or less in setup and 0.02 ns or less in hold. The flow keeps the kit's views, the more pessimistic (`runs/flow_views.rst`).
-- A standard mode 0 SPI host is met with the full 40% budget after the falling edge only because the tester's hold on the tuner and SPI inputs in shift is taken as 10% of the period (5 ns); a tester that changes them with the clk edge would need hold delay on those inputs again (`doc/integration.rst`, Scan).
-- The first metal-only ECO (STATUS bit 1 reading idle through one spare inverter, `eco/status_idle.*`) routed its nets without holding the others; on release 1.0 the router also moved a neighbouring spare's tie net, so its goal of at most three rerouted nets fails (four), and it is not signed off on release 1.0 (`runs/metal_eco.rst`). Release 1.1's ECO holds every other wire.
-- Release 1.1's flag observes branch A's soft bits only: the release netlist has branch B's send strobes only across the transform strip from the limit decisions (Release 1.1 above). Its testbench does not reach, at cycle level, a core reset that falls between clip_event and the flag's update, nor a window move while the flag is set; both hold by construction (the same register stage and reset as the buffer's write enable, and a flag on rst_n alone). The model places branch A's writes by a cycle constant measured at 14 partitions.
-- Release 1.1 changes nine masks (Metal1 to Metal5, Via1 to Via4). Routing the edit's nets on Metal2 and Metal3 alone would have kept it to five, and keeping the start's metal fill outside the new wires' surroundings would have kept Metal5's fill, which moved over most of the die because its pitch follows the layer's free area (`runs/release_1_1.rst`).
-- The new flip-flops of release 1.1 are outside the scan chains, so its twelve gates and two flip-flops are tested only through STATUS.
+- Release 2.0's port-register skew, the project's own check (`make port-skew` on sign-off's parasitics), fails: in shift the data registers spread 0.516 ns from the mean at slow against the specification's 0.300 ns (the spi_sclk domain 0.51 ns early behind its test clock line, two leaves of the transform engine and the state macros' output registers late), and in func the 30 port registers on clk spread 0.374 ns against 0.192 ns. The gated trees were balanced within 0.2 ns at the tree stage and come apart after routing, and the flow's own extraction does not show it (`runs/power_recovery.rst`, `tools/README.rst`). Sign-off's clocks check, with its own bound for a design with macros, passes (0.493 ns). Listed in `tb/pending`.
+- Release 2.0's worst setup slack is +0.215 ns against its target of +0.3 ns (sign-off has no violation): three post-processing endpoints fed from across the middle strip, whose gated tree arrives later at the launching end. Copies of the gates on each side of the strip reached +0.385 ns, but equivalence can't pair the copies with the RTL, so they were not kept. Listed in `tb/pending`.
+- The 128 spare flip-flops hang on the nearest leaves of the built tree, all of which are behind gates in release 2.0. A change in metal that takes one is clocked only while that gate is open, or moves its clock pin to a free leaf.
+- Release 2.0's placed cell area is 6.4% above release 1.0's (645,676 against 606,968 um2), mostly hold buffers (2,247 against 1,537) and the memory leaves' delay cells.
+- The metal-only ECO by query (`eco/status_idle.*`, its patch now written against the folded sources) ran on release 2.0's layout through routing with no router or antenna violation (build r2d), and was not signed off there. The ECO by plan (held nets, splice, finish) was not run on release 2.0's layout, since no change for it is planned yet. The next change in metal only should route on the fewest layers and keep the start's fill outside the new wires' surroundings (release 1.1 changed nine masks where five would have served, and Metal5 fill moved over most of the die).
+- The board timing figures of `doc/integration.rst` are release 1.0's; the port timing script was not run on release 2.0, whose port budgets pass sign-off's constrained and sdc checks.
+- Mutant 28 (`state == IDLE` stuck at 1 in the sequencer's block position, mutant 24 of release 1.0's draw) survives sign-off's mutant check. It needs a symbol boundary while the sequencer is busy, which the specified sample rate does not allow, and its bounded proof (`tests/unit/proofs/boundary_idle`) was undecided after 25 minutes. Mutant 30 also survives, and the project's own proofs (`make proofs`) show it equivalent.
+- In the simulator from one random two-state start, three runs of release 1.0 printed BENCH PASS but exited 1 (the post-processing's state-macro assertion at 4.8 ns, from a reset mux cell not evaluated again at the random start). The random starts were not run again on release 2.0.
+- The flow's synthesis and layout time with the kit's standard-cell Liberty (revision 0.1.4), sign-off with the flow platform's copy (0.1.3). Their delay tables agree within 0.3%, but the kit's file gives every input pin a capacitance range, and the timer loads setup paths with its top and hold paths with its bottom (`runs/flow_views.rst`).
+- A standard mode 0 SPI host is met with the full 40% budget after the falling edge only because the tester's hold on the tuner and SPI inputs in shift is taken as 10% of the period (5 ns) (`doc/integration.rst`, Scan).
+- The first metal-only ECO (STATUS bit 1 reading idle) is not signed off on release 1.0: it routed its nets without holding the others, and the router moved a neighbouring spare's tie net, so its goal of at most three rerouted nets fails (`runs/metal_eco.rst`).
+- STATUS.clipped observes branch A's soft bits only, as release 1.1 defined it. The testbench does not reach, at cycle level, a core reset between clip_event and the flag's update, nor a window move while the flag is set; both hold by construction. The model places branch A's writes by a cycle constant measured at 14 partitions.
 - Fill is the project's own (`scripts/stream_gds.py`): the squares of each part of the free region lie on an origin of their own, and those that come too near a neighbour are taken out.
 
 ## Building
@@ -88,12 +98,12 @@ To rebuild it, run `make release-1.1` from a clean checkout with `build/` a link
 |---|---|
 | `make synth` ... `make place` | synthesis, floorplan with pad ring, power grid, global placement with scan stitching, detailed placement |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock trees with the test clock lines, decap and spares, routing, the ECO on the routed database in every mode, fill cells, seal ring, metal and active fill and the merged GDS |
-| `make signoff` | the release: layout, hand-off views, recorded figures, the whole sign-off at the release bars, the receive load, the own checks and pictures |
+| `make signoff` | the current release: layout, hand-off views, recorded figures, the whole sign-off at the release bars, the receive load, the power over one symbol, the own checks, the gating check and pictures |
+| `make power-symbol`, `make power-baseline` | receive power over one symbol of the workload run and over its idle part, on RELEASE; the same on release 1.0 rebuilt from its commit (`runs/power_recovery.rst`) |
+| `make gating-check` | every testbench run with the clock gates as built and with every gate open; the chip's ports must not differ in any cycle |
 | `make signoff-receive`, `make signoff-run` | sign-off's power and drop on the receive load; the whole run at the ordinary bars |
 | `make handoff`, `make handoff-files`, `make handoff-pictures` | hand-off views into BUILD/handoff, the small ones into `handoff/`, and the pictures (`doc/handoff.rst`) |
-| `make metal-eco`, `make metal-eco-masks`, `make metal-eco-signoff` | the metal-only ECO on the finished layout of BUILD, its changed GDS layers and its sign-off (`runs/metal_eco.rst`) |
-| `make release-1.1` | release 1.1 from a clean checkout: release 1.0's layout, the ECO by plan, hand-off views, recorded and whole sign-off, receive load, own checks and picture |
-| `make release-1.1-eco`, `make release-1.1-receive`, `make release-1.1-checks`, `make release-1.1-handoff-files` | its steps one at a time; the ECO alone is `make metal-eco metal-eco-layout ECO_METHOD=plan` with ECO_BUILD, ECO_PATCH and ECO_PLANNER |
+| `make metal-eco`, `make metal-eco-masks`, `make metal-eco-signoff` | a metal-only ECO on the finished layout of BUILD (by default the first ECO's query of `eco/status_idle.tcl`; `ECO_METHOD=plan` with ECO_PATCH and the change's planner ECO_PLANNER routes only the plan's nets with every other held), its changed GDS layers and its sign-off (`runs/metal_eco.rst`, `runs/release_1_1.rst`) |
 | `make test` | the model's tests and the own checks' tests on their faulty inputs |
 | `make cases` | the test cases from the reference model |
 | `make proofs` | the proofs that answer surviving mutants, each also on its bad input |
@@ -120,9 +130,9 @@ Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.to
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | one Tcl script per layout stage, with the settings by stage |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations of the chip, of release 1.1's ECO (`iboc_chip_clipped.toml`) and of the first metal-only ECO, locked limits |
-| `handoff/` | the small hand-off views of release 1.0 and their manifest, written by `make handoff-files`; release 1.1's in `handoff/release_1_1/` |
-| `eco/` | the ECOs' patches to a copy of the frozen tree, release 1.1's planner and its list of spares not to take, and the first ECO's netlist change |
+| `signoff/` | sign-off configurations of the chip and of the first metal-only ECO, locked limits |
+| `handoff/` | the small hand-off views of release 2.0 and their manifest, written by `make handoff-files`; release 1.1's in `handoff/release_1_1/` (release 1.0's are in its commit) |
+| `eco/` | the first metal-only ECO's patch to a copy of the tree and its netlist change (release 1.1's planner is in its commit) |
 | `doc/` | specification, interface specification, integration notes, hand-off reference, design review, pad list |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | tool-specific make include, synthesis script, hooks and notes |
