@@ -167,10 +167,14 @@ against the tree stage's mean. In func the 30 port registers on clk (the chains'
 flip-flops, among them a state macro's output register, and the memory test's status) spread 0.374
 ns against the 0.192 ns of 2% of the period.
 
-The flow's own extraction does not see it: on r2f it put the clock latency at about 4.4 ns where
-sign-off's parasitics give 2.7 ns, and its spread at 0.387 ns where sign-off's give 0.507 ns, with
-other registers at the ends. A balancing step after routing, which would have to rest on that
-extraction, was therefore not written.
+The flow's own extraction sees part of it. On r2d's final layout the port-skew script reads 0.438 ns
+in shift at slow with the flow's parasitics, against 0.516 ns with sign-off's, with the spi_sclk
+domain at the early end in both; but for the worst setup path it puts post-processing's launching
+and capturing registers 0.15 ns apart where sign-off's parasitics put them 0.57 ns apart. At about the
+same capacitance, sign-off's extraction gives the clock nets two to four times the resistance of the
+flow's (a leaf net of post-processing: 566 against 150 ohm, in 18 against 13 resistors). No balancing
+step after routing was written in this release; bringing the flow's clock-net resistance to sign-off's
+is the step before one.
 
 Release 2.0
 -----------

@@ -76,7 +76,7 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 
 ## Open
 
-- Release 2.0's port-register skew, the project's own check (`make port-skew` on sign-off's parasitics), fails: in shift the data registers spread 0.516 ns from the mean at slow against the specification's 0.300 ns (the spi_sclk domain 0.51 ns early behind its test clock line, two leaves of the transform engine and the state macros' output registers late), and in func the 30 port registers on clk spread 0.374 ns against 0.192 ns. The gated trees were balanced within 0.2 ns at the tree stage and come apart after routing, and the flow's own extraction does not show it (`runs/power_recovery.rst`, `tools/README.rst`). Sign-off's clocks check, with its own bound for a design with macros, passes (0.493 ns). Listed in `tb/pending`.
+- Release 2.0's port-register skew, the project's own check (`make port-skew` on sign-off's parasitics), fails: in shift the data registers spread 0.516 ns from the mean at slow against the specification's 0.300 ns (the spi_sclk domain 0.51 ns early behind its test clock line, two leaves of the transform engine and the state macros' output registers late), and in func the 30 port registers on clk spread 0.374 ns against 0.192 ns. The gated trees were balanced within 0.2 ns at the tree stage and come apart after routing, and the flow's own extraction reads it lower, with two to four times less resistance on the clock nets than sign-off's (`runs/power_recovery.rst`, `tools/README.rst`). Sign-off's clocks check, with its own bound for a design with macros, passes (0.493 ns). Listed in `tb/pending`.
 - Release 2.0's worst setup slack is +0.215 ns against its target of +0.3 ns (sign-off has no violation): three post-processing endpoints fed from across the middle strip, whose gated tree arrives later at the launching end. Copies of the gates on each side of the strip reached +0.385 ns, but equivalence can't pair the copies with the RTL, so they were not kept. Listed in `tb/pending`.
 - The 128 spare flip-flops hang on the nearest leaves of the built tree, all of which are behind gates in release 2.0. A change in metal that takes one is clocked only while that gate is open, or moves its clock pin to a free leaf.
 - Release 2.0's placed cell area is 6.4% above release 1.0's (645,676 against 606,968 um2), mostly hold buffers (2,247 against 1,537) and the memory leaves' delay cells.
