@@ -1,5 +1,6 @@
 module fft_engine (
-  input  logic clk,
+  input  logic north_clk,
+  input  logic south_clk,
   input  logic rst_n,
   input  logic start,
   input  logic [1:0] command,
@@ -172,7 +173,7 @@ module fft_engine (
   // sequencing, with done after the last write has been presented
   assign done_next = busy && issued && stage_valid == 6'b100000;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge north_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       issued <= 1'b0;
@@ -222,7 +223,7 @@ module fft_engine (
   assign active = busy || done;
 
   // pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge north_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       done <= 1'b0;
@@ -232,7 +233,7 @@ module fft_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge north_clk) begin
     stage[0] <= issue_slot;
     flags[0] <= issue_flags;
     for (int k = 1; k < 5; k++) begin
@@ -280,7 +281,7 @@ module fft_engine (
 
   // The rotation and the fill round at bit 15, so their first operand is
   // doubled to share the butterfly's rounding at bit 16.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge north_clk) begin
     if (fill_mode) begin
       operand_re <= coarse_re;
       operand_im <= coarse_im;
@@ -307,7 +308,7 @@ module fft_engine (
   assign sum_im = {data_low[15], data_low[15:0]} + {data_high[15], data_high[15:0]} + 17'd1;
 
   // the low point of a butterfly, or the variance and spillover of a state word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge south_clk) begin
     carried[0] <= rotate_mode ? state_word[31:0] : {sum_re[16:1], sum_im[16:1]};
     carried[1] <= carried[0];
   end
@@ -329,7 +330,7 @@ module fft_engine (
   assign total_re = 34'(product_rc) + 34'(product_is) + 34'sd32768;
   assign total_im = 34'(product_ic) - 34'(product_rs) + 34'sd32768;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge north_clk) begin
     scaled_re <= total_re[33:16];
     scaled_im <= total_im[33:16];
   end
@@ -390,7 +391,7 @@ module fft_engine (
   // A read and a write never meet in one bank because the pair of banks
   // alternates every cycle and the write follows its read by five cycles.
   // Enables are kept apart so that a clash would show at the macro.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge north_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_men <= 1'b0;
       cap_ren <= 1'b0;
@@ -404,11 +405,6 @@ module fft_engine (
       tw_wen <= 1'b0;
       tw_ren <= 1'b0;
       tw_addr <= '0;
-      st_men <= '0;
-      st_wen <= '0;
-      st_ren <= '0;
-      st_addr <= '0;
-      state_out <= '0;
     end else begin
       cap_men <= cap_read;
       cap_ren <= cap_read;
@@ -434,7 +430,18 @@ module fft_engine (
       tw_ren <= twiddle_read;
       tw_wen <= twiddle_write;
       tw_addr <= twiddle_read ? issue_entry : stage[4].word_low;
+    end
+  end
 
+  // state macro port
+  always_ff @(posedge south_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_men <= '0;
+      st_wen <= '0;
+      st_ren <= '0;
+      st_addr <= '0;
+      state_out <= '0;
+    end else begin
       st_men <= st_read_hit | st_write_hit;
       st_ren <= st_read_hit;
       st_wen <= st_write_hit;

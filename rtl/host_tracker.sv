@@ -1,5 +1,6 @@
 module host_tracker (
   input  logic clk,
+  input  logic target_clk,
   input  logic [8:0] target_u,
   input  logic [15:0] deviation,
   input  logic [8:0] spill_range,
@@ -34,7 +35,7 @@ module host_tracker (
   assign excess = $signed({1'b0, reach}) - $signed(13'd280 + {4'd0, target_u});
   assign target_product = excess < 0 ? 20'd0 : spill_gain * excess[11:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge target_clk) begin
     target <= target_product > 20'd65535 ? 16'hffff : target_product[15:0];
   end
 

@@ -372,19 +372,32 @@ module iboc_core #(
   logic [3:0][8:0] fft_st_addr;
   logic [3:0][63:0] fft_st_din;
   logic        fft_active;
-  logic        fft_clk;
+  logic        fft_enable;
+  logic        fft_north_clk;
+  logic        fft_south_clk;
 
-  // The start pulse opens the gate in its own cycle, so the engine's first
-  // edge sees it.
-  clock_gate u_fft_clock_gate (
+  // The transform engine and post-processing have registers on both sides of the middle macro
+  // strip, so each gets one gate a side on one enable, and no gated tree has to cross the strip.
+  // The start pulse opens the gates in its own cycle, so the engine's first edge sees it.
+  assign fft_enable = fft_start || fft_active;
+
+  clock_gate u_fft_north_clock_gate (
     .clk(clk),
-    .enable(fft_start || fft_active),
+    .enable(fft_enable),
     .test_enable(scan_en),
-    .gated_clk(fft_clk)
+    .gated_clk(fft_north_clk)
+  );
+
+  clock_gate u_fft_south_clock_gate (
+    .clk(clk),
+    .enable(fft_enable),
+    .test_enable(scan_en),
+    .gated_clk(fft_south_clk)
   );
 
   fft_engine u_fft (
-    .clk(fft_clk),
+    .north_clk(fft_north_clk),
+    .south_clk(fft_south_clk),
     .rst_n(datapath_rst_n),
     .start(fft_start),
     .command(fft_command),
@@ -434,19 +447,31 @@ module iboc_core #(
   logic [9:0]  sb_addr;
   logic [15:0] sb_din;
   logic        post_active;
-  logic        post_clk;
+  logic        post_enable;
+  logic        post_north_clk;
+  logic        post_south_clk;
 
-  clock_gate u_post_clock_gate (
+  assign post_enable = post_start || post_active;
+
+  clock_gate u_post_north_clock_gate (
     .clk(clk),
-    .enable(post_start || post_active),
+    .enable(post_enable),
     .test_enable(scan_en),
-    .gated_clk(post_clk)
+    .gated_clk(post_north_clk)
+  );
+
+  clock_gate u_post_south_clock_gate (
+    .clk(clk),
+    .enable(post_enable),
+    .test_enable(scan_en),
+    .gated_clk(post_south_clk)
   );
 
   postproc #(
     .METRIC_WIDTH(METRIC_WIDTH)
   ) u_postproc (
-    .clk(post_clk),
+    .north_clk(post_north_clk),
+    .south_clk(post_south_clk),
     .rst_n(datapath_rst_n),
     .start(post_start),
     .command(post_command),

@@ -1,7 +1,8 @@
 module postproc #(
   parameter int METRIC_WIDTH = 14
 ) (
-  input  logic clk,
+  input  logic north_clk,
+  input  logic south_clk,
   input  logic rst_n,
   input  logic start,
   input  logic command,
@@ -131,13 +132,11 @@ module postproc #(
   assign last_step = upper && !first_step && position == 5'd18 && base == 9'd247;
 
   // control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge north_clk or negedge rst_n) begin
     if (!rst_n) begin
       initializing <= 1'b0;
       processing <= 1'b0;
       issuing <= 1'b0;
-      odd <= 1'b0;
-      branch_q <= 1'b0;
       first_step <= 1'b0;
       upper <= 1'b0;
       position <= 5'd0;
@@ -157,8 +156,6 @@ module postproc #(
         end else begin
           processing <= 1'b1;
           issuing <= 1'b1;
-          odd <= 1'b1;
-          branch_q <= branch;
           first_step <= 1'b1;
           upper <= 1'b0;
           position <= 5'd0;
@@ -176,7 +173,6 @@ module postproc #(
       end
 
       if (processing) begin
-        odd <= !odd;
         if (issue) begin
           upper <= !upper;
           if (upper) begin
@@ -208,11 +204,27 @@ module postproc #(
     end
   end
 
+  // cycle parity and branch
+  always_ff @(posedge south_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd <= 1'b0;
+      branch_q <= 1'b0;
+    end else begin
+      if (start && idle && !command) begin
+        odd <= 1'b1;
+        branch_q <= branch;
+      end
+      if (processing) begin
+        odd <= !odd;
+      end
+    end
+  end
+
   // Steps are read in even cycles. A step read in cycle t sits in pipe[m]
   // during cycles t + 2m and t + 2m + 1.
   step_t [4:0] pipe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge north_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe <= '0;
     end else if (processing && odd) begin
@@ -265,7 +277,7 @@ module postproc #(
   logic [15:0] variance_s;
   logic [15:0] spillover_s;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge south_clk) begin
     if (read_valid) begin
       yr_s <= yr;
       yi_s <= yi;
@@ -280,7 +292,7 @@ module postproc #(
   logic signed [15:0] weight_yr;
   logic signed [15:0] weight_yi;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge south_clk) begin
     if (write_valid) begin
       weight_yr <= yr_s;
       weight_yi <= yi_s;
@@ -315,7 +327,7 @@ module postproc #(
   logic soft_limited;
 
   channel_est u_channel_est (
-    .clk(clk),
+    .clk(south_clk),
     .odd(odd),
     .weight_valid(weight_valid),
     .weight_upper(pipe[0].upper),
@@ -349,7 +361,8 @@ module postproc #(
   );
 
   host_tracker u_host_tracker (
-    .clk(clk),
+    .clk(south_clk),
+    .target_clk(north_clk),
     .target_u(pipe[0].u),
     .deviation(branch_q ? dev_b : dev_a),
     .spill_range(spill_range),
@@ -377,7 +390,7 @@ module postproc #(
   weighting #(
     .METRIC_WIDTH(METRIC_WIDTH)
   ) u_weighting (
-    .clk(clk),
+    .clk(south_clk),
     .power_valid(power_valid),
     .variance(state_word[31:16]),
     .spillover(state_word[15:0]),
@@ -397,12 +410,11 @@ module postproc #(
 
   assign write_macro = {branch_q, pipe[2].upper};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge south_clk or negedge rst_n) begin
     if (!rst_n) begin
       st_men <= 4'd0;
       st_wen <= 4'd0;
       st_ren <= 4'd0;
-      state_addr <= 9'd0;
       state_word <= 64'd0;
     end else begin
       st_men <= 4'd0;
@@ -411,19 +423,32 @@ module postproc #(
       if (init_write) begin
         st_men <= 4'b1111;
         st_wen <= 4'b1111;
-        state_addr <= init_addr;
         state_word <= INIT_WORD;
       end
       if (issue) begin
         st_men[{branch_q, upper}] <= 1'b1;
         st_ren[{branch_q, upper}] <= 1'b1;
-        state_addr <= step_u;
       end
       if (write_valid) begin
         st_men[write_macro] <= 1'b1;
         st_wen[write_macro] <= 1'b1;
-        state_addr <= pipe[2].u;
         state_word <= {estimate_r, estimate_i, variance_new, spillover_new};
+      end
+    end
+  end
+
+  always_ff @(posedge north_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_addr <= 9'd0;
+    end else begin
+      if (init_write) begin
+        state_addr <= init_addr;
+      end
+      if (issue) begin
+        state_addr <= step_u;
+      end
+      if (write_valid) begin
+        state_addr <= pipe[2].u;
       end
     end
   end
@@ -445,7 +470,7 @@ module postproc #(
 
   assign sum_write = branch_q && !odd && data_step[4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge north_clk or negedge rst_n) begin
     if (!rst_n) begin
       xf_men <= 4'd0;
       xf_wen <= 4'd0;
@@ -487,7 +512,7 @@ module postproc #(
   assign buffer_read = branch_q && data_step[2];
   assign buffer_write = !branch_q && (odd ? data_step[3] : data_step[4]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge south_clk or negedge rst_n) begin
     if (!rst_n) begin
       sb_men <= 1'b0;
       sb_wen <= 1'b0;
@@ -523,7 +548,7 @@ module postproc #(
   end
 
   // a branch A soft bit written to the buffer was limited
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge south_clk or negedge rst_n) begin
     if (!rst_n) begin
       clip_event <= 1'b0;
     end else begin
@@ -532,7 +557,7 @@ module postproc #(
   end
 
   // a state macro is never read and written in one cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge south_clk) begin
     if (rst_n) begin
       assert (!(|(st_wen & st_ren)));
     end

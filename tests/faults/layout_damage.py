@@ -154,10 +154,10 @@ def scan_swap(lines, build):
 
 
 def gate_test_low(lines):
-    """The transform engine's clock gate with its test enable tied low, so that shift clocks its
+    """The transform engine's north clock gate with its test enable tied low, so that shift clocks its
     registers only when the gate's functional enable happens to be set."""
     connections = net_lines(lines)
-    gate = next((instance for instance, pin in connections if pin == "SCE" and "u_fft_clock_gate" in instance), None)
+    gate = next((instance for instance, pin in connections if pin == "SCE" and "u_fft_north_clock_gate" in instance), None)
     if gate is None:
         sys.exit("layout fault: no test enable of the transform engine's clock gate in the layout")
     tie = next(index for (instance, pin), index in connections.items() if pin == "L_LO")
