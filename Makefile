@@ -4,7 +4,8 @@ THREADS ?= 8
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-RC_TCL := $(PLATFORM)/setRC.tcl
+# wire and via resistance and capacitance for the estimates before routing, fitted to sign-off's extraction
+RC_TCL := flow/layer_rc.tcl
 SRAMS := 1024x32 512x32 512x64 1024x16
 
 # the flow platform's technology LEF, whose via rule names sign-off reads back from the DEF
@@ -14,11 +15,15 @@ IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
 BONDPAD_LEF := $(PLATFORM)/lef/bondpad_70x70.lef
 SRAM_LEFS := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(s)_c2_bm_bist.lef)
 
-STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# the standard cells' timing views are those that sign-off reads, the flow platform's copy, whose input pins
+# carry one capacitance where the kit's carry a range; the memories' are the kit's, which differ from the
+# platform's copies only where these write one capacitance limit as a string
+STDCELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_LIB_SLOW := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 # corner and filler cells have only an empty view
 IO_LIB_EMPTY := $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib
-SRAM_LIBS_SLOW := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_slow_1p08V_125C.lib)
+sram_lib = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_$(2).lib
+SRAM_LIBS_SLOW := $(foreach s,$(SRAMS),$(call sram_lib,$(s),slow_1p08V_125C))
 
 # the pad ring's corner and filler cells for timing, written once for every build folder, since
 # every sign-off run reads it
@@ -67,7 +72,7 @@ $(NETLIST): $(call content,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
 	python3 scripts/cell_stats.py $(@D)/cells.txt | tee $(@D)/stats.txt
 
 # layout stages, each from the checkpoint before it
-$(BUILD)/%/$(TOP).odb: $(STAMPS)/flow/%.tcl.sha256 $(call content,flow/settings.tcl flow/load.tcl)
+$(BUILD)/%/$(TOP).odb: $(STAMPS)/flow/%.tcl.sha256 $(call content,flow/settings.tcl flow/load.tcl $(RC_TCL))
 	mkdir -p $(@D)
 	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) $(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || (tail -30 $(@D)/$*.log; exit 1)
 

@@ -510,18 +510,33 @@ passes the enable in clk's low phase, so an enable that rises in a cycle clocks 
 end of that cycle. Its test enable is scan_en, so shift clocks every flip-flop. The sb_clk divider,
 the synchronizers and the output registers' load flags stay on clk.
 
+The transform engine and post-processing have registers on both sides of the middle strip (see
+Floorplan). Each of them has two gates, one for its registers in band N and one for those in band S,
+with the same enable and test enable, so that no gated tree crosses the strip. A register or register
+array is clocked as a whole from the band that held most of its flip-flops in release 2.0's layout.
+The transform engine's state write register was split evenly there and is clocked from band S, which
+the state macros' pins face. The layout places the registers of each of these four gates in its own
+band: a register that global placement leaves on the other side of the strip is moved across it and
+held there while placement goes on. The chip has 24 gates.
+
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Registers
      - Enable
-   * - ``u_fft_clock_gate``
-     - transform engine with its twiddle generator (669)
+   * - ``u_fft_north_clock_gate``
+     - transform engine: command state, pipeline, operands, products, and the capture, transform bank and twiddle ports (493)
      - fft_start, or the engine busy or done
-   * - ``u_post_clock_gate``
-     - post-processing: channel estimator, host tracker and weighting (843)
+   * - ``u_fft_south_clock_gate``
+     - transform engine: the carried low points, the state macro port and its write register (176)
+     - as the north gate
+   * - ``u_post_north_clock_gate``
+     - post-processing: step control and pipeline, state address, transform bank port with the branch sums, the host tracker's spillover target (222)
      - post_start, or the unit initializing, processing or done, or clip_event set
+   * - ``u_post_south_clock_gate``
+     - post-processing: cycle parity and branch, read data, channel estimator, the rest of the host tracker, weighting, state word and state macro enables, soft-bit buffer port, clip_event (621)
+     - as the north gate
    * - ``u_sequencer_clock_gate``
      - sequencer (130)
      - state other than IDLE, a boundary, a skipped boundary, a pending rotation or zero symbol, a port start in flight, or a done from either unit
@@ -586,7 +601,7 @@ Clocks and resets
 
 All clocks are asynchronous to each other. Every crossing is a two-flop synchronizer or a toggle handshake with held data. In test mode a wrapped clock mux switches the tuner_bclk and spi_sclk domains to clk.
 
-Each clock has a tree of its own, built by the layout flow from its pad with a fanout of eight at most. The tuner and SPI trees start at the outputs of their test clock muxes, so in func and mbist they carry tuner_bclk and spi_sclk. In shift every flip-flop takes scan_en, so every one of them is a port register and must be clocked within 0.300 ns of the mean (2% of the 50 ns period is 1 ns, and the 0.300 ns floor is the tighter). The clk input of each test clock mux is therefore not hung on a leaf of the clk tree, which would put the whole clk tree in front of the domain's own tree. It is fed by a line of its own instead, built after the trees:
+Each clock has a tree of its own, built by the layout flow from its pad with a fanout of eight at most. The tuner and SPI trees start at the outputs of their test clock muxes, so in func and mbist they carry tuner_bclk and spi_sclk. In shift every flip-flop takes scan_en, so every one of them is a port register. The project holds port registers to bounds of its own, tighter than sign-off's clocks check, which for a design with macros allows the larger of 3% of the period and 500 ps: in shift every flip-flop and latch that captures data must be clocked within 0.300 ns of the mean, and in func and mbist the port registers on clk within 2% of the period (0.192 ns). The clk input of each test clock mux is therefore not hung on a leaf of the clk tree, which would put the whole clk tree in front of the domain's own tree. It is fed by a line of its own instead, built after the trees:
 
 * The target arrival at the mux input is the mean arrival at the clk registers, less the domain tree's mean latency from the mux output and the mux's own delay, all at the slow corner with placement estimates.
 * The line starts on the clk pad's net, or on a net of the clk tree whose arrival leaves room for the line, and is repeated by ``sg13g2_buf_16`` cells at most 600 um apart.
@@ -594,7 +609,9 @@ Each clock has a tree of its own, built by the layout flow from its pad with a f
 
 The lines are marked do-not-touch, so that timing repair leaves them as sized. Lockup latches are placed beside the flip-flop that launches into them, on its tree, so that a latch does not stretch a small domain's tree across the die.
 
-The clk tree passes through the 22 clock gates of Clock gating. Each gate is placed at the centroid of its registers, and the trees behind the gates are built first, so that the tree in front of them balances the gated branches against the free registers. The memories' clock pins stay on the free tree, because a macro must see the edge of every access. A memory whose output registers are gated gets a leaf buffer of its own at its pins, fed from the net in front of the wrapper's gate and delayed until it arrives with those registers. In shift scan_en is also the test enable of every gate, which has its own setup and hold check, so every gate is a port register too. The 0.300 ns bound applies to the flip-flops and latches that capture data, and the gates are held by their test enables' own checks. Sign-off's clocks check applies unchanged to whatever it counts.
+The clk tree passes through the 24 clock gates of Clock gating. Each gate is placed at the centroid of its registers, and the trees behind the gates are built first, so that the tree in front of them balances the gated branches against the free registers. The memories' clock pins stay on the free tree, because a macro must see the edge of every access. A memory whose output registers are gated gets a leaf buffer of its own at its pins, fed from the net in front of the wrapper's gate and delayed until it arrives with those registers. In shift scan_en is also the test enable of every gate, which has its own setup and hold check, so every gate is a port register too. The 0.300 ns bound applies to the flip-flops and latches that capture data, and the gates are held by their test enables' own checks. Sign-off's clocks check applies unchanged to whatever it counts.
+
+The tree is built on placement estimates, and routing moves its branches apart by up to 0.6 ns, mostly between gated branches. The routed trees are therefore balanced again, on the flow's extraction, which agrees with sign-off's within 20 ps at every register (Clock closure, run record). Timed in shift at the slow corner, every leaf of flip-flops and latches is delayed into a band of 0.2 ns below the latest leaf: first each gated tree, test clock line or leaf of the free tree as a whole by delay cells in front of its gate, mux input or leaf buffer, then each leaf of a gated tree that still arrives early by delay cells in front of its own buffer. No tree is rebuilt. Each memory leaf is delayed to its output registers' mean arrival or gives back delay cells. The stage routes its changes, extracts the layout again and repeats until no leaf needs a change, three rounds at most, and reports the paths into and out of every memory in every mode after each round. Scan enable changes with the clk edge at its pin in shift, so its hold at every flip-flop covers the whole clock insertion delay: a line of delay cells at the root of its tree covers it once, sized at the fast corner. The ECO that follows holds every cell and net of the clock network, and the skew is measured on the final layout.
 
 ``rst_n`` asserts asynchronously and is released through a reset synchronizer in clk and in tuner_bclk. The spi_sclk domain has no reset synchronizer because spi_sclk runs only within a frame. Its shift register and bit counter are held in reset while ``spi_cs_n`` is high, and its holding flops are reset by ``rst_n`` alone. Two SPI register bits reset the core datapath and the tuner receiver alone. The effect of each reset on the ports is given in the Interface specification.
 

@@ -1,11 +1,11 @@
 # stages after detailed placement: clock tree, decap and spare cells, routing, finish and GDS
 
-STDCELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 IO_LIB_FAST := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 IO_LIB_TYP := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-SRAM_LIBS_FAST := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_fast_1p32V_m55C.lib)
-STDCELL_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SRAM_LIBS_TYP := $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(s)_c2_bm_bist_typ_1p20V_25C.lib)
+SRAM_LIBS_FAST := $(foreach s,$(SRAMS),$(call sram_lib,$(s),fast_1p32V_m55C))
+STDCELL_LIB_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIBS_TYP := $(foreach s,$(SRAMS),$(call sram_lib,$(s),typ_1p20V_25C))
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 IO_GDS := $(KIT)/sg13g2_io/gds/sg13g2_io.gds
 BONDPAD_GDS := $(PLATFORM)/gds/bondpad_70x70.gds
@@ -26,16 +26,18 @@ PINNED := taskset -c $(CPUS)
 CTS := $(BUILD)/cts/$(TOP).odb
 DECAP := $(BUILD)/decap_spares/$(TOP).odb
 ROUTED := $(BUILD)/route/$(TOP).odb
+BALANCED := $(BUILD)/clock_balance/$(TOP).odb
 ECO := $(BUILD)/eco/$(TOP).odb
 FINAL := $(BUILD)/final/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
-BACKEND_SETTINGS = $(call content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(LAYOUT_HOOKS))
+BACKEND_SETTINGS = $(call content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(RC_TCL) $(LAYOUT_HOOKS))
 
-.PHONY: cts decap_spares route eco finish gds backend-checks pad-list routed-picture
+.PHONY: cts decap_spares route clock_balance eco finish gds backend-checks hold-buffers pad-list routed-picture
 
 cts: $(CTS)
 decap_spares: $(DECAP)
 route: $(ROUTED)
+clock_balance: $(BALANCED)
 eco: $(ECO)
 finish: $(FINAL)
 gds: $(GDS) $(IO_FILLER_LIB)
@@ -56,6 +58,9 @@ $(DECAP): $(call content,flow/decap_spares.tcl) $(BACKEND_SETTINGS) $(CTS)
 $(ROUTED): $(call content,flow/route.tcl) $(BACKEND_SETTINGS) $(DECAP)
 	$(run_stage)
 
+$(BALANCED): $(call content,flow/clock_balance.tcl $(SDC_FILE)) $(BACKEND_SETTINGS) $(ROUTED)
+	$(run_stage)
+
 # antenna ratios by OpenROAD's checker, which counts wires at the memories' pins that the layout tool's
 # own check passes; the ECO puts a diode beside each pin that it lists, and after the ECO it must list none
 define antenna_check
@@ -64,14 +69,14 @@ define antenna_check
 	grep -q "Found [0-9]* net violations" $(basename $@).log || (echo "antenna check printed no count"; exit 1)
 endef
 
-$(BUILD)/route/antenna_open.rpt: $(BUILD)/route/$(TOP).def $(call content,flow/antenna_check.tcl)
+$(BUILD)/clock_balance/antenna_open.rpt: $(BUILD)/clock_balance/$(TOP).def $(call content,flow/antenna_check.tcl)
 	$(antenna_check)
 
-$(BUILD)/route/$(TOP).def: $(ROUTED)
+$(BUILD)/clock_balance/$(TOP).def: $(BALANCED)
 
-$(ECO): $(call content,flow/eco.tcl $(SDC_FILE)) $(BACKEND_SETTINGS) $(ROUTED) $(BUILD)/route/antenna_open.rpt
+$(ECO): $(call content,flow/eco.tcl $(SDC_FILE)) $(BACKEND_SETTINGS) $(BALANCED) $(BUILD)/clock_balance/antenna_open.rpt
 	mkdir -p $(@D)
-	ANTENNA_REPORT=$(abspath $(BUILD))/route/antenna_open.rpt STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) \
+	ANTENNA_REPORT=$(abspath $(BUILD))/clock_balance/antenna_open.rpt STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) \
 	  $(PINNED) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
 
 $(BUILD)/eco/antenna_open.rpt: $(BUILD)/eco/$(TOP).def $(call content,flow/antenna_check.tcl)
@@ -113,9 +118,13 @@ backend-checks:
 	python3 scripts/pad_list.py $(FLOORPLAN_DIR)/$(TOP).def --lef $(LAYOUT_LEFS) --check doc/pad_list.csv
 	$(MAKE) --no-print-directory activity
 	$(PINNED) python3 scripts/ir_drop.py --def $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS) --lib $(TYP_LIBS) \
-	  --sdc $(SDC_FILE) --spef $(BUILD)/final/$(TOP).spef --work $(BUILD)/ir \
+	  --sdc $(SDC_FILE) --spef $(BUILD)/final/$(TOP)_typ.spef --work $(BUILD)/ir \
 	  --activity receive $(ACTIVITY_DIR)/workload.vcd --activity bist $(ACTIVITY_DIR)/mbist.vcd
 	python3 tests/test_backend_checks.py
+
+# hold buffers by the stage that put them in and by unit, with their area
+hold-buffers:
+	python3 scripts/hold_buffers.py $(BUILD) --lef $(LAYOUT_LEFS) --csv $(BUILD)/final/hold_buffers.csv
 
 pad-list: $(FLOORPLAN)
 	python3 scripts/pad_list.py $(BUILD)/floorplan/$(TOP).def --lef $(LAYOUT_LEFS) -o doc/pad_list.csv

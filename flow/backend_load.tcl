@@ -75,9 +75,95 @@ proc router_violations {report} {
   return [lindex $counts end]
 }
 
-# extraction of the routed layout; the router's hooks may replace this
+# options of the hold repair, which the router's hooks may add to
+set hold_repair_options {}
+
+# resistance of every routing and cut layer as the technology LEF gives it
+proc technology_resistance {} {
+  set handle [open $::env(TECH_LEF)]
+  set values {}
+  set layer ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)} $line -> - ohms]} {
+      dict set values $layer $ohms
+    }
+  }
+  close $handle
+  if {![dict exists $values Metal2] || ![dict exists $values Via1]} {
+    error "no layer resistance read from $::env(TECH_LEF)"
+  }
+  return $values
+}
+
+# extraction of the routed layout. The estimates' set_layer_rc rewrites the cut layers' resistance in
+# the database, where the extraction reads it (wires take theirs from the rules file), which left the
+# vias with a tenth of sign-off's resistance; the technology's own values stand for the extraction and
+# the estimates' come back after it.
+set extraction_options {}
 proc extract_routed {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set tech [ord::get_db_tech]
+  set estimates {}
+  dict for {name ohms} [technology_resistance] {
+    set layer [$tech findLayer $name]
+    dict set estimates $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
+  dict for {name ohms} $estimates {
+    [$tech findLayer $name] setResistance $ohms
+  }
+}
+
+# one extraction, written as it is and once for each corner with its capacitance scaled. A net with no
+# routed wire (a pad's pin abutting its bond pad) is left out of the corner files, because the
+# extraction gives it the pin shapes' capacitance (1.6 pF on the clk pad) where sign-off's extraction
+# has no such net and times the pins alone.
+proc write_corner_spefs {base corners} {
+  extract_routed
+  write_spef $base.spef
+  set handle [open $base.spef]
+  set text [read $handle]
+  close $handle
+  if {![regexp -indices {\*C_UNIT 1 PF} [string range $text 0 4095] unit]} {
+    error "$base.spef has no '*C_UNIT 1 PF' in its header"
+  }
+  set wireless {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set wireless [$net getName] 1
+    }
+  }
+  set map_start [string first "*NAME_MAP" $text]
+  set map_end [string first "*D_NET" $text $map_start]
+  set dropped 0
+  foreach line [split [string range $text $map_start $map_end] "\n"] {
+    if {[llength $line] != 2 || ![dict exists $wireless [lindex $line 1]]} continue
+    set start [string first "\n*D_NET [lindex $line 0] " $text $map_end]
+    if {$start < 0} continue
+    set end [string first "\n*END\n" $text $start]
+    set text [string replace $text $start [expr {$end + 5}]]
+    incr dropped
+  }
+  if {![regexp -indices {\*C_UNIT 1 PF} [string range $text 0 4095] unit]} {
+    error "$base.spef lost its header"
+  }
+  puts "parasitics: [dict size $wireless] nets without wire, $dropped of them left out of the corner files"
+  foreach corner $corners {
+    set handle [open ${base}_$corner.spef w]
+    puts -nonewline $handle [string replace $text {*}$unit "*C_UNIT [dict get $::extraction_cap_scale $corner] PF"]
+    close $handle
+  }
+}
+
+# the corner files of write_corner_spefs, each read for its own corner
+proc read_corner_spefs {base corners} {
+  foreach corner $corners {
+    read_spef -corner $corner ${base}_$corner.spef
+  }
 }
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
@@ -164,4 +250,27 @@ proc hang_on_leaf {iterm leaves limit} {
   }
   $iterm connect $best
   return [list $best [expr {$best_distance / double([[ord::get_db_block] getDefUnits])}]]
+}
+
+# nets and cells of the clock network, from each clock pad through test clock muxes, buffers,
+# inverters, delay cells and clock gates to the clock pins of registers, latches and memories
+proc clock_network {} {
+  set nets {}
+  set cells {}
+  set pending [lmap clock {clk tuner_bclk spi_sclk} {input_pad_net $clock}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|slgcp|lgcp|mux2)_} $master]} {
+        lappend pending [output_of $inst]
+      }
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [list [dict values $nets] [dict values $cells]]
 }

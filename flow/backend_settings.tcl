@@ -19,9 +19,12 @@ set test_clock_rate 0.65
 set test_clock_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set test_clock_tolerance 0.03
 
-# timing repair after the tree; reads from the memories need the wider hold margin
-set setup_margin 0.0
-set hold_margin 0.1
+# timing repair after the tree, on estimates. The stages time on sign-off's views and on wire values
+# fitted to its extraction, so setup is repaired to the release's 0.3 ns with 0.05 ns in hand; hold is
+# repaired to a small margin only, since the clock balance after routing moves most arrivals again and
+# the ECO repairs hold on the extraction
+set setup_margin 0.35
+set hold_margin 0.05
 set scan_enable_fanout 8
 
 # decap and spare cells
@@ -41,21 +44,36 @@ set tie_low sg13g2_tielo
 set tie_fanout 8
 
 # routing
-# wires grow from global to detailed routing, so hold is repaired with more in hand there
-set route_hold_margin 0.15
+set route_hold_margin 0.05
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set detail_route_hours 1.0
 
-# ECO on the routed database, in every mode; sign-off's slow corner takes 12% more wire capacitance
-# than the extraction here, which cost up to 0.11 ns on the worst path of the first full pass
+# clock balance after routing, on the calibrated extraction at the slow corner: the cells that make up
+# a delay, with their delay into one clock pin, the band below the latest leaf that every leaf is
+# delayed into, and the offset left as it is; a band of 0.2 ns keeps the registers within 0.3 ns of
+# their mean with room for the hold ECO and the other corners
+set balance_delays {sg13g2_dlygate4sd3_1 0.61 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.15}
+set balance_band 0.2
+set balance_tolerance 0.06
+set balance_rounds 3
+# delay cells with their delay at the fast corner, for the line at the root of the scan enable tree
+set scan_enable_delays {sg13g2_dlygate4sd3_1 0.27 sg13g2_dlygate4sd1_1 0.10}
+
+# ECO on the routed database, in every mode, on the extraction that agrees with sign-off's within
+# 0.1 ns of setup and 9 ps of hold on release 2.0's layout (Clock closure, Correlation)
 set eco_modes {func shift mbist}
 set eco_setup_margin 0.4
-set eco_hold_margin 0.08
-# loads and slews kept under their limits by as much, in percent, for the same 12%
+set eco_hold_margin 0.03
+# loads and slews kept under their limits by as much, in percent, for the 12% more capacitance of
+# sign-off's slow corner
 set eco_cap_margin 30
 set eco_slew_margin 10
+
+# extraction, one file a corner with capacitance scaled as sign-off scales its own (1.12 at slow and
+# 0.88 at fast), over the 2% that this extraction reads above sign-off's nominal on release 2.0's layout
+set extraction_cap_scale {slow 1.098 typ 0.980 fast 0.863}
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -368,7 +368,7 @@ foreach item $test_mux_pins {
 # repair at both corners: setup at the slow one, hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

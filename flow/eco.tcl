@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 set layout_corners {slow typ fast}
 source flow/backend_load.tcl
-read_db $::env(BUILD_DIR)/route/$top.odb
+read_db $::env(BUILD_DIR)/clock_balance/$top.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -29,12 +29,11 @@ source $::env(RC_TCL)
 
 # a scene for each mode and corner, each timed on the parasitics extracted from the routes
 proc time_on_extraction {name} {
-  extract_routed
-  write_spef $::env(STAGE_DIR)/$name.spef
-  read_spef -name $name $::env(STAGE_DIR)/$name.spef
-  foreach mode $::eco_modes {
-    foreach corner {slow typ fast} {
-      define_scene ${mode}_$corner -mode $mode -liberty $::libraries($corner) -spef $name
+  write_corner_spefs $::env(STAGE_DIR)/$name {slow typ fast}
+  foreach corner {slow typ fast} {
+    read_spef -name ${name}_$corner $::env(STAGE_DIR)/${name}_$corner.spef
+    foreach mode $::eco_modes {
+      define_scene ${mode}_$corner -mode $mode -liberty $::libraries($corner) -spef ${name}_$corner
     }
   }
 }
@@ -64,17 +63,28 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
 }
 
+# the clock trees stay as balanced: every cell on them and every clocked cell keeps its size and place,
+# and no clock net is buffered or routed again
+lassign [clock_network] clock_nets clock_cells
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+puts "eco: [llength $clock_nets] clock nets and [llength $clock_cells] cells on them held"
+
 global_route -start_incremental
 
 # limits first, then setup with a margin for the sign-off extraction's slower corner, then hold
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # a setup repair that costs hold slack is taken back, and before the hold repair every path that
 # shift mode's scan data shares has a hold miss; setup is therefore repaired once more with hold met
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # an antenna diode beside each memory or cell pin that the open checker finds over its ratio
 set diode_master [[ord::get_db] findMaster $antenna_diode]
@@ -116,7 +126,13 @@ if {[file exists $::env(ANTENNA_REPORT)]} {
 }
 puts "eco: $diodes antenna diodes"
 
+foreach inst $clock_cells {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
@@ -167,7 +183,7 @@ if {$violations != 0 || $antennas != 0} {
 }
 write_db $::env(STAGE_DIR)/$top.odb
 write_def $::env(STAGE_DIR)/$top.def
-file copy -force $::env(BUILD_DIR)/route/scan_chains.txt $::env(STAGE_DIR)/scan_chains.txt
+file copy -force $::env(BUILD_DIR)/clock_balance/scan_chains.txt $::env(STAGE_DIR)/scan_chains.txt
 
 # timing on the new wires, in every scene
 time_on_extraction after

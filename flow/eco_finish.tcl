@@ -39,12 +39,11 @@ foreach mode $eco_modes {
 source $::env(RC_TCL)
 
 # every scene is given the extraction by name, or it is timed without wires
-extract_routed
-write_spef $::env(STAGE_DIR)/$top.spef
-read_spef -name final $::env(STAGE_DIR)/$top.spef
-foreach mode $eco_modes {
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef final
+write_corner_spefs $::env(STAGE_DIR)/$top {slow fast}
+foreach corner {slow fast} {
+  read_spef -name final_$corner $::env(STAGE_DIR)/${top}_$corner.spef
+  foreach mode $eco_modes {
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef final_$corner
   }
 }
 

@@ -30,9 +30,8 @@ puts $file [format %.3f [expr {[$die dx] / double([$block getDefUnits])}]]
 close $file
 
 # extracted timing and parasitics of the final layout
-extract_routed
-write_spef $::env(STAGE_DIR)/$top.spef
-read_spef $::env(STAGE_DIR)/$top.spef
+write_corner_spefs $::env(STAGE_DIR)/$top {slow typ fast}
+read_corner_spefs $::env(STAGE_DIR)/$top $layout_corners
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format end -corner slow > $::env(STAGE_DIR)/setup_end.txt
 report_checks -path_delay min -group_path_count 5 -format end -corner fast > $::env(STAGE_DIR)/hold_end.txt

@@ -19,10 +19,63 @@ global_connect
 remove_buffers
 global_placement -density $place_density -routability_driven -timing_driven
 
-# the placer can leave a clock gate away from its registers, whose clock wire it sees as one net;
-# a gate further than the reach from their centroid is moved onto it before the tree is built
+# a register of a gate that serves one side of the middle strip and was placed on the other is moved
+# across the strip and held there while placement goes on, so that its logic follows it; regions
+# would serve, but the placer closes them to every other cell
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set strip_bottom [$core yMax]
+set strip_top [$core yMin]
+foreach inst [$block getInsts] {
+  foreach pattern $middle_strip_macros {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
+      set strip_top [expr {max($strip_top, [$box yMax])}]
+    }
+  }
+}
+if {$strip_bottom >= $strip_top} {
+  error "no macro of the middle strip found"
+}
+set margin [expr {round(($band_halo + 2 * $row_height) * $dbu)}]
+set held {}
+dict for {gate side} $clock_gate_sides {
+  set inst [$block findInst $gate.gate]
+  if {$inst eq "NULL"} {
+    error "no clock gate $gate.gate in the netlist"
+  }
+  set moved 0
+  set registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set register [$iterm getInst]
+    incr registers
+    lassign [$register getLocation] x y
+    set height [[$register getBBox] getDY]
+    if {$side eq "north" && $y < $strip_top} {
+      $register setLocation $x [expr {$strip_top + $margin}]
+    } elseif {$side eq "south" && $y + $height > $strip_bottom} {
+      $register setLocation $x [expr {$strip_bottom - $margin - $height}]
+    } else {
+      continue
+    }
+    $register setPlacementStatus LOCKED
+    lappend held $register
+    incr moved
+  }
+  puts [format "clock gate %s: %d of %d registers moved %s of the middle strip" $gate $moved $registers $side]
+}
+if {[llength $held]} {
+  global_placement -incremental -density $place_density -routability_driven -timing_driven
+  foreach register $held {
+    $register setPlacementStatus PLACED
+  }
+}
+
+# the placer can leave a clock gate away from its registers, whose clock wire it sees as one net;
+# a gate further than the reach from their centroid is moved onto it before the tree is built
 set gates 0
 set moved 0
 foreach inst [$block getInsts] {

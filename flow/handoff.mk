@@ -48,20 +48,13 @@ $(HANDOFF)/$(TOP).def: $(HANDOFF_DEF)
 	mkdir -p $(@D)
 	cp $< $@
 
-# netlists, abstract and typical parasitics, in one layout session
-$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef &: \
+# netlists, abstract and parasitics of each corner, in one layout session
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) &: \
     $(HANDOFF_DEF) $(call handoff_content,flow/handoff.tcl flow/settings.tcl flow/backend_settings.tcl \
     flow/backend_load.tcl $(LAYOUT_HOOKS))
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF) $(PINNED) $(LAYOUT) flow/handoff.tcl \
 	  > $(HANDOFF_WORK)/layout.log 2>&1 || (tail -20 $(HANDOFF_WORK)/layout.log; exit 1)
-
-# the kit has extraction rules for the typical process alone; max and min RC are taken as 12% more and
-# less capacitance, as sign-off times its slow and fast corners
-$(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(HANDOFF)/$(TOP)_fast_1p32V_m40C.spef &: \
-    $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef $(call handoff_content,scripts/handoff_spef.py)
-	python3 scripts/handoff_spef.py $< --scale $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef 1.12 \
-	  --scale $(HANDOFF)/$(TOP)_fast_1p32V_m40C.spef 0.88
 
 # a timing model counts an input's driving cell into every arc, so the models are written without it
 $(HANDOFF_WORK)/model.sdc: $(call handoff_content,$(SDC_FILE))

@@ -25,9 +25,8 @@ puts $file [format %.3f [expr {[$die dx] / double([$block getDefUnits])}]]
 close $file
 
 # extracted timing, with the changed path at both corners
-extract_routed
-write_spef $::env(STAGE_DIR)/$top.spef
-read_spef $::env(STAGE_DIR)/$top.spef
+write_corner_spefs $::env(STAGE_DIR)/$top {slow typ fast}
+read_corner_spefs $::env(STAGE_DIR)/$top $layout_corners
 report_checks -path_delay max -corner slow -through [get_nets $eco_net] -fields {slew cap fanout} \
   > $::env(STAGE_DIR)/eco_setup.txt
 report_checks -path_delay min -corner fast -through [get_nets $eco_net] -fields {slew cap fanout} \

@@ -28,7 +28,7 @@ file rename -force $::env(STAGE_DIR)/timing.txt $::env(STAGE_DIR)/global_route_t
 # repair on the global routes' wires, then route again around the changed cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect
@@ -65,9 +65,8 @@ write_def $::env(STAGE_DIR)/$top.def
 file copy -force $::env(BUILD_DIR)/decap_spares/scan_chains.txt $::env(STAGE_DIR)/scan_chains.txt
 
 # routed timing on extracted wires, after the checkpoint, since extraction drops the router's patches
-extract_routed
-write_spef $::env(STAGE_DIR)/$top.spef
-read_spef $::env(STAGE_DIR)/$top.spef
+write_corner_spefs $::env(STAGE_DIR)/$top $layout_corners
+read_corner_spefs $::env(STAGE_DIR)/$top $layout_corners
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format end -corner slow > $::env(STAGE_DIR)/setup_end.txt
 report_checks -path_delay min -group_path_count 5 -format end -corner fast > $::env(STAGE_DIR)/hold_end.txt

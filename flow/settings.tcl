@@ -48,6 +48,16 @@ set scan_chain_end {u_core.u_regs.*}
 # through them, and through the test clock muxes' functional input
 set clock_passing {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK sg13g2_lgcp_* CLK sg13g2_mux2_* A0}
 
+# registers of a clock gate that serves one side of the middle macro strip are placed on that side,
+# so that no gated tree crosses the strip
+set middle_strip_macros {u_core.xf* u_core.state_a_*}
+set clock_gate_sides {
+  u_core.u_fft_north_clock_gate north
+  u_core.u_fft_south_clock_gate south
+  u_core.u_post_north_clock_gate north
+  u_core.u_post_south_clock_gate south
+}
+
 # a clock gate placed further than this from the centroid of its registers is moved onto it
 set clock_gates {sg13g2_slgcp_* sg13g2_lgcp_*}
 set clock_gate_reach 40.0

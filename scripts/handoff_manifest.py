@@ -19,8 +19,7 @@ def views(top, masks=False):
         (f"{top}.lef", "abstract, bond pad pins and blocked layers", "flow/handoff.tcl from the final DEF"),
     ]
     for corner in CORNERS:
-        made = ("flow/handoff.tcl, the kit's extraction rules" if corner.startswith("typ")
-                else "scripts/handoff_spef.py, typical capacitance x " + ("1.12" if corner.startswith("slow") else "0.88"))
+        made = "flow/handoff.tcl, the kit's extraction rules, capacitance scaled for the corner"
         listed.append((f"{top}_{corner}.spef", f"parasitics, {corner}", made))
     for corner in CORNERS:
         listed.append((f"{top}_{corner}.sdf", f"delays, {corner}, func", "flow/handoff_timing.tcl, one session a corner"))
