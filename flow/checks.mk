@@ -2,7 +2,7 @@
 
 CHECKS_DIR ?= build/checks
 CHECK_THREADS := 4
-CHECK_LIBS_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+CHECK_LIBS_TYP := $(STDCELL_LIB_TYP) $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 CHECK_LEFS := $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 TIMER := openroad -exit -no_init
 
@@ -13,13 +13,35 @@ CHECK_CHAINS ?= $(BUILD)/$(CHECK_STAGE)/scan_chains.txt
 CHECK_NETLIST ?= $(CHECKS_DIR)/$(CHECK_STAGE)/$(TOP).v
 UTILIZATION_DEF ?= $(BUILD)/floorplan/$(TOP).def
 
-# sign-off's own extraction where a sign-off run has left it, else the flow's final one at both corners
+# parasitics by corner: a release reads those of its own sign-off run and fails without them, other runs
+# take sign-off's where a run has left them, else the flow's of the final layout
 SIGNOFF_OUT ?= build/signoff/$(TOP)
-SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef)
-FLOW_SPEF := $(BUILD)/final/$(TOP).spef
-CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(if $(SIGNOFF_SPEF),\
-  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(corner)=$(SIGNOFF_OUT)/parasitics/$(corner).spef),\
-  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(corner)=$(FLOW_SPEF))))
+SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SIGNOFF_SPEF = $(patsubst %,$(SIGNOFF_OUT)/parasitics/%.spef,$(SPEF_CORNERS))
+FLOW_SPEF = $(patsubst %,$(BUILD)/final/$(TOP)_%.spef,slow typ fast)
+FLOW_SINGLE_SPEF = $(BUILD)/final/$(TOP).spef
+by_corner = $(join $(addsuffix =,$(SPEF_CORNERS)),$(1))
+missing = $(filter-out $(wildcard $(1)),$(1))
+
+ifeq ($(REQUIRE_SIGNOFF_SPEF),1)
+CHECK_SPEF := $(call by_corner,$(SIGNOFF_SPEF))
+SPEF_ORIGIN := signoff
+else ifdef CHECK_SPEF
+SPEF_ORIGIN := given
+else ifneq ($(CHECK_STAGE),final)
+# the placed layout is timed without parasitics
+else ifeq ($(call missing,$(SIGNOFF_SPEF)),)
+CHECK_SPEF := $(call by_corner,$(SIGNOFF_SPEF))
+SPEF_ORIGIN := signoff
+else ifeq ($(call missing,$(FLOW_SPEF)),)
+CHECK_SPEF := $(call by_corner,$(FLOW_SPEF))
+SPEF_ORIGIN := flow
+else
+CHECK_SPEF := $(call by_corner,$(FLOW_SINGLE_SPEF) $(FLOW_SINGLE_SPEF) $(FLOW_SINGLE_SPEF))
+SPEF_ORIGIN := flow-single
+endif
+SPEF_OPTIONS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF) --spef-origin $(SPEF_ORIGIN)) \
+  $(if $(filter 1,$(REQUIRE_SIGNOFF_SPEF)),--require-spef)
 
 .PHONY: checks scan-shift flat-timing port-skew utilization checks-selftest
 
@@ -45,11 +67,11 @@ scan-shift: $(CHECK_NETLIST) $(CHECKS_DIR)/$(CHECK_STAGE)/liberty_cells.v
 flat-timing: $(CHECK_DEF) $(IO_FILLER_LIB)
 	python3 scripts/flat_timing.py $(CHECK_DEF) --work $(CHECKS_DIR)/$(CHECK_STAGE)/flat_timing --threads $(CHECK_THREADS) \
 	  --timer "$(TIMER)" --signoff-report $(SIGNOFF_OUT)/report.json \
-	  $(if $(CHECK_SPEF),--spef $(filter-out typ%,$(CHECK_SPEF)))
+	  $(SPEF_OPTIONS)
 
 port-skew: $(CHECK_DEF) $(IO_FILLER_LIB)
 	python3 scripts/port_skew.py $(CHECK_DEF) --work $(CHECKS_DIR)/$(CHECK_STAGE)/port_skew --threads $(CHECK_THREADS) \
-	  --timer "$(TIMER)" $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+	  --timer "$(TIMER)" $(SPEF_OPTIONS)
 
 # starting utilization is that of the synthesized cells and the macros in the floorplan, before scan,
 # repair, the clock trees, decap, spares and fill
@@ -62,3 +84,19 @@ checks-selftest: $(IO_FILLER_LIB)
 
 include tools/fourstate.mk
 include tools/activity.mk
+
+# the flow's extraction and timing against sign-off's on the finished layout: resistance and capacitance
+# by layer and cut, then the clock arrival at every sink and the worst slacks, each with its own bound
+CORRELATION_DIR ?= $(CHECKS_DIR)/correlation
+SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
+
+.PHONY: correlation
+correlation: $(IO_FILLER_LIB)
+	mkdir -p $(CORRELATION_DIR)
+	python3 scripts/rc_correlation.py $(BUILD)/final/$(TOP).def --lef $(TECH_LEF) \
+	  --spef signoff=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef flow=$(BUILD)/final/$(TOP)_typ.spef --reference signoff \
+	  --json $(CORRELATION_DIR)/rc.json
+	python3 scripts/clock_correlation.py $(BUILD)/final/$(TOP).def --work $(CORRELATION_DIR)/sessions \
+	  --threads $(CHECK_THREADS) --signoff-timing $(SIGNOFF_OUT)/timing --json $(CORRELATION_DIR)/clock.json \
+	  --case signoff signoff "$(TIMER)" $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+	  --case flow platform "$(LAYOUT)" $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef

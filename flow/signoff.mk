@@ -18,16 +18,46 @@ RECORDED_CHECKS := bench,size,placement,sdc,constrained,exceptions,slack,power,r
 # is the memory test, which is the heavier one
 RECEIVE_LOAD := -D power_mode=func -D power_test=workload -D power_from=busy_start_ns -D power_to=busy_end_ns
 
-.PHONY: signoff signoff-receive signoff-run
+# every step runs even after one has failed, and the release then lists the failed steps and fails
+RELEASE_LOGS := $(RELEASE)/logs
+RELEASE_STEPS := gds handoff signoff-record signoff-release signoff-receive power-symbol \
+  scan-shift fourstate flat-timing port-skew correlation utilization backend-checks hold-buffers gating-check handoff-pictures \
+  routed-picture
+# the own timing checks read the parasitics of this run's sign-off and fail without them
+RELEASE_SETTINGS := BUILD=$(RELEASE) THREADS=$(RELEASE_THREADS) CHECK_STAGE=final SIGNOFF_OUT=$(SIGNOFF_DIR) \
+  REQUIRE_SIGNOFF_SPEF=1
+
+.PHONY: signoff signoff-record signoff-release signoff-receive signoff-run
+
+# after its own step the final layout is taken as it stands and as new, so that a failed layout is not
+# run again for the routed picture, and the picture is always drawn again
+RELEASE_FINAL := $(RELEASE)/final/$(TOP).odb
 
 signoff:
-	$(MAKE) gds BUILD=$(RELEASE) THREADS=$(RELEASE_THREADS)
-	$(MAKE) handoff BUILD=$(RELEASE) THREADS=$(RELEASE_THREADS)
+	@mkdir -p $(RELEASE_LOGS); failed=; \
+	for step in $(RELEASE_STEPS); do \
+	  case $$step in gds) layout= ;; *) layout="--assume-old=$(RELEASE_FINAL) --what-if=$(RELEASE_FINAL)" ;; esac; \
+	  echo "release: $$step, started $$(date '+%F %T')"; \
+	  if $(MAKE) --no-print-directory $$step $(RELEASE_SETTINGS) $$layout > $(RELEASE_LOGS)/$$step.log 2>&1; then \
+	    echo "release: $$step passed"; \
+	  else \
+	    tail -n 15 $(RELEASE_LOGS)/$$step.log; \
+	    echo "release: $$step FAILED, see $(RELEASE_LOGS)/$$step.log"; \
+	    failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "release: failed steps:"; \
+	  for step in $$failed; do echo "  $$step  $(RELEASE_LOGS)/$$step.log"; done; \
+	  exit 1; \
+	fi; \
+	echo "release: every step passed"
+
+signoff-record:
 	signoff run signoff/$(TOP).toml -D build=$(RELEASE) --only $(RECORDED_CHECKS) -j $(SIGNOFF_CORES) --record --out $(RECORD_DIR)
+
+signoff-release:
 	signoff run signoff/$(TOP).toml -D build=$(RELEASE) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
-	$(MAKE) signoff-receive
-	$(MAKE) power-symbol
-	$(MAKE) checks backend-checks gating-check handoff-pictures BUILD=$(RELEASE)
 
 signoff-receive:
 	signoff run signoff/$(TOP).toml -D build=$(RELEASE) $(RECEIVE_LOAD) --only power,ir -j $(SIGNOFF_CORES) --out $(RECEIVE_DIR)

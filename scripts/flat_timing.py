@@ -11,6 +11,12 @@ sys.path.insert(0, os.path.dirname(__file__))
 from timing_sessions import MODES, run_sessions  # noqa: E402
 
 CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
+SPEF_ORIGINS = {
+    "signoff": "sign-off's extraction",
+    "flow": "the flow's extraction of the final layout, scaled per corner, not sign-off's",
+    "flow-single": "the flow's single extraction of the final layout, the same file at every corner, not sign-off's",
+    "given": "the files named on the command line",
+}
 
 
 def read_result(path):
@@ -42,6 +48,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="DEF of the placed or final layout")
     parser.add_argument("--spef", nargs="*", default=[], help="CORNER=FILE, extracted parasitics of the final layout")
+    parser.add_argument("--spef-origin", choices=sorted(SPEF_ORIGINS), default="given")
+    parser.add_argument("--require-spef", action="store_true",
+                        help="fail before timing unless the parasitics given for every corner exist, as a release must")
     parser.add_argument("--signoff-report", help="sign-off's report.json, compared where it exists")
     parser.add_argument("--agree-ns", type=float, default=0.05)
     parser.add_argument("--timer", default="openroad -exit -no_init")
@@ -52,11 +61,25 @@ def main():
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
     spef = dict(item.split("=", 1) for item in args.spef)
     routed = bool(spef)
-    if routed and sorted(spef) != sorted(CORNERS):
+    if (routed or args.require_spef) and not set(CORNERS) <= set(spef):
         sys.exit(f"flat timing: FAIL, parasitics given for {sorted(spef)}, not for {list(CORNERS)}")
-    for path in [args.layout, *spef.values()]:
-        if not os.path.exists(path):
-            sys.exit(f"flat timing: FAIL, {path} does not exist")
+    if routed:
+        print(f"parasitics from {SPEF_ORIGINS[args.spef_origin]}")
+        for corner in CORNERS:
+            print(f"parasitics at {corner}: {spef[corner]}")
+    if args.spef_origin == "flow-single":
+        print("warning: the flow wrote no parasitics per corner, so its one extraction stands for both corners")
+
+    if not os.path.exists(args.layout):
+        sys.exit(f"flat timing: FAIL, {args.layout} does not exist")
+    # every file given must exist, the typical corner's too, although only slow and fast are timed
+    missing = [path for path in dict.fromkeys(spef.values()) if not os.path.exists(path)]
+    if missing and args.require_spef:
+        sys.exit(f"flat timing: FAIL, the release reads the parasitics of its own sign-off run, and these are missing: "
+                 f"{', '.join(missing)}")
+    if missing:
+        sys.exit(f"flat timing: FAIL, parasitics missing: {', '.join(missing)}")
+
     try:
         outputs = run_sessions(script, args.timer, args.layout, args.work, CORNERS,
                                "propagated" if routed else "ideal", spef, args.threads)
@@ -69,8 +92,6 @@ def main():
         report = json.load(open(args.signoff_report))
     if not routed:
         print("flat timing of the placed layout, without parasitics and with ideal clocks (no routed layout yet)")
-    for corner in sorted(spef):
-        print(f"parasitics at {corner}: {spef[corner]}")
     faults = []
     print(f"{'mode':6} {'corner':16} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  sign-off setup, hold")
     for mode in MODES:

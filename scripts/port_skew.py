@@ -13,6 +13,13 @@ from timing_sessions import CORNERS, MODES, run_sessions  # noqa: E402
 BOUND = (0.02, 0.300)
 MACRO_BOUND = (0.03, 0.500)
 
+SPEF_ORIGINS = {
+    "signoff": "sign-off's extraction",
+    "flow": "the flow's extraction of the final layout, scaled per corner, not sign-off's",
+    "flow-single": "the flow's single extraction of the final layout, the same file at every corner, not sign-off's",
+    "given": "the files named on the command line",
+}
+
 
 def read_result(path):
     periods = {}
@@ -47,6 +54,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="DEF of the layout, with its clock tree once built")
     parser.add_argument("--spef", nargs="*", default=[], help="CORNER=FILE, extracted parasitics of the final layout")
+    parser.add_argument("--spef-origin", choices=sorted(SPEF_ORIGINS), default="given")
+    parser.add_argument("--require-spef", action="store_true",
+                        help="fail before timing unless every corner's parasitics exist, as a release must")
     parser.add_argument("--timer", default="openroad -exit -no_init")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -54,8 +64,24 @@ def main():
 
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "port_skew.tcl")
     spef = dict(item.split("=", 1) for item in args.spef)
-    if spef and sorted(spef) != sorted(CORNERS):
+    if (spef or args.require_spef) and sorted(spef) != sorted(CORNERS):
         sys.exit(f"port skew: FAIL, parasitics given for {sorted(spef)}, not for {list(CORNERS)}")
+    if spef:
+        print(f"parasitics from {SPEF_ORIGINS[args.spef_origin]}")
+        for corner in CORNERS:
+            print(f"parasitics at {corner}: {spef[corner]}")
+    if args.spef_origin == "flow-single":
+        print("warning: the flow wrote no parasitics per corner, so its one extraction stands for all three")
+
+    if not os.path.exists(args.layout):
+        sys.exit(f"port skew: FAIL, {args.layout} does not exist")
+    missing = [path for path in dict.fromkeys(spef.values()) if not os.path.exists(path)]
+    if missing and args.require_spef:
+        sys.exit(f"port skew: FAIL, the release reads the parasitics of its own sign-off run, and these are missing: "
+                 f"{', '.join(missing)}")
+    if missing:
+        sys.exit(f"port skew: FAIL, parasitics missing: {', '.join(missing)}")
+
     try:
         outputs = run_sessions(script, args.timer, args.layout, args.work, CORNERS, "propagated", spef, args.threads)
         results = {job: read_result(path) for job, path in outputs.items()}

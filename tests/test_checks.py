@@ -8,6 +8,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = "tests/checks"
 SELFTEST = ["CHECK_STAGE=selftest"]
+NO_SIGNOFF = "build/checks/selftest/no_signoff"
+RELEASE = ["REQUIRE_SIGNOFF_SPEF=1", f"SIGNOFF_OUT={NO_SIGNOFF}"]
 
 RUNS = [
     ("scan shift", ["scan-shift", f"CHECK_NETLIST={CASES}/scan_broken.v", f"CHECK_CHAINS={CASES}/scan_broken_chains.txt"],
@@ -20,11 +22,18 @@ RUNS = [
      ["from the mean, over 0.192 ns", "clock gate late_gate SCE hold slack", "port skew: FAIL"]),
     ("utilization", ["utilization", f"UTILIZATION_DEF={CASES}/overfull.def"],
      ["utilization 0.6564 is outside", "utilization: FAIL"]),
+    ("flat timing in a release without sign-off's parasitics", ["flat-timing", f"CHECK_DEF={CASES}/bad_timing.v", *RELEASE],
+     [f"parasitics at slow_1p08V_125C: {NO_SIGNOFF}/parasitics/slow_1p08V_125C.spef",
+      "parasitics of its own sign-off run, and these are missing", "flat timing: FAIL"]),
+    ("port skew in a release without sign-off's parasitics", ["port-skew", f"CHECK_DEF={CASES}/bad_timing.v", *RELEASE],
+     [f"parasitics at typ_1p20V_25C: {NO_SIGNOFF}/parasitics/typ_1p20V_25C.spef",
+      "parasitics of its own sign-off run, and these are missing", "port skew: FAIL"]),
 ]
 
 
 def main():
     subprocess.run([sys.executable, os.path.join(ROOT, CASES, "make_bad_inputs.py")], check=True)
+    os.makedirs(os.path.join(ROOT, NO_SIGNOFF), exist_ok=True)
     failures = 0
     for name, arguments, expected in RUNS:
         run = subprocess.run(["make", "-s", "-C", ROOT, *arguments, *SELFTEST], capture_output=True, text=True)
