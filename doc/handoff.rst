@@ -35,7 +35,7 @@ Views
      - ``flow/handoff.tcl``
    * - ``iboc_chip_CORNER.spef``
      - Parasitics at each corner (see Parasitics)
-     - ``flow/handoff.tcl``, ``scripts/handoff_spef.py``
+     - ``flow/handoff.tcl``
    * - ``iboc_chip_CORNER.sdf``
      - Cell and wire delays of each corner, func mode
      - ``flow/handoff_timing.tcl``, one session a corner
@@ -53,7 +53,7 @@ Views
      - Scan chain definition with the shift settings, and a short shift pattern with its expected output
      - ``scripts/handoff_text.py``
    * - ``spare_cells.csv``
-     - Spare cells with instance, cell, cluster, placement origin and orientation
+     - Spare cells with instance, cell, cluster, placement origin, orientation and the clock of each flip-flop
      - ``scripts/handoff_text.py``
    * - ``memory_test.txt``
      - Memory test procedure and expected result
@@ -195,8 +195,11 @@ Spare cells
 ``spare_cells.csv`` lists 704 spare cells in 64 clusters of 11: one each of sg13g2_nand2_2,
 sg13g2_nor2_2, sg13g2_inv_4, sg13g2_buf_4, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1,
 sg13g2_and2_1 and sg13g2_xor2_1, and two sg13g2_sdfrbpq_1. Their data inputs are tied low by
-``spare_N_tie_M`` cells, and the flip-flops' clocks hang on leaves of the clk tree. An ECO
-disconnects an input from its tie net before it uses it.
+``spare_N_tie_M`` cells. A flip-flop hangs on a leaf of the free clk tree, in front of the clock
+gates, where such a leaf has a free pin within 30 um (``spare_clock_reach``), and otherwise on the
+nearest leaf behind a gate. The column ``clock`` names that gate's instance, or ``free tree``,
+because a spare behind a gate is clocked only while the gate is open. An ECO disconnects an input
+from its tie net before it uses it.
 
 Release 1.1
 -----------

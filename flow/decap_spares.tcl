@@ -144,22 +144,70 @@ for {set round 0} {$round < 5} {incr round} {
 if {$far ne ""} {
   error "spare cells leave [$far getName] out of reach"
 }
-# the test clock lines are sized to their targets and take no spare
-set leaves [lmap net [tree_leaves [input_pad_net clk]] {
-  if {[$net isDoNotTouch]} continue
+
+# free tree: the clk nets in front of every clock gate
+set clock_root [input_pad_net clk]
+set free_tree [dict create]
+set pending [list $clock_root]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  dict set free_tree [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [output_of [$iterm getInst]]
+    }
+  }
+}
+
+# the test clock lines and the memory leaves are sized to their targets and take no spare
+set gated_leaves [lmap net [tree_leaves $clock_root] {
+  if {[$net isDoNotTouch] || [dict exists $free_tree [$net getName]]} continue
   set net
 }]
+set free_leaves [lmap net [tree_leaves $clock_root 1] {
+  if {[$net isDoNotTouch] || [string match "memory_clock_*" [$net getName]]} continue
+  set net
+}]
+puts "spares: [llength $free_leaves] leaves of the free tree, [llength $gated_leaves] behind clock gates"
+
+# distance from a pin to the driver of a leaf, as hang_on_leaf measures it, in um
+proc leaf_distance {iterm net} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] bx by
+  return [expr {(abs($bx - $x) + abs($by - $y)) / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# a spare flip-flop takes a free pin of a free leaf within reach, so that an edit that uses it is not
+# bound to one gate's clock, and otherwise hangs on the nearest leaf behind a gate. No leaf is built
+# for spares on the free tree, because it would clock them in every cycle.
 set far_leaves {}
+set on_free_tree 0
 foreach inst $spare_cells {
   set iterm [$inst findITerm $spare_clock_pin]
   if {$iterm ne "NULL"} {
-    lassign [hang_on_leaf $iterm $leaves $clock_fanout] leaf distance
+    set near [lmap net $free_leaves {
+      if {[load_count $net] >= $clock_fanout || [leaf_distance $iterm $net] > $spare_clock_reach} continue
+      set net
+    }]
+    if {[llength $near]} {
+      lassign [hang_on_leaf $iterm $near $clock_fanout] leaf distance
+      incr on_free_tree
+      puts [format "spares: %s on free leaf %s, %.1f um" [$inst getName] [$leaf getName] $distance]
+    } else {
+      lassign [hang_on_leaf $iterm $gated_leaves $clock_fanout] leaf distance
+    }
     if {$distance > $spare_clock_reach} {
       lappend far_leaves $leaf
     }
   }
   set_dont_touch [$inst getName]
 }
+puts "spares: $on_free_tree spare flip-flops on the free tree"
+
 # a leaf that reaches out to a spare flip-flop gets a stronger driver, which keeps the clock's slew
 # at the tree's own flip-flops and at the spare within the limit
 set stronger [[ord::get_db] findMaster $spare_leaf_buffer]

@@ -32,6 +32,10 @@ SHIFT_SETTINGS = [
 CLOCK_INPUTS = {"sg13g2_buf_": "A", "sg13g2_inv_": "A", "sg13g2_slgcp_": "CLK", "sg13g2_mux2_": "A0"}
 # cells that repair may put on a scan connection; an inverter counts, and a pair keeps the bit
 SCAN_BUFFERS = {"sg13g2_buf_": "A", "sg13g2_dlygate": "A", "sg13g2_inv_": "A"}
+# a spare flip-flop's leaf is traced back through the tree's buffers to a clock gate or the clock pad
+TREE_BUFFERS = {"sg13g2_buf_": "A"}
+CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
+FREE_TREE = "free tree"
 
 DIRECTIONS = {"sg13g2_IOPadIn": "input", "sg13g2_IOPadVdd": "core supply", "sg13g2_IOPadVss": "core supply",
               "sg13g2_IOPadIOVdd": "pad supply", "sg13g2_IOPadIOVss": "pad supply"}
@@ -86,6 +90,22 @@ class Netlist:
         if driver is None or not driver[0].master.name.startswith("sg13g2_IOPad"):
             raise ValueError(f"{inst.name}: clock traced to no input pad")
         return driver[0].name.split("_", 3)[3]
+
+    def spare_clock(self, inst):
+        """Clock gate in front of a flip-flop's leaf of the clk tree, or the free tree, and None for
+        any other source."""
+        try:
+            driver, _ = self.source(self.pin_nets.get((inst.name, "CLK")), TREE_BUFFERS)
+        except ValueError:
+            return None
+        if driver is None:
+            return None
+        cell, pin = driver
+        if cell.master.name.startswith(CLOCK_GATES) and pin == "GCLK":
+            return cell.name
+        if cell.master.name.startswith("sg13g2_IOPad") and re.match(r"^pad_[a-z]+_\d+_clk$", cell.name):
+            return FREE_TREE
+        return None
 
     def pad(self, pattern):
         found = [inst for name, inst in self.design.instances.items() if re.match(pattern, name)]
@@ -207,31 +227,40 @@ def shift_pattern(lengths, bench):
     return text.getvalue()
 
 
-def spare_cells(design, used=None):
+def spare_cells(netlist, used=None):
     rows = []
-    for inst in design.instances.values():
+    for inst in netlist.design.instances.values():
         match = SPARE_NAME.match(inst.name)
         if match:
             kind = "flip-flop" if inst.master.name.startswith("sg13g2_sdf") else "gate"
             rows.append((int(match.group(1)), int(match.group(2)), inst, kind))
     rows.sort(key=lambda row: row[:2])
+    misses = [] if rows else ["no spare cells in the layout"]
     text = io.StringIO()
-    text.write(header("spare cells", "placement origin in um; data inputs tied low, flip-flop clocks on the clk tree"))
-    columns = ["instance", "cell", "kind", "cluster", "x_um", "y_um", "orient"]
+    text.write(header("spare cells", "placement origin in um; data inputs tied low"))
+    text.write(f"# clock: the clk gate that a flip-flop's leaf hangs behind, or {FREE_TREE} in front of every gate\n")
+    columns = ["instance", "cell", "kind", "cluster", "x_um", "y_um", "orient", "clock"]
     if used is not None:
         text.write("# a used spare is wired into the metal-only ECO, and its inputs are no longer all tied\n")
         columns.append("use")
     writer = csv.writer(text, lineterminator="\n")
     writer.writerow(columns)
+    clocks = {}
     for cluster, _, inst, kind in rows:
-        row = [inst.name, inst.master.name, kind, cluster, f"{inst.x:.2f}", f"{inst.y:.2f}", inst.orient]
+        clock = ""
+        if kind == "flip-flop":
+            clock = netlist.spare_clock(inst)
+            if clock is None:
+                misses.append(f"{inst.name}: clock traced to neither a clock gate nor the clk pad")
+                clock = "unknown"
+            clocks[clock] = clocks.get(clock, 0) + 1
+        row = [inst.name, inst.master.name, kind, cluster, f"{inst.x:.2f}", f"{inst.y:.2f}", inst.orient, clock]
         if used is not None:
             row.append("used" if inst.name in used else "free")
         writer.writerow(row)
-    misses = [] if rows else ["no spare cells in the layout"]
     names = {inst.name for _, _, inst, _ in rows}
     misses += [f"{name} is listed as used, but is no spare cell of the layout" for name in used or [] if name not in names]
-    return text.getvalue(), misses, len(rows)
+    return text.getvalue(), misses, len(rows), clocks
 
 
 def memory_test():
@@ -284,7 +313,7 @@ def main():
     views["scan_chains.txt"], scan_misses = scan_chains(netlist, chains, lengths)
     views["scan_pattern.txt"] = shift_pattern(lengths, args.bench)
     used = read_used(args.used) if args.used else None
-    views["spare_cells.csv"], spare_misses, spares = spare_cells(design, used)
+    views["spare_cells.csv"], spare_misses, spares, spare_clocks = spare_cells(netlist, used)
     views["memory_test.txt"] = memory_test()
     misses += scan_misses + spare_misses
 
@@ -295,6 +324,9 @@ def main():
     print(f"pads: {text_rows(views['pad_list.csv'])}, chains: "
           + ", ".join(str(lengths.get(chain)) for chain in range(CHAINS))
           + f", spare cells: {spares}" + (f", {len(used)} in use" if used is not None else ""))
+    gated = {clock: count for clock, count in spare_clocks.items() if clock not in (FREE_TREE, "unknown")}
+    print(f"spare flip-flops: {spare_clocks.get(FREE_TREE, 0)} on the free tree, {sum(gated.values())} behind "
+          f"{len(gated)} clock gates")
     for miss in misses:
         print(f"MISS: {miss}")
     sys.exit(1 if misses else 0)
