@@ -20,7 +20,7 @@ CLOCK_PORTS = ("clk", "tuner_bclk", "spi_sclk")
 CLOCK_COLOURS = (0xC0392B, 0x1F77B4, 0x2CA02C)
 # the clock input that a tree passes through each kind of cell; a test clock mux is followed at its
 # functional input, so that each domain keeps its own colour
-CLOCK_INPUTS = {"sg13g2_buf_": "A", "sg13g2_inv_": "A", "sg13g2_slgcp_": "CLK", "sg13g2_mux2_": "A0"}
+CLOCK_INPUTS = {"sg13g2_buf_": "A", "sg13g2_dlygate": "A", "sg13g2_inv_": "A", "sg13g2_slgcp_": "CLK", "sg13g2_mux2_": "A0"}
 PAD_COLOURS = {"input": 0x1F77B4, "output": 0xD62728, "core supply": 0x2CA02C, "pad supply": 0x9467BD}
 LAYER_COLOURS = {"Metal1": 0x1F77B4, "Metal2": 0x2CA02C, "Metal3": 0x9467BD, "Metal4": 0xFF7F0E, "Metal5": 0x17BECF}
 ECO_INSETS = 4

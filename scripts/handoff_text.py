@@ -29,11 +29,12 @@ SHIFT_SETTINGS = [
 
 # the clock input that a tree passes through each kind of cell; a test clock mux is followed at its
 # functional input, so that every flip-flop is named by its own domain
-CLOCK_INPUTS = {"sg13g2_buf_": "A", "sg13g2_inv_": "A", "sg13g2_slgcp_": "CLK", "sg13g2_mux2_": "A0"}
+CLOCK_INPUTS = {"sg13g2_buf_": "A", "sg13g2_dlygate": "A", "sg13g2_inv_": "A", "sg13g2_slgcp_": "CLK", "sg13g2_mux2_": "A0"}
 # cells that repair may put on a scan connection; an inverter counts, and a pair keeps the bit
 SCAN_BUFFERS = {"sg13g2_buf_": "A", "sg13g2_dlygate": "A", "sg13g2_inv_": "A"}
-# a spare flip-flop's leaf is traced back through the tree's buffers to a clock gate or the clock pad
-TREE_BUFFERS = {"sg13g2_buf_": "A"}
+# a spare flip-flop's leaf is traced back through the tree's buffers and delay cells to a clock gate or the
+# clock pad
+TREE_BUFFERS = {"sg13g2_buf_": "A", "sg13g2_dlygate": "A"}
 CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
 FREE_TREE = "free tree"
 
