@@ -174,13 +174,15 @@ workload = "test=$power_test"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# faults that the project's own layout checks must catch, each made in a copy of the final layout
+# faults that the project's own layout checks must catch, each made in a copy of the final layout; a
+# copy lacks the large built files that needs does not name, and the IR drop of backend-checks reads the
+# typical corner's SPEF
 [[fault]]
 name = "layout_spare_far"
 build = "python3 tests/faults/layout_damage.py spare_far $build"
 command = "make backend-checks BUILD=$build THREADS=3"
 says = "farther than 200 um from every spare cell"
-needs = ["$build/final/iboc_chip.def", "$build/final/iboc_chip.v", "$build/final/iboc_chip.spef", "$build/floorplan/iboc_chip.def"]
+needs = ["$build/final/iboc_chip.def", "$build/final/iboc_chip.v", "$build/final/iboc_chip_typ.spef", "$build/floorplan/iboc_chip.def"]
 release = true
 
 [[fault]]
@@ -188,7 +190,7 @@ name = "layout_decap_low"
 build = "python3 tests/faults/layout_damage.py decap_low $build"
 command = "make backend-checks BUILD=$build THREADS=3"
 says = "of the standard-cell area, below 4 %"
-needs = ["$build/final/iboc_chip.def", "$build/final/iboc_chip.v", "$build/final/iboc_chip.spef", "$build/floorplan/iboc_chip.def"]
+needs = ["$build/final/iboc_chip.def", "$build/final/iboc_chip.v", "$build/final/iboc_chip_typ.spef", "$build/floorplan/iboc_chip.def"]
 release = true
 
 [[fault]]
