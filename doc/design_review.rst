@@ -269,10 +269,98 @@ or written down where no fix is due yet.
      - Not yet fixed: the next change in metal only routes on the fewest layers and keeps the start's fill outside the new wires' surroundings.
      - open
 
+Findings after release 2.0
+--------------------------
+
+Release 2.0's records, README, specification, flow and pictures were read again. These findings are
+answered by release 2.1 (Clock closure run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The own port-skew check failed (shift 0.516 ns against 0.300, func 0.374 against 0.192), and sign-off's clocks check passed by 7 ps. The flow had no balance after routing, the spi_sclk test clock line's delay was set against the tree stage's mean, and two gated trees spanned the middle strip.
+     - serious
+     - The two gates are split in the RTL by band and their registers held on their side at placement; a stage after routing balances every tree, test clock line and memory leaf on an extraction that agrees with sign-off's; the ECO holds the clock network.
+     - ``make port-skew`` on the release run's sign-off parasitics; sign-off clocks
+   * - G2
+     - Setup was +0.215 ns against +0.3 ns. The flow optimized on the kit's Liberty and on an extraction with a tenth of sign-off's via resistance.
+     - serious
+     - The flow times on sign-off's standard-cell views; the extraction takes the technology's layer and via resistance, scales capacitance by corner and leaves out the pad nets that sign-off's extraction has none of; estimates use values fitted to sign-off's extraction.
+     - ``make correlation`` (table before and after in the run record); sign-off slack
+   * - G3
+     - ``make signoff`` stopped at the first failing own check, and the rest was run by hand.
+     - serious
+     - Every step runs to its end, the failed steps are listed and the run exits nonzero.
+     - The release run's log
+   * - G4
+     - Spare flip-flops hang on leaves behind clock gates.
+     - minor
+     - A spare goes on a free leaf only where one with room lies within reach; the hand-off spare list names each spare flip-flop's clock.
+     - ``handoff/spare_cells.csv``; sign-off's spare check
+   * - G5
+     - Hold buffers rose from 1,537 to 2,247 with no record of where.
+     - minor
+     - ``make hold-buffers`` counts them by stage and unit. Release 2.0 had 2,966 (cts 942, route 961, ECO 1,063), not 2,247 (run r2b's). Scan enable's hold is met by a delay line at its root, the margins before routing are small since the balance moves the arrivals again, and hold repair pads only ends that miss the margin.
+     - Hold buffers and area in the run record
+   * - G6
+     - The specification called 0.300 ns "the tighter" of two figures; board timing and random two-state starts were not run on release 2.0.
+     - minor
+     - The specification states 0.300 ns in shift and 2% in func as the project's own bounds, tighter than sign-off's. The port timing script ran on release 2.1's layout with its sign-off parasitics and every port passed (Integration notes, Board timing). The simulator's random two-state starts (seeds 5 and 7, ``make bench-sim`` with ``--two-state=random:N --two-state-module iboc_chip``) passed 12 of 12 runs each with exit status 0; release 1.0's exit-1 finding did not recur.
+     - Specification, Clocks and resets; Integration notes; the simulator's random starts
+
+Review of the release 2.1 plan
+------------------------------
+
+A reading of the plan for release 2.1 found the failing cases below. Each fix is in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - Only 38 clk flip-flops are ungated, so the free tree has few leaves; the 128 spare flip-flops can't all hang on them, and free leaves built for them would clock them in every cycle and break the power target.
+     - serious
+     - Spares stay on their nearest leaves; one goes on a free leaf only where that leaf has a free pin within 30 um; no leaf is built for spares; the spare list names each spare's clock.
+     - Sign-off's spare and electrical checks; symbol power
+   * - Q2
+     - RC can't be calibrated against slacks while the flow and sign-off time with different cell views.
+     - serious
+     - The views are made equal first, then resistance and capacitance are fitted by layer and via against sign-off's extraction, then clock arrivals and the slacks of the worst paths are compared.
+     - ``make correlation``; the run record's correlation tables
+   * - Q3
+     - The ECO legalizes and reroutes every net of a moved or resized cell, clock leaves too, so hold fixing after a balance moves leaf arrivals.
+     - serious
+     - The ECO holds every cell and net of the clock network (do-not-touch, placement locked around its legalization), and the skew is measured on the final layout.
+     - ``make port-skew`` after the final ECO in the release run
+   * - Q4
+     - Memory leaves frozen at the tree stage while the balance moves their output registers move slack into the macro input paths.
+     - serious
+     - The balance retunes each memory leaf to its output registers' arrival in every round and times the paths into and out of every memory in every mode after each round; the ECO repairs what remains on the extraction.
+     - Sign-off slack in func and mbist; the balance stage's log
+   * - Q5
+     - Port skew and flat timing fell back to the flow's single SPEF without a word.
+     - serious
+     - In the release they require that run's three sign-off SPEFs, print them and fail without them; outside it they say which files they read.
+     - ``tests/test_checks.py``: both fail on a folder without sign-off parasitics
+
 Surviving mutants
 -----------------
 
 Sign-off's mutant check draws the same mutants in every run. On the release run it passed with 90% of all mutants and 85% of the control mutants killed, and six survived. Each survivor now has a test that kills it or a proof, as listed below. A run of sign-off's mutant check with the testbench's memory models passed with 93% of all mutants (28 of 30) and 100% of the control mutants (20 of 20) killed. Mutants 24 and 26 still survive it: 26 is proved equivalent by the project's own proofs, and 24 is open.
+
+On release 2.1 (release run at commit 7dc2449) sign-off drew its mutants again on the split gates' RTL and passed with 96.7% of all mutants (29 of 30, four more proved equivalent by its own proof) and 95% of the control mutants (19 of 20, one equivalent, one set aside and redrawn) killed. Two survived. Mutant 26 of that draw is ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``, the open mutant 24 below under a new number. Control mutant 99 holds ``u_core.u_fft.tw_ren`` at 1, so the twiddle macro also reads during the twiddle fill's writes and the read data register behind it loads after them. The engine writes the twiddle memory only in its fill mode and reads it only in its transform and rotation modes, and a valid pipeline step takes ``tw_dout`` in the cycle after the read that it issued, which loads the register again; so the extra loads during the fill should change no port. This is read from the RTL (``rtl/fft_engine.sv`` and ``rtl/sram_sp.sv``); no proof or test was run for it. Both stay listed.
 
 Test names are runs of the top-level testbench. A proof is run by ``tests/unit/proofs/prove.sh NAME OUT`` with SymbiYosys (PDR), and again with ``bad`` on a copy that breaks what it holds, where it must fail.
 

@@ -69,18 +69,18 @@ pad supply is 3.3 V nominal and 3.0 V at the slow corner.
 Parasitics
 ----------
 
-The kit gives extraction rules for the typical process only, so the SPEF is extracted once, at the
-typical corner, by the flow's extraction of the routed layout. The slow and fast files are the same
-parasitics with every ground and coupling capacitance multiplied by 1.12 and 0.88 (``*C_UNIT``),
-the way sign-off derives its maximum and minimum RC. Resistance is the same at every corner.
+The kit gives extraction rules for the typical process only, so the SPEF is extracted once by the
+flow's extraction of the routed layout, with every routing and cut layer at the technology LEF's
+resistance. The three files are that extraction with every ground and coupling capacitance scaled
+by 1.098 (slow), 0.980 (typical) and 0.863 (fast) (``*C_UNIT``), which brings it to sign-off's own
+extraction and its maximum and minimum RC of 1.12 and 0.88 times its nominal. Resistance is the same
+at every corner. The nets between the ports and their pads, which have no routed wire, are left out,
+as sign-off's extraction leaves them out. On release 2.0's layout these files put every register's
+clock within 19 ps of sign-off's at slow and 8 ps at fast (Clock closure run record, Correlation
+with sign-off), and on release 2.1's within 13 and 7 ps (``make correlation`` in the release run).
 
-The flow's extraction reads more wire capacitance than sign-off's own. On the earlier release
-layout the sum over all nets was 555.8 pF at the typical corner, against 467.0 pF in sign-off's
-extraction. Delays in these views are therefore somewhat slower than those that sign-off judged,
-which is pessimistic for setup and optimistic for hold.
-
-The worst slack of the views of release 2.0 in func mode, read in the same sessions that wrote them
-(``make signoff`` at commit b38cb12, ``build/release/handoff/work/timing_*.txt``), is:
+The worst slack of the views of release 2.1 in func mode, read in the same sessions that wrote them
+(``make signoff`` at commit 7dc2449, ``build/release/handoff/work/timing_*.txt``), is:
 
 .. list-table::
    :header-rows: 1
@@ -89,19 +89,22 @@ The worst slack of the views of release 2.0 in func mode, read in the same sessi
    * - Corner
      - Setup (ns)
      - Hold (ns)
-     - Sign-off, release 2.0 (ns)
+     - Sign-off, release 2.1 (ns)
    * - slow_1p08V_125C
-     - 0.119
-     - 0.404
-     - setup 0.215
+     - 0.457
+     - 0.227
+     - setup 0.571, hold 0.226
    * - typ_1p20V_25C
-     - 2.204
-     - 0.234
-     -
+     - 2.398
+     - 0.102
+     - setup 2.296, hold 0.101
    * - fast_1p32V_m40C
-     - 2.364
-     - 0.130
-     - hold 0.128
+     - 2.658
+     - 0.032
+     - setup 2.651, hold 0.032
+
+The views' setup at slow is 0.11 ns below sign-off's because their extraction reads a few percent
+more capacitance on the worst paths (Clock closure run record, What stays apart); hold agrees within 1 ps.
 
 Pads
 ----
@@ -207,8 +210,8 @@ Release 1.1
 Release 1.1 was a change in metal only on the layout of release 1.0, and its small views stay in
 ``handoff/release_1_1/`` as its commit (0587b26) wrote them, with a column ``use`` in
 ``spare_cells.csv`` that marks the 14 spare cells that its edit took and ``changed_masks.txt`` with
-each GDS layer that differed from release 1.0. Release 2.0's views in ``handoff/`` replace release
-1.0's, which its commit (686447c) holds.
+each GDS layer that differed from release 1.0. Release 2.1's views in ``handoff/`` replace release
+2.0's and 1.0's, which their commits (b38cb12, 686447c) hold.
 
 Pictures
 --------
@@ -223,14 +226,14 @@ Pictures
      - Contents
    * - ``runs/ir_mbist.png``
      - Static drop of VDD and rise of VSS during the memory test, the heavier load, as sign-off's ir
-       check solved it at the workload's own power (64.2 mW on release 2.0): worst 4.41 mV (0.368%) on
-       VDD and 3.80 mV on VSS. Each 20 um tile shows its worst point.
+       check solved it at the workload's own power (64.3 mW on release 2.1): worst 4.46 mV (0.372%) on
+       VDD and 3.71 mV on VSS. Each 20 um tile shows its worst point.
    * - ``runs/clock_trees.png``
-     - The three clock trees, each net drawn from its driver to its loads, and the 22 clock gates,
+     - The three clock trees, each net drawn from its driver to its loads, and the 24 clock gates,
        each framed with the registers that it drives.
    * - ``runs/congestion.png``
-     - The gcells over capacity in the route stage's two global routes of release 2.0: 15 edges over
-       by 16 tracks in the first and 18 over by 21 in the second, which detailed routing cleared.
+     - The gcells over capacity in the route stage's two global routes of release 2.1: 5 edges over
+       by 5 tracks in the first and 23 over by 25 in the second, which detailed routing cleared.
    * - ``runs/bonding.png``
      - Bond pads in bonding order with number and net, coloured by direction.
 

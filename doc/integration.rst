@@ -99,12 +99,12 @@ Power-up and reset
 
 Each symbol then gives 72 P soft-bit words on the port about 25,000 clk cycles after its last sample, where P is the number of partitions per sideband. STATUS.timing_lost tells the host that the symbol timing was restarted (after a reset of either side, a broken sample pair or a memory test), and the host must then find block sync again.
 
-STATUS bit 5, clipped (sticky, write 1 to clear), came with release 1.1 and is part of release 2.0's sources. It is set when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. Branch B's soft bits and the branch sums are not observed. Release 1.0 reads the bit as 0. The ports and pads of the three releases are the same.
+STATUS bit 5, clipped (sticky, write 1 to clear), came with release 1.1 and is part of the sources of releases 2.0 and 2.1. It is set when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. Branch B's soft bits and the branch sums are not observed. Release 1.0 reads the bit as 0. The ports and pads of all releases are the same.
 
 Board timing
 ------------
 
-Every port is timed against the edge of its clock at the chip's pins, as the board sees it. The chip's own clock insertion delay is therefore inside the figures below. The budgets are those of the Huangshan-IBOC interface specification. The measured figures come from the port timing run: ``python3 scripts/timing_ports.py`` on the layout of release 1.0 (build ``tm``, whose DEF equals the release build's), on sign-off's views, with sign-off's extracted parasitics of that layout, at the slow, typical and fast corners, with the release constraints. Each figure is the worst over the corners, at the pins, and includes the clock uncertainty (3% of the period in setup, 50 ps in hold) and the 5% derate. An input needs the data at its pin the given time before the sampling edge and held the given time after it. A negative hold means that no hold is needed.
+Every port is timed against the edge of its clock at the chip's pins, as the board sees it. The chip's own clock insertion delay is therefore inside the figures below. The budgets are those of the Huangshan-IBOC interface specification. The measured figures come from the port timing run: ``python3 scripts/timing_ports.py`` on the final layout of the release 2.1 run (``make signoff`` at commit 9e59dc3), on sign-off's views, with that run's three sign-off parasitics files, at the slow, typical and fast corners, with the release constraints. Release 1.0's figures, from the same script on its layout and sign-off parasitics, stand beside them; release 2.0's were not measured. Each figure is the worst over the corners, at the pins, and includes the clock uncertainty (3% of the period in setup, 50 ps in hold) and the 5% derate. An input needs the data at its pin the given time before the sampling edge and held the given time after it. A negative hold means that no hold is needed.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -112,42 +112,49 @@ Every port is timed against the edge of its clock at the chip's pins, as the boa
    * - Port
      - Reference
      - Budget for the board
+     - Chip, release 2.1
      - Chip, release 1.0
    * - tuner_a_ws, tuner_a_i, tuner_a_q, tuner_b_ws, tuner_b_i, tuner_b_q
      - rising edge of tuner_bclk
      - valid 37.78 ns (45%) after one rising edge, held until the next
+     - setup 4.90 ns, hold -0.11 ns
      - setup 6.15 ns, hold -0.37 ns
    * - spi_mosi
      - rising edge of spi_sclk
      - valid 20 ns (40%) after the launching edge, rising or falling, held until the sampling edge
+     - setup 3.46 ns, hold -0.14 ns
      - setup 3.38 ns, hold -0.20 ns
    * - spi_cs_n
      - rising edge of spi_sclk
      - as spi_mosi
+     - setup 2.80 ns, hold -0.11 ns
      - setup 3.21 ns, hold -0.29 ns
    * - spi_miso
      - rising edge of spi_sclk
      - valid 30 ns (60%) after the launching edge less 1.5 ns, held at least 2 ns after it
+     - valid 7.61 ns after the edge, held 2.45 ns (fast corner)
      - valid 10.33 ns after the edge, held 3.56 ns (fast corner)
    * - sb_data[15:0], sb_valid, sb_sym_start
      - rising edge of sb_clk
      - valid 15.36 ns (40%) plus 1.15 ns before the rising edge
+     - valid 19.16 ns before the rising edge, held 17.15 ns after it
      - valid 18.84 ns before the rising edge, held 17.87 ns after it
    * - bist_done, bist_fail
      - none, static
      - valid within one clk period of the register
+     - valid 1.36 ns before the next clk edge
      - valid 2.55 ns before the next clk edge
 
-The two SPI hosts of the interface specification differ only in the edge on which they launch. A full-cycle host, which changes spi_mosi and spi_cs_n just after a rising edge, leaves the chip 30 ns at 20 MHz. A standard mode 0 host, which changes them after the falling edge, leaves 5 ns. Release 1.0 needs spi_mosi 3.38 ns and spi_cs_n 3.21 ns before the sampling edge at the slow corner, so both hosts are supported at 20 MHz with the full 40% budget, the mode 0 host with 1.6 ns to spare. This rests on the tester's hold in scan shift (see Scan): on the earlier release layout, built when the inputs were held only from the clk edge in shift, 7.55 ns of hold delay stood on spi_mosi and a mode 0 host missed by 4.66 ns.
+The two SPI hosts of the interface specification differ only in the edge on which they launch. A full-cycle host, which changes spi_mosi and spi_cs_n just after a rising edge, leaves the chip 30 ns at 20 MHz. A standard mode 0 host, which changes them after the falling edge, leaves 5 ns. Release 2.1 needs spi_mosi 3.46 ns and spi_cs_n 2.80 ns before the sampling edge at the slow corner (release 1.0: 3.38 and 3.21 ns), so both hosts are supported at 20 MHz with the full 40% budget, the mode 0 host with 1.5 ns to spare. This rests on the tester's hold in scan shift (see Scan): on the earlier release layout, built when the inputs were held only from the clk edge in shift, 7.55 ns of hold delay stood on spi_mosi and a mode 0 host missed by 4.66 ns.
 
-spi_miso does not change until 3.56 ns after the rising edge of spi_sclk at the pins (fast corner), and the constraints hold at least 2 ns. The host's hold time on spi_miso, with the board's skew between spi_sclk and spi_miso added, must not exceed 2 ns.
+spi_miso does not change until 2.45 ns after the rising edge of spi_sclk at the pins on release 2.1 (fast corner; 3.56 ns on release 1.0), and the constraints hold at least 2 ns. The host's hold time on spi_miso, with the board's skew between spi_sclk and spi_miso added, must not exceed 2 ns.
 
-The soft-bit outputs change on the falling edge of sb_clk and are sampled on its rising edge. sb_clk leaves through the same pad cell as the data and is timed into the same 5 pF load, so that the data is valid about half a period on either side of the rising edge at the pins. The host sees 18.84 ns of setup and 17.87 ns of hold before its own setup, hold and the board's skew are taken off.
+The soft-bit outputs change on the falling edge of sb_clk and are sampled on its rising edge. sb_clk leaves through the same pad cell as the data and is timed into the same 5 pF load, so that the data is valid about half a period on either side of the rising edge at the pins. On release 2.1 the host sees 19.16 ns of setup and 17.15 ns of hold before its own setup, hold and the board's skew are taken off.
 
 Scan shift
 ----------
 
-Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On release 2.0's layout, chains 0 to 2 hold 560 flip-flops and chains 3 to 5 hold 559 (release 1.0: 557 and 556). Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, and every generated reset is taken from rst_n, so that all flip-flops shift on clk.
+Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the layouts of releases 2.0 and 2.1, chains 0 to 2 hold 560 flip-flops and chains 3 to 5 hold 559 (release 1.0: 557 and 556). Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, and every generated reset is taken from rst_n, so that all flip-flops shift on clk.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +180,7 @@ Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On rel
    * - scan_out[5:0]
      - strobed before the next rising edge: valid 7.02 ns after a rising edge and held 2.24 ns after it
 
-The bit that is applied before rising edge k appears on scan_out after edge k + L - 1, where L is the chain's length. A flush test shifts a pattern through all six chains and compares scan_out with scan_in delayed by L cycles. On the final netlist of the release layout, 256 pseudo-random bits per chain came out with no error (``make scan-shift``, scan shift run of the release checks). scan_en is timed in shift with 12.72 ns of setup and -1.61 ns of hold at the pins (port timing run). No capture procedure or pattern set is delivered, and only shifting has been verified.
+The bit that is applied before rising edge k appears on scan_out after edge k + L - 1, where L is the chain's length. A flush test shifts a pattern through all six chains and compares scan_out with scan_in delayed by L cycles. On the final netlist of the release layout, 256 pseudo-random bits per chain came out with no error (``make scan-shift``, scan shift run of the release checks). On release 2.1 scan_en is timed in shift with 12.10 ns of setup and -0.19 ns of hold at the pins (port timing run; release 1.0: 12.72 and -1.61 ns): the delay line at the root of its tree meets the hold of every flip-flop and gate inside the chip, and the tester's own hold adds to the margin. In shift the tuner and SPI inputs need at most 1.66 ns of hold (spi_cs_n), within the tester's 5 ns. No capture procedure or pattern set is delivered, and only shifting has been verified.
 
 Memory test
 -----------
@@ -217,7 +224,7 @@ bist_en is asynchronous and goes through a two-flop synchronizer in clk, and its
      - 11
      - one bit set for each failing macro
 
-The datapath stays stopped while bist_en is high. When bist_en falls, the chip initializes as after a core reset, because the test overwrites every macro, and reception starts again. The results stay until the next test or rst_n. The memory test is the heaviest load on the supplies: sign-off measured 64.2 mW on release 2.0 (release 1.0: 70.2 mW), against 35.4 mW for receive over the busy interval of a symbol, and the power grid is judged at that load. Averaged over a whole symbol, receive draws 6.58 mW on release 2.0 (release 1.0: 23.89 mW), because the units that idle between symbols have their clocks gated. The supply current therefore rises for about 240 us in every 2.9 ms symbol, from about 5 mW to about 35 mW.
+The datapath stays stopped while bist_en is high. When bist_en falls, the chip initializes as after a core reset, because the test overwrites every macro, and reception starts again. The results stay until the next test or rst_n. The memory test is the heaviest load on the supplies: sign-off measured 64.3 mW on release 2.1 (release 2.0: 64.2 mW, release 1.0: 70.2 mW), against 36.3 mW for receive over the busy interval of a symbol, and the power grid is judged at that load. Averaged over a whole symbol, receive draws 6.79 mW on release 2.1 (release 2.0: 6.58 mW, release 1.0: 23.89 mW), because the units that idle between symbols have their clocks gated. The supply current therefore rises for about 240 us in every 2.9 ms symbol, from about 5 mW to about 36 mW.
 
 Pad markers of the DRC
 ----------------------
@@ -237,10 +244,10 @@ The markers would go only with a change to the kit's I/O cell or bond pad, which
 Open items
 ----------
 
-Release 1.0 passes sign-off at the release bars, and every target of the project's own scripts is met. These remain:
+Release 2.1 passes sign-off at the release bars (``make signoff`` at commit 7dc2449), and every target of the project's own scripts is met. These remain:
 
-* Mutant 24 survives sign-off's mutant check, and its bounded proof was undecided after 25 minutes (Design review, Surviving mutants).
+* Two mutants survive sign-off's mutant check: ``state == IDLE`` stuck at 1 in the sequencer's block position, whose bounded proof was undecided after 25 minutes, and, among the control mutants, the twiddle memory's read enable stuck at 1, which is read as equivalent without a proof (Design review, Surviving mutants).
 * The mode 0 SPI host is met on the tester hold of 5 ns in scan shift that the constraints take (Scan). A tester that changes the tuner and SPI inputs with the clk edge needs the hold delay on those inputs again.
-* Sign-off times with the flow platform's copy of the standard-cell Liberty, which is up to 0.3 ns more favourable in setup at the slow corner than the kit's current file that the flow uses. Release 1.0 meets setup on both.
+* The flow and sign-off time with the flow platform's copy of the standard-cell Liberty. The kit's own file gives setup paths up to 0.3 ns more delay at the slow corner; release 2.1 was not timed on it.
 * No scan capture procedure or pattern set is delivered; only shifting has been verified.
 * The 886 Pad.fR markers of the kit's bond pad against its I/O cell (see above).

@@ -37,3 +37,10 @@ r2c,2026-12-23,uncommitted,GDS,+0.385 (sign-off),0.0,+0.151 (sign-off),11 gcell 
 r2d,2026-12-23,1f5e3db,GDS,+0.215 (sign-off),0.0,+0.128 (sign-off),18 gcell edges over by 21 tracks,0,645676,ECO margins 0.4 ns and 30%: electrical clean; shift port skew 0.516 ns; kept
 r2f,2026-12-23,uncommitted,GDS,+0.236 (sign-off),0.0,+0.153 (sign-off),38 gcell edges over by 40 tracks,0,not recorded,gate copies at the tree stage; a leaf at fanout 9; shift port skew 0.507 ns; not kept
 release_2_0,2026-12-23,b38cb12,whole sign-off at the release bars (clean checkout),+0.215 (sign-off),0.0,+0.128 (sign-off),18 gcell edges over by 21 tracks at the second global route,0,645676,SIGNOFF PASS at the release bars; 32 checks; layout equal to r2d; symbol power 6.58 mW; own port-skew check fails (listed); runs/power_recovery.rst
+r21a,2026-12-23,uncommitted,GDS,-1.070 (flow),not recorded,+0.042 (flow),not recorded,0,not recorded,sign-off's standard-cell views and the technology's via resistance in the extraction; pad nets still extracted and no balance; output ports fail by the clk pad net; shift port skew 0.519 ns (flow); not kept
+r21b,2026-12-23,uncommitted,GDS,-0.825 (flow),not recorded,+0.136 (flow),not recorded,0,not recorded,clock balance after routing; shift skew 0.188 ns after it (flow); pad nets still extracted; not kept
+r21c,2026-12-23,uncommitted,GDS,+0.149 (flow),0.0,+0.120 (flow),not recorded,0,661524,pad nets left out and fitted wire values; 17 post-processing registers across the middle strip 0.95 ns late; 2807 hold buffers; not kept
+r21d,2026-12-23,uncommitted,GDS,+0.001 (flow),0.0,+0.120 (flow),not recorded,0,655363,split gates' registers held on their side; scan enable hold padded at 3061 ends; 2938 hold buffers; not kept
+r21e,2026-12-23,uncommitted,GDS,+0.098 (flow),0.0,+0.121 (flow),not recorded,0,656600,delay line at scan enable's root; 3031 hold buffers; not kept
+r21f,2026-12-23,uncommitted,GDS,+0.400 (flow),0.0,+0.095 (flow),not recorded,0,659253,setup margin 0.35 ns before routing and hold margins 0.05 and 0.03 ns; 2856 hold buffers; not kept
+r21g,2026-12-23,uncommitted,GDS,+0.571 (sign-off),0.0,+0.032 (sign-off),16 gcell edges over at the second global route,0,643032,hold repaired only where the margin is missed; 1502 hold buffers; shift port skew 0.213 ns on sign-off's parasitics; kept
