@@ -327,7 +327,10 @@ post-processing north gate's registers and 86 of the transform engine's south ga
 side (run r21c below), and the 17 came 0.95 ns late after routing. Regions that hold the registers
 were tried, but the placer closes a region to every other cell and the core overflowed (GPL-0301).
 Global placement therefore moves each such register across the strip and holds it there while an
-incremental placement lets its logic follow. No gated tree crosses the strip in the layouts since:
+incremental placement lets its logic follow. On the release layout no gate has 10% or more of its
+registers on each side of a strip (``scripts/gate_clusters.py``, its default share), and the split
+gates sit as below; the soft-bit port's gate, which was not split, has 8 of its 127
+registers south of the middle strip and 119 north, and those 8 come within the port-skew bound:
 
 .. code-block:: text
 
@@ -479,7 +482,20 @@ sign-off at the release bars, the receive load, the power over one symbol and ev
 step to its end. An earlier run of the same kind at commit 9e59dc3 passed every step but sign-off
 itself, whose faults check failed on the two layout faults: sign-off's copy of the layout lacked the
 typical corner's SPEF that the IR drop of ``make backend-checks`` now reads, since their ``needs``
-still named the single SPEF. Commit 7dc2449 names it; the two runs' final DEFs are equal.
+still named the single SPEF. Commit 7dc2449 names it; the two runs' final DEFs are equal, and every
+figure below is the same in both.
+
+Sign-off's verdict in the run at 7dc2449 (``build/release/logs/signoff-release.log``; times in
+seconds from the run's start, checks side by side)::
+
+  PASS  rebuilt 8, lock 3, design 14, size 2, structure 7, equiv 6, antenna 1, grid 11,
+        placement 3, bench 17, parasitics 3, electrical 28, slack 63, corners 21, crossings 15,
+        coverage 3, clocks 27, constrained 26, exceptions 3, sdc 34, gatesim 24, power 5,
+        macros 19, routing 6, ir 2, rtl 7, mutants 2, lvs 27, goals 2, faults 10, record 21
+  PASS  drc          3 of 3 items passed, 2852 s
+  PASS  faults       10 of 10 items passed, 798 s
+  N/A   frozen, levels
+  SIGNOFF PASS iboc_chip: 32 passed; not applicable: frozen, levels
 
 .. list-table::
    :header-rows: 1

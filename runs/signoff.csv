@@ -4,20 +4,20 @@ iboc_chip,bench_bist_start_ns,4.52398e+06
 iboc_chip,bench_busy_end_ns,6.05205e+06
 iboc_chip,bench_busy_start_ns,5.81331e+06
 iboc_chip,bench_symbol_cycles,24875
-iboc_chip,cell_area_um2,645676
+iboc_chip,cell_area_um2,643032
 iboc_chip,core_area_um2,3.76224e+06
 iboc_chip,die_area_um2,7.74509e+06
-iboc_chip,excepted_endpoints,1050
+iboc_chip,excepted_endpoints,1048
 iboc_chip,exceptions,20
-iboc_chip,hold_slack_ns,0.128309
+iboc_chip,hold_slack_ns,0.032077
 iboc_chip,max_delays_ns,9.598
 iboc_chip,multicycles,5
 iboc_chip,period_ns,9.598
-iboc_chip,power_mw,64.1984
-iboc_chip,setup_slack_ns,0.214733
-iboc_chip,synth_cells,35534
-iboc_chip,timed_endpoints,32067
-iboc_chip,wire_length_um,3.23697e+06
+iboc_chip,power_mw,64.281
+iboc_chip,setup_slack_ns,0.570988
+iboc_chip,synth_cells,35594
+iboc_chip,timed_endpoints,32074
+iboc_chip,wire_length_um,3.37138e+06
 iboc_chip-clipped,bench_bist_end_ns,4.62238e+06
 iboc_chip-clipped,bench_bist_start_ns,4.52398e+06
 iboc_chip-clipped,bench_busy_end_ns,6.05205e+06

@@ -1,39 +1,60 @@
 # Huangshan-IBOC
 
-Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal from two tuners on one station. Each branch is transformed by a 2,048-point FFT, equalized from its reference subcarriers, tracked against spillover from the analog FM host, weighted by its own SINR and summed with the other branch into soft bits for the host's deinterleaver and Viterbi decoder. The core runs at 104.19 MHz, 140 times the 744.1875 kS/s sample rate, with 14 SRAM macros, 35,485 standard cells at synthesis behind 22 clock gates, 69 pads and a die of 2,783 x 2,783 um.
+Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal from two tuners on one station. Each branch is transformed by a 2,048-point FFT, equalized from its reference subcarriers, tracked against spillover from the analog FM host, weighted by its own SINR and summed with the other branch into soft bits for the host's deinterleaver and Viterbi decoder. The core runs at 104.19 MHz, 140 times the 744.1875 kS/s sample rate, with 14 SRAM macros, 35,545 standard cells at synthesis behind 24 clock gates, 69 pads and a die of 2,783 x 2,783 um.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed and filled chip of release 2.0 (`make signoff`, commit b38cb12).
+The picture is the routed and filled chip of release 2.1 (`make signoff`, commit 7dc2449).
 
 ## Status
 
-**Release 2.0 passes sign-off but is not signed off**, because one of the project's own scripts, the port-register skew check, fails, and the requirements sign a design off only when the sign-off run passes and those scripts pass. `make signoff`, run from a clean checkout of commit b38cb12 with an empty build folder and the locked testbench in place, rebuilt the layout at eight threads and the hand-off views, recorded the main figures and ended the whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed; frozen and levels not applicable). Release 2.0 has release 1.1's function in its sources and cuts the receive power averaged over a symbol from 23.89 mW to 6.58 mW (72%) by clock gating, on release 1.0's die, pads, floorplan, grid and scan pins. Two targets of the release are missed and listed in `tb/pending` with their figures: the port-register skew, and the setup margin of +0.3 ns (sign-off itself has no violation). Releases 1.0 and 1.1 stay signed off at their own commits. The run's last step stopped at the failing port-skew check, and the rest of that step (utilization, layout checks, gating check, pictures) was run by hand with the same targets in the same checkout. The commits after b38cb12 change only the records, the documents, the pictures, the README and `tools/README.rst`. `runs/power_recovery.rst` is the record.
+**Release 2.1 is signed off.** `make signoff`, run from a clean checkout of commit 7dc2449 with an empty build folder and the locked testbench in place, rebuilt the layout at eight threads and the hand-off views, recorded the main figures, ended the whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed; frozen and levels not applicable), and passed every own step after it (receive load, power over one symbol, scan flush, four-state run, flat timing, port skew, correlation with sign-off, utilization, layout checks, hold buffers, gating check, pictures), all in one run. Release 2.1 is a new revision of every layer with release 2.0's function, die, pads, bonding order, pins, macro placement, power grid and scan pins, whose gated clock trees are closed at their cause on the views and parasitics that sign-off uses. The commits after 7dc2449 change only the records, the documents, the pictures and the README. `runs/clock_closure.rst` is the record. Releases 1.0, 1.1 and 2.0 stay buildable from their commits.
 
-| Target | Specification | Release 2.0 | Source | State |
+| Target of release 2.1 | Bound | Release 2.1 | Source | State |
 |---|---|---|---|---|
-| Receive power over one symbol (2,160 sample periods of the workload run, fixed window) | at least 40% below release 1.0's 23.89 mW | 6.58 mW, 72% below | `make power-symbol`, `make power-baseline` | met |
-| Receive power over the busy interval | not above release 1.0's 44.3 mW | 35.4 mW | `make signoff-receive` | met |
-| Memory test power; static drop of both loads | not above 70.2 mW; 1.6% at the load | 64.2 mW, 0.368%; receive 0.291% | sign-off power and ir | met |
-| Symbol latency, both branches, widest mode | 24,875 cycles as before, at most 26,000 | 24,875 cycles | sign-off bench, workload run | met |
-| Testbench (locked), Verilator and the simulator | passes | 17 of 17 bench items and 24 of 24 gate-level items; 12 of 12 runs in the simulator | sign-off bench and gatesim; `make bench-sim` | met |
+| Port-register skew, own script, on the run's sign-off parasitics, every corner | shift 0.300 ns for data flip-flops and latches, gates apart with their test-enable checks; func 2% of the period (0.192 ns) | shift 0.213 ns (typical; slow 0.172, fast 0.202); func 0.092 ns; the 24 gates 0.51 to 1.18 ns before the mean, every test-enable setup and hold met (at least 18.5 and 2.2 ns at slow) | `make port-skew` | met |
+| Worst setup slack, func and mbist, slow | at least +0.3 ns | +0.571 ns | sign-off slack; flat timing equal | met |
+| Hold, every mode and corner | no violation | worst +0.032 ns (fast) | sign-off slack | met |
+| Receive power over the fixed symbol window | at least 40% below 23.89 mW, at most 5% above release 2.0's 6.58 mW | 6.785 mW: 71.6% below, 3.1% above | `make power-symbol` | met |
+| Busy receive; memory test; static drop | not above 44.3 mW; not above 70.2 mW; the locked limit, and 2% at 1.25 times | 36.3 mW; 64.3 mW; sign-off 0.372% (memory test) and 0.306% (receive); own script at 1.25 times 0.47% and 0.38% | `make signoff-receive`; sign-off power and ir; `make backend-checks` | met |
+| Placed standard-cell area | not above 645,676 um2; hold buffers against 1.0's 1,537 and 2.0's 2,247 | 643,032 um2; 1,502 hold buffers (release 2.0 had 2,966, not 2,247) | sign-off record; `make hold-buffers` | met |
+| Symbol latency | 24,875 cycles | 24,875 cycles | sign-off bench | met |
+| Correlation with sign-off | R and C within 10% by layer, clock arrivals within 30 ps, worst slacks within 30 ps | R and C within 6% on every layer, vias within 1%; clock arrivals within 13 ps; worst hold equal, within 9 ps at the 200 worst ends; worst setup +0.457 against +0.571 ns, 38 ps pessimistic on average at the 200 worst ends | `make correlation` | met but the worst setup slack, listed under Open |
+| Testbench (locked), Verilator and the simulator | passes | 17 of 17 bench items, 24 of 24 gate-level items; 12 of 12 runs in the simulator, and 12 of 12 from random two-state starts (seeds 5 and 7) | sign-off bench and gatesim; `make bench-sim` | met |
 | Ports with every gate open | equal in every cycle | 12 of 12 runs equal | `make gating-check` | met |
-| Coverage | 90% of lines and branches | lines 97.70%, branches 96.06% | sign-off coverage | met |
-| Mutants | sign-off's bar | 93.3% (28 of 30), control 100% | sign-off mutants | met |
-| Setup, func and mbist, slow | at least +0.3 ns (release 1.0: +0.712) | +0.215 ns | sign-off slack | missed, listed |
-| Hold, every mode and corner | no violation | worst +0.128 ns (fast) | sign-off slack | met |
-| Clock tree | fanout 8, clock slew 150 ps at typical | clocks 27 of 27, slew 53 ps | sign-off clocks | met |
-| Port-register skew, own script | 0.300 ns in shift, 2% of the period in func | shift 0.516 ns at slow, func 0.374 ns; gates reported apart, every test-enable check met | `make port-skew` | missed, listed |
-| Cell count at synthesis | 35,400 planned | 35,485 (sign-off counts 35,534 with ties and pad buffers) | `make synth`; sign-off size | met |
-| Outline and utilization | die at most 7,745,100 um2, 56% at freeze | 2,783 x 2,783 um (7,745,089 um2), outline as frozen | sign-off goals | met |
+| Coverage; mutants | 90% of lines and branches; sign-off's bar | lines 97.72%, branches 96.15%; 96.7% (29 of 30), control 95% (19 of 20) | sign-off coverage and mutants | met, two survivors listed |
+| Clock tree | fanout 8, clock slew 150 ps at typical, sign-off's skew bound | clocks 27 of 27, slew 42.5 ps, port skew 0.203 ns against 0.5 | sign-off clocks | met |
+| Outline, utilization, spares, decap | as release 2.0 | 2,783 x 2,783 um; 0.560 at synthesis; 704 spares (1.56%), farthest 159.5 um; decap 4.78% | sign-off goals; `make utilization`, `make backend-checks` | met |
 | Routing, antenna, DRC, LVS | clean | routing 6 of 6, antenna 1 of 1, DRC 3 of 3 (886 Pad.fR markers of the kit's pads not counted), LVS 27 of 27 | sign-off | met |
-| Electrical, crossings, port budgets, exceptions | as the limits | electrical 28 of 28, crossings 15 of 15, constrained 26 of 26, sdc 34 of 34 | sign-off | met |
-| Faults the project's checks must catch | caught | 10 of 10, with a gate enable one edge late and a gate's test enable tied low | sign-off faults | met |
-| Hand-off views that rebuild | equal | 8 of 8 | sign-off rebuilt | met |
+| Electrical, crossings, port budgets, exceptions, faults, rebuilt views | as the limits | electrical 28 of 28, crossings 15 of 15, constrained 26 of 26, sdc 34 of 34, exceptions 3 of 3, faults 10 of 10, rebuilt 8 of 8 | sign-off | met |
+| Scan flush; four-state run | as release 2.0 | six chains of 560, 560, 560, 559, 559, 559, 0 bits wrong; no control output unknown after reset | `make checks` | met |
 
-The own layout checks of release 2.0 (scan flush, four-state run, flat timing, spares, decap, pad list, IR drop) are in its section below.
+## Release 2.1
+
+Release 2.0 passed sign-off but missed two of its own targets: the port registers' clock spread 0.516 ns in shift against 0.300 ns, and setup was +0.215 ns against +0.3 ns. Release 2.1 closes both at their cause:
+
+- **Correlation.** The flow, synthesis included, now times on the flow platform's standard-cell Liberty, which sign-off reads. Its extraction had lost nine tenths of every via's resistance (the platform's RC script writes 2 ohm per cut into the database, against the technology's 20), so nets had a quarter of sign-off's resistance; the extraction now takes the technology LEF's layer and via resistance, writes one SPEF a corner with capacitance scaled to sign-off's extraction, and leaves out the 49 pad nets that sign-off's extraction has no wire for. Estimates before routing use values fitted to sign-off's extraction (`flow/layer_rc.tcl`). On release 2.0's layout this took clock arrivals from up to 1.86 ns apart to within 19 ps of sign-off's. The tables before and after are in the record.
+- **Gates split by band.** The transform engine's and post-processing's unit gates each became a north and a south `clock_gate` with the same enable and scan_en (24 gates); equivalence pairs every one with the RTL, the schedule and every port are unchanged, and placement holds each gate's registers on its side of the middle macro strip.
+- **Trees closed after routing.** A clock balance stage after routing puts delay cells in front of early gated trees, test clock lines and leaves on the calibrated extraction, retunes each memory leaf to its output registers and times every macro path in every mode after each round; a delay line at scan_en's root meets its hold in shift. The ECO after it holds every cell and net of the clock network and repairs hold only where the margin is missed.
+- **Spares.** Spare flip-flops stay on their nearest leaves; one moves to a free leaf only where one has a free pin within reach, and the hand-off spare list names each one's clock.
+- **One release run.** `make signoff` runs every step to its end, lists the failed ones and exits nonzero; port skew and flat timing in it require that run's three sign-off SPEFs and print the files that they read.
+
+Receive power over one symbol of the testbench's sample clock (2,160 sample periods, fixed in absolute times from release 1.0's workload run), from sign-off's power check on each final netlist with extracted parasitics:
+
+| Power (mW) | Release 1.0 | Release 2.0 | Release 2.1 |
+|---|---|---|---|
+| Symbol, 3,150,395.4 to 6,052,053 ns | 23.89 | 6.58 | 6.785 |
+| Idle part, to 5,813,309 ns | 23.28 | 5.03 | 5.170 |
+| Busy part (the receive load) | 44.34 | 35.44 | 36.29 |
+| Memory test (sign-off's power load) | 70.2 | 64.2 | 64.3 |
+
+Release 2.1's symbol power is 3.1% above release 2.0's, inside the 5% that the release allows: the balance's 81 delay cells and the scan-enable line sit on clocked nets, and the clock tree itself draws 2.05 mW over the symbol.
+
+Board timing of every port was measured again on release 2.1's layout with its sign-off parasitics (`doc/integration.rst`, Board timing). In the simulator, the testbench from random two-state starts (seeds 5 and 7 on the RTL) passed 12 of 12 runs each with exit status 0.
 
 ## Release 2.0
+
+Release 2.0 passes sign-off (`make signoff` at commit b38cb12, SIGNOFF PASS, 32 checks) but is not signed off, because the port-register skew script failed (shift 0.516 ns at slow against 0.300, func 0.374 ns against 0.192) and setup was +0.215 ns against its +0.3 ns; release 2.1 closes both. `runs/power_recovery.rst` is its record.
 
 Release 2.0 is a revision of every layer with release 1.1's function, on release 1.0's die, pads, bonding order, pin places, macro placement, power grid and scan pins. Release 1.1's change (STATUS bit 5, clipped) is folded into the sources, and the testbench and cases are the locked ones of release 1.1. Release 1.0 clocked every register in every cycle, and over the symbol's idle part, about 92% of it, 21.1 of its 23.3 mW were the clock tree and the flip-flops' clock pins. Release 2.0 adds 22 clock gates behind `clock_gate`, with scan_en as every gate's test enable: unit gates for the transform engine and post-processing that open with their start pulses in the same cycle, so the schedule is unchanged to the cycle, a gate for the memory test engine opened from the chip-reset domain, and fine gates for the sequencer, front end, deviation meter, register file, soft-bit port and the 14 memory output registers (Specification, Clock gating). 3,110 of the 3,148 flip-flops on clk are gated. The layout flow groups scan flip-flops by root clock, places each gate at its registers' centroid, builds the trees behind the gates first and gives each memory a leaf of its own on the free tree.
 
@@ -58,37 +79,35 @@ Receive power over one symbol of the testbench's sample clock (2,160 sample peri
 | Static drop of both loads at 1.25 times, own script | receive 36.1 mW: 0.37% VDD, 0.27% VSS; memory test 64.9 mW: 0.47%, 0.27% (testbench activity of the final netlist) |
 | Gating check | 12 of 12 runs with the ports equal with every gate open |
 
-## Release 1.0 and release 1.1
+## Releases
 
-| Figure | Release 1.0 | Release 1.1 | Release 2.0 |
-|---|---|---|---|
-| Commit and command | 686447c, `make signoff` | 0587b26, `make release-1.1` | b38cb12, `make signoff` |
-| Sign-off verdict at the release bars | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks (with frozen) | SIGNOFF PASS, 32 checks |
-| Setup, func and mbist, slow; hold, fast | +0.712 ns; +0.141 ns | +0.712 ns; +0.141 ns | +0.215 ns; +0.128 ns |
-| Receive over one symbol; busy interval | 23.89 mW; 44.3 mW | not measured; 44.3 mW | 6.58 mW; 35.4 mW |
-| Memory test power and drop | 70.2 mW, 0.425% | 70.2 mW, 0.425% | 64.2 mW, 0.368% |
-| Placed cell area | 606,968 um2 | 606,968 um2 | 645,676 um2 |
-| Mutants, control; coverage | 93.3%, 100%; 97.95%, 96.34% | 93.3%, 100%; 97.97%, 96.37% | 93.3%, 100%; 97.70%, 96.06% |
-| Faults caught | 7 of 7 | 8 of 8 | 10 of 10 |
-| Scan chains; port skew in shift | 557 x 5 and 556; 0.241 ns | as 1.0; 0.242 ns | 560 x 3 and 559 x 3; 0.516 ns |
+| Figure | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|
+| Commit and command | 686447c, `make signoff` | 0587b26, `make release-1.1` | b38cb12, `make signoff` | 7dc2449, `make signoff` |
+| Sign-off verdict at the release bars | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks (with frozen) | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
+| Setup, func and mbist, slow; hold, fast | +0.712 ns; +0.141 ns | +0.712 ns; +0.141 ns | +0.215 ns; +0.128 ns | +0.571 ns; +0.032 ns |
+| Receive over one symbol; busy interval | 23.89 mW; 44.3 mW | not measured; 44.3 mW | 6.58 mW; 35.4 mW | 6.785 mW; 36.3 mW |
+| Memory test power and drop | 70.2 mW, 0.425% | 70.2 mW, 0.425% | 64.2 mW, 0.368% | 64.3 mW, 0.372% |
+| Placed cell area | 606,968 um2 | 606,968 um2 | 645,676 um2 | 643,032 um2 |
+| Mutants, control; coverage | 93.3%, 100%; 97.95%, 96.34% | 93.3%, 100%; 97.97%, 96.37% | 93.3%, 100%; 97.70%, 96.06% | 96.7%, 95%; 97.72%, 96.15% |
+| Faults caught | 7 of 7 | 8 of 8 | 10 of 10 | 10 of 10 |
+| Scan chains; port skew in shift | 557 x 5 and 556; 0.241 ns | as 1.0; 0.242 ns | 560 x 3 and 559 x 3; 0.516 ns | as 2.0; 0.213 ns |
+| Signed off | yes | yes | no (own port skew and setup target missed) | yes |
 
-Each release is rebuilt from its own commit, checked out with `build/` a link to an empty folder outside the checkout. Release 1.0 (`make signoff` at 686447c) builds the layout from synthesis to GDS at eight threads, the hand-off views, the recorded and the whole sign-off run, the receive load, the own checks and the pictures; `runs/release_1_0.rst` is its record. Release 1.1 (`make release-1.1` at 0587b26) is STATUS.clipped as a change in metal only on release 1.0's layout: twelve spare gates and two spare flip-flops, 38 nets routed again with every other wire held, 13 of 58 GDS layers changed; `runs/release_1_1.rst` is its record and `handoff/release_1_1/` holds its small hand-off views. Main no longer carries release 1.1's own make targets and ECO files, because its function is in the sources.
+Each release is rebuilt from its own commit, checked out with `build/` a link to an empty folder outside the checkout. Release 1.0 (`make signoff` at 686447c) builds the layout from synthesis to GDS at eight threads, the hand-off views, the recorded and the whole sign-off run, the receive load, the own checks and the pictures; `runs/release_1_0.rst` is its record. Release 1.1 (`make release-1.1` at 0587b26) is STATUS.clipped as a change in metal only on release 1.0's layout: twelve spare gates and two spare flip-flops, 38 nets routed again with every other wire held, 13 of 58 GDS layers changed; `runs/release_1_1.rst` is its record and `handoff/release_1_1/` holds its small hand-off views. Release 2.0 (`make signoff` at b38cb12) and release 2.1 (`make signoff` at 7dc2449) build like release 1.0; `runs/power_recovery.rst` and `runs/clock_closure.rst` are their records. Main no longer carries release 1.1's own make targets and ECO files, because its function is in the sources.
 
 ## Open
 
-- Release 2.0's port-register skew, the project's own check (`make port-skew` on sign-off's parasitics), fails: in shift the data registers spread 0.516 ns from the mean at slow against the specification's 0.300 ns (the spi_sclk domain 0.51 ns early behind its test clock line, two leaves of the transform engine and the state macros' output registers late), and in func the 30 port registers on clk spread 0.374 ns against 0.192 ns. The gated trees were balanced within 0.2 ns at the tree stage and come apart after routing, and the flow's own extraction reads it lower, with two to four times less resistance on the clock nets than sign-off's (`runs/power_recovery.rst`, `tools/README.rst`). Sign-off's clocks check, with its own bound for a design with macros, passes (0.493 ns). Listed in `tb/pending`.
-- Release 2.0's worst setup slack is +0.215 ns against its target of +0.3 ns (sign-off has no violation): three post-processing endpoints fed from across the middle strip, whose gated tree arrives later at the launching end. Copies of the gates on each side of the strip reached +0.385 ns, but equivalence can't pair the copies with the RTL, so they were not kept. Listed in `tb/pending`.
-- The 128 spare flip-flops hang on the nearest leaves of the built tree, all of which are behind gates in release 2.0. A change in metal that takes one is clocked only while that gate is open, or moves its clock pin to a free leaf.
-- Release 2.0's placed cell area is 6.4% above release 1.0's (645,676 against 606,968 um2), mostly hold buffers (2,247 against 1,537) and the memory leaves' delay cells.
-- The metal-only ECO by query (`eco/status_idle.*`, its patch now written against the folded sources) ran on release 2.0's layout through routing with no router or antenna violation (build r2d), and was not signed off there. The ECO by plan (held nets, splice, finish) was not run on release 2.0's layout, since no change for it is planned yet. The next change in metal only should route on the fewest layers and keep the start's fill outside the new wires' surroundings (release 1.1 changed nine masks where five would have served, and Metal5 fill moved over most of the die).
-- The board timing figures of `doc/integration.rst` are release 1.0's; the port timing script was not run on release 2.0, whose port budgets pass sign-off's constrained and sdc checks.
-- Mutant 28 (`state == IDLE` stuck at 1 in the sequencer's block position, mutant 24 of release 1.0's draw) survives sign-off's mutant check. It needs a symbol boundary while the sequencer is busy, which the specified sample rate does not allow, and its bounded proof (`tests/unit/proofs/boundary_idle`) was undecided after 25 minutes. Mutant 30 also survives, and the project's own proofs (`make proofs`) show it equivalent.
-- In the simulator from one random two-state start, three runs of release 1.0 printed BENCH PASS but exited 1 (the post-processing's state-macro assertion at 4.8 ns, from a reset mux cell not evaluated again at the random start). The random starts were not run again on release 2.0.
-- The flow's synthesis and layout time with the kit's standard-cell Liberty (revision 0.1.4), sign-off with the flow platform's copy (0.1.3). Their delay tables agree within 0.3%, but the kit's file gives every input pin a capacitance range, and the timer loads setup paths with its top and hold paths with its bottom (`runs/flow_views.rst`).
+- The flow's worst setup slack reads 0.114 ns below sign-off's on release 2.1 (+0.457 against +0.571 ns), outside the 30 ps that the correlation aimed for, while resistance, capacitance, clock arrivals and hold agree (`make correlation`). The flow's extraction reads a few percent more capacitance net by net than sign-off's, which adds up along the longest paths, and a different path through the same cone becomes its worst (`u_fft.carried[14]` against sign-off's `u_channel_est.real_negative`). The error is pessimistic, so the flow repairs more than sign-off needs (`runs/clock_closure.rst`, What stays apart).
+- Two mutants survive sign-off's mutant check on release 2.1's draw, which still passes at 96.7% and 95% of the control mutants. `state == IDLE` stuck at 1 in the sequencer's block position (mutant 26 of this draw, 28 of release 2.0's and 24 of release 1.0's) needs a symbol boundary while the sequencer is busy, which the specified sample rate does not allow, and its bounded proof (`tests/unit/proofs/boundary_idle`) was undecided after 25 minutes. Control mutant 99, the twiddle memory's read enable stuck at 1, is read from the RTL as changing no port (the extra reads fall in the twiddle fill, whose data is not used); no proof or test was run for it (`doc/design_review.rst`, Surviving mutants).
+- Hold at the fast corner is +0.032 ns at its worst: the stages after the balance repair hold to 0.03 ns only, to keep the hold buffers down (1,502 against release 2.0's 2,966). Sign-off sees no violation; the flow's hold agrees with sign-off's within 9 ps on the release layout.
+- The typical corner was not timed in the correlation, and estimates before routing still put clock arrivals up to 0.4 ns apart from the routed ones, which the clock balance after routing takes up (`runs/clock_closure.rst`, Estimates before routing).
+- The metal-only ECO by query (`eco/status_idle.*`) ran on release 2.0's layout through routing with no router or antenna violation (build r2d) and was not run on release 2.1's. The ECO by plan was not run on either, since no change for it is planned yet. The next change in metal only should route on the fewest layers and keep the start's fill outside the new wires' surroundings (release 1.1 changed nine masks where five would have served, and Metal5 fill moved over most of the die).
 - A standard mode 0 SPI host is met with the full 40% budget after the falling edge only because the tester's hold on the tuner and SPI inputs in shift is taken as 10% of the period (5 ns) (`doc/integration.rst`, Scan).
 - The first metal-only ECO (STATUS bit 1 reading idle) is not signed off on release 1.0: it routed its nets without holding the others, and the router moved a neighbouring spare's tie net, so its goal of at most three rerouted nets fails (`runs/metal_eco.rst`).
 - STATUS.clipped observes branch A's soft bits only, as release 1.1 defined it. The testbench does not reach, at cycle level, a core reset between clip_event and the flag's update, nor a window move while the flag is set; both hold by construction. The model places branch A's writes by a cycle constant measured at 14 partitions.
 - Fill is the project's own (`scripts/stream_gds.py`): the squares of each part of the free region lie on an origin of their own, and those that come too near a neighbour are taken out.
+- No scan capture procedure or pattern set is delivered; only shifting has been verified.
 
 ## Building
 
@@ -97,8 +116,8 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 | Target | What it does |
 |---|---|
 | `make synth` ... `make place` | synthesis, floorplan with pad ring, power grid, global placement with scan stitching, detailed placement |
-| `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock trees with the test clock lines, decap and spares, routing, the ECO on the routed database in every mode, fill cells, seal ring, metal and active fill and the merged GDS |
-| `make signoff` | the current release: layout, hand-off views, recorded figures, the whole sign-off at the release bars, the receive load, the power over one symbol, the own checks, the gating check and pictures |
+| `make cts`, `make route`, `make clock_balance`, `make eco`, `make finish`, `make gds` | clock trees with the test clock lines, decap and spares, routing with one extraction a corner, the clock balance after routing, the ECO on the routed database in every mode with the clock network held, fill cells, seal ring, metal and active fill and the merged GDS |
+| `make signoff` | the current release: layout, hand-off views, recorded figures, the whole sign-off at the release bars, the receive load, the power over one symbol, the own checks, the correlation, the hold buffers, the gating check and pictures, every step to its end; it lists the failed steps and exits nonzero if any failed (logs in `build/release/logs`) |
 | `make power-symbol`, `make power-baseline` | receive power over one symbol of the workload run and over its idle part, on RELEASE; the same on release 1.0 rebuilt from its commit (`runs/power_recovery.rst`) |
 | `make gating-check` | every testbench run with the clock gates as built and with every gate open; the chip's ports must not differ in any cycle |
 | `make signoff-receive`, `make signoff-run` | sign-off's power and drop on the receive load; the whole run at the ordinary bars |
@@ -110,6 +129,8 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks` | scan flush, four-state run, flat timing, port-register skew, starting utilization |
 | `make backend-checks` | spare cells, decap, pad list and static IR drop of both loads on the testbench's activity |
+| `make correlation` | the flow's extraction and timing of a finished layout against a sign-off run's parasitics and timing: R and C by layer, clock arrival at every sink, slack of the worst 200 ends |
+| `make hold-buffers` | the hold buffers of a build by stage and unit |
 | `make early` | sign-off's early checks on the placed layout |
 | `make ci` | what every landing runs: the README's test command |
 
@@ -131,7 +152,7 @@ Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.to
 | `flow/` | one Tcl script per layout stage, with the settings by stage |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations of the chip and of the first metal-only ECO, locked limits |
-| `handoff/` | the small hand-off views of release 2.0 and their manifest, written by `make handoff-files`; release 1.1's in `handoff/release_1_1/` (release 1.0's are in its commit) |
+| `handoff/` | the small hand-off views of release 2.1 and their manifest, written by `make handoff-files`; release 1.1's in `handoff/release_1_1/` (release 1.0's and 2.0's are in their commits) |
 | `eco/` | the first metal-only ECO's patch to a copy of the tree and its netlist change (release 1.1's planner is in its commit) |
 | `doc/` | specification, interface specification, integration notes, hand-off reference, design review, pad list |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
