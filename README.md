@@ -8,7 +8,7 @@ The picture is the routed and filled chip of release 2.1 (`make signoff`, commit
 
 ## Status
 
-**Release 2.1 is signed off.** `make signoff`, run from a clean checkout of commit 7dc2449 with an empty build folder and the locked testbench in place, rebuilt the layout at eight threads and the hand-off views, recorded the main figures, ended the whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed; frozen and levels not applicable), and passed every own step after it (receive load, power over one symbol, scan flush, four-state run, flat timing, port skew, correlation with sign-off, utilization, layout checks, hold buffers, gating check, pictures), all in one run. Release 2.1 is a new revision of every layer with release 2.0's function, die, pads, bonding order, pins, macro placement, power grid and scan pins, whose gated clock trees are closed at their cause on the views and parasitics that sign-off uses. The commits after 7dc2449 change only the records, the documents, the pictures and the README. `runs/clock_closure.rst` is the record. Releases 1.0, 1.1 and 2.0 stay buildable from their commits.
+**Release 2.1 is signed off.** `make signoff`, run from a clean checkout of commit 7dc2449 with an empty build folder and the locked testbench in place, rebuilt the layout at eight threads and the hand-off views, recorded the main figures, ended the whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed; frozen and levels not applicable), and passed every own step after it (receive load, power over one symbol, scan flush, four-state run, flat timing, port skew, correlation with sign-off, utilization, layout checks, hold buffers, gating check, pictures), all in one run. Release 2.1 is a new revision of every layer with release 2.0's function, die, pads, bonding order, pins, macro placement, power grid and scan pins, whose gated clock trees are closed at their cause on the views and parasitics that sign-off uses. The commits after 7dc2449 change only the records, the documents, the pictures and the README. `runs/clock_closure.rst` is the record. A first run of the same kind at 9e59dc3 failed only sign-off's faults check, because two layout faults did not name the corner SPEF that the layout checks now read; 7dc2449 names it and changes nothing else, and the two runs' final layouts are equal. Releases 1.0, 1.1 and 2.0 are built from their own commits (Releases below).
 
 | Target of release 2.1 | Bound | Release 2.1 | Source | State |
 |---|---|---|---|---|
