@@ -39,7 +39,7 @@ foreach mode $eco_modes {
 source $::env(RC_TCL)
 
 # every scene is given the extraction by name, or it is timed without wires
-write_corner_spefs $::env(STAGE_DIR)/$top {slow fast}
+write_corner_spefs $::env(STAGE_DIR)/$top {slow typ fast}
 foreach corner {slow fast} {
   read_spef -name final_$corner $::env(STAGE_DIR)/${top}_$corner.spef
   foreach mode $eco_modes {
@@ -47,7 +47,8 @@ foreach corner {slow fast} {
   }
 }
 
-# setup at the slow corner and hold at the fast one, through each new net of the plan
+# setup at the slow corner and hold at the fast one, through every net of the plan, the tapped and
+# rerouted ones too
 proc path_slack {args} {
   sta::redirect_string_begin
   report_checks {*}$args -format end
@@ -66,7 +67,8 @@ proc report_through {file title args} {
 file delete $::env(STAGE_DIR)/eco_setup.txt $::env(STAGE_DIR)/eco_hold.txt
 set slack_file [open $::env(STAGE_DIR)/eco_slack.txt w]
 puts $slack_file "net mode setup_slow_ns hold_fast_ns"
-foreach marker $eco_markers {
+set missed {}
+foreach marker $eco_nets {
   set net [get_nets $marker]
   foreach mode $eco_modes {
     report_through $::env(STAGE_DIR)/eco_setup.txt "$marker, $mode" -path_delay max -scenes ${mode}_slow -through $net
@@ -75,9 +77,15 @@ foreach marker $eco_markers {
     set hold [path_slack -path_delay min -scenes ${mode}_fast -through $net -digits 3]
     puts $slack_file "$marker $mode $setup $hold"
     puts "eco path: $marker $mode setup $setup hold $hold"
+    if {($setup ne "none" && $setup < 0) || ($hold ne "none" && $hold < 0)} {
+      lappend missed "$marker $mode"
+    }
   }
 }
 close $slack_file
+if {[llength $missed]} {
+  error "paths through the plan's nets miss: [join $missed {; }]"
+}
 
 # the worst endpoints of each mode, and each scene's worst slack
 foreach mode $eco_modes {

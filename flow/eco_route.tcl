@@ -5,7 +5,13 @@ source flow/backend_load.tcl
 # a scratch session from the edited DEF; only the wiring of the plan's nets is taken from it
 read_def $::env(BUILD_DIR)/edit/$top.def
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
+# the ECO's own layer limit where it has one, else the flow's
+set eco_layers $signal_layers
+if {[info exists ::env(ECO_ROUTING_LAYERS)] && $::env(ECO_ROUTING_LAYERS) ne ""} {
+  set eco_layers $::env(ECO_ROUTING_LAYERS)
+}
+puts "eco route: signal layers $eco_layers"
+set_routing_layers -signal $eco_layers -clock $eco_layers
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -66,6 +72,27 @@ set violations [router_violations $::env(STAGE_DIR)/route_check.rpt]
 puts "router violations: $violations"
 set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
 puts "antenna violations: $antennas"
+
+# no wire of the plan above the ECO's layer limit
+set top_level [[[ord::get_db_tech] findLayer [lindex [split $eco_layers -] end]] getRoutingLevel]
+set shape [odb::dbShape]
+set high {}
+dict for {name flag} $eco_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set layers [expr {[$shape isVia] ? [list [[$shape getTechVia] getTopLayer]] : [list [$shape getTechLayer]]}]
+    foreach layer $layers {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend high "$name [$layer getName]"
+      }
+    }
+  }
+}
+if {[llength $high]} {
+  error "the plan's nets have wire above [lindex [split $eco_layers -] end]: [lsort -unique $high]"
+}
 
 # the plan's nets that are still open
 set unrouted {}

@@ -42,8 +42,9 @@ ECO_EDIT := $(ECO_BUILD)/edit/$(TOP).odb
 ECO_ROUTED := $(ECO_BUILD)/route/$(TOP).odb
 ECO_FINAL := $(ECO_BUILD)/final/$(TOP).odb
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
-ECO_SETTINGS = $(call eco_content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(LAYOUT_HOOKS) \
-  $(SDC_FILE) $(if $(filter plan,$(ECO_METHOD)),$(ECO_PLAN),$(ECO_CHANGE)))
+ECO_SETTINGS_BASE = $(call eco_content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(LAYOUT_HOOKS) \
+  $(SDC_FILE))
+ECO_SETTINGS = $(ECO_SETTINGS_BASE) $(call eco_content,$(if $(filter plan,$(ECO_METHOD)),$(ECO_PLAN),$(ECO_CHANGE)))
 
 .PHONY: metal-eco metal-eco-layout metal-eco-source metal-eco-synth metal-eco-masks metal-eco-signoff
 
@@ -79,14 +80,18 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(call eco_content,$(SDC_FILE) tools/synth.tcl too
 $(ECO_START): $(BUILD)/final/$(TOP).def
 	mkdir -p $(@D)
 	cp $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/scan_chains.txt \
-	  $(BUILD)/final/sealring.gds $(@D)/
+	  $(BUILD)/final/sealring.gds $(BUILD)/final/$(TOP)_slow.spef $(@D)/
 
 # the edit's plan: the nets that it taps, found by their function in the start's netlist, and the
-# spare cells that it takes; each change has a planner of its own, named with ECO_PLANNER
+# spare cells that it takes, chosen by the estimated slack from the taps' arrival times on the start
+# layout; each change has a planner of its own, named with ECO_PLANNER
 ECO_PLANNER ?=
 ECO_AVOID ?= $(ECO_PLANNER:_plan.py=_avoid.txt)
 ECO_PLAN := $(ECO_BUILD)/plan/plan.tcl
 ECO_METRIC_WIDTH := $(shell sed -n 's/.*parameter int METRIC_WIDTH = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+ECO_PLAN_INPUTS = --netlist $(ECO_BUILD)/start/$(TOP).v --def $(ECO_BUILD)/start/$(TOP).def \
+  --liberty $(STDCELL_LIB_SLOW) --metric-width $(ECO_METRIC_WIDTH) --spares handoff/spare_cells.csv \
+  --pin-access $(ECO_BUILD)/plan/pin_access.txt $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID))
 
 # spare inputs that a Via1 can reach with every other wire held where it lies
 $(ECO_BUILD)/plan/pin_access.txt: $(ECO_START) $(call eco_content,scripts/spare_pin_access.py)
@@ -95,21 +100,30 @@ $(ECO_BUILD)/plan/pin_access.txt: $(ECO_START) $(call eco_content,scripts/spare_
 	  -o $@ > $(@D)/pin_access.log 2>&1 || (tail -5 $(@D)/pin_access.log; exit 1)
 	cat $(@D)/pin_access.log
 
-$(ECO_PLAN): $(ECO_START) $(ECO_BUILD)/plan/pin_access.txt $(call eco_content,$(ECO_PLANNER) $(wildcard $(ECO_AVOID)))
+$(ECO_BUILD)/plan/taps.txt: $(ECO_START) $(ECO_BUILD)/plan/pin_access.txt $(call eco_content,$(ECO_PLANNER))
 	@test -n "$(ECO_PLANNER)" || (echo "ECO_METHOD=plan needs ECO_PLANNER, the change's planner"; exit 1)
+	python3 $(ECO_PLANNER) $(ECO_PLAN_INPUTS) --taps $@ > $(@D)/taps.log 2>&1 || (tail -5 $(@D)/taps.log; exit 1)
+
+$(ECO_BUILD)/plan/arrivals.txt: $(ECO_BUILD)/plan/taps.txt $(call eco_content,flow/eco_arrivals.tcl) $(ECO_SETTINGS_BASE)
 	mkdir -p $(@D)
-	python3 $(ECO_PLANNER) --netlist $(ECO_BUILD)/start/$(TOP).v --def $(ECO_BUILD)/start/$(TOP).def \
-	  --liberty $(STDCELL_LIB_SLOW) --macro-lef $(SRAM_LEFS) --metric-width $(ECO_METRIC_WIDTH) \
-	  --pin-access $(ECO_BUILD)/plan/pin_access.txt $(if $(wildcard $(ECO_AVOID)),--avoid $(ECO_AVOID)) \
-	  -o $@ --report $(@D)/plan.txt > $(@D)/plan.log 2>&1 \
+	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_TAPS=$(abspath $<) \
+	  ECO_START_SPEF=$(abspath $(ECO_BUILD)/start/$(TOP)_slow.spef) THREADS=$(ECO_THREADS) \
+	  $(ECO_PINNED) $(LAYOUT) flow/eco_arrivals.tcl > $(@D)/arrivals.log 2>&1 || (tail -30 $(@D)/arrivals.log; exit 1)
+
+$(ECO_PLAN): $(ECO_BUILD)/plan/arrivals.txt $(call eco_content,$(ECO_PLANNER) $(wildcard $(ECO_AVOID)))
+	python3 $(ECO_PLANNER) $(ECO_PLAN_INPUTS) --arrivals $< -o $@ --report $(@D)/plan.txt > $(@D)/plan.log 2>&1 \
 	  || (tail -5 $(@D)/plan.log; exit 1)
 
 .PHONY: metal-eco-plan
 metal-eco-plan: $(ECO_PLAN)
 
+# the ECO's routes may be held to fewer layers than the base flow's, so that the masks above them stay
+ECO_ROUTING_LAYERS ?=
+
 define eco_stage
 	mkdir -p $(@D)
 	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_CHANGE=$(ECO_CHANGE) ECO_PLAN=$(ECO_PLAN) THREADS=$(ECO_THREADS) \
+	  ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
 	  $(ECO_PINNED) $(LAYOUT) $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
 	  || (tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1)
 endef
@@ -122,10 +136,14 @@ $(ECO_EDIT): $(call eco_content,$(ECO_EDIT_TCL)) $(ECO_SETTINGS) $(ECO_START)
 	$(call eco_stage,$(ECO_EDIT_TCL))
 
 ifeq ($(ECO_METHOD),plan)
+# setup and hold through every net of the edit on the placed estimate, before anything is routed
+$(ECO_BUILD)/edit/timing_check.txt: $(ECO_EDIT) $(call eco_content,flow/eco_edit_timing.tcl) $(ECO_SETTINGS)
+	$(call eco_stage,flow/eco_edit_timing.tcl)
+
 # the plan's nets are routed in a scratch session in which all other nets are held, their wiring is
 # spliced into the edited DEF, and a fresh session reads the result back
 $(ECO_ROUTED): $(call eco_content,$(ECO_ROUTE_TCL) scripts/splice_def_nets.py flow/eco_read_routed.tcl) \
-  $(ECO_SETTINGS) $(ECO_EDIT)
+  $(ECO_SETTINGS) $(ECO_EDIT) $(ECO_BUILD)/edit/timing_check.txt
 	$(call eco_stage,$(ECO_ROUTE_TCL))
 	$(ECO_PINNED) python3 scripts/splice_def_nets.py $(ECO_BUILD)/edit/$(TOP).def $(@D)/scratch.def --nets $(ECO_BUILD)/edit/nets.txt \
 	  -o $(@D)/$(TOP).def > $(@D)/splice.log 2>&1 || (cat $(@D)/splice.log; exit 1)
@@ -178,7 +196,7 @@ $(ECO_GDS): $(ECO_FINAL) $(call eco_content,scripts/stream_gds.py scripts/keep_b
 
 # GDS layers that differ from the start's GDS; drawing, fill (22) and no-fill (23) datatypes of Metal1 to
 # Metal5 and Via1 to Via4 (GDS layers 8, 19, 10, 29, 30, 49, 50, 66, 67) may, any other layer fails
-ECO_MASK_LAYERS := $(foreach layer,8 19 10 29 30 49 50 66 67,$(foreach datatype,0 22 23,$(layer)/$(datatype)))
+ECO_MASK_LAYERS ?= $(foreach layer,8 19 10 29 30 49 50 66 67,$(foreach datatype,0 22 23,$(layer)/$(datatype)))
 metal-eco-masks: $(ECO_GDS)
 	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/metal_eco_masks.py $(BUILD)/final/$(TOP).gds $(ECO_GDS) --top $(TOP) \
 	  --allow $(ECO_MASK_LAYERS) -o $(ECO_BUILD)/final/masks.txt

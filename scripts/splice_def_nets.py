@@ -78,9 +78,10 @@ def splice(edited, scratch, names):
             if name not in entries:
                 sys.exit(f"net {name} is missing from the {label} DEF")
 
-    # the scratch session may change nothing but the wiring of the named nets
-    before = edited[:edited_start + 1] + edited[edited_end:]
-    after = scratch[:scratch_start + 1] + scratch[scratch_end:]
+    # the scratch session may change nothing but the wiring of the named nets; the global router's
+    # cell grid follows the routing layers it was given, is no shape, and the result keeps the edited one
+    before = [line for line in edited[:edited_start + 1] + edited[edited_end:] if not line.startswith("GCELLGRID ")]
+    after = [line for line in scratch[:scratch_start + 1] + scratch[scratch_end:] if not line.startswith("GCELLGRID ")]
     difference = first_difference(before, after)
     if difference:
         sys.exit("the scratch DEF differs outside NETS at line {}: {!r} against {!r}".format(*difference))
