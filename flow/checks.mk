@@ -89,6 +89,8 @@ include tools/activity.mk
 # by layer and cut, then the clock arrival at every sink and the worst slacks, each with its own bound
 CORRELATION_DIR ?= $(CHECKS_DIR)/correlation
 SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
+CORRELATION_CORNERS ?= slow typ fast
+signoff_corner = $(filter $(1)_%,$(SPEF_CORNERS))
 
 .PHONY: correlation
 correlation: $(IO_FILLER_LIB)
@@ -98,5 +100,6 @@ correlation: $(IO_FILLER_LIB)
 	  --json $(CORRELATION_DIR)/rc.json
 	python3 scripts/clock_correlation.py $(BUILD)/final/$(TOP).def --work $(CORRELATION_DIR)/sessions \
 	  --threads $(CHECK_THREADS) --signoff-timing $(SIGNOFF_OUT)/timing --json $(CORRELATION_DIR)/clock.json \
-	  --case signoff signoff "$(TIMER)" $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-	  --case flow platform "$(LAYOUT)" $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef
+	  --corners $(CORRELATION_CORNERS) \
+	  --case signoff signoff "$(TIMER)" $(foreach corner,$(CORRELATION_CORNERS),$(SIGNOFF_PARASITICS)/$(call signoff_corner,$(corner)).spef) \
+	  --case flow platform "$(LAYOUT)" $(foreach corner,$(CORRELATION_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef)

@@ -282,10 +282,71 @@ the gate and its two last buffers). Setup slack is 38 ps pessimistic on average 
 most, at ``u_channel_est.interp_i[7]``, where a different path through the same cone becomes the
 worst. Hold agrees within 9 ps.
 
+Typical corner
+~~~~~~~~~~~~~~
+
+The port registers' widest spread in release 2.1 is at the typical corner (0.213 ns in shift, against
+0.172 ns at slow and 0.202 ns at fast and the bound of 0.300 ns), and the correlation above had timed
+only the slow and fast corners. ``clock_correlation.py`` now takes the corners to time as ``--corners``,
+with one SPEF for each of them in every case, and runs each mode at each corner in a session of its own.
+Setup is compared at the slow and typical corners and hold at the typical and fast ones. ``make
+correlation`` times slow, typical and fast (``CORRELATION_CORNERS``). The fit by layer was already made
+against sign-off's typical extraction, so the release run's table (Release run) is the typical
+corner's and is unchanged.
+
+On run release_2_1 (commit 7dc2449) the correlation passed at all three corners, with the slow and fast
+figures of the release run (Release run). At the typical corner the flow's extraction and timer
+were compared with OpenROAD's timer on sign-off's views and typical extraction of the same layout.
+Clock arrival at the port registers that ``port_skew.py`` finds, late edge, ns:
+
+=====  ==========  ====  ========  ============  =============  ========  ========
+mode   clock       regs  mean      flow minus    flow minus     spread    spread
+                         sign-off  sign-off max  sign-off mean  sign-off  flow
+=====  ==========  ====  ========  ============  =============  ========  ========
+func   clk         30    2.128     0.002         0.000          0.054     0.053
+func   spi_sclk    43    0.844     0.001         0.000          0.004     0.004
+func   tuner_bclk  7     0.911     0.003         -0.003         0.002     0.002
+shift  clk         3357  2.160     0.010         -0.001         0.213     0.205
+=====  ==========  ====  ========  ============  =============  ========  ========
+
+Over all 3,525 clock sinks the flow's arrival is within 10 ps of sign-off's late and 9 ps early (p99 9
+and 8 ps), with a mean of -1 ps. The largest difference is at ``u_core.state_b_lo.dout[53]``, as at
+the other two corners.
+
+Worst slack, and the difference at the 200 worst endpoints of the reference (flow minus sign-off), ns:
+
+======  =====  ========  =====  =====  ======  ========
+check   mode   sign-off  flow   max    mean    mean abs
+======  =====  ========  =====  =====  ======  ========
+setup   func   2.296     2.295  0.063  -0.019  0.022
+setup   mbist  2.296     2.295  0.063  -0.019  0.022
+hold    func   0.101     0.102  0.015  0.001   0.002
+hold    shift  0.101     0.102  0.010  0.003   0.004
+hold    mbist  0.101     0.102  0.015  0.001   0.002
+======  =====  ========  =====  =====  ======  ========
+
+The reference session agrees with sign-off's own typical-corner slacks of the run at every one of the
+200 worst endpoints. In both cases the worst setup endpoint is ``u_core.u_spi_slave.rd_addr[0]`` and
+the worst hold endpoint the scan input of ``u_core.u_port.xf_ren[3]``. The flow reads the shift
+spread 8 ps narrower than sign-off, against 11 ps at slow (0.161 against 0.172 ns) and 6 ps at
+fast (0.196 against 0.202 ns), so the flow's own extraction shows the typical corner's spread to
+within 8 ps wherever the flow times that corner. ``u_core.state_b_lo.dout[27]`` is the late end at
+every corner. From slow to typical the mean arrival falls by 1.151 ns and this register's by
+1.111 ns, which widens its offset from 0.172 to 0.213 ns. Its branch was not traced.
+
+``make port-skew`` with ``REQUIRE_SIGNOFF_SPEF=1`` on the same layout and sign-off parasitics gave
+the figures of the release run again (0.172 ns at slow, 0.213 ns at typical and 0.202 ns at fast for
+clk in shift).
+With the flow's slow SPEF given at the typical corner in place of its typical one, the correlation
+fails, with a register 0.123 ns from sign-off's and setup up to 0.294 ns apart.
+
+The typical corner has no slack target, and the correlation holds it to the same 30 ps bound at the
+registers as the other two. The balance stage still measures the spread at the slow corner alone.
+
 Not checked
 ~~~~~~~~~~~
 
-The typical corner was not timed. Every corrected figure in this section comes from release 2.0's layout extracted again; the
+The typical corner was not timed in the runs above; it is timed since, as Typical corner describes. Every corrected figure in this section comes from release 2.0's layout extracted again; the
 layouts of release 2.1 were routed with ``flow/layer_rc.tcl`` and are judged in the sections below. Estimates were not compared on the clock tree stage's own checkpoint,
 and the stage's repair was not run on them. The ``rc_correlation.py`` fit ignores patch shapes and
 wire ends, and clock nets' Metal1 and Metal2 fits rest on 18,000 um of wire.
@@ -305,6 +366,9 @@ the flow's layout tool as ``tools/tools.mk`` names it and ``TIMER`` as in ``flow
     --case signoff signoff "$TIMER" $SIGNOFF/slow_1p08V_125C.spef $SIGNOFF/fast_1p32V_m40C.spef \
     --case release kit "$LAYOUT" build/release/final/iboc_chip.spef build/release/final/iboc_chip.spef \
     --case corrected platform "$LAYOUT" WORK/iboc_chip_slow.spef WORK/iboc_chip_fast.spef
+
+``make correlation`` now passes ``--corners slow typ fast`` with one SPEF for each corner in every
+case; without ``--corners`` the script times the slow and fast corners as above.
 
 ``rc_correlation.py`` fails where a layer's or cut's fitted value is more than 10% from the
 reference's, and ``clock_correlation.py`` where a register's arrival is more than 30 ps from the

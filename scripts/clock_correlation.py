@@ -14,11 +14,12 @@ sys.path.insert(0, os.path.dirname(__file__))
 from timing_sessions import SRAMS, corner_libraries  # noqa: E402
 
 CORNERS = {"slow": ("slow_1p08V_125C", "slow_1p08V_3p0V_125C", "slow_1p08V_125C"),
+           "typ": ("typ_1p20V_25C", "typ_1p2V_3p3V_25C", "typ_1p20V_25C"),
            "fast": ("fast_1p32V_m40C", "fast_1p32V_3p6V_m40C", "fast_1p32V_m55C")}
 MODES = ("func", "shift", "mbist")
 ARRIVAL_MODES = ("func", "shift")
-SETUP = (("func", "slow"), ("mbist", "slow"))
-HOLD = (("func", "fast"), ("shift", "fast"), ("mbist", "fast"))
+SETUP = {"modes": ("func", "mbist"), "corners": ("slow", "typ")}
+HOLD = {"modes": ("func", "shift", "mbist"), "corners": ("typ", "fast")}
 
 
 def libraries(views, corner):
@@ -58,7 +59,7 @@ def read_result(path):
 def run_case(case, layout, work, threads):
     name, views, timer, spefs = case
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_correlation.tcl")
-    jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    jobs = [(mode, corner) for mode in MODES for corner in spefs]
 
     def run(job):
         mode, corner = job
@@ -95,11 +96,11 @@ def percentile(values, share):
     return ordered[min(len(ordered) - 1, int(share * len(ordered)))] if ordered else float("nan")
 
 
-def compare_arrivals(case, reference):
+def compare_arrivals(case, reference, corners):
     """Differences in ns of late and early arrival, at every sink and at the registers alone."""
     rows = []
     for mode in ARRIVAL_MODES:
-        for corner in CORNERS:
+        for corner in corners:
             own = case[(mode, corner)]["sink"]
             base = reference[(mode, corner)]["sink"]
             common = sorted(set(own) & set(base))
@@ -126,9 +127,10 @@ def compare_arrivals(case, reference):
     return rows
 
 
-def compare_slacks(case, reference, count):
+def compare_slacks(case, reference, count, corners):
     rows = []
-    for kind, jobs in (("setup", SETUP), ("hold", HOLD)):
+    for kind, checked in (("setup", SETUP), ("hold", HOLD)):
+        jobs = [(mode, corner) for corner in corners if corner in checked["corners"] for mode in checked["modes"]]
         for mode, corner in jobs:
             own = case[(mode, corner)][kind]
             base = reference[(mode, corner)][kind]
@@ -170,9 +172,12 @@ def read_signoff(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="DEF of the routed layout")
-    parser.add_argument("--case", nargs=5, action="append", required=True,
-                        metavar=("NAME", "VIEWS", "TIMER", "SLOW_SPEF", "FAST_SPEF"),
-                        help="VIEWS is signoff, platform or kit; the first case is the reference")
+    parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=["slow", "fast"],
+                        help="corners timed, each in a session of its own; setup is compared at slow and typ, "
+                             "hold at typ and fast")
+    parser.add_argument("--case", nargs="+", action="append", required=True, metavar="NAME VIEWS TIMER SPEF",
+                        help="VIEWS is signoff, platform or kit, followed by one SPEF for each corner in the order "
+                             "of --corners; the first case is the reference")
     parser.add_argument("--paths", type=int, default=200, help="worst endpoints of the reference compared")
     parser.add_argument("--arrival-ns", type=float, default=0.030, help="largest arrival difference at a register")
     parser.add_argument("--signoff-timing", help="sign-off's timing folder, whose slacks the reference is held to")
@@ -182,7 +187,13 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    cases = [(name, views, timer, {"slow": slow, "fast": fast}) for name, views, timer, slow, fast in args.case]
+    if len(set(args.corners)) != len(args.corners):
+        sys.exit(f"clock correlation: FAIL, a corner is named twice in {' '.join(args.corners)}")
+    for case in args.case:
+        if len(case) != 3 + len(args.corners):
+            sys.exit(f"clock correlation: FAIL, case {case[0]} needs one SPEF for each of {' '.join(args.corners)}, "
+                     f"not {len(case) - 3}")
+    cases = [(name, views, timer, dict(zip(args.corners, spefs))) for name, views, timer, *spefs in args.case]
     if len(cases) < 2 or any(views not in ("signoff", "platform", "kit") for _, views, _, _ in cases):
         sys.exit("clock correlation: FAIL, give a reference and one case or more, each with views signoff, platform or kit")
     try:
@@ -198,12 +209,14 @@ def main():
         signoff = read_signoff(args.signoff_timing)
         if not signoff:
             faults.append(f"no sign-off timing read from {args.signoff_timing}")
+        faults += [f"sign-off timing has no {mode} session at {corner}" for mode, corner in reference
+                   if signoff and (mode, corner) not in signoff]
         summary["signoff"] = compare_slacks({job: signoff.get(job, {"setup": {}, "hold": {}}) for job in reference},
-                                            reference, args.paths)
+                                            reference, args.paths, args.corners)
 
     for name, _, _, _ in cases[1:]:
-        summary["cases"][name] = {"arrivals": compare_arrivals(results[name], reference),
-                                  "slacks": compare_slacks(results[name], reference, args.paths)}
+        summary["cases"][name] = {"arrivals": compare_arrivals(results[name], reference, args.corners),
+                                  "slacks": compare_slacks(results[name], reference, args.paths, args.corners)}
 
     print(f"clock arrival against {reference_name}, ns (case minus reference)")
     print(f"{'case':12} {'mode':6} {'corner':6} {'sinks':>6} {'late max':>8} {'p99':>6} {'early max':>9} {'p99':>6} "
