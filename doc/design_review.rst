@@ -355,12 +355,94 @@ A reading of the plan for release 2.1 found the failing cases below. Each fix is
      - In the release they require that run's three sign-off SPEFs, print them and fail without them; outside it they say which files they read.
      - ``tests/test_checks.py``: both fail on a folder without sign-off parasitics
 
+Findings after release 2.1
+--------------------------
+
+Release 2.1's records, README, specification, clock balance stage, spare list and pictures were read
+again. These findings are answered by release 2.2 (Release 2.2 run record), or written down where no
+fix is due yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - Control mutant 99 (the twiddle memory's read enable stuck at 1) survived and was answered only by reading the RTL.
+     - serious
+     - A proof that the transform engine's outputs are equal with and without the mutant, also run on its bad input (Surviving mutants).
+     - ``make proofs``; sign-off mutants
+   * - H2
+     - Mutant 26 of release 2.1's draw (``state == IDLE`` stuck at 1 in ``block_pos``) rested on a bounded proof that was undecided after 25 minutes.
+     - serious
+     - An induction proof with the specified sample rate as its stated assumption, or the mutant stays listed with each attempt (Surviving mutants).
+     - ``make proofs``
+   * - H3
+     - The worst port skew is at the typical corner (0.213 ns), and the correlation left that corner out.
+     - minor
+     - The correlation times slow, typical and fast, each mode and corner in its own session. On release 2.1's layout the flow's clock arrivals are within 10 ps of sign-off's at typical and its worst setup and hold within 1 ps. The balance stage still measures the slow corner alone; changing it would rebuild release 2.1, so it is left to the next revision of every layer.
+     - ``make correlation`` (Clock closure run record, Typical corner)
+   * - H4
+     - Hold is +0.032 ns at the fast corner, so a metal-only change that adds a path has almost no room.
+     - minor
+     - The ECO times every net of its plan in every mode at the fast corner on the placed estimate before anything is routed, and fails on a miss; the finish times them again on the extraction.
+     - ``build/release_2_2/edit/timing_check.txt``; ``eco_slack.txt`` of the finish; sign-off slack
+   * - H5
+     - The flow's worst setup slack reads 0.114 ns pessimistic against sign-off's while R, C, arrivals and hold agree.
+     - minor
+     - None for a metal-only change; the error is on the safe side. Left to the next revision of every layer.
+     - ``make correlation``
+
+Review of the release 2.2 plan
+------------------------------
+
+A reading of the plan for release 2.2 found the failing cases below. Each fix is in release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R22-1
+     - A patch written before the edit is planned fixes registers and cycles that the metal edit may not be able to build. Branch B's output step exists in the release netlist only as the sum word's enables in the post-processing north band, across the strip from clip_event, the weighting's limit decisions and the spare flip-flops of the south gate.
+     - serious
+     - The planner ran on release 2.1's rebuilt netlist first. Branch B's step is the soft-bit buffer's read enable delayed by two spare flip-flops of the south gate (``sum_step_delay``), and the soft bit's and the sum's limit decisions are tapped beside the weighting, so nothing crosses the strip. The patch has exactly those two registers and keeps clip_event and its cycle. Spares were chosen by the estimated slack from the taps' arrival times to clip_event.
+     - Sign-off equiv of the ECO netlist with the patched RTL's synthesis; sign-off slack; the new cases on RTL and netlist
+   * - R22-2
+     - Every tapped net is torn down and routed again in full, and most nets carry Metal4 or Metal5, so upper masks and fill would change with no check catching it.
+     - serious
+     - The planner takes only nets whose whole wire lies on Metal1 to Metal3 and keeps clip_event's input net and erase_t, which reach Metal4 and Metal5, by moving the four other inputs of the gate in front of clip_event instead. The ECO's routes are held to Metal1 to Metal3 in its own scripts and fail on any wire above. Frozen layers name Via3 to TopMetal2, and the mask check allows only the drawing and fill of Metal1 to Metal3, Via1 and Via2.
+     - Sign-off frozen with layers; ``make metal-eco-masks``; sign-off slack at fast
+   * - R22-3
+     - A core reset or memory test after branch B has written the sums discards the symbol, and the flag stays set; erasure is per branch.
+     - minor
+     - The specification says "written to the transform bank" and "not erased in the branch whose word was limited".
+     - The new cases with a core reset during branch B's post-processing and during the port's send
+   * - R22-4
+     - The locked clipped case expects the flag clear through branch B at SOFT_GAIN 10, its SOFT_GAIN 6 sums may now limit, and every testbench run is already taken.
+     - minor
+     - The record names each changed expectation; the new cases are symbols added to existing runs.
+     - The patched testbench on RTL and netlist
+   * - R22-5
+     - Keeping the start's fill needs a new step: the GDS step redraws each metal layer's fill and puts back only the base-layer fill.
+     - minor
+     - The start's metal fill is kept and only the squares too near a new shape are dropped, and the density deck runs on the result.
+     - ``make metal-eco-masks``; the density step of the ECO; sign-off DRC
+
 Surviving mutants
 -----------------
 
 Sign-off's mutant check draws the same mutants in every run. On the release run it passed with 90% of all mutants and 85% of the control mutants killed, and six survived. Each survivor now has a test that kills it or a proof, as listed below. A run of sign-off's mutant check with the testbench's memory models passed with 93% of all mutants (28 of 30) and 100% of the control mutants (20 of 20) killed. Mutants 24 and 26 still survive it: 26 is proved equivalent by the project's own proofs, and 24 is open.
 
-On release 2.1 (release run at commit 7dc2449) sign-off drew its mutants again on the split gates' RTL and passed with 96.7% of all mutants (29 of 30, four more proved equivalent by its own proof) and 95% of the control mutants (19 of 20, one equivalent, one set aside and redrawn) killed. Two survived. Mutant 26 of that draw is ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``, the open mutant 24 below under a new number. Control mutant 99 holds ``u_core.u_fft.tw_ren`` at 1, so the twiddle macro also reads during the twiddle fill's writes and the read data register behind it loads after them. The engine writes the twiddle memory only in its fill mode and reads it only in its transform and rotation modes, and a valid pipeline step takes ``tw_dout`` in the cycle after the read that it issued, which loads the register again; so the extra loads during the fill should change no port. This is read from the RTL (``rtl/fft_engine.sv`` and ``rtl/sram_sp.sv``); no proof or test was run for it. Both stay listed.
+On release 2.1 (release run at commit 7dc2449) sign-off drew its mutants again on the split gates' RTL and passed with 96.7% of all mutants (29 of 30, four more proved equivalent by its own proof) and 95% of the control mutants (19 of 20, one equivalent, one set aside and redrawn) killed. Two survived. Mutant 26 of that draw is ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``, the open mutant 24 below under a new number. Control mutant 99 holds ``u_core.u_fft.tw_ren`` at 1, so the twiddle macro also reads during the twiddle fill's writes and the read data register behind it loads after them. The engine writes the twiddle memory only in its fill mode and reads it only in its transform and rotation modes, and a valid pipeline step takes ``tw_dout`` in the cycle after the read that it issued, which loads the register again; so the extra loads during the fill should change no port. Both are now proved equivalent by the project's own proofs with k-induction (``twiddle_read`` and ``boundary_idle``, rows 99 and 24 below); sign-off's own proofs did not decide them.
 
 Test names are runs of the top-level testbench. A proof is run by ``tests/unit/proofs/prove.sh NAME OUT`` with SymbiYosys (PDR), and again with ``bad`` on a copy that breaks what it holds, where it must fail.
 
@@ -379,7 +461,10 @@ Test names are runs of the top-level testbench. A proof is run by ``tests/unit/p
      - Killed by ``memory_fault``. The testbench's memory models (``tb/sram_models.sv``) hold a stuck-at-1 bit in cap_a1, xf2, state_b_up and softbit_buf, then a rising transition fault in cap_b0, twiddle, state_a_lo and softbit_buf, then a stuck-at-1 bit in every macro. Each memory test must end with bist_fail and STATUS.bist_fail set and BIST_MAP equal to the faulty macros, and a test without faults must pass. The mutant leaves bit 7 (xf3) out of BIST_MAP in the test with every macro faulty. This run is also the memory test seen to fail on a bad memory.
    * - 24
      - ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``
-     - Open, proof undecided. The mutant differs only where a boundary comes while the sequencer is not idle. Every boundary comes 2,160 pairs (302,400 cycles) after the last boundary of either kind or restart, while the sequencer leaves IDLE for at most about 55,000 cycles (two transforms, two post-processing runs, a drain wait, a rotation and a queued rotation or initialization). ``boundary_idle`` states this with the other units held to those time bounds, and PDR had not decided it after 25 minutes. No test can reach the case within the specified sample rate.
+     - Proved equivalent by ``boundary_idle`` (k-induction, depth 12, 1 s). The mutant differs only where a boundary comes while the sequencer is not idle. The proof starts in reset and states the specified sample rate as its assumption: a boundary comes at least 2,160 pairs (302,400 cycles) after the last boundary, skip or reset, a skip at least 113 pairs after the last one, and never in the same cycle as a boundary. The other units are held to their time bounds (a transform done within 12,000 cycles of its start, a post-processing run within 1,200, the port busy in the cycle after its start and for at most 4,100). Counters of the cycles in the current state and job, and invariants bounding each state's time, show that a job lasts at most 42,510 cycles, so every boundary finds the sequencer idle. The bad input cuts the symbol period to 8 cycles in the proof's copy and fails at step 8. PDR on the earlier bounded form had not decided it after 25 minutes, and no test can reach the case within the specified sample rate.
+   * - 99
+     - ``u_core.u_fft.tw_ren`` stuck at 1 (control mutant of release 2.1's draw)
+     - Proved equivalent by ``twiddle_read`` (k-induction, depth 8, 13 s), a miter of the transform engine and the twiddle table with the table's read enable as built and tied to 1. ``tw_ren`` reaches only the table, and its read data only the engine and the memory test, which compares it two cycles after its own read; so equal engine outputs (enables always, addresses and write data where their enables are set) and equal table data where the memory test compares it leave every chip port equal. The proof starts in reset, assumes the memory test holds the engine in reset while it owns the macros, gives both sides the same commands and other read data, and cuts the multipliers free with equal products for equal operands. The bad input, the fill taking its fine twiddle from the read data register, fails at step 6.
    * - 26
      - ``u_core.u_postproc.u_channel_est.error_first`` stuck at 0
      - Survives sign-off's check, whose own proof did not decide it. Proved equivalent by the project's proofs. The signal only selects the base written at a reference. ``channel_order`` proves on the post-processing RTL, from reset and for any command sequence, that no data subcarrier of a sideband is interpolated between its first reference and its next one, which are the only readers of base and slope besides the next reference. ``first_base`` proves that the next reference then reads back the first reference's raw value as its base for any stale base and slope, at the widths of channel_est, so both designs hold the same base and slope from there on. The bad inputs (a data step right after the first reference, and a slope taken from zero) fail.

@@ -15,13 +15,16 @@ cp "$root"/rtl/*.sv "$out/rtl/"
 cp "$here"/*.sv "$out/"
 
 # bad inputs: a data subcarrier right after the first reference of a sideband; a slope taken
-# from zero instead of from the base
+# from zero instead of from the base; a twiddle fill that takes its fine factor from the read data
+# register; a symbol of eight cycles, shorter than a transform
 if [ "$3" = bad ]; then
   case $name in
-    channel_order) sed -i '182s/position <= 5.d0;/position <= 5'"'"'d1;/' "$out/rtl/postproc.sv" ;;
+    channel_order) sed -i '181s/position <= 5.d0;/position <= 5'"'"'d1;/' "$out/rtl/postproc.sv" ;;
     first_base) sed -i 's/assign slope = raw - stale;/assign slope = raw;/' "$out/first_base.sv" ;;
+    twiddle_read) sed -i 's/twiddle_cos <= fine_re;/twiddle_cos <= entry_cos;/' "$out/rtl/fft_engine.sv" ;;
+    boundary_idle) sed -i 's/localparam int SYMBOL = 2160 \* 140;/localparam int SYMBOL = 8;/' "$out/boundary_idle.sv" ;;
   esac
-  cmp -s "$root/rtl/postproc.sv" "$out/rtl/postproc.sv" && cmp -s "$here/first_base.sv" "$out/first_base.sv" \
+  diff -rq "$root/rtl" "$out/rtl" > /dev/null && diff -q "$here/$name.sv" "$out/$name.sv" > /dev/null \
     && { echo "no bad input for $name"; exit 2; }
 fi
 
