@@ -167,6 +167,8 @@ include flow/metal_eco.mk
 
 include flow/signoff.mk
 
+include flow/release_2_2.mk
+
 include flow/handoff.mk
 
 include flow/power.mk

@@ -181,24 +181,38 @@ endif
 $(ECO_BUILD)/final/$(TOP).def: $(ECO_FINAL)
 
 # the same die, so the start's seal ring serves; the active and gate poly fill are the start's own,
-# since streaming them again can move whole tiles of them
-$(ECO_GDS): $(ECO_FINAL) $(call eco_content,scripts/stream_gds.py scripts/keep_base_fill.py)
+# since streaming them again can move whole tiles of them. With ECO_KEEP_METAL_FILL=1 the metal fill is
+# the start's too, less the squares nearer a new shape than the fill rules allow, so that no mask
+# changes away from the edit.
+ECO_KEEP_METAL_FILL ?=
+ECO_FILL_SCRIPT := $(if $(filter 1,$(ECO_KEEP_METAL_FILL)),scripts/keep_metal_fill.py,scripts/keep_base_fill.py)
+$(ECO_GDS): $(ECO_FINAL) $(call eco_content,scripts/stream_gds.py $(ECO_FILL_SCRIPT))
 	cp $(ECO_BUILD)/start/sealring.gds $(ECO_BUILD)/final/sealring.gds
 	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/stream_gds.py --def $(ECO_BUILD)/final/$(TOP).def --top $(TOP) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) \
 	  --gds $(CELL_GDS) $(IO_GDS) $(BONDPAD_GDS) $(SRAM_GDS) --map $(LAYER_MAP) \
 	  --seal-ring $(ECO_BUILD)/final/sealring.gds -o $(ECO_BUILD)/final/streamed.gds > $(ECO_BUILD)/final/gds.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/final/gds.log; exit 1)
-	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/keep_base_fill.py $(BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/streamed.gds \
-	  --top $(TOP) -o $@ > $(ECO_BUILD)/final/keep_fill.log 2>&1 || (cat $(ECO_BUILD)/final/keep_fill.log; exit 1)
+	$(ECO_PINNED) $(PYTHON_KLAYOUT) $(ECO_FILL_SCRIPT) $(BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/streamed.gds \
+	  --top $(TOP) -o $@$(if $(filter 1,$(ECO_KEEP_METAL_FILL)), -r $(ECO_BUILD)/final/fill.txt) \
+	  > $(ECO_BUILD)/final/keep_fill.log 2>&1 || (cat $(ECO_BUILD)/final/keep_fill.log; exit 1)
 	cat $(ECO_BUILD)/final/keep_fill.log
 	rm $(ECO_BUILD)/final/streamed.gds
+
+# the kit's density rules on the ECO's GDS; the deck exits nonzero on a violation
+.PHONY: metal-eco-density
+metal-eco-density: $(ECO_GDS)
+	rm -rf $(ECO_BUILD)/final/density
+	$(ECO_PINNED) $(PYTHON_KLAYOUT) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(ECO_GDS) \
+	  --topcell=$(TOP) --run_dir=$(ECO_BUILD)/final/density --density_only --density_thr=$(ECO_THREADS) \
+	  > $(ECO_BUILD)/final/density.log 2>&1 || (tail -20 $(ECO_BUILD)/final/density.log; exit 1)
+	tail -5 $(ECO_BUILD)/final/density.log
 
 # GDS layers that differ from the start's GDS; drawing, fill (22) and no-fill (23) datatypes of Metal1 to
 # Metal5 and Via1 to Via4 (GDS layers 8, 19, 10, 29, 30, 49, 50, 66, 67) may, any other layer fails
 ECO_MASK_LAYERS ?= $(foreach layer,8 19 10 29 30 49 50 66 67,$(foreach datatype,0 22 23,$(layer)/$(datatype)))
 metal-eco-masks: $(ECO_GDS)
-	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/metal_eco_masks.py $(BUILD)/final/$(TOP).gds $(ECO_GDS) --top $(TOP) \
+	$(ECO_PINNED) $(PYTHON_KLAYOUT) scripts/metal_eco_masks.py $(BUILD)/final/$(TOP).gds $(ECO_GDS) --top $(TOP) --jobs $(ECO_THREADS) \
 	  --allow $(ECO_MASK_LAYERS) -o $(ECO_BUILD)/final/masks.txt
 
 # sign-off of the ECO layout against the patched RTL; DRC and LVS are left out unless named

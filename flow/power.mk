@@ -7,15 +7,18 @@ SYMBOL_BUSY_START_NS := 5813309.0
 POWER_DIR ?= build/power
 POWER_OUT ?= build/signoff
 POWER_SCRIPT ?= scripts/power_breakdown.py
+POWER_CONFIG ?= signoff/$(TOP).toml
+POWER_NAME ?= $(TOP)
+POWER_DEFINES ?= -D build=$(RELEASE)
 
 # the symbol and its idle part are variants of the sign-off configuration whose power check takes the
 # workload run in func with the window's times as numbers
 define power_variant
 	mkdir -p $(dir $(3))
-	sed -e '1a name = "$(TOP)-$(1)"' -e 's/^mode = "\$$power_mode"/mode = "func"/' \
+	sed -e '/^name = "$(POWER_NAME)"$$/d' -e '1a name = "$(POWER_NAME)-$(1)"' -e 's/^mode = "\$$power_mode"/mode = "func"/' \
 	  -e 's/^workload = "test=\$$power_test"/workload = "test=workload"/' \
 	  -e 's/^from_ns = "\$$power_from"/from_ns = $(SYMBOL_FROM_NS)/' -e 's/^to_ns = "\$$power_to"/to_ns = $(2)/' \
-	  signoff/$(TOP).toml > $(3)
+	  $(POWER_CONFIG) > $(3)
 	grep -q '^from_ns = $(SYMBOL_FROM_NS)$$' $(3) && grep -q '^to_ns = $(2)$$' $(3) && grep -q '^workload = "test=workload"$$' $(3)
 endef
 
@@ -25,8 +28,8 @@ endef
 power-symbol:
 	$(call power_variant,symbol,$(SYMBOL_TO_NS),$(POWER_DIR)/$(TOP)_symbol.toml)
 	$(call power_variant,idle,$(SYMBOL_BUSY_START_NS),$(POWER_DIR)/$(TOP)_idle.toml)
-	signoff run $(POWER_DIR)/$(TOP)_symbol.toml -D build=$(RELEASE) --only power -j $(SIGNOFF_CORES) --out $(POWER_OUT)/$(TOP)_symbol
-	signoff run $(POWER_DIR)/$(TOP)_idle.toml -D build=$(RELEASE) --only power -j $(SIGNOFF_CORES) --out $(POWER_OUT)/$(TOP)_idle
+	signoff run $(POWER_DIR)/$(TOP)_symbol.toml $(POWER_DEFINES) --only power -j $(SIGNOFF_CORES) --out $(POWER_OUT)/$(TOP)_symbol
+	signoff run $(POWER_DIR)/$(TOP)_idle.toml $(POWER_DEFINES) --only power -j $(SIGNOFF_CORES) --out $(POWER_OUT)/$(TOP)_idle
 	python3 $(POWER_SCRIPT) symbol=$(POWER_OUT)/$(TOP)_symbol idle=$(POWER_OUT)/$(TOP)_idle \
 	  $(if $(wildcard $(RECEIVE_DIR)/report.json),busy=$(RECEIVE_DIR)) -o $(POWER_DIR)/breakdown.csv
 

@@ -1,7 +1,8 @@
-# the release: the layout rebuilt from the committed files at a pinned thread count with its hand-off
+# release 2.1: the layout rebuilt from the committed files at a pinned thread count with its hand-off
 # views, the recorded figures, the whole sign-off run on it at the release bars (every check, and the
 # faults that need the layout), the receive load's power and drop, the power over one symbol, the
-# project's own checks and the pictures
+# project's own checks and the pictures; make signoff runs release 2.2 (flow/release_2_2.mk), which
+# starts from this layout
 
 RELEASE := build/release
 RELEASE_THREADS := 8
@@ -27,31 +28,39 @@ RELEASE_STEPS := gds handoff signoff-record signoff-release signoff-receive powe
 RELEASE_SETTINGS := BUILD=$(RELEASE) THREADS=$(RELEASE_THREADS) CHECK_STAGE=final SIGNOFF_OUT=$(SIGNOFF_DIR) \
   REQUIRE_SIGNOFF_SPEF=1
 
-.PHONY: signoff signoff-record signoff-release signoff-receive signoff-run
+.PHONY: signoff-record signoff-release signoff-receive signoff-run
 
 # after its own step the final layout is taken as it stands and as new, so that a failed layout is not
 # run again for the routed picture, and the picture is always drawn again
 RELEASE_FINAL := $(RELEASE)/final/$(TOP).odb
 
-signoff:
-	@mkdir -p $(RELEASE_LOGS); failed=; \
-	for step in $(RELEASE_STEPS); do \
-	  case $$step in gds) layout= ;; *) layout="--assume-old=$(RELEASE_FINAL) --what-if=$(RELEASE_FINAL)" ;; esac; \
+# each step of a release in a make call of its own, every one to its end; the failed ones are listed and
+# fail the release: $(call release_steps,STEPS,LOG FOLDER,SETTINGS,FIRST STEP,MAKE OPTIONS AFTER IT)
+define release_steps
+	@mkdir -p $(2); failed=; \
+	for step in $(1); do \
+	  case $$step in $(4)) layout= ;; *) layout="$(5)" ;; esac; \
 	  echo "release: $$step, started $$(date '+%F %T')"; \
-	  if $(MAKE) --no-print-directory $$step $(RELEASE_SETTINGS) $$layout > $(RELEASE_LOGS)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step $(3) $$layout > $(2)/$$step.log 2>&1; then \
 	    echo "release: $$step passed"; \
 	  else \
-	    tail -n 15 $(RELEASE_LOGS)/$$step.log; \
-	    echo "release: $$step FAILED, see $(RELEASE_LOGS)/$$step.log"; \
+	    tail -n 15 $(2)/$$step.log; \
+	    echo "release: $$step FAILED, see $(2)/$$step.log"; \
 	    failed="$$failed $$step"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then \
 	  echo "release: failed steps:"; \
-	  for step in $$failed; do echo "  $$step  $(RELEASE_LOGS)/$$step.log"; done; \
+	  for step in $$failed; do echo "  $$step  $(2)/$$step.log"; done; \
 	  exit 1; \
 	fi; \
 	echo "release: every step passed"
+endef
+
+# release 2.1, the layout that release 2.2's metal edit starts from, signed off as it was at its commit
+.PHONY: release-2.1
+release-2.1:
+	$(call release_steps,$(RELEASE_STEPS),$(RELEASE_LOGS),$(RELEASE_SETTINGS),gds,--assume-old=$(RELEASE_FINAL) --what-if=$(RELEASE_FINAL))
 
 signoff-record:
 	signoff run signoff/$(TOP).toml -D build=$(RELEASE) --only $(RECORDED_CHECKS) -j $(SIGNOFF_CORES) --record --out $(RECORD_DIR)
