@@ -75,9 +75,10 @@ def added_shapes(start, start_top, eco, top, layers):
         else:
             changed_cells.add(state["cell"])
 
+    # the callback's instance is valid only during the call, so its cell and placements are copied
     def placement(instance, properties):
         if state["cell"] == top.cell_index():
-            placements.append(instance)
+            placements.append((instance.cell_index, [transformation for transformation in instance.each_cplx_trans()]))
         else:
             changed_cells.add(state["cell"])
 
@@ -95,11 +96,11 @@ def added_shapes(start, start_top, eco, top, layers):
         index = eco.find_layer(layer, DRAWING_DATATYPE)
         region = candidates[layer]
         flat = {}
-        for instance in placements:
-            if instance.cell_index not in flat:
-                flat[instance.cell_index] = db.Region(eco.cell(instance.cell_index).begin_shapes_rec(index))
-            for transformation in instance.each_cplx_trans():
-                region.insert(flat[instance.cell_index].transformed(transformation))
+        for cell_index, transformations in placements:
+            if cell_index not in flat:
+                flat[cell_index] = db.Region(eco.cell(cell_index).begin_shapes_rec(index))
+            for transformation in transformations:
+                region.insert(flat[cell_index].transformed(transformation))
         if changed_cells:
             shapes = top.begin_shapes_rec(index)
             shapes.unselect_all_cells()
