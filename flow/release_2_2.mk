@@ -126,7 +126,7 @@ release-2.2-parasitics:
 
 # the testbench of the patched copy with its gates as built and open
 release-2.2-gating:
-	$(MAKE) gating-check GATING_ROOT=$(RELEASE_2_2)/src GATING_DIR=$(RELEASE_2_2)/gating
+	$(MAKE) gating-check GATING_DESIGN=$(RELEASE_2_2)/src/design.json GATING_DIR=$(RELEASE_2_2)/gating
 
 release-2.2-picture: runs/release_2_2.png
 

@@ -27,21 +27,21 @@ def kit_models():
     return [str(model) for model in models] + [str(HERE / "pad_cells.sv")]
 
 
-def build(root, design, variant, out, threads):
+def build(root, source, design, variant, out, threads):
     files = [str(root / name) for name in design["files"]]
     if variant == "open":
         files = [name for name in files if not name.endswith("/clock_gate.sv")]
         files.append(str(HERE / "clock_gate_open.sv"))
     bench = design["bench"]
     files += [str(root / name) for name in bench["files"]]
-    files += [str(root / "tb" / "sram_models.sv"), str(HERE / "port_monitor.sv")]
+    files += [str(source / "tb" / "sram_models.sv"), str(HERE / "port_monitor.sv")]
     obj = out / variant
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--x-initial", "unique", "--x-assign", "unique", "--top-module", bench["top"],
                "--Mdir", str(obj), "-o", "bench", "-j", str(threads), "--output-split-cfuncs", "1000",
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "-I" + str(root / "rtl"), "-I" + str(root / "tb")]
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "-I" + str(source / "rtl"), "-I" + str(source / "tb")]
     command += kit_models() + files
     log = out / f"build_{variant}.log"
     with open(log, "w") as handle:
@@ -92,21 +92,26 @@ def first_difference(gated, opened):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--root", default=".", help="checkout whose RTL and testbench are compared")
+    parser.add_argument("--design", help="design description of a patched copy, whose paths and runs start "
+                        "from the project's root; its RTL and testbench are compared")
     parser.add_argument("--out", default="build/gating", help="build and record folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--every", type=int, default=1000, help="clk cycles per record line")
     args = parser.parse_args()
 
     root = pathlib.Path(args.root).resolve()
+    design_path = pathlib.Path(args.design).resolve() if args.design else root / "design.json"
+    source = design_path.parent
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((root / "design.json").read_text())
-    runs = design["bench"]["plusargs"]
+    design = json.loads(design_path.read_text())
+    # a copy's description gives each run a name and its plusargs
+    runs = [run if isinstance(run, str) else run["plusargs"] for run in design["bench"]["plusargs"]]
     if not runs:
         sys.exit("gating-check: FAIL, design.json lists no bench runs")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        builds = {variant: pool.submit(build, root, design, variant, out, max(1, args.threads // 2))
+        builds = {variant: pool.submit(build, root, source, design, variant, out, max(1, args.threads // 2))
                   for variant in ("gated", "open")}
     binaries = {variant: future.result() for variant, future in builds.items()}
     if None in binaries.values():
