@@ -83,10 +83,10 @@ release-2.2-start:
 	@test -n "$(RELEASE_2_1_DEF_SHA256)" || { echo "release 2.2: handoff/manifest.tsv gives no $(TOP).def"; exit 1; }
 	echo "$(RELEASE_2_1_DEF_SHA256)  $(RELEASE)/final/$(TOP).def" | sha256sum --check
 
-# the patched copy and its synthesis, the plan, edit, routing, finish, GDS with the start's fill, the
-# changed masks and the density of the result
+# the patched copy and its synthesis, the plan, edit, routing, finish and GDS with the start's fill at the
+# ECO's pinned four threads, then the changed masks and the density of the result side by side
 release-2.2-eco:
-	$(MAKE) metal-eco metal-eco-layout metal-eco-synth $(RELEASE_2_2_ECO) ECO_THREADS=8
+	$(MAKE) metal-eco metal-eco-layout metal-eco-synth $(RELEASE_2_2_ECO)
 	$(MAKE) -j 2 metal-eco-masks metal-eco-density $(RELEASE_2_2_ECO) ECO_THREADS=6 ECO_CPUS=0-13
 	test -s $(RELEASE_2_2_PLAN) && test -s $(RELEASE_2_2_NETS) \
 	  || { echo "release 2.2: no plan or net list of the edit in $(RELEASE_2_2)"; exit 1; }
