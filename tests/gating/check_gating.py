@@ -56,8 +56,13 @@ def run_name(plusargs):
     return plusargs.lstrip("+").replace(" +", ",")[:60]
 
 
-def run(root, binary, variant, plusargs, out, every):
-    name = run_name(plusargs)
+def file_name(name):
+    # a run's name can hold a path (a copy's cases folder): its records stay in the output folder
+    return name.replace("/", "_")
+
+
+def run(root, binary, variant, name, plusargs, out, every):
+    name = file_name(name)
     record = out / f"{variant}.{name}.ports"
     log = out / f"{variant}.{name}.log"
     command = [str(binary), "+verilator+seed+1"] + plusargs.split() + [
@@ -106,9 +111,13 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     design = json.loads(design_path.read_text())
     # a copy's description gives each run a name and its plusargs
-    runs = [run if isinstance(run, str) else run["plusargs"] for run in design["bench"]["plusargs"]]
+    runs = [(run_name(run), run) if isinstance(run, str) else (run["name"], run["plusargs"])
+            for run in design["bench"]["plusargs"]]
     if not runs:
         sys.exit("gating-check: FAIL, design.json lists no bench runs")
+    names = [name for name, _ in runs]
+    if len(set(map(file_name, names))) != len(names):
+        sys.exit("gating-check: FAIL, two bench runs share a name")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         builds = {variant: pool.submit(build, root, source, design, variant, out, max(1, args.threads // 2))
@@ -119,14 +128,14 @@ def main():
 
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        for plusargs in runs:
+        for name, plusargs in runs:
             for variant in ("gated", "open"):
-                jobs[(plusargs, variant)] = pool.submit(run, root, binaries[variant], variant, plusargs,
-                                                        out, args.every)
+                jobs[(name, variant)] = pool.submit(run, root, binaries[variant], variant, name, plusargs,
+                                                    out, args.every)
     failures = 0
-    for plusargs in runs:
-        gated_pass, gated_record, figure = jobs[(plusargs, "gated")].result()
-        open_pass, open_record, _ = jobs[(plusargs, "open")].result()
+    for name, plusargs in runs:
+        gated_pass, gated_record, figure = jobs[(name, "gated")].result()
+        open_pass, open_record, _ = jobs[(name, "open")].result()
         difference = first_difference(gated_record, open_record)
         verdict = "PASS" if gated_pass and open_pass and difference is None else "FAIL"
         notes = []
@@ -138,7 +147,7 @@ def main():
             notes.append(f"ports differ at {difference}")
         if figure:
             notes.append(f"symbol_cycles {figure}")
-        print(f"{verdict} {run_name(plusargs)}" + (": " + "; ".join(notes) if notes else ""))
+        print(f"{verdict} {name}" + (": " + "; ".join(notes) if notes else ""))
         failures += verdict == "FAIL"
 
     if failures:
