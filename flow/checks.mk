@@ -66,7 +66,7 @@ scan-shift: $(CHECK_NETLIST) $(CHECKS_DIR)/$(CHECK_STAGE)/liberty_cells.v
 
 flat-timing: $(CHECK_DEF) $(IO_FILLER_LIB)
 	python3 scripts/flat_timing.py $(CHECK_DEF) --work $(CHECKS_DIR)/$(CHECK_STAGE)/flat_timing --threads $(CHECK_THREADS) \
-	  --timer "$(TIMER)" --signoff-report $(SIGNOFF_OUT)/report.json \
+	  --timer "$(TIMER)" --signoff-report $(SIGNOFF_OUT)/report.json $(if $(filter 1,$(REQUIRE_SIGNOFF_REPORT)),--require-signoff-report) \
 	  $(SPEF_OPTIONS)
 
 port-skew: $(CHECK_DEF) $(IO_FILLER_LIB)

@@ -35,7 +35,7 @@ RELEASE_2_2_FOLDERS = BUILD=$(RELEASE_2_2) CHECKS_DIR=$(RELEASE_2_2_CHECKS) SIGN
 # the own checks read the parasitics of release 2.2's sign-off run and fail without them; starting
 # utilization is left out, as a figure of the floorplan that a metal-only change keeps
 RELEASE_2_2_OWN_CHECKS := scan-shift fourstate flat-timing port-skew backend-checks
-RELEASE_2_2_CHECK_SETTINGS = $(RELEASE_2_2_FOLDERS) CHECK_STAGE=final REQUIRE_SIGNOFF_SPEF=1
+RELEASE_2_2_CHECK_SETTINGS = $(RELEASE_2_2_FOLDERS) CHECK_STAGE=final REQUIRE_SIGNOFF_SPEF=1 REQUIRE_SIGNOFF_REPORT=1
 
 # every step of make signoff, each to its end: the layouts and views first, then the whole sign-off
 # run beside the other steps, which read only what the first ones built
@@ -43,14 +43,15 @@ RELEASE_2_2_BUILD_STEPS := release-2.2-base release-2.2-start release-2.2-eco re
 RELEASE_2_2_SIGNOFF_STEPS := release-2.2-signoff
 RELEASE_2_2_OTHER_STEPS := release-2.2-record release-2.2-receive release-2.2-power \
   $(addprefix release-2.2-check-,$(filter-out flat-timing port-skew,$(RELEASE_2_2_OWN_CHECKS))) release-2.2-gating \
-  release-2.2-picture release-2.2-parasitics release-2.2-check-flat-timing release-2.2-check-port-skew
+  release-2.2-picture release-2.2-parasitics release-2.2-check-port-skew release-2.2-signoff-report \
+  release-2.2-check-flat-timing
 RELEASE_2_2_STEPS := $(RELEASE_2_2_BUILD_STEPS) $(RELEASE_2_2_SIGNOFF_STEPS) $(RELEASE_2_2_OTHER_STEPS)
 # the whole run takes ten cores and the other steps the rest
 RELEASE_2_2_SIGNOFF_CORES := 10
 RELEASE_2_2_OTHER_CORES := 4
 
 .PHONY: signoff release-2.2 release-2.2-build release-2.2-lanes release-2.2-lane-signoff release-2.2-lane-other
-.PHONY: $(RELEASE_2_2_STEPS) release-2.2-checks release-2.2-handoff-files release-2.2-parasitics
+.PHONY: $(RELEASE_2_2_STEPS) release-2.2-checks release-2.2-handoff-files release-2.2-parasitics release-2.2-signoff-report
 
 signoff: release-2.2
 
@@ -123,6 +124,14 @@ release-2.2-parasitics:
 	    ls -l $(RELEASE_2_2_SPEF); exit 0; \
 	  fi; \
 	done; echo "release 2.2: no complete sign-off parasitics in $(RELEASE_2_2_SIGNOFF) after an hour"; exit 1
+
+# flat timing compares its slacks with the whole run's report, which sign-off writes at its end; this step
+# waits for it, and fails after three hours (the run empties its folder as it starts, long before this step)
+release-2.2-signoff-report:
+	@for minute in $$(seq 180); do \
+	  if [ -s $(RELEASE_2_2_SIGNOFF)/report.json ]; then ls -l $(RELEASE_2_2_SIGNOFF)/report.json; exit 0; fi; \
+	  sleep 60; \
+	done; echo "release 2.2: no sign-off report in $(RELEASE_2_2_SIGNOFF) after three hours"; exit 1
 
 # the testbench of the patched copy with its gates as built and open
 release-2.2-gating:

@@ -24,9 +24,9 @@ RELEASE_LOGS := $(RELEASE)/logs
 RELEASE_STEPS := gds handoff signoff-record signoff-release signoff-receive power-symbol \
   scan-shift fourstate flat-timing port-skew correlation utilization backend-checks hold-buffers gating-check handoff-pictures \
   routed-picture
-# the own timing checks read the parasitics of this run's sign-off and fail without them
+# the own timing checks read the parasitics of this run's sign-off, and flat timing its report, and fail without them
 RELEASE_SETTINGS := BUILD=$(RELEASE) THREADS=$(RELEASE_THREADS) CHECK_STAGE=final SIGNOFF_OUT=$(SIGNOFF_DIR) \
-  REQUIRE_SIGNOFF_SPEF=1
+  REQUIRE_SIGNOFF_SPEF=1 REQUIRE_SIGNOFF_REPORT=1
 
 .PHONY: signoff-record signoff-release signoff-receive signoff-run
 

@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--require-spef", action="store_true",
                         help="fail before timing unless the parasitics given for every corner exist, as a release must")
     parser.add_argument("--signoff-report", help="sign-off's report.json, compared where it exists")
+    parser.add_argument("--require-signoff-report", action="store_true",
+                        help="fail unless the sign-off report exists to compare with, as a release must")
     parser.add_argument("--agree-ns", type=float, default=0.05)
     parser.add_argument("--timer", default="openroad -exit -no_init")
     parser.add_argument("--work", required=True)
@@ -79,6 +81,8 @@ def main():
                  f"{', '.join(missing)}")
     if missing:
         sys.exit(f"flat timing: FAIL, parasitics missing: {', '.join(missing)}")
+    if args.require_signoff_report and not (args.signoff_report and os.path.exists(args.signoff_report)):
+        sys.exit(f"flat timing: FAIL, no sign-off report to compare with ({args.signoff_report})")
 
     try:
         outputs = run_sessions(script, args.timer, args.layout, args.work, CORNERS,
