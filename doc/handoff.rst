@@ -213,6 +213,17 @@ Release 1.1 was a change in metal only on the layout of release 1.0, and its sma
 each GDS layer that differed from release 1.0. Release 2.1's views in ``handoff/`` replace release
 2.0's and 1.0's, which their commits (b38cb12, 686447c) hold.
 
+Release 2.2
+-----------
+
+Release 2.2 is a change in metal only on the layout of release 2.1. ``make signoff`` writes its small
+views into ``handoff/release_2_2/`` from the ECO layout: the SDC of each mode, pad list, scan chain
+definition and shift pattern (equal to release 2.1's, since the two spare flip-flops taken keep their
+scan inputs tied), memory test procedure, ``spare_cells.csv`` with the column ``use`` marking the eight
+spare cells that the edit took, ``changed_masks.txt`` with each GDS layer and datatype that differs from
+release 2.1 (Metal1, Via1, Metal2, Via2 and Metal3, drawing and fill), and the manifest with the
+checksums of the large views in the run's build folder. ``handoff/`` itself keeps release 2.1's views.
+
 Pictures
 --------
 

@@ -99,7 +99,7 @@ Power-up and reset
 
 Each symbol then gives 72 P soft-bit words on the port about 25,000 clk cycles after its last sample, where P is the number of partitions per sideband. STATUS.timing_lost tells the host that the symbol timing was restarted (after a reset of either side, a broken sample pair or a memory test), and the host must then find block sync again.
 
-STATUS bit 5, clipped (sticky, write 1 to clear), came with release 1.1 and is part of the sources of releases 2.0 and 2.1. It is set when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. Branch B's soft bits and the branch sums are not observed. Release 1.0 reads the bit as 0. The ports and pads of all releases are the same.
+STATUS bit 5, clipped (sticky, write 1 to clear), came with release 1.1 and is part of the sources of releases 2.0 and 2.1, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. In releases 1.1 to 2.1 it is set only when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so every word that the host receives, a branch sum, can sit at the rail with the bit clear. Release 2.2 also sets it when branch B's soft bit of a subcarrier that branch B did not erase, or the branch sum written to the transform bank for the host, was limited; a sum already written stays counted when a core reset or memory test then discards the symbol. The bit is set one cycle after clip_event, which takes a limit of branch A in the cycle after its buffer write and a limit of branch B or of the sum in the cycle after branch B's soft bit leaves the weighting (Specification, Limit flag, of release 2.2). Release 1.0 reads the bit as 0. Release 2.2 is release 2.1 with five masks changed (Metal1, Via1, Metal2, Via2 and Metal3). The ports and pads of all releases are the same.
 
 Board timing
 ------------

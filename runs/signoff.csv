@@ -37,3 +37,22 @@ iboc_chip-clipped,setup_slack_ns,0.711672
 iboc_chip-clipped,synth_cells,35538
 iboc_chip-clipped,timed_endpoints,31873
 iboc_chip-clipped,wire_length_um,3.16746e+06
+iboc_chip-release_2_2,bench_bist_end_ns,4.62238e+06
+iboc_chip-release_2_2,bench_bist_start_ns,4.52398e+06
+iboc_chip-release_2_2,bench_busy_end_ns,6.05205e+06
+iboc_chip-release_2_2,bench_busy_start_ns,5.81331e+06
+iboc_chip-release_2_2,bench_symbol_cycles,24875
+iboc_chip-release_2_2,cell_area_um2,643032
+iboc_chip-release_2_2,core_area_um2,3.76224e+06
+iboc_chip-release_2_2,die_area_um2,7.74509e+06
+iboc_chip-release_2_2,excepted_endpoints,1048
+iboc_chip-release_2_2,exceptions,20
+iboc_chip-release_2_2,hold_slack_ns,0.032077
+iboc_chip-release_2_2,max_delays_ns,9.598
+iboc_chip-release_2_2,multicycles,5
+iboc_chip-release_2_2,period_ns,9.598
+iboc_chip-release_2_2,power_mw,64.281
+iboc_chip-release_2_2,setup_slack_ns,0.570988
+iboc_chip-release_2_2,synth_cells,35593
+iboc_chip-release_2_2,timed_endpoints,32084
+iboc_chip-release_2_2,wire_length_um,3.37228e+06

@@ -8,7 +8,35 @@ The picture is the routed and filled chip of release 2.1 (`make signoff`, commit
 
 ## Status
 
-**Release 2.1 is signed off.** `make signoff`, run from a clean checkout of commit 7dc2449 with an empty build folder and the locked testbench in place, rebuilt the layout at eight threads and the hand-off views, recorded the main figures, ended the whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed; frozen and levels not applicable), and passed every own step after it (receive load, power over one symbol, scan flush, four-state run, flat timing, port skew, correlation with sign-off, utilization, layout checks, hold buffers, gating check, pictures), all in one run. Release 2.1 is a new revision of every layer with release 2.0's function, die, pads, bonding order, pins, macro placement, power grid and scan pins, whose gated clock trees are closed at their cause on the views and parasitics that sign-off uses. The commits after 7dc2449 change only the records, the documents, the pictures and the README. `runs/clock_closure.rst` is the record. A first run of the same kind at 9e59dc3 failed only sign-off's faults check, because two layout faults did not name the corner SPEF that the layout checks now read; 7dc2449 names it and changes nothing else, and the two runs' final layouts are equal. Releases 1.0, 1.1 and 2.0 are built from their own commits (Releases below).
+**Release 2.2** is STATUS.clipped for every soft bit that the host receives, made in metal only on release 2.1's layout. `make signoff`, run from a clean checkout of commit 5065988 with an empty build folder, rebuilt release 2.1's layout (its final DEF equal to release 2.1's handed-over checksum), ran the ECO, wrote the hand-off views, ended the whole sign-off run of release 2.2 at the release bars in **SIGNOFF PASS** (33 checks passed, frozen among them; levels not applicable) and passed every own step on the ECO layout (recorded figures, receive load, power over one symbol, scan flush, four-state run, layout checks, gating check of the patched copy, picture, flat timing, port skew), all in one run. The commits after 5065988 change only the records, the documents, the README and the way CI installs its Python packages (a virtual environment). A first clean run at b5d014e ended sign-off in the same SIGNOFF PASS with equal figures, but its gating step stopped on a file name that took the patched copy's cases path (fixed in a70248a), and its flat timing ran before sign-off had written the report that it compares with and passed without comparing (a release now waits for the report and fails without it, 5065988). Release 2.1 stays signed off at its commit 7dc2449 (`make release-2.1` on main runs its release run). `runs/release_2_2.rst` is the record.
+
+| Target of release 2.2 | Bound | Release 2.2 | Source | State |
+|---|---|---|---|---|
+| Metal only | sign-off's frozen check passes; cells added 0, moved 0; only the plan's nets rerouted | frozen 16 of 16: logic changes only at the three named cells (clip_event and the two spare flip-flops), base layers, placement, pins, pin order, outline, clock tree and every layer from Via3 to TopMetal2 unchanged; cells added, removed, resized and moved 0; 22 nets rerouted (goal at most 22), the plan's and no other; outside the nets the final DEF equals release 2.1's | sign-off frozen and goals; `scripts/compare_def_nets.py` | met |
+| Masks | the changed GDS layers listed; goal five or fewer (Metal1 to Metal3, Via1, Via2); fill changed only next to new wires | five masks: the drawing of Metal1, Via1, Metal2, Via2 and Metal3 and the fill of Metal2 and Metal3 (7 of 58 layer and datatype pairs); 88 Metal2 and 102 Metal3 fill squares dropped, the farthest 0.330 um from a new wire; the kit's density rules pass | `make metal-eco-masks`, the ECO's density step | met |
+| Setup; hold | at least +0.3 ns func and mbist at slow; no hold violation | setup +0.571 ns func and mbist at slow, hold +0.032 ns at fast, no violation in any mode or corner (release 2.1's figures, unchanged); through the 22 rerouted nets +0.722 ns setup and +0.222 ns hold (the flow's extraction) | sign-off slack | met |
+| Port-register skew, own script, on the run's sign-off parasitics, every corner | shift 0.300 ns; func 0.192 ns | shift 0.172, 0.213 and 0.202 ns; func 0.092, 0.054 and 0.053 ns (slow, typical, fast) | `make port-skew` | met |
+| Receive power over the symbol | at most 1% above release 2.1's 6.785 mW | 6.785 mW (6.7849 mW, 0.0% above release 2.1); idle part 5.170 mW | `make power-symbol` | met |
+| Busy receive; memory test; static drop | within release 2.1's bounds (44.3 mW; 70.2 mW; the locked limit and 2% at 1.25 times) | busy 36.3 mW, drop 0.306%; memory test 64.3 mW, drop 0.372%; own drop at 1.25 times 0.38% (receive) and 0.47% (memory test) | sign-off power and ir; `make backend-checks` | met |
+| Spares after the change | 1% of instances, 200 um | 696 of 45,250 instances (1.54%), 570 gates and 126 scan flip-flops, farthest core cell 159.5 um; 8 spares used | `make backend-checks` | met |
+| Everything else of release 2.1 | held | die 7,745,089 um2 and placed cell area 643,032 um2 unchanged; routing on Metal1 to Metal5 only; DRC 0 (591 rules and density), LVS 27 of 27; electrical, crossings, clocks, SDC and exceptions pass; coverage 98.00% lines, 96.19% branches; mutants 96.7%, control 95%; faults 10 of 10; rebuilt 9 of 9; scan flush 6 chains, 0 bits wrong; four-state none unknown; gating check 12 of 12 runs equal; decap 4.78%; latency 24,875 cycles | sign-off; own checks | met |
+
+## Release 2.2
+
+Release 2.1 set STATUS.clipped only from branch A's soft bits written to the soft-bit buffer, so every word that the host receives, a branch sum, could sit at the rail with the flag clear. Release 2.2 also sets it from branch B's soft bits of subcarriers that branch B did not erase and from the branch sums written to the transform bank, as a part whose base layers are made would get it: a change in metal only on release 2.1's layout, which `make signoff` rebuilds first and checks against release 2.1's handed-over DEF checksum.
+
+- **Planned first.** `eco/clipped_branches_plan.py` ran on release 2.1's netlist before the patch was written. It finds the soft bit's and the sum's limit decisions and an inverted copy of the buffer write strobe by simulating their fan-in cones against the RTL, takes only nets whose wire lies on Metal1 to Metal3, and picks the spares by the estimated slack from the taps' arrival times to clip_event. Branch B's output step is the soft-bit buffer's read enable delayed by two spare flip-flops of the post-processing south gate, so nothing crosses the middle strip; clip_event keeps its register and cycle, and its input net and erase_t, which reach Metal4 and Metal5, keep their wires (the gate in front of clip_event has its other four inputs moved instead).
+- **Patch to the plan.** `eco/clipped_branches.patch` holds exactly the plan's two registers (`sum_step_delay`), the RTL, model, specification, interface specification and the new cases as symbols of existing runs; the record lists each changed expectation of the locked clipped case. Equivalence pairs the ECO netlist with the patched RTL's synthesis.
+- **Only the plan's nets.** Eight spares (six gates of one cluster, two flip-flops), four moved pins, 22 nets routed again on Metal1 to Metal3 with every other wire held; every path through them was timed at the fast corner before routing (worst hold +0.21 ns) and again after it.
+- **Masks and fill.** The start's fill is kept but for the squares too near a new wire; five masks change.
+
+![Release 2.2's edit](runs/release_2_2.png)
+
+The picture shows the edit on release 2.2's final layout (`make signoff`, 5065988): the eight spares in use and the 22 nets, all in the south band beside the soft-bit buffer.
+
+## Release 2.1
+
+Release 2.1 is signed off. `make signoff` at its commit, run from a clean checkout of commit 7dc2449 with an empty build folder and the locked testbench in place, rebuilt the layout at eight threads and the hand-off views, recorded the main figures, ended the whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed; frozen and levels not applicable), and passed every own step after it (receive load, power over one symbol, scan flush, four-state run, flat timing, port skew, correlation with sign-off, utilization, layout checks, hold buffers, gating check, pictures), all in one run. Release 2.1 is a new revision of every layer with release 2.0's function, die, pads, bonding order, pins, macro placement, power grid and scan pins, whose gated clock trees are closed at their cause on the views and parasitics that sign-off uses. The commits after 7dc2449 change only the records, the documents, the pictures and the README. `runs/clock_closure.rst` is the record. A first run of the same kind at 9e59dc3 failed only sign-off's faults check, because two layout faults did not name the corner SPEF that the layout checks now read; 7dc2449 names it and changes nothing else, and the two runs' final layouts are equal. Releases 1.0, 1.1 and 2.0 are built from their own commits (Releases below).
 
 | Target of release 2.1 | Bound | Release 2.1 | Source | State |
 |---|---|---|---|---|
@@ -29,7 +57,6 @@ The picture is the routed and filled chip of release 2.1 (`make signoff`, commit
 | Electrical, crossings, port budgets, exceptions, faults, rebuilt views | as the limits | electrical 28 of 28, crossings 15 of 15, constrained 26 of 26, sdc 34 of 34, exceptions 3 of 3, faults 10 of 10, rebuilt 8 of 8 | sign-off | met |
 | Scan flush; four-state run | as release 2.0 | six chains of 560, 560, 560, 559, 559, 559, 0 bits wrong; no control output unknown after reset | `make checks` | met |
 
-## Release 2.1
 
 Release 2.0 passed sign-off but missed two of its own targets: the port registers' clock spread 0.516 ns in shift against 0.300 ns, and setup was +0.215 ns against +0.3 ns. Release 2.1 closes both at their cause:
 
@@ -81,31 +108,32 @@ Receive power over one symbol of the testbench's sample clock (2,160 sample peri
 
 ## Releases
 
-| Figure | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 |
-|---|---|---|---|---|
-| Commit and command | 686447c, `make signoff` | 0587b26, `make release-1.1` | b38cb12, `make signoff` | 7dc2449, `make signoff` |
-| Sign-off verdict at the release bars | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks (with frozen) | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
-| Setup, func and mbist, slow; hold, fast | +0.712 ns; +0.141 ns | +0.712 ns; +0.141 ns | +0.215 ns; +0.128 ns | +0.571 ns; +0.032 ns |
-| Receive over one symbol; busy interval | 23.89 mW; 44.3 mW | not measured; 44.3 mW | 6.58 mW; 35.4 mW | 6.785 mW; 36.3 mW |
-| Memory test power and drop | 70.2 mW, 0.425% | 70.2 mW, 0.425% | 64.2 mW, 0.368% | 64.3 mW, 0.372% |
-| Placed cell area | 606,968 um2 | 606,968 um2 | 645,676 um2 | 643,032 um2 |
-| Mutants, control; coverage | 93.3%, 100%; 97.95%, 96.34% | 93.3%, 100%; 97.97%, 96.37% | 93.3%, 100%; 97.70%, 96.06% | 96.7%, 95%; 97.72%, 96.15% |
-| Faults caught | 7 of 7 | 8 of 8 | 10 of 10 | 10 of 10 |
-| Scan chains; port skew in shift | 557 x 5 and 556; 0.241 ns | as 1.0; 0.242 ns | 560 x 3 and 559 x 3; 0.516 ns | as 2.0; 0.213 ns |
-| Signed off | yes | yes | no (own port skew and setup target missed) | yes |
+| Figure | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 |
+|---|---|---|---|---|---|
+| Commit and command | 686447c, `make signoff` | 0587b26, `make release-1.1` | b38cb12, `make signoff` | 7dc2449, `make signoff` | 5065988, `make signoff` |
+| Sign-off verdict at the release bars | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks (with frozen) | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks (with frozen) |
+| Setup, func and mbist, slow; hold, fast | +0.712 ns; +0.141 ns | +0.712 ns; +0.141 ns | +0.215 ns; +0.128 ns | +0.571 ns; +0.032 ns | +0.571 ns; +0.032 ns |
+| Receive over one symbol; busy interval | 23.89 mW; 44.3 mW | not measured; 44.3 mW | 6.58 mW; 35.4 mW | 6.785 mW; 36.3 mW | 6.785 mW; 36.3 mW |
+| Memory test power and drop | 70.2 mW, 0.425% | 70.2 mW, 0.425% | 64.2 mW, 0.368% | 64.3 mW, 0.372% | 64.3 mW, 0.372% |
+| Placed cell area | 606,968 um2 | 606,968 um2 | 645,676 um2 | 643,032 um2 | 643,032 um2 |
+| Mutants, control; coverage | 93.3%, 100%; 97.95%, 96.34% | 93.3%, 100%; 97.97%, 96.37% | 93.3%, 100%; 97.70%, 96.06% | 96.7%, 95%; 97.72%, 96.15% | 96.7%, 95%; 98.00%, 96.19% |
+| Faults caught | 7 of 7 | 8 of 8 | 10 of 10 | 10 of 10 | 10 of 10 |
+| Scan chains; port skew in shift | 557 x 5 and 556; 0.241 ns | as 1.0; 0.242 ns | 560 x 3 and 559 x 3; 0.516 ns | as 2.0; 0.213 ns | as 2.0; 0.213 ns |
+| Signed off | yes | yes | no (own port skew and setup target missed) | yes | yes |
 
-Each release is rebuilt from its own commit, checked out with `build/` a link to an empty folder outside the checkout. Release 1.0 (`make signoff` at 686447c) builds the layout from synthesis to GDS at eight threads, the hand-off views, the recorded and the whole sign-off run, the receive load, the own checks and the pictures; `runs/release_1_0.rst` is its record. Release 1.1 (`make release-1.1` at 0587b26) is STATUS.clipped as a change in metal only on release 1.0's layout: twelve spare gates and two spare flip-flops, 38 nets routed again with every other wire held, 13 of 58 GDS layers changed; `runs/release_1_1.rst` is its record and `handoff/release_1_1/` holds its small hand-off views. Release 2.0 (`make signoff` at b38cb12) and release 2.1 (`make signoff` at 7dc2449) build like release 1.0; `runs/power_recovery.rst` and `runs/clock_closure.rst` are their records. Main no longer carries release 1.1's own make targets and ECO files, because its function is in the sources.
+Each release is rebuilt from its own commit, checked out with `build/` a link to an empty folder outside the checkout. Release 1.0 (`make signoff` at 686447c) builds the layout from synthesis to GDS at eight threads, the hand-off views, the recorded and the whole sign-off run, the receive load, the own checks and the pictures; `runs/release_1_0.rst` is its record. Release 1.1 (`make release-1.1` at 0587b26) is STATUS.clipped as a change in metal only on release 1.0's layout: twelve spare gates and two spare flip-flops, 38 nets routed again with every other wire held, 13 of 58 GDS layers changed; `runs/release_1_1.rst` is its record and `handoff/release_1_1/` holds its small hand-off views. Release 2.0 (`make signoff` at b38cb12) and release 2.1 (`make signoff` at 7dc2449) build like release 1.0; `runs/power_recovery.rst` and `runs/clock_closure.rst` are their records. Main no longer carries release 1.1's own make targets and ECO files, because its function is in the sources. Release 2.2 (`make signoff` at 5065988) rebuilds release 2.1's layout, compares its final DEF with release 2.1's, and makes its change in metal only on it; `runs/release_2_2.rst` is its record and `handoff/release_2_2/` holds its small hand-off views. On main, `make release-2.1` runs release 2.1's release run.
 
 ## Open
 
-- The flow's worst setup slack reads 0.114 ns below sign-off's on release 2.1 (+0.457 against +0.571 ns), outside the 30 ps that the correlation aimed for, while resistance, capacitance, clock arrivals and hold agree (`make correlation`). The flow's extraction reads a few percent more capacitance net by net than sign-off's, which adds up along the longest paths, and a different path through the same cone becomes its worst (`u_fft.carried[14]` against sign-off's `u_channel_est.real_negative`). The error is pessimistic, so the flow repairs more than sign-off needs (`runs/clock_closure.rst`, What stays apart).
-- Two mutants survive sign-off's mutant check on release 2.1's draw, which still passes at 96.7% and 95% of the control mutants. `state == IDLE` stuck at 1 in the sequencer's block position (mutant 26 of this draw, 28 of release 2.0's and 24 of release 1.0's) needs a symbol boundary while the sequencer is busy, which the specified sample rate does not allow, and its bounded proof (`tests/unit/proofs/boundary_idle`) was undecided after 25 minutes. Control mutant 99, the twiddle memory's read enable stuck at 1, is read from the RTL as changing no port (the extra reads fall in the twiddle fill, whose data is not used); no proof or test was run for it (`doc/design_review.rst`, Surviving mutants).
-- Hold at the fast corner is +0.032 ns at its worst: the stages after the balance repair hold to 0.03 ns only, to keep the hold buffers down (1,502 against release 2.0's 2,966). Sign-off sees no violation; the flow's hold agrees with sign-off's within 9 ps on the release layout.
-- The typical corner was not timed in the correlation, and estimates before routing still put clock arrivals up to 0.4 ns apart from the routed ones, which the clock balance after routing takes up (`runs/clock_closure.rst`, Estimates before routing).
-- The metal-only ECO by query (`eco/status_idle.*`) ran on release 2.0's layout through routing with no router or antenna violation (build r2d) and was not run on release 2.1's. The ECO by plan was not run on either, since no change for it is planned yet. The next change in metal only should route on the fewest layers and keep the start's fill outside the new wires' surroundings (release 1.1 changed nine masks where five would have served, and Metal5 fill moved over most of the die).
+- The flow's worst setup slack reads 0.114 ns below sign-off's on release 2.1 and 2.2 (+0.457 against +0.571 ns), outside the 30 ps that the correlation aimed for, while resistance, capacitance, clock arrivals and hold agree (`make correlation`). The flow's extraction reads a few percent more capacitance net by net than sign-off's, which adds up along the longest paths, and a different path through the same cone becomes its worst (`u_fft.carried[14]` against sign-off's `u_channel_est.real_negative`). The error is pessimistic, so the flow repairs more than sign-off needs (`runs/clock_closure.rst`, What stays apart).
+- Two mutants survive sign-off's mutant check, on release 2.1's draw and again on release 2.2's, which passes at 96.7% and 95% of the control mutants: `state == IDLE` stuck at 1 in the sequencer's block position and, among the control mutants, the twiddle memory's read enable stuck at 1. Sign-off's own proofs do not decide them; the project's proofs now prove both equivalent by k-induction, each also failing on its bad input (`make proofs`: `boundary_idle` with the specified sample rate as its assumption, `twiddle_read` a miter of the transform engine and the twiddle table; `doc/design_review.rst`, Surviving mutants). A mutant of the patch that leaves erase_t out of `sum_limited`, run by hand, survives the cases: an erased branch B gives the sum branch A's soft bit read back from the buffer, which is always in range, so it differs only with a faulty buffer during reception, which no run models (sign-off's draw does not include it; `runs/release_2_2.rst`).
+- Hold at the fast corner is +0.032 ns at its worst: the stages after the balance repair hold to 0.03 ns only, to keep the hold buffers down (1,502 against release 2.0's 2,966). Sign-off sees no violation; the flow's hold agrees with sign-off's within 9 ps on the release layout. Release 2.2's edit adds paths with at least +0.21 ns of hold at fast and leaves the worst as it was.
+- The correlation now times the typical corner (within 10 ps of sign-off's clock arrivals on release 2.1), but the clock balance stage still measures the spread at the slow corner alone, and the worst port skew is at typical (0.213 ns against 0.300). Changing the balance stage would rebuild release 2.1's layout, so it is left to the next revision of every layer. Estimates before routing still put clock arrivals up to 0.4 ns apart from the routed ones, which the clock balance after routing takes up (`runs/clock_closure.rst`, Estimates before routing and Typical corner).
+- The metal-only ECO by query (`eco/status_idle.*`) ran on release 2.0's layout through routing with no router or antenna violation (build r2d) and was not run on release 2.1's; the ECO by plan is release 2.2's.
+- Release 2.2's two spare flip-flops keep their scan inputs tied, so the new registers are outside the scan chains and the tester loses them (two of 128 spare flip-flops).
 - A standard mode 0 SPI host is met with the full 40% budget after the falling edge only because the tester's hold on the tuner and SPI inputs in shift is taken as 10% of the period (5 ns) (`doc/integration.rst`, Scan).
 - The first metal-only ECO (STATUS bit 1 reading idle) is not signed off on release 1.0: it routed its nets without holding the others, and the router moved a neighbouring spare's tie net, so its goal of at most three rerouted nets fails (`runs/metal_eco.rst`).
-- STATUS.clipped observes branch A's soft bits only, as release 1.1 defined it. The testbench does not reach, at cycle level, a core reset between clip_event and the flag's update, nor a window move while the flag is set; both hold by construction. The model places branch A's writes by a cycle constant measured at 14 partitions.
+- STATUS.clipped observes branch A's soft bits only in releases 1.1 to 2.1; release 2.2 observes branch B's soft bits and the sums too. Release 2.2's cases add a memory test and a window move with the flag set, but the testbench still does not reach, at cycle level, a core reset between clip_event and the flag's update (it holds by construction), and no symbol has a cycle in which branch B and the sum limit together with enough quiet after it for a read, so a clearing write in that cycle is not reached; clears in the cycles of a limit of branch B alone and of the sum alone are. The model places branch A's writes by a cycle constant measured at 14 partitions, and branch B's by a gap measured at 10, 11, 12 and 14 partitions.
 - Fill is the project's own (`scripts/stream_gds.py`): the squares of each part of the free region lie on an origin of their own, and those that come too near a neighbour are taken out.
 - No scan capture procedure or pattern set is delivered; only shifting has been verified.
 
@@ -117,12 +145,13 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 |---|---|
 | `make synth` ... `make place` | synthesis, floorplan with pad ring, power grid, global placement with scan stitching, detailed placement |
 | `make cts`, `make route`, `make clock_balance`, `make eco`, `make finish`, `make gds` | clock trees with the test clock lines, decap and spares, routing with one extraction a corner, the clock balance after routing, the ECO on the routed database in every mode with the clock network held, fill cells, seal ring, metal and active fill and the merged GDS |
-| `make signoff` | the current release: layout, hand-off views, recorded figures, the whole sign-off at the release bars, the receive load, the power over one symbol, the own checks, the correlation, the hold buffers, the gating check and pictures, every step to its end; it lists the failed steps and exits nonzero if any failed (logs in `build/release/logs`) |
+| `make signoff` | the current release, 2.2: release 2.1's layout rebuilt and checked against its DEF checksum, the ECO with its masks and density, the hand-off views, then the whole sign-off at the release bars beside the recorded figures, the receive load, the power over one symbol, the own checks on the ECO layout, the gating check of the patched copy and the picture, every step to its end; it lists the failed steps and exits nonzero if any failed (logs in `build/release_2_2/logs`) |
+| `make release-2.1` | release 2.1's release run as at its commit (logs in `build/release/logs`) |
 | `make power-symbol`, `make power-baseline` | receive power over one symbol of the workload run and over its idle part, on RELEASE; the same on release 1.0 rebuilt from its commit (`runs/power_recovery.rst`) |
 | `make gating-check` | every testbench run with the clock gates as built and with every gate open; the chip's ports must not differ in any cycle |
 | `make signoff-receive`, `make signoff-run` | sign-off's power and drop on the receive load; the whole run at the ordinary bars |
 | `make handoff`, `make handoff-files`, `make handoff-pictures` | hand-off views into BUILD/handoff, the small ones into `handoff/`, and the pictures (`doc/handoff.rst`) |
-| `make metal-eco`, `make metal-eco-masks`, `make metal-eco-signoff` | a metal-only ECO on the finished layout of BUILD (by default the first ECO's query of `eco/status_idle.tcl`; `ECO_METHOD=plan` with ECO_PATCH and the change's planner ECO_PLANNER routes only the plan's nets with every other held), its changed GDS layers and its sign-off (`runs/metal_eco.rst`, `runs/release_1_1.rst`) |
+| `make metal-eco`, `make metal-eco-masks`, `make metal-eco-signoff` | a metal-only ECO on the finished layout of BUILD (by default the first ECO's query of `eco/status_idle.tcl`; `ECO_METHOD=plan` with ECO_PATCH and the change's planner ECO_PLANNER routes only the plan's nets with every other held, on ECO_ROUTING_LAYERS, and ECO_KEEP_METAL_FILL=1 keeps the start's fill), its changed GDS layers, density and sign-off (`runs/metal_eco.rst`, `runs/release_1_1.rst`, `runs/release_2_2.rst`) |
 | `make test` | the model's tests and the own checks' tests on their faulty inputs |
 | `make cases` | the test cases from the reference model |
 | `make proofs` | the proofs that answer surviving mutants, each also on its bad input |
@@ -151,9 +180,9 @@ Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.to
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | one Tcl script per layout stage, with the settings by stage |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations of the chip and of the first metal-only ECO, locked limits |
-| `handoff/` | the small hand-off views of release 2.1 and their manifest, written by `make handoff-files`; release 1.1's in `handoff/release_1_1/` (release 1.0's and 2.0's are in their commits) |
-| `eco/` | the first metal-only ECO's patch to a copy of the tree and its netlist change (release 1.1's planner is in its commit) |
+| `signoff/` | sign-off configurations of the chip (release 2.1), of release 2.2 and of the first metal-only ECO, locked limits |
+| `handoff/` | the small hand-off views of release 2.1 and their manifest, written by `make handoff-files`; release 1.1's in `handoff/release_1_1/` and release 2.2's in `handoff/release_2_2/` (release 1.0's and 2.0's are in their commits) |
+| `eco/` | release 2.2's patch to a copy of the tree and its planner, and the first metal-only ECO's patch and netlist change (release 1.1's planner is in its commit) |
 | `doc/` | specification, interface specification, integration notes, hand-off reference, design review, pad list |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | tool-specific make include, synthesis script, hooks and notes |
