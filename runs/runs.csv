@@ -16,7 +16,7 @@ backend_first_route,2026-12-22,uncommitted,detailed routing,-6.032,-635.664,-0.0
 backend_route,2026-12-22,uncommitted,finish,-5.972,-644.198,0.038,9 edges over adjusted capacity,0,590453,frozen netlist with decap and spares; register paths -0.050 setup and +0.040 hold; port paths carry 1.6 pF of bond pad; tuner inputs still against the falling edge
 backend_route_spare_clock,2026-12-22,uncommitted,finish,-3.874,-182.689,0.020,12 edges over adjusted capacity,0,591879,tuner inputs against the rising edge; spare flip-flops on the clk tree; register paths +0.300 setup and +0.020 hold after extraction
 backend_route_scan_sdc,2026-12-22,uncommitted,finish,-3.924,-174.042,0.030,9 edges over adjusted capacity,0,592694,scan data pins out of timing outside shift; clk paths +0.360 after extraction; the spi port paths alone miss
-metal_fill,2026-12-22,uncommitted,GDS,-3.924,-174.042,0.030,9 edges over adjusted capacity,0 density markers,592694,kit density deck passes on the final GDS (Activ 35.67 %, GatPoly 16.08 %, Metal2 38.94 %)
+metal_fill,2026-12-22,uncommitted,GDS,-3.924,-174.042,0.030,9 edges over adjusted capacity,0 density markers,592694,kit density deck passes on the final GDS (Activ 35.67 %; GatPoly 16.08 %; Metal2 38.94 %)
 metal_fill_keepout,2026-12-22,uncommitted,GDS,-3.924,-174.042,0.030,9 edges over adjusted capacity,0 fill markers,592694,fill squares placed by their own box; MFil.c markers 31262 -> 0
 first_signoff,2026-12-22,991416f,whole sign-off (drc stopped after 35 min),-0.269,-0.456,-0.616,not recorded,drc not finished; router 0,not recorded,first whole sign-off run (runs/first_signoff.rst): port budgets against the mean arrival; shift-mode hold unrepaired; one antenna; pad terminals on TopMetal2
 eco_r2,2026-12-22,c8d6f27,whole sign-off (stopped in drc),met,0.0,met,36 edges over adjusted capacity,router 0,609807,ECO stage in every mode (runs/eco_stage.rst): sign-off slack 63 of 63; electrical failed on a placeholder pad view and 329 fF loads
