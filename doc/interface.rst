@@ -184,7 +184,7 @@ All registers are 16 bits. Unused bits read as 0 and are ignored when written. O
      - STATUS
      - R, W1C
      - 0x0000
-     - Bit 0 timing_lost (sticky, write 1 to clear): the front end restarted its positions, after rst_n, after the release of core_reset or tuner_reset, after a BIST run, or at a broken pair. Bit 1 busy (initialization or processing in progress). Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move. Bit 5 clipped (sticky, write 1 to clear): branch A wrote to the soft-bit buffer a soft bit of a subcarrier that is not erased and that the weighting limited to the METRIC_WIDTH range; erased subcarriers, the zero words of a skipped symbol, branch B's soft bits and the branch sums never set it (Huangshan-IBOC specification, Limit flag). A limit in the cycle of the clearing write wins. Only rst_n and the write clear it: core_reset, tuner_reset, a BIST run and a window move keep it.
+     - Bit 0 timing_lost (sticky, write 1 to clear): the front end restarted its positions, after rst_n, after the release of core_reset or tuner_reset, after a BIST run, or at a broken pair. Bit 1 busy (initialization or processing in progress). Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move. Bit 5 clipped (sticky, write 1 to clear): the weighting limited to the METRIC_WIDTH range a soft bit of branch A written to the soft-bit buffer, a soft bit of branch B, or a branch sum written to the transform bank, each for a subcarrier not erased in the branch whose word was limited. Erased subcarriers and the zero words of a skipped symbol never set it. A limit is registered in clip_event in the cycle after its soft bit leaves the weighting, branch B's and the sum's in the cycles marked by the delayed buffer read sum_step, and sets the flag one cycle later (Huangshan-IBOC specification, Limit flag). A limit in the cycle of the clearing write wins. Only rst_n and the write clear it: core_reset, tuner_reset, a BIST run and a window move keep it.
    * - 0x11
      - BIST_MAP
      - R

@@ -275,16 +275,23 @@ Only data subcarriers give soft bits. Both powers are measured at the unequalize
 Limit flag
 ~~~~~~~~~~
 
-STATUS.clipped (bit 5, see the Interface specification) records that the weighting limited a soft bit of branch A. It is set when branch A writes to ``softbit_buf`` a soft bit of a subcarrier that is not erased and whose value before the limit, ``(pr*RM) >>> (15 + e - soft_gain)`` or ``(pi*RM) >>> (15 + e - soft_gain)``, is above 2^(METRIC_WIDTH - 1) - 1 or below -2^(METRIC_WIDTH - 1), so that satm changed it. Nothing else sets it:
+STATUS.clipped (bit 5, see the Interface specification) records that the weighting limited a word on its way to the host. It is set by any of three limit events, each for a subcarrier that is not erased in the branch whose word was limited:
 
-* An erased subcarrier never sets it: its soft bit is 0 whatever its scaled value.
-* The weighting's pipeline registers between symbols, and in every cycle in which branch A writes no soft bit, do not set it: the buffer's write strobe qualifies the limit.
+* Branch A writes to ``softbit_buf`` a soft bit whose value before the limit, ``(pr*RM) >>> (15 + e - soft_gain)`` or ``(pi*RM) >>> (15 + e - soft_gain)``, is above 2^(METRIC_WIDTH - 1) - 1 or below -2^(METRIC_WIDTH - 1), so that satm changed it.
+* Branch B's soft bit fails the same test on branch B's value before the limit.
+* The branch sum written to the transform bank, branch A's soft bit read back from ``softbit_buf`` plus branch B's, lies outside the same range, so that satm(A + B) changed it. Branch B's erasure qualifies it, since an erased branch B gives the sum A, which is already in range.
+
+Nothing else sets it:
+
+* An erased subcarrier never sets it through the erasing branch: its soft bit is 0 whatever its scaled value.
+* The weighting's pipeline registers between symbols, and every cycle in which neither a branch A soft bit is written nor a branch B soft bit leaves the weighting, do not set it: the buffer's write strobe and branch B's output step qualify the limits.
 * The zero words of a skipped symbol do not set it: they are not made by the pipeline.
-* Branch B's soft bits and the branch sums are not observed, although satm may limit them too. The flag is a change made in metal on the release 1.0 layout, and the release netlist holds branch B's send strobes (the enables of the sum word) only in band N beside the transform-bank registers, across the transform strip from the weighting's limit decisions; joining them would need a combinational wire across the strip in the same cycle, which the change does not make. Branch A's buffer-write strobe has buffered copies beside the weighting, so only branch A's limit events are observed.
 
-The buffer's write strobe and the limit of its soft bit are registered together in post-processing, in a register that the datapath's own reset clears (CTRL.core_reset, a memory test run and rst_n), and the flag in the register file is set from that register one cycle later. A write that a core reset or a memory test cuts off before the buffer takes it therefore does not set the flag, and a soft bit that the buffer has taken has set it, however soon such a reset follows. The flag is cleared only by rst_n and by a write of STATUS with bit 5 set, and a limit event in the cycle of that write wins over the clear, as for timing_lost and skipped. Like them it lies in the register file, so CTRL.core_reset, CTRL.tuner_reset, a memory test run and a window move leave it as it is.
+A limit event is registered in post-processing in ``clip_event``, which the datapath's own reset clears (CTRL.core_reset, a memory test run and rst_n), and the flag in the register file is set from that register one cycle later. For branch A, the buffer's write strobe and the limit of its soft bit are registered together, in the cycle after the soft bit leaves the weighting. Branch B's output step is marked by ``sum_step``, the soft-bit buffer's read enable delayed by two cycles on the datapath reset, which is high in exactly the two cycles in which a data step's Q and I soft bits of branch B leave the weighting (Q in the odd cycle, I in the even one after it). These are also the cycles in which their sums are captured for the transform-bank word, the Q sum in the odd cycle and the I sum with the word's write. In a cycle with ``sum_step`` high, the limit of branch B's soft bit or of the sum is registered in ``clip_event`` in the cycle after the soft bit leaves the weighting, for Q and I alike, and the flag is set one cycle later, as for branch A.
 
-``soft_gain`` is latched at the symbol boundary with the rest of the per-symbol configuration, so a write of SOFT_GAIN shows in the flag from the first symbol whose boundary comes after the write (from the next one for a write in the boundary cycle). Branch A's soft bits of a symbol are written during its post-processing, about 11,400 to 12,500 cycles after its boundary.
+A limit event that a core reset or a memory test cuts off before ``clip_event`` takes it therefore does not set the flag, and one that ``clip_event`` has taken has set it, however soon such a reset follows. A sum already formed for the transform bank stays counted when the symbol is then discarded, as a soft bit already written to the buffer does. The flag is cleared only by rst_n and by a write of STATUS with bit 5 set, and a limit event in the cycle of that write wins over the clear, as for timing_lost and skipped. Like them it lies in the register file, so CTRL.core_reset, CTRL.tuner_reset, a memory test run and a window move leave it as it is.
+
+``soft_gain`` is latched at the symbol boundary with the rest of the per-symbol configuration, so a write of SOFT_GAIN shows in the flag from the first symbol whose boundary comes after the write (from the next one for a write in the boundary cycle). At P = 14, branch A's soft bits of a symbol are written about 11,400 to 12,500 cycles after its boundary, and branch B's soft bits and sums of a data step leave the weighting 12,401 cycles after branch A's soft bits of the same step, about 23,800 to 24,900 cycles after the boundary. For another P the gap is 11,333 cycles plus two cycles for each of branch A's post-processing steps.
 
 Output order
 ~~~~~~~~~~~~

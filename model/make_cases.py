@@ -10,7 +10,7 @@ import numpy as np
 from .fixed import to_hex
 from .generator import SYMBOL_PAIRS, Channel, Generator, Host
 from .postproc import DEFAULT_METRIC_WIDTH
-from .receiver import (A_LAST_PAIR, BIST_END, BIST_START, CHECK_CLIPPED, CHIP_RELEASE, CHIP_RESET, CLIPPED,
+from .receiver import (A_LAST_PAIR, PAIR_CYCLES, BIST_END, BIST_START, CHECK_CLIPPED, CHIP_RELEASE, CHIP_RESET, CLIPPED,
                        CORE_RELEASE, CORE_RESET, END, FLAG_ZERO, MARKER, TIMED_CLEAR, TIMED_READ, TUNER_RELEASE,
                        TUNER_RESET, WRITE, Receiver)
 
@@ -22,6 +22,12 @@ MODE, WINDOW, ERASE, SMOOTH, SPILL_RANGE, SPILL_GAIN, SOFT_GAIN, BLOCK_PHASE = 0
 STATUS = 0x10
 # a soft gain at which many of branch A's soft bits are limited
 CLIP_GAIN = 10
+# clk cycles from a timed clear to a timed read of STATUS, enough for the read's frame to start after the clear's
+QUIET_CYCLES = 100
+# a timed clear between branch A's and branch B's post-processing
+CLEAR_BEFORE_B = 20000
+# a core reset this many pairs after a boundary falls in branch B's post-processing
+RESET_IN_B = 171
 
 
 @dataclass
@@ -32,8 +38,10 @@ class Case:
     events: list = field(default_factory=list)
     broken_pair: int = None
     word_select_offset: int = 0
-    # events timed to branch A's limited soft bits, from the symbols of a first run: timed(symbols) -> events
+    # events timed to limit events, from the symbols of a first run: timed(symbols) -> events
     timed: object = None
+    # pairs from this one on are taken from a second generator of the same length: (pair, generator)
+    continued: tuple = None
 
 
 def write(pair, addr, value):
@@ -46,22 +54,47 @@ def check_clipped(pair):
 
 
 def clipped_timing(boundaries):
-    """Reads and clears of STATUS timed to branch A's first or last limited soft bit after the given boundaries.
+    """Reads and clears of STATUS timed to limit events after the given boundaries.
 
-    boundaries: {symbol number: [(kind, "first" or "last", cycles added)]}. A read in the cycle of the first
-    limited soft bit sees the flag still clear and one a cycle later sees it set, which fixes that cycle; a
-    clear in the cycle of the last one leaves the flag set and one a cycle later clears it.
+    boundaries: {symbol number: [(kind, which, cycles added)]}, where which is "first" or "last" (branch A's first or
+    last limited soft bit) or a function that gives a cycle of the symbol. A read in the cycle of the first limited
+    soft bit sees the flag still clear and one a cycle later sees it set, which fixes that cycle; a clear in the cycle
+    of the last one leaves the flag set and one a cycle later clears it.
     """
     def timed(symbols):
         events = []
         for number, accesses in boundaries.items():
             symbol = symbols[number]
-            assert symbol.clip_cycles, ("no limited soft bit to time against", number)
             for kind, which, extra in accesses:
-                cycle = (symbol.clip_cycles[0] if which == "first" else symbol.clip_cycles[-1]) + extra
-                events.append((symbol.boundary_pair, kind, STATUS, cycle))
+                if callable(which):
+                    cycle = which(symbol)
+                else:
+                    assert symbol.clip_cycles, ("no limited soft bit to time against", number)
+                    cycle = symbol.clip_cycles[0] if which == "first" else symbol.clip_cycles[-1]
+                events.append((symbol.boundary_pair, kind, STATUS, cycle + extra))
         return events
     return timed
+
+
+def branch_b_first(symbol):
+    """The first limit event of branch B's post-processing."""
+    cycles = sorted(set(symbol.branch_cycles) | set(symbol.sum_cycles))
+    assert cycles, ("no limit event in branch B", symbol.boundary_pair)
+    return cycles[0]
+
+
+def lone_limit(source):
+    """The first limit event in branch B's post-processing of the sum alone ("sum") or of branch B's soft bit alone
+    ("branch") that no other limit event follows within QUIET_CYCLES."""
+    def which(symbol):
+        branch, total = set(symbol.branch_cycles), set(symbol.sum_cycles)
+        events = sorted(branch | total)
+        chosen = total - branch if source == "sum" else branch - total
+        for k, cycle in enumerate(events):
+            if cycle in chosen and (k + 1 == len(events) or events[k + 1] > cycle + QUIET_CYCLES):
+                return cycle
+        raise AssertionError("no lone limit event of kind %s after boundary %d" % (source, symbol.boundary_pair))
+    return which
 
 
 def two_branches(gain_a=1.0 * np.exp(0.3j), gain_b=0.75 * np.exp(-2.0j), noise_a=1.5, noise_b=3.0, **extra):
@@ -115,35 +148,74 @@ def cases():
 
 
 def clipped_case(host):
-    """STATUS.clipped: set by branch A's limited soft bits, cleared by a write of 1, and not by branch B."""
+    """STATUS.clipped: set by the limited soft bits of both branches and by limited sums, cleared by a write of 1."""
     b = [SYMBOL_PAIRS - 1 + SYMBOL_PAIRS * k for k in range(5)]
     release = b[4] + 160
     bist = release + 100
     after = bist + 960 + SYMBOL_PAIRS - 1
     events = [write(10, SOFT_GAIN, CLIP_GAIN),
-              # set by branch A, cleared by a write of 1; branch B's limited soft bits leave it clear, and so
-              # do the pipeline registers between symbols after a clear that follows branch B
+              # set by branch A, cleared by a write of 1, set again by branch B and the sums; the pipeline
+              # registers between symbols leave it clear after a clear that follows branch B
               check_clipped(b[0] + 110), write(b[0] + 115, STATUS, CLIPPED), check_clipped(b[0] + 120),
               check_clipped(b[0] + 250), write(b[0] + 300, STATUS, CLIPPED), check_clipped(b[0] + 1500),
               # a set wins over a clear in the same cycle
-              check_clipped(b[1] + 110), write(b[1] + 115, STATUS, CLIPPED),
+              check_clipped(b[1] + 110), write(b[1] + 115, STATUS, CLIPPED), write(b[1] + 300, STATUS, CLIPPED),
               check_clipped(b[2] + 110),
-              # a symbol with no limited soft bit, after a clear that follows branch B
+              # a symbol with no limited soft bit or sum, after a clear that follows branch B
               write(b[2] + 200, STATUS, CLIPPED), write(b[2] + 300, SOFT_GAIN, 6), check_clipped(b[2] + 1500),
-              check_clipped(b[3] + 110),
+              check_clipped(b[3] + 110), check_clipped(b[3] + 250),
               write(b[3] + 300, SOFT_GAIN, CLIP_GAIN),
               # a core reset between branch A's and branch B's post-processing keeps the flag, and so does a
               # memory test
               (b[4] + 120, CORE_RESET, 0, 0), (release, CORE_RELEASE, 0, 0), check_clipped(release + 20),
               (bist, BIST_START, 0, 0), (bist + 960, BIST_END, 0, 0), check_clipped(bist + 980),
               write(bist + 1000, STATUS, CLIPPED), check_clipped(bist + 1020),
-              # every subcarrier erased at the highest gain
+              # every subcarrier erased at the highest gain, in both branches
               write(bist + 1040, ERASE, 0), write(bist + 1050, SPILL_RANGE, 0x1FF), write(bist + 1060, SOFT_GAIN, 15),
-              check_clipped(after + 110)]
-    timed = clipped_timing({0: [(TIMED_READ, "first", 0)],
-                            1: [(TIMED_READ, "first", 1), (TIMED_CLEAR, "last", 0)],
-                            2: [(TIMED_READ, "first", 0), (TIMED_CLEAR, "last", 1)]})
-    return Case("clipped", 6, Generator(seed=115, host=host, channels=two_branches()), events, timed=timed)
+              check_clipped(after + 110), check_clipped(after + 200)]
+    timed = {0: [(TIMED_READ, "first", 0)],
+             1: [(TIMED_READ, "first", 1), (TIMED_CLEAR, "last", 0)],
+             2: [(TIMED_READ, "first", 0), (TIMED_CLEAR, "last", 1)]}
+
+    # The symbols that follow are received on another channel, with branch B the stronger one, from a core reset
+    # on, within which their pairs take over from the generator of the symbols before.
+    junction = after + 1 + TAIL_PAIRS
+    start = SYMBOL_PAIRS * (junction // SYMBOL_PAIRS + 1)
+    n = [start + SYMBOL_PAIRS - 1 + SYMBOL_PAIRS * k for k in range(4)]
+    tested = SYMBOL_PAIRS * ((n[3] + RESET_IN_B + 1000) // SYMBOL_PAIRS + 1)
+    sent = tested + SYMBOL_PAIRS - 1
+    moved = SYMBOL_PAIRS * ((sent + 1200) // SYMBOL_PAIRS + 1)
+    last = moved + SYMBOL_PAIRS - 1
+    events += [(after + 242, CORE_RESET, 0, 0), (start, CORE_RELEASE, 0, 0),
+               write(start + 10, BLOCK_PHASE, 29), write(start + 20, ERASE, 0x40),
+               write(start + 30, SPILL_RANGE, 0x92), write(start + 40, SOFT_GAIN, 9),
+               # only sums limited, with both branches in range
+               check_clipped(n[0] + 110), check_clipped(n[0] + 250), write(n[0] + 300, STATUS, CLIPPED),
+               # the first limited sum, and a clear in the cycle of the last one (timed)
+               check_clipped(n[1] + 250), write(n[1] + 260, SOFT_GAIN, 10),
+               # branch A's channel turned by 180 degrees at a differential reference, so that only branch B's
+               # soft bits are limited; the cycle after the first, and a clear in the cycle of the last (timed)
+               check_clipped(n[2] + 250), write(n[2] + 260, SOFT_GAIN, 9), write(n[2] + 300, STATUS, CLIPPED),
+               # a core reset in branch B's post-processing before its first limited sum: the later ones are not
+               # written and leave the flag clear
+               check_clipped(n[3] + 110), (n[3] + RESET_IN_B, CORE_RESET, 0, 0),
+               (n[3] + RESET_IN_B + 40, CORE_RELEASE, 0, 0), check_clipped(n[3] + RESET_IN_B + 60),
+               (n[3] + RESET_IN_B + 140, BIST_START, 0, 0), (tested, BIST_END, 0, 0),
+               # a core reset while the soft-bit port sends the symbol keeps its sums, and so do a memory test and
+               # a window move
+               check_clipped(sent + 110), check_clipped(sent + 185), (sent + 195, CORE_RESET, 0, 0),
+               (sent + 235, CORE_RELEASE, 0, 0), check_clipped(sent + 255), (sent + 335, BIST_START, 0, 0),
+               (moved, BIST_END, 0, 0), check_clipped(moved + 20), write(moved + 30, SOFT_GAIN, 6),
+               write(moved + 40, WINDOW, 1), check_clipped(last + 250)]
+    timed.update({7: [(TIMED_READ, branch_b_first, 0), (TIMED_CLEAR, lone_limit("sum"), 0),
+                      (TIMED_READ, lone_limit("sum"), QUIET_CYCLES)],
+                  8: [(TIMED_CLEAR, lambda symbol: CLEAR_BEFORE_B, 0), (TIMED_READ, branch_b_first, 1),
+                      (TIMED_CLEAR, lone_limit("branch"), 0),
+                      (TIMED_READ, lone_limit("branch"), QUIET_CYCLES)]})
+    channels = two_branches(gain_a=0.6 * np.exp(0.3j), gain_b=1.0 * np.exp(-2.0j), noise_b=1.5,
+                            a={"jumps": ((Generator().symbol_start(n[2] // SYMBOL_PAIRS), -1.0),)})
+    return Case("clipped", 12, Generator(seed=115, host=host, channels=two_branches()), events,
+                timed=clipped_timing(timed), continued=(junction, Generator(seed=116, host=host, channels=channels)))
 
 
 def plan(case):
@@ -158,11 +230,17 @@ def plan(case):
 def build(case, metric_width=DEFAULT_METRIC_WIDTH):
     planned = plan(case)
     generator = case.generator
+    generators = [generator] + ([case.continued[1]] if case.continued else [])
     for symbol in planned:
         if not symbol.skipped:
-            generator.blocks.setdefault(generator.symbol_at(symbol.boundary_pair - SYMBOL_PAIRS + 1), symbol.block_pos)
+            for source in generators:
+                source.blocks.setdefault(source.symbol_at(symbol.boundary_pair - SYMBOL_PAIRS + 1), symbol.block_pos)
     pairs_count = planned[-1].boundary_pair + 1 + TAIL_PAIRS
-    pairs = generator.pairs(pairs_count)
+    if case.continued:
+        first = case.continued[0]
+        pairs = np.concatenate([generator.pairs(first), case.continued[1].pairs(pairs_count)[first:]])
+    else:
+        pairs = generator.pairs(pairs_count)
     events = [e for e in case.events if e[0] < pairs_count]
     broken = [case.broken_pair] if case.broken_pair is not None else []
     receiver = Receiver(metric_width=metric_width)
@@ -172,10 +250,11 @@ def build(case, metric_width=DEFAULT_METRIC_WIDTH):
         receiver = Receiver(metric_width=metric_width)
         symbols = receiver.run(pairs, events, broken)
     assert len(symbols) == case.symbols, (case.name, len(symbols))
-    # the timed accesses of a boundary come first in time among the events up to its branch A writes
-    for pair, kind, _, _ in events:
+    # the timed accesses of a boundary come first in time among the events up to its limit events
+    for pair, kind, _, cycle in events:
         if kind in (TIMED_CLEAR, TIMED_READ):
-            assert all(other[0] <= pair or other[0] > pair + A_LAST_PAIR for other in events), (case.name, pair)
+            reach = max(A_LAST_PAIR, int(cycle / PAIR_CYCLES) + 3)
+            assert all(other[0] <= pair or other[0] > pair + reach for other in events), (case.name, pair)
     return pairs, events, symbols, receiver
 
 

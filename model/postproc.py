@@ -315,6 +315,17 @@ def combine(steps_a, steps_b, metric_width=DEFAULT_METRIC_WIDTH):
     return combined
 
 
+def sums_limited(steps_a, steps_b, metric_width=DEFAULT_METRIC_WIDTH):
+    """Whether each branch sum (I, Q) of a data subcarrier that branch B did not erase was limited, in B's order."""
+    data_a = [s for s in steps_a if not s.reference]
+    data_b = [s for s in steps_b if not s.reference]
+    limits = []
+    for a, b in zip(data_a, data_b):
+        total = (a.soft[0] + b.soft[0], a.soft[1] + b.soft[1])
+        limits.append(tuple(not b.erased and sat(x, metric_width) != x for x in total))
+    return limits
+
+
 def transform_words(combined):
     """Transform bank words written by branch B: {(bank, word): 32-bit value}."""
     words = {}

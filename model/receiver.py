@@ -6,7 +6,7 @@ from .fixed import NPOINTS
 from .fft import fft_points
 from .frontend import deviation
 from .postproc import (DEFAULT_METRIC_WIDTH, Config, block_position, combine, first_active, initialize_state,
-                       new_state, output_words, postproc_branch, rotate_estimates)
+                       new_state, output_words, postproc_branch, rotate_estimates, sums_limited)
 
 WIDEST = 14
 
@@ -32,12 +32,19 @@ DRAIN_PAIRS = 240
 # Branch A writes the soft bits of its processing step i (references included) to the buffer in the
 # clk cycles A_WRITE_CYCLE + 2 i (Q) and A_WRITE_CYCLE + 2 i + 1 (I), counted from the first rising edge
 # of clk after the tuner_bclk edge that completes the boundary pair (the RTL's schedule). In pairs the
-# writes lie between A_FIRST_PAIR and A_LAST_PAIR after the boundary, with a margin for the SPI frame
-# that reads or clears STATUS; an access or a reset in between can't be predicted at pair level.
+# writes end before A_LAST_PAIR after the boundary, with a margin for the SPI frame that reads or clears STATUS.
 A_WRITE_CYCLE = 11393
-A_FIRST_PAIR = 78
 A_LAST_PAIR = 95
 CLIPPED = 0x20
+# Branch B's soft bits of its step i, and the sums formed with them, leave the weighting in the cycles
+# A_WRITE_CYCLE + 2 S + B_DELAY + 2 i (Q) and one later (I), with S branch A's number of steps; B's transform
+# lies in between.
+B_DELAY = 11333
+# clk cycles of one pair, and how far outside its pair interval an event can act in clk: a read of STATUS
+# samples it before the end of its frame, and a write or reset acts a few cycles after it
+PAIR_CYCLES = 16 * 83.96 / 9.598
+EVENT_BEFORE = 150
+EVENT_AFTER = 50
 
 
 @dataclass
@@ -52,6 +59,8 @@ class Symbol:
     move: int = 0
     first_pair: int = 0
     clip_cycles: list = field(default_factory=list, repr=False)
+    branch_cycles: list = field(default_factory=list, repr=False)
+    sum_cycles: list = field(default_factory=list, repr=False)
     detail: dict = field(default_factory=dict, repr=False)
 
     @property
@@ -69,7 +78,8 @@ class Receiver:
         self.timing_lost = 1
         self.skipped_status = 0
         self.clipped = 0
-        # branch A's limited soft bits of a processed symbol, as (boundary pair, clk cycles), not yet in the flag
+        # limit events of a processed symbol (branch A's and B's soft bits and the sums), as (boundary pair,
+        # clk cycles), not yet in the flag
         self.pending_clips = []
         self.timed = {}
         # the expected STATUS.clipped of each check, by event
@@ -130,30 +140,44 @@ class Receiver:
             symbol.flags |= FLAG_MAY_CUT
 
     def settle_clips(self, pair_index, event=None):
-        """Branch A's writes that lie before an event at the pair (None: all of them) enter the flag.
+        """Limit events that lie before an event at the pair (None: all of them) enter the flag.
 
-        An event is placed between pairs pair_index - 1 and pair_index, so writes within A_FIRST_PAIR to
-        A_LAST_PAIR of a boundary may fall on either side of it. Returns the writes that come after it.
+        An event is placed between pairs pair_index - 1 and pair_index, and acts in clk up to EVENT_AFTER cycles
+        after that interval (a read up to EVENT_BEFORE cycles before it too), so a limit event or timed access in
+        that span may fall on either side of it. Returns the limit events that come after it.
         """
         later = []
         for boundary_pair, cycles in self.pending_clips:
-            if event is None or pair_index - 1 >= boundary_pair + A_LAST_PAIR:
+            if event is None:
                 self.clipped = self.timed_flag(boundary_pair, cycles)
-            elif pair_index <= boundary_pair + A_FIRST_PAIR:
-                later.append((boundary_pair, cycles))
-            elif cycles or self.timed.get(boundary_pair):
-                raise ValueError("event %s at pair %d falls within branch A's soft-bit writes after the boundary at pair %d"
+                continue
+            lead = EVENT_BEFORE if event[1] == CHECK_CLIPPED else 0
+            earliest = (pair_index - 1 - boundary_pair) * PAIR_CYCLES - lead
+            latest = (pair_index - boundary_pair) * PAIR_CYCLES + EVENT_AFTER
+            accesses = [access[3] for access, _ in self.timed.get(boundary_pair, [])]
+            if any(earliest <= cycle <= latest for cycle in cycles + accesses):
+                raise ValueError("event %s at pair %d falls within the limit events after the boundary at pair %d"
                                  % (event, pair_index, boundary_pair))
+            self.clipped = self.timed_flag(boundary_pair, [cycle for cycle in cycles if cycle < earliest], earliest)
+            after = [cycle for cycle in cycles if cycle > latest]
+            if after:
+                later.append((boundary_pair, after))
         self.pending_clips = later
         return later
 
-    def timed_flag(self, boundary_pair, cycles):
-        """The flag after branch A's writes in the given cycles and the timed accesses of that boundary, cycle by cycle.
+    def timed_flag(self, boundary_pair, cycles, before=None):
+        """The flag after the limit events in the given cycles and the timed accesses of that boundary before a cycle
+        (None: all of them), cycle by cycle.
 
-        A read sees the flag of its cycle, and a limited soft bit in the cycle of a clear wins over it.
+        A read sees the flag of its cycle, and a limit event in the cycle of a clear wins over it.
         """
         flag = self.clipped
         accesses = self.timed.pop(boundary_pair, [])
+        if before is not None:
+            kept = [entry for entry in accesses if entry[0][3] >= before]
+            if kept:
+                self.timed[boundary_pair] = kept
+            accesses = [entry for entry in accesses if entry[0][3] < before]
         for cycle in sorted(set(cycles) | {access[3] for access, _ in accesses}):
             for access, kind in accesses:
                 if access[3] == cycle and kind == TIMED_READ:
@@ -167,7 +191,7 @@ class Receiver:
     def event(self, kind, addr, value, pair_index=0, from_register=False):
         if kind in (CHECK_CLIPPED, CORE_RESET, BIST_START, CHIP_RESET) or (kind == WRITE and addr == STATUS and value & CLIPPED):
             if self.settle_clips(pair_index, (pair_index, kind, addr, value)) and kind != CHECK_CLIPPED and kind != WRITE:
-                # the datapath stops before branch A's writes of the symbol in flight
+                # the datapath stops before the later limit events of the symbol in flight; those before it stay counted
                 self.pending_clips = []
         if kind == CHECK_CLIPPED:
             self.expected[(pair_index, kind, addr, value)] = self.clipped
@@ -331,10 +355,19 @@ class Receiver:
             points.append((point_r, point_i))
             steps.append(postproc_branch(point_r, point_i, self.state[branch], config, symbol.dev[branch],
                                          symbol.block_pos, self.metric_width))
-        # only branch A's soft bits are observed for STATUS.clipped, Q before I
+        # limit events of STATUS.clipped, Q before I: branch A's soft bits written to the buffer, then branch B's
+        # soft bits and the sums written to the transform bank, in the same cycles
         symbol.clip_cycles = [A_WRITE_CYCLE + 2 * i + q for i, step in enumerate(steps[0])
                               for q, limit in enumerate(reversed(step.limited)) if limit]
-        self.pending_clips.append((symbol.boundary_pair, symbol.clip_cycles))
+        b_first = A_WRITE_CYCLE + 2 * len(steps[0]) + B_DELAY
+        symbol.branch_cycles = [b_first + 2 * i + q for i, step in enumerate(steps[1])
+                                for q, limit in enumerate(reversed(step.limited)) if limit]
+        data_b = [i for i, step in enumerate(steps[1]) if not step.reference]
+        sums = sums_limited(steps[0], steps[1], self.metric_width)
+        symbol.sum_cycles = [b_first + 2 * i + q for i, limits in zip(data_b, sums)
+                             for q, limit in enumerate(reversed(limits)) if limit]
+        cycles = sorted(set(symbol.clip_cycles) | set(symbol.branch_cycles) | set(symbol.sum_cycles))
+        self.pending_clips.append((symbol.boundary_pair, cycles))
         combined = combine(steps[0], steps[1], self.metric_width)
         symbol.words = output_words(combined, config.partitions)
         if self.keep_detail:

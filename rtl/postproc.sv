@@ -325,6 +325,7 @@ module postproc #(
   logic signed [METRIC_WIDTH-1:0] soft_bit;
   logic signed [METRIC_WIDTH-1:0] branch_sum;
   logic soft_limited;
+  logic sum_limited;
 
   channel_est u_channel_est (
     .clk(south_clk),
@@ -400,7 +401,8 @@ module postproc #(
     .soft_bit(soft_bit),
     .soft_limited(soft_limited),
     .other(sb_dout),
-    .branch_sum(branch_sum)
+    .branch_sum(branch_sum),
+    .sum_limited(sum_limited)
   );
 
   // state macros: reads in even cycles, write-back in the odd cycle four
@@ -547,12 +549,28 @@ module postproc #(
     end
   end
 
-  // a branch A soft bit written to the buffer was limited
+  // Branch B's soft bits leave the weighting, and their sums are captured, two cycles after sb_ren.
+  // The step is delayed from sb_ren so that it stays beside the weighting and clip_event instead of
+  // being taken from the sum word's enables in the north band.
+  logic [1:0] sum_step_delay;
+  logic sum_step;
+
+  always_ff @(posedge south_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_step_delay <= 2'd0;
+    end else begin
+      sum_step_delay <= {sum_step_delay[0], sb_ren};
+    end
+  end
+
+  assign sum_step = sum_step_delay[1];
+
+  // a limited soft bit of branch A written to the buffer, or of branch B, or a limited sum
   always_ff @(posedge south_clk or negedge rst_n) begin
     if (!rst_n) begin
       clip_event <= 1'b0;
     end else begin
-      clip_event <= buffer_write && soft_limited;
+      clip_event <= sum_step ? (soft_limited || sum_limited) : (buffer_write && soft_limited);
     end
   end
 
@@ -560,6 +578,13 @@ module postproc #(
   always_ff @(posedge south_clk) begin
     if (rst_n) begin
       assert (!(|(st_wen & st_ren)));
+    end
+  end
+
+  // the delayed buffer read marks branch B's output step by the schedule alone
+  always_ff @(posedge south_clk) begin
+    if (rst_n) begin
+      assert (sum_step == (branch_q && (odd ? data_step[3] : data_step[4])));
     end
   end
 

@@ -11,7 +11,8 @@ module weighting #(
   output logic signed [METRIC_WIDTH-1:0] soft_bit,
   output logic soft_limited,
   input  logic signed [15:0] other,
-  output logic signed [METRIC_WIDTH-1:0] branch_sum
+  output logic signed [METRIC_WIDTH-1:0] branch_sum,
+  output logic sum_limited
 );
 
   localparam logic signed [METRIC_WIDTH-1:0] METRIC_MAX = {1'b0, {(METRIC_WIDTH - 1){1'b1}}};
@@ -148,13 +149,19 @@ module weighting #(
   endfunction
 
   // soft bit and the branch sum
+  logic signed [49:0] summed;
+
   assign soft_bit = erase_t ? '0 : limit(scaled >>> shift_t);
-  assign branch_sum = limit(50'(other) + 50'(soft_bit));
+  assign summed = 50'(other) + 50'(soft_bit);
+  assign branch_sum = limit(summed);
 
   // a soft bit of a subcarrier that is not erased, limited to the metric range
   logic signed [49:0] shifted;
 
   assign shifted = scaled >>> shift_t;
   assign soft_limited = !erase_t && (shifted > 50'(METRIC_MAX) || shifted < 50'(METRIC_MIN));
+
+  // the sum of a subcarrier that this branch did not erase, limited to the metric range
+  assign sum_limited = !erase_t && (summed > 50'(METRIC_MAX) || summed < 50'(METRIC_MIN));
 
 endmodule
