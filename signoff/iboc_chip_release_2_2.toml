@@ -5,6 +5,7 @@ design = "$eco_build/src/design.json"
 # the ECO's build folder (make release-2.2); another one is named with -D eco_build=FOLDER
 [vars]
 eco_build = "build/release_2_2"
+source = "build/release_sources/release_2_2"
 power_mode = "mbist"
 power_test = "mbist"
 power_from = "bist_start_ns"
@@ -52,17 +53,17 @@ max = 22
 # modes, each from the one SDC
 [[mode]]
 name = "func"
-sdc = ["constraints/iboc_chip.sdc"]
+sdc = ["$source/constraints/iboc_chip.sdc"]
 vars = { TIMING_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/iboc_chip.sdc"]
+sdc = ["$source/constraints/iboc_chip.sdc"]
 vars = { TIMING_MODE = "shift" }
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/iboc_chip.sdc"]
+sdc = ["$source/constraints/iboc_chip.sdc"]
 vars = { TIMING_MODE = "mbist" }
 
 # pad cells, whose Liberty names carry the I/O supply as well; corners and fillers come from a
@@ -214,7 +215,7 @@ to_ns = "$power_to"
 # needs does not name, and the IR drop of backend-checks reads the typical corner's SPEF
 [[fault]]
 name = "layout_spare_far"
-build = "python3 tests/faults/layout_damage.py spare_far $eco_build"
+build = "python3 $source/tests/faults/layout_damage.py spare_far $eco_build"
 command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=backend-checks THREADS=3"
 says = "farther than 200 um from every spare cell"
 needs = ["$eco_build/final/iboc_chip.def", "$eco_build/final/iboc_chip.v", "$eco_build/final/iboc_chip_typ.spef", "$eco_build/plan/plan.tcl"]
@@ -222,7 +223,7 @@ release = true
 
 [[fault]]
 name = "layout_decap_low"
-build = "python3 tests/faults/layout_damage.py decap_low $eco_build"
+build = "python3 $source/tests/faults/layout_damage.py decap_low $eco_build"
 command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=backend-checks THREADS=3"
 says = "of the standard-cell area, below 4 %"
 needs = ["$eco_build/final/iboc_chip.def", "$eco_build/final/iboc_chip.v", "$eco_build/final/iboc_chip_typ.spef", "$eco_build/plan/plan.tcl"]
@@ -230,7 +231,7 @@ release = true
 
 [[fault]]
 name = "layout_scan_cut"
-build = "python3 tests/faults/layout_damage.py scan_cut $eco_build"
+build = "python3 $source/tests/faults/layout_damage.py scan_cut $eco_build"
 command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
 says = "bits wrong"
 needs = ["$eco_build/final/iboc_chip.def"]
@@ -238,7 +239,7 @@ release = true
 
 [[fault]]
 name = "layout_scan_swap"
-build = "python3 tests/faults/layout_damage.py scan_swap $eco_build"
+build = "python3 $source/tests/faults/layout_damage.py scan_swap $eco_build"
 command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
 says = "links out of the chain file's order"
 needs = ["$eco_build/final/iboc_chip.def"]
@@ -260,37 +261,37 @@ built = "$eco_build/handoff/*.sdc"
 # faults that the testbench's own checks must catch; sign-off patches the project's rtl, which this
 # configuration does not read, so each build step patches the same file of the copy as well
 [[fault]]
-patch = "tests/faults/masked_memory_test.patch"
-build = "patch $eco_build/src/rtl/mbist.sv tests/faults/masked_memory_test.patch"
+patch = "$source/tests/faults/masked_memory_test.patch"
+build = "patch $eco_build/src/rtl/mbist.sv $source/tests/faults/masked_memory_test.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/softbit_launch_off_edge.patch"
-build = "patch $eco_build/src/rtl/softbit_port.sv tests/faults/softbit_launch_off_edge.patch"
+patch = "$source/tests/faults/softbit_launch_off_edge.patch"
+build = "patch $eco_build/src/rtl/softbit_port.sv $source/tests/faults/softbit_launch_off_edge.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
-patch = "tests/faults/late_state_writeback.patch"
-build = "patch $eco_build/src/rtl/postproc.sv tests/faults/late_state_writeback.patch"
+patch = "$source/tests/faults/late_state_writeback.patch"
+build = "patch $eco_build/src/rtl/postproc.sv $source/tests/faults/late_state_writeback.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
-patch = "tests/faults/gate_enable_late.patch"
-build = "patch $eco_build/src/rtl/iboc_core.sv tests/faults/gate_enable_late.patch"
+patch = "$source/tests/faults/gate_enable_late.patch"
+build = "patch $eco_build/src/rtl/iboc_core.sv $source/tests/faults/gate_enable_late.patch"
 fails = "bench:run/test=workload"
 
 # the flag set by the sum's limit in every cycle, without branch B's step; the project's frozen RTL has
-# no sum_step, so the build step remakes the copy and patches it there
+# no sum_step, so the build step remakes the copy in release 2.2's tree and patches it there
 [[fault]]
 name = "clip_sum_unqualified"
-build = "rm -f $eco_build/stamps/sources.txt && make metal-eco-source ECO_BUILD=$eco_build ECO_PATCH=eco/clipped_branches.patch && patch -d $eco_build/src -p1 --forward < tests/faults/clip_sum_unqualified.patch"
+build = "rm -f $eco_build/stamps/sources.txt && env -u RTL_FILES -u SDC_FILE make -C $source metal-eco-source ECO_BUILD=$eco_build ECO_PATCH=eco/clipped_branches.patch && patch -d $eco_build/src -p1 --forward < $source/tests/faults/clip_sum_unqualified.patch"
 fails = "bench:run/test=erasure,clipped"
 
 # a clock gate whose test enable is tied low stops its registers in shift; the testbench never
 # shifts, so the scan flush on the final netlist must catch it
 [[fault]]
 name = "layout_gate_test_low"
-build = "python3 tests/faults/layout_damage.py gate_test_low $eco_build"
+build = "python3 $source/tests/faults/layout_damage.py gate_test_low $eco_build"
 command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
 says = "bits wrong"
 needs = ["$eco_build/final/iboc_chip.def"]
