@@ -1,8 +1,8 @@
 # release 2.2: STATUS.clipped also counts branch B's soft bits and the branch sums, made in metal only on
 # the layout of release 2.1. Main's sources have moved on, so both layouts are built from the sources of
-# their own commits, unpacked into the build folder: release 2.1's base from its release commit, and the
-# ECO from release 2.2's commit. Each unpacked tree's build folder is this one, so that every path under
-# build/ names the same file from either tree. Sign-off runs from this project's root, against its limits.
+# their own commits, unpacked into the build folder, each with a build folder of its own: release 2.1's
+# base from its release commit, and the ECO from release 2.2's commit. Sign-off runs from this project's
+# root, against its limits, on a design description whose paths start from here.
 
 RELEASE_SOURCES := build/release_sources
 RELEASE_2_1_COMMIT := 7dc24499e54d84e7cdaaa22a4dc4b50ef066f4f9
@@ -10,14 +10,16 @@ RELEASE_2_2_COMMIT := 5065988fd4c5aa8438d623efbe2be9d094eb1ee4
 SOURCE_2_1 := $(RELEASE_SOURCES)/release_2_1
 SOURCE_2_2 := $(RELEASE_SOURCES)/release_2_2
 
-RELEASE_2_2 := build/release_2_2
+RELEASE_2_1 := $(SOURCE_2_1)/build/release
+RELEASE_2_2 := $(SOURCE_2_2)/build/release_2_2
 RELEASE_2_2_CONFIG := signoff/$(TOP)_release_2_2.toml
 RELEASE_2_2_NAME := $(TOP)-release_2_2
 RELEASE_2_2_SIGNOFF := build/signoff/$(TOP)_release_2_2
 RELEASE_2_2_RECORD := build/signoff/$(TOP)_release_2_2_record
 RELEASE_2_2_RECEIVE := build/signoff/$(TOP)_release_2_2_receive
-RELEASE_2_2_LOGS := $(RELEASE_2_2)/logs
+RELEASE_2_2_LOGS := build/release_2_2_logs
 RELEASE_2_2_DEFINES := -D eco_build=$(RELEASE_2_2) -D source=$(SOURCE_2_2)
+RELEASE_2_2_DESIGN := $(RELEASE_2_2)/src/design_from_root.json
 
 # the final DEF of release 2.1 as this project's handoff/manifest.tsv gives it
 RELEASE_2_1_DEF_SHA256 := $(shell awk '$$1 == "$(TOP).def" {print $$3}' handoff/manifest.tsv)
@@ -28,23 +30,22 @@ TREE_UNEXPORT := TOP THREADS TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STDC
   SRAM_LIBS_SLOW RTL_FILES SDC_FILE SDC_DIR RC_TCL IO_FILLER_LIB SYNTH_LIBS EQUIV_THREADS EQUIV_BUDGET EQUIV_CLOCKS
 TREE_MAKE = env $(addprefix -u ,$(TREE_UNEXPORT)) $(MAKE)
 
-# a commit's tree, whose build folder is this one: $(call release_source,COMMIT,FOLDER)
+# a commit's tree: $(call release_source,COMMIT,FOLDER)
 define release_source
 	rm -rf $(2) && mkdir -p $(2)
 	git archive $(1) | tar -x -C $(2)
-	ln -s ../.. $(2)/build
-	test "$$(cd $(2)/build && pwd -P)" = "$$(cd build && pwd -P)"
 endef
 
 # the steps of release 2.2's own make file that run the project's checks on the ECO layout; they read
-# this run's sign-off parasitics and report under build/, which both trees share
+# the parasitics and report of this project's sign-off run
 RELEASE_2_2_TREE_STEPS := release-2.2-check-scan-shift release-2.2-check-fourstate release-2.2-check-backend-checks \
   release-2.2-gating release-2.2-parasitics release-2.2-check-port-skew release-2.2-signoff-report \
   release-2.2-check-flat-timing
 
 # every step of make release-2.2, each to its end: the trees and layouts first, then the whole sign-off
 # run beside the other steps, which read only what the first ones built
-RELEASE_2_2_BUILD_STEPS := release-2.2-sources release-2.2-base release-2.2-start release-2.2-eco release-2.2-handoff
+RELEASE_2_2_BUILD_STEPS := release-2.2-sources release-2.2-base release-2.2-start release-2.2-eco release-2.2-handoff \
+  release-2.2-design
 RELEASE_2_2_SIGNOFF_STEPS := release-2.2-signoff
 RELEASE_2_2_OTHER_STEPS := release-2.2-record release-2.2-receive release-2.2-power $(RELEASE_2_2_TREE_STEPS)
 RELEASE_2_2_STEPS := $(RELEASE_2_2_BUILD_STEPS) $(RELEASE_2_2_SIGNOFF_STEPS) $(RELEASE_2_2_OTHER_STEPS)
@@ -52,12 +53,13 @@ RELEASE_2_2_STEPS := $(RELEASE_2_2_BUILD_STEPS) $(RELEASE_2_2_SIGNOFF_STEPS) $(R
 RELEASE_2_2_SIGNOFF_CORES := 10
 RELEASE_2_2_OTHER_CORES := 4
 
-# after the base is built, release 2.1's finished layout is taken as it stands, so that release 2.2's
-# tree, whose flow scripts differ in the ECO stages, does not build it again
-RELEASE_2_2_KEEP := --assume-old=build/release/final/$(TOP).odb --assume-old=build/release/final/$(TOP).def
+# release 2.2's tree takes release 2.1's finished layout as it stands, so that its flow scripts, which
+# differ in the ECO stages, do not build it again; it reads this project's sign-off run
+RELEASE_2_2_TREE := RELEASE=$(abspath $(RELEASE_2_1)) RELEASE_2_2_SIGNOFF=$(abspath $(RELEASE_2_2_SIGNOFF)) \
+  --assume-old=$(abspath $(RELEASE_2_1))/final/$(TOP).odb --assume-old=$(abspath $(RELEASE_2_1))/final/$(TOP).def
 
 .PHONY: release-2.2 release-2.2-build release-2.2-lanes release-2.2-lane-signoff release-2.2-lane-other
-.PHONY: $(RELEASE_2_2_STEPS) release-2.2-checks
+.PHONY: $(RELEASE_2_2_STEPS)
 
 release-2.2:
 	@status=0; \
@@ -87,15 +89,19 @@ release-2.2-base:
 
 release-2.2-start:
 	@test -n "$(RELEASE_2_1_DEF_SHA256)" || { echo "release 2.2: handoff/manifest.tsv gives no $(TOP).def"; exit 1; }
-	echo "$(RELEASE_2_1_DEF_SHA256)  build/release/final/$(TOP).def" | sha256sum --check
+	echo "$(RELEASE_2_1_DEF_SHA256)  $(RELEASE_2_1)/final/$(TOP).def" | sha256sum --check
 
 # the patched copy, its synthesis, the plan, edit, routing, finish and GDS, masks and density, and the
 # hand-off views, all by release 2.2's own make file
 release-2.2-eco:
-	$(TREE_MAKE) -C $(SOURCE_2_2) release-2.2-eco $(RELEASE_2_2_KEEP)
+	$(TREE_MAKE) -C $(SOURCE_2_2) release-2.2-eco $(RELEASE_2_2_TREE)
 
 release-2.2-handoff:
-	$(TREE_MAKE) -C $(SOURCE_2_2) release-2.2-handoff $(RELEASE_2_2_KEEP)
+	$(TREE_MAKE) -C $(SOURCE_2_2) release-2.2-handoff $(RELEASE_2_2_TREE)
+
+# the patched copy's design description with its paths from this project's root
+release-2.2-design:
+	python3 scripts/prefix_design.py $(RELEASE_2_2)/src/design.json $(SOURCE_2_2) -o $(RELEASE_2_2_DESIGN)
 
 release-2.2-record:
 	signoff run $(RELEASE_2_2_CONFIG) $(RELEASE_2_2_DEFINES) --only $(RECORDED_CHECKS) -j $(SIGNOFF_CORES) \
@@ -114,9 +120,5 @@ release-2.2-power:
 	  RECEIVE_DIR=$(RELEASE_2_2_RECEIVE)
 
 $(RELEASE_2_2_TREE_STEPS):
-	$(TREE_MAKE) -C $(SOURCE_2_2) $@ THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) $(RELEASE_2_2_KEEP)
+	$(TREE_MAKE) -C $(SOURCE_2_2) $@ THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) $(RELEASE_2_2_TREE)
 
-# the own checks on a copy of the ECO layout, for sign-off's layout faults
-release-2.2-checks:
-	$(TREE_MAKE) -C $(SOURCE_2_2) release-2.2-checks RELEASE_2_2=$(RELEASE_2_2) $(if $(RELEASE_2_2_OWN_CHECKS),RELEASE_2_2_OWN_CHECKS="$(RELEASE_2_2_OWN_CHECKS)") \
-	  THREADS=$(THREADS) $(if $(CHECK_THREADS),CHECK_THREADS=$(CHECK_THREADS))

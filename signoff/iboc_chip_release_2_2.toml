@@ -1,11 +1,12 @@
 include = "signoff/iboc_chip.limits.toml"
 name = "iboc_chip-release_2_2"
-design = "$eco_build/src/design.json"
+design = "$eco_build/src/design_from_root.json"
 
-# the ECO's build folder (make release-2.2); another one is named with -D eco_build=FOLDER
+# release 2.2's sources, unpacked from its commit, and the ECO's build folder in them (make release-2.2);
+# another one is named with -D eco_build=FOLDER; the design description's paths start from this root
 [vars]
-eco_build = "build/release_2_2"
 source = "build/release_sources/release_2_2"
+eco_build = "build/release_sources/release_2_2/build/release_2_2"
 power_mode = "mbist"
 power_test = "mbist"
 power_from = "bist_start_ns"
@@ -216,7 +217,7 @@ to_ns = "$power_to"
 [[fault]]
 name = "layout_spare_far"
 build = "python3 $source/tests/faults/layout_damage.py spare_far $eco_build"
-command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=backend-checks THREADS=3"
+command = "env -u RTL_FILES -u SDC_FILE make -C $source release-2.2-checks RELEASE_2_2_OWN_CHECKS=backend-checks THREADS=3"
 says = "farther than 200 um from every spare cell"
 needs = ["$eco_build/final/iboc_chip.def", "$eco_build/final/iboc_chip.v", "$eco_build/final/iboc_chip_typ.spef", "$eco_build/plan/plan.tcl"]
 release = true
@@ -224,7 +225,7 @@ release = true
 [[fault]]
 name = "layout_decap_low"
 build = "python3 $source/tests/faults/layout_damage.py decap_low $eco_build"
-command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=backend-checks THREADS=3"
+command = "env -u RTL_FILES -u SDC_FILE make -C $source release-2.2-checks RELEASE_2_2_OWN_CHECKS=backend-checks THREADS=3"
 says = "of the standard-cell area, below 4 %"
 needs = ["$eco_build/final/iboc_chip.def", "$eco_build/final/iboc_chip.v", "$eco_build/final/iboc_chip_typ.spef", "$eco_build/plan/plan.tcl"]
 release = true
@@ -232,7 +233,7 @@ release = true
 [[fault]]
 name = "layout_scan_cut"
 build = "python3 $source/tests/faults/layout_damage.py scan_cut $eco_build"
-command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
+command = "env -u RTL_FILES -u SDC_FILE make -C $source release-2.2-checks RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
 says = "bits wrong"
 needs = ["$eco_build/final/iboc_chip.def"]
 release = true
@@ -240,7 +241,7 @@ release = true
 [[fault]]
 name = "layout_scan_swap"
 build = "python3 $source/tests/faults/layout_damage.py scan_swap $eco_build"
-command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
+command = "env -u RTL_FILES -u SDC_FILE make -C $source release-2.2-checks RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
 says = "links out of the chain file's order"
 needs = ["$eco_build/final/iboc_chip.def"]
 release = true
@@ -284,7 +285,7 @@ fails = "bench:run/test=workload"
 # no sum_step, so the build step remakes the copy in release 2.2's tree and patches it there
 [[fault]]
 name = "clip_sum_unqualified"
-build = "rm -f $eco_build/stamps/sources.txt && env -u RTL_FILES -u SDC_FILE make -C $source metal-eco-source ECO_BUILD=$eco_build ECO_PATCH=eco/clipped_branches.patch && patch -d $eco_build/src -p1 --forward < $source/tests/faults/clip_sum_unqualified.patch"
+build = "rm -f $eco_build/stamps/sources.txt && env -u RTL_FILES -u SDC_FILE make -C $source metal-eco-source ECO_BUILD=build/release_2_2 ECO_PATCH=eco/clipped_branches.patch && patch -d $eco_build/src -p1 --forward < $source/tests/faults/clip_sum_unqualified.patch"
 fails = "bench:run/test=erasure,clipped"
 
 # a clock gate whose test enable is tied low stops its registers in shift; the testbench never
@@ -292,7 +293,7 @@ fails = "bench:run/test=erasure,clipped"
 [[fault]]
 name = "layout_gate_test_low"
 build = "python3 $source/tests/faults/layout_damage.py gate_test_low $eco_build"
-command = "make release-2.2-checks RELEASE_2_2=$eco_build RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
+command = "env -u RTL_FILES -u SDC_FILE make -C $source release-2.2-checks RELEASE_2_2_OWN_CHECKS=scan-shift CHECK_THREADS=3"
 says = "bits wrong"
 needs = ["$eco_build/final/iboc_chip.def"]
 release = true
