@@ -4,13 +4,7 @@
 # base from its release commit, and the ECO from release 2.2's commit. Sign-off runs from this project's
 # root, against its limits, on a design description whose paths start from here.
 
-RELEASE_SOURCES := build/release_sources
-RELEASE_2_1_COMMIT := 7dc24499e54d84e7cdaaa22a4dc4b50ef066f4f9
-RELEASE_2_2_COMMIT := 5065988fd4c5aa8438d623efbe2be9d094eb1ee4
-SOURCE_2_1 := $(RELEASE_SOURCES)/release_2_1
-SOURCE_2_2 := $(RELEASE_SOURCES)/release_2_2
-
-RELEASE_2_1 := $(SOURCE_2_1)/build/release
+RELEASE_2_1 := $(RELEASE)
 RELEASE_2_2 := $(SOURCE_2_2)/build/release_2_2
 RELEASE_2_2_CONFIG := signoff/$(TOP)_release_2_2.toml
 RELEASE_2_2_NAME := $(TOP)-release_2_2
@@ -23,18 +17,6 @@ RELEASE_2_2_DESIGN := $(RELEASE_2_2)/src/design_from_root.json
 
 # the final DEF of release 2.1 as this project's handoff/manifest.tsv gives it
 RELEASE_2_1_DEF_SHA256 := $(shell awk '$$1 == "$(TOP).def" {print $$3}' handoff/manifest.tsv)
-
-# make in a commit's tree, without the variables that this project's make files export, which name this
-# project's sources and views; THREADS and the sign-off cores are passed on the command line
-TREE_UNEXPORT := TOP THREADS TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STDCELL_LIB_SLOW IO_LIB_SLOW IO_LIB_EMPTY \
-  SRAM_LIBS_SLOW RTL_FILES SDC_FILE SDC_DIR RC_TCL IO_FILLER_LIB SYNTH_LIBS EQUIV_THREADS EQUIV_BUDGET EQUIV_CLOCKS
-TREE_MAKE = env $(addprefix -u ,$(TREE_UNEXPORT)) $(MAKE)
-
-# a commit's tree: $(call release_source,COMMIT,FOLDER)
-define release_source
-	rm -rf $(2) && mkdir -p $(2)
-	git archive $(1) | tar -x -C $(2)
-endef
 
 # the steps of release 2.2's own make file that run the project's checks on the ECO layout; they read
 # the parasitics and report of this project's sign-off run
@@ -99,9 +81,14 @@ release-2.2-eco:
 release-2.2-handoff:
 	$(TREE_MAKE) -C $(SOURCE_2_2) release-2.2-handoff $(RELEASE_2_2_TREE)
 
-# the patched copy's design description with its paths from this project's root
+# the patched copy's design description with its paths from this project's root, and the faults'
+# patches of release 2.2's tree for the patched copy's sources
 release-2.2-design:
 	python3 scripts/prefix_design.py $(RELEASE_2_2)/src/design.json $(SOURCE_2_2) -o $(RELEASE_2_2_DESIGN)
+	mkdir -p $(RELEASE_2_2)/faults
+	for patch in $(SOURCE_2_2)/tests/faults/*.patch; do \
+	  python3 scripts/prefix_patch.py $$patch $(RELEASE_2_2)/src -o $(RELEASE_2_2)/faults/$$(basename $$patch) || exit 1; \
+	done
 
 release-2.2-record:
 	signoff run $(RELEASE_2_2_CONFIG) $(RELEASE_2_2_DEFINES) --only $(RECORDED_CHECKS) -j $(SIGNOFF_CORES) \

@@ -259,33 +259,27 @@ built = "$eco_build/handoff/*.txt"
 committed = "handoff/release_2_2/*.sdc"
 built = "$eco_build/handoff/*.sdc"
 
-# faults that the testbench's own checks must catch; sign-off patches the project's rtl, which this
-# configuration does not read, so each build step patches the same file of the copy as well
+# faults that the testbench's own checks must catch, each a patch of release 2.2's tree whose file names
+# the build has given the patched copy's folder (make release-2.2-design)
 [[fault]]
-patch = "$source/tests/faults/masked_memory_test.patch"
-build = "patch $eco_build/src/rtl/mbist.sv $source/tests/faults/masked_memory_test.patch"
+patch = "$eco_build/faults/masked_memory_test.patch"
 fails = "bench"
 
 [[fault]]
-patch = "$source/tests/faults/softbit_launch_off_edge.patch"
-build = "patch $eco_build/src/rtl/softbit_port.sv $source/tests/faults/softbit_launch_off_edge.patch"
+patch = "$eco_build/faults/softbit_launch_off_edge.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
-patch = "$source/tests/faults/late_state_writeback.patch"
-build = "patch $eco_build/src/rtl/postproc.sv $source/tests/faults/late_state_writeback.patch"
+patch = "$eco_build/faults/late_state_writeback.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
-patch = "$source/tests/faults/gate_enable_late.patch"
-build = "patch $eco_build/src/rtl/iboc_core.sv $source/tests/faults/gate_enable_late.patch"
+patch = "$eco_build/faults/gate_enable_late.patch"
 fails = "bench:run/test=workload"
 
-# the flag set by the sum's limit in every cycle, without branch B's step; the project's frozen RTL has
-# no sum_step, so the build step remakes the copy in release 2.2's tree and patches it there
+# the flag set by the sum's limit in every cycle, without branch B's step
 [[fault]]
-name = "clip_sum_unqualified"
-build = "rm -f $eco_build/stamps/sources.txt && env -u RTL_FILES -u SDC_FILE make -C $source metal-eco-source ECO_BUILD=build/release_2_2 ECO_PATCH=eco/clipped_branches.patch && patch -d $eco_build/src -p1 --forward < $source/tests/faults/clip_sum_unqualified.patch"
+patch = "$eco_build/faults/clip_sum_unqualified.patch"
 fails = "bench:run/test=erasure,clipped"
 
 # a clock gate whose test enable is tied low stops its registers in shift; the testbench never
