@@ -33,10 +33,14 @@ TREE_UNEXPORT := TOP THREADS TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STDC
   SRAM_LIBS_SLOW RTL_FILES SDC_FILE SDC_DIR RC_TCL IO_FILLER_LIB SYNTH_LIBS EQUIV_THREADS EQUIV_BUDGET EQUIV_CLOCKS
 TREE_MAKE = env $(addprefix -u ,$(TREE_UNEXPORT)) $(MAKE)
 
-# a commit's tree: $(call release_source,COMMIT,FOLDER)
+# a commit's tree, a clone whose HEAD is the commit, since the ECO copies its sources from HEAD; a tree
+# that already holds the commit unchanged is kept with its build folder: $(call release_source,COMMIT,FOLDER)
 define release_source
-	rm -rf $(2) && mkdir -p $(2)
-	git archive $(1) | tar -x -C $(2)
+	if [ "$$(git -C $(2) rev-parse HEAD 2>/dev/null)" = "$(1)" ] && git -C $(2) diff --quiet HEAD; then \
+	  echo "$(2) holds $(1) unchanged"; \
+	else \
+	  rm -rf $(2) && mkdir -p $(dir $(2)) && git clone -q --shared --no-checkout . $(2) && git -C $(2) checkout -q --detach $(1); \
+	fi
 endef
 
 # release 2.1's steps: the layout and the project's own checks in its tree, sign-off here; the own
