@@ -3,6 +3,8 @@ Huangshan-IBOC interface specification
 
 This document gives everything that is seen at the pins and the SPI registers of Huangshan-IBOC, fully enough to verify the chip from its ports. The function behind the ports is given to bit level in the Huangshan-IBOC specification.
 
+Huangshan-IBOC is built in two configurations from one RTL. The two-branch chip ``iboc_chip`` takes two tuners and sends the branch sums, and the single-tuner derivative ``iboc_single`` takes tuner A alone and sends branch A's soft bits. The sections below describe ``iboc_chip``. Everything in them also holds for ``iboc_single``, except what is given under Single-tuner derivative.
+
 Ports
 -----
 
@@ -119,7 +121,7 @@ In a read frame the register is read in the clk domain after bit 7, and data bit
 Registers
 ---------
 
-All registers are 16 bits. Unused bits read as 0 and are ignored when written. Only ``rst_n`` resets the register file.
+All registers are 16 bits. Unused bits read as 0 and are ignored when written. Only ``rst_n`` resets the register file. The registers that read differently in ``iboc_single`` are listed under Single-tuner derivative.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,180 @@ Shared resources and ordering
      - The BIST run continues; the datapath initializes when both the reset and bist_en are low.
    * - A write to CTRL.core_reset while a read frame is in progress
      - The register file is not reset, so the read completes normally.
+
+Single-tuner derivative
+-----------------------
+
+``iboc_single`` is the receiver for a radio without antenna diversity. It takes tuner A alone, processes branch A and sends branch A's weighted soft bits on the soft-bit port, in the format, order and rates of ``iboc_chip``. It is ``iboc_core`` with the parameter ``BRANCHES`` set to 1 (``iboc_chip`` sets 2), and has nine macros: cap_a0, cap_a1, xf0 to xf3, twiddle, state_a_lo and state_a_up. Clocks, port timing, modes, the SPI frame, the register map and the soft-bit port's protocol are those of ``iboc_chip``.
+
+Ports
+~~~~~
+
+``iboc_single`` has the ports of ``iboc_chip`` without tuner_b_ws, tuner_b_i and tuner_b_q. Every remaining port keeps its side, function and timing, and tuner_bclk carries tuner A's bit clock alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 76 12
+
+   * - Side
+     - Signal pads
+     - Count
+   * - West
+     - clk, rst_n, tuner_bclk, tuner_a_ws, tuner_a_i, tuner_a_q
+     - 6
+   * - North
+     - spi_sclk, spi_cs_n, spi_mosi, spi_miso, test_mode, scan_en, bist_en, bist_done, bist_fail
+     - 9
+   * - East
+     - sb_clk, sb_data[15:0], sb_valid, sb_sym_start
+     - 19
+   * - South
+     - scan_in[5:0], scan_out[5:0]
+     - 12
+
+That is 46 signal pads. With six core VDD, six core VSS, four IOVDD and four IOVSS pads the ring has 66 pads. The supply pads' sides are given in the Huangshan-IBOC specification (Single-tuner derivative, Pads).
+
+Registers
+~~~~~~~~~
+
+The register map, access and reset values are those of ``iboc_chip`` except for the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Addr
+     - Name
+     - In ``iboc_single``
+   * - 0x00
+     - ID
+     - Reads 0x1B1C (``iboc_chip`` reads 0x1B0C).
+   * - 0x10
+     - STATUS
+     - Bit 0 timing_lost is set when the front end restarts its positions, after rst_n, after the release of core_reset or tuner_reset and after a BIST run. There is no broken pair. Bit 5 clipped is set by the transform-bank write of a word of branch A with a limited soft bit (Limit flag below). Bits 1 to 4 and the clearing rules are unchanged.
+   * - 0x11
+     - BIST_MAP
+     - Bits keep their positions. Bits 0 and 1 (cap_a0, cap_a1), 4 to 7 (xf0 to xf3), 8 (twiddle), 9 and 10 (state_a_lo, state_a_up) report the nine macros. Bits 2, 3, 11, 12 and 13 (cap_b0, cap_b1, state_b_lo, state_b_up, softbit_buf) always read 0.
+   * - 0x13
+     - DEV_A
+     - Peak deviation of branch A in the last latched symbol, as in ``iboc_chip``.
+   * - 0x14
+     - DEV_B
+     - Always reads 0.
+
+Front end with one branch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end takes each complete sample of tuner A as it arrives and never waits for a partner. Every rule of the Huangshan-IBOC specification (Front end) holds with "pair" read as "sample of branch A": positions count A's samples from 0 to 2,159, sample n of the symbol is written at position 112 + n to address n of cap_a0 (n below 1,024) or address n - 1,024 of cap_a1, and the symbol boundary is the cycle in which A's last useful sample, at position 2,159, is written. The deviation is measured between consecutive samples of branch A and its peak is latched into DEV_A at each boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A complete sample of tuner A arrives in normal operation
+     - It takes the next position. Positions 0 to 111 are the prefix and are not stored, but their deviation counts in the symbol's peak.
+   * - The sample at position 2,159 arrives
+     - It is written to cap_a1 at address 1,023, and the cycle of that write is the symbol boundary. The per-symbol configuration, WINDOW and DEV_A are latched 24 cycles later, when the deviation measurement of that sample ends.
+   * - rst_n, core_reset or tuner_reset is released, or a BIST run ends
+     - Positions restart. STATUS.timing_lost is set, the symbol being captured is discarded, the running peak is cleared and a pending skip is cancelled. The first complete sample accepted after the restart has position 0, and WINDOW is latched once more when it is accepted.
+   * - A sample completes while the tuner receiver or the core datapath is in reset, or while a BIST run holds the datapath
+     - It is ignored. A sample held in the handshake across a core reset is not taken after the release.
+   * - A sample arrives during the initialization after a reset or a BIST run
+     - It is taken, because no capture write falls in the first 112 positions.
+   * - A sample is cut short at the tuner port by an early word select
+     - The tuner receiver drops it and the front end sees nothing. Positions count on with the next complete sample, so the window moves one sample later, and no status bit records it.
+   * - Samples of tuner A follow one another with no other tuner
+     - Each is taken. ``iboc_single`` has no pairing and no broken pair, so the sample order never restarts the positions.
+   * - A window move of d samples is latched at a boundary
+     - The next symbol is skipped: it has 2,160 + d samples, none is stored, and its boundary sends a symbol of zero words with ``sb_sym_start``. State estimates are turned for \|d\| up to 16 and initialized otherwise.
+   * - tuner_reset is set and released while a symbol whose boundary has passed is being processed or sent
+     - That symbol is processed and sent in full. Only the symbol being captured is discarded.
+
+Soft-bit port
+~~~~~~~~~~~~~
+
+Each word sent is a soft bit of branch A, limited to the signed range of ``METRIC_WIDTH`` bits and sign-extended to 16 bits, in place of the branch sum. ``METRIC_WIDTH`` is 12 in both configurations. Post-processing writes the soft bits of each data subcarrier into the transform-bank word that held its bin, I in bits 31 to 16 and Q in bits 15 to 0, and the port drains them as in ``iboc_chip``. Word order, ``sb_valid``, ``sb_sym_start``, the zero symbols of skipped symbols and the end of a symbol cut by a reset are unchanged, and a symbol of P partitions is 72 P words.
+
+Limit flag
+~~~~~~~~~~
+
+In ``iboc_single`` STATUS.clipped is set by one event: the write into a transform bank of a word of a data subcarrier that is not erased, in which the I or the Q soft bit was limited. A soft bit is limited when its value before the limit, ``(pr*RM) >>> (15 + e - soft_gain)`` or ``(pi*RM) >>> (15 + e - soft_gain)``, lies outside -2^(METRIC_WIDTH - 1) to 2^(METRIC_WIDTH - 1) - 1 (Huangshan-IBOC specification, Weighting and branch sum).
+
+A data subcarrier's Q soft bit leaves the weighting in an odd cycle and its I soft bit in the even cycle after it. At the end of that even cycle the word's write to the transform bank is issued, and both limit decisions are registered in ``clip_event`` at the same clk edge. The bank stores the word at the next edge, and the flag is set at that same edge. The datapath reset (CTRL.core_reset, a BIST run and rst_n) clears the write and ``clip_event`` alike, so the flag is set for a word exactly when the word reaches the bank. At P = 14 the words are written about 11,370 to 12,420 cycles after the boundary, because the transform starts 25 cycles after it. Counted from the start of post-processing, each is written in the cycle in which ``iboc_chip`` writes the same data step's I soft bit of branch A to softbit_buf. ``iboc_chip`` starts its transform later after its own boundary, because its deviation meter measures both branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A word with a limited I or Q soft bit of a subcarrier that is not erased is written
+     - The flag is set one cycle after the write is issued.
+   * - An erased subcarrier
+     - Never sets the flag, because its soft bits are 0 whatever their scaled value.
+   * - Reference subcarriers, idle pipeline cycles and the zero words of a skipped symbol
+     - Never set the flag.
+   * - A core reset or a BIST run cuts post-processing before a limited word's write is issued, also between its Q and its I soft bit
+     - The word is not written and the flag is not set for it.
+   * - The datapath reset asserts at the clk edge that issues a limited word's write
+     - The write and ``clip_event`` are cleared together. The word is not written and the flag is not set for it.
+   * - The datapath reset asserts after the edge that issued a limited word's write, however soon
+     - The flag is set. The word stays counted although the symbol is discarded and never sent.
+   * - A write of STATUS with bit 5 set is applied in the cycle in which ``clip_event`` sets the flag
+     - The flag is set. The limit wins over the clear.
+   * - SOFT_GAIN is written
+     - The new gain applies from the first symbol whose configuration is latched after the write (Shared resources and ordering below).
+   * - CTRL.core_reset, CTRL.tuner_reset, a BIST run or a window move
+     - The flag keeps its value. Only rst_n and a write of STATUS with bit 5 set clear it.
+
+Latency
+~~~~~~~
+
+The latency is counted from the tuner_bclk edge that clocks in the last bit of branch A's last useful sample to the sb_clk edge that presents that symbol's ``sb_sym_start``. The bound of 26,000 clk cycles is that of ``iboc_chip``. In ``iboc_single`` one transform and one post-processing run per symbol, and the latency is 12,450 cycles at P = 14, the widest mode, measured by the testbench on the RTL. A symbol of fewer partitions is sent earlier.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run tests the nine macros through their BIST ports, with the same March C- sequence, hold and end as in ``iboc_chip``. The 1,024-word capture banks set its length, about 10,250 cycles as in ``iboc_chip``. After ``bist_en`` falls the chip initializes and resumes reception with the next complete sample of tuner A.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect in ``iboc_single``
+   * - rst_n
+     - Everything, including the register file, the sb_clk divider and the SPI holding flops. Outputs are low during reset. After release the chip initializes, sets STATUS.timing_lost, and the first complete sample of tuner A has position 0.
+   * - CTRL.core_reset
+     - The core datapath: front end, transform engine, post-processing with ``clip_event``, sequencer and soft-bit port. The register file and the sb_clk divider keep running. Samples completing during the reset are ignored. A symbol being sent is ended at the next falling edge of sb_clk. A word whose write had not been issued is not written and does not set STATUS.clipped. On release the chip initializes, discards the symbol in flight, sets STATUS.timing_lost and takes the next complete sample as position 0. A sample held in the handshake across the reset is not taken.
+   * - CTRL.tuner_reset
+     - The tuner receiver alone. Its partial sample is dropped. While it is in reset the core ignores the handshake. On release the core discards the symbol being captured, sets STATUS.timing_lost and takes the next complete sample as position 0. A symbol whose boundary has passed is processed and sent.
+   * - BIST run
+     - As CTRL.core_reset for the datapath, from the start of the hold until ``bist_en`` falls, followed by the initialization.
+   * - spi_cs_n high
+     - The SPI shift register and bit counter, as in ``iboc_chip``.
+
+Shared resources and ordering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every meeting listed for ``iboc_chip`` under Shared resources and ordering has the same outcome in ``iboc_single``, except for those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome in ``iboc_single``
+   * - Capture banks: front end writes and transform pass 0 reads
+     - Never meet: pass 0 reads cap_a0 and cap_a1 within about the first 1,060 cycles after the boundary, and the first useful sample of the next symbol is written 15,680 cycles after it.
+   * - Transform banks: transform, post-processing and drain
+     - Never meet: they run in sequence, and the drain of a symbol ends about 16,500 cycles after its boundary.
+   * - A register write and the latch of the per-symbol configuration, 24 cycles after the boundary
+     - A write applied before the latch cycle is latched at this boundary. A write applied in the latch cycle or later is latched at the next boundary.
+
+The meetings of a limited word's write with a datapath reset and with a clearing write of STATUS are given under Limit flag above, and those of samples with resets under Front end with one branch.

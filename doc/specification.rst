@@ -7,6 +7,8 @@ The core clock ``clk`` runs at 104.19 MHz (9.598 ns), which is 140 times the tun
 
 The design is implemented flat as one level, ``iboc_chip``, which contains the pad ring and the core ``iboc_core``. At about 31,000 cells a hardened partition would add boundary budgets, abstract views and antenna work at its edge and would save no run time.
 
+The same RTL also builds the single-tuner derivative ``iboc_single``, which takes one tuner and sends the soft bits of one branch. It is a second top level, and Single-tuner derivative gives every way in which it differs from ``iboc_chip``.
+
 Units
 -----
 
@@ -677,3 +679,214 @@ Test
 ----
 
 Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between root clocks. A flip-flop's root clock is traced back through clock gates, buffers and the test clock muxes' functional input, so the gated registers join the chains of clk like any other. A lockup latch is clocked and placed with the flip-flop before it. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk and tuner_bclk synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``, so shift clocks every flip-flop whatever the gates' functional enables hold. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
+
+Single-tuner derivative
+-----------------------
+
+``iboc_single`` is the same receiver for car radios without antenna diversity. It takes tuner A alone, processes branch A and sends branch A's weighted soft bits on the soft-bit port in the format, order and rates of ``iboc_chip``. Both chips are built from one RTL. The core parameter ``BRANCHES`` is 2 in ``iboc_chip`` and 1 in ``iboc_single``, and the logic and macros that serve only branch B are not built when it is 1. ``iboc_single`` is a second top level with its own pad ring, floorplan, constraints, sign-off configuration and layout. Its ports, registers and the outcomes seen at them are given in the Interface specification (Single-tuner derivative).
+
+Everything in the sections above holds for ``iboc_single`` except what is given here. In particular the number formats, the transform, the channel estimator, the host tracker, the weighting of one branch, the output order, the per-symbol configuration, the clocks and their periods, the uncertainty, the port budgets, the modes, the corners, the routing layers and ``METRIC_WIDTH`` of 12 are unchanged. ``METRIC_WIDTH`` stays at 12 because the width and scaling of the soft bits are part of the host interface.
+
+Units by configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Unit
+     - ``iboc_chip`` (``BRANCHES`` = 2)
+     - ``iboc_single`` (``BRANCHES`` = 1)
+   * - Tuner receiver
+     - tuners A and B
+     - tuner A
+   * - Front end
+     - pairs the two branches' samples, counts pairs, restarts at a broken pair
+     - takes each of A's samples as it arrives and counts them
+   * - Deviation meter
+     - both branches, DEV_A and DEV_B
+     - branch A, DEV_A (DEV_B reads 0)
+   * - Transform engine
+     - two transforms a symbol, A from cap_a0 and cap_a1, B from cap_b0 and cap_b1
+     - one transform a symbol, from cap_a0 and cap_a1
+   * - Channel estimator, host tracker
+     - state_a_lo and state_a_up, then state_b_lo and state_b_up
+     - state_a_lo and state_a_up
+   * - Weighting and post-processing
+     - branch A's soft bits to softbit_buf, then the sums with branch B into the transform banks
+     - branch A's soft bits into the transform banks, without softbit_buf or a sum
+   * - Soft-bit port
+     - the branch sums
+     - branch A's soft bits, same drain
+   * - Control
+     - ID 0x1B0C
+     - ID 0x1B1C
+   * - Memory BIST
+     - 14 macros
+     - nine macros, BIST_MAP bits of absent macros read 0
+
+Front end
+~~~~~~~~~
+
+With one branch the front end takes each of branch A's samples as it arrives. The rules of Front end hold with "pair" read as "sample of branch A". Positions count A's samples, and the symbol boundary is the cycle in which A's last useful sample is written. The broken pair of the two-branch chip has no cause with one tuner, so the positions restart only after rst_n, after the release of the core datapath reset or the tuner reset, and after a BIST run, and STATUS.timing_lost is set for those alone. The cases one by one are listed in the Interface specification (Single-tuner derivative, Front end with one branch).
+
+Symbol schedule
+~~~~~~~~~~~~~~~
+
+Branch A's post-processing writes the soft bits of each data subcarrier into the transform-bank word that held its bin, as branch B's post-processing writes the sums in ``iboc_chip``. Cycle counts are from the capture write of A's last useful sample, for P = 14, as the RTL gives them in simulation. The per-symbol configuration is latched 24 cycles after that write, when the deviation measurement of the sample ends (47 cycles in ``iboc_chip``, whose meter takes both branches).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Memories
+   * - A transform: pass 0 reads cap_a0 and cap_a1, passes 1 to 10 xf0 to xf3
+     - 11,321, from cycle 25 to 11,346, pass 0 within about the first 1,060
+     - cap_a0, cap_a1, xf*, twiddle
+   * - A post-processing
+     - 534 steps x 2 + pipeline = 1,078
+     - xf* (read and write), state_a_lo, state_a_up
+   * - Until sb_sym_start rises
+     - 12,433 to 12,435
+     -
+   * - Drain, overlapping the next capture
+     - 72 P x 4 = 4,032
+     - xf* (read)
+
+The bound of 26,000 cycles is that of ``iboc_chip`` and is counted from the tuner bit-clock edge that completes branch A's last useful sample. The measured latency is given in the Interface specification (Single-tuner derivative, Latency). The initialization after a reset or a BIST run fills the twiddle table and writes the state words of state_a_lo and state_a_up, in about 530 cycles as in ``iboc_chip``.
+
+Limit flag
+~~~~~~~~~~
+
+With one branch there is no soft-bit buffer and no branch B step, so neither of the two-branch chip's strobes exists. The flag's event is the write of a soft-bit word into the transform bank for the host. A data step's Q soft bit leaves the weighting in an odd cycle. Its value is held in the word register of the transform bank port, and its limit decision, qualified by the subcarrier's erasure, is held beside the weighting. The I soft bit leaves in the even cycle after it. At the end of that even cycle the word's write is issued, and ``clip_event`` takes the I or Q limit decision together with the write strobe. The flag in the register file is set from ``clip_event`` one cycle later, at the edge where the bank stores the word. ``clip_event`` and the transform bank's enables are cleared by the same datapath reset (CTRL.core_reset, a memory test run and rst_n), so a core reset that cuts post-processing before a word is written never sets the flag for it, and a word already written stays counted. A limit in the cycle of a clearing write wins, as in ``iboc_chip``. The limits are those of Limit flag, applied to branch A's soft bits instead of the sums.
+
+Memories
+~~~~~~~~
+
+``iboc_single`` has nine macros, 0.979 mm2 in all, each behind ``sram_sp`` as in ``iboc_chip``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - cap_a0, cap_a1
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - samples 0 to 1,023 and 1,024 to 2,047 of branch A
+   * - xf0 to xf3
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - branch A's 2,048 points; after post-processing the soft-bit pairs for the port
+   * - twiddle
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - cos and sin for 0 to pi/2 in 512 steps
+   * - state_a_lo, state_a_up
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - estimate, variance and spillover of each subcarrier, one macro per sideband
+
+The owners are those of ``iboc_chip`` without softbit_buf. The front end's capture writes and pass 0 never meet, because pass 0 ends within about 1,060 cycles of the boundary and the first useful sample of the next symbol is written 15,680 cycles after it. The drain of a symbol ends about 16,500 cycles after its boundary, long before the next transform.
+
+Size
+~~~~
+
+The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to 33,100 cells at synthesis. [to be confirmed: the count of the RTL at its freeze, once the one-branch function is verified.]
+
+Pads
+~~~~
+
+The pad ring has 66 pads: 46 signal pads, six core VDD, six core VSS, four IOVDD and four IOVSS, and four corner cells. The signal pads keep their sides, and the pad cells are those of ``iboc_chip``. The east side carries only the soft-bit port and the supplies of its outputs, so its core VDD and VSS pads move to the south side. No two supply pads abut. The east side's 23 pads fill it at the die that they set, so its supply pads are placed apart among the outputs. On the other sides supply pads that would abut are separated by an I/O filler, as in ``iboc_chip``. The pad list in bonding order is generated from the placed pad ring, as for ``iboc_chip``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Signals
+     - Supplies
+   * - West
+     - 10
+     - clk, rst_n, tuner_bclk, tuner_a_ws, tuner_a_i, tuner_a_q
+     - 2 VDD, 2 VSS
+   * - North
+     - 15
+     - spi_sclk, spi_cs_n, spi_mosi, spi_miso, test_mode, scan_en, bist_en, bist_done, bist_fail
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+   * - East
+     - 23
+     - sb_clk, sb_data[15:0], sb_valid, sb_sym_start
+     - 2 IOVDD, 2 IOVSS
+   * - South
+     - 18
+     - scan_in[5:0], scan_out[5:0]
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+
+Frame
+~~~~~
+
+The die is square, and its side is the larger of two needs. The core must hold the synthesized cells and the nine macros at 56%, and each side of the die adds 420 um to the core as in ``iboc_chip`` (100 um for the core ring and the pad-to-core wires, 180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring). The pad ring must hold the east side. A side holds (D - 640 um) / 80 um pads between its corner cells for a die side D, and the east side's 23 pads, among which no two supply pads may abut, need D of at least 23 x 80 + 640 = 2,480 um. Every supply pad that can move is placed on another side, so no other side needs more.
+
+The figures below come from the first synthesis of ``iboc_single`` (see Size) and the pad list. The pad ring binds by 58 um, so the core is larger than 56% needs and the starting utilization is 52.3%. The layout settings hold the outline fixed, and the flow's floorplan check holds the derivative to this utilization in place of the two-branch chip's 0.56. Decap, spare cells, fill and every buffer of the layout fit inside this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells and macros at synthesis
+     - 421,848 um2 and 979,170 um2, 1,401,018 um2 together
+   * - Core side at 56%, and its die
+     - 1,581.7 um, 2,421.7 um
+   * - Die side needed by the pad ring
+     - 2,480 um
+   * - Need that binds
+     - the pad ring, by 58 um
+   * - Die
+     - 2,480 x 2,480 um
+   * - Core on the row (3.78 um) and site (0.48 um) grid
+     - 1,639.68 x 1,632.96 um, at 420.00, 423.36 um from the die's origin
+   * - Starting utilization
+     - 1,401,018 / 2,677,532 um2 = 52.3%
+
+Floorplan
+~~~~~~~~~
+
+The two-branch chip's strips do not scale down: four transform banks side by side need 1,667 um, more than the core's width. The clock gates of the transform engine and post-processing are split into a north and a south gate in the shared RTL by the band of the two-branch layout that their registers face (Clock gating), and a register cannot move between them without changing ``iboc_chip``. The derivative's floorplan therefore keeps that partition. Every register of a north gate (the transform engine's capture, transform bank and twiddle ports, post-processing's transform bank port and state address) faces band N, and the state macros and the weighting face band S, so that no gated tree crosses a strip. The macros' pins lie on their bottom edge on Metal2, and the strips block Metal1 to Metal4, as in ``iboc_chip``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From south to north
+     - Contents
+     - Height (um)
+   * - South strip, pins up
+     - state_a_lo at the west end and state_a_up at the east end, with a gap of 70.40 um between them for the scan wires
+     - 191.34
+   * - Band S
+     - channel estimator, host tracker, weighting
+     - 455.04
+   * - Middle strip, pins up
+     - xf0, xf1 and xf3 from the west, with a channel of 379.68 um at the east end that joins the bands
+     - 191.34
+   * - Band N
+     - front end and the twiddle macro turned so that its pins face east at the west end, transform engine, SPI registers, sequencer and soft-bit port at the east end
+     - 455.04
+   * - North strip, pins down
+     - cap_a0 and cap_a1 from the west, and xf2 at the east end, with a gap of 384.96 um between cap_a1 and xf2 for the SPI wires
+     - 336.46
+
+The strips take 719.14 um of the core's 1,632.96 um height. The bands are 455.04 um each, halos included, and 3.74 um at the top of the core stay unused. Every strip edge facing a band has a halo of 20 um. The turned twiddle macro is 416.64 um tall and sits 20.34 um above the middle strip and 18.06 um below the capture banks, so its halo on the north side is 1.94 um short of the others. Macros within a strip are 5.04 um apart. The two state macros fill the core's width but for 70.40 um between them, which is kept free of cells for the scan wires. The soft-bit port has a gate of its own and is bound to neither band. Global placement puts it at the east end of band N beside the register file and the sequencer, over the east channel. The east channel has a placement density limit of 50%, as in ``iboc_chip``. The arrangement is checked at global placement and at global route, with a picture and the congestion map, before the first full pass, and is revised there if a band cannot hold its logic or a gated tree crosses a strip.
+
+Power, clock gating and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of ``iboc_chip``: Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wide at a pitch of 75.6 um, a core ring on TopMetal1 and TopMetal2 joined to the six VDD and six VSS pads, and Metal5 stripes over each macro joining its supply pins to the TopMetal1 straps. The static drop limit is the same rule, 2% per rail at 1.25 times the heavier of full-load receive and the memory BIST, or 1.6% at the workload's own power. The BIST runs all nine macros at once, and receive runs one branch, so the memory test is expected to stay the heavier load and to be sign-off's power workload. This is an estimate until the first power run of the derivative measures both loads. Decap of at least 4% of the standard-cell area and spare cells (at least 1% of instances, none farther than 200 um from a core cell) fit inside the outline.
+
+The chip has 19 clock gates: the ten unit gates of Clock gating, with the transform engine's and post-processing's north and south gates and their register partition unchanged, and the gates of the nine memory wrappers. The layout places the registers of each north gate in band N and those of each south gate in band S. The project's port-skew bounds (0.300 ns in shift for flip-flops and latches that capture data, 2% of the period in func and mbist) apply at every corner.
+
+Test is that of ``iboc_chip``. Six scan chains of equal length within one flip-flop are stitched by location, with their pins on the south edge and lockup latches where a chain passes between root clocks. The March C- test runs over the nine macros through their BIST ports in 10 x 1,024 cycles, set by the 1,024-word capture banks, and BIST_MAP keeps its bit positions.
