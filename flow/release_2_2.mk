@@ -75,7 +75,9 @@ release-2.2-start:
 
 # the patched copy, its synthesis, the plan, edit, routing, finish and GDS, masks and density, and the
 # hand-off views, all by release 2.2's own make file
+# the tree's own copy of the pad ring's timing view, which its hand-off and checks read
 release-2.2-eco:
+	$(TREE_MAKE) -C $(SOURCE_2_2) build/kit/iboc_io_fillers.lib
 	$(TREE_MAKE) -C $(SOURCE_2_2) release-2.2-eco $(RELEASE_2_2_TREE)
 
 release-2.2-handoff:
