@@ -11,6 +11,7 @@
   "rtl/host_tracker.sv",
   "rtl/iboc_chip.sv",
   "rtl/iboc_core.sv",
+  "rtl/iboc_single.sv",
   "rtl/mbist.sv",
   "rtl/postproc.sv",
   "rtl/reset_mux.sv",

@@ -1,4 +1,6 @@
-module deviation_meter (
+module deviation_meter #(
+  parameter int BRANCHES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic start,
@@ -17,6 +19,7 @@ module deviation_meter (
 
   logic busy;
   logic branch;
+  logic last_branch;
   logic [4:0] step;
   logic finish_last;
   logic finish_skipped;
@@ -47,7 +50,7 @@ module deviation_meter (
   assign current = branch ? sample_b : sample_a;
   assign previous = branch ? previous_b : previous_a;
 
-  // the meter runs for 46 cycles of each pair and holds in between
+  // the meter runs for 23 cycles a branch of each step and holds in between
   logic meter_clk;
 
   clock_gate u_clock_gate (
@@ -85,28 +88,41 @@ module deviation_meter (
   assign deviation = zero_vector ? 16'd0 : (magnitude > 18'd65535) ? 16'hffff : magnitude[15:0];
 
   // step sequence of one branch
+  assign last_branch = (BRANCHES == 1) || branch;
+
   always_ff @(posedge meter_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      branch <= 1'b0;
       step <= '0;
       finish_last <= 1'b0;
       finish_skipped <= 1'b0;
     end else if (start && !busy) begin
       busy <= 1'b1;
-      branch <= 1'b0;
       step <= '0;
       finish_last <= last;
       finish_skipped <= skipped;
     end else if (busy) begin
       if (step == 5'(STEP_LAST)) begin
         step <= '0;
-        branch <= 1'b1;
-        busy <= ~branch;
+        busy <= !last_branch;
       end else begin
         step <= step + 5'd1;
       end
     end
+  end
+
+  if (BRANCHES == 2) begin : g_branch
+    always_ff @(posedge meter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        branch <= 1'b0;
+      end else if (start && !busy) begin
+        branch <= 1'b0;
+      end else if (busy && step == 5'(STEP_LAST)) begin
+        branch <= 1'b1;
+      end
+    end
+  end else begin : g_no_branch
+    assign branch = 1'b0;
   end
 
   // products xr*pr, xi*pi, xi*pr, xr*pi, with registered operands
@@ -190,43 +206,61 @@ module deviation_meter (
   always_ff @(posedge meter_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_a <= '0;
-      previous_b <= '0;
       peak_a <= '0;
-      peak_b <= '0;
       dev_a <= '0;
-      dev_b <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (clear) begin
         peak_a <= '0;
-        peak_b <= '0;
       end else if (busy && step == 5'd21) begin
         if (!branch && deviation > peak_a) begin
           peak_a <= deviation;
         end
-        if (branch && deviation > peak_b) begin
-          peak_b <= deviation;
-        end
-      end else if (busy && branch && step == 5'(STEP_LAST)) begin
+      end else if (busy && last_branch && step == 5'(STEP_LAST)) begin
         done <= 1'b1;
         if (finish_last) begin
           peak_a <= '0;
-          peak_b <= '0;
         end
         if (finish_last && !finish_skipped) begin
           dev_a <= peak_a;
-          dev_b <= peak_b;
         end
       end
-      if (busy && step == 5'(STEP_LAST)) begin
-        if (branch) begin
+      if (busy && !branch && step == 5'(STEP_LAST)) begin
+        previous_a <= sample_a;
+      end
+    end
+  end
+
+  if (BRANCHES == 2) begin : g_branch_b
+    always_ff @(posedge meter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        previous_b <= '0;
+        peak_b <= '0;
+        dev_b <= '0;
+      end else begin
+        if (clear) begin
+          peak_b <= '0;
+        end else if (busy && step == 5'd21) begin
+          if (branch && deviation > peak_b) begin
+            peak_b <= deviation;
+          end
+        end else if (busy && branch && step == 5'(STEP_LAST)) begin
+          if (finish_last) begin
+            peak_b <= '0;
+          end
+          if (finish_last && !finish_skipped) begin
+            dev_b <= peak_b;
+          end
+        end
+        if (busy && branch && step == 5'(STEP_LAST)) begin
           previous_b <= sample_b;
-        end else begin
-          previous_a <= sample_a;
         end
       end
     end
+  end else begin : g_no_branch_b
+    assign previous_b = '0;
+    assign dev_b = '0;
   end
 
 endmodule

@@ -1,4 +1,7 @@
-module fft_engine (
+module fft_engine #(
+  parameter int BRANCHES = 2,
+  localparam int STATE_MACROS = 2 * BRANCHES
+) (
   input  logic north_clk,
   input  logic south_clk,
   input  logic rst_n,
@@ -25,12 +28,12 @@ module fft_engine (
   output logic [8:0] tw_addr,
   output logic [31:0] tw_din,
   input  logic [31:0] tw_dout,
-  output logic [3:0] st_men,
-  output logic [3:0] st_wen,
-  output logic [3:0] st_ren,
-  output logic [3:0][8:0] st_addr,
-  output logic [3:0][63:0] st_din,
-  input  logic [3:0][63:0] st_dout
+  output logic [STATE_MACROS-1:0] st_men,
+  output logic [STATE_MACROS-1:0] st_wen,
+  output logic [STATE_MACROS-1:0] st_ren,
+  output logic [STATE_MACROS-1:0][8:0] st_addr,
+  output logic [STATE_MACROS-1:0][63:0] st_din,
+  input  logic [STATE_MACROS-1:0][63:0] st_dout
 );
 
   localparam logic [1:0] TRANSFORM = 2'd0;
@@ -39,7 +42,8 @@ module fft_engine (
 
   localparam logic [10:0] PASS_LAST_COUNT = 11'd1028;
   localparam logic [10:0] FILL_LAST_COUNT = 11'd511;
-  localparam logic [10:0] ROTATE_LAST_COUNT = 11'd1067;
+  // the rotation visits every state macro once for each of the 267 subcarrier words
+  localparam logic [10:0] ROTATE_LAST_COUNT = 11'(267 * STATE_MACROS - 1);
 
   // Every operation runs through one pipeline. Stage 0 holds the cycle in
   // which the reads are presented to the macros, stage 2 the cycle in which
@@ -134,8 +138,13 @@ module fft_engine (
   logic [8:0] distance;
   logic [10:0] rotate_angle;
 
-  assign quarter = count[1:0];
-  assign distance = count[10:2];
+  if (BRANCHES == 2) begin : g_two_branches
+    assign quarter = count[1:0];
+    assign distance = count[10:2];
+  end else begin : g_one_branch
+    assign quarter = {1'b0, count[0]};
+    assign distance = count[9:1];
+  end
   assign rotate_angle = quarter[0] ? angle : 11'(-angle);
 
   // Slot and twiddle lookup issued this cycle. The rotation takes the twiddle
@@ -208,7 +217,7 @@ module fft_engine (
       if (last_issue) begin
         issued <= 1'b1;
       end
-      if (rotate_mode && issue && quarter == 2'd3) begin
+      if (rotate_mode && issue && quarter == 2'(STATE_MACROS - 1)) begin
         angle <= angle + move;
       end
       if (done_next) begin
@@ -267,7 +276,7 @@ module fft_engine (
 
   assign data_low = stage[2].capture ? cap0_dout : xf_dout[stage[2].bank_low];
   assign data_high = stage[2].capture ? cap1_dout : xf_dout[stage[2].bank_high];
-  assign state_word = st_dout[stage[2].bank_low];
+  assign state_word = st_dout[stage[2].bank_low[BRANCHES-1:0]];
   assign entry_cos = tw_dout[31:16];
   assign entry_sin = tw_dout[15:0];
   assign pick_cos = flags[2].swap ? entry_sin : entry_cos;
@@ -365,8 +374,8 @@ module fft_engine (
   logic [3:0] xf_read_high;
   logic [3:0] xf_write_low;
   logic [3:0] xf_write_high;
-  logic [3:0] st_read_hit;
-  logic [3:0] st_write_hit;
+  logic [STATE_MACROS-1:0] st_read_hit;
+  logic [STATE_MACROS-1:0] st_write_hit;
   logic [63:0] state_out;
 
   assign cap_read = transform_mode && issue && pass == 4'd0;
@@ -383,8 +392,10 @@ module fft_engine (
       xf_read_high[b] = xf_read && bank_high == 2'(b);
       xf_write_low[b] = xf_write && stage[4].bank_low == 2'(b);
       xf_write_high[b] = xf_write && stage[4].bank_high == 2'(b);
-      st_read_hit[b] = st_read && quarter == 2'(b);
-      st_write_hit[b] = st_write && stage[4].bank_low == 2'(b);
+    end
+    for (int q = 0; q < STATE_MACROS; q++) begin
+      st_read_hit[q] = st_read && quarter == 2'(q);
+      st_write_hit[q] = st_write && stage[4].bank_low == 2'(q);
     end
   end
 
@@ -445,15 +456,15 @@ module fft_engine (
       st_men <= st_read_hit | st_write_hit;
       st_ren <= st_read_hit;
       st_wen <= st_write_hit;
-      for (int q = 0; q < 4; q++) begin
+      for (int q = 0; q < STATE_MACROS; q++) begin
         st_addr[q] <= st_read_hit[q] ? distance : stage[4].word_low;
       end
       state_out <= {rotated, carried[1]};
     end
   end
 
-  // one write register serves the twiddle table and all four state macros
-  assign st_din = {4{state_out}};
+  // one write register serves the twiddle table and every state macro
+  assign st_din = {STATE_MACROS{state_out}};
   assign tw_din = state_out[63:32];
 
 endmodule

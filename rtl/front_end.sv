@@ -1,4 +1,6 @@
-module front_end (
+module front_end #(
+  parameter int BRANCHES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic tuner_in_reset,
@@ -68,13 +70,6 @@ module front_end (
     .q(toggle_a_sync)
   );
 
-  sync_2ff u_sync_b (
-    .clk(clk),
-    .rst_n(rst_n),
-    .d(toggle_b),
-    .q(toggle_b_sync)
-  );
-
   // The synchronizers restart from zero with rst_n, so toggles are ignored
   // for three cycles after release while the history flops reload from them.
   assign ready = (settle == 2'd3);
@@ -86,16 +81,34 @@ module front_end (
     if (!rst_n) begin
       settle <= '0;
       history_a <= 1'b0;
-      history_b <= 1'b0;
       tuner_reset_delayed <= 1'b0;
     end else begin
       if (!ready) begin
         settle <= settle + 2'd1;
       end
       history_a <= toggle_a_sync;
-      history_b <= toggle_b_sync;
       tuner_reset_delayed <= tuner_in_reset;
     end
+  end
+
+  if (BRANCHES == 2) begin : g_sync_b
+    sync_2ff u_sync_b (
+      .clk(clk),
+      .rst_n(rst_n),
+      .d(toggle_b),
+      .q(toggle_b_sync)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history_b <= 1'b0;
+      end else begin
+        history_b <= toggle_b_sync;
+      end
+    end
+  end else begin : g_no_sync_b
+    assign toggle_b_sync = 1'b0;
+    assign history_b = 1'b0;
   end
 
   // Between sample pairs the registers below hold, so their clock runs only
@@ -117,74 +130,89 @@ module front_end (
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrive_a <= 1'b0;
-      arrive_b <= 1'b0;
       sample_a <= '0;
-      sample_b <= '0;
     end else begin
       arrive_a <= edge_a;
-      arrive_b <= edge_b;
       if (edge_a) begin
         sample_a <= word_a;
-      end
-      if (edge_b) begin
-        sample_b <= word_b;
       end
     end
   end
 
-  // pairing
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waiting_a <= 1'b0;
-      waiting_b <= 1'b0;
-      held_a <= '0;
-      held_b <= '0;
-      pair_valid <= 1'b0;
-      pair_a <= '0;
-      pair_b <= '0;
-      broken <= 1'b0;
-    end else begin
-      pair_valid <= 1'b0;
-      broken <= 1'b0;
-      if (ignore) begin
-        waiting_a <= 1'b0;
-        waiting_b <= 1'b0;
-      end else if (waiting_a) begin
-        if (arrive_b) begin
-          pair_valid <= 1'b1;
-          pair_a <= held_a;
-          pair_b <= sample_b;
-          waiting_a <= arrive_a;
-        end else if (arrive_a) begin
-          broken <= 1'b1;
+  if (BRANCHES == 2) begin : g_pairing
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        arrive_b <= 1'b0;
+        sample_b <= '0;
+      end else begin
+        arrive_b <= edge_b;
+        if (edge_b) begin
+          sample_b <= word_b;
         end
-        if (arrive_a) begin
-          held_a <= sample_a;
-        end
-      end else if (waiting_b) begin
-        if (arrive_a) begin
-          pair_valid <= 1'b1;
-          pair_a <= sample_a;
-          pair_b <= held_b;
-          waiting_b <= arrive_b;
-        end else if (arrive_b) begin
-          broken <= 1'b1;
-        end
-        if (arrive_b) begin
-          held_b <= sample_b;
-        end
-      end else if (arrive_a && arrive_b) begin
-        pair_valid <= 1'b1;
-        pair_a <= sample_a;
-        pair_b <= sample_b;
-      end else if (arrive_a) begin
-        waiting_a <= 1'b1;
-        held_a <= sample_a;
-      end else if (arrive_b) begin
-        waiting_b <= 1'b1;
-        held_b <= sample_b;
       end
     end
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        waiting_a <= 1'b0;
+        waiting_b <= 1'b0;
+        held_a <= '0;
+        held_b <= '0;
+        pair_valid <= 1'b0;
+        pair_a <= '0;
+        pair_b <= '0;
+        broken <= 1'b0;
+      end else begin
+        pair_valid <= 1'b0;
+        broken <= 1'b0;
+        if (ignore) begin
+          waiting_a <= 1'b0;
+          waiting_b <= 1'b0;
+        end else if (waiting_a) begin
+          if (arrive_b) begin
+            pair_valid <= 1'b1;
+            pair_a <= held_a;
+            pair_b <= sample_b;
+            waiting_a <= arrive_a;
+          end else if (arrive_a) begin
+            broken <= 1'b1;
+          end
+          if (arrive_a) begin
+            held_a <= sample_a;
+          end
+        end else if (waiting_b) begin
+          if (arrive_a) begin
+            pair_valid <= 1'b1;
+            pair_a <= sample_a;
+            pair_b <= held_b;
+            waiting_b <= arrive_b;
+          end else if (arrive_b) begin
+            broken <= 1'b1;
+          end
+          if (arrive_b) begin
+            held_b <= sample_b;
+          end
+        end else if (arrive_a && arrive_b) begin
+          pair_valid <= 1'b1;
+          pair_a <= sample_a;
+          pair_b <= sample_b;
+        end else if (arrive_a) begin
+          waiting_a <= 1'b1;
+          held_a <= sample_a;
+        end else if (arrive_b) begin
+          waiting_b <= 1'b1;
+          held_b <= sample_b;
+        end
+      end
+    end
+  end else begin : g_single
+    // Each of A's samples is a step of its own, and sample_a holds it until the next toggle edge,
+    // 140 cycles later, long after the capture write and the deviation measurement.
+    assign arrive_b = 1'b0;
+    assign pair_valid = arrive_a;
+    assign pair_a = sample_a;
+    assign pair_b = '0;
+    assign broken = 1'b0;
   end
 
   // the pair registers hold their samples until the next pair, long after
@@ -219,7 +247,9 @@ module front_end (
     end
   end
 
-  deviation_meter u_deviation_meter (
+  deviation_meter #(
+    .BRANCHES(BRANCHES)
+  ) u_deviation_meter (
     .clk(clk),
     .rst_n(rst_n),
     .start(step),

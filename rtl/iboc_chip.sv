@@ -53,7 +53,10 @@ module iboc_chip #(
   logic sb_sym_start_core;
   logic [5:0] scan_out_core;
 
-  iboc_core #(.METRIC_WIDTH(METRIC_WIDTH)) u_core (
+  iboc_core #(
+    .METRIC_WIDTH(METRIC_WIDTH),
+    .BRANCHES(2)
+  ) u_core (
     .clk(clk_core),
     .rst_n(rst_n_core),
     .tuner_bclk(tuner_bclk_core),

@@ -1,5 +1,7 @@
 module iboc_core #(
-  parameter int METRIC_WIDTH = 12
+  parameter int METRIC_WIDTH = 12,
+  parameter int BRANCHES = 2,
+  localparam int STATE_MACROS = 2 * BRANCHES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +28,12 @@ module iboc_core #(
   output logic        sb_sym_start,
   output logic [5:0]  scan_out
 );
+
+  // the two-branch chip and the single-tuner part read their own identity
+  localparam logic [15:0] CHIP_ID = (BRANCHES == 2) ? 16'h1B0C : 16'h1B1C;
+
+  // macros that the memory test runs, in the order of BIST_MAP
+  localparam logic [13:0] MACROS_PRESENT = (BRANCHES == 2) ? 14'h3fff : 14'h07f3;
 
   // scan chains are stitched in layout
   assign scan_out = '0;
@@ -127,7 +135,9 @@ module iboc_core #(
   logic        toggle_a;
   logic        toggle_b;
 
-  tuner_rx u_tuner_rx (
+  tuner_rx #(
+    .BRANCHES(BRANCHES)
+  ) u_tuner_rx (
     .tuner_bclk(tuner_clk),
     .rst_n(tuner_rst_n),
     .a_ws(tuner_a_ws),
@@ -189,7 +199,10 @@ module iboc_core #(
   logic        symbol_sent;
   logic        clip_event;
 
-  spi_regs u_regs (
+  spi_regs #(
+    .BRANCHES(BRANCHES),
+    .CHIP_ID(CHIP_ID)
+  ) u_regs (
     .clk(clk),
     .rst_n(chip_rst_n),
     .wr_toggle(wr_toggle),
@@ -234,7 +247,9 @@ module iboc_core #(
   logic [31:0] fe_cap_a_din;
   logic [31:0] fe_cap_b_din;
 
-  front_end u_front_end (
+  front_end #(
+    .BRANCHES(BRANCHES)
+  ) u_front_end (
     .clk(clk),
     .rst_n(datapath_rst_n),
     .tuner_in_reset(tuner_reset),
@@ -295,7 +310,9 @@ module iboc_core #(
     .gated_clk(sequencer_clk)
   );
 
-  sequencer u_sequencer (
+  sequencer #(
+    .BRANCHES(BRANCHES)
+  ) u_sequencer (
     .clk(sequencer_clk),
     .rst_n(datapath_rst_n),
     .boundary(boundary),
@@ -349,7 +366,7 @@ module iboc_core #(
   logic [31:0] cap_b1_dout;
   logic [3:0][31:0] xf_dout;
   logic [31:0] tw_dout;
-  logic [3:0][63:0] st_dout;
+  logic [STATE_MACROS-1:0][63:0] st_dout;
   logic [15:0] sb_dout;
 
   // transform engine
@@ -366,11 +383,11 @@ module iboc_core #(
   logic        tw_ren;
   logic [8:0]  tw_addr;
   logic [31:0] tw_din;
-  logic [3:0]  fft_st_men;
-  logic [3:0]  fft_st_wen;
-  logic [3:0]  fft_st_ren;
-  logic [3:0][8:0] fft_st_addr;
-  logic [3:0][63:0] fft_st_din;
+  logic [STATE_MACROS-1:0] fft_st_men;
+  logic [STATE_MACROS-1:0] fft_st_wen;
+  logic [STATE_MACROS-1:0] fft_st_ren;
+  logic [STATE_MACROS-1:0][8:0] fft_st_addr;
+  logic [STATE_MACROS-1:0][63:0] fft_st_din;
   logic        fft_active;
   logic        fft_enable;
   logic        fft_north_clk;
@@ -395,7 +412,9 @@ module iboc_core #(
     .gated_clk(fft_south_clk)
   );
 
-  fft_engine u_fft (
+  fft_engine #(
+    .BRANCHES(BRANCHES)
+  ) u_fft (
     .north_clk(fft_north_clk),
     .south_clk(fft_south_clk),
     .rst_n(datapath_rst_n),
@@ -436,11 +455,11 @@ module iboc_core #(
   logic [3:0]  post_xf_ren;
   logic [3:0][8:0] post_xf_addr;
   logic [3:0][31:0] post_xf_din;
-  logic [3:0]  post_st_men;
-  logic [3:0]  post_st_wen;
-  logic [3:0]  post_st_ren;
-  logic [3:0][8:0] post_st_addr;
-  logic [3:0][63:0] post_st_din;
+  logic [STATE_MACROS-1:0] post_st_men;
+  logic [STATE_MACROS-1:0] post_st_wen;
+  logic [STATE_MACROS-1:0] post_st_ren;
+  logic [STATE_MACROS-1:0][8:0] post_st_addr;
+  logic [STATE_MACROS-1:0][63:0] post_st_din;
   logic        sb_men;
   logic        sb_wen;
   logic        sb_ren;
@@ -468,7 +487,8 @@ module iboc_core #(
   );
 
   postproc #(
-    .METRIC_WIDTH(METRIC_WIDTH)
+    .METRIC_WIDTH(METRIC_WIDTH),
+    .BRANCHES(BRANCHES)
   ) u_postproc (
     .north_clk(post_north_clk),
     .south_clk(post_south_clk),
@@ -557,7 +577,9 @@ module iboc_core #(
     .gated_clk(mbist_clk)
   );
 
-  mbist u_mbist (
+  mbist #(
+    .PRESENT(MACROS_PRESENT)
+  ) u_mbist (
     .clk(mbist_clk),
     .rst_n(chip_rst_n),
     .bist_en(bist_en_sync),
@@ -588,8 +610,6 @@ module iboc_core #(
   assign bist_dout[8] = {32'd0, tw_dout};
   assign bist_dout[9] = st_dout[0];
   assign bist_dout[10] = st_dout[1];
-  assign bist_dout[11] = st_dout[2];
-  assign bist_dout[12] = st_dout[3];
   assign bist_dout[13] = {48'd0, sb_dout};
 
   // capture banks
@@ -639,39 +659,44 @@ module iboc_core #(
     .scan_en(scan_en)
   );
 
-  sram_sp #(.WORDS(1024), .BITS(32)) cap_b0 (
-    .clk(clk),
-    .men(cap_sel_b || fe_write0),
-    .wen(!cap_sel_b && fe_write0),
-    .ren(cap_sel_b && fft_cap_ren),
-    .addr(cap_sel_b ? fft_cap_addr : fe_cap_addr),
-    .din(fe_cap_b_din),
-    .dout(cap_b0_dout),
-    .bist_en(bist_enable[2]),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din({32{bist_data}}),
-    .scan_en(scan_en)
-  );
+  if (BRANCHES == 2) begin : g_capture_b
+    sram_sp #(.WORDS(1024), .BITS(32)) cap_b0 (
+      .clk(clk),
+      .men(cap_sel_b || fe_write0),
+      .wen(!cap_sel_b && fe_write0),
+      .ren(cap_sel_b && fft_cap_ren),
+      .addr(cap_sel_b ? fft_cap_addr : fe_cap_addr),
+      .din(fe_cap_b_din),
+      .dout(cap_b0_dout),
+      .bist_en(bist_enable[2]),
+      .bist_men(bist_men),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_addr(bist_addr),
+      .bist_din({32{bist_data}}),
+      .scan_en(scan_en)
+    );
 
-  sram_sp #(.WORDS(1024), .BITS(32)) cap_b1 (
-    .clk(clk),
-    .men(cap_sel_b || fe_write1),
-    .wen(!cap_sel_b && fe_write1),
-    .ren(cap_sel_b && fft_cap_ren),
-    .addr(cap_sel_b ? fft_cap_addr : fe_cap_addr),
-    .din(fe_cap_b_din),
-    .dout(cap_b1_dout),
-    .bist_en(bist_enable[3]),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din({32{bist_data}}),
-    .scan_en(scan_en)
-  );
+    sram_sp #(.WORDS(1024), .BITS(32)) cap_b1 (
+      .clk(clk),
+      .men(cap_sel_b || fe_write1),
+      .wen(!cap_sel_b && fe_write1),
+      .ren(cap_sel_b && fft_cap_ren),
+      .addr(cap_sel_b ? fft_cap_addr : fe_cap_addr),
+      .din(fe_cap_b_din),
+      .dout(cap_b1_dout),
+      .bist_en(bist_enable[3]),
+      .bist_men(bist_men),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_addr(bist_addr),
+      .bist_din({32{bist_data}}),
+      .scan_en(scan_en)
+    );
+  end else begin : g_no_capture_b
+    assign cap_b0_dout = '0;
+    assign cap_b1_dout = '0;
+  end
 
   // transform banks: transform engine, post-processing, or the port's drain
   logic [3:0]  xf_men;
@@ -788,11 +813,11 @@ module iboc_core #(
   );
 
   // state macros: post-processing, or the transform engine during estimate rotation
-  logic [3:0]  st_men;
-  logic [3:0]  st_wen;
-  logic [3:0]  st_ren;
-  logic [3:0][8:0] st_addr;
-  logic [3:0][63:0] st_din;
+  logic [STATE_MACROS-1:0] st_men;
+  logic [STATE_MACROS-1:0] st_wen;
+  logic [STATE_MACROS-1:0] st_ren;
+  logic [STATE_MACROS-1:0][8:0] st_addr;
+  logic [STATE_MACROS-1:0][63:0] st_din;
 
   assign st_men = st_sel_fft ? fft_st_men : post_st_men;
   assign st_wen = st_sel_fft ? fft_st_wen : post_st_wen;
@@ -834,56 +859,65 @@ module iboc_core #(
     .scan_en(scan_en)
   );
 
-  sram_sp #(.WORDS(512), .BITS(64)) state_b_lo (
-    .clk(clk),
-    .men(st_men[2]),
-    .wen(st_wen[2]),
-    .ren(st_ren[2]),
-    .addr(st_addr[2]),
-    .din(st_din[2]),
-    .dout(st_dout[2]),
-    .bist_en(bist_enable[11]),
-    .bist_men(bist_men_low),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr[8:0]),
-    .bist_din({64{bist_data}}),
-    .scan_en(scan_en)
-  );
+  // branch B's state and branch A's soft bits
+  if (BRANCHES == 2) begin : g_branch_b
+    sram_sp #(.WORDS(512), .BITS(64)) state_b_lo (
+      .clk(clk),
+      .men(st_men[2]),
+      .wen(st_wen[2]),
+      .ren(st_ren[2]),
+      .addr(st_addr[2]),
+      .din(st_din[2]),
+      .dout(st_dout[2]),
+      .bist_en(bist_enable[11]),
+      .bist_men(bist_men_low),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_addr(bist_addr[8:0]),
+      .bist_din({64{bist_data}}),
+      .scan_en(scan_en)
+    );
 
-  sram_sp #(.WORDS(512), .BITS(64)) state_b_up (
-    .clk(clk),
-    .men(st_men[3]),
-    .wen(st_wen[3]),
-    .ren(st_ren[3]),
-    .addr(st_addr[3]),
-    .din(st_din[3]),
-    .dout(st_dout[3]),
-    .bist_en(bist_enable[12]),
-    .bist_men(bist_men_low),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr[8:0]),
-    .bist_din({64{bist_data}}),
-    .scan_en(scan_en)
-  );
+    sram_sp #(.WORDS(512), .BITS(64)) state_b_up (
+      .clk(clk),
+      .men(st_men[3]),
+      .wen(st_wen[3]),
+      .ren(st_ren[3]),
+      .addr(st_addr[3]),
+      .din(st_din[3]),
+      .dout(st_dout[3]),
+      .bist_en(bist_enable[12]),
+      .bist_men(bist_men_low),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_addr(bist_addr[8:0]),
+      .bist_din({64{bist_data}}),
+      .scan_en(scan_en)
+    );
 
-  // branch A soft bits
-  sram_sp #(.WORDS(1024), .BITS(16)) softbit_buf (
-    .clk(clk),
-    .men(sb_men),
-    .wen(sb_wen),
-    .ren(sb_ren),
-    .addr(sb_addr),
-    .din(sb_din),
-    .dout(sb_dout),
-    .bist_en(bist_enable[13]),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din({16{bist_data}}),
-    .scan_en(scan_en)
-  );
+    sram_sp #(.WORDS(1024), .BITS(16)) softbit_buf (
+      .clk(clk),
+      .men(sb_men),
+      .wen(sb_wen),
+      .ren(sb_ren),
+      .addr(sb_addr),
+      .din(sb_din),
+      .dout(sb_dout),
+      .bist_en(bist_enable[13]),
+      .bist_men(bist_men),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_addr(bist_addr),
+      .bist_din({16{bist_data}}),
+      .scan_en(scan_en)
+    );
+
+    assign bist_dout[11] = st_dout[2];
+    assign bist_dout[12] = st_dout[3];
+  end else begin : g_no_branch_b
+    assign sb_dout = '0;
+    assign bist_dout[11] = '0;
+    assign bist_dout[12] = '0;
+  end
 
 endmodule

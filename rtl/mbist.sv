@@ -1,4 +1,6 @@
-module mbist (
+module mbist #(
+  parameter logic [13:0] PRESENT = '1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic bist_en,
@@ -155,6 +157,21 @@ module mbist (
     assign middle = |(dout[m][31:16] ^ {16{expect_2}});
     assign top = |(dout[m][63:32] ^ {32{expect_2}});
     assign mismatch[m] = !(SHALLOW[m] && high_2) && (low || (!NARROW[m] && middle) || (WIDE[m] && top));
+
+    // an absent macro keeps its bit of the map and reads 0
+    if (PRESENT[m]) begin : g_present
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          fail_map[m] <= 1'b0;
+        end else if (state == IDLE && bist_en && !bist_en_delayed) begin
+          fail_map[m] <= 1'b0;
+        end else if (check_2) begin
+          fail_map[m] <= fail_map[m] | mismatch[m];
+        end
+      end
+    end else begin : g_absent
+      assign fail_map[m] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,7 +182,6 @@ module mbist (
       expect_2 <= 1'b0;
       high_1 <= 1'b0;
       high_2 <= 1'b0;
-      fail_map <= '0;
     end else begin
       check_1 <= bist_ren;
       check_2 <= check_1;
@@ -173,11 +189,6 @@ module mbist (
       expect_2 <= expect_1;
       high_1 <= bist_addr[9];
       high_2 <= high_1;
-      if (state == IDLE && bist_en && !bist_en_delayed) begin
-        fail_map <= '0;
-      end else if (check_2) begin
-        fail_map <= fail_map | mismatch;
-      end
     end
   end
 

@@ -1,5 +1,7 @@
 module postproc #(
-  parameter int METRIC_WIDTH = 14
+  parameter int METRIC_WIDTH = 14,
+  parameter int BRANCHES = 2,
+  localparam int STATE_MACROS = 2 * BRANCHES
 ) (
   input  logic north_clk,
   input  logic south_clk,
@@ -28,12 +30,12 @@ module postproc #(
   output logic [3:0][8:0] xf_addr,
   output logic [3:0][31:0] xf_din,
   input  logic [3:0][31:0] xf_dout,
-  output logic [3:0] st_men,
-  output logic [3:0] st_wen,
-  output logic [3:0] st_ren,
-  output logic [3:0][8:0] st_addr,
-  output logic [3:0][63:0] st_din,
-  input  logic [3:0][63:0] st_dout,
+  output logic [STATE_MACROS-1:0] st_men,
+  output logic [STATE_MACROS-1:0] st_wen,
+  output logic [STATE_MACROS-1:0] st_ren,
+  output logic [STATE_MACROS-1:0][8:0] st_addr,
+  output logic [STATE_MACROS-1:0][63:0] st_din,
+  input  logic [STATE_MACROS-1:0][63:0] st_dout,
   output logic sb_men,
   output logic sb_wen,
   output logic sb_ren,
@@ -208,16 +210,26 @@ module postproc #(
   always_ff @(posedge south_clk or negedge rst_n) begin
     if (!rst_n) begin
       odd <= 1'b0;
-      branch_q <= 1'b0;
     end else begin
       if (start && idle && !command) begin
         odd <= 1'b1;
-        branch_q <= branch;
       end
       if (processing) begin
         odd <= !odd;
       end
     end
+  end
+
+  if (BRANCHES == 2) begin : g_branch
+    always_ff @(posedge south_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        branch_q <= 1'b0;
+      end else if (start && idle && !command) begin
+        branch_q <= branch;
+      end
+    end
+  end else begin : g_no_branch
+    assign branch_q = 1'b0;
   end
 
   // Steps are read in even cycles. A step read in cycle t sits in pipe[m]
@@ -264,7 +276,7 @@ module postproc #(
   logic signed [15:0] hi;
 
   assign bin_read = xf_dout[pipe[1].bank];
-  assign state_read = st_dout[{branch_q, pipe[1].upper}];
+  assign state_read = st_dout[BRANCHES'({branch_q, pipe[1].upper})];
   assign yr = bin_read[31:16];
   assign yi = bin_read[15:0];
   assign hr = state_read[63:48];
@@ -408,28 +420,30 @@ module postproc #(
   // state macros: reads in even cycles, write-back in the odd cycle four
   // cycles after the read data is registered
   logic [8:0] state_addr;
-  logic [1:0] write_macro;
+  logic [BRANCHES-1:0] issue_macro;
+  logic [BRANCHES-1:0] write_macro;
 
-  assign write_macro = {branch_q, pipe[2].upper};
+  assign issue_macro = BRANCHES'({branch_q, upper});
+  assign write_macro = BRANCHES'({branch_q, pipe[2].upper});
 
   always_ff @(posedge south_clk or negedge rst_n) begin
     if (!rst_n) begin
-      st_men <= 4'd0;
-      st_wen <= 4'd0;
-      st_ren <= 4'd0;
+      st_men <= '0;
+      st_wen <= '0;
+      st_ren <= '0;
       state_word <= 64'd0;
     end else begin
-      st_men <= 4'd0;
-      st_wen <= 4'd0;
-      st_ren <= 4'd0;
+      st_men <= '0;
+      st_wen <= '0;
+      st_ren <= '0;
       if (init_write) begin
-        st_men <= 4'b1111;
-        st_wen <= 4'b1111;
+        st_men <= '1;
+        st_wen <= '1;
         state_word <= INIT_WORD;
       end
       if (issue) begin
-        st_men[{branch_q, upper}] <= 1'b1;
-        st_ren[{branch_q, upper}] <= 1'b1;
+        st_men[issue_macro] <= 1'b1;
+        st_ren[issue_macro] <= 1'b1;
       end
       if (write_valid) begin
         st_men[write_macro] <= 1'b1;
@@ -456,21 +470,26 @@ module postproc #(
   end
 
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
+    for (int m = 0; m < STATE_MACROS; m++) begin
       st_addr[m] = state_addr;
       st_din[m] = state_word;
     end
   end
 
   // Soft bits leave the weighting Q first, in the odd cycle seven cycles
-  // after the read, and I in the even cycle after it. Branch A writes them to
-  // the soft-bit buffer. Branch B reads branch A's pair so that it arrives with
-  // them, and writes the sums to the bin's word in the following odd cycle.
+  // after the read, and I in the even cycle after it. With two branches,
+  // branch A writes them to the soft-bit buffer, and branch B reads branch A's
+  // pair so that it arrives with them and writes the sums to the bin's word in
+  // the following odd cycle. A single branch writes its own soft bits there.
   logic [8:0] bin_addr;
   logic [31:0] bin_word;
+  logic output_branch;
+  logic signed [METRIC_WIDTH-1:0] bank_value;
   logic sum_write;
 
-  assign sum_write = branch_q && !odd && data_step[4];
+  assign output_branch = (BRANCHES == 1) || branch_q;
+  assign bank_value = (BRANCHES == 2) ? branch_sum : soft_bit;
+  assign sum_write = output_branch && !odd && data_step[4];
 
   always_ff @(posedge north_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -488,14 +507,14 @@ module postproc #(
         xf_ren[step.bank] <= 1'b1;
         bin_addr <= step.word;
       end
-      if (branch_q && odd && data_step[3]) begin
-        bin_word[15:0] <= 16'(branch_sum);
+      if (output_branch && odd && data_step[3]) begin
+        bin_word[15:0] <= 16'(bank_value);
       end
       if (sum_write) begin
         xf_men[pipe[4].bank] <= 1'b1;
         xf_wen[pipe[4].bank] <= 1'b1;
         bin_addr <= pipe[4].word;
-        bin_word[31:16] <= 16'(branch_sum);
+        bin_word[31:16] <= 16'(bank_value);
       end
     end
   end
@@ -510,67 +529,101 @@ module postproc #(
   logic [8:0] data_count;
   logic buffer_read;
   logic buffer_write;
-
-  assign buffer_read = branch_q && data_step[2];
-  assign buffer_write = !branch_q && (odd ? data_step[3] : data_step[4]);
-
-  always_ff @(posedge south_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sb_men <= 1'b0;
-      sb_wen <= 1'b0;
-      sb_ren <= 1'b0;
-      sb_addr <= 10'd0;
-      sb_din <= 16'd0;
-      data_count <= 9'd0;
-    end else begin
-      sb_men <= 1'b0;
-      sb_wen <= 1'b0;
-      sb_ren <= 1'b0;
-      if (start && idle) begin
-        data_count <= 9'd0;
-      end
-      if (buffer_read) begin
-        sb_men <= 1'b1;
-        sb_ren <= 1'b1;
-        sb_addr <= {data_count, !odd};
-        if (odd) begin
-          data_count <= data_count + 9'd1;
-        end
-      end
-      if (buffer_write) begin
-        sb_men <= 1'b1;
-        sb_wen <= 1'b1;
-        sb_addr <= {data_count, odd};
-        sb_din <= 16'(soft_bit);
-        if (!odd) begin
-          data_count <= data_count + 9'd1;
-        end
-      end
-    end
-  end
-
-  // Branch B's soft bits leave the weighting, and their sums are captured, two cycles after sb_ren.
-  // The step is delayed from sb_ren so that it stays beside the weighting and clip_event instead of
-  // being taken from the sum word's enables in the north band.
   logic [1:0] sum_step_delay;
   logic sum_step;
+  logic q_limited;
 
-  always_ff @(posedge south_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_step_delay <= 2'd0;
-    end else begin
-      sum_step_delay <= {sum_step_delay[0], sb_ren};
+  if (BRANCHES == 2) begin : g_buffer
+    assign buffer_read = branch_q && data_step[2];
+    assign buffer_write = !branch_q && (odd ? data_step[3] : data_step[4]);
+
+    always_ff @(posedge south_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sb_men <= 1'b0;
+        sb_wen <= 1'b0;
+        sb_ren <= 1'b0;
+        sb_addr <= 10'd0;
+        sb_din <= 16'd0;
+        data_count <= 9'd0;
+      end else begin
+        sb_men <= 1'b0;
+        sb_wen <= 1'b0;
+        sb_ren <= 1'b0;
+        if (start && idle) begin
+          data_count <= 9'd0;
+        end
+        if (buffer_read) begin
+          sb_men <= 1'b1;
+          sb_ren <= 1'b1;
+          sb_addr <= {data_count, !odd};
+          if (odd) begin
+            data_count <= data_count + 9'd1;
+          end
+        end
+        if (buffer_write) begin
+          sb_men <= 1'b1;
+          sb_wen <= 1'b1;
+          sb_addr <= {data_count, odd};
+          sb_din <= 16'(soft_bit);
+          if (!odd) begin
+            data_count <= data_count + 9'd1;
+          end
+        end
+      end
     end
-  end
 
-  assign sum_step = sum_step_delay[1];
+    // Branch B's soft bits leave the weighting, and their sums are captured, two cycles after sb_ren.
+    // The step is delayed from sb_ren so that it stays beside the weighting and clip_event instead of
+    // being taken from the sum word's enables in the north band.
+    always_ff @(posedge south_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_step_delay <= 2'd0;
+      end else begin
+        sum_step_delay <= {sum_step_delay[0], sb_ren};
+      end
+    end
 
-  // a limited soft bit of branch A written to the buffer, or of branch B, or a limited sum
-  always_ff @(posedge south_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clip_event <= 1'b0;
-    end else begin
-      clip_event <= sum_step ? (soft_limited || sum_limited) : (buffer_write && soft_limited);
+    assign sum_step = sum_step_delay[1];
+
+    // a limited soft bit of branch A written to the buffer, or of branch B, or a limited sum
+    always_ff @(posedge south_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clip_event <= 1'b0;
+      end else begin
+        clip_event <= sum_step ? (soft_limited || sum_limited) : (buffer_write && soft_limited);
+      end
+    end
+
+    // the delayed buffer read marks branch B's output step by the schedule alone
+    always_ff @(posedge south_clk) begin
+      if (rst_n) begin
+        assert (sum_step == (branch_q && (odd ? data_step[3] : data_step[4])));
+      end
+    end
+  end else begin : g_single
+    assign sb_men = 1'b0;
+    assign sb_wen = 1'b0;
+    assign sb_ren = 1'b0;
+    assign sb_addr = '0;
+    assign sb_din = '0;
+
+    // The limit decisions are taken with the write of the word into the transform bank, so that a
+    // reset that cuts post-processing before that write leaves the flag alone. Q's decision is
+    // held from its odd cycle until I leaves the weighting with the write.
+    always_ff @(posedge south_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        q_limited <= 1'b0;
+      end else if (odd && data_step[3]) begin
+        q_limited <= soft_limited;
+      end
+    end
+
+    always_ff @(posedge south_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clip_event <= 1'b0;
+      end else begin
+        clip_event <= sum_write && (soft_limited || q_limited);
+      end
     end
   end
 
@@ -578,13 +631,6 @@ module postproc #(
   always_ff @(posedge south_clk) begin
     if (rst_n) begin
       assert (!(|(st_wen & st_ren)));
-    end
-  end
-
-  // the delayed buffer read marks branch B's output step by the schedule alone
-  always_ff @(posedge south_clk) begin
-    if (rst_n) begin
-      assert (sum_step == (branch_q && (odd ? data_step[3] : data_step[4])));
     end
   end
 

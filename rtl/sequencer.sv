@@ -1,4 +1,6 @@
-module sequencer (
+module sequencer #(
+  parameter int BRANCHES = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -207,11 +209,9 @@ module sequencer (
       state <= INIT_START;
       fft_start <= 1'b0;
       fft_command <= FFT_TRANSFORM;
-      fft_branch <= 1'b0;
       rotate_d <= '0;
       post_start <= 1'b0;
       post_command <= POST_PROCESS;
-      post_branch <= 1'b0;
       init_first <= '0;
       init_last <= '0;
       fft_waiting <= 1'b0;
@@ -271,7 +271,6 @@ module sequencer (
           if (boundary) begin
             fft_start <= 1'b1;
             fft_command <= FFT_TRANSFORM;
-            fft_branch <= 1'b0;
             fft_waiting <= 1'b1;
             xf_sel_fft <= 1'b1;
             xf_sel_post <= 1'b0;
@@ -312,21 +311,25 @@ module sequencer (
           if (!fft_pending && !post_pending) begin
             post_start <= 1'b1;
             post_command <= POST_PROCESS;
-            post_branch <= 1'b0;
             xf_sel_fft <= 1'b0;
             xf_sel_post <= 1'b1;
             state <= PROCESS_A;
           end
         end
 
+        // with one branch its soft bits are already in the transform banks
         PROCESS_A: begin
           if (post_done) begin
-            fft_start <= 1'b1;
-            fft_command <= FFT_TRANSFORM;
-            fft_branch <= 1'b1;
-            xf_sel_fft <= 1'b1;
-            xf_sel_post <= 1'b0;
-            state <= TRANSFORM_B;
+            if (BRANCHES == 2) begin
+              fft_start <= 1'b1;
+              fft_command <= FFT_TRANSFORM;
+              xf_sel_fft <= 1'b1;
+              xf_sel_post <= 1'b0;
+              state <= TRANSFORM_B;
+            end else begin
+              xf_sel_post <= 1'b0;
+              state <= DRAIN;
+            end
           end
         end
 
@@ -334,7 +337,6 @@ module sequencer (
           if (fft_done) begin
             post_start <= 1'b1;
             post_command <= POST_PROCESS;
-            post_branch <= 1'b1;
             xf_sel_fft <= 1'b0;
             xf_sel_post <= 1'b1;
             state <= PROCESS_B;
@@ -389,6 +391,30 @@ module sequencer (
         default: state <= INIT_START;
       endcase
     end
+  end
+
+  // branch of the transform and of post-processing
+  if (BRANCHES == 2) begin : g_branch
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fft_branch <= 1'b0;
+        post_branch <= 1'b0;
+      end else begin
+        if (state == IDLE && boundary) begin
+          fft_branch <= 1'b0;
+        end else if (state == PROCESS_A && post_done) begin
+          fft_branch <= 1'b1;
+        end
+        if (state == TRANSFORM_A && !fft_pending && !post_pending) begin
+          post_branch <= 1'b0;
+        end else if (state == TRANSFORM_B && fft_done) begin
+          post_branch <= 1'b1;
+        end
+      end
+    end
+  end else begin : g_no_branch
+    assign fft_branch = 1'b0;
+    assign post_branch = 1'b0;
   end
 
 endmodule

@@ -1,4 +1,7 @@
-module spi_regs (
+module spi_regs #(
+  parameter int BRANCHES = 2,
+  parameter logic [15:0] CHIP_ID = 16'h1B0C
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -54,7 +57,6 @@ module spi_regs (
   localparam logic [6:0] ADDR_SYMBOLS = 7'h12;
   localparam logic [6:0] ADDR_DEV_A = 7'h13;
   localparam logic [6:0] ADDR_DEV_B = 7'h14;
-  localparam logic [15:0] CHIP_ID = 16'h1B0C;
 
   // request toggles from the spi_sclk domain
   logic wr_toggle_sync;
@@ -194,11 +196,21 @@ module spi_regs (
   always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       dev_a <= '0;
-      dev_b <= '0;
     end else if (boundary) begin
       dev_a <= dev_a_in;
-      dev_b <= dev_b_in;
     end
+  end
+
+  if (BRANCHES == 2) begin : g_dev_b
+    always_ff @(posedge register_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dev_b <= '0;
+      end else if (boundary) begin
+        dev_b <= dev_b_in;
+      end
+    end
+  end else begin : g_no_dev_b
+    assign dev_b = '0;
   end
 
   // read data held for the spi_sclk domain

@@ -1,4 +1,6 @@
-module tuner_rx (
+module tuner_rx #(
+  parameter int BRANCHES = 2
+) (
   input  logic tuner_bclk,
   input  logic rst_n,
   input  logic a_ws,
@@ -33,16 +35,10 @@ module tuner_rx (
       pin_a_ws <= 1'b0;
       pin_a_i <= 1'b0;
       pin_a_q <= 1'b0;
-      pin_b_ws <= 1'b0;
-      pin_b_i <= 1'b0;
-      pin_b_q <= 1'b0;
     end else begin
       pin_a_ws <= a_ws;
       pin_a_i <= a_i;
       pin_a_q <= a_q;
-      pin_b_ws <= b_ws;
-      pin_b_i <= b_i;
-      pin_b_q <= b_q;
     end
   end
 
@@ -70,26 +66,43 @@ module tuner_rx (
   end
 
   // branch B
-  always_ff @(posedge tuner_bclk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_b_i <= '0;
-      shift_b_q <= '0;
-      count_b <= '0;
-      word_b <= '0;
-      toggle_b <= 1'b0;
-    end else begin
-      shift_b_i <= {shift_b_i[13:0], pin_b_i};
-      shift_b_q <= {shift_b_q[13:0], pin_b_q};
-      if (pin_b_ws) begin
-        count_b <= 4'd1;
-      end else if (count_b == 4'd15) begin
-        word_b <= {shift_b_i, pin_b_i, shift_b_q, pin_b_q};
-        toggle_b <= ~toggle_b;
-        count_b <= 4'd0;
-      end else if (count_b != 4'd0) begin
-        count_b <= count_b + 4'd1;
+  if (BRANCHES == 2) begin : g_branch_b
+    always_ff @(posedge tuner_bclk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_b_ws <= 1'b0;
+        pin_b_i <= 1'b0;
+        pin_b_q <= 1'b0;
+      end else begin
+        pin_b_ws <= b_ws;
+        pin_b_i <= b_i;
+        pin_b_q <= b_q;
       end
     end
+
+    always_ff @(posedge tuner_bclk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_b_i <= '0;
+        shift_b_q <= '0;
+        count_b <= '0;
+        word_b <= '0;
+        toggle_b <= 1'b0;
+      end else begin
+        shift_b_i <= {shift_b_i[13:0], pin_b_i};
+        shift_b_q <= {shift_b_q[13:0], pin_b_q};
+        if (pin_b_ws) begin
+          count_b <= 4'd1;
+        end else if (count_b == 4'd15) begin
+          word_b <= {shift_b_i, pin_b_i, shift_b_q, pin_b_q};
+          toggle_b <= ~toggle_b;
+          count_b <= 4'd0;
+        end else if (count_b != 4'd0) begin
+          count_b <= count_b + 4'd1;
+        end
+      end
+    end
+  end else begin : g_no_branch_b
+    assign word_b = '0;
+    assign toggle_b = 1'b0;
   end
 
 endmodule

@@ -19,7 +19,7 @@ cp "$here"/*.sv "$out/"
 # register; a symbol of eight cycles, shorter than a transform
 if [ "$3" = bad ]; then
   case $name in
-    channel_order) sed -i '181s/position <= 5.d0;/position <= 5'"'"'d1;/' "$out/rtl/postproc.sv" ;;
+    channel_order) sed -i '183s/position <= 5.d0;/position <= 5'"'"'d1;/' "$out/rtl/postproc.sv" ;;
     first_base) sed -i 's/assign slope = raw - stale;/assign slope = raw;/' "$out/first_base.sv" ;;
     twiddle_read) sed -i 's/twiddle_cos <= fine_re;/twiddle_cos <= entry_cos;/' "$out/rtl/fft_engine.sv" ;;
     boundary_idle) sed -i 's/localparam int SYMBOL = 2160 \* 140;/localparam int SYMBOL = 8;/' "$out/boundary_idle.sv" ;;
