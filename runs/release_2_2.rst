@@ -269,3 +269,66 @@ run the flat timing step ran beside sign-off before the report it compares with 
 printing "no sign-off report to compare with". Commit a70248a names each run of a copy by its
 description, and 5065988 makes a release wait for the report and fail without it; the gating check then
 passed 12 of 12 on r22's build and flat timing equalled sign-off's there, before r22c was started.
+
+Rebuilt on main
+---------------
+
+Once release 2.2 was folded into the sources and the core took the parameter BRANCHES, main's RTL no
+longer builds release 2.1's layout, and the lock holds the single-tuner derivative's limits, which
+release 2.2's commit lacks. ``make release-2.2`` on main (``flow/release_2_2.mk``) therefore takes both
+layouts from their own commits: it clones release 2.1's commit (7dc2449) and release 2.2's (5065988)
+into ``build/release_sources``, builds release 2.1's layout in the first with its own make file at
+eight threads, checks its final DEF against the checksum in ``handoff/manifest.tsv``, and runs the ECO
+and the hand-off views in the second with release 2.1's layout as its start. Sign-off runs from this
+project's root with ``signoff/iboc_chip_release_2_2.toml``, whose design description is the patched
+copy's with its paths given from the root (``scripts/prefix_design.py``) and whose faults' patches are
+the tree's with their file names given the copy's folder (``scripts/prefix_patch.py``); each of the two
+scripts was seen to fail on a bad input (an absolute path, a file line without its ``a/`` side). The
+project's own checks run in release 2.2's tree on the parasitics and report of that sign-off run.
+
+The first attempts on main stopped early and changed the make file, not the design: the trees were
+first archives without a repository, and release 2.2's ECO copies its sources from ``git archive
+HEAD``, so the trees are now clones checked out at their commits; release 2.2's tree then lacked its
+own timing view of the pad ring, which its hand-off reads, so the ECO step writes it first. A tree link
+back to the shared build folder was dropped before any sign-off ran, since sign-off copies the build
+folder for its faults.
+
+The run r22m (``make release-2.2`` on main at 6f5c44a, 06:26 to 07:21 UTC, sign-off at six cores)
+rebuilt release 2.1's layout with its final DEF equal to the handed-over checksum (540eefd7...), ran
+the ECO, wrote the hand-off views and ended the whole sign-off run at the release bars in SIGNOFF PASS
+(33 checks passed, frozen 16 of 16, rebuilt 9 of 9, faults 10 of 10; levels not applicable); every
+other step passed. Its figures equal r22c's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r22c (clean checkout of 5065988)
+     - r22m (main, from the release commits)
+   * - Setup, func and mbist, slow; hold, fast
+     - +0.571 ns; +0.032 ns
+     - +0.571 ns; +0.032 ns
+   * - Synthesis cells; placed cell area
+     - 35,593; 643,032 um2
+     - 35,593; 643,032 um2
+   * - Memory test power (sign-off's load)
+     - 64.28 mW
+     - 64.28 mW
+   * - Receive over the symbol; idle part; busy
+     - 6.7849; 5.1697; 36.285 mW
+     - 6.7849; 5.1697; 36.285 mW
+   * - Port skew shift; func (slow, typical, fast)
+     - 0.172, 0.213, 0.202; 0.092, 0.054, 0.053 ns
+     - 0.172, 0.213, 0.202; 0.092, 0.054, 0.053 ns
+   * - Scan flush; four-state; gating check; flat timing
+     - 0 bits wrong; none unknown; 12 of 12; equal
+     - 0 bits wrong; none unknown; 12 of 12; equal
+   * - Decap
+     - 4.78%
+     - 4.78%
+
+The equivalence of main's two-branch RTL (BRANCHES = 2) with release 2.2's patched RTL is a separate
+step, ``make equivalence-release-2.2``: the patched RTL (the tree of commit 536f130, the fold) is
+synthesized by the project's synthesis script, and main's RTL is proved equal to that netlist, with
+scan_en held at 0 and the registers matched freely; a copy of the netlist with one gate changed ends in
+a difference (``make equivalence-release-2.2-mutant``), and release 2.1's RTL gives no proof.
