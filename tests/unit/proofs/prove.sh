@@ -1,6 +1,6 @@
 #!/bin/sh
 # prove.sh NAME OUT [bad]: runs the proof NAME.sby in OUT; with bad, on a copy of the RTL that
-# breaks what the proof holds, where it must fail
+# breaks what the proof holds, where it must fail; NAME_single is the same proof with one branch
 set -e
 name=$1
 out=$2
@@ -17,14 +17,15 @@ cp "$here"/*.sv "$out/"
 # bad inputs: a data subcarrier right after the first reference of a sideband; a slope taken
 # from zero instead of from the base; a twiddle fill that takes its fine factor from the read data
 # register; a symbol of eight cycles, shorter than a transform
+base=${name%_single}
 if [ "$3" = bad ]; then
-  case $name in
+  case $base in
     channel_order) sed -i '183s/position <= 5.d0;/position <= 5'"'"'d1;/' "$out/rtl/postproc.sv" ;;
     first_base) sed -i 's/assign slope = raw - stale;/assign slope = raw;/' "$out/first_base.sv" ;;
     twiddle_read) sed -i 's/twiddle_cos <= fine_re;/twiddle_cos <= entry_cos;/' "$out/rtl/fft_engine.sv" ;;
     boundary_idle) sed -i 's/localparam int SYMBOL = 2160 \* 140;/localparam int SYMBOL = 8;/' "$out/boundary_idle.sv" ;;
   esac
-  diff -rq "$root/rtl" "$out/rtl" > /dev/null && diff -q "$here/$name.sv" "$out/$name.sv" > /dev/null \
+  diff -rq "$root/rtl" "$out/rtl" > /dev/null && diff -q "$here/$base.sv" "$out/$base.sv" > /dev/null \
     && { echo "no bad input for $name"; exit 2; }
 fi
 

@@ -8,7 +8,9 @@
 //   mutant: the same, with the table's read enable tied to 1
 //   both see the same commands, resets, read data of the other macros and memory test accesses
 //   the engine's clocks are gated as in the core, on its start or active
-module twiddle_read (
+module twiddle_read #(
+  parameter int BRANCHES = 2
+) (
   input logic clk,
   input logic rst_n,
   input logic start,
@@ -86,7 +88,7 @@ module twiddle_read (
     .gated_clk(good.south_clk)
   );
 
-  fft_engine u_good (
+  fft_engine #(.BRANCHES(BRANCHES)) u_good (
     .north_clk(good.north_clk),
     .south_clk(good.south_clk),
     .rst_n(rst_n),
@@ -153,7 +155,7 @@ module twiddle_read (
     .gated_clk(mutant.south_clk)
   );
 
-  fft_engine u_mutant (
+  fft_engine #(.BRANCHES(BRANCHES)) u_mutant (
     .north_clk(mutant.north_clk),
     .south_clk(mutant.south_clk),
     .rst_n(rst_n),
