@@ -11,8 +11,8 @@ from .fixed import to_hex
 from .generator import SYMBOL_PAIRS, Channel, Generator, Host
 from .postproc import DEFAULT_METRIC_WIDTH
 from .receiver import (A_LAST_PAIR, PAIR_CYCLES, BIST_END, BIST_START, CHECK_CLIPPED, CHIP_RELEASE, CHIP_RESET, CLIPPED,
-                       CORE_RELEASE, CORE_RESET, END, FLAG_ZERO, MARKER, TIMED_CLEAR, TIMED_READ, TUNER_RELEASE,
-                       TUNER_RESET, WRITE, Receiver)
+                       CORE_RELEASE, CORE_RESET, END, FLAG_ZERO, MARKER, TIMED_CLEAR, TIMED_READ, TIMED_RESET,
+                       TUNER_RELEASE, TUNER_RESET, WRITE, Receiver)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 TAIL_PAIRS = 280
@@ -42,6 +42,7 @@ class Case:
     timed: object = None
     # pairs from this one on are taken from a second generator of the same length: (pair, generator)
     continued: tuple = None
+    branches: int = 2
 
 
 def write(pair, addr, value):
@@ -222,7 +223,7 @@ def plan(case):
     """Positions and block positions from the events alone, to line the transmitted blocks up with the receiver."""
     broken = [case.broken_pair] if case.broken_pair is not None else []
     longest = SYMBOL_PAIRS * (case.symbols + 3) + 4000
-    receiver = Receiver(process=False)
+    receiver = Receiver(process=False, branches=case.branches)
     symbols = receiver.run(np.zeros((longest, 4), dtype=np.int64), case.events, broken)
     return symbols[:case.symbols]
 
@@ -241,18 +242,21 @@ def build(case, metric_width=DEFAULT_METRIC_WIDTH):
         pairs = np.concatenate([generator.pairs(first), case.continued[1].pairs(pairs_count)[first:]])
     else:
         pairs = generator.pairs(pairs_count)
+    if pairs.shape[1] == 2:
+        # one tuner: the second tuner's columns hold zeros and are not sent
+        pairs = np.hstack([pairs, np.zeros_like(pairs)])
     events = [e for e in case.events if e[0] < pairs_count]
     broken = [case.broken_pair] if case.broken_pair is not None else []
-    receiver = Receiver(metric_width=metric_width)
+    receiver = Receiver(metric_width=metric_width, branches=case.branches)
     symbols = receiver.run(pairs, events, broken)
     if case.timed:
         events = sorted(events + case.timed(symbols), key=lambda event: event[0])
-        receiver = Receiver(metric_width=metric_width)
+        receiver = Receiver(metric_width=metric_width, branches=case.branches)
         symbols = receiver.run(pairs, events, broken)
     assert len(symbols) == case.symbols, (case.name, len(symbols))
     # the timed accesses of a boundary come first in time among the events up to its limit events
     for pair, kind, _, cycle in events:
-        if kind in (TIMED_CLEAR, TIMED_READ):
+        if kind in (TIMED_CLEAR, TIMED_READ, TIMED_RESET):
             reach = max(A_LAST_PAIR, int(cycle / PAIR_CYCLES) + 3)
             assert all(other[0] <= pair or other[0] > pair + reach for other in events), (case.name, pair)
     return pairs, events, symbols, receiver
@@ -274,7 +278,7 @@ def lost_before_tuner_reset(case, pairs, events):
     if not starts:
         return 1
     broken = [case.broken_pair] if case.broken_pair is not None and case.broken_pair < starts[0] else []
-    receiver = Receiver(process=False)
+    receiver = Receiver(process=False, branches=case.branches)
     receiver.run(pairs[:starts[0]], [e for e in events if e[0] < starts[0]], broken)
     return receiver.timing_lost
 

@@ -315,6 +315,11 @@ def combine(steps_a, steps_b, metric_width=DEFAULT_METRIC_WIDTH):
     return combined
 
 
+def branch_soft(steps):
+    """One branch's soft bits per data subcarrier, keyed by (side, u), as the derivative sends them."""
+    return {(step.side, step.u): step.soft for step in steps if not step.reference}
+
+
 def sums_limited(steps_a, steps_b, metric_width=DEFAULT_METRIC_WIDTH):
     """Whether each branch sum (I, Q) of a data subcarrier that branch B did not erase was limited, in B's order."""
     data_a = [s for s in steps_a if not s.reference]

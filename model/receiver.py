@@ -5,8 +5,8 @@ import numpy as np
 from .fixed import NPOINTS
 from .fft import fft_points
 from .frontend import deviation
-from .postproc import (DEFAULT_METRIC_WIDTH, Config, block_position, combine, first_active, initialize_state,
-                       new_state, output_words, postproc_branch, rotate_estimates, sums_limited)
+from .postproc import (DEFAULT_METRIC_WIDTH, Config, block_position, branch_soft, combine, first_active,
+                       initialize_state, new_state, output_words, postproc_branch, rotate_estimates, sums_limited)
 
 WIDEST = 14
 
@@ -40,6 +40,20 @@ CLIPPED = 0x20
 # A_WRITE_CYCLE + 2 S + B_DELAY + 2 i (Q) and one later (I), with S branch A's number of steps; B's transform
 # lies in between.
 B_DELAY = 11333
+# With one branch, the soft-bit word of step i (references counted) is written to the transform bank, and its
+# limit decisions registered with that write, so that the flag is set in clk cycle WORD_CYCLE + 2 i. That is the
+# cycle of branch A's I soft bit with two branches, less the 24 cycles by which one branch starts its transform
+# sooner after the tuner_bclk edge (a deviation meter of one branch, and a front end without pairing; the RTL's
+# schedule). Processing and drain end about 16,500 cycles (118 pairs) after the boundary.
+WORD_CYCLE = 11370
+SINGLE_DRAIN_PAIRS = 140
+SINGLE_ID = 0x1B1C
+# A core reset whose write strobe is in cycle N (TIMED_RESET) sets CTRL.core_reset at the end of that cycle. A
+# limit event up to cycle N + 1 comes from a write issued before the reset and counts, one from N + 3 on is cut
+# with its write, and a case puts none in cycle N + 2.
+TIMED_RESET = 0x0D
+RESET_COUNTED = 1
+RESET_CUT = 3
 # clk cycles of one pair, and how far outside its pair interval an event can act in clk: a read of STATUS
 # samples it before the end of its frame, and a write or reset acts a few cycles after it
 PAIR_CYCLES = 16 * 83.96 / 9.598
@@ -61,6 +75,7 @@ class Symbol:
     clip_cycles: list = field(default_factory=list, repr=False)
     branch_cycles: list = field(default_factory=list, repr=False)
     sum_cycles: list = field(default_factory=list, repr=False)
+    q_cycles: list = field(default_factory=list, repr=False)
     detail: dict = field(default_factory=dict, repr=False)
 
     @property
@@ -69,11 +84,17 @@ class Symbol:
 
 
 class Receiver:
-    def __init__(self, metric_width=DEFAULT_METRIC_WIDTH, process=True, keep_detail=False):
+    def __init__(self, metric_width=DEFAULT_METRIC_WIDTH, process=True, keep_detail=False, branches=2):
+        assert branches in (1, 2)
         self.metric_width = metric_width
         self.process = process
         self.keep_detail = keep_detail
-        self.registers = dict(REGISTER_RESET)
+        self.branches = branches
+        self.drain_pairs = DRAIN_PAIRS if branches == 2 else SINGLE_DRAIN_PAIRS
+        self.register_reset = dict(REGISTER_RESET)
+        if branches == 1:
+            self.register_reset[0x00] = SINGLE_ID
+        self.registers = dict(self.register_reset)
         # the first start after rst_n is a restart of the front end too
         self.timing_lost = 1
         self.skipped_status = 0
@@ -85,7 +106,7 @@ class Receiver:
         # the expected STATUS.clipped of each check, by event
         self.expected = {}
         self.symbols = []
-        self.state = [new_state(), new_state()]
+        self.state = [new_state() for _ in range(branches)]
         self.core_reset = self.tuner_reset = self.bist = self.chip_reset = False
         self.initialize()
         self.pending_init = False
@@ -135,7 +156,7 @@ class Receiver:
 
     def stop_datapath(self, pair_index):
         for symbol in reversed(self.symbols):
-            if pair_index - symbol.boundary_pair > DRAIN_PAIRS:
+            if pair_index - symbol.boundary_pair > self.drain_pairs:
                 break
             symbol.flags |= FLAG_MAY_CUT
 
@@ -188,11 +209,37 @@ class Receiver:
                 flag = 0
         return flag
 
+    def timed_reset(self, boundary_pair, cycle):
+        """A core reset whose write strobe is in the given clk cycle after the boundary: the limit events of that
+        symbol up to the cycle enter the flag, and the rest are cut off with the symbol."""
+        for pending_pair, cycles in self.pending_clips:
+            if pending_pair != boundary_pair:
+                self.clipped = self.timed_flag(pending_pair, cycles)
+                continue
+            if any(cycle + RESET_COUNTED < c < cycle + RESET_CUT for c in cycles):
+                raise ValueError("timed core reset in cycle %d after the boundary at pair %d is too close to a limit event"
+                                 % (cycle, boundary_pair))
+            self.clipped = self.timed_flag(boundary_pair, [c for c in cycles if c <= cycle + RESET_COUNTED],
+                                           cycle + 1)
+        if boundary_pair in self.timed:
+            raise ValueError("timed access after a timed core reset at pair %d" % boundary_pair)
+        self.pending_clips = []
+
+    @staticmethod
+    def acting_pair(event):
+        """The pair before which an event acts: a timed core reset acts in its clk cycle after the boundary pair."""
+        if event[1] == TIMED_RESET:
+            return event[0] + 1 + int(event[3] / PAIR_CYCLES)
+        return event[0]
+
     def event(self, kind, addr, value, pair_index=0, from_register=False):
         if kind in (CHECK_CLIPPED, CORE_RESET, BIST_START, CHIP_RESET) or (kind == WRITE and addr == STATUS and value & CLIPPED):
             if self.settle_clips(pair_index, (pair_index, kind, addr, value)) and kind != CHECK_CLIPPED and kind != WRITE:
                 # the datapath stops before the later limit events of the symbol in flight; those before it stay counted
                 self.pending_clips = []
+        if kind == TIMED_RESET:
+            self.timed_reset(pair_index, value)
+            kind = CORE_RESET
         if kind == CHECK_CLIPPED:
             self.expected[(pair_index, kind, addr, value)] = self.clipped
             return
@@ -233,7 +280,7 @@ class Receiver:
             self.timing_lost = 1
         elif kind == CHIP_RESET:
             self.chip_reset = True
-            self.registers = dict(REGISTER_RESET)
+            self.registers = dict(self.register_reset)
             self.core_reset = self.tuner_reset = False
             self.timing_lost = 0
             self.skipped_status = 0
@@ -252,12 +299,16 @@ class Receiver:
 
     def run(self, pairs, events=(), broken_pairs=()):
         pairs = np.asarray(pairs, dtype=np.int64)
-        events = sorted((e for e in events if e[1] != END), key=lambda e: e[0])
+        if self.branches == 1:
+            pairs = pairs.copy()
+            pairs[:, 2:] = 0
+            assert not broken_pairs
+        events = sorted((e for e in events if e[1] != END), key=self.acting_pair)
         broken = set(int(j) for j in broken_pairs)
         deviations = self.pair_deviations(pairs)
         next_event = 0
         for j in range(len(pairs)):
-            while next_event < len(events) and events[next_event][0] <= j:
+            while next_event < len(events) and self.acting_pair(events[next_event]) <= j:
                 pair_index, kind, addr, value = events[next_event][:4]
                 self.event(kind, addr, value, pair_index)
                 next_event += 1
@@ -346,6 +397,9 @@ class Receiver:
         self.first_pair = None
 
     def process_symbol(self, symbol):
+        if self.branches == 1:
+            self.process_single(symbol)
+            return
         config = symbol.config
         before = [state.copy() for state in self.state] if self.keep_detail else None
         steps = []
@@ -374,3 +428,19 @@ class Receiver:
             symbol.detail = {"capture": self.capture.copy(), "points": points, "steps": steps,
                              "combined": combined, "state_before": before,
                              "state_after": [state.copy() for state in self.state]}
+
+    def process_single(self, symbol):
+        config = symbol.config
+        before = [self.state[0].copy()] if self.keep_detail else None
+        point_r, point_i = fft_points(self.capture[:, 0], self.capture[:, 1])
+        steps = postproc_branch(point_r, point_i, self.state[0], config, symbol.dev[0], symbol.block_pos,
+                                self.metric_width)
+        # one limit event per soft-bit word written to the transform bank with a limited I or Q
+        symbol.clip_cycles = [WORD_CYCLE + 2 * i for i, step in enumerate(steps) if any(step.limited)]
+        symbol.q_cycles = [WORD_CYCLE + 2 * i for i, step in enumerate(steps) if step.limited[1]]
+        self.pending_clips.append((symbol.boundary_pair, list(symbol.clip_cycles)))
+        soft = branch_soft(steps)
+        symbol.words = output_words(soft, config.partitions)
+        if self.keep_detail:
+            symbol.detail = {"capture": self.capture.copy(), "points": [(point_r, point_i)], "steps": [steps],
+                             "combined": soft, "state_before": before, "state_after": [self.state[0].copy()]}

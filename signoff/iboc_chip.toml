@@ -240,6 +240,10 @@ patch = "tests/faults/clip_unqualified.patch"
 fails = "bench:run/test=erasure,clipped"
 
 [[fault]]
+patch = "tests/faults/clip_sum_unqualified.patch"
+fails = "bench:run/test=erasure,clipped"
+
+[[fault]]
 patch = "tests/faults/gate_enable_late.patch"
 fails = "bench:run/test=workload"
 

@@ -20,7 +20,17 @@ module iboc_tb;
   localparam logic [6:0] ADDR_SYMBOLS = 7'h12;
   localparam logic [6:0] ADDR_DEV_A = 7'h13;
   localparam logic [6:0] ADDR_DEV_B = 7'h14;
-  localparam logic [15:0] CHIP_ID = 16'h1B0C;
+
+  // configuration: the two-branch chip, or the single-tuner derivative with IBOC_SINGLE
+`ifdef IBOC_SINGLE
+  localparam int BRANCHES = 1;
+`else
+  localparam int BRANCHES = 2;
+`endif
+  localparam logic [15:0] CHIP_ID = BRANCHES == 1 ? 16'h1B1C : 16'h1B0C;
+  // BIST_MAP bits of the macros that the configuration has
+  localparam logic [15:0] PRESENT_MACROS = BRANCHES == 1 ? 16'h07F3 : 16'h3FFF;
+  localparam string CASE_ROOT = BRANCHES == 1 ? "tests/cases/single" : "tests/cases";
 
   // chip pins
   logic clk = 1'b0;
@@ -48,6 +58,15 @@ module iboc_tb;
   wire sb_sym_start;
   wire [5:0] scan_out;
 
+`ifdef IBOC_SINGLE
+  iboc_single dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tuner_bclk(tuner_bclk),
+    .tuner_a_ws(tuner_a_ws),
+    .tuner_a_i(tuner_a_i),
+    .tuner_a_q(tuner_a_q),
+`else
   iboc_chip dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -58,6 +77,7 @@ module iboc_tb;
     .tuner_b_ws(tuner_b_ws),
     .tuner_b_i(tuner_b_i),
     .tuner_b_q(tuner_b_q),
+`endif
     .spi_sclk(spi_sclk),
     .spi_cs_n(spi_cs_n),
     .spi_mosi(spi_mosi),
@@ -377,6 +397,8 @@ module iboc_tb;
             fail($sformatf("STATUS reads %04h, unused bits set", data));
           end else if (a == 7'h11 && data !== 16'h0000) begin
             fail($sformatf("BIST_MAP reads %04h", data));
+          end else if (a == 7'h14 && BRANCHES == 1 && data !== 16'h0000) begin
+            fail($sformatf("DEV_B reads %04h with one branch", data));
           end else if ((a > 9 && a < 7'h10) || a > 7'h14) begin
             if (data !== 16'h0000) begin
               fail($sformatf("unused address 0x%02h reads %04h", a, data));
@@ -426,7 +448,7 @@ module iboc_tb;
   function automatic bit spi_event(input int number);
     logic [7:0] kind;
     kind = events[number][31:24];
-    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C} ||
+    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C, 8'h0D} ||
            (kind == 8'h10 && events[number][23:16] < 8'h80);
   endfunction
 
@@ -449,7 +471,7 @@ module iboc_tb;
     longint index;
     index = longint'(events[number][63:32]);
     case (events[number][31:24])
-      8'h0B, 8'h0C: begin
+      8'h0B, 8'h0C, 8'h0D: begin
         // timed: a write's last edge, or a read's edge 7, 1,200 ns before its last edge
         target = strobe_edge(index, int'(events[number][14:0])) + (events[number][31:24] == 8'h0C ? 1200.0 : 0.0);
         earliest = target;
@@ -543,7 +565,7 @@ module iboc_tb;
       start = u_spi.free_at;
       target = on_spi ? start + SPI_LAST_EDGE : start;
     end
-    if (kind inside {8'h0B, 8'h0C} && (start < $realtime || target > latest)) begin
+    if (kind inside {8'h0B, 8'h0C, 8'h0D} && (start < $realtime || target > latest)) begin
       fail($sformatf("event %0d (kind %02h after pair %0d) cannot be timed to clk cycle %0d", number, kind, index,
                      events[number][14:0]));
       return;
@@ -641,6 +663,8 @@ module iboc_tb;
       8'h0B: spi_write(ADDR_STATUS, 16'h0020, 1'b0);
       8'h0C: spi_check(ADDR_STATUS, {10'd0, value[15], 5'd0}, 16'h0020,
                        $sformatf("STATUS.clipped read in clk cycle %0d after pair %0d", value[14:0], index));
+      // core reset timed to a clk cycle after a boundary, released by a later 0x03
+      8'h0D: spi_write(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0001, 1'b0);
       default: fail($sformatf("event %0d has an unknown kind %02h", number, kind));
     endcase
     note($sformatf("event %0d: kind %02h for pair %0d acted at %0.1f ns; pairs %0d and %0d complete at %0.1f and %0.1f ns",
@@ -891,7 +915,7 @@ module iboc_tb;
     note($sformatf("case %s: %0d pairs, tuner_b offset %0d, %0d events, %0d symbols expected, stop after %0d",
                    case_dir, pair_total, b_offset, event_total, u_monitor.symbol_total, stop_symbols));
     if (pair_total < 1 || pair_total > MAX_PAIRS || b_offset > 15 || b_offset < -15 || stop_symbols < 1 ||
-        stop_symbols > u_monitor.symbol_total) begin
+        stop_symbols > u_monitor.symbol_total || (BRANCHES == 1 && (b_offset != 0 || missing_b >= 0))) begin
       fail("case parameters out of range");
       end_run();
     end
@@ -983,7 +1007,7 @@ module iboc_tb;
         from = i + 1;
         known = 1'b0;
         for (int m = 0; m < 14; m++) begin
-          if (name == names[m]) begin
+          if (name == names[m] && PRESENT_MACROS[m]) begin
             map[m] = 1'b1;
             known = 1'b1;
           end
@@ -1046,7 +1070,7 @@ module iboc_tb;
 
     faulty_bist(stuck_map, "stuck-at faults");
     faulty_bist(transition_map, "transition faults");
-    faulty_bist(16'h3FFF, "stuck-at faults in every macro");
+    faulty_bist(PRESENT_MACROS, "stuck-at faults in every macro");
     faulty_bist(16'h0000, "no fault");
 
     // rst_n clears the result
@@ -1066,7 +1090,7 @@ module iboc_tb;
     int from;
 
     if (!$value$plusargs("cases=%s", case_root)) begin
-      case_root = "tests/cases";
+      case_root = CASE_ROOT;
     end
     if (!$value$plusargs("test=%s", list)) begin
       list = "workload";

@@ -1,9 +1,14 @@
 import numpy as np
+import pytest
 
 from model import (SYNC, Config, Receiver, check_bank_schedule, cordic_angle, deviation, fft_bins, new_state,
                    output_order, point_of, postproc_branch, process_step, twiddle_full, twiddle_table)
 from model.generator import Channel, Generator, Host
 from model.make_cases import CASES_DIR, build, cases, compare
+from model.postproc import branch_soft, output_words
+from model.receiver import (CHECK_CLIPPED, CORE_RELEASE, RESET_COUNTED, RESET_CUT, STATUS as STATUS_ADDRESS,
+                            TIMED_READ, TIMED_RESET, WORD_CYCLE)
+from model.single_cases import SINGLE_DIR, cases as single_cases, compare as single_compare
 from model.postproc import HI, HR, LOWER, SUBCARRIERS, UPPER, VAR, is_reference, subcarrier
 
 
@@ -154,3 +159,56 @@ def test_variance_does_not_absorb_steady_spillover():
 
 def test_case_files_match_a_fresh_generation():
     assert compare(CASES_DIR) == []
+
+
+def test_single_tuner_soft_bit_signs_on_clean_channel():
+    generator = Generator(seed=22, host=Host(peak_deviation=10e3),
+                          channels=(Channel(gain=0.9 * np.exp(0.4j), echo=0.2, noise=0.0),))
+    pairs = np.hstack([generator.pairs(3 * 2160), np.zeros((3 * 2160, 2), dtype=np.int64)])
+    symbols = Receiver(branches=1).run(pairs)
+    assert len(symbols) == 3
+    for symbol in symbols:
+        words = np.array(symbol.words)
+        signs = np.array(generator.expected_signs(symbol.boundary_pair - 2047, output_order(14)))
+        assert np.all(np.sign(words) == signs)
+        assert symbol.dev[1] == 0
+
+
+def test_single_tuner_sends_branch_a_alone():
+    case = next(c for c in cases() if c.name == "workload")
+    pairs, events, _, _ = build(case)
+    two = Receiver(keep_detail=True).run(pairs, events)
+    one = Receiver(keep_detail=True, branches=1).run(pairs, events)
+    assert [s.boundary_pair for s in one] == [s.boundary_pair for s in two]
+    for a, b in zip(one, two):
+        steps_a = b.detail["steps"][0]
+        assert a.words == output_words(branch_soft(steps_a), 14)
+        assert a.dev == (b.dev[0], 0)
+        limited = [i for i, step in enumerate(steps_a) if any(step.limited)]
+        assert a.clip_cycles == [WORD_CYCLE + 2 * i for i in limited]
+    assert Receiver(branches=1).registers[0x00] == 0x1B1C
+    assert Receiver().registers[0x00] == 0x1B0C
+
+
+def test_single_tuner_timed_core_reset_cuts_later_words():
+    case = next(c for c in single_cases() if c.name == "clipped")
+    pairs, events, symbols, _ = build(case)
+    first = symbols[0].clip_cycles[0]
+    base = [e for e in case.events if e[0] < symbols[0].boundary_pair + 100 and e[1] != TIMED_READ]
+    base += [(symbols[0].boundary_pair + 160, CORE_RELEASE, 0, 0),
+             (symbols[0].boundary_pair + 180, CHECK_CLIPPED, STATUS_ADDRESS, 0)]
+    outcomes = {}
+    for offset in (-RESET_CUT, -RESET_COUNTED, 0):
+        timed = (symbols[0].boundary_pair, TIMED_RESET, 0x01, first + offset)
+        receiver = Receiver(branches=1)
+        receiver.run(pairs[:symbols[0].boundary_pair + 400], sorted(base + [timed], key=lambda e: e[0]))
+        outcomes[offset] = receiver.expected[base[-1]]
+    assert outcomes == {-RESET_CUT: 0, -RESET_COUNTED: 1, 0: 1}
+    too_close = (symbols[0].boundary_pair, TIMED_RESET, 0x01, first - RESET_COUNTED - 1)
+    with pytest.raises(ValueError):
+        Receiver(branches=1).run(pairs[:symbols[0].boundary_pair + 400], sorted(base + [too_close],
+                                                                                 key=lambda e: e[0]))
+
+
+def test_single_tuner_case_files_match_a_fresh_generation():
+    assert single_compare(SINGLE_DIR) == []
