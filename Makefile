@@ -1,4 +1,4 @@
-TOP := iboc_chip
+TOP ?= iboc_chip
 BUILD ?= build/flow
 THREADS ?= 8
 
@@ -29,9 +29,12 @@ SRAM_LIBS_SLOW := $(foreach s,$(SRAMS),$(call sram_lib,$(s),slow_1p08V_125C))
 # every sign-off run reads it
 IO_FILLER_LIB := build/kit/iboc_io_fillers.lib
 
-# the core RTL and the constraints can be pointed elsewhere while they are written
+# the core RTL can be pointed elsewhere while it is written; the constraints are the top's own, also in a
+# make call for another top below one that exported the first top's
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-SDC_FILE ?= constraints/iboc_chip.sdc
+SDC_FILE := constraints/$(TOP).sdc
+# a derivative's own outline, strips and pads, over the shared settings
+TOP_SETTINGS := $(wildcard flow/settings_$(TOP).tcl)
 # the constraints source the sign-off helper from here
 SDC_DIR ?= /opt/signoff
 
@@ -72,11 +75,11 @@ $(NETLIST): $(call content,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
 	python3 scripts/cell_stats.py $(@D)/cells.txt | tee $(@D)/stats.txt
 
 # layout stages, each from the checkpoint before it
-$(BUILD)/%/$(TOP).odb: $(STAMPS)/flow/%.tcl.sha256 $(call content,flow/settings.tcl flow/load.tcl $(RC_TCL))
+$(BUILD)/%/$(TOP).odb: $(STAMPS)/flow/%.tcl.sha256 $(call content,flow/settings.tcl $(TOP_SETTINGS) flow/load.tcl $(RC_TCL))
 	mkdir -p $(@D)
 	STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) $(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || (tail -30 $(@D)/$*.log; exit 1)
 
-$(FLOORPLAN): $(NETLIST)
+$(FLOORPLAN): $(NETLIST) $(call content,flow/strips_$(TOP).tcl)
 $(GRID): $(FLOORPLAN)
 $(GLOBAL): $(GRID) $(call content,flow/scan.tcl flow/checks.tcl)
 $(PLACED): $(GLOBAL)
@@ -88,14 +91,17 @@ congestion: $(PLACED) flow/congestion.tcl
 	  > $(BUILD)/congestion/congestion.log 2>&1 || (tail -30 $(BUILD)/congestion/congestion.log; exit 1)
 	@echo "congested gcell edges: $$(cat $(BUILD)/congestion/congestion.rpt 2>/dev/null | grep -c '^violation')"
 
-picture: runs/placed.png
-runs/placed.png: $(PLACED)
+# the derivative's pictures carry its name
+PICTURE_SUFFIX := $(if $(filter-out iboc_chip,$(TOP)),_$(TOP))
+
+picture: runs/placed$(PICTURE_SUFFIX).png
+runs/placed$(PICTURE_SUFFIX).png: $(PLACED)
 	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def flow/settings.tcl $(BUILD)/place/scan_chains.txt \
-	  $(BUILD)/synth/stats.txt --lef $(CELL_LEF) $(IO_LEF) $(SRAM_LEFS)
+	  $(BUILD)/synth/stats.txt --lef $(CELL_LEF) $(IO_LEF) $(SRAM_LEFS) --top $(TOP)$(if $(TOP_SETTINGS), --top-settings $(TOP_SETTINGS))
 
 # the flow that every landing runs: its stages stop on an unconstrained endpoint, a constraint that
 # matches nothing, a misplaced macro or an open supply, and the floorplan check reads the placed layout
@@ -103,12 +109,17 @@ ci-flow: $(GLOBAL)
 	python3 tests/test_check_floorplan.py
 	$(MAKE) check-floorplan
 
+# the derivative's flow and floorplan check, in a build folder of its own
+.PHONY: ci-flow-single
+ci-flow-single:
+	$(MAKE) ci-flow TOP=iboc_single BUILD=build/ci_single
+
 clean-flow:
 	rm -rf $(BUILD)
 
 # what every landing runs: the model and the own checks' tests, the cases against a fresh generation,
 # sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the
-# floorplan check, equivalence of its netlist with the RTL, and early sign-off on its layout
+# floorplan check (also the derivative's), equivalence of its netlist with the RTL, and early sign-off on its layout
 SIGNOFF_CI_DIR := build/signoff_ci
 
 .PHONY: ci cases check-cases test signoff-ci
@@ -116,16 +127,18 @@ SIGNOFF_CI_DIR := build/signoff_ci
 cases:
 	python3 -m model.make_cases
 	python3 tests/cases/more_cases.py
+	python3 -m model.single_cases
 
 check-cases:
 	python3 -m model.make_cases --check
 	python3 tests/cases/more_cases.py --check
+	python3 -m model.single_cases --check
 
 # proofs that answer surviving mutants, each also run on its bad input, where it must fail
 PROOF_DIR := build/proofs
 .PHONY: proofs
 proofs:
-	for name in channel_order first_base twiddle_read boundary_idle; do \
+	for name in channel_order first_base twiddle_read boundary_idle twiddle_read_single boundary_idle_single; do \
 	  tests/unit/proofs/prove.sh $$name $(PROOF_DIR)/good && \
 	  tests/unit/proofs/prove.sh $$name $(PROOF_DIR)/bad bad || exit 1; \
 	done
@@ -138,7 +151,7 @@ test: $(IO_FILLER_LIB)
 signoff-ci: $(IO_FILLER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_DIR) -j $(THREADS)
 
-ci: test check-cases signoff-ci bench-sim ci-flow equivalence early
+ci: test check-cases signoff-ci bench-sim ci-flow ci-flow-single equivalence early
 
 # early sign-off on the placed layout of the same flow; its best verdict is a partial one
 EARLY_DIR := build/early
@@ -168,6 +181,8 @@ include flow/metal_eco.mk
 include flow/signoff.mk
 
 include flow/release_2_2.mk
+
+include flow/single.mk
 
 include flow/handoff.mk
 

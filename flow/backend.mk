@@ -30,7 +30,7 @@ BALANCED := $(BUILD)/clock_balance/$(TOP).odb
 ECO := $(BUILD)/eco/$(TOP).odb
 FINAL := $(BUILD)/final/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
-BACKEND_SETTINGS = $(call content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(RC_TCL) $(LAYOUT_HOOKS))
+BACKEND_SETTINGS = $(call content,flow/settings.tcl $(TOP_SETTINGS) flow/backend_settings.tcl flow/backend_load.tcl $(RC_TCL) $(LAYOUT_HOOKS))
 
 .PHONY: cts decap_spares route clock_balance eco finish gds backend-checks hold-buffers pad-list routed-picture
 
@@ -105,6 +105,9 @@ $(GDS): $(FINAL) $(BUILD)/final/sealring.gds $(call content,scripts/stream_gds.p
 LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 TYP_LIBS := $(STDCELL_LIB_TYP) $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(SRAM_LIBS_TYP)
 
+# the committed pad list in bonding order, which make pad-list writes from the floorplan
+PAD_LIST := doc/pad_list$(if $(filter-out iboc_chip,$(TOP)),_$(TOP)).csv
+
 # a metal-only ECO has no floorplan of its own, and names the plan whose spare cells it uses
 FLOORPLAN_DIR ?= $(BUILD)/floorplan
 SPARES_USED ?=
@@ -115,7 +118,7 @@ backend-checks:
 	test -f $(BUILD)/final/$(TOP).def || { echo "backend checks: no final layout in $(BUILD)"; exit 1; }
 	python3 scripts/check_spares.py $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS)$(if $(SPARES_USED), --used $(SPARES_USED))
 	python3 scripts/check_decap.py $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS)
-	python3 scripts/pad_list.py $(FLOORPLAN_DIR)/$(TOP).def --lef $(LAYOUT_LEFS) --check doc/pad_list.csv
+	python3 scripts/pad_list.py $(FLOORPLAN_DIR)/$(TOP).def --lef $(LAYOUT_LEFS) --top $(TOP) --check $(PAD_LIST)
 	$(MAKE) --no-print-directory activity
 	$(PINNED) python3 scripts/ir_drop.py --def $(BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS) --lib $(TYP_LIBS) \
 	  --sdc $(SDC_FILE) --spef $(BUILD)/final/$(TOP)_typ.spef --work $(BUILD)/ir \
@@ -127,10 +130,10 @@ hold-buffers:
 	python3 scripts/hold_buffers.py $(BUILD) --lef $(LAYOUT_LEFS) --csv $(BUILD)/final/hold_buffers.csv
 
 pad-list: $(FLOORPLAN)
-	python3 scripts/pad_list.py $(BUILD)/floorplan/$(TOP).def --lef $(LAYOUT_LEFS) -o doc/pad_list.csv
+	python3 scripts/pad_list.py $(BUILD)/floorplan/$(TOP).def --lef $(LAYOUT_LEFS) --top $(TOP) -o $(PAD_LIST)
 
-routed-picture: runs/routed.png
-runs/routed.png: $(FINAL)
+routed-picture: runs/routed$(PICTURE_SUFFIX).png
+runs/routed$(PICTURE_SUFFIX).png: $(FINAL)
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 

@@ -62,7 +62,8 @@ $(CHECKS_DIR)/$(CHECK_STAGE)/liberty_cells.v: $(CHECK_NETLIST) scripts/cell_mode
 
 scan-shift: $(CHECK_NETLIST) $(CHECKS_DIR)/$(CHECK_STAGE)/liberty_cells.v
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --models $(CHECKS_DIR)/$(CHECK_STAGE)/liberty_cells.v \
-	  --bench tests/gates/scan_shift_tb.sv --work $(CHECKS_DIR)/$(CHECK_STAGE)/scan --threads $(CHECK_THREADS)
+	  --bench tests/gates/scan_shift_tb.sv --work $(CHECKS_DIR)/$(CHECK_STAGE)/scan --threads $(CHECK_THREADS) \
+	  $(if $(filter iboc_single,$(TOP)),--define IBOC_SINGLE)
 
 flat-timing: $(CHECK_DEF) $(IO_FILLER_LIB)
 	python3 scripts/flat_timing.py $(CHECK_DEF) --work $(CHECKS_DIR)/$(CHECK_STAGE)/flat_timing --threads $(CHECK_THREADS) \
@@ -76,7 +77,8 @@ port-skew: $(CHECK_DEF) $(IO_FILLER_LIB)
 # starting utilization is that of the synthesized cells and the macros in the floorplan, before scan,
 # repair, the clock trees, decap, spares and fill
 utilization: $(UTILIZATION_DEF)
-	python3 scripts/utilization.py $< --lef $(CHECK_LEFS) $(if $(wildcard $(BUILD)/synth/stats.txt),--synthesis-stats $(BUILD)/synth/stats.txt)
+	python3 scripts/utilization.py $< --lef $(CHECK_LEFS) --top $(TOP) \
+	  $(if $(wildcard $(BUILD)/synth/stats.txt),--synthesis-stats $(BUILD)/synth/stats.txt)
 
 # each check must fail on its faulty input
 checks-selftest: $(IO_FILLER_LIB)

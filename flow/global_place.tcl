@@ -40,38 +40,57 @@ if {$strip_bottom >= $strip_top} {
   error "no macro of the middle strip found"
 }
 set margin [expr {round(($band_halo + 2 * $row_height) * $dbu)}]
+
+# the incremental placement can pull a register that was on its side, and so not held, across the
+# strip (the derivative's clip_event went north), so the check is repeated until none is moved. After
+# the first round a register over the strip's near half is left where it is, since legalization takes
+# it to the near edge, and cells that overlap the strip there keep coming back in every round.
+set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
 set held {}
-dict for {gate side} $clock_gate_sides {
-  set inst [$block findInst $gate.gate]
-  if {$inst eq "NULL"} {
-    error "no clock gate $gate.gate in the netlist"
-  }
-  set moved 0
-  set registers 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set register [$iterm getInst]
-    incr registers
-    lassign [$register getLocation] x y
-    set height [[$register getBBox] getDY]
-    if {$side eq "north" && $y < $strip_top} {
-      $register setLocation $x [expr {$strip_top + $margin}]
-    } elseif {$side eq "south" && $y + $height > $strip_bottom} {
-      $register setLocation $x [expr {$strip_bottom - $margin - $height}]
-    } else {
-      continue
+for {set round 0} {$round < $clock_gate_rounds} {incr round} {
+  set moved_now 0
+  dict for {gate side} $clock_gate_sides {
+    set inst [$block findInst $gate.gate]
+    if {$inst eq "NULL"} {
+      error "no clock gate $gate.gate in the netlist"
     }
-    $register setPlacementStatus LOCKED
-    lappend held $register
-    incr moved
+    set moved 0
+    set registers 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set register [$iterm getInst]
+      incr registers
+      lassign [$register getLocation] x y
+      set height [[$register getBBox] getDY]
+      if {$round == 0} {
+        set north_wrong [expr {$y < $strip_top}]
+        set south_wrong [expr {$y + $height > $strip_bottom}]
+      } else {
+        set north_wrong [expr {$y + $height / 2 < $strip_middle}]
+        set south_wrong [expr {$y + $height / 2 > $strip_middle}]
+      }
+      if {$side eq "north" && $north_wrong} {
+        $register setLocation $x [expr {$strip_top + $margin}]
+      } elseif {$side eq "south" && $south_wrong} {
+        $register setLocation $x [expr {$strip_bottom - $margin - $height}]
+      } else {
+        continue
+      }
+      $register setPlacementStatus LOCKED
+      lappend held $register
+      incr moved
+    }
+    incr moved_now $moved
+    puts [format "clock gate %s: %d of %d registers moved %s of the middle strip" $gate $moved $registers $side]
   }
-  puts [format "clock gate %s: %d of %d registers moved %s of the middle strip" $gate $moved $registers $side]
-}
-if {[llength $held]} {
+  if {!$moved_now} break
+  if {$round == $clock_gate_rounds - 1} {
+    error "registers of the split clock gates still cross the middle strip after $clock_gate_rounds rounds"
+  }
   global_placement -incremental -density $place_density -routability_driven -timing_driven
-  foreach register $held {
-    $register setPlacementStatus PLACED
-  }
+}
+foreach register $held {
+  $register setPlacementStatus PLACED
 }
 
 # the placer can leave a clock gate away from its registers, whose clock wire it sees as one net;

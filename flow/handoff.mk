@@ -14,8 +14,9 @@ HANDOFF_TEXT := pad_list.csv scan_chains.txt scan_pattern.txt spare_cells.csv me
 # spare list marks the spares of its plan (SPARES_USED) as used
 HANDOFF_MASKS ?=
 HANDOFF_ECO := $(if $(HANDOFF_MASKS),changed_masks.txt)
-# views that rebuild equal at the same thread count, kept in HANDOFF_DIR and compared by sign-off
-HANDOFF_DIR ?= handoff
+# views that rebuild equal at the same thread count, kept in HANDOFF_DIR and compared by sign-off; the
+# derivative keeps its own in a folder of its name
+HANDOFF_DIR ?= handoff$(if $(filter-out iboc_chip,$(TOP)),/$(TOP))
 HANDOFF_KEPT := $(HANDOFF_TEXT) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(HANDOFF_ECO)
 HANDOFF_VIEWS := $(TOP).gds $(TOP).def $(TOP).v $(TOP)_power.v $(TOP).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).sdf $(TOP)_$(corner).lib) \
@@ -80,7 +81,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP).v $(call handoff_content,$(SDC_FILE) 
 $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT)) &: $(HANDOFF_DEF) $(HANDOFF_CHAINS) $(abspath $(SPARES_USED)) \
     $(call handoff_content,scripts/handoff_text.py scripts/pad_list.py scripts/def_reader.py tests/gates/scan_shift_tb.sv)
 	python3 scripts/handoff_text.py --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --chains $(HANDOFF_CHAINS) \
-	  --bench tests/gates/scan_shift_tb.sv$(if $(SPARES_USED), --used $(SPARES_USED)) --out $(HANDOFF)
+	  --bench tests/gates/scan_shift_tb.sv$(if $(SPARES_USED), --used $(SPARES_USED)) --top $(TOP) --out $(HANDOFF)
 
 ifneq ($(HANDOFF_MASKS),)
 $(HANDOFF)/changed_masks.txt: $(abspath $(HANDOFF_MASKS))

@@ -1,5 +1,5 @@
 # shared
-set top iboc_chip
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "iboc_chip"}]
 set threads $::env(THREADS)
 set site CoreSite
 set site_width 0.48
@@ -57,6 +57,7 @@ set clock_gate_sides {
   u_core.u_post_north_clock_gate north
   u_core.u_post_south_clock_gate south
 }
+set clock_gate_rounds 3
 
 # a clock gate placed further than this from the centroid of its registers is moved onto it
 set clock_gates {sg13g2_slgcp_* sg13g2_lgcp_*}
@@ -67,3 +68,8 @@ set ocv_derate 0.05
 
 # congestion at placement
 set layer_adjustment 0.3
+
+# the derivative's own outline, strips and pads
+if {$top ne "iboc_chip"} {
+  source flow/settings_$top.tcl
+}

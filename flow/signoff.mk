@@ -77,6 +77,19 @@ define release_steps
 	echo "release: every step passed"
 endef
 
+# make signoff: release 2.2, the equivalence of main's two-branch configuration with release 2.2's
+# patched RTL, and the single-tuner derivative's first full pass (flow/single.mk), side by side, each
+# step to its end; the failed steps are listed and fail the whole
+.PHONY: signoff signoff-equivalence
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -j 3 -k release-2.2 single signoff-equivalence || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed steps are listed above"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-equivalence:
+	$(call release_steps,equivalence-release-2.2 equivalence-release-2.2-mutant,build/equivalence_logs,THREADS=2 EQUIV_THREADS=2,none,)
+
 # release 2.1, the layout that release 2.2's metal edit starts from, signed off as it was at its commit;
 # after the layout the final database is taken as it stands, so that a failed layout is not run again
 RELEASE_FINAL := $(abspath $(RELEASE))/final/$(TOP).odb

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 
@@ -21,6 +22,42 @@ MACRO_ORIENT = {
 }
 TARGET_UTILIZATION = 0.56
 OUTLINE_TOLERANCE = 0.005
+
+# the derivative: one tuner, nine macros, and an outline that the pad ring binds, so that its
+# synthesized cells and macros fill 52.3% of the core, less than the 56% that would size it
+TOPS = {
+    "iboc_chip": {
+        "port_sides": PORT_SIDES,
+        "macro_orient": MACRO_ORIENT,
+        "middle_strip": ("xf0", "xf1", "xf2", "xf3"),
+        "strip_between_bands": ("xf0", "xf1", "xf2", "xf3", "state_a_lo", "state_a_up"),
+        "utilization": TARGET_UTILIZATION,
+    },
+    "iboc_single": {
+        "port_sides": dict(PORT_SIDES, west="clk rst_n tuner_bclk tuner_a_ws tuner_a_i tuner_a_q"),
+        "macro_orient": {
+            "state_a_lo": "FS", "state_a_up": "FS",
+            "xf0": "FS", "xf1": "FS", "xf3": "FS",
+            "cap_a0": "N", "cap_a1": "N", "xf2": "N",
+            "twiddle": "W",
+        },
+        "middle_strip": ("xf0", "xf1", "xf3"),
+        "strip_between_bands": ("xf0", "xf1", "xf3"),
+        "utilization": 0.523,
+        "absent_ports": "tuner_b_ws tuner_b_i tuner_b_q",
+    },
+}
+# the clock gates that the RTL splits by band, each of whose registers lies on its own side of the
+# strip between the bands, so that no gated tree crosses it
+SPLIT_GATES = {
+    "u_core.u_fft_north_clock_gate.gate": "north",
+    "u_core.u_post_north_clock_gate.gate": "north",
+    "u_core.u_fft_south_clock_gate.gate": "south",
+    "u_core.u_post_south_clock_gate.gate": "south",
+}
+# pads of 80 um between the corner cells, 320 um deep on each side with the seal ring
+PAD_WIDTH = 80.0
+RING_DEPTH = 320.0
 CHAINS = 6
 HALO = 20.0
 TWIDDLE_HALO_MAX = 30.0
@@ -33,7 +70,7 @@ def read_settings(path):
     for line in open(path):
         match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+            settings[match.group(1)] = match.group(2).strip("{}").strip('"')
     return settings
 
 
@@ -147,9 +184,14 @@ def main():
     parser.add_argument("chains")
     parser.add_argument("synthesis_stats")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top", default="iboc_chip", choices=sorted(TOPS))
+    parser.add_argument("--top-settings", help="the top's own settings, read over the shared ones")
     args = parser.parse_args()
 
+    target = TOPS[args.top]
     settings = read_settings(args.settings)
+    if args.top_settings:
+        settings.update(read_settings(args.top_settings))
     sizes, outputs = read_lefs(args.lef)
     units, die, rows, components, pins, routed, connections = read_def(args.layout)
     faults = []
@@ -168,13 +210,29 @@ def main():
     synthesized = stats["standard cells"] + stats["memory macros"]
     utilization = synthesized / core_area
     frozen = settings.get("frozen_core_side", "")
+    wanted = target["utilization"]
     if frozen:
         if max(abs(core[2] - core[0] - float(frozen)), abs(core[3] - core[1] - float(frozen))) > float(settings["row_height"]):
             faults.append(f"core is {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, not the frozen {frozen} um")
-    elif abs(utilization - TARGET_UTILIZATION) > OUTLINE_TOLERANCE:
-        faults.append(f"outline holds the synthesized area at {utilization:.3f}, not {TARGET_UTILIZATION}")
+    elif abs(utilization - wanted) > OUTLINE_TOLERANCE:
+        faults.append(f"outline holds the synthesized area at {utilization:.3f}, not {wanted}")
     if abs((die[2] - die[0]) - (die[3] - die[1])) > 0.001:
         faults.append("die is not square")
+
+    # the die is the larger of the core at the starting utilization and the pad ring's need
+    side_pads = {}
+    for component in components:
+        match = re.match(r"pad_([a-z]+)_\d+_", component[0])
+        if match:
+            side_pads[match.group(1)] = side_pads.get(match.group(1), 0) + 1
+    ring_die = 2 * RING_DEPTH + PAD_WIDTH * max(side_pads.values(), default=0)
+    margin = core[0] - die[0]
+    core_die = math.sqrt(synthesized / TARGET_UTILIZATION) + 2 * margin
+    if die[2] - die[0] < ring_die:
+        faults.append(f"die of {die[2] - die[0]:.0f} um is below the {ring_die:.0f} um that the pad ring needs")
+    if not frozen and abs(die[2] - die[0] - max(ring_die, core_die)) > 2 * float(settings["row_height"]):
+        faults.append(f"die of {die[2] - die[0]:.0f} um is not the larger of the pad ring's {ring_die:.0f} um "
+                      f"and the core's {core_die:.0f} um")
 
     # placement and halos
     macros = {}
@@ -189,7 +247,7 @@ def main():
             macros[wrapper.group(1) if wrapper else name] = component
         elif master.startswith("sg13g2_") and not re.match(r"sg13g2_(IOPad|Corner|Filler)", master):
             cells.append(component)
-    for wrapper, orient in MACRO_ORIENT.items():
+    for wrapper, orient in target["macro_orient"].items():
         if wrapper not in macros:
             faults.append(f"macro {wrapper} missing")
         elif macros[wrapper][4] != orient:
@@ -211,12 +269,44 @@ def main():
             if cx0 < x1 + keepout and x0 - keepout < cx1 and cy0 < y1 + keepout and y0 - keepout < cy1:
                 faults.append(f"cell {cell[0]} inside the halo of {wrapper}")
                 break
-    xf_end = max(boxes[w][2] for w in ("xf0", "xf1", "xf2", "xf3") if w in boxes) if boxes else core[2]
+    xf_end = max((boxes[w][2] for w in target["middle_strip"] if w in boxes), default=core[2])
+
+    # registers of the split clock gates, through the buffers that repair may put on their clock
+    strip = [boxes[w] for w in target["strip_between_bands"] if w in boxes]
+    strip_bottom = min((b[1] for b in strip), default=core[1])
+    strip_top = max((b[3] for b in strip), default=core[3])
+    placed = {unescape(c[0]): c for c in components}
+    net_of = {member: net for net, members in connections.items() for member in members}
+    for gate, side in SPLIT_GATES.items():
+        if (gate, "GCLK") not in net_of:
+            faults.append(f"no clock gate {gate} in the layout")
+            continue
+        pending = [net_of[(gate, "GCLK")]]
+        wrong = []
+        registers = 0
+        while pending:
+            for inst, pin in connections.get(pending.pop(), []):
+                cell = placed.get(inst)
+                if cell is None or cell[2] is None:
+                    continue
+                if re.match(r"sg13g2_buf_", cell[1]) and pin == "A" and (inst, "X") in net_of:
+                    pending.append(net_of[(inst, "X")])
+                elif pin == "CLK":
+                    registers += 1
+                    x0, y0, x1, y1 = box(cell, sizes)
+                    if (side == "north" and y0 < strip_top - 1e-6) or (side == "south" and y1 > strip_bottom + 1e-6):
+                        wrong.append(inst)
+        if wrong:
+            faults.append(f"{len(wrong)} of {registers} registers of {gate} lie off the {side} side of the strip "
+                          f"between the bands, such as {wrong[0]}")
     if core[2] - xf_end < float(settings["east_channel_min"]):
         faults.append(f"east channel of the middle strip is {core[2] - xf_end:.1f} um")
 
     # pads and port sides
-    for side, ports in PORT_SIDES.items():
+    for port in target.get("absent_ports", "").split():
+        if port in pins:
+            faults.append(f"port {port} is not a port of {args.top}")
+    for side, ports in target["port_sides"].items():
         for pattern in ports.split():
             matched = [p for p in pins if fnmatch.fnmatchcase(p, pattern.replace("[", "[[]"))]
             if not matched:

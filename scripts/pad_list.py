@@ -16,15 +16,31 @@ SUPPLIES = {
     "sg13g2_IOPadIOVss": "IOVSS",
 }
 
-# pads a side, and supply pads a side, as the specification places them
-SIDE_PADS = {"west": 13, "north": 15, "east": 25, "south": 16}
-SIDE_SUPPLIES = {
-    "west": {"VDD": 2, "VSS": 2, "IOVDD": 0, "IOVSS": 0},
-    "north": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 1},
-    "east": {"VDD": 1, "VSS": 1, "IOVDD": 2, "IOVSS": 2},
-    "south": {"VDD": 1, "VSS": 1, "IOVDD": 1, "IOVSS": 1},
+# signal pads, pads a side and supply pads a side of each top, as the specification places them; the
+# derivative's east side carries only the soft-bit port and its I/O supplies, and the core supplies
+# that the two-branch chip has there stand at the south-east corner
+PAD_RING = {
+    "iboc_chip": {
+        "signals": 49,
+        "sides": {"west": 13, "north": 15, "east": 25, "south": 16},
+        "supplies": {
+            "west": {"VDD": 2, "VSS": 2, "IOVDD": 0, "IOVSS": 0},
+            "north": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 1},
+            "east": {"VDD": 1, "VSS": 1, "IOVDD": 2, "IOVSS": 2},
+            "south": {"VDD": 1, "VSS": 1, "IOVDD": 1, "IOVSS": 1},
+        },
+    },
+    "iboc_single": {
+        "signals": 46,
+        "sides": {"west": 10, "north": 15, "east": 23, "south": 18},
+        "supplies": {
+            "west": {"VDD": 2, "VSS": 2, "IOVDD": 0, "IOVSS": 0},
+            "north": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 1},
+            "east": {"VDD": 0, "VSS": 0, "IOVDD": 2, "IOVSS": 2},
+            "south": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 1},
+        },
+    },
 }
-SIGNAL_PADS = 49
 
 # bonding order: pad 1 is the northmost pad of the west side, and the count runs counter-clockwise
 SIDE_ORDER = ["west", "south", "east", "north"]
@@ -67,16 +83,17 @@ def pad_rows(design):
             for index, (_, side, x, y, name, cell, signal) in enumerate(rows)]
 
 
-def misses_of(rows):
+def misses_of(rows, top="iboc_chip"):
+    ring = PAD_RING[top]
     misses = []
     signals = [row[6] for row in rows if row[5] not in SUPPLIES]
-    if len(signals) != SIGNAL_PADS or len(set(signals)) != len(signals):
-        misses.append(f"{len(set(signals))} distinct signal pads of {len(signals)}, not {SIGNAL_PADS}")
-    for side, count in SIDE_PADS.items():
+    if len(signals) != ring["signals"] or len(set(signals)) != len(signals):
+        misses.append(f"{len(set(signals))} distinct signal pads of {len(signals)}, not {ring['signals']}")
+    for side, count in ring["sides"].items():
         on_side = [row for row in rows if row[1] == side]
         if len(on_side) != count:
             misses.append(f"{len(on_side)} pads on the {side} side, not {count}")
-        for supply, wanted in SIDE_SUPPLIES[side].items():
+        for supply, wanted in ring["supplies"][side].items():
             found = sum(1 for row in on_side if row[6] == supply)
             if found != wanted:
                 misses.append(f"{found} {supply} pads on the {side} side, not {wanted}")
@@ -89,6 +106,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("-o", "--output", help="write the list here")
     parser.add_argument("--check", help="fail unless the list equals this committed one")
+    parser.add_argument("--top", default="iboc_chip", choices=sorted(PAD_RING))
     args = parser.parse_args()
 
     rows = pad_rows(Design(args.def_file, read_lef(args.lef)))
@@ -99,7 +117,7 @@ def main():
 
     counts = ", ".join(f"{side} {sum(1 for row in rows if row[1] == side)}" for side in SIDE_ORDER)
     print(f"pads: {len(rows)} in bonding order ({counts})")
-    misses = misses_of(rows)
+    misses = misses_of(rows, args.top)
     if args.output:
         with open(args.output, "w") as handle:
             handle.write(text.getvalue())

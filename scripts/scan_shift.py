@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--define", action="append", default=[], help="a macro of the bench, such as the top it drives")
     args = parser.parse_args()
 
     faults = []
@@ -141,7 +142,8 @@ def main():
     build = os.path.join(args.work, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
                "--x-assign", "unique", "--top-module", "scan_shift_tb", "-j", str(args.threads),
-               "--Mdir", build, "-o", "scan_shift", args.models, args.netlist, args.bench]
+               "--Mdir", build, "-o", "scan_shift", *(f"-D{name}" for name in args.define),
+               args.models, args.netlist, args.bench]
     with open(os.path.join(args.work, "build.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             sys.exit(f"scan shift: FAIL, the simulation did not build (see {log.name})")

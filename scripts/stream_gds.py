@@ -42,8 +42,10 @@ GATPOLY_FILL = [(5.0, 3.0, 5.8, 3.8), (2.0, 1.0, 2.8, 1.8)]
 ACTIV_FILL_SPACE = 0.42
 GATPOLY_FILL_SPACE = 0.8
 FILL_YIELD = 0.8
-POLY_AIM = 0.16
 TILE_UM = 48.0
+# the kit's least global densities of active and gate poly (AFil.g, GFil.g)
+ACTIV_LEAST = 0.35
+POLY_LEAST = 0.15
 
 
 def log(message):
@@ -127,6 +129,14 @@ def layer_area(layout, top, layer):
                 areas[key] = db.Region(layout.cell(cell).begin_shapes_rec(index)).merged().area()
             total += areas[key] * instance.size()
     return total
+
+
+def merged_area(layout, top, layer, datatype):
+    """Area of a layer over the whole die with overlaps counted once, as the kit's density deck counts it."""
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return 0
+    return db.Region(top.begin_shapes_rec(index)).merged().area()
 
 
 def fill(layout, top, region, layer, datatype, patterns, name):
@@ -241,8 +251,11 @@ def main():
         log(f"{name}: {100 * now / die_area:.1f} % drawn, squares at a pitch of {pitch:.3f} um in "
             f"{free.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free, {count} fill instances")
 
-    # active and gate poly fill outside the cells, clear of the seal ring's own devices and wells; tiles
-    # of the free area go to gate poly first, as many as its global density needs, and the rest to active
+    # active and gate poly fill outside the cells, clear of the seal ring's own devices and wells. The
+    # tiles of the free area are shared so that both layers end the same distance above their least
+    # densities. Abutting cells overlap in active, so the drawn areas are merged over the whole die:
+    # summed cell by cell, the derivative's read 1.9 points above the kit's deck, whose 34.89 % then
+    # missed the 35 % that the split had aimed past.
     log("filling Activ and GatPoly")
     keep = outlines.sized(round(1.1 * um))
     for layer in (ACTIV, GATPOLY, CONT, TRANS):
@@ -250,12 +263,15 @@ def main():
     nwell = layer_region(layout, ring, *NWELL)
     keep += nwell.sized(round(1.1 * um)) - nwell.sized(round(-1.1 * um))
     free = inside - keep
-    activ_now = layer_area(layout, top, ACTIV[0])
-    poly_now = layer_area(layout, top, GATPOLY[0])
+    activ_now = merged_area(layout, top, *ACTIV)
+    poly_now = merged_area(layout, top, *GATPOLY)
+    width, height, pitch_x, pitch_y = ACTIV_FILL[0]
+    activ_pattern = width * height / (pitch_x * pitch_y) * FILL_YIELD
     width, height, pitch_x, pitch_y = GATPOLY_FILL[0]
     poly_pattern = width * height / (pitch_x * pitch_y) * FILL_YIELD
-    poly_share = (POLY_AIM * die_area - poly_now) / (poly_pattern * free.area()) if free.area() else 0.0
-    poly_share = min(1.0, max(0.0, poly_share))
+    poly_area = (activ_now + activ_pattern * free.area() - poly_now - (ACTIV_LEAST - POLY_LEAST) * die_area) \
+        / (activ_pattern + poly_pattern)
+    poly_share = min(1.0, max(0.0, poly_area / free.area())) if free.area() else 0.0
     log(f"before fill: Activ {100 * activ_now / die_area:.1f} %, GatPoly {100 * poly_now / die_area:.1f} %, "
         f"{free.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free, {100 * poly_share:.0f} % of it for GatPoly")
     tile = round(TILE_UM * um)
@@ -277,7 +293,10 @@ def main():
     dropped = drop_close(layout, top, ACTIV[0], FILL_DATATYPE, [f"fill_Activ_{i}" for i in range(len(ACTIV_FILL))],
                          ACTIV_FILL_SPACE)
     log(f"Activ: {count - dropped} fill instances, {dropped} taken out as too close to another one")
-    for name, layer in [("Activ", ACTIV[0]), ("GatPoly", GATPOLY[0])] + [(name, layer) for name, layer, *_ in METAL_FILL]:
+    for name, layer, now in [("Activ", ACTIV[0], activ_now), ("GatPoly", GATPOLY[0], poly_now)]:
+        filled = now + merged_area(layout, top, layer, FILL_DATATYPE)
+        log(f"{name}: {100 * filled / die_area:.2f} % of the die, merged")
+    for name, layer, *_ in METAL_FILL:
         log(f"{name}: {100 * layer_area(layout, top, layer) / die_area:.1f} % of the die, cells summed one by one")
 
     options = db.SaveLayoutOptions()

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-TARGET = 0.56
+from check_floorplan import TOPS
 
 
 def read_lef(paths):
@@ -50,7 +50,8 @@ def main():
     parser.add_argument("--row-height", type=float, default=3.78)
     parser.add_argument("--core-site", default="CoreSite")
     parser.add_argument("--synthesis-stats", help="synthesis area report, whose cells and macros are shown beside")
-    parser.add_argument("--tolerance", type=float, default=0.005, help="allowed distance from 56%%, as a fraction")
+    parser.add_argument("--tolerance", type=float, default=0.005, help="allowed distance from the target, as a fraction")
+    parser.add_argument("--top", default="iboc_chip", choices=sorted(TOPS), help="the top whose starting utilization holds")
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
@@ -97,8 +98,9 @@ def main():
                 stats[match.group(1)] = float(match.group(3))
         synthesized = stats["standard cells"] + stats["memory macros"]
         print(f"synthesized cells and macros {synthesized:.1f} um2, {synthesized / (core_width * core_height):.4f} of the core")
-    low, high = TARGET - args.tolerance, TARGET + args.tolerance
-    print(f"utilization {utilization:.4f} (cells and macros over the core), target {TARGET:.2f} within {low:.3f} to {high:.3f}")
+    target = TOPS[args.top]["utilization"]
+    low, high = target - args.tolerance, target + args.tolerance
+    print(f"utilization {utilization:.4f} (cells and macros over the core), target {target:.3f} within {low:.3f} to {high:.3f}")
     faults = []
     if not low <= utilization <= high:
         faults.append(f"utilization {utilization:.4f} is outside {low:.3f} to {high:.3f}")

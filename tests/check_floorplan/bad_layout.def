@@ -9,7 +9,7 @@ ROW ROW_0_3 CoreSite 2013600 423360 N DO 329 BY 1 STEP 480 0 ;
 ROW ROW_56_1 CoreSite 420000 635040 N DO 3649 BY 1 STEP 480 0 ;
 ROW ROW_185_3 CoreSite 2013600 1122660 FS DO 865 BY 1 STEP 480 0 ;
 
-COMPONENTS 95 ;
+COMPONENTS 97 ;
     - corner_north_east sg13g2_Corner + FIXED ( 2531000 2531000 ) S ;
     - corner_north_west sg13g2_Corner + FIXED ( 140000 2531000 ) FS ;
     - corner_south_east sg13g2_Corner + FIXED ( 2531000 140000 ) FN ;
@@ -105,6 +105,8 @@ COMPONENTS 95 ;
     - u_core.chain1_bit1 sg13g2_sdfrbpq_1 + PLACED ( 1220160 1003780 ) FS ;
     - u_core.unit_gate sg13g2_slgcp_1 + PLACED ( 1240320 1000000 ) N ;
     - u_core.tuner_clk_mux sg13g2_mux2_2 + PLACED ( 1240320 1003780 ) FS ;
+    - u_core.u_fft_north_clock_gate.gate sg13g2_slgcp_1 + PLACED ( 1260480 1000000 ) N ;
+    - u_core.u_fft.north_bit sg13g2_sdfrbpq_1 + PLACED ( 1280640 1000000 ) N ;
 END COMPONENTS
 
 PINS 53 ;
@@ -517,8 +519,9 @@ PINS 53 ;
         + FIXED ( 105000 2276000 ) N ;
 END PINS
 
-NETS 4 ;
-    - clk_core ( pad_west_07_clk p2c ) ( u_core.chain0_bit0 CLK ) ( u_core.unit_gate CLK ) ( u_core.chain1_bit0 CLK ) ( u_core.tuner_clk_mux A1 ) + USE SIGNAL ;
+NETS 5 ;
+    - clk_core ( pad_west_07_clk p2c ) ( u_core.chain0_bit0 CLK ) ( u_core.unit_gate CLK ) ( u_core.chain1_bit0 CLK ) ( u_core.tuner_clk_mux A1 ) ( u_core.u_fft_north_clock_gate.gate CLK ) + USE SIGNAL ;
+    - fft_north_gated ( u_core.u_fft_north_clock_gate.gate GCLK ) ( u_core.u_fft.north_bit CLK ) + USE SIGNAL ;
     - clk_gated ( u_core.unit_gate GCLK ) ( u_core.chain0_bit1 CLK ) + USE SIGNAL ;
     - tuner_bclk_core ( pad_west_12_tuner_bclk p2c ) ( u_core.tuner_clk_mux A0 ) + USE SIGNAL ;
     - tuner_clk ( u_core.tuner_clk_mux X ) ( u_core.chain1_bit1 CLK ) + USE SIGNAL ;

@@ -10,7 +10,6 @@ import os
 import re
 import sys
 
-DEF_NAME = "iboc_chip.def"
 SHIFT_UM = 600.0
 CUT_CHAIN = 2
 SWAP_CHAIN = 3
@@ -169,11 +168,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["spare_far", "decap_low", "scan_cut", "scan_swap", "gate_test_low"])
     parser.add_argument("build")
+    parser.add_argument("--top", default="iboc_chip")
     args = parser.parse_args()
     if os.path.isabs(args.build):
         sys.exit("layout fault: give the build folder relative to the project, so that only a copy is damaged")
 
-    path = os.path.join(args.build, "final", DEF_NAME)
+    path = os.path.join(args.build, "final", f"{args.top}.def")
     with open(path) as handle:
         lines = handle.read().split("\n")
     if args.kind == "spare_far":

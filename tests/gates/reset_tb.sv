@@ -19,16 +19,22 @@ module reset_tb;
   wire bist_done;
   wire bist_fail;
 
+`ifdef IBOC_SINGLE
+  iboc_single dut (
+`else
   iboc_chip dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .tuner_bclk(tuner_bclk),
     .tuner_a_ws(1'b0),
     .tuner_a_i(1'b0),
     .tuner_a_q(1'b0),
+`ifndef IBOC_SINGLE
     .tuner_b_ws(1'b0),
     .tuner_b_i(1'b0),
     .tuner_b_q(1'b0),
+`endif
     .spi_sclk(1'b0),
     .spi_cs_n(1'b1),
     .spi_mosi(1'b0),

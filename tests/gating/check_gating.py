@@ -42,6 +42,7 @@ def build(root, source, design, variant, out, threads):
                "--x-initial", "unique", "--x-assign", "unique", "--top-module", bench["top"],
                "--Mdir", str(obj), "-o", "bench", "-j", str(threads), "--output-split-cfuncs", "1000",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "-I" + str(source / "rtl"), "-I" + str(source / "tb")]
+    command += ["-D" + name for name in bench.get("defines", [])]
     command += kit_models() + files
     log = out / f"build_{variant}.log"
     with open(log, "w") as handle:

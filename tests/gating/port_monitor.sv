@@ -5,9 +5,11 @@ module port_monitor (
   input logic tuner_a_ws,
   input logic tuner_a_i,
   input logic tuner_a_q,
+`ifndef IBOC_SINGLE
   input logic tuner_b_ws,
   input logic tuner_b_i,
   input logic tuner_b_q,
+`endif
   input logic spi_sclk,
   input logic spi_cs_n,
   input logic spi_mosi,
@@ -28,6 +30,12 @@ module port_monitor (
   localparam logic [63:0] FNV_PRIME = 64'h0000_0100_0000_01b3;
 
   logic [63:0] ports;
+`ifdef IBOC_SINGLE
+  // the derivative has no tuner B, whose places in the record stay 0
+  logic tuner_b_ws = 1'b0;
+  logic tuner_b_i = 1'b0;
+  logic tuner_b_q = 1'b0;
+`endif
   logic [63:0] cycle_hash = 64'hcbf2_9ce4_8422_2325;
   logic [63:0] change_hash = 64'hcbf2_9ce4_8422_2325;
   longint cycles = 0;
@@ -76,4 +84,8 @@ module port_monitor (
 
 endmodule
 
+`ifdef IBOC_SINGLE
+bind iboc_single port_monitor u_port_monitor (.*);
+`else
 bind iboc_chip port_monitor u_port_monitor (.*);
+`endif
