@@ -6,13 +6,17 @@ ACTIVITY_THREADS ?= 1
 ACTIVITY_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach s,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(s)_c2_bm_bist.v)
-# the design description that names the RTL and the testbench; a metal-only ECO names its patched copy's
-ACTIVITY_DESIGN ?= design.json
+# the design description that names the RTL and the testbench, the derivative's its own; a metal-only
+# ECO names its patched copy's
+ACTIVITY_DESIGN ?= $(if $(filter iboc_single,$(TOP)),design_single.json,design.json)
 ACTIVITY_RTL := $(if $(wildcard $(ACTIVITY_DESIGN)),$(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(ACTIVITY_DESIGN)'))['files']))"))
 ACTIVITY_BENCH := $(if $(wildcard $(ACTIVITY_DESIGN)),$(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(ACTIVITY_DESIGN)'))['bench']['files']))"))
 ACTIVITY_WINDOW := tests/backend_checks/activity_window.sv
+# the testbench's own defines, such as the top that it drives
+ACTIVITY_DEFINES := $(if $(wildcard $(ACTIVITY_DESIGN)),$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ACTIVITY_DESIGN)'))['bench'].get('defines', [])))"))
 
 # the FIGURE lines that bound each run's interval
 WINDOW_workload := busy_start_ns busy_end_ns
@@ -31,7 +35,8 @@ activity: $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/mbist.vcd
 # the models keep their specify blocks, as in make bench-sim
 $(ACTIVITY_DIR)/%.rtl.log: $(call content,$(ACTIVITY_RTL) $(ACTIVITY_BENCH) $(ACTIVITY_DESIGN))
 	mkdir -p $(@D)
-	printf '%s\n' $(ACTIVITY_RTL) $(addprefix -v ,$(ACTIVITY_MODELS)) $(ACTIVITY_BENCH) > $(ACTIVITY_DIR)/rtl.f
+	printf '%s\n' $(ACTIVITY_RTL) $(addprefix -v ,$(ACTIVITY_MODELS)) $(addprefix -D ,$(ACTIVITY_DEFINES)) $(ACTIVITY_BENCH) \
+	  > $(ACTIVITY_DIR)/rtl.f
 	poppy sim -f $(ACTIVITY_DIR)/rtl.f --top iboc_tb --seed 1 --timescale 1ns/1ps --threads 1 $(call activity_plusargs,$*) \
 	  +period_ns=9.598 > $@.new 2>&1 && grep -q '^BENCH PASS' $@.new \
 	  || { echo "activity: the $* run on the RTL failed, see $@.new"; exit 1; }
@@ -40,7 +45,8 @@ $(ACTIVITY_DIR)/%.rtl.log: $(call content,$(ACTIVITY_RTL) $(ACTIVITY_BENCH) $(AC
 $(ACTIVITY_DIR)/gates.f: $(ACTIVITY_NETLIST) $(call content,scripts/cell_models.py $(ACTIVITY_BENCH) $(ACTIVITY_WINDOW))
 	mkdir -p $(@D)
 	python3 scripts/cell_models.py $< -o $(ACTIVITY_DIR)/stubs.v --verilog $(ACTIVITY_MODELS) --lef $(CHECK_LEFS)
-	printf '%s\n' $(addprefix -v ,$(ACTIVITY_MODELS)) $(ACTIVITY_DIR)/stubs.v $< $(ACTIVITY_BENCH) $(ACTIVITY_WINDOW) > $@
+	printf '%s\n' $(addprefix -v ,$(ACTIVITY_MODELS)) $(ACTIVITY_DIR)/stubs.v $< $(addprefix -D ,$(ACTIVITY_DEFINES)) \
+	  $(ACTIVITY_BENCH) $(ACTIVITY_WINDOW) > $@
 
 # the run on the RTL prints the interval; the netlist runs up to its end and dumps its nets inside it
 $(ACTIVITY_DIR)/%.vcd: $(ACTIVITY_DIR)/%.rtl.log $(ACTIVITY_DIR)/gates.f

@@ -13,7 +13,7 @@ fourstate: $(FOURSTATE_NETLIST) tests/gates/reset_tb.sv scripts/cell_models.py
 	mkdir -p $(FOURSTATE_DIR)
 	python3 scripts/cell_models.py $(FOURSTATE_NETLIST) -o $(FOURSTATE_DIR)/stubs.v --verilog $(FOURSTATE_MODELS) \
 	  --lef $(CHECK_LEFS)
-	printf '%s\n' -nospecify +define+FUNCTIONAL $(addprefix -v ,$(FOURSTATE_MODELS)) $(FOURSTATE_DIR)/stubs.v \
+	printf '%s\n' -nospecify +define+FUNCTIONAL $(if $(filter iboc_single,$(TOP)),+define+IBOC_SINGLE) $(addprefix -v ,$(FOURSTATE_MODELS)) $(FOURSTATE_DIR)/stubs.v \
 	  $(FOURSTATE_NETLIST) tests/gates/reset_tb.sv > $(FOURSTATE_DIR)/files.f
 	poppy sim -f $(FOURSTATE_DIR)/files.f --top reset_tb --seed 1 --threads $(CHECK_THREADS) \
 	  > $(FOURSTATE_DIR)/sim.log 2>&1; status=$$?; grep '^FOURSTATE\|ERROR' $(FOURSTATE_DIR)/sim.log; \
