@@ -95,24 +95,24 @@ handoff-files: $(HANDOFF)/manifest.tsv
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_KEPT)) $(HANDOFF)/manifest.tsv $(HANDOFF_DIR)/
 
 # pictures of the finished layout: the memory test's static drop as sign-off solved it, the clock
-# trees, the router's overflow at global routing and the bonding diagram
-HANDOFF_PICTURES := runs/ir_mbist.png runs/clock_trees.png runs/congestion.png runs/bonding.png
-HANDOFF_PICTURE = $(PYTHON_KLAYOUT) scripts/handoff_pictures.py
+# trees, the router's overflow at global routing and the bonding diagram; the derivative's carry its name
+HANDOFF_PICTURES := $(foreach name,ir_mbist clock_trees congestion bonding,runs/$(name)$(PICTURE_SUFFIX).png)
+HANDOFF_PICTURE = $(PYTHON_KLAYOUT) scripts/handoff_pictures.py --top $(TOP)
 
 handoff-pictures: $(HANDOFF_PICTURES)
 
-runs/ir_mbist.png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(HANDOFF_DEF) \
+runs/ir_mbist$(PICTURE_SUFFIX).png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(HANDOFF_DEF) \
     scripts/handoff_pictures.py
 	$(HANDOFF_PICTURE) ir --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
 	  --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv -o $@
 
-runs/clock_trees.png: $(HANDOFF_DEF) scripts/handoff_pictures.py
+runs/clock_trees$(PICTURE_SUFFIX).png: $(HANDOFF_DEF) scripts/handoff_pictures.py
 	$(HANDOFF_PICTURE) clocks --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) -o $@
 
 HANDOFF_CONGESTION := $(abspath $(BUILD)/route/first_congestion.rpt $(BUILD)/route/second_congestion.rpt)
 
-runs/congestion.png: $(HANDOFF_CONGESTION) $(HANDOFF_DEF) scripts/handoff_pictures.py
+runs/congestion$(PICTURE_SUFFIX).png: $(HANDOFF_CONGESTION) $(HANDOFF_DEF) scripts/handoff_pictures.py
 	$(HANDOFF_PICTURE) congestion --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --reports $(HANDOFF_CONGESTION) -o $@
 
-runs/bonding.png: $(HANDOFF)/pad_list.csv $(HANDOFF_DEF) scripts/handoff_pictures.py
+runs/bonding$(PICTURE_SUFFIX).png: $(HANDOFF)/pad_list.csv $(HANDOFF_DEF) scripts/handoff_pictures.py
 	$(HANDOFF_PICTURE) bonding --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --pads $(HANDOFF)/pad_list.csv -o $@

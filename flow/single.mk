@@ -24,8 +24,9 @@ SINGLE_BUSY_START_NS := 2911651.0
 SINGLE_OWN_CHECKS := scan-shift fourstate utilization backend-checks
 SINGLE_BUILD_STEPS := single-gds single-handoff
 SINGLE_SIGNOFF_STEPS := single-signoff
-SINGLE_OTHER_STEPS := single-receive single-power $(addprefix single-check-,$(SINGLE_OWN_CHECKS)) single-gating \
-  single-pictures single-parasitics single-check-port-skew single-signoff-report single-check-flat-timing
+SINGLE_OTHER_STEPS := single-record single-receive single-power $(addprefix single-check-,$(SINGLE_OWN_CHECKS)) single-gating \
+  single-pictures single-parasitics single-check-port-skew single-signoff-report single-check-flat-timing \
+  single-handoff-pictures
 SINGLE_STEPS := $(SINGLE_BUILD_STEPS) $(SINGLE_SIGNOFF_STEPS) $(SINGLE_OTHER_STEPS)
 SINGLE_SIGNOFF_CORES := 5
 SINGLE_OTHER_CORES := 2
@@ -92,3 +93,12 @@ single-signoff-report:
 	  if [ -s $(SINGLE_SIGNOFF)/report.json ]; then ls -l $(SINGLE_SIGNOFF)/report.json; exit 0; fi; \
 	  sleep 60; \
 	done; echo "single: no sign-off report in $(SINGLE_SIGNOFF) after three hours"; exit 1
+
+# the main figures of the derivative, which the whole run compares with runs/signoff.csv
+single-record:
+	signoff run $(SINGLE_CONFIG) -D build=$(SINGLE) --only $(RECORDED_CHECKS) -j $(SIGNOFF_CORES) --record \
+	  --out build/signoff/$(SINGLE_TOP)_record
+
+# the drop map, clock trees, overflow and bonding pictures, once the whole run's drop map is written
+single-handoff-pictures:
+	$(MAKE) handoff-pictures $(SINGLE_SETTINGS)

@@ -480,15 +480,16 @@ def main():
     parser.add_argument("--used", help="the metal-only ECO's plan, whose spare cells in use are marked, for eco")
     parser.add_argument("--nets", help="the nets of the ECO's edit, for eco")
     parser.add_argument("--title", default="")
+    parser.add_argument("--top", default="iboc_chip", help="the design's name, for the title")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     titles = {
-        "ir": "iboc_chip: static IR drop of the memory test, sign-off's map",
-        "clocks": "iboc_chip: clock trees, each driver to its loads",
-        "congestion": "iboc_chip: global-route overflow in the route stage",
-        "bonding": "iboc_chip: bond pads in bonding order",
-        "eco": "iboc_chip: the metal-only ECO's spare cells and wires",
+        "ir": f"{args.top}: static IR drop of the memory test, sign-off's map",
+        "clocks": f"{args.top}: clock trees, each driver to its loads",
+        "congestion": f"{args.top}: global-route overflow in the route stage",
+        "bonding": f"{args.top}: bond pads in bonding order",
+        "eco": f"{args.top}: the metal-only ECO's spare cells and wires",
     }
     args.title = args.title or titles[args.picture]
     {"ir": draw_ir, "clocks": draw_clocks, "congestion": draw_congestion, "bonding": draw_bonding,
