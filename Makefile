@@ -109,18 +109,15 @@ ci-flow: $(GLOBAL)
 	python3 tests/test_check_floorplan.py
 	$(MAKE) check-floorplan
 
-# the derivative's flow and floorplan check, in a build folder of its own
-.PHONY: ci-flow-single
-ci-flow-single:
-	$(MAKE) ci-flow TOP=iboc_single BUILD=build/ci_single
-
 clean-flow:
 	rm -rf $(BUILD)
 
-# what every landing runs: the model and the own checks' tests, the cases against a fresh generation,
-# sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the
-# floorplan check (also the derivative's), equivalence of its netlist with the RTL, and early sign-off on its layout
-SIGNOFF_CI_DIR := build/signoff_ci
+# what every landing runs: the model and the own checks' tests and the cases against a fresh generation,
+# then for the two-branch chip and the derivative side by side, each on seven cores of its own: sign-off's
+# lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global
+# placement with the floorplan check, equivalence of its netlist with the RTL, and early sign-off on its layout
+SIGNOFF_CI_DIR ?= build/signoff_ci
+CI_STEPS := signoff-ci bench-sim ci-flow equivalence early
 
 .PHONY: ci cases check-cases test signoff-ci
 
@@ -151,7 +148,17 @@ test: $(IO_FILLER_LIB)
 signoff-ci: $(IO_FILLER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_DIR) -j $(THREADS)
 
-ci: test check-cases signoff-ci bench-sim ci-flow ci-flow-single equivalence early
+.PHONY: ci-chip ci-single
+ci: test check-cases
+	$(MAKE) -j 2 ci-chip ci-single
+
+ci-chip:
+	$(MAKE) -j 1 $(CI_STEPS) THREADS=7 CPUS=0-6
+
+ci-single:
+	$(MAKE) -j 1 $(CI_STEPS) TOP=iboc_single BUILD=build/ci_single SIGNOFF_CI_DIR=build/signoff_ci_single \
+	  BENCH_DESIGN=design_single.json BENCH_SIM_DIR=build/bench_sim_single EQUIV_DIR=build/equiv_single \
+	  THREADS=7 CPUS=7-13
 
 # early sign-off on the placed layout of the same flow; its best verdict is a partial one
 EARLY_DIR := build/early
