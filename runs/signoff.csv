@@ -56,3 +56,22 @@ iboc_chip-release_2_2,setup_slack_ns,0.570988
 iboc_chip-release_2_2,synth_cells,35593
 iboc_chip-release_2_2,timed_endpoints,32084
 iboc_chip-release_2_2,wire_length_um,3.37228e+06
+iboc_single,bench_bist_end_ns,3.19842e+06
+iboc_single,bench_bist_start_ns,3.10002e+06
+iboc_single,bench_busy_end_ns,3.03114e+06
+iboc_single,bench_busy_start_ns,2.91165e+06
+iboc_single,bench_symbol_cycles,12450
+iboc_single,cell_area_um2,544032
+iboc_single,core_area_um2,2.67753e+06
+iboc_single,die_area_um2,6.1504e+06
+iboc_single,excepted_endpoints,916
+iboc_single,exceptions,20
+iboc_single,hold_slack_ns,0.026745
+iboc_single,max_delays_ns,9.598
+iboc_single,multicycles,5
+iboc_single,period_ns,9.598
+iboc_single,power_mw,39.4643
+iboc_single,setup_slack_ns,0.867677
+iboc_single,synth_cells,33148
+iboc_single,timed_endpoints,25391
+iboc_single,wire_length_um,2.52716e+06
