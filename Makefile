@@ -99,6 +99,12 @@ runs/placed$(PICTURE_SUFFIX).png: $(PLACED)
 	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+# each unit's cells and the split gates' registers on the placed layout
+.PHONY: units-picture
+units-picture: runs/placed_units$(PICTURE_SUFFIX).png
+runs/placed_units$(PICTURE_SUFFIX).png: $(PLACED) scripts/units_picture.py
+	$(PYTHON_KLAYOUT) scripts/units_picture.py $(BUILD)/place/$(TOP).def --lef $(LAYOUT_LEFS) --top $(TOP) -o $@
+
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def flow/settings.tcl $(BUILD)/place/scan_chains.txt \
 	  $(BUILD)/synth/stats.txt --lef $(CELL_LEF) $(IO_LEF) $(SRAM_LEFS) --top $(TOP)$(if $(TOP_SETTINGS), --top-settings $(TOP_SETTINGS))

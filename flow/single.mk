@@ -75,7 +75,7 @@ single-gating:
 	$(MAKE) gating-check GATING_DESIGN=design_single.json GATING_DIR=$(SINGLE)/gating
 
 single-pictures:
-	$(MAKE) picture routed-picture $(SINGLE_SETTINGS) --assume-old=$(SINGLE)/place/$(SINGLE_TOP).odb \
+	$(MAKE) picture units-picture routed-picture $(SINGLE_SETTINGS) --assume-old=$(SINGLE)/place/$(SINGLE_TOP).odb \
 	  --assume-old=$(SINGLE)/final/$(SINGLE_TOP).odb
 
 # port skew and flat timing read the whole run's three SPEFs and its report; these steps wait for them
