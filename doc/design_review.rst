@@ -459,52 +459,52 @@ derivative's plan. Entries in brackets name runs that are still to be made.
      - Folding the release 2.2 patch into the sources changes the expected final flag of the ``mbist``, ``window_short`` and ``reset_pipe`` cases and of the ``clipped`` case, which the lock held as release 2.1's. The bench then fails on the locked cases, or the lock check on the patched ones, on every landing.
      - serious
      - The lock holds both limits files and no longer the testbench or the cases. The two-branch configuration keeps every check of release 2.2's testbench and runs its cases as patched, and each difference of main's testbench and cases from release 2.2's patched copy is listed with its reason.
-     - Sign-off lock and bench of ``signoff/iboc_chip.toml`` on main [run to be filled]; the list of differences from release 2.2's testbench and cases [place to be filled]
+     - Sign-off lock and bench of ``signoff/iboc_chip.toml`` on main (CI at 6a8f1d8: 12 of 12 runs, latency 24,875 cycles); the list of differences from release 2.2's testbench and cases in ``tests/cases/README.rst`` (only ``tb/iboc_tb.sv`` and that file differ; every two-branch case file is unchanged)
    * - D2
      - Release 2.2 can no longer be rebuilt. From its own commit its sign-off fails the lock check, because the lock now holds the derivative's limits file, which that commit lacks. On main the ECO's make file would apply the patch to sources that already hold it, and a base built from main's RTL with ``BRANCHES`` would miss release 2.1's DEF checksum.
      - serious
      - Release 2.1's base and release 2.2's ECO are built from sources taken from their own commits into the build folder, and signed off from the project's root against the current lock. The two-branch configuration of main's RTL is held to release 2.2 by equivalence with the synthesis of release 2.2's patched RTL and is not laid out again.
-     - ``make release-2.2`` on main: base DEF checksum equal to the hand-off manifest, SIGNOFF PASS with frozen [run to be filled]; ``make equivalence-release-2.2`` (main's two-branch RTL against that synthesis) and ``make equivalence-release-2.2-mutant`` (the same check must fail on a copy of the netlist with one gate changed) [run to be filled]
+     - ``make release-2.2`` on main: base DEF checksum equal to the hand-off manifest, SIGNOFF PASS with frozen (runs r22m at 6f5c44a and s1c at 6a8f1d8, ``runs/release_2_2.rst``, Rebuilt on main); ``make equivalence-release-2.2`` (main's two-branch RTL against that synthesis) and ``make equivalence-release-2.2-mutant`` (the same check must fail on a copy of the netlist with one gate changed), both passed in s1c
    * - D3
      - The locked testbench instantiates ``iboc_chip`` with tuner B's ports, checks ID 0x1B0C and measures the latency from the later branch, so it cannot elaborate against ``iboc_single``, and locked files cannot be edited.
      - serious
      - The testbench is parameterized by the configuration, and its ID and latency checks follow it. The one-branch cases come from the model for one branch, written from the Interface specification (Single-tuner derivative) and not from the RTL.
-     - Sign-off bench, coverage and mutants of ``signoff/iboc_single.toml`` [run and figures to be filled]
+     - Sign-off bench, coverage and mutants of ``signoff/iboc_single.toml`` (s1c: bench 11 of 11 runs, lines 98.76%, branches 96.24%, mutants 96.7%, control 95%; the two survivors proved by ``make proofs``, ``twiddle_read_single`` and ``boundary_idle_single``)
    * - D4
      - With one branch neither of release 2.2's flag strobes exists, since there is no soft-bit buffer write and no branch B step. Without a strobe the flag is never set. The buffer's write strobe kept alone would set it from a soft bit one or two cycles before the transform-bank word is written, so a core reset in between would set it for a word that the host never receives.
      - serious
      - The flag's event is the transform-bank write of the word. The I and Q limit decisions of a subcarrier that is not erased are registered in ``clip_event`` together with that write, and the datapath reset clears both (Huangshan-IBOC specification, Single-tuner derivative, Limit flag).
-     - The derivative's ``clipped`` case: a core reset that cuts off a limited word's write, a core reset just after it, and a clear in the same cycle as a limit [run to be filled]
+     - The derivative's ``clipped`` case: a core reset that cuts off a limited word's write, a core reset just after it, and a clear in the same cycle as a limit (run ``erasure,clipped`` of the derivative's bench, s1c); the fault ``single_clip_before_write`` is caught by that run
    * - D5
      - The clock gates of the transform engine and post-processing are split north and south in the shared RTL by the two-branch layout's bands. A new floorplan that puts a transform bank or the state address across a strip from the rest of a north gate's registers makes a gated tree cross the strip, against the port-skew bounds (0.192 ns func, 0.300 ns shift), and the shared RTL cannot move a register without changing ``iboc_chip``.
      - serious
      - The derivative's floorplan keeps the partition. Every north-gate register faces band N, and the state macros and the weighting face band S. The first arrangement has cap_a0, cap_a1 and xf2 in the north strip (pins down), xf0, xf1 and xf3 in the middle strip (pins up) with an east channel, the twiddle macro turned in band N, and state_a_lo and state_a_up on the south edge (pins up).
-     - Pictures and congestion of the derivative at global placement and global route [run to be filled]; ``make port-skew`` of the derivative at every corner on the first full pass [run to be filled]
+     - Pictures and congestion of the derivative at placement and global route (``runs/placed_units_iboc_single.png``, ``runs/congestion_iboc_single.png``; ``runs/single_first_pass.rst``); the floorplan check fails a split gate's register off its side; ``make port-skew`` of the derivative at every corner on sign-off's parasitics of s1c: func 0.128, 0.076, 0.047 ns and shift 0.107, 0.096, 0.102 ns
    * - D6
      - On the plan's own figures the pad ring binds: the east side needs a die of 2,480 um against about 2,430 um at 56%. The starting utilization is then about 53%, and a floorplan check that holds 0.56 fails the derivative.
      - minor
      - The specification derives both needs from the synthesized netlist and the pad list and states which one binds. The flow's floorplan check holds the derivative to that utilization.
-     - Floorplan check of the derivative [run to be filled]; Huangshan-IBOC specification, Single-tuner derivative, Frame
+     - Floorplan check of the derivative in CI and ``make utilization`` in s1c (0.5233 against 0.523); Huangshan-IBOC specification, Single-tuner derivative, Frame
    * - D7
      - 23 pads at 80 um fill the east side and leave no room for a filler between two supply pads.
      - minor
      - The east side's two IOVDD and two IOVSS pads are placed apart among the outputs, and every supply pad that can move is on another side.
-     - The derivative's pad list; sign-off DRC and LVS of the derivative [run to be filled]
+     - The derivative's pad list; sign-off DRC and LVS of the derivative (s1c: DRC 3 of 3, LVS 25 of 25)
    * - D8
      - The two state macros side by side leave a gap of only 16 to 66 um for the scan pins.
      - minor
      - The state macros sit at the two ends of the south strip, which leaves 70.40 um between them, kept free of cells for the scan wires. Their routes are checked at global route, and the arrangement is revised if they do not fit.
-     - Global route of the derivative without overflow [run to be filled]
+     - Global route of the derivative: 12 gcell edges over the adjusted capacity at the second global route, all with free tracks, none at the scan gap; detailed route 0 violations (s1c)
    * - D9
      - The front end's broken-pair rule and STATUS.timing_lost were stated for two branches only.
      - minor
      - Both are restated for one branch, case by case (Interface specification, Single-tuner derivative, Front end with one branch).
-     - The derivative's ``reset_core``, ``reset_pipe``, ``reset_tuner`` and ``reset_chip`` cases, each reset alone in mid-traffic with an access in the first cycle after it ends [run to be filled]
+     - The derivative's ``reset_core``, ``reset_pipe``, ``reset_tuner`` and ``reset_chip`` cases, each reset alone in mid-traffic with an access in the first cycle after it ends (s1c, and CI)
    * - D10
      - A second top level roughly doubles CI's flow, equivalence and early checks against the aim of 20 minutes a landing.
      - minor
-     - [to be filled: how CI runs the second top level]
-     - CI time of a landing with both top levels [run to be filled]
+     - CI runs the two configurations side by side, each on seven cores of its own; the derivative's layout stages stay in make signoff
+     - ``.ci/run`` at 6a8f1d8 with an empty HOME: 12 min 41 s, while make signoff ran beside it
 
 Surviving mutants
 -----------------

@@ -795,7 +795,7 @@ The owners are those of ``iboc_chip`` without softbit_buf. The front end's captu
 Size
 ~~~~
 
-The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to 33,100 cells at synthesis. [to be confirmed: the count of the RTL at its freeze, once the one-branch function is verified.]
+The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties).
 
 Pads
 ~~~~
@@ -832,6 +832,8 @@ Frame
 The die is square, and its side is the larger of two needs. The core must hold the synthesized cells and the nine macros at 56%, and each side of the die adds 420 um to the core as in ``iboc_chip`` (100 um for the core ring and the pad-to-core wires, 180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring). The pad ring must hold the east side. A side holds (D - 640 um) / 80 um pads between its corner cells for a die side D, and the east side's 23 pads, among which no two supply pads may abut, need D of at least 23 x 80 + 640 = 2,480 um. Every supply pad that can move is placed on another side, so no other side needs more.
 
 The figures below come from the first synthesis of ``iboc_single`` (see Size) and the pad list. The pad ring binds by 58 um, so the core is larger than 56% needs and the starting utilization is 52.3%. The layout settings hold the outline fixed, and the flow's floorplan check holds the derivative to this utilization in place of the two-branch chip's 0.56. Decap, spare cells, fill and every buffer of the layout fit inside this outline.
+
+The derivative's RTL is frozen with its first full pass (commit 6a8f1d8), and its outline with it: a die of 2,480 um square, bound by the pad ring, a core of 1,639.68 x 1,632.96 um, and a starting utilization of 52.33% (33,148 synthesized cells and nine macros). The core at 56% would need a die of 2,422 um.
 
 .. list-table::
    :header-rows: 1

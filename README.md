@@ -1,6 +1,6 @@
 # Huangshan-IBOC
 
-Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal from two tuners on one station. Each branch is transformed by a 2,048-point FFT, equalized from its reference subcarriers, tracked against spillover from the analog FM host, weighted by its own SINR and summed with the other branch into soft bits for the host's deinterleaver and Viterbi decoder. The core runs at 104.19 MHz, 140 times the 744.1875 kS/s sample rate, with 14 SRAM macros, 35,545 standard cells at synthesis behind 24 clock gates, 69 pads and a die of 2,783 x 2,783 um.
+Huangshan-IBOC is an IHP SG13G2 chip that demodulates the digital sidebands of a hybrid HD Radio FM signal from two tuners on one station. Each branch is transformed by a 2,048-point FFT, equalized from its reference subcarriers, tracked against spillover from the analog FM host, weighted by its own SINR and summed with the other branch into soft bits for the host's deinterleaver and Viterbi decoder. The core runs at 104.19 MHz, 140 times the 744.1875 kS/s sample rate, with 14 SRAM macros, 35,545 standard cells at synthesis behind 24 clock gates, 69 pads and a die of 2,783 x 2,783 um. The same RTL, with the core parameter BRANCHES at 1, is also the single-tuner derivative `iboc_single` for radios without antenna diversity: one tuner, nine SRAM macros, 33,148 standard cells, 66 pads and a die of 2,480 x 2,480 um.
 
 ![Routed chip](runs/routed.png)
 
@@ -8,7 +8,9 @@ The picture is the routed and filled chip of release 2.1 (`make signoff`, commit
 
 ## Status
 
-**Release 2.2** is STATUS.clipped for every soft bit that the host receives, made in metal only on release 2.1's layout. `make signoff`, run from a clean checkout of commit 5065988 with an empty build folder, rebuilt release 2.1's layout (its final DEF equal to release 2.1's handed-over checksum), ran the ECO, wrote the hand-off views, ended the whole sign-off run of release 2.2 at the release bars in **SIGNOFF PASS** (33 checks passed, frozen among them; levels not applicable) and passed every own step on the ECO layout (recorded figures, receive load, power over one symbol, scan flush, four-state run, layout checks, gating check of the patched copy, picture, flat timing, port skew), all in one run. The commits after 5065988 change only the records, the documents, the README and the way CI installs its Python packages (a virtual environment). A first clean run at b5d014e ended sign-off in the same SIGNOFF PASS with equal figures, but its gating step stopped on a file name that took the patched copy's cases path (fixed in a70248a), and its flat timing ran before sign-off had written the report that it compares with and passed without comparing (a release now waits for the report and fails without it, 5065988). Release 2.1 stays signed off at its commit 7dc2449 (`make release-2.1` on main runs its release run). `runs/release_2_2.rst` is the record.
+**Single-tuner derivative `iboc_single`**: first full pass done and RTL frozen. `make signoff` from a clean checkout of commit 6a8f1d8 with an empty build folder (run s1c) rebuilt release 2.2 from its commits, proved main's two-branch configuration equal to release 2.2's patched RTL, and took the derivative from synthesis to GDS, its whole sign-off run in every mode and corner (**SIGNOFF PASS**, 31 checks; not at the release bars, which wait for the outline to join its locked limits) and every own check; every step passed. Its outline is stated in the specification: die 2,480 um square, bound by the pad ring, core 1,639.68 x 1,632.96 um, starting utilization 52.33%. The section Single-tuner derivative below has its figures; `runs/single_first_pass.rst` is the record. The commits after 6a8f1d8 add the units picture, the records, the documents and this README.
+
+**Release 2.2** is STATUS.clipped for every soft bit that the host receives, made in metal only on release 2.1's layout. `make signoff`, run from a clean checkout of commit 5065988 with an empty build folder, rebuilt release 2.1's layout (its final DEF equal to release 2.1's handed-over checksum), ran the ECO, wrote the hand-off views, ended the whole sign-off run of release 2.2 at the release bars in **SIGNOFF PASS** (33 checks passed, frozen among them; levels not applicable) and passed every own step on the ECO layout (recorded figures, receive load, power over one symbol, scan flush, four-state run, layout checks, gating check of the patched copy, picture, flat timing, port skew), all in one run. The commits after 5065988 change only the records, the documents, the README and the way CI installs its Python packages (a virtual environment). A first clean run at b5d014e ended sign-off in the same SIGNOFF PASS with equal figures, but its gating step stopped on a file name that took the patched copy's cases path (fixed in a70248a), and its flat timing ran before sign-off had written the report that it compares with and passed without comparing (a release now waits for the report and fails without it, 5065988). Release 2.1 stays signed off at its commit 7dc2449. Since release 2.2 was folded into the sources and the core took BRANCHES, `make release-2.2` (part of `make signoff`) and `make release-2.1` build each release from its own commit, cloned into the build folder, and sign it off from this project's root against the current limits: on main (run r22m at 6f5c44a) and again in s1c release 2.2 ended in SIGNOFF PASS with its base DEF equal to release 2.1's checksum and figures equal to r22c's. `runs/release_2_2.rst` is the record.
 
 | Target of release 2.2 | Bound | Release 2.2 | Source | State |
 |---|---|---|---|---|
@@ -21,12 +23,36 @@ The picture is the routed and filled chip of release 2.1 (`make signoff`, commit
 | Spares after the change | 1% of instances, 200 um | 696 of 45,250 instances (1.54%), 570 gates and 126 scan flip-flops, farthest core cell 159.5 um; 8 spares used | `make backend-checks` | met |
 | Everything else of release 2.1 | held | die 7,745,089 um2 and placed cell area 643,032 um2 unchanged; routing on Metal1 to Metal5 only; DRC 0 (591 rules and density), LVS 27 of 27; electrical, crossings, clocks, SDC and exceptions pass; coverage 98.00% lines, 96.19% branches; mutants 96.7%, control 95%; faults 10 of 10; rebuilt 9 of 9; scan flush 6 chains, 0 bits wrong; four-state none unknown; gating check 12 of 12 runs equal; decap 4.78%; latency 24,875 cycles | sign-off; own checks | met |
 
+## Single-tuner derivative
+
+`iboc_single` takes tuner A only and sends branch A's weighted soft bits on the same port, in the same format and at the same rates (Interface specification, Single-tuner derivative). It is built from the same RTL: `iboc_core` with BRANCHES = 1 leaves out tuner B's receiver, the pairing, branch B's deviation measurement, the soft-bit buffer, cap_b0, cap_b1, state_b_lo and state_b_up; branch A's post-processing writes each soft bit into the transform-bank word that held its bin, and STATUS.clipped is set by the transform-bank write of a limited word of a subcarrier that is not erased. ID reads 0x1B1C, DEV_B reads 0, and BIST_MAP's bits of absent macros read 0. With BRANCHES = 2 main's RTL is proved equal to release 2.2's patched RTL (`make equivalence-release-2.2`, and its one-gate mutant ends in a difference); the two-branch chip is not laid out again.
+
+The testbench takes the configuration from the bench define IBOC_SINGLE, and the derivative's 13 cases come from the model for one branch (`model/single_cases.py`); main's testbench differs from release 2.2's patched copy only where a line serves one branch or the new timed reset event (`tests/cases/README.rst`). The floorplan keeps the shared RTL's split of the clock gates: every register of a north gate faces band N, the state macros and the weighting face band S.
+
+![Derivative, placed](runs/placed_units_iboc_single.png)
+
+The picture is the derivative's placed layout (s1c's layout, drawn at 6a8f1d8 plus the picture script), with the registers of the split gates marked north and south.
+
+| Target of the first pass | Bound | `iboc_single` (s1c) | Source | State |
+|---|---|---|---|---|
+| Whole sign-off run, every mode and corner | passes, or each failure listed | SIGNOFF PASS, 31 checks (lock not applicable outside the project checkout; 32 with lock in s1) | sign-off | met |
+| Setup, slow; hold, fast | no violation; placed within 5% of the period | +0.868 ns; +0.027 ns; placed +0.51 ns, after the tree +0.65 ns | sign-off slack; flow | met |
+| Latency | at most 26,000 cycles | 12,450 cycles | sign-off bench | met |
+| Port skew, own script, sign-off's parasitics, every corner | shift 0.300 ns; func 0.192 ns | shift 0.107, 0.096, 0.102 ns; func 0.128, 0.076, 0.047 ns (slow, typical, fast) | `make port-skew` | met |
+| Receive power over one symbol | against the two-branch chip's 6.785 mW | 4.394 mW (idle part 3.674 mW, busy 33.33 mW) | `make power-symbol` | 35% below |
+| Static drop at 1.25 times, both loads | 2% | receive 33.0 mW: 0.36% VDD, 0.24% VSS; memory test 39.5 mW: 0.36%, 0.18%; sign-off 0.284% on the memory test | `make backend-checks`; sign-off ir | met |
+| Spares; decap | 1% and 200 um; 4% | 539 of 39,130 (1.38%), farthest 146.8 um; 4.89% | `make backend-checks` | met |
+| Starting utilization | the specification's 52.33% | 0.5233 | `make utilization`; floorplan check | met |
+| Scan flush; four-state; gating check | 0 bits wrong; none unknown; ports equal | six chains of 458 and 459, 0 bits wrong; none unknown; 11 of 11 runs equal | own checks | met |
+| Coverage; mutants; faults | 90%; sign-off's bar; each caught | 98.76%, 96.24%; 96.7%, control 95% (survivors proved, `make proofs`); 5 of 5 bench faults | sign-off | met |
+| DRC; LVS | clean | 3 of 3; 25 of 25 | sign-off | met |
+
 ## Release 2.2
 
 Release 2.1 set STATUS.clipped only from branch A's soft bits written to the soft-bit buffer, so every word that the host receives, a branch sum, could sit at the rail with the flag clear. Release 2.2 also sets it from branch B's soft bits of subcarriers that branch B did not erase and from the branch sums written to the transform bank, as a part whose base layers are made would get it: a change in metal only on release 2.1's layout, which `make signoff` rebuilds first and checks against release 2.1's handed-over DEF checksum.
 
-- **Planned first.** `eco/clipped_branches_plan.py` ran on release 2.1's netlist before the patch was written. It finds the soft bit's and the sum's limit decisions and an inverted copy of the buffer write strobe by simulating their fan-in cones against the RTL, takes only nets whose wire lies on Metal1 to Metal3, and picks the spares by the estimated slack from the taps' arrival times to clip_event. Branch B's output step is the soft-bit buffer's read enable delayed by two spare flip-flops of the post-processing south gate, so nothing crosses the middle strip; clip_event keeps its register and cycle, and its input net and erase_t, which reach Metal4 and Metal5, keep their wires (the gate in front of clip_event has its other four inputs moved instead).
-- **Patch to the plan.** `eco/clipped_branches.patch` holds exactly the plan's two registers (`sum_step_delay`), the RTL, model, specification, interface specification and the new cases as symbols of existing runs; the record lists each changed expectation of the locked clipped case. Equivalence pairs the ECO netlist with the patched RTL's synthesis.
+- **Planned first.** `eco/clipped_branches_plan.py` (in commit 5065988, like the patch) ran on release 2.1's netlist before the patch was written. It finds the soft bit's and the sum's limit decisions and an inverted copy of the buffer write strobe by simulating their fan-in cones against the RTL, takes only nets whose wire lies on Metal1 to Metal3, and picks the spares by the estimated slack from the taps' arrival times to clip_event. Branch B's output step is the soft-bit buffer's read enable delayed by two spare flip-flops of the post-processing south gate, so nothing crosses the middle strip; clip_event keeps its register and cycle, and its input net and erase_t, which reach Metal4 and Metal5, keep their wires (the gate in front of clip_event has its other four inputs moved instead).
+- **Patch to the plan.** `eco/clipped_branches.patch`, now folded into main's sources, holds exactly the plan's two registers (`sum_step_delay`), the RTL, model, specification, interface specification and the new cases as symbols of existing runs; the record lists each changed expectation of the locked clipped case. Equivalence pairs the ECO netlist with the patched RTL's synthesis.
 - **Only the plan's nets.** Eight spares (six gates of one cluster, two flip-flops), four moved pins, 22 nets routed again on Metal1 to Metal3 with every other wire held; every path through them was timed at the fast corner before routing (worst hold +0.21 ns) and again after it.
 - **Masks and fill.** The start's fill is kept but for the squares too near a new wire; five masks change.
 
@@ -125,6 +151,8 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 
 ## Open
 
+- The derivative is not a release yet: its outline joins its locked limits now that its RTL is frozen, and its sign-off at the release bars, with its five layout faults, has not run. Its hold at fast is +0.027 ns, Activ and GatPoly density pass by 0.52 and 0.43 points, the soft-bit port's registers sit at the east end of band N rather than in band S, and the memory test's run length in its hand-off text is the two-branch chip's, unchecked (`runs/single_first_pass.rst`, What this pass leaves open).
+- The fill script now measures merged Activ and GatPoly areas; release 2.2 is built from its own commit and keeps its fill, but a new layout of `iboc_chip` from main would get different fill, which was not run.
 - The flow's worst setup slack reads 0.114 ns below sign-off's on release 2.1 and 2.2 (+0.457 against +0.571 ns), outside the 30 ps that the correlation aimed for, while resistance, capacitance, clock arrivals and hold agree (`make correlation`). The flow's extraction reads a few percent more capacitance net by net than sign-off's, which adds up along the longest paths, and a different path through the same cone becomes its worst (`u_fft.carried[14]` against sign-off's `u_channel_est.real_negative`). The error is pessimistic, so the flow repairs more than sign-off needs (`runs/clock_closure.rst`, What stays apart).
 - Two mutants survive sign-off's mutant check, on release 2.1's draw and again on release 2.2's, which passes at 96.7% and 95% of the control mutants: `state == IDLE` stuck at 1 in the sequencer's block position and, among the control mutants, the twiddle memory's read enable stuck at 1. Sign-off's own proofs do not decide them; the project's proofs now prove both equivalent by k-induction, each also failing on its bad input (`make proofs`: `boundary_idle` with the specified sample rate as its assumption, `twiddle_read` a miter of the transform engine and the twiddle table; `doc/design_review.rst`, Surviving mutants). A mutant of the patch that leaves erase_t out of `sum_limited`, run by hand, survives the cases: an erased branch B gives the sum branch A's soft bit read back from the buffer, which is always in range, so it differs only with a faulty buffer during reception, which no run models (sign-off's draw does not include it; `runs/release_2_2.rst`).
 - Hold at the fast corner is +0.032 ns at its worst: the stages after the balance repair hold to 0.03 ns only, to keep the hold buffers down (1,502 against release 2.0's 2,966). Sign-off sees no violation; the flow's hold agrees with sign-off's within 9 ps on the release layout. Release 2.2's edit adds paths with at least +0.21 ns of hold at fast and leaves the worst as it was.
@@ -145,11 +173,11 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 |---|---|
 | `make synth` ... `make place` | synthesis, floorplan with pad ring, power grid, global placement with scan stitching, detailed placement |
 | `make cts`, `make route`, `make clock_balance`, `make eco`, `make finish`, `make gds` | clock trees with the test clock lines, decap and spares, routing with one extraction a corner, the clock balance after routing, the ECO on the routed database in every mode with the clock network held, fill cells, seal ring, metal and active fill and the merged GDS |
-| `make signoff` | the current release, 2.2: release 2.1's layout rebuilt and checked against its DEF checksum, the ECO with its masks and density, the hand-off views, then the whole sign-off at the release bars beside the recorded figures, the receive load, the power over one symbol, the own checks on the ECO layout, the gating check of the patched copy and the picture, every step to its end; it lists the failed steps and exits nonzero if any failed (logs in `build/release_2_2/logs`) |
-| `make release-2.1` | release 2.1's release run as at its commit (logs in `build/release/logs`) |
+| `make signoff` | release 2.2 (`make release-2.2`: release 2.1's layout built from its commit and checked against its DEF checksum, the ECO from release 2.2's commit with its masks and density, the hand-off views, then the whole sign-off at the release bars from this project's root beside the recorded figures, the receive load, the power over one symbol, the own checks on the ECO layout and the gating check of the patched copy), the equivalence of main's two-branch RTL with release 2.2's patched RTL, and the derivative's first pass (`make single`: layout to GDS, hand-off views, recorded figures, whole sign-off run, receive load, power over one symbol, own checks, gating check, pictures), side by side, every step to its end; it lists the failed steps and exits nonzero if any failed (logs in `build/release_2_2_logs`, `build/single_logs`, `build/equivalence_logs`) |
+| `make release-2.1` | release 2.1's release run from its commit, signed off from this project's root (logs in `build/release_2_1_logs`) |
+| `TOP=iboc_single BUILD=build/single` | any layout or check target for the derivative instead of the two-branch chip |
 | `make power-symbol`, `make power-baseline` | receive power over one symbol of the workload run and over its idle part, on RELEASE; the same on release 1.0 rebuilt from its commit (`runs/power_recovery.rst`) |
 | `make gating-check` | every testbench run with the clock gates as built and with every gate open; the chip's ports must not differ in any cycle |
-| `make signoff-receive`, `make signoff-run` | sign-off's power and drop on the receive load; the whole run at the ordinary bars |
 | `make handoff`, `make handoff-files`, `make handoff-pictures` | hand-off views into BUILD/handoff, the small ones into `handoff/`, and the pictures (`doc/handoff.rst`) |
 | `make metal-eco`, `make metal-eco-masks`, `make metal-eco-signoff` | a metal-only ECO on the finished layout of BUILD (by default the first ECO's query of `eco/status_idle.tcl`; `ECO_METHOD=plan` with ECO_PATCH and the change's planner ECO_PLANNER routes only the plan's nets with every other held, on ECO_ROUTING_LAYERS, and ECO_KEEP_METAL_FILL=1 keeps the start's fill), its changed GDS layers, density and sign-off (`runs/metal_eco.rst`, `runs/release_1_1.rst`, `runs/release_2_2.rst`) |
 | `make test` | the model's tests and the own checks' tests on their faulty inputs |
@@ -163,11 +191,11 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 | `make early` | sign-off's early checks on the placed layout |
 | `make ci` | what every landing runs: the README's test command |
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests, sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout.
+The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests and the cases' check, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It took 12 min 41 s at 6a8f1d8 with an empty HOME. The derivative's layout after placement, the equivalence with release 2.2 and the proofs run in `make signoff` and `make proofs`, not in CI.
 
 ## Tools
 
-Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.toml`, which includes the specification's locked limits `signoff/iboc_chip.limits.toml`. The project needs it; only its verdict SIGNOFF PASS signs the design off. Synthesis, place and route, simulation and equivalence run on the tools named in `tools/README.rst`, whose commands stand only in `tools/`. OpenROAD (the antenna check of the routed layout, pictures), KLayout (seal ring, fill and the GDS merge), Verilator, Python 3 with NumPy and the IHP SG13G2 kit do the rest.
+Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.toml` and `signoff/iboc_single.toml`, which include the specification's locked limits `signoff/iboc_chip.limits.toml` and `signoff/iboc_single.limits.toml`. The project needs it; only its verdict SIGNOFF PASS signs the design off. Synthesis, place and route, simulation and equivalence run on the tools named in `tools/README.rst`, whose commands stand only in `tools/`. OpenROAD (the antenna check of the routed layout, pictures), KLayout (seal ring, fill and the GDS merge), Verilator, Python 3 with NumPy and the IHP SG13G2 kit do the rest.
 
 ## Contents
 
@@ -180,9 +208,9 @@ Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.to
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | one Tcl script per layout stage, with the settings by stage |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations of the chip (release 2.1), of release 2.2 and of the first metal-only ECO, locked limits |
-| `handoff/` | the small hand-off views of release 2.1 and their manifest, written by `make handoff-files`; release 1.1's in `handoff/release_1_1/` and release 2.2's in `handoff/release_2_2/` (release 1.0's and 2.0's are in their commits) |
-| `eco/` | release 2.2's patch to a copy of the tree and its planner, and the first metal-only ECO's patch and netlist change (release 1.1's planner is in its commit) |
+| `signoff/` | sign-off configurations of the two-branch chip, of releases 2.1 and 2.2 (from their commits), of the derivative and of the first metal-only ECO, locked limits |
+| `handoff/` | the small hand-off views of release 2.1 and their manifest, written by `make handoff-files`; the derivative's first pass in `handoff/iboc_single/`; release 1.1's in `handoff/release_1_1/` and release 2.2's in `handoff/release_2_2/` (release 1.0's and 2.0's are in their commits) |
+| `eco/` | the first metal-only ECO's patch and netlist change (release 1.1's and release 2.2's patches and planners are in their commits) |
 | `doc/` | specification, interface specification, integration notes, hand-off reference, design review, pad list |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | tool-specific make include, synthesis script, hooks and notes |
