@@ -191,7 +191,7 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 | `make early` | sign-off's early checks on the placed layout |
 | `make ci` | what every landing runs: the README's test command |
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests and the cases' check, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It took 12 min 41 s at 6a8f1d8 with an empty HOME. The derivative's layout after placement, the equivalence with release 2.2 and the proofs run in `make signoff` and `make proofs`, not in CI.
+The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests and the cases' check, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It took 12 min 41 s at 6a8f1d8 (with make signoff running beside it) and 10 min 38 s at 0eb7a74, each with an empty HOME. The derivative's layout after placement, the equivalence with release 2.2 and the proofs run in `make signoff` and `make proofs`, not in CI.
 
 ## Tools
 
