@@ -111,3 +111,10 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 26000
+
+# outline fixed at RTL freeze: the 23 pads of the east side need a 2,480 x 2,480 um die, larger than
+# the core that 56% of the frozen netlist and the nine macros would need, so the ring binds and the
+# 1,639.68 x 1,632.96 um core starts at 52.33% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6150500
