@@ -39,7 +39,11 @@ set ring_row [um [tcl::mathfunc::max {*}[dict values $pad_row_width]]]
 set ring_die [expr {$ring_row + 2 * ($seal_space + $bond_pad_size + $io_cell_depth)}]
 set core_x [snap $margin $site_width]
 set core_y [snap $margin $row_height]
-if {$ring_die - 2 * $margin > $core_side} {
+if {$frozen_die_side ne ""} {
+  set core_width $frozen_core_width
+  set core_height $frozen_core_height
+  puts [format "outline: frozen die %d um, %.0f um of pads on the longest side" $frozen_die_side $ring_row]
+} elseif {$ring_die - 2 * $margin > $core_side} {
   if {$frozen_core_side ne ""} {
     error [format "frozen core of %.2f um gives a die below the %.0f um that the pad ring needs" $core_side $ring_die]
   }
@@ -55,6 +59,10 @@ if {$ring_die - 2 * $margin > $core_side} {
 set die_side [expr {round(max($core_x + $core_width, $core_y + $core_height) + $margin)}]
 if {$die_side < $ring_die} {
   error [format "die of %d um is below the %.0f um that the pad ring needs" $die_side $ring_die]
+}
+if {$frozen_die_side ne "" && $die_side != $frozen_die_side} {
+  error [format "frozen core of %.2f x %.2f um gives a die of %d um, not the frozen %d um" \
+    $core_width $core_height $die_side $frozen_die_side]
 }
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %d um, utilization %.4f" \
   $cell_area $macro_area $core_width $core_height $die_side [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -9,6 +9,9 @@ set signal_layers Metal1-Metal5
 # floorplan outline; the core side frozen at RTL freeze replaces the derivation from the netlist
 set utilization 0.56
 set frozen_core_side 1939.96
+set frozen_die_side ""
+set frozen_core_width ""
+set frozen_core_height ""
 set ring_space 100.0
 set io_cell_depth 180.0
 set bond_pad_size 70.0

@@ -44,6 +44,7 @@ TOPS = {
         "middle_strip": ("xf0", "xf1", "xf3"),
         "strip_between_bands": ("xf0", "xf1", "xf3"),
         "utilization": 0.523,
+        "outline": {"die": 2480.0, "core_x": 420.0, "core_y": 423.36, "core_width": 1639.68, "core_height": 1632.96},
         "absent_ports": "tuner_b_ws tuner_b_i tuner_b_q",
     },
 }
@@ -218,6 +219,18 @@ def main():
         faults.append(f"outline holds the synthesized area at {utilization:.3f}, not {wanted}")
     if abs((die[2] - die[0]) - (die[3] - die[1])) > 0.001:
         faults.append("die is not square")
+    outline = target.get("outline")
+    if outline:
+        placed = {"die": die[2] - die[0], "core_x": core[0] - die[0], "core_y": core[1] - die[1],
+                  "core_width": core[2] - core[0], "core_height": core[3] - core[1]}
+        for name, value in outline.items():
+            if abs(placed[name] - value) > 0.005:
+                faults.append(f"outline {name} is {placed[name]:.2f} um, not the frozen {value:.2f} um")
+        for name in ("die_side", "core_width", "core_height"):
+            held = settings.get(f"frozen_{name}", "")
+            value = outline["die" if name == "die_side" else name]
+            if not held or abs(float(held) - value) > 0.005:
+                faults.append(f"setting frozen_{name} is '{held}', not the frozen {value:.2f} um")
 
     # the die is the larger of the core at the starting utilization and the pad ring's need
     side_pads = {}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The floorplan check must reject a layout with a turned macro, a cell in a halo, a short scan set, misplaced lockup latches and a gated register across the strip, and the two-branch layout as the derivative's."""
+"""The floorplan check must reject a layout with a turned macro, a cell in a halo, a short scan set, misplaced lockup latches and a gated register across the strip, and the two-branch layout as the derivative's, whose outline differs from the derivative's frozen one."""
 
 import os
 import subprocess
@@ -29,6 +29,8 @@ CASES = [
         "macro xf2 is FS, not N",
         "port tuner_b_ws is not a port of iboc_single",
         "outline holds the synthesized area at 0.560, not",
+        "outline die is",
+        "outline core_width is",
     ]),
 ]
 
