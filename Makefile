@@ -33,6 +33,8 @@ IO_FILLER_LIB := build/kit/iboc_io_fillers.lib
 # make call for another top below one that exported the first top's
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE := constraints/$(TOP).sdc
+# the top's file gives its tuner ports and reads the shared constraints beside it
+SDC_SOURCES := $(SDC_FILE) constraints/iboc.sdc
 # a derivative's own outline, strips and pads, over the shared settings
 TOP_SETTINGS := $(wildcard flow/settings_$(TOP).tcl)
 # the constraints source the sign-off helper from here
@@ -69,7 +71,7 @@ global_place: $(GLOBAL)
 place: $(PLACED)
 
 # synthesis
-$(NETLIST): $(call content,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
+$(NETLIST): $(call content,$(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_DIR=$(abspath $(@D)) $(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	python3 scripts/cell_stats.py $(@D)/cells.txt | tee $(@D)/stats.txt
@@ -202,3 +204,6 @@ include flow/handoff.mk
 include flow/power.mk
 
 include flow/gating.mk
+
+# one constraints source for both tops, compared with the files it replaced
+include flow/constraints.mk

@@ -49,7 +49,7 @@ define run_stage
 	  > $(@D)/$(notdir $(basename $(call source_of,$<))).log 2>&1 || (tail -30 $(@D)/$(notdir $(basename $(call source_of,$<))).log; exit 1)
 endef
 
-$(CTS): $(call content,flow/cts.tcl $(SDC_FILE)) $(BACKEND_SETTINGS) $(PLACED)
+$(CTS): $(call content,flow/cts.tcl $(SDC_SOURCES)) $(BACKEND_SETTINGS) $(PLACED)
 	$(run_stage)
 
 $(DECAP): $(call content,flow/decap_spares.tcl) $(BACKEND_SETTINGS) $(CTS)
@@ -58,7 +58,7 @@ $(DECAP): $(call content,flow/decap_spares.tcl) $(BACKEND_SETTINGS) $(CTS)
 $(ROUTED): $(call content,flow/route.tcl) $(BACKEND_SETTINGS) $(DECAP)
 	$(run_stage)
 
-$(BALANCED): $(call content,flow/clock_balance.tcl $(SDC_FILE)) $(BACKEND_SETTINGS) $(ROUTED)
+$(BALANCED): $(call content,flow/clock_balance.tcl $(SDC_SOURCES)) $(BACKEND_SETTINGS) $(ROUTED)
 	$(run_stage)
 
 # antenna ratios by OpenROAD's checker, which counts wires at the memories' pins that the layout tool's
@@ -74,7 +74,7 @@ $(BUILD)/clock_balance/antenna_open.rpt: $(BUILD)/clock_balance/$(TOP).def $(cal
 
 $(BUILD)/clock_balance/$(TOP).def: $(BALANCED)
 
-$(ECO): $(call content,flow/eco.tcl $(SDC_FILE)) $(BACKEND_SETTINGS) $(BALANCED) $(BUILD)/clock_balance/antenna_open.rpt
+$(ECO): $(call content,flow/eco.tcl $(SDC_SOURCES)) $(BACKEND_SETTINGS) $(BALANCED) $(BUILD)/clock_balance/antenna_open.rpt
 	mkdir -p $(@D)
 	ANTENNA_REPORT=$(abspath $(BUILD))/clock_balance/antenna_open.rpt STAGE_DIR=$(abspath $(@D)) BUILD_DIR=$(abspath $(BUILD)) \
 	  $(PINNED) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)

@@ -58,9 +58,10 @@ $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v $(HANDOFF)/$(TOP).lef $(foreach co
 	  > $(HANDOFF_WORK)/layout.log 2>&1 || (tail -20 $(HANDOFF_WORK)/layout.log; exit 1)
 
 # a timing model counts an input's driving cell into every arc, so the models are written without it
-$(HANDOFF_WORK)/model.sdc: $(call handoff_content,$(SDC_FILE))
+$(HANDOFF_WORK)/model.sdc: $(call handoff_content,$(SDC_SOURCES))
 	mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $(SDC_FILE) > $@
+	sed '/^set_driving_cell/d' constraints/iboc.sdc > $(@D)/iboc.sdc
+	cp $(SDC_FILE) $@
 
 # delays and timing model of one corner, in a session of its own: with several corners loaded, the
 # fast model takes the slow clock-to-output
@@ -73,7 +74,7 @@ $(HANDOFF)/$(TOP)_%.sdf $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HAND
 	cat $(HANDOFF_WORK)/timing_$*.txt
 
 # each mode's constraints as OpenROAD reads them for sign-off, behind the clock tree
-$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP).v $(call handoff_content,$(SDC_FILE) flow/handoff_sdc.tcl)
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP).v $(call handoff_content,$(SDC_SOURCES) flow/handoff_sdc.tcl)
 	HANDOFF_NETLIST=$< HANDOFF_MODE=$* HANDOFF_OUT=$@ HANDOFF_LIBS="$(call handoff_libs,slow_1p08V_125C)" \
 	  $(PINNED) openroad -exit -no_init -threads 1 flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)

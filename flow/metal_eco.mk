@@ -43,7 +43,7 @@ ECO_ROUTED := $(ECO_BUILD)/route/$(TOP).odb
 ECO_FINAL := $(ECO_BUILD)/final/$(TOP).odb
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
 ECO_SETTINGS_BASE = $(call eco_content,flow/settings.tcl flow/backend_settings.tcl flow/backend_load.tcl $(LAYOUT_HOOKS) \
-  $(SDC_FILE))
+  $(SDC_SOURCES))
 ECO_SETTINGS = $(ECO_SETTINGS_BASE) $(call eco_content,$(if $(filter plan,$(ECO_METHOD)),$(ECO_PLAN),$(ECO_CHANGE)))
 
 .PHONY: metal-eco metal-eco-layout metal-eco-source metal-eco-synth metal-eco-masks metal-eco-signoff
@@ -70,7 +70,7 @@ $(ECO_DESIGN): $(ECO_STAMPS)/sources.txt $(call eco_content,$(ECO_PATCH) scripts
 	python3 scripts/metal_eco_design.py $(ECO_SOURCE)/design.json --copy $(ECO_SOURCE) --data-plusarg cases=tests/cases -o $@
 
 # the patched RTL synthesized as the frozen one was, for equivalence with the ECO layout
-$(ECO_NETLIST): $(ECO_DESIGN) $(call eco_content,$(SDC_FILE) tools/synth.tcl tools/metal_eco.mk)
+$(ECO_NETLIST): $(ECO_DESIGN) $(call eco_content,$(SDC_SOURCES) tools/synth.tcl tools/metal_eco.mk)
 	mkdir -p $(@D)
 	SYNTH_DIR=$(abspath $(@D)) RTL_FILES="$(ECO_RTL)" THREADS=$(ECO_THREADS) $(ECO_PINNED) $(ECO_SYNTHESIS) \
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
