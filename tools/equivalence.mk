@@ -25,7 +25,7 @@ RELEASE_2_2_RTL_NETLIST := $(RELEASE_2_2_RTL_DIR)/synth/iboc_chip.v
 
 .PHONY: equivalence-release-2.2 equivalence-release-2.2-mutant
 
-$(RELEASE_2_2_RTL_NETLIST): tools/synth.tcl constraints/iboc_chip.sdc
+$(RELEASE_2_2_RTL_NETLIST): tools/synth.tcl constraints/iboc_chip.sdc constraints/iboc.sdc
 	rm -rf $(RELEASE_2_2_RTL_DIR)/rtl $(@D)
 	mkdir -p $(@D)
 	git archive $(RELEASE_2_2_RTL_COMMIT) rtl | tar -x -C $(RELEASE_2_2_RTL_DIR)
