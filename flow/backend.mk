@@ -127,7 +127,7 @@ backend-checks:
 
 # hold buffers by the stage that put them in and by unit, with their area
 hold-buffers:
-	python3 scripts/hold_buffers.py $(BUILD) --lef $(LAYOUT_LEFS) --csv $(BUILD)/final/hold_buffers.csv
+	python3 scripts/hold_buffers.py $(BUILD) --top $(TOP) --lef $(LAYOUT_LEFS) --csv $(BUILD)/final/hold_buffers.csv
 
 pad-list: $(FLOORPLAN)
 	python3 scripts/pad_list.py $(BUILD)/floorplan/$(TOP).def --lef $(LAYOUT_LEFS) --top $(TOP) -o $(PAD_LIST)

@@ -43,7 +43,7 @@ endif
 SPEF_OPTIONS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF) --spef-origin $(SPEF_ORIGIN)) \
   $(if $(filter 1,$(REQUIRE_SIGNOFF_SPEF)),--require-spef)
 
-.PHONY: checks scan-shift flat-timing port-skew utilization checks-selftest
+.PHONY: checks scan-shift flat-timing port-skew port-timing utilization checks-selftest
 
 checks: scan-shift fourstate flat-timing port-skew utilization
 
@@ -73,6 +73,11 @@ flat-timing: $(CHECK_DEF) $(IO_FILLER_LIB)
 port-skew: $(CHECK_DEF) $(IO_FILLER_LIB)
 	python3 scripts/port_skew.py $(CHECK_DEF) --work $(CHECKS_DIR)/$(CHECK_STAGE)/port_skew --threads $(CHECK_THREADS) \
 	  --timer "$(TIMER)" $(SPEF_OPTIONS)
+
+# board timing of every port at the three corners, on the given or sign-off parasitics
+port-timing: $(CHECK_DEF) $(IO_FILLER_LIB)
+	python3 scripts/timing_ports.py $(CHECK_DEF) --work $(CHECKS_DIR)/$(CHECK_STAGE)/port_timing --threads $(CHECK_THREADS) \
+	  --timer "$(TIMER)" --spef $(CHECK_SPEF)
 
 # starting utilization is that of the synthesized cells and the macros in the floorplan, before scan,
 # repair, the clock trees, decap, spares and fill

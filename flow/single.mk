@@ -1,7 +1,7 @@
-# the single-tuner derivative's first full pass: its layout from synthesis to GDS, the hand-off views,
-# the whole sign-off run of signoff/iboc_single.toml in every mode and corner, the receive load, the
-# power over one symbol, the project's own checks on its layout and the pictures; failures that
-# sign-off finds stand in tb/pending, so its verdict is OPEN until they are closed
+# release 1.0 of the single-tuner derivative: its layout from synthesis to GDS, the hand-off views, the
+# whole sign-off run of signoff/iboc_single.toml at the release bars in every mode and corner with its
+# faults, the receive load, the power over one symbol, the project's own checks on its layout, the port
+# timing on the run's sign-off parasitics and the pictures
 
 SINGLE := build/single
 SINGLE_TOP := iboc_single
@@ -15,17 +15,19 @@ SINGLE_CPUS := 7-14
 SINGLE_SETTINGS = TOP=$(SINGLE_TOP) BUILD=$(SINGLE) THREADS=$(SINGLE_THREADS) CPUS=$(SINGLE_CPUS) CHECK_STAGE=final \
   CHECKS_DIR=$(SINGLE)/checks SIGNOFF_OUT=$(SINGLE_SIGNOFF) REQUIRE_SIGNOFF_SPEF=1 REQUIRE_SIGNOFF_REPORT=1
 
-# one symbol of the testbench's sample clock (2,160 periods of 1,343.36 ns), ending at the busy_end_ns of
-# the derivative's workload run, whose idle part ends at its busy_start_ns
-SINGLE_SYMBOL_TO_NS := 3031140.0
-SINGLE_SYMBOL_FROM_NS := 129482.4
-SINGLE_BUSY_START_NS := 2911651.0
+# one symbol of the testbench's sample clock (2,160 periods of 1,343.36 ns) ending at the sb_sym_start of
+# the workload run's second processed symbol, as for the two-branch chip (flow/power.mk): its boundary at
+# pair 4,319 (5,813,309 ns, where its busy part starts) and 12,447 clk cycles after it, to within half a
+# cycle, so that the window begins 3 cycles before the first symbol's sb_sym_start and holds its drain
+SINGLE_SYMBOL_TO_NS := 5932775.0
+SINGLE_SYMBOL_FROM_NS := 3031117.4
+SINGLE_BUSY_START_NS := 5813309.0
 
-SINGLE_OWN_CHECKS := scan-shift fourstate utilization backend-checks
+SINGLE_OWN_CHECKS := scan-shift fourstate utilization backend-checks hold-buffers
 SINGLE_BUILD_STEPS := single-gds single-handoff
 SINGLE_SIGNOFF_STEPS := single-signoff
 SINGLE_OTHER_STEPS := single-record single-receive single-power $(addprefix single-check-,$(SINGLE_OWN_CHECKS)) single-gating \
-  single-pictures single-parasitics single-check-port-skew single-signoff-report single-check-flat-timing \
+  single-pictures single-parasitics single-check-port-skew single-check-port-timing single-signoff-report single-check-flat-timing \
   single-handoff-pictures
 SINGLE_STEPS := $(SINGLE_BUILD_STEPS) $(SINGLE_SIGNOFF_STEPS) $(SINGLE_OTHER_STEPS)
 SINGLE_SIGNOFF_CORES := 5
@@ -57,8 +59,9 @@ single-gds:
 single-handoff:
 	$(MAKE) handoff $(SINGLE_SETTINGS)
 
+# at the release bars, with the layout faults planted and the lock beside the project
 single-signoff:
-	signoff run $(SINGLE_CONFIG) -D build=$(SINGLE) -j $(SIGNOFF_CORES) --out $(SINGLE_SIGNOFF)
+	signoff run $(SINGLE_CONFIG) -D build=$(SINGLE) -j $(SIGNOFF_CORES) --release --out $(SINGLE_SIGNOFF)
 
 single-receive:
 	signoff run $(SINGLE_CONFIG) -D build=$(SINGLE) $(RECEIVE_LOAD) --only power,ir -j $(SIGNOFF_CORES) --out $(SINGLE_RECEIVE)
@@ -68,7 +71,7 @@ single-power:
 	  POWER_DEFINES="-D build=$(SINGLE)" POWER_DIR=$(SINGLE)/power POWER_OUT=build/signoff RECEIVE_DIR=$(SINGLE_RECEIVE) \
 	  SYMBOL_FROM_NS=$(SINGLE_SYMBOL_FROM_NS) SYMBOL_TO_NS=$(SINGLE_SYMBOL_TO_NS) SYMBOL_BUSY_START_NS=$(SINGLE_BUSY_START_NS)
 
-$(addprefix single-check-,$(SINGLE_OWN_CHECKS) port-skew flat-timing): single-check-%:
+$(addprefix single-check-,$(SINGLE_OWN_CHECKS) port-skew port-timing flat-timing): single-check-%:
 	$(MAKE) $* $(SINGLE_SETTINGS) CHECK_THREADS=$(or $(CHECK_THREADS),4)
 
 single-gating:

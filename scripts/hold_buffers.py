@@ -145,9 +145,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", help="flow build folder, with a folder for each stage")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top", default="iboc_chip", choices=("iboc_chip", "iboc_single"))
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels that name a unit")
     parser.add_argument("--csv", help="both tables as one CSV file")
     args = parser.parse_args()
+    global TOP
+    TOP = args.top
 
     masters = read_lef(args.lef)
     try:
