@@ -508,7 +508,7 @@ The core grid has Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wi
 
 The static drop limit is 2% of the supply per rail at 1.25 times the heavier of two loads: full-load receive (both branches, widest mode) and the memory BIST, which runs all 14 macros at once. Static drop is linear in current, so at a workload's own power the limit is 1.6%. The BIST draws about 77 mW in the macros alone against about 23 mW for receive, so the BIST run is sign-off's power workload, measured over the BIST window of the ``mbist`` testbench run. On release 2.0's layout sign-off measured 64.2 mW for the memory test (46.6 mW of it in the macros) with a static drop of 0.368%, and 35.4 mW for receive with 0.291%, from the testbench's activity on the final netlist (release 1.0: 70.2 mW and 44.3 mW). The project's own IR script evaluates both loads at 1.25 times against 2%, from the testbench's switching activity on the final netlist over the same intervals as sign-off (the processing interval of one symbol for receive). On the earlier release layout it found 45.1 mW for receive and 70.8 mW for the memory test, within 2% of sign-off. Its activity estimate without a testbench (``--estimate``) gives every macro the same enable duty and is a floorplanning figure only, not a result. Decap of at least 4% of the standard-cell area is inserted before detailed routing, and spare cells (at least 1% of instances, gates and scan flip-flops with tied inputs) lie on a grid no coarser than 280 um, so that no core cell is more than 200 um from one.
 
-Receive power is also given averaged over one symbol of the testbench's sample clock, 2,160 sample periods of the workload run from 3,150,395.4 to 6,052,053 ns, a window that ends at the busy_end_ns of its second processed symbol and is fixed in absolute times for every release. Over that window release 2.0 draws 6.58 mW, against 23.89 mW for release 1.0, and 5.03 mW over its idle part, most of it sb_clk's pad and the clock tree in front of the gates.
+Receive power is also given averaged over one symbol of the workload run. The window is one symbol of the testbench's sample clock, 2,160 sample periods (2,901,657.6 ns), and ends at ``sb_sym_start`` of the second symbol that the run processes. It therefore begins within a few cycles of the first processed symbol's ``sb_sym_start`` and holds that symbol's soft-bit drain, the idle time up to the next boundary and the second symbol's processing, which starts at its boundary (pair 4,319, 5,813,309 ns). The rule and its symbol index are the same for both configurations. For ``iboc_chip`` the window runs from 3,150,395.4 to 6,052,053 ns in absolute times, and every release since 1.0 is measured on it. Over that window release 2.0 draws 6.58 mW, against 23.89 mW for release 1.0, and 5.03 mW over its idle part, most of it sb_clk's pad and the clock tree in front of the gates.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -831,9 +831,11 @@ Frame
 
 The die is square, and its side is the larger of two needs. The core must hold the synthesized cells and the nine macros at 56%, and each side of the die adds 420 um to the core as in ``iboc_chip`` (100 um for the core ring and the pad-to-core wires, 180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring). The pad ring must hold the east side. A side holds (D - 640 um) / 80 um pads between its corner cells for a die side D, and the east side's 23 pads, among which no two supply pads may abut, need D of at least 23 x 80 + 640 = 2,480 um. Every supply pad that can move is placed on another side, so no other side needs more.
 
-The figures below come from the first synthesis of ``iboc_single`` (see Size) and the pad list. The pad ring binds by 58 um, so the core is larger than 56% needs and the starting utilization is 52.3%. The layout settings hold the outline fixed, and the flow's floorplan check holds the derivative to this utilization in place of the two-branch chip's 0.56. Decap, spare cells, fill and every buffer of the layout fit inside this outline.
+The figures below come from the first synthesis of ``iboc_single`` (see Size) and the pad list. The pad ring binds by 58 um, so the core is larger than 56% needs and the starting utilization is 52.3%. Decap, spare cells, fill and every buffer of the layout fit inside this outline.
 
 The derivative's RTL is frozen with its first full pass (commit 6a8f1d8), and its outline with it: a die of 2,480 um square, bound by the pad ring, a core of 1,639.68 x 1,632.96 um, and a starting utilization of 52.33% (33,148 synthesized cells and nine macros). The core at 56% would need a die of 2,422 um.
+
+The outline is held, not derived from the netlist. The derivative's layout settings give the die side (2,480 um) and the core's width and height (1,639.68 and 1,632.96 um), and the floorplan places the core at the offsets shared with ``iboc_chip`` (420.00 um from the west edge, 423.36 um from the south edge, the first site and row beyond the 420 um margin). The floorplan stops if these figures give a die other than 2,480 um or one that the pad ring cannot hold. The flow's floorplan check holds the placed layout to the same die, offsets and core, each within 0.005 um, and to a starting utilization of 0.523 within 0.005, and sign-off's die-area goal (at most 6,150,500 um2, the 2,480 um die) reads the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -882,7 +884,7 @@ The two-branch chip's strips do not scale down: four transform banks side by sid
      - cap_a0 and cap_a1 from the west, and xf2 at the east end, with a gap of 384.96 um between cap_a1 and xf2 for the SPI wires
      - 336.46
 
-The strips take 719.14 um of the core's 1,632.96 um height. The bands are 455.04 um each, halos included, and 3.74 um at the top of the core stay unused. Every strip edge facing a band has a halo of 20 um. The turned twiddle macro is 416.64 um tall and sits 20.34 um above the middle strip and 18.06 um below the capture banks, so its halo on the north side is 1.94 um short of the others. Macros within a strip are 5.04 um apart. The two state macros fill the core's width but for 70.40 um between them, which is kept free of cells for the scan wires. The soft-bit port has a gate of its own and is bound to neither band. Global placement puts it at the east end of band N beside the register file and the sequencer, over the east channel. The east channel has a placement density limit of 50%, as in ``iboc_chip``. The arrangement is checked at global placement and at global route, with a picture and the congestion map, before the first full pass, and is revised there if a band cannot hold its logic or a gated tree crosses a strip.
+The strips take 719.14 um of the core's 1,632.96 um height. The bands are 455.04 um each, halos included, and 3.74 um at the top of the core stay unused. Every strip edge facing a band has a halo of 20 um. The turned twiddle macro is 416.64 um tall and sits 20.34 um above the middle strip and 18.06 um below the capture banks, so its halo on the north side is 1.94 um short of the others. Macros within a strip are 5.04 um apart. The two state macros fill the core's width but for 70.40 um between them, which is kept free of cells for the scan wires. The soft-bit port has a gate of its own and is bound to neither band. Its registers are placed at the east end of band N, beside the register file and the sequencer and over the east channel, not in band S as in ``iboc_chip``. The port reads its words from the transform banks, whose pins face band N in the derivative's middle strip, and its outputs leave by the east pads, so the east end of band N is the shortest path from both. Global placement finds this position from the netlist. No region binds the port, and the derivative's first full pass met timing with it there. The east channel has a placement density limit of 50%, as in ``iboc_chip``. The arrangement is checked at global placement and at global route, with a picture and the congestion map, before the first full pass, and is revised there if a band cannot hold its logic or a gated tree crosses a strip.
 
 Power, clock gating and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ The first synthesis gave 33,102 standard cells (421,848 um2) and the nine macros
 core would be 1,581.7 um, a die of 2,421.7 um. The east side carries the 19 outputs and two IOVDD and two
 IOVSS pads, 23 pads of 80 um, which need a die of 2,480 um, so the pad ring binds by 58 um. The core is
 1,639.68 x 1,632.96 um and the starting utilization 52.33%; the floorplan check holds the derivative to
-0.523 within 0.005. Pads a side: west 10, north 15, east 23, south 18, no two supply pads side by side;
+0.523 within 0.005. Pads a side: west 10, north 15, east 23, south 18, no two supply pads abutting;
 the east side's core VDD and VSS of ``iboc_chip`` moved to the south-east corner.
 
 The plan's first arrangement was kept (``flow/strips_iboc_single.tcl``): state_a_lo and state_a_up at
