@@ -78,8 +78,8 @@ define release_steps
 endef
 
 # make signoff: release 2.2, the equivalence of main's two-branch configuration with release 2.2's
-# patched RTL, and the single-tuner derivative's first full pass (flow/single.mk), side by side, each
-# step to its end; the failed steps are listed and fail the whole
+# patched RTL, and release 1.0 of the single-tuner derivative (flow/single.mk), side by side, each step
+# to its end; the failed steps are listed and fail the whole
 .PHONY: signoff signoff-equivalence
 signoff:
 	@status=0; \
