@@ -301,6 +301,8 @@ def main():
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    # no write date in the library and cell headers, so that the same layout gives the same checksum
+    options.gds2_write_timestamps = False
     layout.write(args.output, options)
     log(f"wrote {args.output}")
 
