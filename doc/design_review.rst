@@ -506,6 +506,48 @@ derivative's plan. Entries in brackets name runs that are still to be made.
      - CI runs the two configurations side by side, each on seven cores of its own; the derivative's layout stages stay in make signoff
      - ``.ci/run`` at 6a8f1d8 with an empty HOME: 12 min 41 s, while make signoff ran beside it
 
+Review of the derivative's first pass
+-------------------------------------
+
+A reading of the derivative's first pass (records, documents, constraints, settings and pictures at
+606f8e3, without a build folder) found the failing cases below. Each fix is in the derivative's release
+1.0, and each run named is the release run sr1c (``make signoff`` at e3487ae) unless another is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The frozen outline is not held: the derivative's settings leave the core side empty, so each run derives the outline from its netlist. A frozen core side of 1,639.68 um stops the floorplan, and 1,640 um rounds to a 2,484 um die, above the die-area goal of the locked limits.
+     - serious
+     - The settings give the die side and the core's width and height, the floorplan stops on figures that give another die, and the floorplan check holds the placed die, offsets and core to them.
+     - Sign-off's die_area_um2 goal at the release bars (6,150,400 um2); the floorplan check's test, which now fails on the two-branch layout's outline; CI's floorplan check of the derivative
+   * - V2
+     - The derivative has no hand-off or integration notes: its board timing points to release 2.1's die, the bonding ranges are the two-branch chip's, the latency is given as about 25,000 cycles, and make single has no port timing run.
+     - moderate
+     - The port timing run on the release layout's sign-off parasitics is a step of make single; the integration and hand-off notes have a section on the derivative with its own figures; the interface specification points to them.
+     - ``make single`` port timing step; sign-off rebuilt 8 of 8 for ``handoff/iboc_single/``
+   * - V3
+     - The derivative's symbol power (4.394 mW) was taken on a window without a soft-bit drain, unlike the two-branch chip's.
+     - minor
+     - One window rule for both configurations in the specification (Power): one symbol ending at the second processed symbol's sb_sym_start. The two-branch chip's window already follows it and did not move.
+     - ``make power-symbol`` of the derivative: 4.515 mW
+   * - V4
+     - The derivative's five layout faults had never run.
+     - moderate
+     - The derivative's sign-off in make single runs at the release bars, which plants them.
+     - Sign-off faults: 10 of 10 caught, the five layout faults among them, at their first run
+   * - V5
+     - The derivative's constraints were a copy of the two-branch chip's, so a fix to one could miss the other.
+     - minor
+     - One source, ``constraints/iboc.sdc``; each top's file gives only its tuner ports and reads it.
+     - ``make compare-constraints``: both tops' constraints in every mode, with ideal and propagated clocks, equal to those of 9e9fd84 (``runs/single_release.rst``); CI's flow and early checks of both tops
+
 Surviving mutants
 -----------------
 

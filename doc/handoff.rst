@@ -1,15 +1,20 @@
 Hand-off views
 ==============
 
-Huangshan-IBOC is handed over as one flat chip, ``iboc_chip``, with its pad ring, seal ring and fill.
-Its views are written from the finished layout of a build folder by ``make handoff`` into
-``BUILD/handoff``. The layout is read as it stands and is never rebuilt there, so ``make gds`` must
-have finished first. The release views come from ``make handoff BUILD=build/release THREADS=2``.
+Huangshan-IBOC is handed over as a flat chip with its pad ring, seal ring and fill, in two
+configurations: the two-branch chip ``iboc_chip`` and the single-tuner derivative ``iboc_single``.
+The views of a top are written from the finished layout of a build folder by
+``make handoff TOP=TOP BUILD=BUILD`` into ``BUILD/handoff`` (TOP is ``iboc_chip`` unless given). The
+layout is read as it stands and is never rebuilt there, so ``make gds`` must have finished first. The
+release views of ``iboc_chip`` come from ``make handoff BUILD=build/release THREADS=2``, and those of
+``iboc_single`` from ``make single``. The sections below describe the views of ``iboc_chip``, and the
+derivative's are given under Single-tuner derivative.
 
 The small text views and the constraints rebuild equal from the same layout. ``make handoff-files``
-copies them into ``handoff/`` with the manifest, and sign-off compares the copies with a fresh build
-(``[[rebuilt]]``). The other views are rebuilt, not kept. ``handoff/manifest.tsv`` lists the size and
-SHA-256 of every view of the release build.
+copies them with the manifest into ``handoff/`` for ``iboc_chip`` and into ``handoff/iboc_single/``
+for the derivative, and sign-off compares the copies with a fresh build (``[[rebuilt]]``). The other
+views are rebuilt, not kept. Each manifest lists the size and SHA-256 of every view of its release
+build.
 
 Views
 -----
@@ -31,7 +36,7 @@ Views
      - Final netlist without and with the supply pins (VDD, VSS, IOVDD, IOVSS)
      - ``flow/handoff.tcl`` on the final DEF
    * - ``iboc_chip.lef``
-     - Abstract of the die: 2,783 x 2,783 um, pins on the TopMetal2 bond pads, every layer in use blocked
+     - Abstract of the die: 2,783 x 2,783 um, signal pins on Metal5 and supply pins on TopMetal2 at the bond pads, every layer in use blocked
      - ``flow/handoff.tcl``
    * - ``iboc_chip_CORNER.spef``
      - Parasitics at each corner (see Parasitics)
@@ -153,7 +158,7 @@ every cell of each chain from scan_in to scan_out with its functional clock. The
 connection of the list against the final layout's nets, through the buffers and inverter pairs that
 repair put on the scan paths.
 
-``scan_pattern.txt`` gives 620 shift edges. scan_in carries the pattern of the scan flush run
+``scan_pattern.txt`` gives 623 shift edges. scan_in carries the pattern of the scan flush run
 (``tests/gates/scan_shift_tb.sv``, an xorshift from 0x9e3779b9), and scan_out is compared for the
 first 64 words of each chain. A bit applied before edge k appears at scan_out after edge
 k + L - 1 for a chain of length L. The flush run on the release netlist (``make scan-shift``) checked
@@ -223,6 +228,153 @@ scan inputs tied), memory test procedure, ``spare_cells.csv`` with the column ``
 spare cells that the edit took, ``changed_masks.txt`` with each GDS layer and datatype that differs from
 release 2.1 (Metal1, Via1, Metal2, Via2 and Metal3, drawing and fill), and the manifest with the
 checksums of the large views in the run's build folder. ``handoff/`` itself keeps release 2.1's views.
+
+Single-tuner derivative
+-----------------------
+
+The single-tuner derivative ``iboc_single`` is handed over as a flat chip of its own, with its pad
+ring, seal ring and fill, on a die of 2,480 x 2,480 um. Its views are written by
+``make handoff TOP=iboc_single BUILD=BUILD`` with the scripts, corners and modes of ``iboc_chip``, and
+in the release by ``make single`` into ``build/single/handoff``. The small ones stand in
+``handoff/iboc_single/`` (``make handoff-files TOP=iboc_single BUILD=build/single``), and in the
+derivative's release run (``make signoff`` at commit e3487ae, run sr1c) sign-off found all eight equal
+to a fresh build. ``manifest.tsv`` there gives
+the size and SHA-256 of every view, the GDS and the final DEF among them, so that a later change in
+metal only can check its base. The GDS is written without dates in its library and cell headers, so
+two builds of one layout give the same checksum for the GDS as for the DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``iboc_single.gds``
+     - Final GDS with seal ring, metal and active fill
+   * - ``iboc_single.def``
+     - Final placed and routed DEF
+   * - ``iboc_single.v``, ``iboc_single_power.v``
+     - Final netlist without and with the supply pins
+   * - ``iboc_single.lef``
+     - Abstract of the die: 2,480 x 2,480 um, signal pins on Metal5 and supply pins on TopMetal2 at the bond pads, every layer in use blocked
+   * - ``iboc_single_CORNER.spef``
+     - Parasitics at each corner, extracted and scaled as for ``iboc_chip`` (see Parasitics)
+   * - ``iboc_single_CORNER.sdf``, ``iboc_single_CORNER.lib``
+     - Cell and wire delays and the timing model of each corner, func mode
+   * - ``iboc_single_MODE.sdc``
+     - Constraints of func, shift and mbist, written after ``constraints/iboc_single.sdc`` (tuner A's ports, then
+       the shared ``constraints/iboc.sdc``) is read with ``TIMING_MODE`` set and the clock tree built
+   * - ``pad_list.csv``
+     - Pads in bonding order with bond pad centre, instance, cell, net and direction
+   * - ``scan_chains.txt``, ``scan_pattern.txt``
+     - Scan chain definition with the shift settings, and a short shift pattern with its expected output
+   * - ``spare_cells.csv``
+     - Spare cells with instance, cell, cluster, placement origin, orientation and the clock of each flip-flop
+   * - ``memory_test.txt``
+     - Memory test procedure and expected result
+
+The worst slack of the derivative's views in func mode, read in the sessions that wrote them
+(``build/single/handoff/work/timing_*.txt``), against the whole sign-off run of the same release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Sign-off (ns)
+   * - slow_1p08V_125C
+     - 0.827
+     - 0.307
+     - setup 0.868, hold 0.306
+   * - typ_1p20V_25C
+     - 2.225
+     - 0.147
+     - setup 2.222, hold 0.145
+   * - fast_1p32V_m40C
+     - 2.375
+     - 0.031
+     - setup 2.373, hold 0.027
+
+As for ``iboc_chip``, the views' setup at slow lies below sign-off's (here by 0.041 ns), and the other
+figures agree within 4 ps.
+
+Pads
+~~~~
+
+``pad_list.csv`` numbers the 66 pads counter-clockwise from the north end of the west side: bonds 1
+to 10 on the west side, 11 to 28 south, 29 to 51 east and 52 to 66 north. These ranges are not those
+of ``iboc_chip``, so a bond number names another pad on each chip (bond 29 is sb_data[0] on the
+derivative's east side and scan_out[5] on ``iboc_chip``'s south side). The list has 18 inputs,
+28 outputs, 12 core supply pads and 8 pad supply pads, and gives the pads, positions and cells of
+``doc/pad_list_iboc_single.csv``, which is written from the floorplan. ``runs/bonding_iboc_single.png``
+is the bonding diagram drawn from the list. Every core supply pad must be bonded.
+
+Scan
+~~~~
+
+The tester holds the pins of ``iboc_chip`` during shift. There are six chains from ``scan_in[n]``
+to ``scan_out[n]``: chains 0 and 1 of 459 flip-flops and chains 2 to 5 of 458, 2,750 in all. Chain 0
+starts with the 72 flip-flops of the tuner_bclk domain and chain 1 with the 67 of the spi_sclk domain,
+and each passes into the clk tree through a lockup latch (``scan_lockup_0_0`` and
+``scan_lockup_1_1``). ``scan_pattern.txt`` gives 522 shift edges, which bring the first 64 words of the flush run's
+pattern out of the longest chain. The flush run on the final netlist of the derivative's release run
+(``make scan-shift``) checked 256 words of every chain with no bit wrong. The 64-word pattern of this
+file was not simulated on its own.
+
+Memory test
+~~~~~~~~~~~
+
+``memory_test.txt`` runs March C- over the nine macros at once with the procedure of ``iboc_chip``.
+bist_done rises 10,253 clk cycles after bist_en (8 to start, 10 operations on each of 1,024 words and
+5 to end), or one later where bist_en meets a clk edge, since the 1,024-word capture banks set the
+length. The testbench's mbist run measured 98,401 ns from bist_en to bist_done, 10,252.1 clk periods
+(sign-off's bench_bist_start_ns and bench_bist_end_ns in the derivative's release run), with bist_fail
+low on the RTL and on both netlists. The expected result is bist_done 1, bist_fail 0, STATUS bits 3:2
+01 and BIST_MAP 0x0000. BIST_MAP keeps the bit positions of ``iboc_chip``: bits 0 and 1 (cap_a0,
+cap_a1), 4 to 7 (xf0 to xf3), 8 (twiddle), 9 and 10 (state_a_lo, state_a_up) name the nine macros,
+and bits 2, 3, 11, 12 and 13, whose macros the derivative lacks, always read 0.
+
+Spare cells
+~~~~~~~~~~~
+
+``spare_cells.csv`` lists 539 spare cells in 49 clusters of 11, with the mix of ``iboc_chip``: one each
+of sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_inv_4, sg13g2_buf_4, sg13g2_a21oi_1, sg13g2_o21ai_1,
+sg13g2_mux2_1, sg13g2_and2_1 and sg13g2_xor2_1, and two sg13g2_sdfrbpq_1. Their data inputs are tied low by
+``spare_N_tie_M`` cells, and the flip-flops hang on the clk tree by the same rule: 4 of the 98 on the free tree
+and 94 behind 17 clock gates, whose instances the column ``clock`` names.
+
+IR, spare-cell and decap figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own layout checks (``make backend-checks`` on the final layout of the derivative's
+release run) and its sign-off give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - Figure
+     - ``iboc_single``
+     - Target
+   * - Spare cells
+     - 539 of 39,130 instances (1.38%): 441 gates, 98 scan flip-flops
+     - at least 1%
+   * - Farthest core cell from a spare cell
+     - 146.8 um
+     - at most 200 um
+   * - Decap
+     - 2,396 cells, 26,610 um2, 4.89% of 544,032 um2 of standard cells
+     - at least 4%
+   * - Static drop at 1.25 times the load, own script, VDD; VSS
+     - receive (33.0 mW): 0.36%; 0.24%. Memory test (39.5 mW): 0.36%; 0.18%
+     - 2% per rail
+   * - Static drop at the workload's own power, sign-off, VDD; VSS
+     - memory test (39.46 mW): 0.284%; 0.229%. Receive (33.33 mW): 0.288%; 0.253%
+     - 1.6% per rail
+
+``runs/ir_mbist_iboc_single.png`` shows the memory test's drop as sign-off solved it.
 
 Pictures
 --------

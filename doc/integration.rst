@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Huangshan-IBOC is delivered as one flat chip, ``iboc_chip``, with its pad ring, seal ring and fill, on a die of 2,783 x 2,783 um. It takes complex baseband from two tuners on one station, is controlled by a host over SPI, and sends weighted soft bits to the host on a 16-bit port with a forwarded clock. These notes give what the board and the tester must provide. The ports, registers and frame formats are defined in the Huangshan-IBOC interface specification, and the pad ring in the Huangshan-IBOC specification (Pads).
+Huangshan-IBOC is delivered as a flat chip with its pad ring, seal ring and fill, in two configurations built from one RTL. The two-branch chip ``iboc_chip``, on a die of 2,783 x 2,783 um, takes complex baseband from two tuners on one station, is controlled by a host over SPI, and sends weighted soft bits to the host on a 16-bit port with a forwarded clock. The sections below describe ``iboc_chip``, and the single-tuner derivative ``iboc_single`` is covered in its own section (Single-tuner derivative). These notes give what the board and the tester must provide. The ports, registers and frame formats are defined in the Huangshan-IBOC interface specification, and the pad ring in the Huangshan-IBOC specification (Pads).
 
 Supplies and pads
 -----------------
@@ -240,6 +240,253 @@ The markers come from the kit's bond pad against its I/O cell, not from the layo
 * A test layout that holds only one I/O cell of each of the six kinds with its bond pad, copied from the release GDS at their places, gives 101 Pad.fR markers in the kit's deck (``run_drc.py --table=pad``), exactly the count per cell above, and no other marker of that table.
 
 The markers would go only with a change to the kit's I/O cell or bond pad, which the project does not make.
+
+Single-tuner derivative
+-----------------------
+
+``iboc_single`` is the receiver for radios without antenna diversity. It takes tuner A alone and sends branch A's weighted soft bits on the soft-bit port, in the format, order and rates of ``iboc_chip``. It is delivered as one flat chip with its pad ring, seal ring and fill, on a die of 2,480 x 2,480 um, and has nine SRAM macros. Everything in the sections above also holds for ``iboc_single``, except what is given here. Its ports and registers are defined in the Huangshan-IBOC interface specification (Single-tuner derivative), and its pad ring and frame in the Huangshan-IBOC specification (Single-tuner derivative).
+
+The measured figures below come from the derivative's release run (``make signoff`` on a clean checkout of commit e3487ae, run sr1c, whose part for the derivative is ``make single``), whose final DEF is that of the derivative's first full pass, checksum for checksum. The run wrote the GDS and the hand-off views and ran a whole sign-off at the release bars in every mode and corner (SIGNOFF PASS, 32 checks passed, frozen and levels not applicable), a power and drop run on the receive load, the power over one symbol, the port timing run and the project's own checks on the final layout. Every step passed.
+
+Supplies and pads
+~~~~~~~~~~~~~~~~~
+
+The supplies, their ranges, the pad cells and the 5 pF load on every output are those of ``iboc_chip``. The ring has 66 pads and four corner cells. The core grid is fed only from the six VDD and six VSS pads, so every one of them must be bonded. The east side carries only the soft-bit port and the two I/O supply pairs of its 19 outputs, so the core VDD and VSS pads that ``iboc_chip`` has there are placed on the south side. The west side has no I/O supply pad of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+     - Total
+   * - West
+     - 6
+     - 2
+     - 2
+     - 0
+     - 0
+     - 10
+   * - North
+     - 9
+     - 2
+     - 2
+     - 1
+     - 1
+     - 15
+   * - East
+     - 19
+     - 0
+     - 0
+     - 2
+     - 2
+     - 23
+   * - South
+     - 12
+     - 2
+     - 2
+     - 1
+     - 1
+     - 18
+   * - All
+     - 46
+     - 6
+     - 6
+     - 4
+     - 4
+     - 66
+
+The signal pads are 18 ``sg13g2_IOPadIn`` and 28 ``sg13g2_IOPadOut16mA`` cells.
+
+Bonding order
+~~~~~~~~~~~~~
+
+The derivative's pad list, written from its placed pad ring and delivered with its GDS, numbers the 66 pads counter-clockwise from the north end of the west side, as in ``iboc_chip``. Because the west, south and east sides hold other numbers of pads, the ranges per side are not those of ``iboc_chip``, and a bond number names another pad on each chip. Bond 29, for example, is sb_data[0] on the east side of ``iboc_single`` and scan_out[5] on the south side of ``iboc_chip``. The board and the bonding diagram must be drawn from the derivative's own pad list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Bonds, ``iboc_single``
+     - Bonds, ``iboc_chip``
+   * - West
+     - 1 to 10
+     - 1 to 13
+   * - South
+     - 11 to 28
+     - 14 to 29
+   * - East
+     - 29 to 51
+     - 30 to 54
+   * - North
+     - 52 to 66
+     - 55 to 69
+
+Clocks
+~~~~~~
+
+The clocks are those of ``iboc_chip`` in source, frequency and use. tuner_bclk carries tuner A's bit clock alone and must be routed with tuner A's I, Q and word select lines.
+
+Power-up and reset
+~~~~~~~~~~~~~~~~~~
+
+The power-up sequence is that of ``iboc_chip``, with one tuner: after the initialization the chip takes the first complete sample of tuner A as position 0. Each symbol then gives 72 P soft-bit words on the port 12,450 clk cycles after its last sample at P = 14, the widest mode, instead of about 25,000 in ``iboc_chip``, and a symbol of fewer partitions is sent earlier. The latency is counted from the tuner_bclk edge that clocks in the last bit of the symbol's last useful sample to the sb_clk edge that presents its sb_sym_start, and was measured by the testbench's workload run on the RTL in sign-off (bench_symbol_cycles), against the bound of 26,000 cycles. STATUS.timing_lost is set after rst_n, after the release of core_reset or tuner_reset and after a memory test. With one tuner there is no broken pair.
+
+Registers
+~~~~~~~~~
+
+The register map is that of ``iboc_chip``, and three registers read differently. Host software tells the parts apart by ID. STATUS.clipped is set by the transform-bank write of a branch A word with a limited soft bit (Huangshan-IBOC interface specification, Single-tuner derivative, Limit flag).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 39 39
+
+   * - Addr
+     - Name
+     - ``iboc_single``
+     - ``iboc_chip``
+   * - 0x00
+     - ID
+     - 0x1B1C
+     - 0x1B0C
+   * - 0x11
+     - BIST_MAP
+     - Bits 0, 1 and 4 to 10, one per macro that failed. Bits 2, 3, 11, 12 and 13 (cap_b0, cap_b1, state_b_lo, state_b_up, softbit_buf) always read 0.
+     - Bits 13:0, one per macro that failed
+   * - 0x14
+     - DEV_B
+     - Always 0
+     - Peak deviation of branch B in the last latched symbol
+
+Board timing
+~~~~~~~~~~~~
+
+The derivative's ports have the budgets of ``iboc_chip``, and its figures come from its own port timing run: ``python3 scripts/timing_ports.py`` on the final layout of the derivative's release run, on sign-off's views, with that run's three sign-off parasitics files, at the slow, typical and fast corners, with the derivative's constraints. The figures are read as those of Board timing above: the worst over the corners, at the pins, with the clock uncertainty included. Every port passed. Release 2.1's figures of ``iboc_chip`` stand beside them.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Port
+     - Reference
+     - Budget for the board
+     - ``iboc_single``
+     - ``iboc_chip``, release 2.1
+   * - tuner_a_ws, tuner_a_i, tuner_a_q
+     - rising edge of tuner_bclk
+     - valid 37.78 ns (45%) after one rising edge, held until the next
+     - setup 4.25 ns, hold -0.12 ns
+     - setup 4.90 ns, hold -0.11 ns
+   * - spi_mosi
+     - rising edge of spi_sclk
+     - valid 20 ns (40%) after the launching edge, rising or falling, held until the sampling edge
+     - setup 3.25 ns, hold -0.14 ns
+     - setup 3.46 ns, hold -0.14 ns
+   * - spi_cs_n
+     - rising edge of spi_sclk
+     - as spi_mosi
+     - setup 2.63 ns, hold -0.18 ns
+     - setup 2.80 ns, hold -0.11 ns
+   * - spi_miso
+     - rising edge of spi_sclk
+     - valid 30 ns (60%) after the launching edge less 1.5 ns, held at least 2 ns after it
+     - valid 7.00 ns after the edge, held 2.29 ns (fast corner)
+     - valid 7.61 ns after the edge, held 2.45 ns (fast corner)
+   * - sb_data[15:0], sb_valid, sb_sym_start
+     - rising edge of sb_clk
+     - valid 15.36 ns (40%) plus 1.15 ns before the rising edge
+     - valid 18.49 ns before the rising edge, held 18.06 ns after it
+     - valid 19.16 ns before the rising edge, held 17.15 ns after it
+   * - bist_done, bist_fail
+     - none, static
+     - valid within one clk period of the register
+     - valid 2.34 ns before the next clk edge
+     - valid 1.36 ns before the next clk edge
+
+``iboc_single`` needs spi_mosi 3.25 ns and spi_cs_n 2.63 ns before the sampling edge at the slow corner. Both SPI hosts are therefore supported at 20 MHz with the full 40% budget, and the mode 0 host, which leaves 5 ns, has 1.75 ns to spare. spi_miso does not change until 2.29 ns after the rising edge of spi_sclk at the pins (fast corner), above the 2 ns that the constraints hold. On the soft-bit port the host sees 18.49 ns of setup and 18.06 ns of hold before its own setup, hold and the board's skew are taken off.
+
+Scan shift
+~~~~~~~~~~
+
+The tester settings in shift are those of ``iboc_chip`` (Scan shift). The six chains hold 459, 459, 458, 458, 458 and 458 flip-flops (chains 0 to 5). Chain 0 starts with the 72 flip-flops of the tuner_bclk domain and chain 1 with the 67 of the spi_sclk domain, and each of them then passes into the clk tree through a lockup latch (``scan_lockup_0_0`` and ``scan_lockup_1_1``). On the final netlist of the derivative's release run, 256 pseudo-random bits per chain came out with no error (``make scan-shift``). The shift figures of the port timing run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - ``iboc_single``
+     - ``iboc_chip``, release 2.1
+   * - scan_in[5:0]
+     - valid 4.23 ns before the rising edge of clk, held -0.12 ns after it
+     - valid 5.29 ns before, held -0.42 ns after
+   * - scan_out[5:0]
+     - valid 8.21 ns after a rising edge of clk, held 2.36 ns after it
+     - valid 7.02 ns after, held 2.24 ns after
+   * - scan_en
+     - setup 9.04 ns, hold -0.06 ns
+     - setup 12.10 ns, hold -0.19 ns
+   * - tuner and SPI inputs
+     - hold at most 0.61 ns (tuner_a_i)
+     - hold at most 1.66 ns (spi_cs_n)
+
+The tuner and SPI inputs are therefore held well within the tester's 5 ns. As for ``iboc_chip``, no capture procedure or pattern set is delivered, and only shifting has been verified.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- over the nine macros at once, with the pins, settings and sequence of ``iboc_chip`` (Memory test). The 1,024-word capture banks set its length: bist_done rises 10,253 clk cycles after the rising edge of bist_en at its pin (8 cycles to start, 10 operations on each of 1,024 words and 5 to end), or one cycle later where bist_en meets a clk edge, which is 98.4 us at 104.19 MHz. The testbench's mbist run measured 98,401 ns from the rising edge of bist_en to that of bist_done, 10,252.1 clk periods (sign-off's figures bench_bist_start_ns, 3,100,022 ns, and bench_bist_end_ns, 3,198,423 ns), and the run passed on the RTL and on the synthesized and final netlists.
+
+When every macro is good, bist_done is 1, bist_fail 0, STATUS bits 3:2 read 01 and BIST_MAP reads 0x0000. A failing macro sets its bit of BIST_MAP, and the five bits of the absent macros always read 0.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The memory test is the heavier load by power and is sign-off's power workload, as in ``iboc_chip``. Both loads were solved by sign-off's power and ir checks at the typical corner, with the grid fed only at the core supply pads, against the limit of 1.6% at the workload's own power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Window of the testbench run
+     - Power
+     - Static drop, VDD; VSS
+     - Run
+   * - Memory test
+     - mbist run, 3,100,022 to 3,198,423 ns
+     - 39.46 mW, 26.75 mW of it in the macros
+     - 3.40 mV (0.284%); 2.74 mV (0.229%)
+     - whole sign-off run
+   * - Receive, busy interval of a symbol
+     - workload run, 2,911,651 to 3,031,140 ns
+     - 33.33 mW, 14.49 mW of it in the macros
+     - 3.45 mV (0.288%); 3.04 mV (0.253%)
+     - sign-off power and ir on the receive load
+   * - Receive over one symbol
+     - workload run, 3,031,117.4 to 5,932,775.0 ns
+     - 4.515 mW; 3.798 mW over its idle part
+     - not solved
+     - ``make power-symbol``
+
+The receive load draws 6.1 mW less than the memory test but gives a VDD drop larger by 0.004 points. The drop is set locally: its worst point lies at (1,152.0, 1,319.6) um, and the memory test's at a clock buffer at (1,294.3, 1,826.3) um. Both stay far inside the limit. The project's own script, which scales both loads to 1.25 times, gives 0.36% on VDD for each and 0.24% (receive) and 0.18% (memory test) on VSS, against 2%. Release 2.1 of ``iboc_chip`` draws 64.3 mW in the memory test with a drop of 0.372%, and 36.3 mW in receive with 0.306%.
+
+Averaged over one symbol, receive draws 4.515 mW, 33% below the two-branch chip's 6.785 mW (release 2.1). The window follows the one rule of the Huangshan-IBOC specification (Power) for both configurations: one symbol of the testbench's sample clock, 2,160 sample periods (2,901,657.6 ns), that ends at the sb_sym_start of the second symbol that the workload run processes, so it holds the first symbol's soft-bit drain, the idle time and the second symbol's processing. The idle part, up to the second symbol's boundary at 5,813,309 ns, draws 3.798 mW, of which 1.98 mW is in the pads and 1.28 mW in the clock network. The supply current therefore rises for about 120 us in every 2.9 ms symbol, from about 4 mW to about 33 mW.
+
+Pad markers of the DRC
+~~~~~~~~~~~~~~~~~~~~~~
+
+The Pad.fR markers of the kit's bond pad against its I/O cell (Pad markers of the DRC) depend only on the I/O cell, so the derivative's 66 pads give 862 of them: 144 at its 18 ``sg13g2_IOPadIn`` cells (8 each), 308 at its 28 ``sg13g2_IOPadOut16mA`` (11 each), 320 at its 10 ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadIOVdd`` (32 each), and 90 at its 10 ``sg13g2_IOPadVss`` and ``sg13g2_IOPadIOVss`` (9 each). Sign-off's DRC of the derivative's GDS in its release run notes 862 markers of the rule inside the I/O cells, where a bond pad meets its cell, and does not count them: 502 on Metal2, 66 each on Metal3, Metal4, Metal5 and TopMetal1, and 96 on TopMetal2. The count from the pad list and the count of the DRC agree, and the markers would go only with a change to the kit's I/O cell or bond pad.
+
+Open items of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold at the fast corner is +0.027 ns in sign-off, as thin as that of ``iboc_chip`` (+0.032 ns).
+* Sign-off's equivalence of the RTL with the netlist rests on 20,000 random cycles for 240 of 9,936 compare points (``u_core.u_fft.scaled_im``) and proves the rest.
+* Sign-off's mutant check lists two survivors, the mutations of ``iboc_chip``'s two (Open items): ``state == IDLE`` stuck at 1 in the sequencer and the twiddle memory's read enable stuck at 1. The project's own k-induction proofs for one branch (``make proofs``: twiddle_read_single, boundary_idle_single) show that neither changes a port, and each fails on its bad input; sign-off does not read them.
+* As for ``iboc_chip``, the layout was not timed on the kit's own standard-cell Liberty (Open items).
+* No scan capture procedure or pattern set is delivered; only shifting has been verified.
+* The 862 Pad.fR markers of the kit's bond pad against its I/O cell (see above).
 
 Open items
 ----------

@@ -95,7 +95,7 @@ The chip is an SPI slave in mode 0 (spi_sclk low when idle, data sampled on its 
 
 Two kinds of host are supported. A standard mode 0 host changes spi_mosi after the falling edge of spi_sclk and lowers spi_cs_n half a period or more before the first rising edge. A full-cycle host changes both just after a rising edge. Either must have them valid at the chip's pins within 40% of the spi_sclk period after the edge that launches them, and hold them until the rising edge at the pins. The chip samples them on the next rising edge, so the standard host leaves the chip 10% of the period and the full-cycle host 60%. The constraints time both launches.
 
-The chip changes spi_miso after each rising edge, and the host samples it at the next rising edge. spi_miso is valid at the pins within 60% of the period after the launching edge, less the clock uncertainty, and it does not change until at least 2 ns after that edge. A host that needs more than 2 ns of hold on spi_miso, with the board's skew between spi_sclk and spi_miso included, is not supported. The figures that the release layout gives are listed in the Integration notes (Board timing).
+The chip changes spi_miso after each rising edge, and the host samples it at the next rising edge. spi_miso is valid at the pins within 60% of the period after the launching edge, less the clock uncertainty, and it does not change until at least 2 ns after that edge. A host that needs more than 2 ns of hold on spi_miso, with the board's skew between spi_sclk and spi_miso included, is not supported. The figures that the release layout of ``iboc_chip`` gives are listed in the Integration notes (Board timing), and those of ``iboc_single`` in the Integration notes (Single-tuner derivative, Board timing).
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +268,8 @@ Single-tuner derivative
 -----------------------
 
 ``iboc_single`` is the receiver for a radio without antenna diversity. It takes tuner A alone, processes branch A and sends branch A's weighted soft bits on the soft-bit port, in the format, order and rates of ``iboc_chip``. It is ``iboc_core`` with the parameter ``BRANCHES`` set to 1 (``iboc_chip`` sets 2), and has nine macros: cap_a0, cap_a1, xf0 to xf3, twiddle, state_a_lo and state_a_up. Clocks, port timing, modes, the SPI frame, the register map and the soft-bit port's protocol are those of ``iboc_chip``.
+
+The figures measured on the derivative's own layout (board timing, power and static drop, scan chains and the memory test's run length) are given in the Integration notes (Single-tuner derivative), and its views with their checksums in the Hand-off views (Single-tuner derivative).
 
 Ports
 ~~~~~

@@ -889,7 +889,7 @@ The strips take 719.14 um of the core's 1,632.96 um height. The bands are 455.04
 Power, clock gating and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid is that of ``iboc_chip``: Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wide at a pitch of 75.6 um, a core ring on TopMetal1 and TopMetal2 joined to the six VDD and six VSS pads, and Metal5 stripes over each macro joining its supply pins to the TopMetal1 straps. The static drop limit is the same rule, 2% per rail at 1.25 times the heavier of full-load receive and the memory BIST, or 1.6% at the workload's own power. The BIST runs all nine macros at once, and receive runs one branch, so the memory test is expected to stay the heavier load and to be sign-off's power workload. This is an estimate until the first power run of the derivative measures both loads. Decap of at least 4% of the standard-cell area and spare cells (at least 1% of instances, none farther than 200 um from a core cell) fit inside the outline.
+The grid is that of ``iboc_chip``: Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wide at a pitch of 75.6 um, a core ring on TopMetal1 and TopMetal2 joined to the six VDD and six VSS pads, and Metal5 stripes over each macro joining its supply pins to the TopMetal1 straps. The static drop limit is the same rule, 2% per rail at 1.25 times the heavier of full-load receive and the memory BIST, or 1.6% at the workload's own power. The BIST runs all nine macros at once and receive runs one branch, so the memory test is the heavier load and sign-off's power workload. On the derivative's release layout sign-off measured 39.46 mW for the memory test (26.8 mW of it in the macros) with a static drop of 0.284%, and 33.33 mW for receive over a symbol's busy part. The project's own IR script finds 0.36% on VDD for either load at 1.25 times. Over the symbol window of Power (the same rule as for ``iboc_chip``) the derivative draws 4.515 mW, against 6.785 mW for ``iboc_chip`` release 2.2. Decap of at least 4% of the standard-cell area and spare cells (at least 1% of instances, none farther than 200 um from a core cell) fit inside the outline.
 
 The chip has 19 clock gates: the ten unit gates of Clock gating, with the transform engine's and post-processing's north and south gates and their register partition unchanged, and the gates of the nine memory wrappers. The layout places the registers of each north gate in band N and those of each south gate in band S. The project's port-skew bounds (0.300 ns in shift for flip-flops and latches that capture data, 2% of the period in func and mbist) apply at every corner.
 
