@@ -8,7 +8,7 @@ The picture is the routed and filled chip of release 2.1 (`make signoff`, commit
 
 ## Status
 
-**Single-tuner derivative `iboc_single`**: first full pass done and RTL frozen. `make signoff` from a clean checkout of commit 6a8f1d8 with an empty build folder (run s1c) rebuilt release 2.2 from its commits, proved main's two-branch configuration equal to release 2.2's patched RTL, and took the derivative from synthesis to GDS, its whole sign-off run in every mode and corner (**SIGNOFF PASS**, 31 checks; not at the release bars, which wait for the outline to join its locked limits) and every own check; every step passed. Its outline is stated in the specification: die 2,480 um square, bound by the pad ring, core 1,639.68 x 1,632.96 um, starting utilization 52.33%. The section Single-tuner derivative below has its figures; `runs/single_first_pass.rst` is the record. The commits after 6a8f1d8 add the units picture, the records, the documents and this README.
+**Single-tuner derivative `iboc_single`, release 1.0**: signed off. `make signoff` from a clean checkout of commit e3487ae with an empty build folder and the locked limits beside the project (run sr1c) built the derivative from synthesis to GDS with its outline held as frozen, wrote its hand-off views, ended its whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed, lock and the die-area goal among them, its five layout faults and five testbench faults caught; frozen and levels not applicable) and passed every own check and the port timing run; in the same run release 2.2 was rebuilt from its commits in SIGNOFF PASS and main's two-branch configuration was proved equal to release 2.2's patched RTL. Every step passed. The RTL is unchanged since its freeze (6a8f1d8), and the final DEF equals the first pass's. The section Single-tuner derivative below has the figures; `runs/single_release.rst` is the record. The commits after e3487ae change only the records, the documents, the hand-off manifest and this README.
 
 **Release 2.2** is STATUS.clipped for every soft bit that the host receives, made in metal only on release 2.1's layout. `make signoff`, run from a clean checkout of commit 5065988 with an empty build folder, rebuilt release 2.1's layout (its final DEF equal to release 2.1's handed-over checksum), ran the ECO, wrote the hand-off views, ended the whole sign-off run of release 2.2 at the release bars in **SIGNOFF PASS** (33 checks passed, frozen among them; levels not applicable) and passed every own step on the ECO layout (recorded figures, receive load, power over one symbol, scan flush, four-state run, layout checks, gating check of the patched copy, picture, flat timing, port skew), all in one run. The commits after 5065988 change only the records, the documents, the README and the way CI installs its Python packages (a virtual environment). A first clean run at b5d014e ended sign-off in the same SIGNOFF PASS with equal figures, but its gating step stopped on a file name that took the patched copy's cases path (fixed in a70248a), and its flat timing ran before sign-off had written the report that it compares with and passed without comparing (a release now waits for the report and fails without it, 5065988). Release 2.1 stays signed off at its commit 7dc2449. Since release 2.2 was folded into the sources and the core took BRANCHES, `make release-2.2` (part of `make signoff`) and `make release-2.1` build each release from its own commit, cloned into the build folder, and sign it off from this project's root against the current limits: on main (run r22m at 6f5c44a) and again in s1c release 2.2 ended in SIGNOFF PASS with its base DEF equal to release 2.1's checksum and figures equal to r22c's. `runs/release_2_2.rst` is the record.
 
@@ -31,21 +31,26 @@ The testbench takes the configuration from the bench define IBOC_SINGLE, and the
 
 ![Derivative, placed](runs/placed_units_iboc_single.png)
 
-The picture is the derivative's placed layout (s1c's layout, drawn at 6a8f1d8 plus the picture script), with the registers of the split gates marked north and south.
+The picture is the derivative's placed layout (drawn at 6a8f1d8; release 1.0's layout is the same), with the registers of the split gates marked north and south.
 
-| Target of the first pass | Bound | `iboc_single` (s1c) | Source | State |
+Release 1.0 holds the outline as frozen in its layout settings (die 2,480 um, core 1,639.68 x 1,632.96 um at the shared offsets), reads the constraints from the one source that both tops share (`constraints/iboc.sdc`, each top's file giving only its tuner ports; every mode's constraints as read were compared equal to the files they replaced with `make compare-constraints`), and measures receive power on the one window rule of both configurations (one symbol ending at the second processed symbol's sb_sym_start). Its hand-off views are in `handoff/iboc_single/` with the GDS's and final DEF's checksums, and the integration and hand-off notes have a section on it.
+
+| Target of release 1.0 | Bound | `iboc_single` (sr1c, e3487ae) | Source | State |
 |---|---|---|---|---|
-| Whole sign-off run, every mode and corner | passes, or each failure listed | SIGNOFF PASS, 31 checks (lock not applicable outside the project checkout; 32 with lock in s1) | sign-off | met |
-| Setup, slow; hold, fast | no violation; placed within 5% of the period | +0.868 ns; +0.027 ns; placed +0.51 ns, after the tree +0.65 ns | sign-off slack; flow | met |
-| Latency | at most 26,000 cycles | 12,450 cycles | sign-off bench | met |
-| Port skew, own script, sign-off's parasitics, every corner | shift 0.300 ns; func 0.192 ns | shift 0.107, 0.096, 0.102 ns; func 0.128, 0.076, 0.047 ns (slow, typical, fast) | `make port-skew` | met |
-| Receive power over one symbol | against the two-branch chip's 6.785 mW | 4.394 mW (idle part 3.674 mW, busy 33.33 mW) | `make power-symbol` | 35% below |
-| Static drop at 1.25 times, both loads | 2% | receive 33.0 mW: 0.36% VDD, 0.24% VSS; memory test 39.5 mW: 0.36%, 0.18%; sign-off 0.284% on the memory test | `make backend-checks`; sign-off ir | met |
-| Spares; decap | 1% and 200 um; 4% | 539 of 39,130 (1.38%), farthest 146.8 um; 4.89% | `make backend-checks` | met |
-| Starting utilization | the specification's 52.33% | 0.5233 | `make utilization`; floorplan check | met |
-| Scan flush; four-state; gating check | 0 bits wrong; none unknown; ports equal | six chains of 458 and 459, 0 bits wrong; none unknown; 11 of 11 runs equal | own checks | met |
-| Coverage; mutants; faults | 90%; sign-off's bar; each caught | 98.76%, 96.24%; 96.7%, control 95% (survivors proved, `make proofs`); 5 of 5 bench faults | sign-off | met |
-| DRC; LVS | clean | 3 of 3; 25 of 25 | sign-off | met |
+| Whole sign-off run at the release bars, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 32 checks: lock, goals (die_area_um2 6,150,400 um2, at most 6,150,500; bench_symbol_cycles 12,450, at most 26,000), faults 10 of 10 (the five layout faults spare far, decap low, scan cut, scan swap and gate test enable low, and five testbench faults) | sign-off `--release` | met |
+| Outline | die 2,480 um square, core 1,639.68 x 1,632.96 um, starting utilization 52.33% | as set; floorplan check within 0.005 um; utilization 0.5233 | floorplan check; `make utilization` | met |
+| Setup, func and mbist, slow; hold | at least +0.3 ns; no violation in any mode or corner | +0.868 ns (cap_a0 read to its output register); +0.027 ns at fast, unchanged from the first pass with the same layout | sign-off slack; flat timing equal | met |
+| Port-register skew, own script, sign-off's parasitics, every corner | shift 0.300 ns; func 0.192 ns | shift 0.107, 0.096, 0.102 ns; func 0.128, 0.076, 0.047 ns (slow, typical, fast) | `make port-skew` | met |
+| Port timing, three corners | budgets of the interface specification | every port passes; figures in the integration notes | `make port-timing` | met |
+| Receive power over one symbol | against the two-branch chip's 6.785 mW | 4.515 mW (idle part 3.798 mW, busy 33.33 mW), 33.5% below | `make power-symbol` | met |
+| Static drop, both loads, fed from the core supply pads | 2% per rail at 1.25 times | memory test 39.46 mW: sign-off 0.284%; own script 0.36% VDD, 0.18% VSS; receive 33.33 mW: sign-off 0.288%; own script 0.36%, 0.24% | sign-off ir; `make backend-checks` | met |
+| Spares; decap | 1% of instances, gates and scan flip-flops tied, 200 um; 4% | 539 of 39,130 (1.38%), 441 gates and 98 flip-flops, farthest 146.8 um; 4.89% | `make backend-checks` | met |
+| Scan flush; four-state; gating check | 0 bits wrong; none unknown; ports equal | six chains of 459, 459 and 458 x 4, 0 wrong; none unknown; 11 of 11 runs | own checks | met |
+| Pad list | bonding order | 66 pads, equal to the floorplan's | `make backend-checks` | met |
+| Coverage; mutants | 90%; sign-off's bar | 98.76%, 96.24%; 96.7%, control 95% (both survivors proved, `make proofs`) | sign-off | met |
+| DRC; LVS | clean | 3 of 3 (862 Pad.fR markers inside the pad cells, as the integration notes count them); 25 of 25 | sign-off | met |
+
+The first pass (s1c at 6a8f1d8, `runs/single_first_pass.rst`) had the same layout and figures but its outline derived per run, no sign-off at the release bars and a symbol window without a soft-bit drain (4.394 mW).
 
 ## Release 2.2
 
@@ -151,7 +156,8 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 
 ## Open
 
-- The derivative is not a release yet: its outline joins its locked limits now that its RTL is frozen, and its sign-off at the release bars, with its five layout faults, has not run. Its hold at fast is +0.027 ns, Activ and GatPoly density pass by 0.52 and 0.43 points, the soft-bit port's registers sit at the east end of band N rather than in band S, and the memory test's run length in its hand-off text is the two-branch chip's, unchecked (`runs/single_first_pass.rst`, What this pass leaves open).
+- The derivative's hold at fast is +0.027 ns, inside the 50 ps hold uncertainty; its Activ and GatPoly density pass by 0.52 and 0.43 points; its scan capture procedure and patterns are not delivered (`runs/single_release.rst`).
+- `make release-2.1` was rewritten when main took BRANCHES and has not been run since; release 2.1's layout is rebuilt and checked against its DEF checksum inside `make release-2.2`.
 - The fill script now measures merged Activ and GatPoly areas; release 2.2 is built from its own commit and keeps its fill, but a new layout of `iboc_chip` from main would get different fill, which was not run.
 - The flow's worst setup slack reads 0.114 ns below sign-off's on release 2.1 and 2.2 (+0.457 against +0.571 ns), outside the 30 ps that the correlation aimed for, while resistance, capacitance, clock arrivals and hold agree (`make correlation`). The flow's extraction reads a few percent more capacitance net by net than sign-off's, which adds up along the longest paths, and a different path through the same cone becomes its worst (`u_fft.carried[14]` against sign-off's `u_channel_est.real_negative`). The error is pessimistic, so the flow repairs more than sign-off needs (`runs/clock_closure.rst`, What stays apart).
 - Two mutants survive sign-off's mutant check, on release 2.1's draw and again on release 2.2's, which passes at 96.7% and 95% of the control mutants: `state == IDLE` stuck at 1 in the sequencer's block position and, among the control mutants, the twiddle memory's read enable stuck at 1. Sign-off's own proofs do not decide them; the project's proofs now prove both equivalent by k-induction, each also failing on its bad input (`make proofs`: `boundary_idle` with the specified sample rate as its assumption, `twiddle_read` a miter of the transform engine and the twiddle table; `doc/design_review.rst`, Surviving mutants). A mutant of the patch that leaves erase_t out of `sum_limited`, run by hand, survives the cases: an erased branch B gives the sum branch A's soft bit read back from the buffer, which is always in range, so it differs only with a faulty buffer during reception, which no run models (sign-off's draw does not include it; `runs/release_2_2.rst`).
@@ -173,7 +179,7 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 |---|---|
 | `make synth` ... `make place` | synthesis, floorplan with pad ring, power grid, global placement with scan stitching, detailed placement |
 | `make cts`, `make route`, `make clock_balance`, `make eco`, `make finish`, `make gds` | clock trees with the test clock lines, decap and spares, routing with one extraction a corner, the clock balance after routing, the ECO on the routed database in every mode with the clock network held, fill cells, seal ring, metal and active fill and the merged GDS |
-| `make signoff` | release 2.2 (`make release-2.2`: release 2.1's layout built from its commit and checked against its DEF checksum, the ECO from release 2.2's commit with its masks and density, the hand-off views, then the whole sign-off at the release bars from this project's root beside the recorded figures, the receive load, the power over one symbol, the own checks on the ECO layout and the gating check of the patched copy), the equivalence of main's two-branch RTL with release 2.2's patched RTL, and the derivative's first pass (`make single`: layout to GDS, hand-off views, recorded figures, whole sign-off run, receive load, power over one symbol, own checks, gating check, pictures), side by side, every step to its end; it lists the failed steps and exits nonzero if any failed (logs in `build/release_2_2_logs`, `build/single_logs`, `build/equivalence_logs`) |
+| `make signoff` | release 2.2 (`make release-2.2`: release 2.1's layout built from its commit and checked against its DEF checksum, the ECO from release 2.2's commit with its masks and density, the hand-off views, then the whole sign-off at the release bars from this project's root beside the recorded figures, the receive load, the power over one symbol, the own checks on the ECO layout and the gating check of the patched copy), the equivalence of main's two-branch RTL with release 2.2's patched RTL, and release 1.0 of the derivative (`make single`: layout to GDS, hand-off views, recorded figures, whole sign-off at the release bars with its faults, receive load, power over one symbol, own checks, port timing, hold buffers, gating check, pictures), side by side, every step to its end; it lists the failed steps and exits nonzero if any failed (logs in `build/release_2_2_logs`, `build/single_logs`, `build/equivalence_logs`) |
 | `make release-2.1` | release 2.1's release run from its commit, signed off from this project's root (logs in `build/release_2_1_logs`) |
 | `TOP=iboc_single BUILD=build/single` | any layout or check target for the derivative instead of the two-branch chip |
 | `make power-symbol`, `make power-baseline` | receive power over one symbol of the workload run and over its idle part, on RELEASE; the same on release 1.0 rebuilt from its commit (`runs/power_recovery.rst`) |
@@ -185,6 +191,8 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 | `make proofs` | the proofs that answer surviving mutants, each also on its bad input |
 | `make equivalence` | the placed netlist against the RTL |
 | `make checks` | scan flush, four-state run, flat timing, port-register skew, starting utilization |
+| `make port-timing` | board timing of every port at the three corners on the given or sign-off parasitics |
+| `make compare-constraints` | each mode's constraints of TOP as read, before and after the tree, against those of an earlier commit (COMPARE_BASE) |
 | `make backend-checks` | spare cells, decap, pad list and static IR drop of both loads on the testbench's activity |
 | `make correlation` | the flow's extraction and timing of a finished layout against a sign-off run's parasitics and timing: R and C by layer, clock arrival at every sink, slack of the worst 200 ends |
 | `make hold-buffers` | the hold buffers of a build by stage and unit |
@@ -205,11 +213,11 @@ Sign-off is the installed `signoff` command, configured in `signoff/iboc_chip.to
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-accurate Python reference model and signal generator |
 | `tests/` | cases for the testbench, unit benches, tests of the own checks |
-| `constraints/` | SDC for the modes func, shift and mbist |
+| `constraints/` | SDC for the modes func, shift and mbist: one source shared by both tops and a file for each top with its tuner ports |
 | `flow/` | one Tcl script per layout stage, with the settings by stage |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations of the two-branch chip, of releases 2.1 and 2.2 (from their commits), of the derivative and of the first metal-only ECO, locked limits |
-| `handoff/` | the small hand-off views of release 2.1 and their manifest, written by `make handoff-files`; the derivative's first pass in `handoff/iboc_single/`; release 1.1's in `handoff/release_1_1/` and release 2.2's in `handoff/release_2_2/` (release 1.0's and 2.0's are in their commits) |
+| `handoff/` | the small hand-off views of release 2.1 and their manifest, written by `make handoff-files`; the derivative's release 1.0 in `handoff/iboc_single/`; release 1.1's in `handoff/release_1_1/` and release 2.2's in `handoff/release_2_2/` (release 1.0's and 2.0's are in their commits) |
 | `eco/` | the first metal-only ECO's patch and netlist change (release 1.1's and release 2.2's patches and planners are in their commits) |
 | `doc/` | specification, interface specification, integration notes, hand-off reference, design review, pad list |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
