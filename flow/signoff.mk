@@ -108,7 +108,7 @@ $(addprefix release-2.1-,$(RELEASE_2_1_TREE_STEPS)): release-2.1-%:
 # release 2.1's design description with its paths from this project's root, and its faults' patches
 # for its tree
 release-2.1-design:
-	python3 scripts/prefix_design.py $(SOURCE_2_1)/design.json $(SOURCE_2_1) -o $(RELEASE_2_1_DESIGN)
+	python3 scripts/prefix_design.py $(SOURCE_2_1)/design.json $(SOURCE_2_1) --cases tests/cases -o $(RELEASE_2_1_DESIGN)
 	mkdir -p $(RELEASE)/faults
 	for patch in $(SOURCE_2_1)/tests/faults/*.patch; do \
 	  python3 scripts/prefix_patch.py $$patch $(SOURCE_2_1) -o $(RELEASE)/faults/$$(basename $$patch) || exit 1; \

@@ -40,11 +40,23 @@ def prefixed_plusargs(text, folder):
     return " ".join(words)
 
 
+def with_cases(run, cases):
+    """A run that reads the testbench's default cases folder, relative to where the simulator runs,
+    names the folder by plusarg, which is then given the tree's folder in front, and keeps the name
+    that sign-off gave it without the plusarg."""
+    if isinstance(run, str):
+        run = {"name": ",".join(word.lstrip("+") for word in run.split()), "plusargs": run}
+    if CASES not in run["plusargs"]:
+        run = dict(run, plusargs=f"{run['plusargs']} {CASES}{cases}")
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("folder")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--cases", help="the testbench's default cases folder, given to every run that names none")
     args = parser.parse_args()
     folder = args.folder.rstrip("/")
     with open(args.design) as handle:
@@ -71,6 +83,8 @@ def main():
             bench[key] = prefixed(bench[key], folder, f"bench {key}")
     runs = []
     for run in bench.get("plusargs", []):
+        if args.cases and (isinstance(run, str) or (isinstance(run, dict) and isinstance(run.get("plusargs"), str))):
+            run = with_cases(run, args.cases)
         if isinstance(run, str):
             runs.append(prefixed_plusargs(run, folder))
         elif isinstance(run, dict) and isinstance(run.get("plusargs"), str):
