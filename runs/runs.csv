@@ -52,3 +52,4 @@ s1,2026-12-24,uncommitted,whole sign-off of the derivative (first full pass),+0.
 s1c,2026-12-24,6a8f1d8,make signoff from a clean checkout: release 2.2 and the derivative's first pass,+0.868 (sign-off; release 2.2 +0.571),0.0,+0.027 (sign-off; release 2.2 +0.032),12 gcell edges over by 17 tracks at the second global route,0,544032,every step passed; iboc_single SIGNOFF PASS 31 checks; release 2.2 SIGNOFF PASS 32 checks with frozen (lock N/A outside the project checkout); final DEF equal to s1; symbol power 4.394 mW; runs/single_first_pass.rst
 sr1,2026-12-24,uncommitted,whole sign-off of the derivative at the release bars (make single),+0.868 (sign-off),0.0,+0.027 (sign-off),12 gcell edges over by 17 tracks at the second global route,0,544032,iboc_single release 1.0 working run: outline set in the settings and constraints from the shared source; final DEF equal to s1c; SIGNOFF PASS 32 checks with lock and the die-area goal; faults 10 of 10; symbol power 4.515 mW on the shared window rule; GDS checksum changed between builds (header dates) and fixed in e3487ae; runs/single_release.rst
 sr1c,2026-12-24,e3487ae,make signoff from a clean checkout: release 2.2 and the derivative's release 1.0,+0.868 (sign-off; release 2.2 +0.571),0.0,+0.027 (sign-off; release 2.2 +0.032),12 gcell edges over by 17 tracks at the second global route,0,544032,every step passed; iboc_single SIGNOFF PASS at the release bars 32 checks; release 2.2 SIGNOFF PASS with frozen; final DEF and GDS equal to sr1 (GDS c6a39ee5...); runs/single_release.rst
+r21m,2026-12-24,03d4e90,whole sign-off of release 2.1 at the release bars (make release-2.1 on main from its commit),+0.571 (sign-off),0.0,+0.032 (sign-off),as release 2.1,0,643032,SIGNOFF PASS 32 checks; every own step passed; base layout of sr1c; a first run at e3487ae failed four bench runs that read main's cases (fixed in 03d4e90); runs/single_release.rst

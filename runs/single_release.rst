@@ -182,9 +182,31 @@ Before and after
      - dd6226d2...; changed with every build
      - dd6226d2...; c6a39ee5..., equal in every build
 
+Release 2.1 on main
+-------------------
+
+``make release-2.1`` had not run since it was rewritten for the sources with ``BRANCHES``. Its first run,
+in the release run's checkout after ``make signoff`` (on release 2.1's base layout as sr1c built it),
+failed the recorded-figures step with four bench runs (``reset_core,reset_pipe``, ``offset,window_short``,
+``erasure,clipped``, ``mbist``) and the power check's mbist workload. Release 2.1's design description
+names no cases folder, so its testbench read ``tests/cases`` from the project's root, which holds
+main's cases with release 2.2's expectations of STATUS.clipped. The run was stopped. Since 03d4e90 the
+re-rooted description gives every run ``+cases=`` with the tree's folder and keeps sign-off's run names
+(release 2.2's description is written unchanged). The second run (r21m, 17:41 to 19:00 UTC) passed every
+step:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed
+   SIGNOFF PASS iboc_chip: 32 passed; not applicable: frozen, levels
+   setup_slack_ns=0.57099 hold_slack_ns=0.032077; symbol power 6.7849 mW, idle part 5.1697 mW
+
+It ran beside CI and after the release run, in a checkout of the later commit, not from an empty build
+folder.
+
 What was not run
 ----------------
 
-``make release-2.1`` was not run in this session. The kit's extra DRC rules are not run at a release of
+The kit's extra DRC rules are not run at a release of
 over 10,000 cells, as for the two-branch chip. The scan capture procedure and patterns are not
 delivered for the derivative either.

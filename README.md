@@ -8,7 +8,7 @@ The picture is the routed and filled chip of release 2.1 (`make signoff`, commit
 
 ## Status
 
-**Single-tuner derivative `iboc_single`, release 1.0**: signed off. `make signoff` from a clean checkout of commit e3487ae with an empty build folder and the locked limits beside the project (run sr1c) built the derivative from synthesis to GDS with its outline held as frozen, wrote its hand-off views, ended its whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed, lock and the die-area goal among them, its five layout faults and five testbench faults caught; frozen and levels not applicable) and passed every own check and the port timing run; in the same run release 2.2 was rebuilt from its commits in SIGNOFF PASS and main's two-branch configuration was proved equal to release 2.2's patched RTL. Every step passed. The RTL is unchanged since its freeze (6a8f1d8), and the final DEF equals the first pass's. The section Single-tuner derivative below has the figures; `runs/single_release.rst` is the record. The commits after e3487ae change only the records, the documents, the hand-off manifest and this README.
+**Single-tuner derivative `iboc_single`, release 1.0**: signed off. `make signoff` from a clean checkout of commit e3487ae with an empty build folder and the locked limits beside the project (run sr1c) built the derivative from synthesis to GDS with its outline held as frozen, wrote its hand-off views, ended its whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks passed, lock and the die-area goal among them, its five layout faults and five testbench faults caught; frozen and levels not applicable) and passed every own check and the port timing run; in the same run release 2.2 was rebuilt from its commits in SIGNOFF PASS and main's two-branch configuration was proved equal to release 2.2's patched RTL. Every step passed. The RTL is unchanged since its freeze (6a8f1d8), and the final DEF equals the first pass's. The section Single-tuner derivative below has the figures; `runs/single_release.rst` is the record. The commits after e3487ae change only the records, the documents, the hand-off manifest, this README and the way `make release-2.1` names its cases (03d4e90), which `make signoff` does not run.
 
 **Release 2.2** is STATUS.clipped for every soft bit that the host receives, made in metal only on release 2.1's layout. `make signoff`, run from a clean checkout of commit 5065988 with an empty build folder, rebuilt release 2.1's layout (its final DEF equal to release 2.1's handed-over checksum), ran the ECO, wrote the hand-off views, ended the whole sign-off run of release 2.2 at the release bars in **SIGNOFF PASS** (33 checks passed, frozen among them; levels not applicable) and passed every own step on the ECO layout (recorded figures, receive load, power over one symbol, scan flush, four-state run, layout checks, gating check of the patched copy, picture, flat timing, port skew), all in one run. The commits after 5065988 change only the records, the documents, the README and the way CI installs its Python packages (a virtual environment). A first clean run at b5d014e ended sign-off in the same SIGNOFF PASS with equal figures, but its gating step stopped on a file name that took the patched copy's cases path (fixed in a70248a), and its flat timing ran before sign-off had written the report that it compares with and passed without comparing (a release now waits for the report and fails without it, 5065988). Release 2.1 stays signed off at its commit 7dc2449. Since release 2.2 was folded into the sources and the core took BRANCHES, `make release-2.2` (part of `make signoff`) and `make release-2.1` build each release from its own commit, cloned into the build folder, and sign it off from this project's root against the current limits: on main (run r22m at 6f5c44a) and again in s1c release 2.2 ended in SIGNOFF PASS with its base DEF equal to release 2.1's checksum and figures equal to r22c's. `runs/release_2_2.rst` is the record.
 
@@ -152,12 +152,11 @@ Receive power over one symbol of the testbench's sample clock (2,160 sample peri
 | Scan chains; port skew in shift | 557 x 5 and 556; 0.241 ns | as 1.0; 0.242 ns | 560 x 3 and 559 x 3; 0.516 ns | as 2.0; 0.213 ns | as 2.0; 0.213 ns |
 | Signed off | yes | yes | no (own port skew and setup target missed) | yes | yes |
 
-Each release is rebuilt from its own commit, checked out with `build/` a link to an empty folder outside the checkout. Release 1.0 (`make signoff` at 686447c) builds the layout from synthesis to GDS at eight threads, the hand-off views, the recorded and the whole sign-off run, the receive load, the own checks and the pictures; `runs/release_1_0.rst` is its record. Release 1.1 (`make release-1.1` at 0587b26) is STATUS.clipped as a change in metal only on release 1.0's layout: twelve spare gates and two spare flip-flops, 38 nets routed again with every other wire held, 13 of 58 GDS layers changed; `runs/release_1_1.rst` is its record and `handoff/release_1_1/` holds its small hand-off views. Release 2.0 (`make signoff` at b38cb12) and release 2.1 (`make signoff` at 7dc2449) build like release 1.0; `runs/power_recovery.rst` and `runs/clock_closure.rst` are their records. Main no longer carries release 1.1's own make targets and ECO files, because its function is in the sources. Release 2.2 (`make signoff` at 5065988) rebuilds release 2.1's layout, compares its final DEF with release 2.1's, and makes its change in metal only on it; `runs/release_2_2.rst` is its record and `handoff/release_2_2/` holds its small hand-off views. On main, `make release-2.1` runs release 2.1's release run.
+Each release is rebuilt from its own commit, checked out with `build/` a link to an empty folder outside the checkout. Release 1.0 (`make signoff` at 686447c) builds the layout from synthesis to GDS at eight threads, the hand-off views, the recorded and the whole sign-off run, the receive load, the own checks and the pictures; `runs/release_1_0.rst` is its record. Release 1.1 (`make release-1.1` at 0587b26) is STATUS.clipped as a change in metal only on release 1.0's layout: twelve spare gates and two spare flip-flops, 38 nets routed again with every other wire held, 13 of 58 GDS layers changed; `runs/release_1_1.rst` is its record and `handoff/release_1_1/` holds its small hand-off views. Release 2.0 (`make signoff` at b38cb12) and release 2.1 (`make signoff` at 7dc2449) build like release 1.0; `runs/power_recovery.rst` and `runs/clock_closure.rst` are their records. Main no longer carries release 1.1's own make targets and ECO files, because its function is in the sources. Release 2.2 (`make signoff` at 5065988) rebuilds release 2.1's layout, compares its final DEF with release 2.1's, and makes its change in metal only on it; `runs/release_2_2.rst` is its record and `handoff/release_2_2/` holds its small hand-off views. On main, `make release-2.1` runs release 2.1's release run: its first run on main (on the base layout of sr1c) failed four bench runs, which read main's cases instead of release 2.1's, and after the fix in 03d4e90 it ended in SIGNOFF PASS at the release bars (32 checks) with every own step passing and figures equal to release 2.1's (run r21m, `runs/single_release.rst`).
 
 ## Open
 
 - The derivative's hold at fast is +0.027 ns, inside the 50 ps hold uncertainty; its Activ and GatPoly density pass by 0.52 and 0.43 points; its scan capture procedure and patterns are not delivered (`runs/single_release.rst`).
-- `make release-2.1` was rewritten when main took BRANCHES and has not been run since; release 2.1's layout is rebuilt and checked against its DEF checksum inside `make release-2.2`.
 - The fill script now measures merged Activ and GatPoly areas; release 2.2 is built from its own commit and keeps its fill, but a new layout of `iboc_chip` from main would get different fill, which was not run.
 - The flow's worst setup slack reads 0.114 ns below sign-off's on release 2.1 and 2.2 (+0.457 against +0.571 ns), outside the 30 ps that the correlation aimed for, while resistance, capacitance, clock arrivals and hold agree (`make correlation`). The flow's extraction reads a few percent more capacitance net by net than sign-off's, which adds up along the longest paths, and a different path through the same cone becomes its worst (`u_fft.carried[14]` against sign-off's `u_channel_est.real_negative`). The error is pessimistic, so the flow repairs more than sign-off needs (`runs/clock_closure.rst`, What stays apart).
 - Two mutants survive sign-off's mutant check, on release 2.1's draw and again on release 2.2's, which passes at 96.7% and 95% of the control mutants: `state == IDLE` stuck at 1 in the sequencer's block position and, among the control mutants, the twiddle memory's read enable stuck at 1. Sign-off's own proofs do not decide them; the project's proofs now prove both equivalent by k-induction, each also failing on its bad input (`make proofs`: `boundary_idle` with the specified sample rate as its assumption, `twiddle_read` a miter of the transform engine and the twiddle table; `doc/design_review.rst`, Surviving mutants). A mutant of the patch that leaves erase_t out of `sum_limited`, run by hand, survives the cases: an erased branch B gives the sum branch A's soft bit read back from the buffer, which is always in range, so it differs only with a faulty buffer during reception, which no run models (sign-off's draw does not include it; `runs/release_2_2.rst`).
@@ -199,7 +198,7 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 | `make early` | sign-off's early checks on the placed layout |
 | `make ci` | what every landing runs: the README's test command |
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests and the cases' check, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It took 12 min 41 s at 6a8f1d8 (with make signoff running beside it) and 10 min 38 s at 0eb7a74, each with an empty HOME. The derivative's layout after placement, the equivalence with release 2.2 and the proofs run in `make signoff` and `make proofs`, not in CI.
+The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests and the cases' check, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It took 13 min 56 s at 0ea60ce with an empty HOME, while `make release-2.1` ran beside it (10 min 38 s at 0eb7a74 alone). The derivative's layout after placement, the equivalence with release 2.2 and the proofs run in `make signoff` and `make proofs`, not in CI.
 
 ## Tools
 
