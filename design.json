@@ -74,8 +74,8 @@
    "+test=offset,window_short",
    "+test=erasure,clipped",
    "+test=mbist",
-   "+test=sign",
-   "+test=pairing,pairing_lead",
+   "+test=sign,deviation",
+   "+test=pairing,pairing_lead,pairing_cut_b,pairing_cut_a",
    "+test=memory_fault +stuck=cap_a1,xf2,state_b_up,softbit_buf +transition=cap_b0,twiddle,state_a_lo,softbit_buf"
   ]
  },

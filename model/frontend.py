@@ -30,12 +30,17 @@ def cordic_angle(zr, zi):
     return a
 
 
-def deviation(xr, xi, pr, pi):
+# the step angles of a block of consecutive pairs are summed, and the block's mean step is its deviation
+BLOCK = 16
+BLOCK_SHIFT = 4
+
+
+def step_angle(xr, xi, pr, pi):
+    """Signed angle from the previous sample to the new one, zero for a zero vector."""
     zr, zi = phase_step(xr, xi, pr, pi)
-    dev = np.minimum(np.abs(cordic_angle(zr, zi)), 65535)
     # the rotation would give 18,181 for a zero vector, as for the first pair after an initialization
-    return np.where((zr == 0) & (zi == 0), 0, dev)
+    return np.where((zr == 0) & (zi == 0), 0, cordic_angle(zr, zi))
 
 
-def deviation_of_pair(x, p):
-    return int(deviation(x[0], x[1], p[0], p[1]))
+def block_deviation(block_sum):
+    return min(abs(int(block_sum)) >> BLOCK_SHIFT, 65535)

@@ -18,16 +18,40 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 TAIL_PAIRS = 280
 NO_PAIR = 0xFFFFFFFF
 MARK_JUMP, MARK_BROKEN = 0x80, 0x81
-MODE, WINDOW, ERASE, SMOOTH, SPILL_RANGE, SPILL_GAIN, SOFT_GAIN, BLOCK_PHASE = 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09
-STATUS = 0x10
+CTRL, MODE, WINDOW, ERASE, SMOOTH, SPILL_RANGE, SPILL_GAIN, SOFT_GAIN, BLOCK_PHASE = 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09
+STATUS, DEV_A, DEV_B = 0x10, 0x13, 0x14
+# reads of STATUS.timing_lost and of DEV_A or DEV_B, checked against the model
+READ_TIMING_LOST, READ_DEVIATION = 0x0E, 0x0F
+# a read samples the register before the pair ahead of its own is complete, so no boundary may fall this near
+DEVIATION_GUARD = 4
+# A spillover range that erases the middle partitions for a host at 110 kHz, which reads about 301 bins (the
+# deviation divided by 32)
+ERASURE_RANGE = 0x83
 # a soft gain at which many of branch A's soft bits are limited
 CLIP_GAIN = 10
 # clk cycles from a timed clear to a timed read of STATUS, enough for the read's frame to start after the clear's
 QUIET_CYCLES = 100
+# clk cycles from a timed read to a timed clear, enough for the read's frame to end before the clear's starts
+READ_TO_WRITE = 320
 # a timed clear between branch A's and branch B's post-processing
 CLEAR_BEFORE_B = 20000
-# a core reset this many pairs after a boundary falls in branch B's post-processing
+# A core reset timed this many clk cycles before branch B's first limit event falls in B's post-processing
+# pipeline, and acts RESET_IN_B pairs after the boundary. A read of STATUS is timed READ_BEFORE_RESET cycles
+# ahead of it, enough for its frame to end before the reset's frame starts.
+RESET_BEFORE_B = 8
 RESET_IN_B = 171
+READ_BEFORE_RESET = 400
+# the sample cut by an early word select, in the middle of the second symbol's capture, the bit clock of the word
+# select that cuts it, and the reads of timing_lost this many pairs before and after it
+CUT_PAIR = SYMBOL_PAIRS + SYMBOL_PAIRS // 2
+CUT_BIT = 7
+CUT_READ_PAIRS = 25
+CUT_SYMBOLS = 2
+# noise of 94 per component, since the generator's sigma is sqrt(noise * 1024); reads of the peak deviation this
+# many pairs after each boundary
+DEVIATION_NOISE = 8.63
+DEVIATION_SYMBOLS = 4
+DEVIATION_READ_PAIRS = 40
 
 
 @dataclass
@@ -43,6 +67,10 @@ class Case:
     # pairs from this one on are taken from a second generator of the same length: (pair, generator)
     continued: tuple = None
     branches: int = 2
+    # the broken pair sent as a sample cut by an early word select: (tuner, bit clocks after bit 15), tuner 0 for A
+    cut: tuple = None
+    # bounds for every read of DEV_A and DEV_B: (lowest, highest)
+    deviation_bounds: tuple = None
 
 
 def write(pair, addr, value):
@@ -52,6 +80,23 @@ def write(pair, addr, value):
 def check_clipped(pair):
     """A read of STATUS at the pair; the model fills in the expected clipped bit."""
     return (pair, CHECK_CLIPPED, STATUS, 0)
+
+
+def read_timing_lost(pair):
+    """A read of STATUS at the pair; the model fills in the expected timing_lost bit."""
+    return (pair, READ_TIMING_LOST, STATUS, 0)
+
+
+def read_deviation(pair):
+    """Reads of DEV_A at the pair and of DEV_B at the next one; the model fills in the values."""
+    return [(pair, READ_DEVIATION, DEV_A, 0), (pair + 1, READ_DEVIATION, DEV_B, 0)]
+
+
+def deviation_bounds(host, below=0.01, above=0.05):
+    """Bounds of a read of the peak deviation around the host's, in angle units of 2 pi / 65,536 per sample, with
+    one bin spacing (363.4 Hz) 32 units."""
+    nominal = round(host.peak_deviation / 363.4 * 32)
+    return int(nominal * (1 - below)), int(nominal * (1 + above))
 
 
 def clipped_timing(boundaries):
@@ -72,7 +117,7 @@ def clipped_timing(boundaries):
                 else:
                     assert symbol.clip_cycles, ("no limited soft bit to time against", number)
                     cycle = symbol.clip_cycles[0] if which == "first" else symbol.clip_cycles[-1]
-                events.append((symbol.boundary_pair, kind, STATUS, cycle + extra))
+                events.append((symbol.boundary_pair, kind, CTRL if kind == TIMED_RESET else STATUS, cycle + extra))
         return events
     return timed
 
@@ -86,13 +131,15 @@ def branch_b_first(symbol):
 
 def lone_limit(source):
     """The first limit event in branch B's post-processing of the sum alone ("sum") or of branch B's soft bit alone
-    ("branch") that no other limit event follows within QUIET_CYCLES."""
+    ("branch") that no other limit event follows within QUIET_CYCLES, and that comes READ_TO_WRITE or more cycles
+    after B's first limit event, where a timed read may stand."""
     def which(symbol):
         branch, total = set(symbol.branch_cycles), set(symbol.sum_cycles)
         events = sorted(branch | total)
         chosen = total - branch if source == "sum" else branch - total
         for k, cycle in enumerate(events):
-            if cycle in chosen and (k + 1 == len(events) or events[k + 1] > cycle + QUIET_CYCLES):
+            if cycle in chosen and cycle >= events[0] + READ_TO_WRITE and \
+                    (k + 1 == len(events) or events[k + 1] > cycle + QUIET_CYCLES):
                 return cycle
         raise AssertionError("no lone limit event of kind %s after boundary %d" % (source, symbol.boundary_pair))
     return which
@@ -128,7 +175,7 @@ def cases():
              [write(10, BLOCK_PHASE, 24), write(1000, WINDOW, 1), write(5500, WINDOW, 0), write(9700, WINDOW, 2), write(14000, WINDOW, 19)]),
         Case("erasure", 3, Generator(seed=108, host=Host(peak_deviation=110e3, tones=((1300.0, 1.0), (4100.0, 0.5))),
                                      channels=two_branches(noise_a=1.0, noise_b=1.5)),
-             [write(10, SMOOTH, 0x0112), write(11, SPILL_RANGE, 0x10), write(12, SPILL_GAIN, 0xFF)]),
+             [write(10, SMOOTH, 0x0112), write(11, SPILL_RANGE, ERASURE_RANGE), write(12, SPILL_GAIN, 0xFF)]),
         # the chip reset after the memory test must clear bist_done
         Case("mbist", 3, Generator(seed=109, host=moderate, channels=two_branches()),
              [(3360, BIST_START, 0, 0), (4320, BIST_END, 0, 0), (4500, CHIP_RESET, 0, 0), (4960, CHIP_RELEASE, 0, 0)]),
@@ -139,6 +186,12 @@ def cases():
              [write(0, WINDOW, 2047), write(1, BLOCK_PHASE, 1), write(1000, WINDOW, 47)]),
         Case("pairing", 2, Generator(seed=111, start=2, host=moderate, channels=two_branches()),
              [(4299, MARKER, MARK_BROKEN, 1)], broken_pair=4299, word_select_offset=9),
+        # aligned word selects, and one tuner's sample cut in the middle of the second symbol's capture
+        Case("pairing_cut_b", CUT_SYMBOLS, Generator(seed=117, host=moderate, channels=two_branches()),
+             cut_events(CUT_PAIR), broken_pair=CUT_PAIR, cut=(1, CUT_BIT)),
+        Case("pairing_cut_a", CUT_SYMBOLS, Generator(seed=118, host=moderate, channels=two_branches()),
+             cut_events(CUT_PAIR), broken_pair=CUT_PAIR, cut=(0, CUT_BIT)),
+        deviation_case(),
         clipped_case(moderate),
     ]
     # timing_lost is set by the start after rst_n, so every case clears it first
@@ -146,6 +199,28 @@ def cases():
         case.events.insert(0, write(5, STATUS, 0x0001))
         case.events.sort(key=lambda event: event[0])
     return result
+
+
+def cut_events(pair):
+    """timing_lost clear before the cut, set by it, and the marker of the broken pair."""
+    return [read_timing_lost(pair - CUT_READ_PAIRS), (pair, MARKER, MARK_BROKEN, 1),
+            read_timing_lost(pair + CUT_READ_PAIRS)]
+
+
+def deviation_host():
+    return Host(amplitude=12000.0, peak_deviation=70e3, tones=((900.0, 1.0),))
+
+
+def deviation_case(seed=119, branches=2):
+    """The host's deviation read after every symbol from the second on, for a host with every subcarrier of both
+    sidebands 20 dB below it and flat channels."""
+    host = deviation_host()
+    flat = Channel(gain=1.0, echo=0.0, noise=DEVIATION_NOISE)
+    events = [read for k in range(1, DEVIATION_SYMBOLS)
+              for read in read_deviation(SYMBOL_PAIRS * (k + 1) - 1 + DEVIATION_READ_PAIRS)]
+    generator = Generator(seed=seed, amplitude=52.0, host=host, channels=(flat,) * branches)
+    return Case("deviation", DEVIATION_SYMBOLS, generator, events, deviation_bounds=deviation_bounds(host),
+                branches=branches)
 
 
 def clipped_case(host):
@@ -197,9 +272,8 @@ def clipped_case(host):
                # branch A's channel turned by 180 degrees at a differential reference, so that only branch B's
                # soft bits are limited; the cycle after the first, and a clear in the cycle of the last (timed)
                check_clipped(n[2] + 250), write(n[2] + 260, SOFT_GAIN, 9), write(n[2] + 300, STATUS, CLIPPED),
-               # a core reset in branch B's post-processing before its first limited sum: the later ones are not
-               # written and leave the flag clear
-               check_clipped(n[3] + 110), (n[3] + RESET_IN_B, CORE_RESET, 0, 0),
+               # a core reset in branch B's post-processing before its first limited sum (timed): the later ones
+               # are not written and leave the flag clear
                (n[3] + RESET_IN_B + 40, CORE_RELEASE, 0, 0), check_clipped(n[3] + RESET_IN_B + 60),
                (n[3] + RESET_IN_B + 140, BIST_START, 0, 0), (tested, BIST_END, 0, 0),
                # a core reset while the soft-bit port sends the symbol keeps its sums, and so do a memory test and
@@ -212,11 +286,20 @@ def clipped_case(host):
                       (TIMED_READ, lone_limit("sum"), QUIET_CYCLES)],
                   8: [(TIMED_CLEAR, lambda symbol: CLEAR_BEFORE_B, 0), (TIMED_READ, branch_b_first, 1),
                       (TIMED_CLEAR, lone_limit("branch"), 0),
-                      (TIMED_READ, lone_limit("branch"), QUIET_CYCLES)]})
+                      (TIMED_READ, lone_limit("branch"), QUIET_CYCLES)],
+                  9: [(TIMED_READ, branch_b_first, -RESET_BEFORE_B - READ_BEFORE_RESET),
+                      (TIMED_RESET, branch_b_first, -RESET_BEFORE_B)]})
     channels = two_branches(gain_a=0.6 * np.exp(0.3j), gain_b=1.0 * np.exp(-2.0j), noise_b=1.5,
                             a={"jumps": ((Generator().symbol_start(n[2] // SYMBOL_PAIRS), -1.0),)})
+    accesses = clipped_timing(timed)
+
+    def timed_accesses(symbols):
+        result = accesses(symbols)
+        assert all(Receiver.acting_pair(e) == n[3] + RESET_IN_B for e in result if e[1] == TIMED_RESET), result
+        return result
+
     return Case("clipped", 12, Generator(seed=115, host=host, channels=two_branches()), events,
-                timed=clipped_timing(timed), continued=(junction, Generator(seed=116, host=host, channels=channels)))
+                timed=timed_accesses, continued=(junction, Generator(seed=116, host=host, channels=channels)))
 
 
 def plan(case):
@@ -262,14 +345,46 @@ def build(case, metric_width=DEFAULT_METRIC_WIDTH):
     return pairs, events, symbols, receiver
 
 
-def expected_value(receiver, event):
-    """The value that an event carries in the case file: the expected flag of a check of STATUS.clipped."""
+def expected_value(receiver, event, reads):
+    """The value that an event carries in the case file: the expected flag of a check of STATUS.clipped, or the
+    expected timing_lost or peak deviation of a read (reads, by event)."""
     pair, kind, addr, value = event
     if kind == CHECK_CLIPPED:
         return receiver.expected[event]
     if kind == TIMED_READ:
         return receiver.expected[event] << 15 | value
+    if kind in (READ_TIMING_LOST, READ_DEVIATION):
+        return reads[event]
     return value
+
+
+def timing_lost_at(case, pairs, events, pair):
+    """STATUS.timing_lost as read by an event at the pair."""
+    broken = [case.broken_pair] if case.broken_pair is not None and case.broken_pair < pair else []
+    receiver = Receiver(process=False, branches=case.branches)
+    receiver.run(pairs[:pair], [e for e in events if e[0] < pair], broken)
+    return receiver.timing_lost
+
+
+def deviation_at(symbols, events, pair, addr):
+    """DEV_A or DEV_B as read by an event at the pair: the peak of the last processed symbol whose boundary lies
+    before it. Only cases without resets read it, and no boundary may fall close to the read."""
+    assert not any(e[1] in (CORE_RESET, TUNER_RESET, BIST_START, CHIP_RESET, TIMED_RESET) for e in events), pair
+    assert not any(pair - DEVIATION_GUARD <= s.boundary_pair <= pair + 1 for s in symbols), pair
+    before = [s for s in symbols if s.boundary_pair < pair and not s.flags & FLAG_ZERO]
+    if not before:
+        return 0
+    return before[-1].dev[0 if addr == DEV_A else 1]
+
+
+def expected_reads(case, pairs, events, symbols):
+    reads = {}
+    for event in events:
+        if event[1] == READ_TIMING_LOST:
+            reads[event] = timing_lost_at(case, pairs, events, event[0])
+        elif event[1] == READ_DEVIATION:
+            reads[event] = deviation_at(symbols, events, event[0], event[2])
+    return reads
 
 
 def lost_before_tuner_reset(case, pairs, events):
@@ -288,8 +403,9 @@ def write_case(case, directory, metric_width=DEFAULT_METRIC_WIDTH):
     directory.mkdir(parents=True, exist_ok=True)
     lines = ["".join(to_hex(v, 16) for v in row) for row in pairs.tolist()]
     (directory / "in.hex").write_text("\n".join(lines) + "\n")
-    lines = [to_hex(j, 32) + to_hex(kind, 8) + to_hex(addr, 8) + to_hex(expected_value(receiver, (j, kind, addr, value)), 16)
-             for j, kind, addr, value in events]
+    reads = expected_reads(case, pairs, events, symbols)
+    lines = [to_hex(j, 32) + to_hex(kind, 8) + to_hex(addr, 8)
+             + to_hex(expected_value(receiver, (j, kind, addr, value), reads), 16) for j, kind, addr, value in events]
     lines.append(to_hex(NO_PAIR, 32) + to_hex(END, 8) + "00" + "0000")
     (directory / "events.hex").write_text("\n".join(lines) + "\n")
     words = [to_hex(w, 16) for symbol in symbols for w in symbol.words]
@@ -297,9 +413,12 @@ def write_case(case, directory, metric_width=DEFAULT_METRIC_WIDTH):
     lines = [to_hex(len(symbols), 32)] + [to_hex(s.flags, 16) + to_hex(len(s.words), 16) for s in symbols]
     (directory / "sym.hex").write_text("\n".join(lines) + "\n")
     processed = [symbol for symbol in symbols if not symbol.flags & FLAG_ZERO]
-    params = [len(pairs), case.word_select_offset, len(symbols), receiver.timing_lost,
-              NO_PAIR if case.broken_pair is None else case.broken_pair, metric_width,
+    missing = NO_PAIR if case.broken_pair is None or case.cut else case.broken_pair
+    cut = [case.broken_pair, case.cut[0], case.cut[1]] if case.cut else [NO_PAIR, 0, 0]
+    bounds = list(case.deviation_bounds) if case.deviation_bounds else [0, 0]
+    params = [len(pairs), case.word_select_offset, len(symbols), receiver.timing_lost, missing, metric_width,
               processed[-1].dev[0], processed[-1].dev[1], lost_before_tuner_reset(case, pairs, events), receiver.clipped]
+    params += cut + bounds
     (directory / "params.hex").write_text("\n".join(to_hex(p, 32) for p in params) + "\n")
     return symbols
 
@@ -312,7 +431,7 @@ def generate(root, metric_width=DEFAULT_METRIC_WIDTH, names=None, verbose=False)
         if verbose:
             summary = " ".join("%d%s" % (s.config.partitions, "z" if s.skipped else "*" if s.flags else "")
                                for s in symbols)
-            print("%-12s %s" % (case.name, summary))
+            print("%-14s %s" % (case.name, summary))
 
 
 def compare(root, metric_width=DEFAULT_METRIC_WIDTH):

@@ -4,7 +4,7 @@ import numpy as np
 
 from .fixed import NPOINTS
 from .fft import fft_points
-from .frontend import deviation
+from .frontend import BLOCK, block_deviation, step_angle
 from .postproc import (DEFAULT_METRIC_WIDTH, Config, block_position, branch_soft, combine, first_active,
                        initialize_state, new_state, output_words, postproc_branch, rotate_estimates, sums_limited)
 
@@ -130,6 +130,7 @@ class Receiver:
         self.length = SYMBOL_PAIRS
         self.skipping = False
         self.peak = [0, 0]
+        self.block_sum = [0, 0]
         self.capture = np.zeros((NPOINTS, 4), dtype=np.int64)
         self.first_pair = None
         self.fresh = True
@@ -305,7 +306,7 @@ class Receiver:
             assert not broken_pairs
         events = sorted((e for e in events if e[1] != END), key=self.acting_pair)
         broken = set(int(j) for j in broken_pairs)
-        deviations = self.pair_deviations(pairs)
+        angles = self.pair_angles(pairs)
         next_event = 0
         for j in range(len(pairs)):
             while next_event < len(events) and self.acting_pair(events[next_event]) <= j:
@@ -325,13 +326,13 @@ class Receiver:
                 self.restart()
                 self.pending_restart = False
             if self.previous_index == j - 1:
-                dev = deviations[j]
+                angle = angles[j]
             else:
-                dev = (int(deviation(pairs[j, 0], pairs[j, 1], self.previous[0], self.previous[1])),
-                       int(deviation(pairs[j, 2], pairs[j, 3], self.previous[2], self.previous[3])))
+                angle = (int(step_angle(pairs[j, 0], pairs[j, 1], self.previous[0], self.previous[1])),
+                         int(step_angle(pairs[j, 2], pairs[j, 3], self.previous[2], self.previous[3])))
             self.previous = pairs[j]
             self.previous_index = j
-            self.accept(j, pairs[j], dev)
+            self.accept(j, pairs[j], angle)
         while next_event < len(events):
             pair_index, kind, addr, value = events[next_event][:4]
             self.event(kind, addr, value, pair_index)
@@ -340,14 +341,17 @@ class Receiver:
         return self.symbols
 
     @staticmethod
-    def pair_deviations(pairs):
+    def pair_angles(pairs):
         previous = np.vstack([np.zeros((1, 4), dtype=np.int64), pairs[:-1]])
-        dev_a = deviation(pairs[:, 0], pairs[:, 1], previous[:, 0], previous[:, 1])
-        dev_b = deviation(pairs[:, 2], pairs[:, 3], previous[:, 2], previous[:, 3])
-        return list(zip(dev_a.tolist(), dev_b.tolist()))
+        angle_a = step_angle(pairs[:, 0], pairs[:, 1], previous[:, 0], previous[:, 1])
+        angle_b = step_angle(pairs[:, 2], pairs[:, 3], previous[:, 2], previous[:, 3])
+        return [(int(a), int(b)) for a, b in zip(angle_a, angle_b)]
 
-    def accept(self, j, pair, dev):
-        self.peak = [max(self.peak[0], dev[0]), max(self.peak[1], dev[1])]
+    def accept(self, j, pair, angle):
+        self.block_sum = [self.block_sum[0] + angle[0], self.block_sum[1] + angle[1]]
+        if self.position % BLOCK == BLOCK - 1:
+            self.peak = [max(peak, block_deviation(total)) for peak, total in zip(self.peak, self.block_sum)]
+            self.block_sum = [0, 0]
         if self.first_pair is None:
             self.first_pair = j
         if self.fresh:
@@ -378,6 +382,7 @@ class Receiver:
             if self.process:
                 self.process_symbol(symbol)
         self.peak = [0, 0]
+        self.block_sum = [0, 0]
         self.symbols.append(symbol)
         self.symbol_count += 1
         if move:

@@ -7,8 +7,8 @@ from pathlib import Path
 import numpy as np
 
 from .generator import SYMBOL_PAIRS, Channel, Generator, Host
-from .make_cases import (BLOCK_PHASE, CASES_DIR, CLIP_GAIN, ERASE, MODE, SMOOTH, SOFT_GAIN, SPILL_GAIN, SPILL_RANGE,
-                         STATUS, WINDOW, Case, check_clipped, write, write_case)
+from .make_cases import (BLOCK_PHASE, CASES_DIR, CLIP_GAIN, ERASE, ERASURE_RANGE, MODE, SMOOTH, SOFT_GAIN, SPILL_GAIN,
+                         SPILL_RANGE, STATUS, WINDOW, Case, check_clipped, deviation_case, write, write_case)
 from .receiver import (BIST_END, BIST_START, CHIP_RELEASE, CHIP_RESET, CLIPPED, CORE_RELEASE, CORE_RESET, MARKER,
                        RESET_COUNTED, RESET_CUT, TIMED_CLEAR, TIMED_READ, TIMED_RESET, TUNER_RELEASE, TUNER_RESET)
 
@@ -78,7 +78,7 @@ def cases():
              branches=1),
         Case("erasure", 2, Generator(seed=208, host=Host(peak_deviation=110e3, tones=((1300.0, 1.0), (4100.0, 0.5))),
                                      channels=tuner(noise=1.0)),
-             [write(10, SMOOTH, 0x0112), write(11, SPILL_RANGE, 0x10), write(12, SPILL_GAIN, 0xFF)], branches=1),
+             [write(10, SMOOTH, 0x0112), write(11, SPILL_RANGE, ERASURE_RANGE), write(12, SPILL_GAIN, 0xFF)], branches=1),
         # the chip reset after the memory test must clear bist_done
         Case("mbist", 2, Generator(seed=209, host=moderate, channels=tuner()),
              [(2300, BIST_START, 0, 0), (2300 + BIST_PAIRS, BIST_END, 0, 0), (2600, CHIP_RESET, 0, 0), (3060, CHIP_RELEASE, 0, 0)],
@@ -86,6 +86,7 @@ def cases():
         Case("sign", 3, Generator(seed=210, host=moderate, references={0: 1}, channels=tuner(jumps=((2168, -1.0),))),
              [write(10, BLOCK_PHASE, 30), (2168, MARKER, MARK_JUMP, 0)], branches=1),
         clipped_case(moderate),
+        deviation_case(seed=219, branches=1),
     ]
     # timing_lost is set by the start after rst_n, so every case clears it first
     for case in result:

@@ -6,7 +6,7 @@ import numpy as np
 
 from .fft import POINT_BANK, fft_passes, twiddle_words
 from .fixed import NPOINTS, to_hex
-from .frontend import deviation
+from .frontend import BLOCK, block_deviation, step_angle
 from .make_cases import build, cases
 from .postproc import STATE_WORDS, pack_state_word, rotate_estimates, softbit_buffer, transform_words
 from .receiver import Receiver
@@ -95,12 +95,17 @@ def write_vectors(out, case_name="workload", symbol_index=1):
                 write_lines(out / ("rotate_%+d_%s_%s.hex" % (move, name, STATE_NAMES[side])),
                             state_image(rotated[branch], side))
 
-    previous = np.vstack([np.zeros((1, 4), dtype=np.int64), pairs[:-1]])
-    dev = deviation(pairs[:, 0], pairs[:, 1], previous[:, 0], previous[:, 1])
+    # step angles of branch A's first pairs, and the sums and deviations of their blocks of 16
+    count = 4000
+    previous = np.vstack([np.zeros((1, 4), dtype=np.int64), pairs[:count - 1]])
+    angles = step_angle(pairs[:count, 0], pairs[:count, 1], previous[:, 0], previous[:, 1])
     write_lines(out / "deviation_a.hex", ["%s%s%s%s %s" % (to_hex(x[0], 16), to_hex(x[1], 16), to_hex(p[0], 16),
-                                                           to_hex(p[1], 16), to_hex(d, 16))
-                                          for x, p, d in zip(pairs[:4000].tolist(), previous[:4000].tolist(),
-                                                             dev[:4000].tolist())])
+                                                           to_hex(p[1], 16), to_hex(a, 18))
+                                          for x, p, a in zip(pairs[:count].tolist(), previous.tolist(),
+                                                             angles.tolist())])
+    sums = angles[:count - count % BLOCK].reshape(-1, BLOCK).sum(axis=1)
+    write_lines(out / "deviation_blocks_a.hex", ["%s %s" % (to_hex(total, 22), to_hex(block_deviation(total), 16))
+                                                 for total in sums.tolist()])
 
 
 def main(argv=None):

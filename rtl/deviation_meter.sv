@@ -7,6 +7,7 @@ module deviation_meter #(
   input  logic [31:0] sample_a,
   input  logic [31:0] sample_b,
   input  logic last,
+  input  logic block_last,
   input  logic skipped,
   input  logic clear,
   output logic done,
@@ -22,6 +23,7 @@ module deviation_meter #(
   logic last_branch;
   logic [4:0] step;
   logic finish_last;
+  logic finish_block;
   logic finish_skipped;
   logic [31:0] previous_a;
   logic [31:0] previous_b;
@@ -41,7 +43,10 @@ module deviation_meter #(
   logic signed [19:0] x_shifted;
   logic signed [19:0] y_shifted;
   logic [13:0] atan;
-  logic [17:0] magnitude;
+  logic signed [21:0] sum_a;
+  logic signed [21:0] sum_b;
+  logic signed [21:0] sum_next;
+  logic [21:0] sum_magnitude;
   logic [15:0] deviation;
   logic [15:0] peak_a;
   logic [15:0] peak_b;
@@ -83,9 +88,11 @@ module deviation_meter #(
 
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
-  assign magnitude = angle[17] ? 18'(-angle) : 18'(angle);
-  // a zero vector, as from the cleared history, measures no deviation
-  assign deviation = zero_vector ? 16'd0 : (magnitude > 18'd65535) ? 16'hffff : magnitude[15:0];
+  // a zero vector, as from the cleared history, adds no angle to the block
+  assign sum_next = (branch ? sum_b : sum_a) + (zero_vector ? 22'sd0 : 22'(angle));
+  assign sum_magnitude = sum_next[21] ? 22'(-sum_next) : 22'(sum_next);
+  // mean step of a block of 16 pairs
+  assign deviation = (sum_magnitude[21:4] > 18'd65535) ? 16'hffff : sum_magnitude[19:4];
 
   // step sequence of one branch
   assign last_branch = (BRANCHES == 1) || branch;
@@ -95,11 +102,13 @@ module deviation_meter #(
       busy <= 1'b0;
       step <= '0;
       finish_last <= 1'b0;
+      finish_block <= 1'b0;
       finish_skipped <= 1'b0;
     end else if (start && !busy) begin
       busy <= 1'b1;
       step <= '0;
       finish_last <= last;
+      finish_block <= block_last;
       finish_skipped <= skipped;
     end else if (busy) begin
       if (step == 5'(STEP_LAST)) begin
@@ -202,24 +211,30 @@ module deviation_meter #(
     end
   end
 
-  // history, running peaks and the latched peaks
+  // history, block sums, running peaks and the latched peaks
   always_ff @(posedge meter_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_a <= '0;
+      sum_a <= '0;
       peak_a <= '0;
       dev_a <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (clear) begin
+        sum_a <= '0;
         peak_a <= '0;
       end else if (busy && step == 5'd21) begin
-        if (!branch && deviation > peak_a) begin
-          peak_a <= deviation;
+        if (!branch) begin
+          sum_a <= finish_block ? 22'sd0 : sum_next;
+          if (finish_block && deviation > peak_a) begin
+            peak_a <= deviation;
+          end
         end
       end else if (busy && last_branch && step == 5'(STEP_LAST)) begin
         done <= 1'b1;
         if (finish_last) begin
+          sum_a <= '0;
           peak_a <= '0;
         end
         if (finish_last && !finish_skipped) begin
@@ -236,17 +251,23 @@ module deviation_meter #(
     always_ff @(posedge meter_clk or negedge rst_n) begin
       if (!rst_n) begin
         previous_b <= '0;
+        sum_b <= '0;
         peak_b <= '0;
         dev_b <= '0;
       end else begin
         if (clear) begin
+          sum_b <= '0;
           peak_b <= '0;
         end else if (busy && step == 5'd21) begin
-          if (branch && deviation > peak_b) begin
-            peak_b <= deviation;
+          if (branch) begin
+            sum_b <= finish_block ? 22'sd0 : sum_next;
+            if (finish_block && deviation > peak_b) begin
+              peak_b <= deviation;
+            end
           end
         end else if (busy && branch && step == 5'(STEP_LAST)) begin
           if (finish_last) begin
+            sum_b <= '0;
             peak_b <= '0;
           end
           if (finish_last && !finish_skipped) begin
@@ -260,6 +281,7 @@ module deviation_meter #(
     end
   end else begin : g_no_branch_b
     assign previous_b = '0;
+    assign sum_b = '0;
     assign dev_b = '0;
   end
 

@@ -25,6 +25,8 @@ module front_end #(
 
   localparam logic [12:0] SYMBOL_LAST = 13'd2159;
   localparam logic [12:0] PREFIX = 13'd112;
+  // arrivals less than four cycles apart are one tuner_bclk edge; edges are 8.75 cycles apart
+  localparam logic [1:0] EDGE_AGE = 2'd3;
 
   logic toggle_a_sync;
   logic toggle_b_sync;
@@ -44,6 +46,14 @@ module front_end #(
   logic waiting_b;
   logic [31:0] held_a;
   logic [31:0] held_b;
+  logic [1:0] age_a;
+  logic [1:0] age_b;
+  logic aging;
+  logic young_a;
+  logic young_b;
+  logic break_a;
+  logic break_b;
+  logic take;
   logic pair_valid;
   logic [31:0] pair_a;
   logic [31:0] pair_b;
@@ -116,7 +126,7 @@ module front_end #(
   logic capture_active;
   logic capture_clk;
 
-  assign capture_active = edge_a || edge_b || arrive_a || arrive_b || pair_valid || broken || cap_wen
+  assign capture_active = edge_a || edge_b || arrive_a || arrive_b || pair_valid || broken || cap_wen || aging
                           || ignore || fresh || boundary || skip_boundary || (pending && meter_done);
 
   clock_gate u_capture_clock_gate (
@@ -152,12 +162,24 @@ module front_end #(
       end
     end
 
+    // A sample that waits is young until its age reaches EDGE_AGE. Two samples, one of each branch,
+    // pair at once when both are young, as samples of one edge, and otherwise when both are old, so
+    // that the waiting branch's own sample of the later edge is still seen and breaks the pair.
+    assign young_a = arrive_a || (age_a != EDGE_AGE);
+    assign young_b = arrive_b || (age_b != EDGE_AGE);
+    assign break_a = waiting_a && arrive_a;
+    assign break_b = waiting_b && arrive_b;
+    assign take = (waiting_a || arrive_a) && (waiting_b || arrive_b) && !break_a && !break_b && (young_a == young_b);
+    assign aging = (waiting_a && (waiting_b || age_a != EDGE_AGE)) || (waiting_b && age_b != EDGE_AGE);
+
     always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         waiting_a <= 1'b0;
         waiting_b <= 1'b0;
         held_a <= '0;
         held_b <= '0;
+        age_a <= '0;
+        age_b <= '0;
         pair_valid <= 1'b0;
         pair_a <= '0;
         pair_b <= '0;
@@ -168,40 +190,29 @@ module front_end #(
         if (ignore) begin
           waiting_a <= 1'b0;
           waiting_b <= 1'b0;
-        end else if (waiting_a) begin
-          if (arrive_b) begin
-            pair_valid <= 1'b1;
-            pair_a <= held_a;
-            pair_b <= sample_b;
-            waiting_a <= arrive_a;
-          end else if (arrive_a) begin
-            broken <= 1'b1;
-          end
-          if (arrive_a) begin
-            held_a <= sample_a;
-          end
-        end else if (waiting_b) begin
-          if (arrive_a) begin
-            pair_valid <= 1'b1;
-            pair_a <= sample_a;
-            pair_b <= held_b;
-            waiting_b <= arrive_b;
-          end else if (arrive_b) begin
-            broken <= 1'b1;
-          end
-          if (arrive_b) begin
-            held_b <= sample_b;
-          end
-        end else if (arrive_a && arrive_b) begin
+        end else if (take) begin
           pair_valid <= 1'b1;
-          pair_a <= sample_a;
-          pair_b <= sample_b;
-        end else if (arrive_a) begin
-          waiting_a <= 1'b1;
-          held_a <= sample_a;
-        end else if (arrive_b) begin
-          waiting_b <= 1'b1;
-          held_b <= sample_b;
+          pair_a <= arrive_a ? sample_a : held_a;
+          pair_b <= arrive_b ? sample_b : held_b;
+          waiting_a <= 1'b0;
+          waiting_b <= 1'b0;
+        end else begin
+          // the samples of the edge that breaks a pair wait and pair in a later cycle, at position 0
+          broken <= break_a || break_b;
+          if (arrive_a) begin
+            waiting_a <= 1'b1;
+            held_a <= sample_a;
+            age_a <= '0;
+          end else if (waiting_a && age_a != EDGE_AGE) begin
+            age_a <= age_a + 2'd1;
+          end
+          if (arrive_b) begin
+            waiting_b <= 1'b1;
+            held_b <= sample_b;
+            age_b <= '0;
+          end else if (waiting_b && age_b != EDGE_AGE) begin
+            age_b <= age_b + 2'd1;
+          end
         end
       end
     end
@@ -213,6 +224,7 @@ module front_end #(
     assign pair_a = sample_a;
     assign pair_b = '0;
     assign broken = 1'b0;
+    assign aging = 1'b0;
   end
 
   // the pair registers hold their samples until the next pair, long after
@@ -256,6 +268,7 @@ module front_end #(
     .sample_a(pair_a),
     .sample_b(pair_b),
     .last(at_last),
+    .block_last(position[3:0] == 4'hF),
     .skipped(skip_current),
     .clear(restart),
     .done(meter_done),

@@ -107,10 +107,15 @@ module iboc_tb;
   int stop_symbols = 0;
   int expect_timing_lost = 0;
   int expect_clipped = 0;
+  int deviation_low = 0;
+  int deviation_high = 0;
 
   // tuners
   int first_edge = -1;
   int missing_b = -1;
+  int cut_pair = -1;
+  int cut_tuner = 0;
+  int cut_bit = 0;
   int index_a;
   int index_b;
   logic [31:0] sample_a;
@@ -125,6 +130,9 @@ module iboc_tb;
     .pair_count(pair_total),
     .offset(b_offset),
     .missing_b(missing_b),
+    .cut_pair(cut_pair),
+    .cut_tuner(cut_tuner),
+    .cut_bit(cut_bit),
     .index_a(index_a),
     .index_b(index_b),
     .sample_a(sample_a),
@@ -448,7 +456,7 @@ module iboc_tb;
   function automatic bit spi_event(input int number);
     logic [7:0] kind;
     kind = events[number][31:24];
-    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C, 8'h0D} ||
+    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F} ||
            (kind == 8'h10 && events[number][23:16] < 8'h80);
   endfunction
 
@@ -665,11 +673,38 @@ module iboc_tb;
                        $sformatf("STATUS.clipped read in clk cycle %0d after pair %0d", value[14:0], index));
       // core reset timed to a clk cycle after a boundary, released by a later 0x03
       8'h0D: spi_write(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0001, 1'b0);
+      8'h0E: spi_check(ADDR_STATUS, {15'd0, value[0]}, 16'h0001, $sformatf("STATUS.timing_lost at pair %0d", index));
+      8'h0F: check_deviation(address, value, index);
       default: fail($sformatf("event %0d has an unknown kind %02h", number, kind));
     endcase
     note($sformatf("event %0d: kind %02h for pair %0d acted at %0.1f ns; pairs %0d and %0d complete at %0.1f and %0.1f ns",
                    number, kind, index, target, int'(index) - 1, index, edge_time(pair_edge(index - 1)),
                    edge_time(pair_edge(index))));
+  endtask
+
+  // a peak deviation read: the model's value, and within the case's bounds of the host's deviation
+  task automatic check_deviation(input logic [6:0] address, input logic [15:0] expected, input logic [31:0] index);
+    logic [15:0] data;
+    string name;
+    name = address == ADDR_DEV_B ? "DEV_B" : "DEV_A";
+    if (address != ADDR_DEV_A && address != ADDR_DEV_B) begin
+      fail($sformatf("deviation read at pair %0d names register 0x%02h", index, address));
+      return;
+    end
+    u_spi.read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s reads %0d at pair %0d, the model gives %0d", name, data, index, expected));
+    end else begin
+      note($sformatf("%s reads %0d at pair %0d, as the model gives", name, data, index));
+    end
+    if (address == ADDR_DEV_B && BRANCHES == 1) begin
+      if (data !== 16'd0) begin
+        fail($sformatf("DEV_B reads %0d at pair %0d with one branch", data, index));
+      end
+    end else if (deviation_high > 0 && (int'(data) < deviation_low || int'(data) > deviation_high)) begin
+      fail($sformatf("%s reads %0d at pair %0d, outside %0d to %0d for the host's deviation", name, data, index,
+                     deviation_low, deviation_high));
+    end
   endtask
 
   // symbol boundaries of a run without resets, for the throughput figure
@@ -881,6 +916,7 @@ module iboc_tb;
     job_after.delete();
     first_edge = -1;
     missing_b = -1;
+    cut_pair = -1;
     event_total = 0;
     for (int i = 0; i < MAX_PAIRS; i++) begin
       pairs[i] = '0;
@@ -893,6 +929,7 @@ module iboc_tb;
     end
     params[4] = 32'hFFFFFFFF;
     params[8] = 32'h1;
+    params[10] = 32'hFFFFFFFF;
 
     test_name = name;
     case_dir = {case_root, "/", name};
@@ -909,13 +946,27 @@ module iboc_tb;
     if (params[4] != 32'hFFFFFFFF) begin
       missing_b = params[4];
     end
+    if (params[10] != 32'hFFFFFFFF) begin
+      cut_pair = params[10];
+      cut_tuner = params[11];
+      cut_bit = params[12];
+    end
+    deviation_low = params[13];
+    deviation_high = params[14];
     while (event_total < MAX_EVENTS && events[event_total][31:24] != 8'hFF) begin
       event_total++;
     end
     note($sformatf("case %s: %0d pairs, tuner_b offset %0d, %0d events, %0d symbols expected, stop after %0d",
                    case_dir, pair_total, b_offset, event_total, u_monitor.symbol_total, stop_symbols));
+    if (cut_pair >= 0) begin
+      note($sformatf("tuner_%s cuts sample %0d with a word select %0d bits after its bit 15",
+                     cut_tuner == 0 ? "a" : "b", cut_pair, cut_bit));
+    end
     if (pair_total < 1 || pair_total > MAX_PAIRS || b_offset > 15 || b_offset < -15 || stop_symbols < 1 ||
-        stop_symbols > u_monitor.symbol_total || (BRANCHES == 1 && (b_offset != 0 || missing_b >= 0))) begin
+        stop_symbols > u_monitor.symbol_total ||
+        (BRANCHES == 1 && (b_offset != 0 || missing_b >= 0 || cut_pair >= 0)) ||
+        (cut_pair >= 0 && (cut_pair >= pair_total || cut_tuner < 0 || cut_tuner > 1 || cut_bit < 1 || cut_bit > 15)) ||
+        deviation_low > deviation_high) begin
       fail("case parameters out of range");
       end_run();
     end

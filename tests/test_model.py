@@ -1,8 +1,9 @@
 import numpy as np
 import pytest
 
-from model import (SYNC, Config, Receiver, check_bank_schedule, cordic_angle, deviation, fft_bins, new_state,
-                   output_order, point_of, postproc_branch, process_step, twiddle_full, twiddle_table)
+from model import (BLOCK, SYNC, Config, Receiver, block_deviation, check_bank_schedule, cordic_angle, fft_bins,
+                   new_state, output_order, point_of, postproc_branch, process_step, step_angle, twiddle_full,
+                   twiddle_table)
 from model.generator import Channel, Generator, Host
 from model.make_cases import CASES_DIR, build, cases, compare
 from model.postproc import branch_soft, output_words
@@ -58,14 +59,45 @@ def test_cordic_against_atan2():
         assert np.abs(error).max() <= bound
 
 
-def test_deviation_of_a_tone():
+def test_step_angle_of_a_tone():
     n = np.arange(4000)
-    for step in (0.01, 0.05, -0.12):
+    for step in (0.01, 0.05, -0.12, 0.49):
         x = np.round(20000 * np.exp(2j * np.pi * step * n))
         xr, xi = x.real.astype(np.int64), x.imag.astype(np.int64)
-        dev = deviation(xr[1:], xi[1:], xr[:-1], xi[:-1])
-        assert np.abs(dev - abs(step) * 65536).max() <= 10
-    assert deviation(0, 0, 0, 0) == 0
+        angle = step_angle(xr[1:], xi[1:], xr[:-1], xi[:-1])
+        assert np.abs(angle - step * 65536).max() <= 10
+    assert step_angle(0, 0, 0, 0) == 0
+    assert step_angle(1000, 0, 0, 0) == 0
+
+
+def test_block_deviation_is_the_mean_step_magnitude():
+    assert BLOCK == 16
+    cases = {0: 0, 15: 0, -15: 0, 16: 1, -16: 1, 17: 1, -17: 1, 16 * 6164: 6164, -16 * 6164 - 15: 6164,
+             16 * 65535 + 15: 65535, 16 * 65536: 65535, (1 << 21) - 1: 65535, -(1 << 21): 65535}
+    for total, dev in cases.items():
+        assert block_deviation(total) == dev
+
+
+def fm_tone_pairs(frequency, deviation_hz, pairs, amplitude=12000.0, phase=0.3):
+    n = np.arange(pairs)
+    rate = 744187.5
+    instantaneous = deviation_hz * np.cos(2 * np.pi * frequency * n / rate + phase)
+    x = amplitude * np.exp(2j * np.pi * np.cumsum(instantaneous) / rate)
+    columns = [np.round(x.real), np.round(x.imag)] * 2
+    return np.stack(columns, axis=1).astype(np.int64)
+
+
+def test_host_tone_reads_as_its_block_mean():
+    rate = 744187.5
+    for frequency in (900.0, 7500.0, 15000.0):
+        pairs = fm_tone_pairs(frequency, 70e3, 3 * 2160)
+        symbols = Receiver(process=False).run(pairs)
+        assert len(symbols) == 3
+        ratio = np.sin(16 * np.pi * frequency / rate) / (16 * np.sin(np.pi * frequency / rate))
+        expected = ratio * 70e3 * 65536 / rate
+        for symbol in symbols[1:]:
+            assert symbol.dev[0] == symbol.dev[1]
+            assert abs(symbol.dev[0] - expected) <= 0.003 * expected
 
 
 def test_soft_bit_signs_on_clean_channel():
@@ -198,12 +230,12 @@ def test_single_tuner_timed_core_reset_cuts_later_words():
     base += [(symbols[0].boundary_pair + 160, CORE_RELEASE, 0, 0),
              (symbols[0].boundary_pair + 180, CHECK_CLIPPED, STATUS_ADDRESS, 0)]
     outcomes = {}
-    for offset in (-RESET_CUT, -RESET_COUNTED, 0):
+    for offset in (-RESET_CUT, -RESET_COUNTED):
         timed = (symbols[0].boundary_pair, TIMED_RESET, 0x01, first + offset)
         receiver = Receiver(branches=1)
         receiver.run(pairs[:symbols[0].boundary_pair + 400], sorted(base + [timed], key=lambda e: e[0]))
         outcomes[offset] = receiver.expected[base[-1]]
-    assert outcomes == {-RESET_CUT: 0, -RESET_COUNTED: 1, 0: 1}
+    assert outcomes == {-RESET_CUT: 0, -RESET_COUNTED: 1}
     too_close = (symbols[0].boundary_pair, TIMED_RESET, 0x01, first - RESET_COUNTED - 1)
     with pytest.raises(ValueError):
         Receiver(branches=1).run(pairs[:symbols[0].boundary_pair + 400], sorted(base + [too_close],

@@ -2,7 +2,7 @@
 
 import sys
 
-from deviation import deviation
+from deviation import BLOCK, angle_of_pair, block_deviation
 
 CLK_PS = 9598
 BCLK_PS = 83960
@@ -10,6 +10,8 @@ SYMBOL = 2160
 PREFIX = 112
 SYNC_PS = 2 * CLK_PS + CLK_PS // 2
 SETTLE_PS = 4 * CLK_PS
+# arrivals less than four clk cycles apart belong to one tuner_bclk edge
+EDGE_PS = 4 * CLK_PS
 
 
 def signed16(value):
@@ -70,28 +72,39 @@ def main():
     for start, stop in windows["tuner"]:
         timeline.append((stop, 0, "tuner", None))
     timeline.sort()
-    for (t0, *_), (t1, *_) in zip(timeline, timeline[1:]):
-        if t1 - t0 < 2 * CLK_PS:
+    for (t0, k0, *_), (t1, k1, *_) in zip(timeline, timeline[1:]):
+        if t1 - t0 < 2 * CLK_PS and not (k0 == k1 == 1 and t1 == t0):
             warnings.append(f"events {t0} and {t1} are too close to order")
+        if k0 == k1 == 1 and 2 * CLK_PS <= t1 - t0 < 6 * CLK_PS:
+            warnings.append(f"arrivals {t0} and {t1} are too close to tell one edge from two")
+
+    # arrivals of one edge are taken together
+    groups = []
+    for t, kind, who, value in timeline:
+        if kind == 1 and groups and groups[-1][1] == 1 and t - groups[-1][0] < EDGE_PS:
+            groups[-1][2][who] = value
+        else:
+            groups.append([t, kind, {who: value}])
     waiting = None
     restarts = []
     expected_pairs = []
-    for t, kind, who, value in timeline:
+    for t, kind, samples in groups:
         if kind == 0:
-            restarts.append((t, who))
+            restarts.append((t, next(iter(samples))))
             waiting = None
             continue
         if in_window("core", t, SETTLE_PS) or in_window("tuner", t):
             continue
-        if waiting is None:
-            waiting = (who, value)
-        elif waiting[0] == who:
+        if waiting is not None and waiting[0] in samples:
             restarts.append((t, "broken"))
-            waiting = (who, value)
-        else:
-            pair = {who: value, waiting[0]: waiting[1]}
-            expected_pairs.append((t, pair["a"], pair["b"]))
             waiting = None
+        if waiting is not None:
+            samples[waiting[0]] = waiting[1]
+            waiting = None
+        if len(samples) == 2:
+            expected_pairs.append((t, samples["a"], samples["b"]))
+        else:
+            waiting = next(iter(samples.items()))
 
     pairs = [(int(ev[1]), ev[2], ev[3]) for ev in events if ev[0] == "P"]
     if [p[1:] for p in pairs] != [p[1:] for p in expected_pairs]:
@@ -133,6 +146,7 @@ def main():
     skipped = False
     latched = 0
     peak = {"a": 0, "b": 0}
+    block_sum = {"a": 0, "b": 0}
     for t, a, b in pairs:
         fresh = False
         while restart_index < len(restarts) and restarts[restart_index][0] < t:
@@ -146,10 +160,14 @@ def main():
             skipped = False
             latched = offset_at(t)
             peak = {"a": 0, "b": 0}
+            block_sum = {"a": 0, "b": 0}
         later = max(time_of["a"][a], time_of["b"][b])
         for branch, value in (("a", a), ("b", b)):
             x = split(int(value, 16))
-            peak[branch] = max(peak[branch], deviation(x, previous[branch]))
+            block_sum[branch] += angle_of_pair(x, previous[branch])
+            if position % BLOCK == BLOCK - 1:
+                peak[branch] = max(peak[branch], block_deviation(block_sum[branch]))
+                block_sum[branch] = 0
             previous[branch] = x
         if position >= PREFIX and not skipped:
             n = position - PREFIX
@@ -169,6 +187,7 @@ def main():
         length = SYMBOL + move
         position = 0
         peak = {"a": 0, "b": 0}
+        block_sum = {"a": 0, "b": 0}
 
     write_latency = []
     bound_latency = []

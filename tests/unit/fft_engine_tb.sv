@@ -9,12 +9,19 @@ module fft_engine_tb;
 
   always #4.799 clk = !clk;
 
+  // both halves of the engine on the one clock, as the core's gates give them
+  logic north_clk;
+  logic south_clk;
+  assign north_clk = clk;
+  assign south_clk = clk;
+
   // engine
   logic start = 1'b0;
   logic [1:0] command = '0;
   logic branch = 1'b0;
   logic signed [11:0] rotate_d = '0;
   logic done;
+  logic active;
   logic cap_men, cap_ren;
   logic [9:0] cap_addr;
   logic [31:0] cap0_dout, cap1_dout;
@@ -55,7 +62,7 @@ module fft_engine_tb;
       .clk, .men(own ? tb_cap_men[b] : cap_men), .wen(own ? tb_cap_wen[b] : 1'b0),
       .ren(own ? tb_cap_ren[b] : cap_ren), .addr(own ? tb_cap_addr : cap_addr), .din(tb_cap_din),
       .dout(cap_dout[b]), .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-      .bist_addr('0), .bist_din('0));
+      .bist_addr('0), .bist_din('0), .scan_en(1'b0));
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_xf
@@ -63,21 +70,21 @@ module fft_engine_tb;
       .clk, .men(own ? tb_xf_men[b] : xf_men[b]), .wen(own ? tb_xf_wen[b] : xf_wen[b]),
       .ren(own ? tb_xf_ren[b] : xf_ren[b]), .addr(own ? tb_xf_addr : xf_addr[b]), .din(xf_din[b]),
       .dout(xf_dout[b]), .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-      .bist_addr('0), .bist_din('0));
+      .bist_addr('0), .bist_din('0), .scan_en(1'b0));
   end
 
   sram_sp #(.WORDS(512), .BITS(32)) u_twiddle (
     .clk, .men(own ? tb_tw_men : tw_men), .wen(own ? 1'b0 : tw_wen),
     .ren(own ? tb_tw_ren : tw_ren), .addr(own ? tb_tw_addr : tw_addr), .din(tw_din),
     .dout(tw_dout), .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr('0), .bist_din('0));
+    .bist_addr('0), .bist_din('0), .scan_en(1'b0));
 
   for (genvar q = 0; q < 4; q++) begin : g_state
     sram_sp #(.WORDS(512), .BITS(64)) u_sram (
       .clk, .men(own ? tb_st_men[q] : st_men[q]), .wen(own ? tb_st_wen[q] : st_wen[q]),
       .ren(own ? tb_st_ren[q] : st_ren[q]), .addr(own ? tb_st_addr : st_addr[q]),
       .din(own ? tb_st_din : st_din[q]), .dout(st_dout[q]), .bist_en(1'b0), .bist_men(1'b0),
-      .bist_wen(1'b0), .bist_ren(1'b0), .bist_addr('0), .bist_din('0));
+      .bist_wen(1'b0), .bist_ren(1'b0), .bist_addr('0), .bist_din('0), .scan_en(1'b0));
   end
 
   // port rules, checked every cycle

@@ -76,7 +76,8 @@ module front_end_tb;
     .move_d(move_d),
     .dev_a(dev_a),
     .dev_b(dev_b),
-    .timing_lost(timing_lost)
+    .timing_lost(timing_lost),
+    .scan_en(1'b0)
   );
 
   always #4.799 clk = ~clk;
@@ -208,7 +209,8 @@ module front_end_tb;
     #523456.7;
     core_reset(45.1);
     #777777.7;
-    core_reset(1350.3);
+    // released clear of a toggle, which the synchronizer reload can either take or drop
+    core_reset(1650.3);
     wait_boundaries(1);
 
     // tuner reset alone, twice

@@ -54,7 +54,7 @@ module mbist_tb;
     sram_sp #(.WORDS(1024), .BITS(32)) u_ram (
       .clk(clk), .men(func_men[m]), .wen(1'b1), .ren(1'b0), .addr(func_addr), .din(func_din[31:0]),
       .dout(dout_1024x32[m]), .bist_en(bist_enable[m]), .bist_men(men[m]), .bist_wen(bist_wen),
-      .bist_ren(bist_ren), .bist_addr(bist_addr), .bist_din({32{bist_data}})
+      .bist_ren(bist_ren), .bist_addr(bist_addr), .bist_din({32{bist_data}}), .scan_en(1'b0)
     );
     assign dout[m] = 64'(dout_1024x32[m]);
   end
@@ -62,7 +62,7 @@ module mbist_tb;
     sram_sp #(.WORDS(512), .BITS(32)) u_ram (
       .clk(clk), .men(func_men[4 + m]), .wen(1'b1), .ren(1'b0), .addr(func_addr[8:0]), .din(func_din[31:0]),
       .dout(dout_512x32[m]), .bist_en(bist_enable[4 + m]), .bist_men(men[4 + m]), .bist_wen(bist_wen),
-      .bist_ren(bist_ren), .bist_addr(bist_addr[8:0]), .bist_din({32{bist_data}})
+      .bist_ren(bist_ren), .bist_addr(bist_addr[8:0]), .bist_din({32{bist_data}}), .scan_en(1'b0)
     );
     assign dout[4 + m] = 64'(dout_512x32[m]);
   end
@@ -70,14 +70,14 @@ module mbist_tb;
     sram_sp #(.WORDS(512), .BITS(64)) u_ram (
       .clk(clk), .men(func_men[9 + m]), .wen(1'b1), .ren(1'b0), .addr(func_addr[8:0]), .din(func_din),
       .dout(dout_512x64[m]), .bist_en(bist_enable[9 + m]), .bist_men(men[9 + m]), .bist_wen(bist_wen),
-      .bist_ren(bist_ren), .bist_addr(bist_addr[8:0]), .bist_din({64{bist_data}})
+      .bist_ren(bist_ren), .bist_addr(bist_addr[8:0]), .bist_din({64{bist_data}}), .scan_en(1'b0)
     );
     assign dout[9 + m] = dout_512x64[m];
   end
   sram_sp #(.WORDS(1024), .BITS(16)) u_softbit (
     .clk(clk), .men(func_men[13]), .wen(1'b1), .ren(1'b0), .addr(func_addr), .din(func_din[15:0]),
     .dout(dout_1024x16), .bist_en(bist_enable[13]), .bist_men(men[13]), .bist_wen(bist_wen),
-    .bist_ren(bist_ren), .bist_addr(bist_addr), .bist_din({16{bist_data}})
+    .bist_ren(bist_ren), .bist_addr(bist_addr), .bist_din({16{bist_data}}), .scan_en(1'b0)
   );
   assign dout[13] = 64'(dout_1024x16);
 

@@ -45,12 +45,14 @@ module postproc_tb;
   logic [9:0] sb_addr;
   logic [15:0] sb_din;
   logic [15:0] sb_dout;
+  logic active;
+  logic clip_event;
 
   postproc #(
     .METRIC_WIDTH(METRIC_WIDTH)
   ) dut (
-    .clk(clk), .rst_n(rst_n), .start(start), .command(command), .branch(branch),
-    .init_first(init_first), .init_last(init_last), .done(done),
+    .north_clk(clk), .south_clk(clk), .rst_n(rst_n), .start(start), .command(command), .branch(branch),
+    .init_first(init_first), .init_last(init_last), .done(done), .active(active),
     .partitions(partitions), .est_shift(est_shift), .var_shift(var_shift),
     .spill_shift(spill_shift), .spill_range(spill_range), .spill_gain(spill_gain),
     .erase_ratio(erase_ratio), .soft_gain(soft_gain), .block_pos(block_pos),
@@ -60,7 +62,7 @@ module postproc_tb;
     .st_men(st_men), .st_wen(st_wen), .st_ren(st_ren), .st_addr(st_addr),
     .st_din(st_din), .st_dout(st_dout),
     .sb_men(sb_men), .sb_wen(sb_wen), .sb_ren(sb_ren), .sb_addr(sb_addr),
-    .sb_din(sb_din), .sb_dout(sb_dout)
+    .sb_din(sb_din), .sb_dout(sb_dout), .clip_event(clip_event)
   );
 
   // memories, owned by the testbench while it loads and dumps them
@@ -90,7 +92,7 @@ module postproc_tb;
       .din(own ? t_xf_din[b] : xf_din[b]),
       .dout(xf_dout[b]),
       .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-      .bist_addr(9'd0), .bist_din(32'd0)
+      .bist_addr(9'd0), .bist_din(32'd0), .scan_en(1'b0)
     );
   end
 
@@ -104,7 +106,7 @@ module postproc_tb;
       .din(own ? t_st_din[m] : st_din[m]),
       .dout(st_dout[m]),
       .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-      .bist_addr(9'd0), .bist_din(64'd0)
+      .bist_addr(9'd0), .bist_din(64'd0), .scan_en(1'b0)
     );
   end
 
@@ -117,7 +119,7 @@ module postproc_tb;
     .din(own ? t_sb_din : sb_din),
     .dout(sb_dout),
     .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr(10'd0), .bist_din(16'd0)
+    .bist_addr(10'd0), .bist_din(16'd0), .scan_en(1'b0)
   );
 
   // access rules while the unit owns the memories

@@ -456,13 +456,15 @@ def run(directory):
     models = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     sources = [ROOT / "tests/unit/postproc_tb.sv"]
     sources += [ROOT / "rtl" / name for name in ("postproc.sv", "channel_est.sv", "host_tracker.sv",
-                                                  "weighting.sv", "sram_sp.sv")]
+                                                  "weighting.sv", "sram_sp.sv", "clock_gate.sv")]
     sources += [models / name for name in SRAM_MODELS]
+    cells = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+    libraries = ["-v", str(cells / "sg13g2_stdcell.v"), "-v", str(cells / "sg13g2_udp.v")]
     build = directory / "obj"
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-WIDTH",
                "-DFUNCTIONAL", "+define+METRIC_WIDTH=%d" % METRIC_WIDTH,
                "--top-module", "postproc_tb", "-Mdir", str(build), "-o", "postproc_tb"]
-    result = subprocess.run(command + [str(path) for path in sources],
+    result = subprocess.run(command + [str(path) for path in sources] + libraries,
                             capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-2000:], result.stderr[-2000:])

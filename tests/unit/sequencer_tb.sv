@@ -49,6 +49,7 @@ module sequencer_tb;
   logic        st_sel_fft;
   logic        initializing;
   logic        busy;
+  logic        active;
 
   sequencer dut (.*);
 

@@ -18,6 +18,7 @@ module softbit_port_tb;
   logic sb_sym_start;
   logic [15:0] sb_data;
   logic symbol_sent;
+  logic scan_en = 1'b0;
 
   logic loading = 1'b1;
   logic [3:0] load_men = '0;
@@ -53,7 +54,8 @@ module softbit_port_tb;
       .bist_wen(1'b0),
       .bist_ren(1'b0),
       .bist_addr('0),
-      .bist_din('0)
+      .bist_din('0),
+      .scan_en(1'b0)
     );
   end
 
