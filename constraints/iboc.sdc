@@ -169,15 +169,27 @@ if {$mode ne "shift"} {
     # the toggle is synchronized and the frame is held, so hold has no meaning
     set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 
+    # spi_cs_n also resets the frame-end synchronizer in clk, to which it is asynchronous, so its budget
+    # against spi_sclk means nothing there; it is bounded from the pin instead, taken to change 40% of a
+    # clk period after a clk edge as for the other spi inputs, and the synchronizer takes either value
+    set_input_delay -clock clk -add_delay -max [expr {0.4 * $core_period}] [get_ports spi_cs_n]
+    set_input_delay -clock clk -add_delay -min 0.0 [get_ports spi_cs_n]
+    set_false_path -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+    set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
+
     # read data waits in a clk register and is loaded by the spi shift register eight bit periods later
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
     # the read data is stable for eight bit periods before it is loaded, so hold has no meaning
     set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 }
 
-# rst_n is asynchronous and reaches only reset synchronizers and the spi holding flops
+# rst_n is asynchronous and reaches the reset synchronizers, the tuner reset request gate in front of
+# the tuner_bclk synchronizer, the spi holding flops and, through the frame clears, the spi frame flops
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
-# release goes through synchronizers, or to spi flops whose clock is stopped outside a frame, so removal has no meaning
+# its release goes through synchronizers, or reaches spi flops that cannot change at that edge: the bit
+# counter is held at 0 while rst_n is low, so every holding flop's enable is low and its input equals its
+# reset value, and with spi_cs_n high the frame clear still holds the frame flops, so removal has no meaning
 set_false_path -hold -from [get_ports rst_n]
 
 # bist_en is asynchronous and goes through a two-flop synchronizer in clk

@@ -180,9 +180,18 @@ reason = "the tuner receiver's reset bit asserts the tuner_bclk reset synchroniz
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core*u_spi_slave*"]
+to = ["u_core*u_spi_slave*wr_toggle*", "u_core*u_spi_slave*wr_addr*", "u_core*u_spi_slave*wr_data*",
+      "u_core*u_spi_slave*rd_toggle*", "u_core*u_spi_slave*rd_addr*"]
 modes = ["func", "mbist"]
-reason = "spi_sclk runs only inside a frame, so the spi holding flops take rst_n directly and keep no state between frames"
+reason = "the spi holding flops take rst_n without a synchronizer because its release cannot change them. While rst_n is low the bit counter is held at 0, so at the release every holding flop's enable is low and its input equals its reset value"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core*u_spi_slave*bit_count*", "u_core*u_spi_slave*frame_done*", "u_core*u_spi_slave*shift*",
+      "u_core*u_spi_slave*read_frame*", "u_core*u_spi_slave*frame_addr*", "u_core*u_spi_slave*miso_shift*"]
+modes = ["func", "mbist"]
+reason = "rst_n reaches the spi frame flops and miso_shift only through their clear, frame_reset, which spi_cs_n also drives. At power-up the host holds spi_cs_n high until rst_n is released (Integration notes, Power-up and reset), so frame_reset still holds these flops cleared when rst_n rises, and spi_sclk is stopped. A release inside a frame finds the bit counter at 0, so only bit_count[0], shift[0] and read_frame can change at the next edge, and the count restarts inside a frame that the reset has cut"
 
 [[crossing]]
 scheme = "reset"

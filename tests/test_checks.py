@@ -10,6 +10,8 @@ CASES = "tests/checks"
 SELFTEST = ["CHECK_STAGE=selftest"]
 NO_SIGNOFF = "build/checks/selftest/no_signoff"
 RELEASE = ["REQUIRE_SIGNOFF_SPEF=1", f"SIGNOFF_OUT={NO_SIGNOFF}"]
+NO_PARASITICS = "CHECK_SPEF=" + " ".join(f"{corner}={CASES}/no_parasitics.spef"
+                                         for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"))
 
 RUNS = [
     ("scan shift", ["scan-shift", f"CHECK_NETLIST={CASES}/scan_broken.v", f"CHECK_CHAINS={CASES}/scan_broken_chains.txt"],
@@ -30,6 +32,10 @@ RUNS = [
     ("flat timing in a release without sign-off's report", ["flat-timing", f"CHECK_DEF={CASES}/bad_timing.v",
                                                           "REQUIRE_SIGNOFF_REPORT=1", f"SIGNOFF_OUT={NO_SIGNOFF}"],
      [f"no sign-off report to compare with ({NO_SIGNOFF}/report.json)", "flat timing: FAIL"]),
+    ("port timing through the frame clears", ["port-timing", f"CHECK_DEF={CASES}/frame_clear_race.v", NO_PARASITICS],
+     ["fault: func fast_1p32V_m40C: hold u_core.u_spi_slave.wr_addr[0]$_DFFE_PN0P_/D slack -", "port timing: FAIL"]),
+    ("port timing without the spi flops", ["port-timing", f"CHECK_DEF={CASES}/bad_timing.v", NO_PARASITICS],
+     ["no holding flop wr_toggle in the layout", "no frame flop bit_count in the layout", "port timing: FAIL"]),
     ("port skew in a release without sign-off's parasitics", ["port-skew", f"CHECK_DEF={CASES}/bad_timing.v", *RELEASE],
      [f"parasitics at typ_1p20V_25C: {NO_SIGNOFF}/parasitics/typ_1p20V_25C.spef",
       "parasitics of its own sign-off run, and these are missing", "port skew: FAIL"]),

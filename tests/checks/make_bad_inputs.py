@@ -89,11 +89,66 @@ def bad_timing():
                   "\n".join(lines) + "\n")
 
 
+def frame_clear_race():
+    lines = ["  wire divide_q;", "  wire divide_d;", "  wire spi_clock;", "  wire frame_clear;", "  wire frame_clear_n;",
+             "  wire [4:0] mosi_late;", "  wire [4:0] frame_q;", "  wire [40:0] late_clock;", "",
+             "  sg13g2_inv_1 divide_inv (.A(divide_q), .Y(divide_d));",
+             "  sg13g2_dfrbpq_1 divide (.CLK(clk), .RESET_B(rst_n), .D(divide_d), .Q(divide_q));",
+             "  assign sb_clk = divide_q;", "",
+             "  sg13g2_mux2_2 spi_clock_mux (.A0(spi_sclk), .A1(clk), .S(test_mode), .X(spi_clock));",
+             "  sg13g2_inv_1 frame_clear_inv (.A(spi_cs_n), .Y(frame_clear));",
+             "  sg13g2_buf_1 frame_clear_buffer (.A(frame_clear), .X(frame_clear_n));", "",
+             "  assign mosi_late[0] = spi_mosi;"]
+    lines += [f"  sg13g2_buf_1 mosi_{i} (.A(mosi_late[{i}]), .X(mosi_late[{i + 1}]));" for i in range(4)]
+    frame = ("bit_count[0]", "frame_done", "shift[0]", "read_frame", "frame_addr[0]")
+    holding = ("rd_addr[0]", "wr_toggle", "wr_data[0]", "rd_toggle", "wr_addr[0]")
+    for index, name in enumerate(frame):
+        lines.append(f"  sg13g2_dfrbpq_1 \\u_core.u_spi_slave.{name}$_DFFE_PN0P_  (.CLK(spi_clock), "
+                     f".RESET_B(frame_clear_n), .D(mosi_late[4]), .Q(frame_q[{index}]));")
+    lines += ["", "  assign late_clock[0] = spi_clock;"]
+    lines += [f"  sg13g2_buf_1 late_{i} (.A(late_clock[{i}]), .X(late_clock[{i + 1}]));" for i in range(40)]
+    for index, name in enumerate(holding):
+        lines.append(f"  sg13g2_dfrbpq_1 \\u_core.u_spi_slave.{name}$_DFFE_PN0P_  (.CLK(late_clock[40]), .RESET_B(rst_n), "
+                     f".D(frame_q[{index}]), .Q());")
+    lines += ["", "  assign spi_miso = 1'b0;", "  assign bist_done = 1'b0;", "  assign bist_fail = 1'b0;",
+              "  assign sb_data = 16'b0;", "  assign sb_valid = 1'b0;", "  assign sb_sym_start = 1'b0;",
+              "  assign scan_out = 6'b0;"]
+    return module("spi_cs_n clears the spi frame flops directly, and the holding flops that they feed are clocked 40 "
+                  "buffers late, so the clear reaches them inside their hold time; spi_mosi is delayed to meet its own hold",
+                  "\n".join(lines) + "\n")
+
+
+# for the netlists above, which have no wires to extract: the timer wants one net, and spi_cs_n is in all of them
+NO_PARASITICS = """*SPEF "IEEE 1481-1998"
+*DESIGN "iboc_chip"
+*DATE ""
+*VENDOR ""
+*PROGRAM ""
+*VERSION ""
+*DESIGN_FLOW ""
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*D_NET spi_cs_n 0.001
+*CONN
+*P spi_cs_n I
+*CAP
+1 spi_cs_n 0.001
+*END
+"""
+
+
 def main():
     folder = os.path.dirname(os.path.abspath(__file__))
     netlist, chains = scan_broken()
     files = {"scan_broken.v": netlist, "scan_broken_chains.txt": "\n".join(chains) + "\n",
-             "x_output.v": x_output(), "bad_timing.v": bad_timing()}
+             "x_output.v": x_output(), "bad_timing.v": bad_timing(),
+             "frame_clear_race.v": frame_clear_race(), "no_parasitics.spef": NO_PARASITICS}
     for name, text in files.items():
         with open(os.path.join(folder, name), "w") as handle:
             handle.write(text)

@@ -36,6 +36,7 @@ module spi_tb;
 
   logic        timing_lost = 1'b0;
   logic        skipped = 1'b0;
+  logic        clip_event = 1'b0;
   logic        busy = 1'b0;
   logic        bist_done = 1'b0;
   logic        bist_fail = 1'b0;
@@ -47,6 +48,7 @@ module spi_tb;
   logic [15:0] dev_b_in = '0;
 
   logic rst_clk_n;
+  logic frame_ended;
 
   always #(CLK_HALF) clk = ~clk;
 
@@ -56,10 +58,18 @@ module spi_tb;
     .rst_sync_n(rst_clk_n)
   );
 
+  // end of a frame as the core makes it: high two clk edges after spi_cs_n rises, low as it falls
+  reset_sync u_frame_end_sync (
+    .clk(clk),
+    .rst_n(spi_cs_n),
+    .rst_sync_n(frame_ended)
+  );
+
   spi_slave u_slave (
     .spi_sclk(spi_sclk),
     .rst_n(rst_n),
     .spi_cs_n(spi_cs_n),
+    .frame_ended(frame_ended),
     .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
     .wr_toggle(wr_toggle),
@@ -93,6 +103,7 @@ module spi_tb;
     .block_phase(block_phase),
     .timing_lost(timing_lost),
     .skipped(skipped),
+    .clip_event(clip_event),
     .busy(busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
@@ -103,7 +114,8 @@ module spi_tb;
     .dev_a_in(dev_a_in),
     .dev_b_in(dev_b_in),
     .dev_a(dev_a),
-    .dev_b(dev_b)
+    .dev_b(dev_b),
+    .scan_en(1'b0)
   );
 
   int errors = 0;
@@ -118,11 +130,18 @@ module spi_tb;
     end
   endtask
 
-  // one frame as the host drives it, cut short below 32 bits
+  localparam int CS_AFTER_FRAME = -1;
+  localparam int GAP_VARIED = -1;
+  localparam int FRAME_GAP = 100000;
+
+  // one frame as the host drives it, of the given number of rising edges; spi_cs_n rises cs_delay ps
+  // after the last rising edge (CS_AFTER_FRAME: a quarter period after the last falling edge) and stays
+  // high for gap ps (GAP_VARIED: a little more than 100 ns with a varying phase)
   task automatic frame(input logic rw, input logic [6:0] addr, input logic [15:0] data, input int bits,
-                       input bit cs_at_edge, output logic [15:0] miso_word);
+                       input int cs_delay, input int gap, output logic [15:0] miso_word);
     logic [31:0] word;
     int          miso_high;
+    time         cs_rise;
     word = {rw, addr, 8'h5A, data};
     miso_word = '0;
     miso_high = 0;
@@ -142,31 +161,37 @@ module spi_tb;
       end
       spi_sclk = 1'b1;
       last_edge = $time;
-      if (i == bits - 1 && cs_at_edge) begin
-        #(1000);
+      if (i == bits - 1 && cs_delay >= 0) begin
+        if (cs_delay > 0) #(cs_delay);
         spi_cs_n = 1'b1;
+        cs_rise = $time;
+        #(SCLK_HALF - cs_delay);
+      end else begin
+        #(SCLK_HALF);
       end
-      #(SCLK_HALF);
       spi_sclk = 1'b0;
     end
     check("miso low outside read data", 16'(miso_high), 16'd0);
     #(SCLK_HALF / 2);
     check("miso low after the frame", 16'(spi_miso), 16'd0);
-    spi_cs_n = 1'b1;
+    if (cs_delay < 0) begin
+      spi_cs_n = 1'b1;
+      cs_rise = $time;
+    end
     spi_mosi = 1'b0;
     #(SCLK_HALF / 2);
     check("miso low with cs high", 16'(spi_miso), 16'd0);
-    // frames are at least 100 ns apart, here a little more with a varying phase
-    #(100000 + $urandom_range(0, 9597));
+    if (gap == GAP_VARIED) #(100000 + 64'($urandom_range(0, 9597)) - ($time - cs_rise));
+    else #(64'(gap) - ($time - cs_rise));
   endtask
 
   task automatic write_reg(input logic [6:0] addr, input logic [15:0] data);
     logic [15:0] unused;
-    frame(1'b0, addr, data, 32, 1'b0, unused);
+    frame(1'b0, addr, data, 32, CS_AFTER_FRAME, GAP_VARIED, unused);
   endtask
 
   task automatic read_reg(input logic [6:0] addr, output logic [15:0] data);
-    frame(1'b1, addr, 16'hFFFF, 32, 1'b0, data);
+    frame(1'b1, addr, 16'hFFFF, 32, CS_AFTER_FRAME, GAP_VARIED, data);
   endtask
 
   task automatic expect_reg(input string what, input logic [6:0] addr, input logic [15:0] want);
@@ -186,13 +211,41 @@ module spi_tb;
     window_before = window_offset;
   end
 
+  // Zero-delay simulation loads the holding flops at the edge itself, whenever spi_cs_n rises, so the
+  // frame state that feeds them is checked instead: from the rising edge that completes a write it
+  // must hold for HOLD ps, a margin over the flops' hold time.
+  localparam int HOLD = 500;
+  int hold_checks = 0;
+
+  always @(posedge spi_sclk) begin
+    logic [14:0] shift_kept;
+    logic [6:0] addr_kept;
+    if (rst_n && u_slave.last_bit && !u_slave.frame_done && !u_slave.read_frame) begin
+      shift_kept = {u_slave.shift[13:0], spi_mosi};
+      addr_kept = u_slave.frame_addr;
+      hold_checks++;
+      checks++;
+      for (int t = 1; t <= HOLD; t++) begin
+        #1;
+        if (u_slave.shift !== shift_kept || u_slave.frame_addr !== addr_kept) begin
+          errors++;
+          $display("FAIL frame state held after edge 31: shift %h, address %h %0d ps after the edge at %0t, want %h, %h for %0d ps",
+                   u_slave.shift, u_slave.frame_addr, t, $time - t, shift_kept, addr_kept, HOLD);
+          break;
+        end
+      end
+    end
+  end
+
   initial begin
     logic [15:0] data;
+    int holds;
 
     $display("spi unit test");
     #500;
     spi_cs_n = 1'b1;
-    #500;
+    // the synchronized reset is released first, so that the register file sees rst_n fall
+    #(6 * CLK_HALF);
     rst_n = 1'b0;
     #(3 * CLK_HALF + 1234);
     rst_n = 1'b1;
@@ -257,66 +310,99 @@ module spi_tb;
     expect_reg("unused address 0x0A", 7'h0A, 16'h0000);
     expect_reg("MODE kept", 7'h02, 16'h0002);
 
-    // a write with spi_cs_n raised just after rising edge 31
-    frame(1'b0, 7'h03, 16'h0456, 32, 1'b1, data);
-    check("write with early cs", 16'(window_offset), 16'h0456);
-    frame(1'b0, 7'h02, 16'h0001, 32, 1'b1, data);
-    check("second write with early cs", 16'(mode), 16'h0001);
+    // writes whose spi_cs_n rises a few ps after rising edge 31, in the time step of that edge,
+    // and 1 ns after it
+    holds = hold_checks;
+    frame(1'b0, 7'h03, 16'h0456, 32, 5, GAP_VARIED, data);
+    check("WINDOW with cs 5 ps after edge 31", 16'(window_offset), 16'h0456);
+    frame(1'b0, 7'h07, 16'h00A5, 32, 5, GAP_VARIED, data);
+    check("SPILL_GAIN with cs 5 ps after edge 31", 16'(spill_gain), 16'h00A5);
+    frame(1'b0, 7'h03, 16'h03A9, 32, 0, GAP_VARIED, data);
+    check("WINDOW with cs at edge 31", 16'(window_offset), 16'h03A9);
+    frame(1'b0, 7'h02, 16'h0001, 32, 0, GAP_VARIED, data);
+    check("MODE with cs at edge 31", 16'(mode), 16'h0001);
+    frame(1'b0, 7'h03, 16'h0456, 32, 1000, GAP_VARIED, data);
+    check("WINDOW with cs 1 ns after edge 31", 16'(window_offset), 16'h0456);
+    check("holding flop inputs checked", 16'(hold_checks - holds), 16'd5);
+    expect_reg("SPILL_GAIN read back", 7'h07, 16'h00A5);
+    expect_reg("MODE read back", 7'h02, 16'h0001);
 
-    // frames cut short have no effect
-    frame(1'b0, 7'h03, 16'h0789, 31, 1'b0, data);
-    check("write cut at 31 bits", 16'(window_offset), 16'h0456);
-    frame(1'b0, 7'h03, 16'h0789, 20, 1'b1, data);
-    check("write cut at 20 bits", 16'(window_offset), 16'h0456);
-    frame(1'b0, 7'h03, 16'h0789, 5, 1'b0, data);
-    check("write cut at 5 bits", 16'(window_offset), 16'h0456);
-    frame(1'b1, 7'h03, 16'h0000, 12, 1'b0, data);
-    frame(1'b1, 7'h03, 16'h0000, 7, 1'b0, data);
+    // frames cut short have no effect, a cut after edge 30 included
+    frame(1'b0, 7'h03, 16'h0789, 31, CS_AFTER_FRAME, GAP_VARIED, data);
+    check("write cut after edge 30", 16'(window_offset), 16'h0456);
+    frame(1'b0, 7'h03, 16'h0789, 31, 5, GAP_VARIED, data);
+    check("write cut 5 ps after edge 30", 16'(window_offset), 16'h0456);
+    frame(1'b0, 7'h03, 16'h0789, 31, 0, GAP_VARIED, data);
+    check("write cut at edge 30", 16'(window_offset), 16'h0456);
+    frame(1'b0, 7'h03, 16'h0789, 20, 1000, GAP_VARIED, data);
+    check("write cut after edge 19", 16'(window_offset), 16'h0456);
+    frame(1'b0, 7'h03, 16'h0789, 5, CS_AFTER_FRAME, GAP_VARIED, data);
+    check("write cut after edge 4", 16'(window_offset), 16'h0456);
+    frame(1'b1, 7'h03, 16'h0000, 12, CS_AFTER_FRAME, GAP_VARIED, data);
+    frame(1'b1, 7'h03, 16'h0000, 7, CS_AFTER_FRAME, GAP_VARIED, data);
     expect_reg("WINDOW after cut frames", 7'h03, 16'h0456);
 
-    // status: sticky bits, live bits and write-one-to-clear
-    @(posedge clk);
-    timing_lost <= 1'b1;
-    skipped <= 1'b1;
-    @(posedge clk);
-    timing_lost <= 1'b0;
-    skipped <= 1'b0;
-    busy <= 1'b1;
-    bist_done <= 1'b1;
-    bist_fail <= 1'b1;
-    bist_map <= 14'h2A5B;
-    expect_reg("STATUS all set", 7'h10, 16'h001F);
+    // frames exactly 100 ns apart, with cut frames and early chip selects among them
+    frame(1'b0, 7'h03, 16'h0123, 32, CS_AFTER_FRAME, FRAME_GAP, data);
+    frame(1'b0, 7'h03, 16'h0789, 31, 5, FRAME_GAP, data);
+    frame(1'b0, 7'h06, 16'h01C7, 32, 5, FRAME_GAP, data);
+    frame(1'b1, 7'h03, 16'h0000, 32, CS_AFTER_FRAME, FRAME_GAP, data);
+    check("WINDOW 100 ns after a cut frame", data, 16'h0123);
+    frame(1'b1, 7'h06, 16'h0000, 32, 0, FRAME_GAP, data);
+    check("SPILL_RANGE 100 ns apart", data, 16'h01C7);
+    frame(1'b0, 7'h03, 16'h0321, 32, 0, FRAME_GAP, data);
+    frame(1'b0, 7'h06, 16'h0000, 12, 5, FRAME_GAP, data);
+    frame(1'b1, 7'h03, 16'h0000, 32, CS_AFTER_FRAME, FRAME_GAP, data);
+    check("WINDOW 100 ns apart", data, 16'h0321);
+    expect_reg("SPILL_RANGE after frames 100 ns apart", 7'h06, 16'h01C7);
+
+    // status: sticky bits, live bits and write-one-to-clear, the core's pulses driven between clk edges
+    @(negedge clk);
+    timing_lost = 1'b1;
+    skipped = 1'b1;
+    clip_event = 1'b1;
+    @(negedge clk);
+    timing_lost = 1'b0;
+    skipped = 1'b0;
+    clip_event = 1'b0;
+    busy = 1'b1;
+    bist_done = 1'b1;
+    bist_fail = 1'b1;
+    bist_map = 14'h2A5B;
+    expect_reg("STATUS all set", 7'h10, 16'h003F);
     expect_reg("BIST_MAP", 7'h11, 16'h2A5B);
     write_reg(7'h10, 16'h0001);
-    expect_reg("STATUS timing_lost cleared", 7'h10, 16'h001E);
+    expect_reg("STATUS timing_lost cleared", 7'h10, 16'h003E);
     write_reg(7'h10, 16'h0010);
-    expect_reg("STATUS skipped cleared", 7'h10, 16'h000E);
-    busy <= 1'b0;
-    bist_done <= 1'b0;
-    bist_fail <= 1'b0;
+    expect_reg("STATUS skipped cleared", 7'h10, 16'h002E);
+    write_reg(7'h10, 16'h0020);
+    expect_reg("STATUS clipped cleared", 7'h10, 16'h000E);
+    busy = 1'b0;
+    bist_done = 1'b0;
+    bist_fail = 1'b0;
     expect_reg("STATUS idle", 7'h10, 16'h0000);
 
     // symbols sent and latched deviation
     repeat (3) begin
-      @(posedge clk);
-      symbol_sent <= 1'b1;
-      @(posedge clk);
-      symbol_sent <= 1'b0;
+      @(negedge clk);
+      symbol_sent = 1'b1;
+      @(negedge clk);
+      symbol_sent = 1'b0;
     end
     expect_reg("SYMBOLS", 7'h12, 16'h0003);
-    @(posedge clk);
-    symbols_clear <= 1'b1;
-    @(posedge clk);
-    symbols_clear <= 1'b0;
+    @(negedge clk);
+    symbols_clear = 1'b1;
+    @(negedge clk);
+    symbols_clear = 1'b0;
     expect_reg("SYMBOLS cleared", 7'h12, 16'h0000);
-    @(posedge clk);
-    dev_a_in <= 16'h1357;
-    dev_b_in <= 16'h2468;
-    boundary <= 1'b1;
-    @(posedge clk);
-    boundary <= 1'b0;
-    dev_a_in <= 16'hFFFF;
-    dev_b_in <= 16'hFFFF;
+    @(negedge clk);
+    dev_a_in = 16'h1357;
+    dev_b_in = 16'h2468;
+    boundary = 1'b1;
+    @(negedge clk);
+    boundary = 1'b0;
+    dev_a_in = 16'hFFFF;
+    dev_b_in = 16'hFFFF;
     expect_reg("DEV_A", 7'h13, 16'h1357);
     expect_reg("DEV_B", 7'h14, 16'h2468);
 
@@ -324,7 +410,7 @@ module spi_tb;
     fork
       begin
         logic [15:0] ignored;
-        frame(1'b0, 7'h09, 16'h0007, 32, 1'b0, ignored);
+        frame(1'b0, 7'h09, 16'h0007, 32, CS_AFTER_FRAME, GAP_VARIED, ignored);
       end
       begin
         #(10 * 2 * SCLK_HALF);

@@ -1,0 +1,112 @@
+// spi_cs_n clears the spi frame flops directly, and the holding flops that they feed are clocked 40 buffers late, so the clear reaches them inside their hold time; spi_mosi is delayed to meet its own hold
+module iboc_chip (clk, rst_n, tuner_bclk, tuner_a_ws, tuner_a_i, tuner_a_q, tuner_b_ws, tuner_b_i, tuner_b_q, spi_sclk, spi_cs_n,
+  spi_mosi, test_mode, scan_en, bist_en, scan_in, spi_miso, bist_done, bist_fail, sb_clk, sb_data, sb_valid,
+  sb_sym_start, scan_out);
+  input clk;
+  input rst_n;
+  input tuner_bclk;
+  input tuner_a_ws;
+  input tuner_a_i;
+  input tuner_a_q;
+  input tuner_b_ws;
+  input tuner_b_i;
+  input tuner_b_q;
+  input spi_sclk;
+  input spi_cs_n;
+  input spi_mosi;
+  input test_mode;
+  input scan_en;
+  input bist_en;
+  input [5:0] scan_in;
+  output spi_miso;
+  output bist_done;
+  output bist_fail;
+  output sb_clk;
+  output [15:0] sb_data;
+  output sb_valid;
+  output sb_sym_start;
+  output [5:0] scan_out;
+
+  wire divide_q;
+  wire divide_d;
+  wire spi_clock;
+  wire frame_clear;
+  wire frame_clear_n;
+  wire [4:0] mosi_late;
+  wire [4:0] frame_q;
+  wire [40:0] late_clock;
+
+  sg13g2_inv_1 divide_inv (.A(divide_q), .Y(divide_d));
+  sg13g2_dfrbpq_1 divide (.CLK(clk), .RESET_B(rst_n), .D(divide_d), .Q(divide_q));
+  assign sb_clk = divide_q;
+
+  sg13g2_mux2_2 spi_clock_mux (.A0(spi_sclk), .A1(clk), .S(test_mode), .X(spi_clock));
+  sg13g2_inv_1 frame_clear_inv (.A(spi_cs_n), .Y(frame_clear));
+  sg13g2_buf_1 frame_clear_buffer (.A(frame_clear), .X(frame_clear_n));
+
+  assign mosi_late[0] = spi_mosi;
+  sg13g2_buf_1 mosi_0 (.A(mosi_late[0]), .X(mosi_late[1]));
+  sg13g2_buf_1 mosi_1 (.A(mosi_late[1]), .X(mosi_late[2]));
+  sg13g2_buf_1 mosi_2 (.A(mosi_late[2]), .X(mosi_late[3]));
+  sg13g2_buf_1 mosi_3 (.A(mosi_late[3]), .X(mosi_late[4]));
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.bit_count[0]$_DFFE_PN0P_  (.CLK(spi_clock), .RESET_B(frame_clear_n), .D(mosi_late[4]), .Q(frame_q[0]));
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.frame_done$_DFFE_PN0P_  (.CLK(spi_clock), .RESET_B(frame_clear_n), .D(mosi_late[4]), .Q(frame_q[1]));
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.shift[0]$_DFFE_PN0P_  (.CLK(spi_clock), .RESET_B(frame_clear_n), .D(mosi_late[4]), .Q(frame_q[2]));
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.read_frame$_DFFE_PN0P_  (.CLK(spi_clock), .RESET_B(frame_clear_n), .D(mosi_late[4]), .Q(frame_q[3]));
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.frame_addr[0]$_DFFE_PN0P_  (.CLK(spi_clock), .RESET_B(frame_clear_n), .D(mosi_late[4]), .Q(frame_q[4]));
+
+  assign late_clock[0] = spi_clock;
+  sg13g2_buf_1 late_0 (.A(late_clock[0]), .X(late_clock[1]));
+  sg13g2_buf_1 late_1 (.A(late_clock[1]), .X(late_clock[2]));
+  sg13g2_buf_1 late_2 (.A(late_clock[2]), .X(late_clock[3]));
+  sg13g2_buf_1 late_3 (.A(late_clock[3]), .X(late_clock[4]));
+  sg13g2_buf_1 late_4 (.A(late_clock[4]), .X(late_clock[5]));
+  sg13g2_buf_1 late_5 (.A(late_clock[5]), .X(late_clock[6]));
+  sg13g2_buf_1 late_6 (.A(late_clock[6]), .X(late_clock[7]));
+  sg13g2_buf_1 late_7 (.A(late_clock[7]), .X(late_clock[8]));
+  sg13g2_buf_1 late_8 (.A(late_clock[8]), .X(late_clock[9]));
+  sg13g2_buf_1 late_9 (.A(late_clock[9]), .X(late_clock[10]));
+  sg13g2_buf_1 late_10 (.A(late_clock[10]), .X(late_clock[11]));
+  sg13g2_buf_1 late_11 (.A(late_clock[11]), .X(late_clock[12]));
+  sg13g2_buf_1 late_12 (.A(late_clock[12]), .X(late_clock[13]));
+  sg13g2_buf_1 late_13 (.A(late_clock[13]), .X(late_clock[14]));
+  sg13g2_buf_1 late_14 (.A(late_clock[14]), .X(late_clock[15]));
+  sg13g2_buf_1 late_15 (.A(late_clock[15]), .X(late_clock[16]));
+  sg13g2_buf_1 late_16 (.A(late_clock[16]), .X(late_clock[17]));
+  sg13g2_buf_1 late_17 (.A(late_clock[17]), .X(late_clock[18]));
+  sg13g2_buf_1 late_18 (.A(late_clock[18]), .X(late_clock[19]));
+  sg13g2_buf_1 late_19 (.A(late_clock[19]), .X(late_clock[20]));
+  sg13g2_buf_1 late_20 (.A(late_clock[20]), .X(late_clock[21]));
+  sg13g2_buf_1 late_21 (.A(late_clock[21]), .X(late_clock[22]));
+  sg13g2_buf_1 late_22 (.A(late_clock[22]), .X(late_clock[23]));
+  sg13g2_buf_1 late_23 (.A(late_clock[23]), .X(late_clock[24]));
+  sg13g2_buf_1 late_24 (.A(late_clock[24]), .X(late_clock[25]));
+  sg13g2_buf_1 late_25 (.A(late_clock[25]), .X(late_clock[26]));
+  sg13g2_buf_1 late_26 (.A(late_clock[26]), .X(late_clock[27]));
+  sg13g2_buf_1 late_27 (.A(late_clock[27]), .X(late_clock[28]));
+  sg13g2_buf_1 late_28 (.A(late_clock[28]), .X(late_clock[29]));
+  sg13g2_buf_1 late_29 (.A(late_clock[29]), .X(late_clock[30]));
+  sg13g2_buf_1 late_30 (.A(late_clock[30]), .X(late_clock[31]));
+  sg13g2_buf_1 late_31 (.A(late_clock[31]), .X(late_clock[32]));
+  sg13g2_buf_1 late_32 (.A(late_clock[32]), .X(late_clock[33]));
+  sg13g2_buf_1 late_33 (.A(late_clock[33]), .X(late_clock[34]));
+  sg13g2_buf_1 late_34 (.A(late_clock[34]), .X(late_clock[35]));
+  sg13g2_buf_1 late_35 (.A(late_clock[35]), .X(late_clock[36]));
+  sg13g2_buf_1 late_36 (.A(late_clock[36]), .X(late_clock[37]));
+  sg13g2_buf_1 late_37 (.A(late_clock[37]), .X(late_clock[38]));
+  sg13g2_buf_1 late_38 (.A(late_clock[38]), .X(late_clock[39]));
+  sg13g2_buf_1 late_39 (.A(late_clock[39]), .X(late_clock[40]));
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.rd_addr[0]$_DFFE_PN0P_  (.CLK(late_clock[40]), .RESET_B(rst_n), .D(frame_q[0]), .Q());
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.wr_toggle$_DFFE_PN0P_  (.CLK(late_clock[40]), .RESET_B(rst_n), .D(frame_q[1]), .Q());
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.wr_data[0]$_DFFE_PN0P_  (.CLK(late_clock[40]), .RESET_B(rst_n), .D(frame_q[2]), .Q());
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.rd_toggle$_DFFE_PN0P_  (.CLK(late_clock[40]), .RESET_B(rst_n), .D(frame_q[3]), .Q());
+  sg13g2_dfrbpq_1 \u_core.u_spi_slave.wr_addr[0]$_DFFE_PN0P_  (.CLK(late_clock[40]), .RESET_B(rst_n), .D(frame_q[4]), .Q());
+
+  assign spi_miso = 1'b0;
+  assign bist_done = 1'b0;
+  assign bist_fail = 1'b0;
+  assign sb_data = 16'b0;
+  assign sb_valid = 1'b0;
+  assign sb_sym_start = 1'b0;
+  assign scan_out = 6'b0;
+endmodule
