@@ -85,7 +85,7 @@ Clocks
      - 26.05 MHz (38.392 ns), two clk periods high and two low
      - forwarded with the soft-bit port
 
-The four clocks are asynchronous to each other, so clk need not be locked to the tuners. The symbol schedule is counted in samples, and the chip is timed with clk at 104.19 MHz at most. tuner_bclk must be routed with the tuners' I, Q and word select lines, which are timed against it. spi_sclk must not run while spi_cs_n is high.
+The four clocks are asynchronous to each other, so clk need not be locked to the tuners. The chip is timed with clk at 104.19 MHz at most. The symbol schedule is counted in clk cycles and sets the least clk: branch B's transform reads the capture banks until about 13,500 cycles after the boundary, and the front end writes the next symbol's first useful sample 113 sample periods after it, so clk must give at least 13,500 / 113 = 119.5, that is 120, cycles a sample, 120 x 744.1875 kHz = 89.3 MHz. At that clk the tuner_bclk edges are 120 / 16 = 7.5 clk cycles apart, and the pairing still tells them apart (Huangshan-IBOC specification, Sample pairing): the samples of one edge arrive at most two cycles apart and those of the next edge at least 5.5 cycles later, on either side of its four-cycle window. The bound is derived from the schedule, and the testbench runs clk at 104.19 MHz only. tuner_bclk must be routed with the tuners' I, Q and word select lines, which are timed against it. spi_sclk must not run while spi_cs_n is high.
 
 Power-up and reset
 ------------------
@@ -94,10 +94,10 @@ Power-up and reset
 2. Start clk and tuner_bclk. Keep rst_n low for at least four periods of each after the supplies and both clocks are stable.
 3. Release rst_n. It is asynchronous and is released inside the chip through a reset synchronizer in clk and in tuner_bclk, so its edge needs no timing against either clock. sb_clk starts to run.
 4. The chip fills its twiddle table and initializes its state in about 530 clk cycles, with STATUS.busy set, and takes the first complete sample pair as position 0. The SPI port accepts a frame from the first clk cycle after the release.
-5. Write the registers that differ from their reset values (MODE, WINDOW, ERASE, SMOOTH, SPILL_RANGE, SPILL_GAIN, SOFT_GAIN). A value takes effect at the next symbol boundary.
+5. Write the registers that differ from their reset values (MODE, WINDOW, ERASE, SMOOTH, SPILL_RANGE, SPILL_GAIN, SOFT_GAIN). A value takes effect with the first symbol whose configuration is latched after the write is applied (Huangshan-IBOC interface specification, Shared resources and ordering).
 6. Once the host has found the reference block's sync, write BLOCK_PHASE. Until then the channel estimator acquires, but the absolute sign of its estimate is not resolved.
 
-Each symbol then gives 72 P soft-bit words on the port about 25,000 clk cycles after its last sample, where P is the number of partitions per sideband. STATUS.timing_lost tells the host that the symbol timing was restarted (after a reset of either side, a broken sample pair or a memory test), and the host must then find block sync again.
+Each symbol then gives 72 P soft-bit words on the port about 25,000 clk cycles after its last sample, where P is the number of partitions per sideband. STATUS.timing_lost tells the host that the symbol timing was restarted, after a reset of either side, a memory test or a broken sample pair (Huangshan-IBOC specification, Sample pairing), and the host must then find block sync again.
 
 STATUS bit 5, clipped (sticky, write 1 to clear), came with release 1.1 and is part of the sources of releases 2.0 and 2.1, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. In releases 1.1 to 2.1 it is set only when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so every word that the host receives, a branch sum, can sit at the rail with the bit clear. Release 2.2 also sets it when branch B's soft bit of a subcarrier that branch B did not erase, or the branch sum written to the transform bank for the host, was limited; a sum already written stays counted when a core reset or memory test then discards the symbol. The bit is set one cycle after clip_event, which takes a limit of branch A in the cycle after its buffer write and a limit of branch B or of the sum in the cycle after branch B's soft bit leaves the weighting (Specification, Limit flag, of release 2.2). Release 1.0 reads the bit as 0. Release 2.2 is release 2.1 with five masks changed (Metal1, Via1, Metal2, Via2 and Metal3). The ports and pads of all releases are the same.
 
@@ -154,7 +154,7 @@ The soft-bit outputs change on the falling edge of sb_clk and are sampled on its
 Scan shift
 ----------
 
-Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the layouts of releases 2.0 and 2.1, chains 0 to 2 hold 560 flip-flops and chains 3 to 5 hold 559 (release 1.0: 557 and 556). Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, and every generated reset is taken from rst_n, so that all flip-flops shift on clk.
+Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the layouts of releases 2.0 and 2.1, chains 0 to 2 hold 560 flip-flops and chains 3 to 5 hold 559 (release 1.0: 557 and 556). Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, so that all flip-flops shift on clk. Every generated reset is then taken from rst_n, except the SPI frame clear, which is taken from spi_cs_n.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +328,14 @@ The derivative's pad list, written from its placed pad ring and delivered with i
 Clocks
 ~~~~~~
 
-The clocks are those of ``iboc_chip`` in source, frequency and use. tuner_bclk carries tuner A's bit clock alone and must be routed with tuner A's I, Q and word select lines.
+The clocks are those of ``iboc_chip`` in source, frequency and use, except for the least clk. tuner_bclk carries tuner A's bit clock alone and must be routed with tuner A's I, Q and word select lines.
+
+The derivative's schedule (Huangshan-IBOC specification, Single-tuner derivative, Symbol schedule) is bound by the deviation measurement, which takes about 24 cycles of each sample and must end before the next one is taken, so 24 cycles a sample, 24 x 744.1875 kHz = 17.9 MHz, would serve, while the capture banks (1,060 / 113 = 9.4 cycles a sample) and the drain before the next transform (16,500 / 2,160 = 7.6) need fewer. The SPI sets the higher bound: its frame clear needs two clk edges within the 100 ns between frames (Huangshan-IBOC interface specification, SPI), so ``iboc_single`` needs clk at 21 MHz or more. The testbench runs the derivative's clk at 104.19 MHz only.
 
 Power-up and reset
 ~~~~~~~~~~~~~~~~~~
 
-The power-up sequence is that of ``iboc_chip``, with one tuner: after the initialization the chip takes the first complete sample of tuner A as position 0. Each symbol then gives 72 P soft-bit words on the port 12,450 clk cycles after its last sample at P = 14, the widest mode, instead of about 25,000 in ``iboc_chip``, and a symbol of fewer partitions is sent earlier. The latency is counted from the tuner_bclk edge that clocks in the last bit of the symbol's last useful sample to the sb_clk edge that presents its sb_sym_start, and was measured by the testbench's workload run on the RTL in sign-off (bench_symbol_cycles), against the bound of 26,000 cycles. STATUS.timing_lost is set after rst_n, after the release of core_reset or tuner_reset and after a memory test. With one tuner there is no broken pair.
+The power-up sequence is that of ``iboc_chip``, with one tuner: after the initialization the chip takes the first complete sample of tuner A as position 0. Each symbol then gives 72 P soft-bit words on the port 12,450 clk cycles after its last sample at P = 14, the widest mode, instead of about 25,000 in ``iboc_chip``, and a symbol of fewer partitions is sent earlier. The latency is counted from the tuner_bclk edge that clocks in the last bit of the symbol's last useful sample to the rising edge of sb_clk at which the host first samples its sb_sym_start high, and was measured by the testbench's workload run on the RTL in sign-off (bench_symbol_cycles), against the bound of 26,000 cycles. STATUS.timing_lost is set after rst_n, after the release of core_reset or tuner_reset and after a memory test. With one tuner there is no broken pair.
 
 Registers
 ~~~~~~~~~

@@ -63,7 +63,7 @@ Ports
    * - bist_en
      - in
      - north
-     - Memory BIST request, asynchronous, synchronized in clk.
+     - Memory BIST request, asynchronous, synchronized in clk. Hold high and low for at least two clk periods.
    * - bist_done, bist_fail
      - out
      - north
@@ -84,9 +84,9 @@ Ports
 Tuner serial format
 -------------------
 
-Each tuner sends one complex sample per 16 cycles of tuner_bclk, which is 744.1875 kS/s. The I and Q lines each carry a 16-bit two's complement value, most significant bit first. The word select is high during bit 15 of a sample and low during bits 14 to 0. All three lines are sampled on the rising edge of tuner_bclk. A sample is complete after bit 0. A high word select always starts a new sample, so a sample cut short by an early word select is dropped. The two tuners share tuner_bclk but their word selects need not be aligned.
+Each tuner sends one complex sample per 16 cycles of tuner_bclk, which is 744.1875 kS/s. The I and Q lines each carry a 16-bit two's complement value, most significant bit first. The word select is high during bit 15 of a sample and low during bits 14 to 0. All three lines are sampled on the rising edge of tuner_bclk. A sample is complete after bit 0, and the receiver then ignores every bit until the next high word select. A high word select always starts a new sample, so a sample cut short by an early word select is dropped. The two tuners share tuner_bclk but their word selects need not be aligned.
 
-The pairing of the two branches' samples, the window and the symbol boundary are described in the Huangshan-IBOC specification (Front end).
+How the two branches' samples are paired and when a pair is broken is given in the Huangshan-IBOC specification (Sample pairing), and the window and the symbol boundary in its Window and position.
 
 SPI
 ---
@@ -116,7 +116,7 @@ The chip changes spi_miso after each rising edge, and the host samples it at the
      - write data, most significant bit first; ignored in a read
      - read data, most significant bit first, in a read frame
 
-In a read frame the register is read in the clk domain after bit 7, and data bit 15 appears on spi_miso just after rising edge 15, bit 14 after edge 16 and so on. The eight turnaround bits cover the round trip into clk at any spi_sclk up to 20 MHz. A write takes effect when bit 31 has been clocked in: the complete frame is copied into holding flops on that edge, so the write arrives intact however soon spi_cs_n rises afterwards, and it is applied in clk within four clk cycles. A frame cut short by spi_cs_n rising before bit 31 has no effect (a read cut short after bit 7 has read the register, which has no side effect). spi_sclk must not run while spi_cs_n is high. Two frames must be at least 100 ns apart.
+In a read frame the register is read in the clk domain after bit 7, and data bit 15 appears on spi_miso just after rising edge 15, bit 14 after edge 16 and so on. The eight turnaround bits cover the round trip into clk at any spi_sclk up to 20 MHz. A write takes effect when bit 31 has been clocked in: the complete frame is copied into holding flops at rising edge 31 and is applied in clk within four clk cycles. The bit counter, the shift register and the other frame flip-flops are cleared only once spi_cs_n has been high for two clk edges, through a reset synchronizer in clk whose reset is spi_cs_n, so a completed write is held however soon spi_cs_n rises after edge 31. spi_miso goes low as soon as spi_cs_n rises. clk must run for the SPI to work. A frame cut short by spi_cs_n rising before bit 31 has no effect (a read cut short after bit 7 has read the register, which has no side effect). spi_sclk must not run while spi_cs_n is high. Two frames must be at least 100 ns apart, which covers the clear with clk at 21 MHz or more.
 
 Registers
 ---------
@@ -186,7 +186,7 @@ All registers are 16 bits. Unused bits read as 0 and are ignored when written. O
      - STATUS
      - R, W1C
      - 0x0000
-     - Bit 0 timing_lost (sticky, write 1 to clear): the front end restarted its positions, after rst_n, after the release of core_reset or tuner_reset, after a BIST run, or at a broken pair. Bit 1 busy (initialization or processing in progress). Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move. Bit 5 clipped (sticky, write 1 to clear): the weighting limited to the METRIC_WIDTH range a soft bit of branch A written to the soft-bit buffer, a soft bit of branch B, or a branch sum written to the transform bank, each for a subcarrier not erased in the branch whose word was limited. Erased subcarriers and the zero words of a skipped symbol never set it. A limit is registered in clip_event in the cycle after its soft bit leaves the weighting, branch B's and the sum's in the cycles marked by the delayed buffer read sum_step, and sets the flag one cycle later (Huangshan-IBOC specification, Limit flag). A limit in the cycle of the clearing write wins. Only rst_n and the write clear it: core_reset, tuner_reset, a BIST run and a window move keep it.
+     - Bit 0 timing_lost (sticky, write 1 to clear): the front end restarted its positions, after rst_n, after the release of core_reset or tuner_reset, after a BIST run, or at a broken pair. Bit 1 busy: set from the latch of a processed symbol's configuration (Shared resources and ordering) until the drain of that symbol starts, during the initialization, and while the estimates are turned or initialized after a window move. It is 0 while a reset or a memory test holds the datapath. Bit 2 bist_done. Bit 3 bist_fail. Bit 4 skipped (sticky, write 1 to clear): a symbol was skipped for a window move. It is set at the latch of the skipped symbol's boundary, which queues its zero symbol. Bit 5 clipped (sticky, write 1 to clear): the weighting limited to the METRIC_WIDTH range a soft bit of branch A written to the soft-bit buffer, a soft bit of branch B, or a branch sum written to the transform bank, each for a subcarrier not erased in the branch whose word was limited. Erased subcarriers and the zero words of a skipped symbol never set it. A limit is registered in clip_event in the cycle after its soft bit leaves the weighting, branch B's and the sum's in the cycles marked by the delayed buffer read sum_step, and sets the flag one cycle later (Huangshan-IBOC specification, Limit flag). A limit in the cycle of the clearing write wins. Only rst_n and the write clear it: core_reset, tuner_reset, a BIST run and a window move keep it.
    * - 0x11
      - BIST_MAP
      - R
@@ -196,7 +196,7 @@ All registers are 16 bits. Unused bits read as 0 and are ignored when written. O
      - SYMBOLS
      - R
      - 0x0000
-     - Number of symbols sent on the soft-bit port since the last initialization, modulo 65,536.
+     - Number of symbols sent on the soft-bit port since the last initialization, modulo 65,536. The initialization after rst_n, a core reset or a memory test restarts the count. A window move that initializes the state words keeps it.
    * - 0x13
      - DEV_A
      - R
@@ -213,14 +213,14 @@ A read of an unused address returns 0, and a write to it has no effect.
 Soft-bit port
 -------------
 
-``sb_clk`` runs whenever rst_n is high. Each soft bit of a symbol is sent as one 16-bit word: the METRIC_WIDTH-bit sum of the two branches, sign-extended. ``sb_valid`` is high with every word of a symbol and ``sb_sym_start`` is high with its first word only. Words follow one per sb_clk period without gaps, so a symbol of P partitions takes 72 P periods (1,008 words for P = 14). Between symbols ``sb_valid`` and ``sb_sym_start`` are low and ``sb_data`` is 0. The word order is given in the Huangshan-IBOC specification (Output order). A symbol skipped for a window move is sent as 72 P words of zero, with ``sb_sym_start``, at the time its boundary passes.
+``sb_clk`` runs whenever rst_n is high. Each soft bit of a symbol is sent as one 16-bit word: the METRIC_WIDTH-bit sum of the two branches, sign-extended. ``sb_valid`` is high with every word of a symbol and ``sb_sym_start`` is high with its first word only. Words follow one per sb_clk period without gaps, so a symbol of P partitions takes 72 P periods (1,008 words for P = 14). Between symbols ``sb_valid`` and ``sb_sym_start`` are low and ``sb_data`` is 0. The word order is given in the Huangshan-IBOC specification (Output order). A symbol skipped for a window move is sent as 72 P words of zero, with ``sb_sym_start``, at its boundary, or, if the symbol before it is still being processed or sent, as soon as that symbol has left the port.
 
-The latency from the tuner_bclk edge that completes the last useful sample of the later branch to the sb_clk edge that presents that symbol's ``sb_sym_start`` is at most 26,000 clk cycles.
+The latency from the tuner_bclk edge that completes the last useful sample of the later branch to the rising edge of sb_clk at which the host first samples that symbol's ``sb_sym_start`` high is at most 26,000 clk cycles.
 
 Memory BIST
 -----------
 
-A rising edge of ``bist_en`` (after its synchronizer) starts a March C- run over all 14 macros. The datapath is stopped, with its memory enables low from one cycle before the BIST enables of the macros rise until one cycle after they fall. ``bist_done`` and ``bist_fail`` go low when a run starts. When it ends, ``bist_done`` rises, ``bist_fail`` shows whether any macro failed, and BIST_MAP shows which ones. Both stay until the next run or rst_n. The run takes about 10,250 cycles. While ``bist_en`` stays high after the run, the datapath remains stopped. When ``bist_en`` falls, the chip initializes as after a core reset (the twiddle table and the state words are rewritten because the March test overwrites every macro) and resumes reception with the next complete sample pair. A symbol whose processing or drain was cut by the run is lost: the port ends it at the next falling edge of sb_clk.
+A rising edge of ``bist_en`` (after its synchronizer) starts a March C- run over all 14 macros. The datapath is stopped, with its memory enables low from one cycle before the BIST enables of the macros rise until one cycle after they fall. ``bist_done`` and ``bist_fail`` go low when a run starts. When it ends, ``bist_done`` rises, ``bist_fail`` shows whether any macro failed, and BIST_MAP shows which ones. Both stay until the next run or rst_n. The run takes about 10,250 cycles. A run that has started always completes, and if ``bist_en`` falls before its end, the chip initializes when it ends. While ``bist_en`` stays high after the run, the datapath remains stopped. When ``bist_en`` falls, the chip initializes as after a core reset (the twiddle table and the state words are rewritten because the March test overwrites every macro) and resumes reception with the next complete sample pair. A symbol whose processing or drain was cut by the run is lost: the port ends it at the next falling edge of sb_clk.
 
 Resets
 ------
@@ -234,11 +234,11 @@ Resets
    * - rst_n
      - Everything, including the register file, the sb_clk divider and the SPI holding flops. Outputs are low during reset. After release the chip initializes, and the first complete sample pair has position 0.
    * - CTRL.core_reset
-     - The core datapath: front end, transform engine, post-processing, sequencer and soft-bit port. The register file and the sb_clk divider keep running. Samples arriving during the reset are ignored. A symbol being sent is ended at the next falling edge of sb_clk (sb_valid, sb_sym_start and sb_data go low there, never in between). On release the chip initializes, discards the symbol in flight, sets STATUS.timing_lost, and takes the next complete sample pair as position 0. The sample handshake is reloaded from its synchronizer, so a sample held across the reset is not taken twice.
+     - The core datapath: front end, transform engine, post-processing, sequencer and soft-bit port. The register file and the sb_clk divider keep running. Samples arriving during the reset are ignored, and a sample of one branch that waits for its partner is dropped. A symbol being sent is ended at the next falling edge of sb_clk (sb_valid, sb_sym_start and sb_data go low there, never in between). On release the chip initializes, discards the symbol in flight, sets STATUS.timing_lost, and takes the next complete sample pair as position 0. The sample handshake is reloaded from its synchronizer, so a sample held across the reset is not taken twice.
    * - CTRL.tuner_reset
-     - The tuner receiver alone. Its partial samples are dropped. While it is in reset the core ignores the handshake, and on release the core discards the symbol in flight, sets STATUS.timing_lost and takes the next complete pair as position 0.
+     - The tuner receiver alone. Its partial samples are dropped, and a sample of one branch that waits for its partner in the front end is dropped too. While it is in reset the core ignores the handshake, and on release the core discards the symbol in flight, sets STATUS.timing_lost and takes the next complete pair as position 0.
    * - spi_cs_n high
-     - The SPI shift register and bit counter. A frame in progress is abandoned with no effect; a completed write is kept.
+     - The SPI bit counter, shift register and other frame flip-flops, once spi_cs_n has been high for two clk edges, and the spi_miso shift register at once. A frame in progress is abandoned with no effect, and a completed write is kept.
 
 Shared resources and ordering
 -----------------------------
@@ -249,14 +249,14 @@ Shared resources and ordering
 
    * - Meeting
      - Outcome
-   * - A register write and the symbol boundary in the same clk cycle
-     - The boundary latches the old value; the write takes effect at the next boundary.
-   * - Two writes to one register before a boundary
+   * - A register write and the latch of the per-symbol configuration
+     - The per-symbol configuration is latched 47 cycles after the boundary, when the deviation measurement of its last pair ends. A write applied before the latch cycle is latched at this boundary, one applied in the latch cycle or later at the next.
+   * - Two writes to one register before one latch
      - The last one is latched.
    * - Capture banks: front end writes and transform pass 0 reads
-     - Never meet: pass 0 of both branches ends before the first useful sample of the next symbol (15,680 cycles after the boundary).
+     - Never meet: pass 0 of both branches ends before the first useful sample of the next symbol is written, 113 sample periods (15,820 cycles) after the boundary.
    * - Transform banks: transform, post-processing and drain
-     - Never meet: they run in sequence and the drain of a symbol ends about 260,000 cycles before the next transform starts.
+     - Never meet: they run in sequence and the drain of a symbol ends about 273,000 cycles before the next transform starts (29,000 cycles after its boundary).
    * - BIST and the function
      - BIST wins: the function stops and restarts with initialization, as described under Memory BIST.
    * - core_reset or tuner_reset during a BIST run
@@ -389,14 +389,14 @@ A data subcarrier's Q soft bit leaves the weighting in an odd cycle and its I so
    * - A write of STATUS with bit 5 set is applied in the cycle in which ``clip_event`` sets the flag
      - The flag is set. The limit wins over the clear.
    * - SOFT_GAIN is written
-     - The new gain applies from the first symbol whose configuration is latched after the write (Shared resources and ordering below).
+     - The new gain applies from the first symbol that latches it (Shared resources and ordering below).
    * - CTRL.core_reset, CTRL.tuner_reset, a BIST run or a window move
      - The flag keeps its value. Only rst_n and a write of STATUS with bit 5 set clear it.
 
 Latency
 ~~~~~~~
 
-The latency is counted from the tuner_bclk edge that clocks in the last bit of branch A's last useful sample to the sb_clk edge that presents that symbol's ``sb_sym_start``. The bound of 26,000 clk cycles is that of ``iboc_chip``. In ``iboc_single`` one transform and one post-processing run per symbol, and the latency is 12,450 cycles at P = 14, the widest mode, measured by the testbench on the RTL. A symbol of fewer partitions is sent earlier.
+The latency is counted as in ``iboc_chip`` (Soft-bit port), from the tuner_bclk edge that clocks in the last bit of branch A's last useful sample, and has the same bound of 26,000 clk cycles. In ``iboc_single`` one transform and one post-processing run per symbol, and the latency is 12,450 cycles at P = 14, the widest mode, measured by the testbench on the RTL. A symbol of fewer partitions is sent earlier.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -421,7 +421,7 @@ Resets
    * - BIST run
      - As CTRL.core_reset for the datapath, from the start of the hold until ``bist_en`` falls, followed by the initialization.
    * - spi_cs_n high
-     - The SPI shift register and bit counter, as in ``iboc_chip``.
+     - The SPI frame flip-flops and the spi_miso shift register, as in ``iboc_chip``.
 
 Shared resources and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,10 +435,10 @@ Every meeting listed for ``iboc_chip`` under Shared resources and ordering has t
    * - Meeting
      - Outcome in ``iboc_single``
    * - Capture banks: front end writes and transform pass 0 reads
-     - Never meet: pass 0 reads cap_a0 and cap_a1 within about the first 1,060 cycles after the boundary, and the first useful sample of the next symbol is written 15,680 cycles after it.
+     - Never meet: pass 0 reads cap_a0 and cap_a1 within about the first 1,060 cycles after the boundary, and the first useful sample of the next symbol is written 15,820 cycles after it.
    * - Transform banks: transform, post-processing and drain
      - Never meet: they run in sequence, and the drain of a symbol ends about 16,500 cycles after its boundary.
-   * - A register write and the latch of the per-symbol configuration, 24 cycles after the boundary
-     - A write applied before the latch cycle is latched at this boundary. A write applied in the latch cycle or later is latched at the next boundary.
+   * - A register write and the latch of the per-symbol configuration
+     - The latch is 24 cycles after the boundary, when the deviation measurement of its last sample ends, and the rule of ``iboc_chip`` holds.
 
 The meetings of a limited word's write with a datapath reset and with a clearing write of STATUS are given under Limit flag above, and those of samples with resets under Front end with one branch.

@@ -76,17 +76,19 @@ Front end
 Sample pairing
 ~~~~~~~~~~~~~~
 
-Each branch delivers one sample per 140 cycles. A sample of branch A and a sample of branch B form a pair. The front end holds the first sample of a pair to arrive until the other one arrives, and then processes the pair in one step. If a branch delivers a second sample while its first is still waiting for the other branch, the pair is broken: the waiting sample is replaced, the symbol in flight is discarded and the timing-lost status bit is set.
+Each branch delivers one sample per 140 cycles. A sample of branch A and a sample of branch B form a pair, which is processed in one step. Samples that complete on one tuner_bclk edge arrive together. Each branch's handshake passes a synchronizer of its own, so two samples of one edge can reach the pairing a cycle or two apart, and the front end takes arrivals less than four clk cycles apart as one edge (edges are 7.5 to 8.75 cycles apart, Integration notes, Clocks). A sample that arrives alone waits for the other branch. A sample of the other branch that arrives less than four cycles later pairs with it at once. One that arrives later, as with word selects that are not aligned, pairs with it four cycles after its arrival, so that a next sample of the waiting branch up to four cycles after it is still seen.
+
+If a sample of one branch waits when that branch delivers its next sample, the pair is broken: the waiting sample is dropped, the symbol in flight is discarded and the timing-lost status bit is set. The samples of the edge that broke the pair start again, and the pair that they form (with the other branch's sample of that edge, or with the next one to arrive) has position 0.
 
 Window and position
 ~~~~~~~~~~~~~~~~~~~
 
-A position counter ``pos`` counts pairs from 0 to 2,159. Positions 0 to 111 are the cyclic prefix and are not stored. At position 112 + n, with n from 0 to 2,047, sample n of each branch is written to its capture banks: address n of ``cap_a0`` (``cap_b0``) for n below 1,024, and address n - 1,024 of ``cap_a1`` (``cap_b1``) otherwise. The symbol boundary is the step in which the pair at position 2,159 is written. After a reset of the core datapath or of the tuner receiver, after a BIST run and after a broken pair, positions restart: the first complete pair accepted after the release (or after the broken pair) has position 0. The front end accepts pairs during the initialization that follows a reset, because no capture write falls in the first 112 positions. A restart discards only the symbol being captured. A symbol whose boundary has passed is still processed and sent. The running peaks are cleared and a pending skip is cancelled. The previous samples of the deviation measurement, the symbol count and the state words are kept, except where the reset itself initializes them.
+A position counter ``pos`` counts pairs from 0 to 2,159. Positions 0 to 111 are the cyclic prefix and are not stored. At position 112 + n, with n from 0 to 2,047, sample n of each branch is written to its capture banks: address n of ``cap_a0`` (``cap_b0``) for n below 1,024, and address n - 1,024 of ``cap_a1`` (``cap_b1``) otherwise. The symbol boundary is the step in which the pair at position 2,159 is written. After a reset of the core datapath or of the tuner receiver, after a BIST run and after a broken pair, positions restart: the first complete pair accepted after the release (or after the broken pair) has position 0. The front end accepts pairs during the initialization that follows a reset, because no capture write falls in the first 112 positions. A restart discards only the symbol being captured. A symbol whose boundary has passed is still processed and sent. The running peaks and block sums are cleared and a pending skip is cancelled. The previous samples of the deviation measurement, the symbol count and the state words are kept, except where the reset itself initializes them.
 
 Window offset changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The window offset register (11 bits, 0 to 2,047 samples) is latched at every symbol boundary, skipped ones included, with the rest of the per-symbol configuration, and once more when the first pair after a restart is accepted. When the latched value differs from the previous one by d = new - old (the plain difference of the two 11-bit values, without wrap-around), the window moves d samples later. The symbol that ends at this boundary was captured with the old window and is processed normally. The next symbol is skipped: its length is 2,160 + d pairs, none of its samples is stored, and its boundary produces an output symbol of zero soft bits (the full count of the mode latched at that boundary, with ``sb_sym_start``) so that the host's symbol count stays aligned. Every later symbol has 2,160 pairs again. The boundary of a skipped symbol counts in the symbol count. A further move latched there starts another skipped symbol, with its own rotation or initialization. The peak deviation of a skipped symbol is discarded, and DEV_A and DEV_B keep their values.
+The window offset register (11 bits, 0 to 2,047 samples) is latched at every symbol boundary, skipped ones included, in the latch cycle given under Per-symbol configuration, and once more when the first pair after a restart is accepted. That value is the reference for later moves and starts no skipped symbol. When the latched value differs from the previous one by d = new - old (the plain difference of the two 11-bit values, without wrap-around), the window moves d samples later. The symbol that ends at this boundary was captured with the old window and is processed normally. The next symbol is skipped: its length is 2,160 + d pairs, none of its samples is stored, and its boundary produces an output symbol of zero soft bits (the full count of the mode latched at that boundary, with ``sb_sym_start``) so that the host's symbol count stays aligned. Every later symbol has 2,160 pairs again. The boundary of a skipped symbol counts in the symbol count. A further move latched there starts another skipped symbol, with its own rotation or initialization. The peak deviation of a skipped symbol is discarded, and DEV_A and DEV_B keep their values.
 
 A move of d samples turns bin k by 2 pi k d / 2,048, where k is the signed subcarrier index (k from -546 to 546). For \|d\| up to 16 the transform engine turns every stored channel estimate by that angle during the skipped symbol (see Estimate rotation). For a larger \|d\| the state words are initialized instead. The twiddle table is kept.
 
@@ -99,15 +101,19 @@ For each branch and each pair, with x the new sample and p the previous sample o
 
    zr = (xr*pr + xi*pi) >>> 16          (17-bit signed)
    zi = (xi*pr - xr*pi) >>> 16
-   if zr == 0 and zi == 0: dev = 0, and the steps below are skipped
+   if zr == 0 and zi == 0: a = 0, and the steps below are skipped
    if zr < 0:  x0 = -zr, y0 = -zi, a0 = (zi >= 0) ? 32768 : -32768
    else:       x0 = zr,  y0 = zi,  a0 = 0
    for i in 0..13:                     (x, y 20-bit signed, a 18-bit signed)
        if y >= 0: x, y, a = x + (y >>> i), y - (x >>> i), a + ATAN[i]
        else:      x, y, a = x - (y >>> i), y + (x >>> i), a - ATAN[i]
-   dev = min(|a|, 65535)
+   step angle = a                       (signed)
 
-The zero vector occurs after every initialization, where the previous sample is zero, and would otherwise read as a large angle. ``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``, that is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The angle unit is 2 pi / 65,536 per sample, so one FFT bin spacing (363.4 Hz) is 32 units. The peak of ``dev`` over all pairs of a symbol, prefix included, is kept per branch. At the symbol boundary it is latched as that symbol's peak deviation and the running peak is cleared. A skipped symbol's peak is measured and discarded.
+The zero vector occurs after every initialization, where the previous sample is zero, and would otherwise read as a large angle. ``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``, that is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The angle unit is 2 pi / 65,536 per sample, so one FFT bin spacing (363.4 Hz) is 32 units.
+
+The step angles of 16 consecutive pairs, at positions 16 m to 16 m + 15, are summed in 22 bits, and the block's deviation is ``dev = min(|sum| >>> 4, 65535)``, the mean step of the block. The peak of ``dev`` over the blocks of a symbol, prefix included, is kept per branch. At the symbol boundary it is latched as that symbol's peak deviation, and the running peak and the block sum are cleared. A skipped symbol's peak is measured and discarded, with its last block, which is incomplete when the skip changes the symbol's length. The measurement of a pair ends 46 cycles after its step.
+
+The sidebands and the noise add a phase error to every sample. Within a block the steps add up to the phase difference between its first and last samples, so the error of the mean step is that of two samples divided by 16, while the host's frequency changes little in a block of 21.5 us. For a host of amplitude 12,000 frequency-modulated by a 900 Hz tone to 70 kHz peak deviation (6,164 units), QPSK at 52 per bin on every subcarrier of both sidebands (20 dB below the host), noise of 94 per component and flat channels (the test case ``deviation``), the reference model and the RTL read DEV_A and DEV_B of 6,247 to 6,330 after the second to fourth symbols, 1.3% to 2.7% above 6,164. A host tone of frequency f is read as sin(16 pi f / fs) / (16 sin(pi f / fs)) of its deviation, with fs the sample rate: 99.9% at 900 Hz, 96% at 7.5 kHz and 84% at 15 kHz.
 
 Transform engine
 ----------------
@@ -201,7 +207,7 @@ The second condition catches an estimate that has locked on -H. On a reference s
 Reference sequence
 ~~~~~~~~~~~~~~~~~~
 
-All reference subcarriers of a symbol carry the same BPSK value. The values are differentially coded and unknown, except at the sync positions of a 32-symbol block, where they are known absolutely. The block position of a symbol is b = (symbol count + ``block_phase``) mod 32, where the symbol count counts boundaries, skipped symbols included, since the last initialization (the first symbol after an initialization has count 0), and ``block_phase`` is a register that the host sets once it has found block sync. The sync positions and values are:
+All reference subcarriers of a symbol carry the same BPSK value. The values are differentially coded and unknown, except at the sync positions of a 32-symbol block, where they are known absolutely. The block position of a symbol is b = (symbol count + ``block_phase``) mod 32, where the symbol count counts boundaries, skipped symbols included, since the last initialization (the first symbol after an initialization has count 0). The count restarts with the initialization after a reset or a BIST run (see Initialization) and is kept through a window move that initializes the state words. ``block_phase`` is a register that the host sets once it has found block sync. The sync positions and values are:
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +299,7 @@ A limit event is registered in post-processing in ``clip_event``, which the data
 
 A limit event that a core reset or a memory test cuts off before ``clip_event`` takes it therefore does not set the flag, and one that ``clip_event`` has taken has set it, however soon such a reset follows. A sum already formed for the transform bank stays counted when the symbol is then discarded, as a soft bit already written to the buffer does. The flag is cleared only by rst_n and by a write of STATUS with bit 5 set, and a limit event in the cycle of that write wins over the clear, as for timing_lost and skipped. Like them it lies in the register file, so CTRL.core_reset, CTRL.tuner_reset, a memory test run and a window move leave it as it is.
 
-``soft_gain`` is latched at the symbol boundary with the rest of the per-symbol configuration, so a write of SOFT_GAIN shows in the flag from the first symbol whose boundary comes after the write (from the next one for a write in the boundary cycle). At P = 14, branch A's soft bits of a symbol are written about 11,400 to 12,500 cycles after its boundary, and branch B's soft bits and sums of a data step leave the weighting 12,401 cycles after branch A's soft bits of the same step, about 23,800 to 24,900 cycles after the boundary. For another P the gap is 11,333 cycles plus two cycles for each of branch A's post-processing steps.
+``soft_gain`` is latched with the rest of the per-symbol configuration, so a write of SOFT_GAIN shows in the flag from the first symbol that latches it (see Per-symbol configuration). At P = 14, branch A's soft bits of a symbol are written about 11,400 to 12,500 cycles after its boundary, and branch B's soft bits and sums of a data step leave the weighting 12,401 cycles after branch A's soft bits of the same step, about 23,800 to 24,900 cycles after the boundary. For another P the gap is 11,333 cycles plus two cycles for each of branch A's post-processing steps.
 
 Output order
 ~~~~~~~~~~~~
@@ -330,12 +336,12 @@ Cycle counts are from the symbol boundary, for P = 14.
      - 72 P x 4 = 4,032
      - xf* (read)
 
-The requirement is 26,000 cycles from the tuner bit-clock edge that completes the last useful sample of the later branch to the ``sb_clk`` edge that presents ``sb_sym_start``. The next symbol's first useful sample lands 112 x 140 = 15,680 cycles after the boundary, after B's first pass has read the capture banks.
+The requirement is 26,000 cycles from the tuner bit-clock edge that completes the last useful sample of the later branch to the rising edge of ``sb_clk`` at which the host first samples ``sb_sym_start`` high. The next symbol's first useful sample, at position 112, is written 113 x 140 = 15,820 cycles after the boundary, after B's first pass has read the capture banks.
 
 Per-symbol configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sideband mode, window offset, erasure ratio, smoothing shifts, spillover range and gain, soft gain and block phase are latched at the symbol boundary. Both branches and the drain of that symbol use the latched copy. A register write that lands in the boundary cycle takes effect at the next boundary. When a mode change adds partitions, their state words are initialized before A's post-processing reaches them (during A's transform). Partitions are compared at processed boundaries only, against the partitions of the last processed symbol, which are 14 after an initialization.
+Sideband mode, window offset, erasure ratio, smoothing shifts, spillover range and gain, soft gain and block phase are latched 47 cycles after the symbol boundary, when the deviation measurement of its last pair ends. Both branches and the drain of that symbol use the latched copy. A register write applied before the latch cycle is latched at this boundary, one applied in the latch cycle or later at the next. At a skipped boundary only the window offset and the sideband mode of the zero symbol are latched. When a mode change adds partitions, the state words from the new first active subcarrier up to the old one, exclusive, are initialized before A's post-processing reaches them (during A's transform). The reference at the old first active subcarrier keeps its word. Partitions are compared at processed boundaries only, against the partitions of the last processed symbol, which are 14 after an initialization.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -387,7 +393,7 @@ Owners by schedule step:
      - Exclusion
    * - capture banks
      - front end (write, positions 112 to 2,159), transform pass 0 (read)
-     - pass 0 of B ends about 2,200 cycles before the first useful write of the next symbol
+     - pass 0 of B ends about 2,300 cycles before the first useful write of the next symbol
    * - transform banks
      - transform engine, post-processing, soft-bit port (drain)
      - the drain ends long before the next symbol's transform starts
@@ -622,7 +628,7 @@ The clk tree passes through the 24 clock gates of Clock gating. Each gate is pla
 
 The tree is built on placement estimates, and routing moves its branches apart by up to 0.6 ns, mostly between gated branches. The routed trees are therefore balanced again, on the flow's extraction, which agrees with sign-off's within 20 ps at every register (Clock closure, run record). Timed in shift at the slow corner, every leaf of flip-flops and latches is delayed into a band of 0.2 ns below the latest leaf: first each gated tree, test clock line or leaf of the free tree as a whole by delay cells in front of its gate, mux input or leaf buffer, then each leaf of a gated tree that still arrives early by delay cells in front of its own buffer. No tree is rebuilt. Each memory leaf is delayed to its output registers' mean arrival or gives back delay cells. The stage routes its changes, extracts the layout again and repeats until no leaf needs a change, three rounds at most, and reports the paths into and out of every memory in every mode after each round. Scan enable changes with the clk edge at its pin in shift, so its hold at every flip-flop covers the whole clock insertion delay: a line of delay cells at the root of its tree covers it once, sized at the fast corner. The ECO that follows holds every cell and net of the clock network, and the skew is measured on the final layout.
 
-``rst_n`` asserts asynchronously and is released through a reset synchronizer in clk and in tuner_bclk. The spi_sclk domain has no reset synchronizer because spi_sclk runs only within a frame. Its shift register and bit counter are held in reset while ``spi_cs_n`` is high, and its holding flops are reset by ``rst_n`` alone. Two SPI register bits reset the core datapath and the tuner receiver alone. The effect of each reset on the ports is given in the Interface specification.
+``rst_n`` asserts asynchronously and is released through a reset synchronizer in clk and in tuner_bclk. The spi_sclk domain has no reset synchronizer of its own because spi_sclk runs only within a frame. Its frame state (bit counter, shift register, frame address and the read and done flags) is cleared by ``rst_n`` and by a reset synchronizer in clk whose reset is ``spi_cs_n``, once ``spi_cs_n`` has been high for two clk edges. The clear therefore comes long after the edge that completes a frame and cannot reach the holding flops within their hold time. The shift register that drives spi_miso is held in reset while ``spi_cs_n`` is high, and the holding flops are reset by ``rst_n`` alone. Two SPI register bits reset the core datapath and the tuner receiver alone. The effect of each reset on the ports is given in the Interface specification.
 
 Modes
 -----
@@ -673,12 +679,12 @@ The corrected planned size is 35,400 cells at synthesis. Scan, the clock trees, 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline.
+The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge, measures the deviation over blocks of 16 pairs and clears the SPI frame through its synchronizer: 36,170 standard cells (34,749 without buffers and ties, 474,047 um2), 2.2% above the corrected plan, inside the same outline.
 
 Test
 ----
 
-Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between root clocks. A flip-flop's root clock is traced back through clock gates, buffers and the test clock muxes' functional input, so the gated registers join the chains of clk like any other. A lockup latch is clocked and placed with the flip-flop before it. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk and tuner_bclk synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``, so shift clocks every flip-flop whatever the gates' functional enables hold. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
+Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between root clocks. A flip-flop's root clock is traced back through clock gates, buffers and the test clock muxes' functional input, so the gated registers join the chains of clk like any other. A lockup latch is clocked and placed with the flip-flop before it. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk, tuner_bclk and SPI frame-end synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain, and the SPI frame state is cleared by spi_cs_n itself. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``, so shift clocks every flip-flop whatever the gates' functional enables hold. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
 
 Single-tuner derivative
 -----------------------
@@ -790,12 +796,12 @@ Memories
      - 784.48 x 191.34
      - estimate, variance and spillover of each subcarrier, one macro per sideband
 
-The owners are those of ``iboc_chip`` without softbit_buf. The front end's capture writes and pass 0 never meet, because pass 0 ends within about 1,060 cycles of the boundary and the first useful sample of the next symbol is written 15,680 cycles after it. The drain of a symbol ends about 16,500 cycles after its boundary, long before the next transform.
+The owners are those of ``iboc_chip`` without softbit_buf. The front end's capture writes and pass 0 never meet, because pass 0 ends within about 1,060 cycles of the boundary and the first useful sample of the next symbol is written 15,820 cycles after it. The drain of a symbol ends about 16,500 cycles after its boundary, long before the next transform.
 
 Size
 ~~~~
 
-The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties).
+The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and SPI, synthesizes to 32,964 standard cells (31,770 without buffers and ties, 421,724 um2).
 
 Pads
 ~~~~
