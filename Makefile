@@ -120,7 +120,7 @@ ci-flow: $(GLOBAL)
 clean-flow:
 	rm -rf $(BUILD)
 
-# what every landing runs: the model and the own checks' tests and the cases against a fresh generation,
+# what every landing runs: the model and the own checks' tests, the cases against a fresh generation and the unit benches,
 # then for the two-branch chip and the derivative side by side, each on seven cores of its own: sign-off's
 # lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global
 # placement with the floorplan check, equivalence of its netlist with the RTL, and early sign-off on its layout
@@ -148,6 +148,15 @@ proofs:
 	  tests/unit/proofs/prove.sh $$name $(PROOF_DIR)/bad bad || exit 1; \
 	done
 
+# the unit testbenches in Verilator, each group run to its end before a failure fails the target
+UNIT_DIR ?= build/unit
+UNIT_THREADS ?= 3
+.PHONY: unit
+unit:
+	UNIT_THREADS=$(UNIT_THREADS) tests/unit/front_units.sh $(UNIT_DIR)/front; front=$$?; \
+	UNIT_THREADS=$(UNIT_THREADS) tests/unit/core_units.sh $(UNIT_DIR)/core; core=$$?; \
+	test $$front = 0 && test $$core = 0
+
 test: $(IO_FILLER_LIB)
 	python3 -m pytest -q tests
 	python3 tests/test_checks.py
@@ -157,7 +166,7 @@ signoff-ci: $(IO_FILLER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_DIR) -j $(THREADS)
 
 .PHONY: ci-chip ci-single
-ci: test check-cases
+ci: test check-cases unit
 	$(MAKE) -j 2 ci-chip ci-single
 
 ci-chip:
@@ -196,6 +205,8 @@ include flow/metal_eco.mk
 include flow/signoff.mk
 
 include flow/release_2_2.mk
+
+include flow/chip.mk
 
 include flow/single.mk
 

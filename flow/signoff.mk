@@ -1,7 +1,7 @@
 # releases: each is built from the sources of its own commit, unpacked into the build folder with a
 # build folder of its own, since main's sources have moved on, and signed off from this project's root
-# against its limits on a design description whose paths start from here; make signoff runs release 2.2
-# (flow/release_2_2.mk), which starts from release 2.1's layout
+# against its limits on a design description whose paths start from here; release 2.2 (flow/release_2_2.mk)
+# starts from release 2.1's layout
 
 RELEASE_SOURCES := build/release_sources
 RELEASE_2_1_COMMIT := 7dc24499e54d84e7cdaaa22a4dc4b50ef066f4f9
@@ -77,13 +77,15 @@ define release_steps
 	echo "release: every step passed"
 endef
 
-# make signoff: release 2.2, the equivalence of main's two-branch configuration with release 2.2's
-# patched RTL, and release 1.0 of the single-tuner derivative (flow/single.mk), side by side, each step
-# to its end; the failed steps are listed and fail the whole
+# make signoff: release 2.3 of the two-branch chip (flow/chip.mk) and release 1.1 of the single-tuner
+# derivative (flow/single.mk), both from this project's sources, side by side, each step to its end; the
+# failed steps are listed and fail the whole. Release 2.2 (make release-2.2) and the equivalence of the
+# two-branch configuration with its patched RTL (make signoff-equivalence) stay for the commit at which
+# main's RTL was release 2.2's, and are not part of it.
 .PHONY: signoff signoff-equivalence
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 3 -k release-2.2 single signoff-equivalence || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k chip single || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed steps are listed above"; exit 1; fi; \
 	echo "signoff: every step passed"
 

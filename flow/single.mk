@@ -1,4 +1,4 @@
-# release 1.0 of the single-tuner derivative: its layout from synthesis to GDS, the hand-off views, the
+# release 1.1 of the single-tuner derivative: its layout from synthesis to GDS, the hand-off views, the
 # whole sign-off run of signoff/iboc_single.toml at the release bars in every mode and corner with its
 # faults, the receive load, the power over one symbol, the project's own checks on its layout, the port
 # timing on the run's sign-off parasitics and the pictures
