@@ -87,7 +87,10 @@ for {set round 0} {$round < $clock_gate_rounds} {incr round} {
   if {$round == $clock_gate_rounds - 1} {
     error "registers of the split clock gates still cross the middle strip after $clock_gate_rounds rounds"
   }
-  global_placement -incremental -density $place_density -routability_driven -timing_driven
+  # the next placement starts afresh around the held registers: an incremental one drags the logic of
+  # a gate whose registers were mostly on the wrong side across the strip behind them, and left the
+  # post-processing multipliers 13 ns late where 407 of the south gate's 623 registers had gone north
+  global_placement -density $place_density -routability_driven -timing_driven
 }
 foreach register $held {
   $register setPlacementStatus PLACED
