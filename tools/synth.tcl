@@ -20,7 +20,7 @@ read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 link_design $::env(TOP)
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
-synthesize -effort medium -goal balanced -stages $out/stages
+synthesize -effort high -goal balanced -stages $out/stages
 report_results
 report_cell_usage -flat > $out/cells.txt
 report_design_area > $out/area.txt
