@@ -143,7 +143,7 @@ check-cases:
 PROOF_DIR := build/proofs
 .PHONY: proofs
 proofs:
-	for name in channel_order first_base twiddle_read boundary_idle twiddle_read_single boundary_idle_single; do \
+	for name in channel_order first_base twiddle_read boundary_idle twiddle_read_single boundary_idle_single frame_addr_hold; do \
 	  tests/unit/proofs/prove.sh $$name $(PROOF_DIR)/good && \
 	  tests/unit/proofs/prove.sh $$name $(PROOF_DIR)/bad bad || exit 1; \
 	done

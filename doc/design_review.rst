@@ -548,12 +548,51 @@ A reading of the derivative's first pass (records, documents, constraints, setti
      - One source, ``constraints/iboc.sdc``; each top's file gives only its tuner ports and reads it.
      - ``make compare-constraints``: both tops' constraints in every mode, with ideal and propagated clocks, equal to those of 9e9fd84 (``runs/single_release.rst``); CI's flow and early checks of both tops
 
+Findings after release 2.2 and release 1.0 of the derivative
+-------------------------------------------------------------
+
+A reading of the released design against the requirements and the interface specification found the
+faults below in the function, the checks and the exceptions. Each fix is in release 2.3 of ``iboc_chip``
+and release 1.1 of ``iboc_single``, built from the same sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Word selects aligned, tuner B's sample of slot m cut by an early word select. Tuner A's sample m waits, and at the next edge both samples arrive in one clk cycle. The waiting branch tested B's arrival first, paired A's sample m with B's sample m + 1 and never broke the pair: timing_lost stayed 0 and every later pair joined samples one slot apart. With each toggle behind its own synchronizer, the outcome also hung on which toggle reached clk first.
+     - serious
+     - Arrivals less than four clk cycles apart are one tuner_bclk edge. A pair with a sample from an earlier edge is formed four cycles after the later arrival, so a second sample of the waiting branch within that window breaks the pair, and the samples of the breaking edge are position 0 (Specification, Sample pairing).
+     - ``pairing`` (cases ``pairing_cut_b``, ``pairing_cut_a``); unit bench ``pairing_tb`` with either toggle one and two cycles ahead
+   * - W2
+     - A hybrid signal with the sidebands 20 dB below a 70 kHz host: DEV_A and DEV_B read 39% to 82% above the host's 6,164 units, because the peak of single step angles takes the sidebands' phase modulation. The spillover reach then erased about half the branch decisions.
+     - serious
+     - The mean step over blocks of 16 pairs, whose error from the sidebands and noise is that of two samples over 16; its peak over the symbol is DEV (Specification, Deviation measurement). The latch cycle does not move.
+     - ``sign`` (case ``deviation`` in both configurations, DEV within -1% to +5% of 6,164); unit bench ``deviation_meter_tb``
+   * - W3
+     - spi_cs_n rising just after rising edge 31 cleared the frame flops that feed the holding flops; with the constraints' zero minimum input delay the clear reached them in their hold window. Timed with the clear arcs (which nothing enabled), the hold was -0.029 ns on one layout and +0.009 to +0.055 ns on others.
+     - serious
+     - The frame flops that feed the holding flops are cleared once spi_cs_n has been high for two clk edges, through a reset synchronizer on clk (Interface specification, SPI).
+     - ``make port-timing`` with the clear arcs enabled, in every mode and corner; unit bench ``spi_tb``
+   * - W4
+     - The crossing waiver of rst_n into the SPI slave said that the holding flops keep no state between frames, and covered the frame flops too; the comment on the rst_n bound left out the frame flops and the tuner reset request gate.
+     - minor
+     - A waiver for the holding flops with the reason that their enables are low at rst_n's release, another for the frame flops held by their clears, and a true comment.
+     - sign-off crossings, 18 of 18 with every pattern matched
+
 Surviving mutants
 -----------------
 
 Sign-off's mutant check draws the same mutants in every run. On the release run it passed with 90% of all mutants and 85% of the control mutants killed, and six survived. Each survivor now has a test that kills it or a proof, as listed below. A run of sign-off's mutant check with the testbench's memory models passed with 93% of all mutants (28 of 30) and 100% of the control mutants (20 of 20) killed. Mutants 24 and 26 still survive it: 26 is proved equivalent by the project's own proofs, and 24 is open.
 
 On release 2.1 (release run at commit 7dc2449) sign-off drew its mutants again on the split gates' RTL and passed with 96.7% of all mutants (29 of 30, four more proved equivalent by its own proof) and 95% of the control mutants (19 of 20, one equivalent, one set aside and redrawn) killed. Two survived. Mutant 26 of that draw is ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``, the open mutant 24 below under a new number. Control mutant 99 holds ``u_core.u_fft.tw_ren`` at 1, so the twiddle macro also reads during the twiddle fill's writes and the read data register behind it loads after them. The engine writes the twiddle memory only in its fill mode and reads it only in its transform and rotation modes, and a valid pipeline step takes ``tw_dout`` in the cycle after the read that it issued, which loads the register again; so the extra loads during the fill should change no port. Both are now proved equivalent by the project's own proofs with k-induction (``twiddle_read`` and ``boundary_idle``, rows 99 and 24 below); sign-off's own proofs did not decide them.
+
+On release 2.3's sources sign-off's draw has one survivor in new text in both configurations: ``frame_addr[0]`` inverted in the SPI slave (row 16 of the two-branch draw, 15 of the derivative's). Its flip-flop holds between the load at bit 7 and the write at bit 31, so the inverted output toggles the held bit on each of the 23 holding edges and the write inverts it once more, and the written address is the true one. It is proved equivalent by ``frame_addr_hold`` (k-induction, depth 40), a miter of ``spi_slave`` and a copy with exactly that mutation; the bad input moves the write to bit 30, where the held bit still reads inverted, and fails at step 32. The check passes with the two earlier survivors in the same draw (``state == IDLE`` in the sequencer and ``tw_ren``), which keep their proofs.
 
 Test names are runs of the top-level testbench. A proof is run by ``tests/unit/proofs/prove.sh NAME OUT`` with SymbiYosys (PDR), and again with ``bad`` on a copy that breaks what it holds, where it must fail.
 
@@ -576,6 +615,9 @@ Test names are runs of the top-level testbench. A proof is run by ``tests/unit/p
    * - 99
      - ``u_core.u_fft.tw_ren`` stuck at 1 (control mutant of release 2.1's draw)
      - Proved equivalent by ``twiddle_read`` (k-induction, depth 8, 13 s), a miter of the transform engine and the twiddle table with the table's read enable as built and tied to 1. ``tw_ren`` reaches only the table, and its read data only the engine and the memory test, which compares it two cycles after its own read; so equal engine outputs (enables always, addresses and write data where their enables are set) and equal table data where the memory test compares it leave every chip port equal. The proof starts in reset, assumes the memory test holds the engine in reset while it owns the macros, gives both sides the same commands and other read data, and cuts the multipliers free with equal products for equal operands. The bad input, the fill taking its fine twiddle from the read data register, fails at step 6.
+   * - 16
+     - ``u_core.u_spi_slave.frame_addr[0]`` inverted (release 2.3's draw)
+     - Proved equivalent by ``frame_addr_hold``, as above. No test can reach a difference, since every complete write frame reads the address exactly 24 edges after its load.
    * - 26
      - ``u_core.u_postproc.u_channel_est.error_first`` stuck at 0
      - Survives sign-off's check, whose own proof did not decide it. Proved equivalent by the project's proofs. The signal only selects the base written at a reference. ``channel_order`` proves on the post-processing RTL, from reset and for any command sequence, that no data subcarrier of a sideband is interpolated between its first reference and its next one, which are the only readers of base and slope besides the next reference. ``first_base`` proves that the next reference then reads back the first reference's raw value as its base for any stale base and slope, at the widths of channel_est, so both designs hold the same base and slope from there on. The bad inputs (a data step right after the first reference, and a slope taken from zero) fail.

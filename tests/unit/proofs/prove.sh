@@ -16,7 +16,8 @@ cp "$here"/*.sv "$out/"
 
 # bad inputs: a data subcarrier right after the first reference of a sideband; a slope taken
 # from zero instead of from the base; a twiddle fill that takes its fine factor from the read data
-# register; a symbol of eight cycles, shorter than a transform
+# register; a symbol of eight cycles, shorter than a transform; an SPI write that takes its address
+# at bit 30, while the held bit is still inverted in the mutant
 base=${name%_single}
 if [ "$3" = bad ]; then
   case $base in
@@ -24,6 +25,7 @@ if [ "$3" = bad ]; then
     first_base) sed -i 's/assign slope = raw - stale;/assign slope = raw;/' "$out/first_base.sv" ;;
     twiddle_read) sed -i 's/twiddle_cos <= fine_re;/twiddle_cos <= entry_cos;/' "$out/rtl/fft_engine.sv" ;;
     boundary_idle) sed -i 's/localparam int SYMBOL = 2160 \* 140;/localparam int SYMBOL = 8;/' "$out/boundary_idle.sv" ;;
+    frame_addr_hold) sed -i 's/end else if (!frame_done \&\& last_bit \&\& !read_frame) begin/end else if (!frame_done \&\& bit_count == 5'"'"'d30 \&\& !read_frame) begin/' "$out/rtl/spi_slave.sv" ;;
   esac
   diff -rq "$root/rtl" "$out/rtl" > /dev/null && diff -q "$here/$base.sv" "$out/$base.sv" > /dev/null \
     && { echo "no bad input for $name"; exit 2; }
