@@ -169,15 +169,6 @@ if {$mode ne "shift"} {
     # the toggle is synchronized and the frame is held, so hold has no meaning
     set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 
-    # spi_cs_n also resets the frame-end synchronizer in clk, to which it is asynchronous, so its budget
-    # against spi_sclk means nothing there; it is bounded from the pin instead, taken to change 40% of a
-    # clk period after a clk edge as for the other spi inputs, and the synchronizer takes either value
-    set_input_delay -clock clk -add_delay -max [expr {0.4 * $core_period}] [get_ports spi_cs_n]
-    set_input_delay -clock clk -add_delay -min 0.0 [get_ports spi_cs_n]
-    set_false_path -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
-    set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
-
     # read data waits in a clk register and is loaded by the spi shift register eight bit periods later
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
     # the read data is stable for eight bit periods before it is loaded, so hold has no meaning

@@ -154,7 +154,7 @@ The soft-bit outputs change on the falling edge of sb_clk and are sampled on its
 Scan shift
 ----------
 
-Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the layouts of releases 2.0 and 2.1, chains 0 to 2 hold 560 flip-flops and chains 3 to 5 hold 559 (release 1.0: 557 and 556). Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, so that all flip-flops shift on clk. Every generated reset is then taken from rst_n, except the SPI frame clear, which is taken from spi_cs_n.
+Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the layouts of releases 2.0 and 2.1, chains 0 to 2 hold 560 flip-flops and chains 3 to 5 hold 559 (release 1.0: 557 and 556). Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, and every generated reset is taken from rst_n, so that all flip-flops shift on clk.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,7 @@ Clocks
 
 The clocks are those of ``iboc_chip`` in source, frequency and use, except for the least clk. tuner_bclk carries tuner A's bit clock alone and must be routed with tuner A's I, Q and word select lines.
 
-The derivative's schedule (Huangshan-IBOC specification, Single-tuner derivative, Symbol schedule) is bound by the deviation measurement, which takes about 24 cycles of each sample and must end before the next one is taken, so 24 cycles a sample, 24 x 744.1875 kHz = 17.9 MHz, would serve, while the capture banks (1,060 / 113 = 9.4 cycles a sample) and the drain before the next transform (16,500 / 2,160 = 7.6) need fewer. The SPI sets the higher bound: its frame clear needs two clk edges within the 100 ns between frames (Huangshan-IBOC interface specification, SPI), so ``iboc_single`` needs clk at 21 MHz or more. The testbench runs the derivative's clk at 104.19 MHz only.
+The derivative's schedule (Huangshan-IBOC specification, Single-tuner derivative, Symbol schedule) is bound by the deviation measurement, which takes about 24 cycles of each sample and must end before the next one is taken, so 24 cycles a sample, 24 x 744.1875 kHz = 17.9 MHz, would serve, while the capture banks (1,060 / 113 = 9.4 cycles a sample) and the drain before the next transform (16,500 / 2,160 = 7.6) need fewer. The testbench runs the derivative's clk at 104.19 MHz only.
 
 Power-up and reset
 ~~~~~~~~~~~~~~~~~~

@@ -116,7 +116,7 @@ The chip changes spi_miso after each rising edge, and the host samples it at the
      - write data, most significant bit first; ignored in a read
      - read data, most significant bit first, in a read frame
 
-In a read frame the register is read in the clk domain after bit 7, and data bit 15 appears on spi_miso just after rising edge 15, bit 14 after edge 16 and so on. The eight turnaround bits cover the round trip into clk at any spi_sclk up to 20 MHz. A write takes effect when bit 31 has been clocked in: the complete frame is copied into holding flops at rising edge 31 and is applied in clk within four clk cycles. The bit counter, the shift register and the other frame flip-flops are cleared only once spi_cs_n has been high for two clk edges, through a reset synchronizer in clk whose reset is spi_cs_n, so a completed write is held however soon spi_cs_n rises after edge 31. spi_miso goes low as soon as spi_cs_n rises. clk must run for the SPI to work. A frame cut short by spi_cs_n rising before bit 31 has no effect (a read cut short after bit 7 has read the register, which has no side effect). spi_sclk must not run while spi_cs_n is high. Two frames must be at least 100 ns apart, which covers the clear with clk at 21 MHz or more.
+In a read frame the register is read in the clk domain after bit 7, and data bit 15 appears on spi_miso just after rising edge 15, bit 14 after edge 16 and so on. The eight turnaround bits cover the round trip into clk at any spi_sclk up to 20 MHz. A write takes effect when bit 31 has been clocked in: the complete frame is copied into holding flops on that edge, so the write arrives intact however soon spi_cs_n rises afterwards, and it is applied in clk within four clk cycles. A frame cut short by spi_cs_n rising before bit 31 has no effect (a read cut short after bit 7 has read the register, which has no side effect). spi_sclk must not run while spi_cs_n is high. Two frames must be at least 100 ns apart.
 
 Registers
 ---------
@@ -238,7 +238,7 @@ Resets
    * - CTRL.tuner_reset
      - The tuner receiver alone. Its partial samples are dropped, and a sample of one branch that waits for its partner in the front end is dropped too. While it is in reset the core ignores the handshake, and on release the core discards the symbol in flight, sets STATUS.timing_lost and takes the next complete pair as position 0.
    * - spi_cs_n high
-     - The SPI bit counter, shift register and other frame flip-flops, once spi_cs_n has been high for two clk edges, and the spi_miso shift register at once. A frame in progress is abandoned with no effect, and a completed write is kept.
+     - The SPI shift register and bit counter. A frame in progress is abandoned with no effect; a completed write is kept.
 
 Shared resources and ordering
 -----------------------------
@@ -421,7 +421,7 @@ Resets
    * - BIST run
      - As CTRL.core_reset for the datapath, from the start of the hold until ``bist_en`` falls, followed by the initialization.
    * - spi_cs_n high
-     - The SPI frame flip-flops and the spi_miso shift register, as in ``iboc_chip``.
+     - The SPI shift register and bit counter, as in ``iboc_chip``.
 
 Shared resources and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -628,7 +628,7 @@ The clk tree passes through the 24 clock gates of Clock gating. Each gate is pla
 
 The tree is built on placement estimates, and routing moves its branches apart by up to 0.6 ns, mostly between gated branches. The routed trees are therefore balanced again, on the flow's extraction, which agrees with sign-off's within 20 ps at every register (Clock closure, run record). Timed in shift at the slow corner, every leaf of flip-flops and latches is delayed into a band of 0.2 ns below the latest leaf: first each gated tree, test clock line or leaf of the free tree as a whole by delay cells in front of its gate, mux input or leaf buffer, then each leaf of a gated tree that still arrives early by delay cells in front of its own buffer. No tree is rebuilt. Each memory leaf is delayed to its output registers' mean arrival or gives back delay cells. The stage routes its changes, extracts the layout again and repeats until no leaf needs a change, three rounds at most, and reports the paths into and out of every memory in every mode after each round. Scan enable changes with the clk edge at its pin in shift, so its hold at every flip-flop covers the whole clock insertion delay: a line of delay cells at the root of its tree covers it once, sized at the fast corner. The ECO that follows holds every cell and net of the clock network, and the skew is measured on the final layout.
 
-``rst_n`` asserts asynchronously and is released through a reset synchronizer in clk and in tuner_bclk. The spi_sclk domain has no reset synchronizer of its own because spi_sclk runs only within a frame. Its frame state (bit counter, shift register, frame address and the read and done flags) is cleared by ``rst_n`` and by a reset synchronizer in clk whose reset is ``spi_cs_n``, once ``spi_cs_n`` has been high for two clk edges. The clear therefore comes long after the edge that completes a frame and cannot reach the holding flops within their hold time. The shift register that drives spi_miso is held in reset while ``spi_cs_n`` is high, and the holding flops are reset by ``rst_n`` alone. Two SPI register bits reset the core datapath and the tuner receiver alone. The effect of each reset on the ports is given in the Interface specification.
+``rst_n`` asserts asynchronously and is released through a reset synchronizer in clk and in tuner_bclk. The spi_sclk domain has no reset synchronizer because spi_sclk runs only within a frame. Its shift register and bit counter are held in reset while ``spi_cs_n`` is high, and its holding flops are reset by ``rst_n`` alone. The clear of the frame flops reaches the holding flops through the flops' clear arcs, so their hold against spi_cs_n rising just after the last edge is timed with those arcs enabled (Integration notes, Board timing). Two SPI register bits reset the core datapath and the tuner receiver alone. The effect of each reset on the ports is given in the Interface specification.
 
 Modes
 -----
@@ -679,12 +679,12 @@ The corrected planned size is 35,400 cells at synthesis. Scan, the clock trees, 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge, measures the deviation over blocks of 16 pairs and clears the SPI frame through its synchronizer: 35,433 standard cells (33,855 without buffers and ties, 471,521 um2) with synthesis at high effort, 0.1% above the corrected plan, inside the same outline.
+The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge and measures the deviation over blocks of 16 pairs: 35,433 standard cells (33,855 without buffers and ties, 471,521 um2) with synthesis at high effort, 0.1% above the corrected plan, inside the same outline.
 
 Test
 ----
 
-Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between root clocks. A flip-flop's root clock is traced back through clock gates, buffers and the test clock muxes' functional input, so the gated registers join the chains of clk like any other. A lockup latch is clocked and placed with the flip-flop before it. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk, tuner_bclk and SPI frame-end synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain, and the SPI frame state is cleared by spi_cs_n itself. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``, so shift clocks every flip-flop whatever the gates' functional enables hold. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
+Six scan chains are stitched by location, with their pins on the south edge and lockup latches where a chain passes between root clocks. A flip-flop's root clock is traced back through clock gates, buffers and the test clock muxes' functional input, so the gated registers join the chains of clk like any other. A lockup latch is clocked and placed with the flip-flop before it. Their lengths differ by one flip-flop at most. Each chain ends on a flip-flop with a live reset, so that every scan output is known after reset, and never on the first stage of a synchronizer. In test mode the generated resets (the clk and tuner_bclk synchronizers, the datapath reset and the tuner reset request) are all taken from rst_n through wrapped mux cells, so that shifting through reset logic never resets a chain. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable tied to ``scan_en``, so shift clocks every flip-flop whatever the gates' functional enables hold. The March C- test runs through the macros' BIST ports. It takes 10 x 1,024 cycles, and a failing macro is identified in an SPI status register.
 
 Single-tuner derivative
 -----------------------
@@ -801,7 +801,7 @@ The owners are those of ``iboc_chip`` without softbit_buf. The front end's captu
 Size
 ~~~~
 
-The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and SPI and synthesis at high effort, synthesizes to 32,567 standard cells (30,971 without buffers and ties, 420,587 um2), 1.6% below its corrected plan.
+The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and synthesis at high effort, synthesizes to 32,567 standard cells (30,971 without buffers and ties, 420,587 um2), 1.6% below its corrected plan.
 
 Pads
 ~~~~

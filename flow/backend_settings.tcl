@@ -66,6 +66,9 @@ set scan_enable_delays {sg13g2_dlygate4sd3_1 0.27 sg13g2_dlygate4sd1_1 0.10}
 set eco_modes {func shift mbist}
 set eco_setup_margin 0.4
 set eco_hold_margin 0.03
+# the hold of the spi holding flops against spi_cs_n through the frame flops' clears, over the flow's
+# extraction, which read tens of ps apart from sign-off's on those paths
+set eco_clear_hold_margin 0.15
 # loads and slews kept under their limits by as much, in percent, for the 12% more capacitance of
 # sign-off's slow corner
 set eco_cap_margin 30

@@ -86,6 +86,13 @@ repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
+# spi_cs_n rising just after a frame's last edge clears the spi frame flops, and the clear reaches the
+# holding flops through the flops' clear arcs, which the timer follows only while they are enabled, so
+# their hold against spi_cs_n is repaired once more with the arcs on, to a margin of its own
+set sta_preset_clear_arcs_enabled 1
+repair_timing -hold -hold_margin $eco_clear_hold_margin {*}$hold_repair_options
+set sta_preset_clear_arcs_enabled 0
+
 # an antenna diode beside each memory or cell pin that the open checker finds over its ratio
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0

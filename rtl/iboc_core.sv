@@ -160,37 +160,10 @@ module iboc_core #(
   logic [6:0]  rd_addr;
   logic [15:0] rd_data;
 
-  // end of a frame, spi_cs_n high for two clk edges; in test mode the chains shift with rst_n high
-  // and spi_cs_n low, and the frame state takes spi_cs_n itself
-  logic frame_sync_rst_n;
-  logic frame_high;
-  logic frame_ended;
-
-  reset_mux u_frame_sync_reset_mux (
-    .rst_func_n(spi_cs_n),
-    .rst_test_n(rst_n),
-    .select_test(test_mode),
-    .rst_out_n(frame_sync_rst_n)
-  );
-
-  reset_sync u_frame_end_sync (
-    .clk(clk),
-    .rst_n(frame_sync_rst_n),
-    .rst_sync_n(frame_high)
-  );
-
-  reset_mux u_frame_end_mux (
-    .rst_func_n(frame_high),
-    .rst_test_n(spi_cs_n),
-    .select_test(test_mode),
-    .rst_out_n(frame_ended)
-  );
-
   spi_slave u_spi_slave (
     .spi_sclk(spi_clk),
     .rst_n(rst_n),
     .spi_cs_n(spi_cs_n),
-    .frame_ended(frame_ended),
     .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
     .wr_toggle(wr_toggle),

@@ -2,7 +2,6 @@ module spi_slave (
   input  logic        spi_sclk,
   input  logic        rst_n,
   input  logic        spi_cs_n,
-  input  logic        frame_ended,
   input  logic        spi_mosi,
   output logic        spi_miso,
   output logic        wr_toggle,
@@ -23,26 +22,22 @@ module spi_slave (
   logic        header_bit;
   logic        load_bit;
   logic        frame_reset;
-  logic        count_reset;
 
   assign header_bit = (bit_count == 5'd7);
   assign load_bit = (bit_count == 5'd15);
   assign last_bit = (bit_count == 5'd31);
 
-  // The frame state that feeds the holding flops is cleared only once spi_cs_n has been high for
-  // two clk edges (frame_ended), long after the edge that completes a frame, so a clear that follows
-  // that edge at once cannot reach the holding flops within their hold time. A chip reset clears
-  // it too, so that a frame cut by the reset has no effect.
-  assign count_reset = frame_ended || !rst_n;
-  // spi_miso drops as soon as spi_cs_n rises
+  // frame state, cleared while spi_cs_n is high
+  // a chip reset clears it too, so that a frame cut by the reset has no effect.
   assign frame_reset = spi_cs_n || !rst_n;
 
-  always_ff @(posedge spi_sclk or posedge count_reset) begin
-    if (count_reset) begin
+  always_ff @(posedge spi_sclk or posedge frame_reset) begin
+    if (frame_reset) begin
       bit_count <= '0;
       frame_done <= 1'b0;
       shift <= '0;
       read_frame <= 1'b0;
+      miso_shift <= '0;
     end else if (!frame_done) begin
       bit_count <= bit_count + 5'd1;
       frame_done <= last_bit;
@@ -51,13 +46,7 @@ module spi_slave (
       if (bit_count == 5'd0) begin
         read_frame <= spi_mosi;
       end
-    end
-  end
 
-  always_ff @(posedge spi_sclk or posedge frame_reset) begin
-    if (frame_reset) begin
-      miso_shift <= '0;
-    end else if (!frame_done) begin
       if (load_bit && read_frame) begin
         miso_shift <= rd_data;
       end else begin
@@ -80,8 +69,8 @@ module spi_slave (
   end
 
   // address of a write, kept for bit 31
-  always_ff @(posedge spi_sclk or posedge count_reset) begin
-    if (count_reset) begin
+  always_ff @(posedge spi_sclk or posedge frame_reset) begin
+    if (frame_reset) begin
       frame_addr <= '0;
     end else if (!frame_done && header_bit) begin
       frame_addr <= {shift[5:0], spi_mosi};

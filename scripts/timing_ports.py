@@ -51,6 +51,7 @@ def bus(port):
 
 
 FRAME_CLEAR_CHECKS = ("hold", "recovery", "removal", "crossing")
+SCAN_INPUTS = ("SCD", "SCE")
 
 
 def read_frame_clear(path):
@@ -136,7 +137,10 @@ def judge_frame_clear(mode, corner, facts):
                   "crossing": ("bound", "setup")}[check]
         if row["kind"] not in wanted:
             faults.append(f"{where}: the {check} path to {row['endpoint']} ends in a {row['kind']} check")
-        if row["slack"] < 0:
+        # outside shift scan_en is held 0, so a holding flop takes its data input and the scan input's
+        # hold says nothing of the write; it is shown but judged in shift alone
+        scan_input = check == "hold" and row["register"].rsplit("/", 1)[1] in SCAN_INPUTS and mode != "shift"
+        if row["slack"] < 0 and not scan_input:
             faults.append(f"{where}: {check} {row['endpoint']} slack {row['slack']:.3f} ns")
         if check in ("recovery", "removal"):
             if route == "direct" and row["through"] != "-":
@@ -201,6 +205,8 @@ def report_frame_clear(results):
                 pin = f" at {check.split()[1]}" if check.startswith("hold ") else ""
                 figures.setdefault(check.split()[0], []).append(
                     (row["slack"], f"{row['figure'][0].split()[0]} {row['figure'][1]:.2f} ns{pin}"))
+            if check.split()[-1] in SCAN_INPUTS and mode != "shift":
+                figure += " (scan input, not judged outside shift)"
             print(f"{mode:6} {check:12} {count:12} {routes:12} {row['slack']:8.3f} {corner:16} "
                   f"{row.get('launch', '-'):16} {row['endpoint']:56} {figure}")
         hold = ", ".join(text for _, text in sorted(figures["hold"])) if "hold" in figures else "no path from spi_cs_n"

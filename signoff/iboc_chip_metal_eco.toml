@@ -159,13 +159,6 @@ scheme = "synchroniser"
 from = ["bist_en"]
 reason = "the memory test request is an outside pin taken into clk by a two-flop synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from = ["spi_cs_n"]
-to = ["u_core*u_frame_end_sync*"]
-modes = ["func", "mbist"]
-reason = "spi_cs_n low holds the frame-end synchronizer in reset, which is asserted asynchronously when a frame starts, and its rise is released through the synchronizer's two clk flops, so that frame_ended rises on the second clk edge after spi_cs_n"
-
 # crossings out of clk
 [[crossing]]
 scheme = "other"
@@ -176,14 +169,6 @@ reason = "read data is held in clk from the request at bit 7 and loaded into the
 scheme = "reset"
 from = ["u_core*u_regs*tuner_reset*"]
 reason = "the tuner receiver's reset bit asserts the tuner_bclk reset synchronizer asynchronously and is released through it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core*u_frame_end_sync*rst_sync_n*"]
-to = ["u_core*u_spi_slave*bit_count*", "u_core*u_spi_slave*frame_done*", "u_core*u_spi_slave*shift*",
-      "u_core*u_spi_slave*read_frame*", "u_core*u_spi_slave*frame_addr*"]
-modes = ["func", "mbist"]
-reason = "frame_ended, the frame-end synchronizer's clk output, clears the spi frame flops only once spi_cs_n has been high for two clk edges, when spi_sclk is stopped. It is released when spi_cs_n falls, asynchronously through the synchronizer's reset and before the frame's first rising edge of spi_sclk, and the port timing run times that release as recovery and removal against spi_sclk"
 
 # chip reset
 [[crossing]]
@@ -200,7 +185,7 @@ from = ["rst_n"]
 to = ["u_core*u_spi_slave*bit_count*", "u_core*u_spi_slave*frame_done*", "u_core*u_spi_slave*shift*",
       "u_core*u_spi_slave*read_frame*", "u_core*u_spi_slave*frame_addr*", "u_core*u_spi_slave*miso_shift*"]
 modes = ["func", "mbist"]
-reason = "rst_n reaches the spi frame flops only through their clears, which frame_ended also drives for the bit counter, shift register, read_frame, frame_done and frame_addr, and spi_cs_n for miso_shift. At power-up the host holds spi_cs_n high until rst_n is released and clk runs for four periods before that (Integration notes, Power-up and reset), so frame_ended and spi_cs_n still hold these flops cleared when rst_n rises, and spi_sclk is stopped. A release inside a frame finds the bit counter at 0, so only bit_count[0], shift[0] and read_frame can change at the next edge, and the count restarts inside a frame that the reset has cut"
+reason = "rst_n reaches the spi frame flops and miso_shift only through their clear, frame_reset, which spi_cs_n also drives. At power-up the host holds spi_cs_n high until rst_n is released (Integration notes, Power-up and reset), so frame_reset still holds these flops cleared when rst_n rises, and spi_sclk is stopped. A release inside a frame finds the bit counter at 0, so only bit_count[0], shift[0] and read_frame can change at the next edge, and the count restarts inside a frame that the reset has cut"
 
 [[crossing]]
 scheme = "reset"

@@ -48,7 +48,6 @@ module spi_tb;
   logic [15:0] dev_b_in = '0;
 
   logic rst_clk_n;
-  logic frame_ended;
 
   always #(CLK_HALF) clk = ~clk;
 
@@ -58,18 +57,10 @@ module spi_tb;
     .rst_sync_n(rst_clk_n)
   );
 
-  // end of a frame as the core makes it: high two clk edges after spi_cs_n rises, low as it falls
-  reset_sync u_frame_end_sync (
-    .clk(clk),
-    .rst_n(spi_cs_n),
-    .rst_sync_n(frame_ended)
-  );
-
   spi_slave u_slave (
     .spi_sclk(spi_sclk),
     .rst_n(rst_n),
     .spi_cs_n(spi_cs_n),
-    .frame_ended(frame_ended),
     .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
     .wr_toggle(wr_toggle),
@@ -211,35 +202,8 @@ module spi_tb;
     window_before = window_offset;
   end
 
-  // Zero-delay simulation loads the holding flops at the edge itself, whenever spi_cs_n rises, so the
-  // frame state that feeds them is checked instead: from the rising edge that completes a write it
-  // must hold for HOLD ps, a margin over the flops' hold time.
-  localparam int HOLD = 500;
-  int hold_checks = 0;
-
-  always @(posedge spi_sclk) begin
-    logic [14:0] shift_kept;
-    logic [6:0] addr_kept;
-    if (rst_n && u_slave.last_bit && !u_slave.frame_done && !u_slave.read_frame) begin
-      shift_kept = {u_slave.shift[13:0], spi_mosi};
-      addr_kept = u_slave.frame_addr;
-      hold_checks++;
-      checks++;
-      for (int t = 1; t <= HOLD; t++) begin
-        #1;
-        if (u_slave.shift !== shift_kept || u_slave.frame_addr !== addr_kept) begin
-          errors++;
-          $display("FAIL frame state held after edge 31: shift %h, address %h %0d ps after the edge at %0t, want %h, %h for %0d ps",
-                   u_slave.shift, u_slave.frame_addr, t, $time - t, shift_kept, addr_kept, HOLD);
-          break;
-        end
-      end
-    end
-  end
-
   initial begin
     logic [15:0] data;
-    int holds;
 
     $display("spi unit test");
     #500;
@@ -312,7 +276,6 @@ module spi_tb;
 
     // writes whose spi_cs_n rises a few ps after rising edge 31, in the time step of that edge,
     // and 1 ns after it
-    holds = hold_checks;
     frame(1'b0, 7'h03, 16'h0456, 32, 5, GAP_VARIED, data);
     check("WINDOW with cs 5 ps after edge 31", 16'(window_offset), 16'h0456);
     frame(1'b0, 7'h07, 16'h00A5, 32, 5, GAP_VARIED, data);
@@ -323,7 +286,6 @@ module spi_tb;
     check("MODE with cs at edge 31", 16'(mode), 16'h0001);
     frame(1'b0, 7'h03, 16'h0456, 32, 1000, GAP_VARIED, data);
     check("WINDOW with cs 1 ns after edge 31", 16'(window_offset), 16'h0456);
-    check("holding flop inputs checked", 16'(hold_checks - holds), 16'd5);
     expect_reg("SPILL_GAIN read back", 7'h07, 16'h00A5);
     expect_reg("MODE read back", 7'h02, 16'h0001);
 

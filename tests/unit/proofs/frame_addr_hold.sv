@@ -9,7 +9,6 @@ module frame_addr_hold (
   input logic spi_sclk,
   input logic rst_n,
   input logic spi_cs_n,
-  input logic frame_ended,
   input logic spi_mosi,
   input logic [15:0] rd_data
 );
@@ -43,7 +42,6 @@ module frame_addr_hold (
     .spi_sclk(spi_sclk),
     .rst_n(rst_n),
     .spi_cs_n(spi_cs_n),
-    .frame_ended(frame_ended),
     .spi_mosi(spi_mosi),
     .spi_miso(good.spi_miso),
     .wr_toggle(good.wr_toggle),
@@ -58,7 +56,6 @@ module frame_addr_hold (
     .spi_sclk(spi_sclk),
     .rst_n(rst_n),
     .spi_cs_n(spi_cs_n),
-    .frame_ended(frame_ended),
     .spi_mosi(spi_mosi),
     .spi_miso(mutant.spi_miso),
     .wr_toggle(mutant.wr_toggle),
