@@ -113,8 +113,11 @@ module sram_model #(
     end
   end
 
+  // a rise before the testbench has put the chip in reset, as a random start can give, is no memory test
   always @(posedge A_BIST_EN) begin
-    memory_test++;
+    if (iboc_tb.armed) begin
+      memory_test++;
+    end
   end
 
   // The model writes and reads on the rising edge, so a cell set on the falling edge is what the next
