@@ -577,13 +577,13 @@ and release 1.1 of ``iboc_single``, built from the same sources.
    * - W3
      - spi_cs_n rising just after rising edge 31 cleared the frame flops that feed the holding flops; with the constraints' zero minimum input delay the clear reached them in their hold window. Timed with the clear arcs (which nothing enabled), the hold was -0.029 ns on one layout and +0.009 to +0.055 ns on others.
      - serious
-     - The frame flops that feed the holding flops are cleared once spi_cs_n has been high for two clk edges, through a reset synchronizer on clk (Interface specification, SPI).
+     - The ECO repairs the holding flops' hold with the timer's clear arcs enabled, to 0.15 ns. A clear through a reset synchronizer on clk would hold by construction, but spi_cs_n's path into clk keeps its 20 ns budget after spi_sclk, which no bound within one core period can meet, so sign-off's constrained check fails on it; it was withdrawn.
      - ``make port-timing`` with the clear arcs enabled, in every mode and corner; unit bench ``spi_tb``
    * - W4
      - The crossing waiver of rst_n into the SPI slave said that the holding flops keep no state between frames, and covered the frame flops too; the comment on the rst_n bound left out the frame flops and the tuner reset request gate.
      - minor
-     - A waiver for the holding flops with the reason that their enables are low at rst_n's release, another for the frame flops held by their clears, and a true comment.
-     - sign-off crossings, 18 of 18 with every pattern matched
+     - A waiver for the holding flops with the reason that their enables are low at rst_n's release, another for the frame flops held by their clear, and a true comment.
+     - sign-off crossings
 
 Surviving mutants
 -----------------
