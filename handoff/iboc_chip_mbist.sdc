@@ -27,8 +27,6 @@ set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {scan_in[
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {scan_in[3]}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {scan_in[4]}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {spi_cs_n}]
-set_input_delay 3.8392 -clock [get_clocks {clk}] -max -add_delay [get_ports {spi_cs_n}]
 set_input_delay 0.0000 -clock [get_clocks {spi_sclk}] -min -add_delay [get_ports {spi_cs_n}]
 set_input_delay 20.0000 -clock [get_clocks {spi_sclk}] -max -add_delay [get_ports {spi_cs_n}]
 set_input_delay 0.0000 -clock [get_clocks {spi_sclk}] -clock_fall -min -add_delay [get_ports {spi_cs_n}]
@@ -148,9 +146,6 @@ set_max_delay -ignore_clock_latency\
     -from [get_clocks {spi_sclk}]\
     -to [get_clocks {clk}] 9.5980
 set_max_delay -ignore_clock_latency\
-    -from [get_ports {spi_cs_n}]\
-    -to [get_clocks {clk}] 9.5980
-set_max_delay -ignore_clock_latency\
     -from [list [get_ports {bist_en}]\
            [get_ports {rst_n}]] 9.5980
 set_false_path -hold\
@@ -162,15 +157,8 @@ set_false_path -hold\
            [get_clocks {tuner_bclk}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
-    -from [get_ports {spi_cs_n}]\
-    -to [get_clocks {clk}]
-set_false_path -hold\
     -from [list [get_ports {bist_en}]\
            [get_ports {rst_n}]]
-set_false_path\
-    -from [get_clocks {spi_sclk}]\
-    -through [get_ports {spi_cs_n}]\
-    -to [get_clocks {clk}]
 ###############################################################################
 # Environment
 ###############################################################################
