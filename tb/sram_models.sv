@@ -113,10 +113,25 @@ module sram_model #(
     end
   end
 
-  // a rise before the testbench has put the chip in reset, as a random start can give, is no memory test
+  // A memory test holds the BIST enable for thousands of cycles. A short rise before the chip's reset
+  // has acted, as a random start can give, is no test and moves no later test's faults.
+  int tests_done = 0;
+  int bist_cycles = 0;
+
   always @(posedge A_BIST_EN) begin
-    if (iboc_tb.armed) begin
-      memory_test++;
+    bist_cycles = 0;
+    memory_test = tests_done + 1;
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN) begin
+      bist_cycles++;
+    end
+  end
+
+  always @(negedge A_BIST_EN) begin
+    if (bist_cycles > 1000) begin
+      tests_done++;
     end
   end
 
