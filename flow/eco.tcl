@@ -93,6 +93,36 @@ set sta_preset_clear_arcs_enabled 1
 repair_timing -hold -hold_margin $eco_clear_hold_margin {*}$hold_repair_options
 set sta_preset_clear_arcs_enabled 0
 
+# every memory's mask pins hang on one tie net, which repair buffers into a tree; a weak leaf of that
+# tree that drives more than the fanout limit beside a macro, where repair cannot split the net, is
+# sized up in place instead (the derivative's cap_a0 had an inv_1 on 20 mask pins, 0.16 ns over its
+# slew limit at slow)
+set sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_*BM*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set loads 0
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads <= $clock_fanout} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(sg13g2_(?:inv|buf))_[12]$} $master -> kind]} continue
+    $driver swapMaster [[ord::get_db] findMaster ${kind}_8]
+    puts "eco: $master [$driver getName] on [$net getName] with $loads loads sized to ${kind}_8"
+    incr sized
+  }
+}
+puts "eco: $sized mask tie leaves sized up"
+
 # an antenna diode beside each memory or cell pin that the open checker finds over its ratio
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
