@@ -28,17 +28,26 @@ def chain_flops(build, chain):
 
 
 def net_lines(lines):
-    """{(instance, pin): line index} of every connection on the first line of a net in NETS."""
+    """{(instance, pin): line index} of every connection of a net in NETS, on the net's first line or
+    on the lines of connections that follow it, before its attributes and wires."""
     found = {}
     inside = False
+    connections = False
     for index, line in enumerate(lines):
+        text = line.lstrip()
         if line.startswith("NETS "):
             inside = True
         elif line.startswith("END NETS"):
             break
-        elif inside and line.lstrip().startswith("- "):
-            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", line.split(" + ")[0]):
-                found[(instance, pin)] = index
+        elif inside and text.startswith("- "):
+            connections = True
+        elif not (inside and connections and text.startswith("(")):
+            connections = False
+            continue
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", line.split(" + ")[0]):
+            found[(instance, pin)] = index
+        if " + " in line or line.rstrip().endswith(";"):
+            connections = False
     return found
 
 
@@ -47,7 +56,7 @@ def move_pin(lines, connections, instance, pin, target):
     token = f" ( {instance} {pin} )"
     source = connections[(instance, pin)]
     if token not in lines[source]:
-        sys.exit(f"layout fault: {instance} {pin} is not on the first line of its net")
+        sys.exit(f"layout fault: {instance} {pin} is not on the line that the net's connections gave")
     lines[source] = lines[source].replace(token, "", 1)
     name = re.match(r"\s*- (\S+)", lines[target]).group(0)
     lines[target] = lines[target].replace(name, name + token, 1)
