@@ -592,7 +592,7 @@ Sign-off's mutant check draws the same mutants in every run. On the release run 
 
 On release 2.1 (release run at commit 7dc2449) sign-off drew its mutants again on the split gates' RTL and passed with 96.7% of all mutants (29 of 30, four more proved equivalent by its own proof) and 95% of the control mutants (19 of 20, one equivalent, one set aside and redrawn) killed. Two survived. Mutant 26 of that draw is ``state == IDLE`` stuck at 1 in the logic of ``u_core.u_sequencer.block_pos``, the open mutant 24 below under a new number. Control mutant 99 holds ``u_core.u_fft.tw_ren`` at 1, so the twiddle macro also reads during the twiddle fill's writes and the read data register behind it loads after them. The engine writes the twiddle memory only in its fill mode and reads it only in its transform and rotation modes, and a valid pipeline step takes ``tw_dout`` in the cycle after the read that it issued, which loads the register again; so the extra loads during the fill should change no port. Both are now proved equivalent by the project's own proofs with k-induction (``twiddle_read`` and ``boundary_idle``, rows 99 and 24 below); sign-off's own proofs did not decide them.
 
-On release 2.3's sources sign-off's draw has one survivor in new text in both configurations: ``frame_addr[0]`` inverted in the SPI slave (row 16 of the two-branch draw, 15 of the derivative's). Its flip-flop holds between the load at bit 7 and the write at bit 31, so the inverted output toggles the held bit on each of the 23 holding edges and the write inverts it once more, and the written address is the true one. It is proved equivalent by ``frame_addr_hold`` (k-induction, depth 40), a miter of ``spi_slave`` and a copy with exactly that mutation; the bad input moves the write to bit 30, where the held bit still reads inverted, and fails at step 32. The check passes with the two earlier survivors in the same draw (``state == IDLE`` in the sequencer and ``tw_ren``), which keep their proofs.
+A draw on an intermediate state of release 2.3's sources, with the SPI frame clear through a synchronizer that was later withdrawn, had one more survivor in both configurations: ``frame_addr[0]`` inverted in the SPI slave. Its flip-flop holds between the load at bit 7 and the write at bit 31, so the inverted output toggles the held bit on each of the 23 holding edges and the write inverts it once more, and the written address is the true one. It is proved equivalent on the released SPI slave by ``frame_addr_hold`` (k-induction, depth 40), a miter of ``spi_slave`` and a copy with exactly that mutation; the bad input moves the write to bit 30, where the held bit still reads inverted, and fails at step 32. Release 2.3's own draw keeps only the two earlier survivors (``state == IDLE`` in the sequencer and ``tw_ren``), which keep their proofs.
 
 Test names are runs of the top-level testbench. A proof is run by ``tests/unit/proofs/prove.sh NAME OUT`` with SymbiYosys (PDR), and again with ``bad`` on a copy that breaks what it holds, where it must fail.
 
@@ -616,7 +616,7 @@ Test names are runs of the top-level testbench. A proof is run by ``tests/unit/p
      - ``u_core.u_fft.tw_ren`` stuck at 1 (control mutant of release 2.1's draw)
      - Proved equivalent by ``twiddle_read`` (k-induction, depth 8, 13 s), a miter of the transform engine and the twiddle table with the table's read enable as built and tied to 1. ``tw_ren`` reaches only the table, and its read data only the engine and the memory test, which compares it two cycles after its own read; so equal engine outputs (enables always, addresses and write data where their enables are set) and equal table data where the memory test compares it leave every chip port equal. The proof starts in reset, assumes the memory test holds the engine in reset while it owns the macros, gives both sides the same commands and other read data, and cuts the multipliers free with equal products for equal operands. The bad input, the fill taking its fine twiddle from the read data register, fails at step 6.
    * - 16
-     - ``u_core.u_spi_slave.frame_addr[0]`` inverted (release 2.3's draw)
+     - ``u_core.u_spi_slave.frame_addr[0]`` inverted (a draw on an intermediate state of release 2.3)
      - Proved equivalent by ``frame_addr_hold``, as above. No test can reach a difference, since every complete write frame reads the address exactly 24 edges after its load.
    * - 26
      - ``u_core.u_postproc.u_channel_est.error_first`` stuck at 0

@@ -5,10 +5,11 @@ Huangshan-IBOC is handed over as a flat chip with its pad ring, seal ring and fi
 configurations: the two-branch chip ``iboc_chip`` and the single-tuner derivative ``iboc_single``.
 The views of a top are written from the finished layout of a build folder by
 ``make handoff TOP=TOP BUILD=BUILD`` into ``BUILD/handoff`` (TOP is ``iboc_chip`` unless given). The
-layout is read as it stands and is never rebuilt there, so ``make gds`` must have finished first. The
-release views of ``iboc_chip`` come from ``make handoff BUILD=build/release THREADS=2``, and those of
-``iboc_single`` from ``make single``. The sections below describe the views of ``iboc_chip``, and the
-derivative's are given under Single-tuner derivative.
+layout is read as it stands and is never rebuilt there, so ``make gds`` must have finished first. In
+``make signoff`` the release views of ``iboc_chip`` are written by its part ``make chip`` into
+``build/chip/handoff``, and those of ``iboc_single`` by ``make single`` into ``build/single/handoff``. The
+sections below describe the views of ``iboc_chip``, and the derivative's are given under Single-tuner
+derivative.
 
 The small text views and the constraints rebuild equal from the same layout. ``make handoff-files``
 copies them with the manifest into ``handoff/`` for ``iboc_chip`` and into ``handoff/iboc_single/``
@@ -80,12 +81,12 @@ resistance. The three files are that extraction with every ground and coupling c
 by 1.098 (slow), 0.980 (typical) and 0.863 (fast) (``*C_UNIT``), which brings it to sign-off's own
 extraction and its maximum and minimum RC of 1.12 and 0.88 times its nominal. Resistance is the same
 at every corner. The nets between the ports and their pads, which have no routed wire, are left out,
-as sign-off's extraction leaves them out. On release 2.0's layout these files put every register's
-clock within 19 ps of sign-off's at slow and 8 ps at fast (Clock closure run record, Correlation
-with sign-off), and on release 2.1's within 13 and 7 ps (``make correlation`` in the release run).
+as sign-off's extraction leaves them out. On the layout of release 2.3 these files put every
+register's clock within 13 ps of sign-off's at slow and 9 ps at fast (``make correlation`` in the
+release run, ``make signoff`` on a clean checkout of commit 5b36283, run r23r3).
 
-The worst slack of the views of release 2.1 in func mode, read in the same sessions that wrote them
-(``make signoff`` at commit 7dc2449, ``build/release/handoff/work/timing_*.txt``), is:
+The worst slack of the views in func mode, read in the same sessions that wrote them
+(``build/chip/handoff/work/timing_*.txt``), against the whole sign-off run of the same release run:
 
 .. list-table::
    :header-rows: 1
@@ -94,22 +95,24 @@ The worst slack of the views of release 2.1 in func mode, read in the same sessi
    * - Corner
      - Setup (ns)
      - Hold (ns)
-     - Sign-off, release 2.1 (ns)
+     - Sign-off (ns)
    * - slow_1p08V_125C
-     - 0.457
-     - 0.227
-     - setup 0.571, hold 0.226
+     - 0.422
+     - 0.307
+     - setup 0.479, hold 0.310
    * - typ_1p20V_25C
-     - 2.398
-     - 0.102
-     - setup 2.296, hold 0.101
+     - 2.250
+     - 0.209
+     - setup 2.151, hold 0.211
    * - fast_1p32V_m40C
-     - 2.658
-     - 0.032
-     - setup 2.651, hold 0.032
+     - 2.724
+     - 0.104
+     - setup 2.635, hold 0.106
 
-The views' setup at slow is 0.11 ns below sign-off's because their extraction reads a few percent
-more capacitance on the worst paths (Clock closure run record, What stays apart); hold agrees within 1 ps.
+The views' setup lies 0.057 ns below sign-off's at slow and 0.09 to 0.10 ns above it at typical and
+fast, because their extraction reads capacitance a few percent away from sign-off's net by net, and a
+different path can become the worst (Clock closure run record, What stays apart). Hold agrees within
+3 ps.
 
 Pads
 ----
@@ -150,7 +153,7 @@ During shift the tester holds the following pins, with clk at a period of 50 ns:
      - 0
      - spi_cs_n high resets the SPI frame flip-flops asynchronously.
 
-There are six chains from ``scan_in[n]`` to ``scan_out[n]``: three of 560 flip-flops and three of 559. Flip-flops are grouped by their root clock, so the registers behind the clock gates are in the chains of clk.
+There are six chains from ``scan_in[n]`` to ``scan_out[n]``, each of 568 flip-flops. Flip-flops are grouped by their root clock, so the registers behind the clock gates are in the chains of clk.
 Chain 0 starts with the 142 flip-flops of the tuner_bclk domain and chain 1 with the 67 of the
 spi_sclk domain. Each of them then passes into the clk tree through a lockup latch
 (``scan_lockup_0_0`` and ``scan_lockup_1_1``), which takes no shift edge. ``scan_chains.txt`` lists
@@ -158,12 +161,12 @@ every cell of each chain from scan_in to scan_out with its functional clock. The
 connection of the list against the final layout's nets, through the buffers and inverter pairs that
 repair put on the scan paths.
 
-``scan_pattern.txt`` gives 623 shift edges. scan_in carries the pattern of the scan flush run
+``scan_pattern.txt`` gives 631 shift edges. scan_in carries the pattern of the scan flush run
 (``tests/gates/scan_shift_tb.sv``, an xorshift from 0x9e3779b9), and scan_out is compared for the
 first 64 words of each chain. A bit applied before edge k appears at scan_out after edge
-k + L - 1 for a chain of length L. The flush run on the release netlist (``make scan-shift``) checked
-256 words of every chain with no bit wrong. The 64-word pattern of this file was not simulated on
-its own.
+k + L - 1 for a chain of length L. The flush run on the final netlist of the release run
+(``make scan-shift``) checked 256 words of every chain with no bit wrong. The 64-word pattern of
+this file was not simulated on its own.
 
 Memory test
 -----------
@@ -193,9 +196,9 @@ scan_en low and clk at 104.19 MHz:
    * - BIST_MAP
      - 0x0000; bit n set names a failing macro, in the order that the Huangshan-IBOC interface specification gives (Registers)
 
-The run length is 8 cycles to start, 10 operations on each of 1,024 words and 5 cycles to end. The
-testbench's mbist run on the final netlist of the release build measured the same 10,253 cycles
-with bist_fail low, in sign-off's gate-level simulation.
+The run length is 8 cycles to start, 10 operations on each of 1,024 words and 5 cycles to end. In
+sign-off's gate-level simulation of the final netlist of the release run, the testbench's mbist run
+saw bist_done 98,399 ns after it raised bist_en (10,252 clk periods), with bist_fail low.
 
 Spare cells
 -----------
@@ -209,25 +212,15 @@ nearest leaf behind a gate. The column ``clock`` names that gate's instance, or 
 because a spare behind a gate is clocked only while the gate is open. An ECO disconnects an input
 from its tie net before it uses it.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 was a change in metal only on the layout of release 1.0, and its small views stay in
-``handoff/release_1_1/`` as its commit (0587b26) wrote them, with a column ``use`` in
-``spare_cells.csv`` that marks the 14 spare cells that its edit took and ``changed_masks.txt`` with
-each GDS layer that differed from release 1.0. Release 2.1's views in ``handoff/`` replace release
-2.0's and 1.0's, which their commits (b38cb12, 686447c) hold.
-
-Release 2.2
------------
-
-Release 2.2 is a change in metal only on the layout of release 2.1. ``make signoff`` writes its small
-views into ``handoff/release_2_2/`` from the ECO layout: the SDC of each mode, pad list, scan chain
-definition and shift pattern (equal to release 2.1's, since the two spare flip-flops taken keep their
-scan inputs tied), memory test procedure, ``spare_cells.csv`` with the column ``use`` marking the eight
-spare cells that the edit took, ``changed_masks.txt`` with each GDS layer and datatype that differs from
-release 2.1 (Metal1, Via1, Metal2, Via2 and Metal3, drawing and fill), and the manifest with the
-checksums of the large views in the run's build folder. ``handoff/`` itself keeps release 2.1's views.
+``handoff/`` holds the small views of release 2.3 and ``handoff/iboc_single/`` those of the
+derivative's release 1.1. ``handoff/release_1_1/`` and ``handoff/release_2_2/`` keep the small views of
+release 1.1 and release 2.2 of ``iboc_chip``, two changes in metal only on earlier layouts, as their
+commits wrote them. In each, ``spare_cells.csv`` has a column ``use`` that marks the spare cells that
+the edit took, and ``changed_masks.txt`` lists each GDS layer that differs from the layout that the edit
+started from.
 
 Single-tuner derivative
 -----------------------
@@ -237,8 +230,8 @@ ring, seal ring and fill, on a die of 2,480 x 2,480 um. Its views are written by
 ``make handoff TOP=iboc_single BUILD=BUILD`` with the scripts, corners and modes of ``iboc_chip``, and
 in the release by ``make single`` into ``build/single/handoff``. The small ones stand in
 ``handoff/iboc_single/`` (``make handoff-files TOP=iboc_single BUILD=build/single``), and in the
-derivative's release run (``make signoff`` at commit e3487ae, run sr1c) sign-off found all eight equal
-to a fresh build. ``manifest.tsv`` there gives
+derivative's release run (``make single`` on a clean checkout of commit ab0ed45, run s11), whose
+figures this section gives, sign-off found all eight equal to a fresh build. ``manifest.tsv`` there gives
 the size and SHA-256 of every view, the GDS and the final DEF among them, so that a later change in
 metal only can check its base. The GDS is written without dates in its library and cell headers, so
 two builds of one layout give the same checksum for the GDS as for the DEF.
@@ -285,20 +278,20 @@ The worst slack of the derivative's views in func mode, read in the sessions tha
      - Hold (ns)
      - Sign-off (ns)
    * - slow_1p08V_125C
-     - 0.827
-     - 0.307
-     - setup 0.868, hold 0.306
+     - 0.781
+     - 0.333
+     - setup 0.850, hold 0.331
    * - typ_1p20V_25C
-     - 2.225
-     - 0.147
-     - setup 2.222, hold 0.145
+     - 2.247
+     - 0.190
+     - setup 2.146, hold 0.191
    * - fast_1p32V_m40C
-     - 2.375
-     - 0.031
-     - setup 2.373, hold 0.027
+     - 2.560
+     - 0.108
+     - setup 2.559, hold 0.109
 
-As for ``iboc_chip``, the views' setup at slow lies below sign-off's (here by 0.041 ns), and the other
-figures agree within 4 ps.
+As for ``iboc_chip``, the views' setup lies below sign-off's at slow (here by 0.069 ns) and above it at
+typical (by 0.101 ns). The other figures agree within 2 ps.
 
 Pads
 ~~~~
@@ -315,11 +308,11 @@ Scan
 ~~~~
 
 The tester holds the pins of ``iboc_chip`` during shift. There are six chains from ``scan_in[n]``
-to ``scan_out[n]``: chains 0 and 1 of 459 flip-flops and chains 2 to 5 of 458, 2,750 in all. Chain 0
+to ``scan_out[n]``: chain 0 of 463 flip-flops and chains 1 to 5 of 462, 2,773 in all. Chain 0
 starts with the 72 flip-flops of the tuner_bclk domain and chain 1 with the 67 of the spi_sclk domain,
 and each passes into the clk tree through a lockup latch (``scan_lockup_0_0`` and
-``scan_lockup_1_1``). ``scan_pattern.txt`` gives 522 shift edges, which bring the first 64 words of the flush run's
-pattern out of the longest chain. The flush run on the final netlist of the derivative's release run
+``scan_lockup_1_1``). ``scan_pattern.txt`` gives 526 shift edges, which bring the first 64 words of the flush run's
+pattern out of the longest chain. The flush run on the final netlist of the release run
 (``make scan-shift``) checked 256 words of every chain with no bit wrong. The 64-word pattern of this
 file was not simulated on its own.
 
@@ -330,7 +323,7 @@ Memory test
 bist_done rises 10,253 clk cycles after bist_en (8 to start, 10 operations on each of 1,024 words and
 5 to end), or one later where bist_en meets a clk edge, since the 1,024-word capture banks set the
 length. The testbench's mbist run measured 98,401 ns from bist_en to bist_done, 10,252.1 clk periods
-(sign-off's bench_bist_start_ns and bench_bist_end_ns in the derivative's release run), with bist_fail
+(sign-off's bench_bist_start_ns and bench_bist_end_ns in the release run), with bist_fail
 low on the RTL and on both netlists. The expected result is bist_done 1, bist_fail 0, STATUS bits 3:2
 01 and BIST_MAP 0x0000. BIST_MAP keeps the bit positions of ``iboc_chip``: bits 0 and 1 (cap_a0,
 cap_a1), 4 to 7 (xf0 to xf3), 8 (twiddle), 9 and 10 (state_a_lo, state_a_up) name the nine macros,
@@ -342,14 +335,14 @@ Spare cells
 ``spare_cells.csv`` lists 539 spare cells in 49 clusters of 11, with the mix of ``iboc_chip``: one each
 of sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_inv_4, sg13g2_buf_4, sg13g2_a21oi_1, sg13g2_o21ai_1,
 sg13g2_mux2_1, sg13g2_and2_1 and sg13g2_xor2_1, and two sg13g2_sdfrbpq_1. Their data inputs are tied low by
-``spare_N_tie_M`` cells, and the flip-flops hang on the clk tree by the same rule: 4 of the 98 on the free tree
-and 94 behind 17 clock gates, whose instances the column ``clock`` names.
+``spare_N_tie_M`` cells, and the flip-flops hang on the clk tree by the same rule: 1 of the 98 on the free tree
+and 97 behind 15 clock gates, whose instances the column ``clock`` names.
 
 IR, spare-cell and decap figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The project's own layout checks (``make backend-checks`` on the final layout of the derivative's
-release run) and its sign-off give:
+The project's own layout checks (``make backend-checks`` on the final layout of the release run) and
+its sign-off give:
 
 .. list-table::
    :header-rows: 1
@@ -359,19 +352,19 @@ release run) and its sign-off give:
      - ``iboc_single``
      - Target
    * - Spare cells
-     - 539 of 39,130 instances (1.38%): 441 gates, 98 scan flip-flops
+     - 539 of 40,716 instances (1.32%): 441 gates, 98 scan flip-flops
      - at least 1%
    * - Farthest core cell from a spare cell
-     - 146.8 um
+     - 149.6 um
      - at most 200 um
    * - Decap
-     - 2,396 cells, 26,610 um2, 4.89% of 544,032 um2 of standard cells
+     - 2,427 cells, 26,944 um2, 4.80% of 560,835 um2 of standard cells
      - at least 4%
    * - Static drop at 1.25 times the load, own script, VDD; VSS
-     - receive (33.0 mW): 0.36%; 0.24%. Memory test (39.5 mW): 0.36%; 0.18%
+     - receive (34.0 mW): 0.39%; 0.24%. Memory test (39.9 mW): 0.39%; 0.18%
      - 2% per rail
    * - Static drop at the workload's own power, sign-off, VDD; VSS
-     - memory test (39.46 mW): 0.284%; 0.229%. Receive (33.33 mW): 0.288%; 0.253%
+     - memory test (39.81 mW): 0.306%; 0.232%. Receive (34.32 mW): 0.310%; 0.256%
      - 1.6% per rail
 
 ``runs/ir_mbist_iboc_single.png`` shows the memory test's drop as sign-off solved it.
@@ -389,14 +382,14 @@ Pictures
      - Contents
    * - ``runs/ir_mbist.png``
      - Static drop of VDD and rise of VSS during the memory test, the heavier load, as sign-off's ir
-       check solved it at the workload's own power (64.3 mW on release 2.1): worst 4.46 mV (0.372%) on
-       VDD and 3.71 mV on VSS. Each 20 um tile shows its worst point.
+       check solved it at the workload's own power (64.8 mW): worst 4.37 mV (0.364%) on VDD and
+       3.93 mV on VSS. Each 20 um tile shows its worst point.
    * - ``runs/clock_trees.png``
      - The three clock trees, each net drawn from its driver to its loads, and the 24 clock gates,
        each framed with the registers that it drives.
    * - ``runs/congestion.png``
-     - The gcells over capacity in the route stage's two global routes of release 2.1: 5 edges over
-       by 5 tracks in the first and 23 over by 25 in the second, which detailed routing cleared.
+     - The gcells over capacity in the route stage's two global routes: 5 edges over by 5 tracks in
+       the first and 8 over by 9 in the second, which detailed routing cleared.
    * - ``runs/bonding.png``
      - Bond pads in bonding order with number and net, coloured by direction.
 

@@ -99,12 +99,12 @@ Power-up and reset
 
 Each symbol then gives 72 P soft-bit words on the port about 25,000 clk cycles after its last sample, where P is the number of partitions per sideband. STATUS.timing_lost tells the host that the symbol timing was restarted, after a reset of either side, a memory test or a broken sample pair (Huangshan-IBOC specification, Sample pairing), and the host must then find block sync again.
 
-STATUS bit 5, clipped (sticky, write 1 to clear), came with release 1.1 and is part of the sources of releases 2.0 and 2.1, so a host that raises SOFT_GAIN can see that it has started to cost the decoder dynamic range. In releases 1.1 to 2.1 it is set only when a branch A soft bit that the chip stores was limited to the METRIC_WIDTH range, so every word that the host receives, a branch sum, can sit at the rail with the bit clear. Release 2.2 also sets it when branch B's soft bit of a subcarrier that branch B did not erase, or the branch sum written to the transform bank for the host, was limited; a sum already written stays counted when a core reset or memory test then discards the symbol. The bit is set one cycle after clip_event, which takes a limit of branch A in the cycle after its buffer write and a limit of branch B or of the sum in the cycle after branch B's soft bit leaves the weighting (Specification, Limit flag, of release 2.2). Release 1.0 reads the bit as 0. Release 2.2 is release 2.1 with five masks changed (Metal1, Via1, Metal2, Via2 and Metal3). The ports and pads of all releases are the same.
+STATUS bit 5, clipped (sticky, write 1 to clear), lets a host that raises SOFT_GAIN see that it has started to cost the decoder dynamic range. It is set when the weighting limits to the METRIC_WIDTH range a branch A soft bit that the chip stores, a soft bit of branch B, or a branch sum written to the transform bank for the host, each for a subcarrier that the limited branch did not erase. A sum already written stays counted when a core reset or memory test then discards the symbol. The bit is set one cycle after clip_event, which takes a limit of branch A in the cycle after its buffer write and a limit of branch B or of the sum in the cycle after branch B's soft bit leaves the weighting (Huangshan-IBOC specification, Limit flag).
 
 Board timing
 ------------
 
-Every port is timed against the edge of its clock at the chip's pins, as the board sees it. The chip's own clock insertion delay is therefore inside the figures below. The budgets are those of the Huangshan-IBOC interface specification. The measured figures come from the port timing run: ``python3 scripts/timing_ports.py`` on the final layout of the release 2.1 run (``make signoff`` at commit 9e59dc3), on sign-off's views, with that run's three sign-off parasitics files, at the slow, typical and fast corners, with the release constraints. Release 1.0's figures, from the same script on its layout and sign-off parasitics, stand beside them; release 2.0's were not measured. Each figure is the worst over the corners, at the pins, and includes the clock uncertainty (3% of the period in setup, 50 ps in hold) and the 5% derate. An input needs the data at its pin the given time before the sampling edge and held the given time after it. A negative hold means that no hold is needed.
+Every port is timed against the edge of its clock at the chip's pins, as the board sees it. The chip's own clock insertion delay is therefore inside the figures below. The budgets are those of the Huangshan-IBOC interface specification. The measured figures are those of release 2.3 and come from the port timing run of the release run (``make signoff`` on a clean checkout of commit 5b36283, run r23r3): ``python3 scripts/timing_ports.py`` on the final layout, on sign-off's views, with the run's three sign-off parasitics files, at the slow, typical and fast corners, with the release constraints. Each figure is the worst over the corners, at the pins, and includes the clock uncertainty (3% of the period in setup, 50 ps in hold) and the 5% derate. An input needs the data at its pin the given time before the sampling edge and held the given time after it. A negative hold means that no hold is needed.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -112,49 +112,48 @@ Every port is timed against the edge of its clock at the chip's pins, as the boa
    * - Port
      - Reference
      - Budget for the board
-     - Chip, release 2.1
-     - Chip, release 1.0
+     - Chip
    * - tuner_a_ws, tuner_a_i, tuner_a_q, tuner_b_ws, tuner_b_i, tuner_b_q
      - rising edge of tuner_bclk
      - valid 37.78 ns (45%) after one rising edge, held until the next
-     - setup 4.90 ns, hold -0.11 ns
-     - setup 6.15 ns, hold -0.37 ns
+     - setup 5.19 ns, hold -0.15 ns
    * - spi_mosi
      - rising edge of spi_sclk
      - valid 20 ns (40%) after the launching edge, rising or falling, held until the sampling edge
-     - setup 3.46 ns, hold -0.14 ns
-     - setup 3.38 ns, hold -0.20 ns
+     - setup 3.69 ns, hold -0.24 ns
    * - spi_cs_n
      - rising edge of spi_sclk
      - as spi_mosi
-     - setup 2.80 ns, hold -0.11 ns
-     - setup 3.21 ns, hold -0.29 ns
+     - setup 2.91 ns, hold -0.24 ns
+   * - spi_cs_n through the frame flops' clears
+     - rising edge 31 of spi_sclk, and the first rising edge of a frame
+     - may rise at once after rising edge 31 (minimum input delay 0), falls as spi_mosi
+     - holding flops hold -0.36 ns, release of the frame flops setup 2.88 ns and hold -0.25 ns
    * - spi_miso
      - rising edge of spi_sclk
      - valid 30 ns (60%) after the launching edge less 1.5 ns, held at least 2 ns after it
-     - valid 7.61 ns after the edge, held 2.45 ns (fast corner)
-     - valid 10.33 ns after the edge, held 3.56 ns (fast corner)
+     - valid 7.47 ns after the edge, held 2.42 ns (fast corner)
    * - sb_data[15:0], sb_valid, sb_sym_start
      - rising edge of sb_clk
      - valid 15.36 ns (40%) plus 1.15 ns before the rising edge
-     - valid 19.16 ns before the rising edge, held 17.15 ns after it
-     - valid 18.84 ns before the rising edge, held 17.87 ns after it
+     - valid 19.24 ns before the rising edge, held 17.15 ns after it
    * - bist_done, bist_fail
      - none, static
      - valid within one clk period of the register
-     - valid 1.36 ns before the next clk edge
-     - valid 2.55 ns before the next clk edge
+     - valid 1.32 ns before the next clk edge
 
-The two SPI hosts of the interface specification differ only in the edge on which they launch. A full-cycle host, which changes spi_mosi and spi_cs_n just after a rising edge, leaves the chip 30 ns at 20 MHz. A standard mode 0 host, which changes them after the falling edge, leaves 5 ns. Release 2.1 needs spi_mosi 3.46 ns and spi_cs_n 2.80 ns before the sampling edge at the slow corner (release 1.0: 3.38 and 3.21 ns), so both hosts are supported at 20 MHz with the full 40% budget, the mode 0 host with 1.5 ns to spare. This rests on the tester's hold in scan shift (see Scan): on the earlier release layout, built when the inputs were held only from the clk edge in shift, 7.55 ns of hold delay stood on spi_mosi and a mode 0 host missed by 4.66 ns.
+The two SPI hosts of the interface specification differ only in the edge on which they launch. A full-cycle host, which changes spi_mosi and spi_cs_n just after a rising edge, leaves the chip 30 ns at 20 MHz. A standard mode 0 host, which changes them after the falling edge, leaves 5 ns. The chip needs spi_mosi 3.69 ns and spi_cs_n 2.91 ns before the sampling edge at the slow corner, so both hosts are supported at 20 MHz with the full 40% budget, the mode 0 host with 1.3 ns to spare. This rests on the tester's hold in scan shift (Scan shift), which lets the SPI inputs go without hold delay.
 
-spi_miso does not change until 2.45 ns after the rising edge of spi_sclk at the pins on release 2.1 (fast corner; 3.56 ns on release 1.0), and the constraints hold at least 2 ns. The host's hold time on spi_miso, with the board's skew between spi_sclk and spi_miso added, must not exceed 2 ns.
+spi_cs_n high clears the frame flops (shift register, bit counter and frame state), from which the holding flops take the frame on rising edge 31, and the host may raise it at once after that edge, since the constraints give spi_cs_n a minimum input delay of 0. Sign-off's timing does not follow clear arcs, so the port timing run times these paths with them enabled, in every mode and corner, and the ECO repairs their hold to 0.15 ns with the arcs enabled.
 
-The soft-bit outputs change on the falling edge of sb_clk and are sampled on its rising edge. sb_clk leaves through the same pad cell as the data and is timed into the same 5 pF load, so that the data is valid about half a period on either side of the rising edge at the pins. On release 2.1 the host sees 19.16 ns of setup and 17.15 ns of hold before its own setup, hold and the board's skew are taken off.
+spi_miso does not change until 2.42 ns after the rising edge of spi_sclk at the pins (fast corner), and the constraints hold at least 2 ns. The host's hold time on spi_miso, with the board's skew between spi_sclk and spi_miso added, must not exceed 2 ns.
+
+The soft-bit outputs change on the falling edge of sb_clk and are sampled on its rising edge. sb_clk leaves through the same pad cell as the data and is timed into the same 5 pF load, so that the data is valid about half a period on either side of the rising edge at the pins. The host sees 19.24 ns of setup and 17.15 ns of hold before its own setup, hold and the board's skew are taken off.
 
 Scan shift
 ----------
 
-Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the layouts of releases 2.0 and 2.1, chains 0 to 2 hold 560 flip-flops and chains 3 to 5 hold 559 (release 1.0: 557 and 556). Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, and every generated reset is taken from rst_n, so that all flip-flops shift on clk.
+Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. Each chain holds 568 flip-flops. Every clock gate takes scan_en as its test enable, so shift clocks every flip-flop whatever the gates' functional enables hold. In test mode the tuner and SPI domains are clocked by clk through their test clock muxes, and every generated reset is taken from rst_n, so that all flip-flops shift on clk.
 
 .. list-table::
    :header-rows: 1
@@ -176,11 +175,11 @@ Six scan chains run from scan_in[5:0] to scan_out[5:0] on the south side. On the
    * - spi_sclk, tuner_bclk and the other inputs
      - held constant (0). A tuner or SPI input that changes must not do so until 5 ns (10%) after the rising edge of clk.
    * - scan_in[5:0]
-     - changed after the falling edge of clk, valid 5.29 ns before the rising edge and held -0.42 ns after it
+     - changed after the falling edge of clk, valid 5.69 ns before the rising edge and held -0.19 ns after it
    * - scan_out[5:0]
-     - strobed before the next rising edge: valid 7.02 ns after a rising edge and held 2.24 ns after it
+     - strobed before the next rising edge: valid 8.19 ns after a rising edge and held 2.70 ns after it
 
-The bit that is applied before rising edge k appears on scan_out after edge k + L - 1, where L is the chain's length. A flush test shifts a pattern through all six chains and compares scan_out with scan_in delayed by L cycles. On the final netlist of the release layout, 256 pseudo-random bits per chain came out with no error (``make scan-shift``, scan shift run of the release checks). On release 2.1 scan_en is timed in shift with 12.10 ns of setup and -0.19 ns of hold at the pins (port timing run; release 1.0: 12.72 and -1.61 ns): the delay line at the root of its tree meets the hold of every flip-flop and gate inside the chip, and the tester's own hold adds to the margin. In shift the tuner and SPI inputs need at most 1.66 ns of hold (spi_cs_n), within the tester's 5 ns. No capture procedure or pattern set is delivered, and only shifting has been verified.
+The bit that is applied before rising edge k appears on scan_out after edge k + L - 1, where L is the chain's length. A flush test shifts a pattern through all six chains and compares scan_out with scan_in delayed by L cycles. On the final netlist of release 2.3, 256 pseudo-random bits per chain came out with no error (``make scan-shift`` in the release run). scan_en is timed in shift with 10.99 ns of setup and -0.17 ns of hold at the pins (port timing run). The delay line at the root of its tree meets the hold of every flip-flop and gate inside the chip, and the tester's own hold adds to the margin. In shift the tuner and SPI inputs need at most 1.24 ns of hold (tuner_b_ws), within the tester's 5 ns. No capture procedure or pattern set is delivered, and only shifting has been verified.
 
 Memory test
 -----------
@@ -224,12 +223,12 @@ bist_en is asynchronous and goes through a two-flop synchronizer in clk, and its
      - 11
      - one bit set for each failing macro
 
-The datapath stays stopped while bist_en is high. When bist_en falls, the chip initializes as after a core reset, because the test overwrites every macro, and reception starts again. The results stay until the next test or rst_n. The memory test is the heaviest load on the supplies: sign-off measured 64.3 mW on release 2.1 (release 2.0: 64.2 mW, release 1.0: 70.2 mW), against 36.3 mW for receive over the busy interval of a symbol, and the power grid is judged at that load. Averaged over a whole symbol, receive draws 6.79 mW on release 2.1 (release 2.0: 6.58 mW, release 1.0: 23.89 mW), because the units that idle between symbols have their clocks gated. The supply current therefore rises for about 240 us in every 2.9 ms symbol, from about 5 mW to about 36 mW.
+The datapath stays stopped while bist_en is high. When bist_en falls, the chip initializes as after a core reset, because the test overwrites every macro, and reception starts again. The results stay until the next test or rst_n. The memory test is the heaviest load on the supplies: sign-off measured 64.8 mW, against 36.8 mW for receive over the busy interval of a symbol, and the power grid is judged at that load. Averaged over a whole symbol, receive draws 6.98 mW, because the units that idle between symbols have their clocks gated. The supply current therefore rises for about 240 us in every 2.9 ms symbol, from about 5 mW to about 37 mW.
 
 Pad markers of the DRC
 ----------------------
 
-Sign-off's DRC of the release GDS notes 886 markers of the kit's rule Pad.fR and does not count them. The rule is a recommended one of the kit's pad rules (section 6.9), which its KLayout deck gives as "Min. recommended Metaln exit length is 7.00 um". It takes every metal that touches a bond pad opening (Passiv, dfpad and TopMetal2 together), outside the dfpad area, and flags the part of a 7 um band beyond the dfpad edge that this metal does not cover.
+Sign-off's DRC of the GDS of release 2.3 notes 886 markers of the kit's rule Pad.fR and does not count them. The rule is a recommended one of the kit's pad rules (section 6.9), which its KLayout deck gives as "Min. recommended Metaln exit length is 7.00 um". It takes every metal that touches a bond pad opening (Passiv, dfpad and TopMetal2 together), outside the dfpad area, and flags the part of a 7 um band beyond the dfpad edge that this metal does not cover.
 
 All 886 markers lie in the band from 3 to 7 um beyond the inner edge of a bond pad, inside the I/O cell, one group at each of the 69 pads. Each I/O cell meets its bond pad with a pad connection 3 um long on Metal3 to TopMetal1, and on Metal2 and TopMetal2 over part of the width, and its next metal starts 4 um further in. The count per pad depends only on the I/O cell: 8 markers at ``sg13g2_IOPadIn`` (21 pads), 11 at ``sg13g2_IOPadOut16mA`` (28), 32 at ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadIOVdd`` (10), and 9 at ``sg13g2_IOPadVss`` and ``sg13g2_IOPadIOVss`` (10), which is 886.
 
@@ -237,7 +236,7 @@ The markers come from the kit's bond pad against its I/O cell, not from the layo
 
 * Every shape of the release GDS that overlaps a marker belongs to an I/O cell or its clamp subcells. None belongs to the chip's own routing, pins or fill.
 * The bond pads are placed where the flow platform's own pad ring script places them, 5 um along and 70 um out from the I/O cell's origin.
-* A test layout that holds only one I/O cell of each of the six kinds with its bond pad, copied from the release GDS at their places, gives 101 Pad.fR markers in the kit's deck (``run_drc.py --table=pad``), exactly the count per cell above, and no other marker of that table.
+* A test layout that holds only one I/O cell of each of the six kinds with its bond pad, copied from a release GDS at their places, gives 101 Pad.fR markers in the kit's deck (``run_drc.py --table=pad``), exactly the count per cell above, and no other marker of that table.
 
 The markers would go only with a change to the kit's I/O cell or bond pad, which the project does not make.
 
@@ -246,7 +245,7 @@ Single-tuner derivative
 
 ``iboc_single`` is the receiver for radios without antenna diversity. It takes tuner A alone and sends branch A's weighted soft bits on the soft-bit port, in the format, order and rates of ``iboc_chip``. It is delivered as one flat chip with its pad ring, seal ring and fill, on a die of 2,480 x 2,480 um, and has nine SRAM macros. Everything in the sections above also holds for ``iboc_single``, except what is given here. Its ports and registers are defined in the Huangshan-IBOC interface specification (Single-tuner derivative), and its pad ring and frame in the Huangshan-IBOC specification (Single-tuner derivative).
 
-The measured figures below come from the derivative's release run (``make signoff`` on a clean checkout of commit e3487ae, run sr1c, whose part for the derivative is ``make single``), whose final DEF is that of the derivative's first full pass, checksum for checksum. The run wrote the GDS and the hand-off views and ran a whole sign-off at the release bars in every mode and corner (SIGNOFF PASS, 32 checks passed, frozen and levels not applicable), a power and drop run on the receive load, the power over one symbol, the port timing run and the project's own checks on the final layout. Every step passed.
+The measured figures below are those of release 1.1 of ``iboc_single``, from its release run (``make single`` on a clean checkout of commit ab0ed45, run s11). It wrote the GDS and the hand-off views and ran a whole sign-off at the release bars in every mode and corner, which ended in SIGNOFF PASS with 32 checks (frozen and levels not applicable), a power and drop run on the receive load, the power over one symbol, the port timing run and the project's own checks on the final layout. Every step passed.
 
 Supplies and pads
 ~~~~~~~~~~~~~~~~~
@@ -366,7 +365,7 @@ The register map is that of ``iboc_chip``, and three registers read differently.
 Board timing
 ~~~~~~~~~~~~
 
-The derivative's ports have the budgets of ``iboc_chip``, and its figures come from its own port timing run: ``python3 scripts/timing_ports.py`` on the final layout of the derivative's release run, on sign-off's views, with that run's three sign-off parasitics files, at the slow, typical and fast corners, with the derivative's constraints. The figures are read as those of Board timing above: the worst over the corners, at the pins, with the clock uncertainty included. Every port passed. Release 2.1's figures of ``iboc_chip`` stand beside them.
+The derivative's ports have the budgets of ``iboc_chip``, and its figures come from its own port timing run: ``python3 scripts/timing_ports.py`` on the derivative's final layout, on sign-off's views, with the three sign-off parasitics files of its sign-off run, at the slow, typical and fast corners, with the derivative's constraints. The figures are read as those of Board timing above: the worst over the corners, at the pins, with the clock uncertainty included. Every port passed.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -375,63 +374,55 @@ The derivative's ports have the budgets of ``iboc_chip``, and its figures come f
      - Reference
      - Budget for the board
      - ``iboc_single``
-     - ``iboc_chip``, release 2.1
    * - tuner_a_ws, tuner_a_i, tuner_a_q
      - rising edge of tuner_bclk
      - valid 37.78 ns (45%) after one rising edge, held until the next
-     - setup 4.25 ns, hold -0.12 ns
-     - setup 4.90 ns, hold -0.11 ns
+     - setup 4.38 ns, hold -0.18 ns
    * - spi_mosi
      - rising edge of spi_sclk
      - valid 20 ns (40%) after the launching edge, rising or falling, held until the sampling edge
-     - setup 3.25 ns, hold -0.14 ns
-     - setup 3.46 ns, hold -0.14 ns
+     - setup 3.71 ns, hold -0.27 ns
    * - spi_cs_n
      - rising edge of spi_sclk
      - as spi_mosi
-     - setup 2.63 ns, hold -0.18 ns
-     - setup 2.80 ns, hold -0.11 ns
+     - setup 2.81 ns, hold -0.17 ns
+   * - spi_cs_n through the frame flops' clears
+     - rising edge 31 of spi_sclk, and the first rising edge of a frame
+     - may rise at once after rising edge 31 (minimum input delay 0), falls as spi_mosi
+     - holding flops hold -0.17 ns, release of the frame flops setup 2.67 ns and hold -0.18 ns
    * - spi_miso
      - rising edge of spi_sclk
      - valid 30 ns (60%) after the launching edge less 1.5 ns, held at least 2 ns after it
-     - valid 7.00 ns after the edge, held 2.29 ns (fast corner)
-     - valid 7.61 ns after the edge, held 2.45 ns (fast corner)
+     - valid 7.08 ns after the edge, held 2.32 ns (fast corner)
    * - sb_data[15:0], sb_valid, sb_sym_start
      - rising edge of sb_clk
      - valid 15.36 ns (40%) plus 1.15 ns before the rising edge
-     - valid 18.49 ns before the rising edge, held 18.06 ns after it
-     - valid 19.16 ns before the rising edge, held 17.15 ns after it
+     - valid 18.97 ns before the rising edge, held 17.68 ns after it
    * - bist_done, bist_fail
      - none, static
      - valid within one clk period of the register
-     - valid 2.34 ns before the next clk edge
-     - valid 1.36 ns before the next clk edge
+     - valid 2.11 ns before the next clk edge
 
-``iboc_single`` needs spi_mosi 3.25 ns and spi_cs_n 2.63 ns before the sampling edge at the slow corner. Both SPI hosts are therefore supported at 20 MHz with the full 40% budget, and the mode 0 host, which leaves 5 ns, has 1.75 ns to spare. spi_miso does not change until 2.29 ns after the rising edge of spi_sclk at the pins (fast corner), above the 2 ns that the constraints hold. On the soft-bit port the host sees 18.49 ns of setup and 18.06 ns of hold before its own setup, hold and the board's skew are taken off.
+``iboc_single`` needs spi_mosi 3.71 ns and spi_cs_n 2.81 ns before the sampling edge at the slow corner. Both SPI hosts are therefore supported at 20 MHz with the full 40% budget, and the mode 0 host, which leaves 5 ns, has 1.29 ns to spare. spi_miso does not change until 2.32 ns after the rising edge of spi_sclk at the pins (fast corner), above the 2 ns that the constraints hold. On the soft-bit port the host sees 18.97 ns of setup and 17.68 ns of hold before its own setup, hold and the board's skew are taken off.
 
 Scan shift
 ~~~~~~~~~~
 
-The tester settings in shift are those of ``iboc_chip`` (Scan shift). The six chains hold 459, 459, 458, 458, 458 and 458 flip-flops (chains 0 to 5). Chain 0 starts with the 72 flip-flops of the tuner_bclk domain and chain 1 with the 67 of the spi_sclk domain, and each of them then passes into the clk tree through a lockup latch (``scan_lockup_0_0`` and ``scan_lockup_1_1``). On the final netlist of the derivative's release run, 256 pseudo-random bits per chain came out with no error (``make scan-shift``). The shift figures of the port timing run are:
+The tester settings in shift are those of ``iboc_chip`` (Scan shift). The six chains hold 463, 462, 462, 462, 462 and 462 flip-flops (chains 0 to 5). Chain 0 starts with the 72 flip-flops of the tuner_bclk domain and chain 1 with the 67 of the spi_sclk domain, and each of them then passes into the clk tree through a lockup latch (``scan_lockup_0_0`` and ``scan_lockup_1_1``). On the final netlist of the derivative, 256 pseudo-random bits per chain came out with no error (``make scan-shift``). The shift figures of the port timing run are:
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - ``iboc_single``
-     - ``iboc_chip``, release 2.1
    * - scan_in[5:0]
-     - valid 4.23 ns before the rising edge of clk, held -0.12 ns after it
-     - valid 5.29 ns before, held -0.42 ns after
+     - valid 4.62 ns before the rising edge of clk, held -0.17 ns after it
    * - scan_out[5:0]
-     - valid 8.21 ns after a rising edge of clk, held 2.36 ns after it
-     - valid 7.02 ns after, held 2.24 ns after
+     - valid 8.12 ns after a rising edge of clk, held 2.49 ns after it
    * - scan_en
-     - setup 9.04 ns, hold -0.06 ns
-     - setup 12.10 ns, hold -0.19 ns
+     - setup 8.38 ns, hold -0.19 ns
    * - tuner and SPI inputs
-     - hold at most 0.61 ns (tuner_a_i)
-     - hold at most 1.66 ns (spi_cs_n)
+     - hold at most 0.57 ns (spi_cs_n)
 
 The tuner and SPI inputs are therefore held well within the tester's 5 ns. As for ``iboc_chip``, no capture procedure or pattern set is delivered, and only shifting has been verified.
 
@@ -457,35 +448,33 @@ The memory test is the heavier load by power and is sign-off's power workload, a
      - Run
    * - Memory test
      - mbist run, 3,100,022 to 3,198,423 ns
-     - 39.46 mW, 26.75 mW of it in the macros
-     - 3.40 mV (0.284%); 2.74 mV (0.229%)
+     - 39.81 mW, 26.75 mW of it in the macros
+     - 3.67 mV (0.306%); 2.79 mV (0.232%)
      - whole sign-off run
    * - Receive, busy interval of a symbol
      - workload run, 2,911,651 to 3,031,140 ns
-     - 33.33 mW, 14.49 mW of it in the macros
-     - 3.45 mV (0.288%); 3.04 mV (0.253%)
+     - 34.32 mW, 14.49 mW of it in the macros
+     - 3.71 mV (0.310%); 3.07 mV (0.256%)
      - sign-off power and ir on the receive load
    * - Receive over one symbol
      - workload run, 3,031,117.4 to 5,932,775.0 ns
-     - 4.515 mW; 3.798 mW over its idle part
+     - 4.571 mW; 3.814 mW over its idle part
      - not solved
      - ``make power-symbol``
 
-The receive load draws 6.1 mW less than the memory test but gives a VDD drop larger by 0.004 points. The drop is set locally: its worst point lies at (1,152.0, 1,319.6) um, and the memory test's at a clock buffer at (1,294.3, 1,826.3) um. Both stay far inside the limit. The project's own script, which scales both loads to 1.25 times, gives 0.36% on VDD for each and 0.24% (receive) and 0.18% (memory test) on VSS, against 2%. Release 2.1 of ``iboc_chip`` draws 64.3 mW in the memory test with a drop of 0.372%, and 36.3 mW in receive with 0.306%.
+The receive load draws 5.5 mW less than the memory test but gives a VDD drop larger by 0.003 points. The drop is set locally: its worst point lies at (1,125.3, 1,296.2) um, and the memory test's at (1,287.5, 1,742.3) um. Both stay far inside the limit. The project's own script, which scales both loads to 1.25 times, gives 0.39% on VDD for each and 0.24% (receive) and 0.18% (memory test) on VSS, against 2%.
 
-Averaged over one symbol, receive draws 4.515 mW, 33% below the two-branch chip's 6.785 mW (release 2.1). The window follows the one rule of the Huangshan-IBOC specification (Power) for both configurations: one symbol of the testbench's sample clock, 2,160 sample periods (2,901,657.6 ns), that ends at the sb_sym_start of the second symbol that the workload run processes, so it holds the first symbol's soft-bit drain, the idle time and the second symbol's processing. The idle part, up to the second symbol's boundary at 5,813,309 ns, draws 3.798 mW, of which 1.98 mW is in the pads and 1.28 mW in the clock network. The supply current therefore rises for about 120 us in every 2.9 ms symbol, from about 4 mW to about 33 mW.
+Averaged over one symbol, receive draws 4.571 mW, 34% below the 6.978 mW of ``iboc_chip``. The window follows the one rule of the Huangshan-IBOC specification (Power) for both configurations: one symbol of the testbench's sample clock, 2,160 sample periods (2,901,657.6 ns), that ends at the sb_sym_start of the second symbol that the workload run processes, so it holds the first symbol's soft-bit drain, the idle time and the second symbol's processing. The idle part, up to the second symbol's boundary at 5,813,309 ns, draws 3.814 mW, of which 1.98 mW is in the pads and 1.28 mW in the clock network. The supply current therefore rises for about 120 us in every 2.9 ms symbol, from about 4 mW to about 34 mW.
 
 Pad markers of the DRC
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The Pad.fR markers of the kit's bond pad against its I/O cell (Pad markers of the DRC) depend only on the I/O cell, so the derivative's 66 pads give 862 of them: 144 at its 18 ``sg13g2_IOPadIn`` cells (8 each), 308 at its 28 ``sg13g2_IOPadOut16mA`` (11 each), 320 at its 10 ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadIOVdd`` (32 each), and 90 at its 10 ``sg13g2_IOPadVss`` and ``sg13g2_IOPadIOVss`` (9 each). Sign-off's DRC of the derivative's GDS in its release run notes 862 markers of the rule inside the I/O cells, where a bond pad meets its cell, and does not count them: 502 on Metal2, 66 each on Metal3, Metal4, Metal5 and TopMetal1, and 96 on TopMetal2. The count from the pad list and the count of the DRC agree, and the markers would go only with a change to the kit's I/O cell or bond pad.
+The Pad.fR markers of the kit's bond pad against its I/O cell (Pad markers of the DRC) depend only on the I/O cell, so the derivative's 66 pads give 862 of them: 144 at its 18 ``sg13g2_IOPadIn`` cells (8 each), 308 at its 28 ``sg13g2_IOPadOut16mA`` (11 each), 320 at its 10 ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadIOVdd`` (32 each), and 90 at its 10 ``sg13g2_IOPadVss`` and ``sg13g2_IOPadIOVss`` (9 each). Sign-off's DRC of the derivative's GDS notes 862 markers of the rule inside the I/O cells, where a bond pad meets its cell, and does not count them: 502 on Metal2, 66 each on Metal3, Metal4, Metal5 and TopMetal1, and 96 on TopMetal2. The count from the pad list and the count of the DRC agree, and the markers would go only with a change to the kit's I/O cell or bond pad.
 
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Hold at the fast corner is +0.027 ns in sign-off, as thin as that of ``iboc_chip`` (+0.032 ns).
-* Sign-off's equivalence of the RTL with the netlist rests on 20,000 random cycles for 240 of 9,936 compare points (``u_core.u_fft.scaled_im``) and proves the rest.
-* Sign-off's mutant check lists two survivors, the mutations of ``iboc_chip``'s two (Open items): ``state == IDLE`` stuck at 1 in the sequencer and the twiddle memory's read enable stuck at 1. The project's own k-induction proofs for one branch (``make proofs``: twiddle_read_single, boundary_idle_single) show that neither changes a port, and each fails on its bad input; sign-off does not read them.
+* Sign-off's mutant check lists the two survivors of ``iboc_chip`` (Open items): ``state == IDLE`` stuck at 1 in the sequencer and the twiddle memory's read enable stuck at 1. The project's own k-induction proofs for one branch (``make proofs``: twiddle_read_single, boundary_idle_single) show that neither changes a port, and each fails on its bad input. Sign-off does not read them.
 * As for ``iboc_chip``, the layout was not timed on the kit's own standard-cell Liberty (Open items).
 * No scan capture procedure or pattern set is delivered; only shifting has been verified.
 * The 862 Pad.fR markers of the kit's bond pad against its I/O cell (see above).
@@ -493,10 +482,10 @@ Open items of the derivative
 Open items
 ----------
 
-Release 2.1 passes sign-off at the release bars (``make signoff`` at commit 7dc2449), and every target of the project's own scripts is met. These remain:
+Release 2.3 is signed off: its whole sign-off at the release bars ended in SIGNOFF PASS with 32 checks (run r23r4, on the layout of run r23r3), and every target of the project's own scripts is met. These remain:
 
-* Two mutants survive sign-off's mutant check: ``state == IDLE`` stuck at 1 in the sequencer's block position, whose bounded proof was undecided after 25 minutes, and, among the control mutants, the twiddle memory's read enable stuck at 1, which is read as equivalent without a proof (Design review, Surviving mutants).
+* Two mutants survive sign-off's mutant check: ``state == IDLE`` stuck at 1 in the sequencer's block position and, among the control mutants, the twiddle memory's read enable stuck at 1. The project's own k-induction proofs (``make proofs``: boundary_idle, twiddle_read) show that neither changes a port, and each fails on its bad input (Design review, Surviving mutants). Sign-off does not read them.
 * The mode 0 SPI host is met on the tester hold of 5 ns in scan shift that the constraints take (Scan). A tester that changes the tuner and SPI inputs with the clk edge needs the hold delay on those inputs again.
-* The flow and sign-off time with the flow platform's copy of the standard-cell Liberty. The kit's own file gives setup paths up to 0.3 ns more delay at the slow corner; release 2.1 was not timed on it.
+* The flow and sign-off time with the flow platform's copy of the standard-cell Liberty. The kit's own file gives setup paths up to 0.3 ns more delay at the slow corner, and release 2.3 was not timed on it.
 * No scan capture procedure or pattern set is delivered; only shifting has been verified.
 * The 886 Pad.fR markers of the kit's bond pad against its I/O cell (see above).

@@ -679,7 +679,7 @@ The corrected planned size is 35,400 cells at synthesis. Scan, the clock trees, 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge and measures the deviation over blocks of 16 pairs: 35,433 standard cells (33,855 without buffers and ties, 471,521 um2) with synthesis at high effort, 0.1% above the corrected plan, inside the same outline.
+The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge and measures the deviation over blocks of 16 pairs: 35,775 standard cells (34,402 without buffers and ties, 472,713 um2) with synthesis at high effort, 1.1% above the corrected plan, inside the same outline.
 
 Test
 ----
@@ -801,7 +801,7 @@ The owners are those of ``iboc_chip`` without softbit_buf. The front end's captu
 Size
 ~~~~
 
-The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and synthesis at high effort, synthesizes to 32,567 standard cells (30,971 without buffers and ties, 420,587 um2), 1.6% below its corrected plan.
+The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and synthesis at high effort, synthesizes to 32,736 standard cells (31,123 without buffers and ties, 421,490 um2), 1.1% below its corrected plan.
 
 Pads
 ~~~~

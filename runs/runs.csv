@@ -53,3 +53,14 @@ s1c,2026-12-24,6a8f1d8,make signoff from a clean checkout: release 2.2 and the d
 sr1,2026-12-24,uncommitted,whole sign-off of the derivative at the release bars (make single),+0.868 (sign-off),0.0,+0.027 (sign-off),12 gcell edges over by 17 tracks at the second global route,0,544032,iboc_single release 1.0 working run: outline set in the settings and constraints from the shared source; final DEF equal to s1c; SIGNOFF PASS 32 checks with lock and the die-area goal; faults 10 of 10; symbol power 4.515 mW on the shared window rule; GDS checksum changed between builds (header dates) and fixed in e3487ae; runs/single_release.rst
 sr1c,2026-12-24,e3487ae,make signoff from a clean checkout: release 2.2 and the derivative's release 1.0,+0.868 (sign-off; release 2.2 +0.571),0.0,+0.027 (sign-off; release 2.2 +0.032),12 gcell edges over by 17 tracks at the second global route,0,544032,every step passed; iboc_single SIGNOFF PASS at the release bars 32 checks; release 2.2 SIGNOFF PASS with frozen; final DEF and GDS equal to sr1 (GDS c6a39ee5...); runs/single_release.rst
 r21m,2026-12-24,03d4e90,whole sign-off of release 2.1 at the release bars (make release-2.1 on main from its commit),+0.571 (sign-off),0.0,+0.032 (sign-off),as release 2.1,0,643032,SIGNOFF PASS 32 checks; every own step passed; base layout of sr1c; a first run at e3487ae failed four bench runs that read main's cases (fixed in 03d4e90); runs/single_release.rst
+chip_base,2026-12-25,07f45d2,GDS,+0.334 (flow),0.0,not recorded,not recorded,0,not recorded,iboc_chip from main before the changes: spi_cs_n through the frame flops' clears to wr_data[0] hold -0.029 ns at fast (port timing with clear arcs; flow parasitics); not kept
+r23a,2026-12-25,uncommitted,GDS,-11.352 (flow),-22.704,+0.072 (flow),not recorded,0,not recorded,iboc_chip with the SPI frame clear through a synchronizer: spi_cs_n into the synchronizer timed from spi_sclk with its 20 ns input delay; constraints rewritten; not kept
+r23b,2026-12-25,uncommitted,whole sign-off without function checks,+0.730 (flow),0.0,+0.062 (flow),see route log,0,not recorded,pairing and block meter without the SPI change; 22 checks pass for both tops incl. LVS and the derivative's DRC; clear-arc hold +0.072 (chip) and +0.009 ns (derivative); not kept
+r23c,2026-12-25,uncommitted,ECO (failed),-3.729 (flow),-272.762,-0.027 (flow),53 router violations after the ECO,53,not recorded,iboc_chip: 407 of 623 post-processing south registers north after the first global placement; incremental placement left the channel estimator 13.3 ns late at placement; fixed in b997da8
+r23d,2026-12-25,uncommitted,GDS and sign-off slack,+0.159 (sign-off),0.0,+0.030 (sign-off),see route log,0,not recorded,iboc_chip with placement afresh around the held registers: setup below the +0.3 ns target (channel estimator); derivative +0.388 (flow); synthesis at high effort followed (bff089f)
+r23e,2026-12-25,uncommitted,GDS and hand-off,+0.497 (flow),0.0,+0.067 (flow),see route log,0,not recorded,iboc_chip with synthesis at high effort: 35433 cells; derivative +0.650 (flow); hand-off views of f92be38 written from these layouts; the release run rebuilt both to the same DEF and GDS
+r23r1,2026-12-25,f92be38,whole sign-off of both configurations at the release bars (make signoff from a clean checkout),+0.574 (sign-off; derivative +0.675),0.0,+0.062 (sign-off; derivative +0.068),see route log,0,653485,SIGNOFF FAIL in both: constrained and exceptions on the synchronized SPI frame clear (spi_cs_n into clk bounded from its spi_sclk launch); iboc_chip gatesim memory_fault from its first random start (memory models counted a pre-reset BIST enable); every other check and own step passed incl. DRC and LVS; not kept; runs/release_2_3.rst
+r23r2,2026-12-25,6b7f7a9,layouts and part of sign-off (make signoff from a clean checkout; stopped),+0.850 (sign-off; derivative),0.0,+0.109 (sign-off; derivative),see route log,0,560830,final DEFs equal to the working layouts; derivative constrained 26 of 26 and exceptions 3 of 3; bench and power could not elaborate the memory models (reference to the testbench top); stopped; fixed in 5b36283
+r23r3,2026-12-25,5b36283,make signoff from a clean checkout: both configurations to GDS and their whole sign-off at the release bars,+0.479 (sign-off; derivative +0.850),0.0,+0.106 (sign-off; derivative +0.108),see route log,0,676583,iboc_chip every own step passed and 31 sign-off checks; faults failed (the gate-test-low fault script read only the first connection line of a net; fixed in e2c6c0b); iboc_single electrical failed (inv_1 mask tie leaf on 20 cap_a0 pins 0.756 ns at slow; fixed in ab0ed45); runs/release_2_3.rst
+r23r4,2026-12-25,e2c6c0b,whole sign-off of iboc_chip at the release bars on the layout of r23r3,+0.479 (sign-off),0.0,+0.106 (sign-off),as r23r3,0,676583,SIGNOFF PASS iboc_chip 32 checks; faults 11 of 11; release 2.3; runs/release_2_3.rst
+s11,2026-12-25,ab0ed45,make single from a clean checkout: the derivative's release 1.1,+0.850 (sign-off),0.0,+0.109 (sign-off),see route log,0,560860,SIGNOFF PASS iboc_single 32 checks at the release bars; every own step passed; SPI holding flops' hold +0.170 ns through the clear arcs; symbol power 4.571 mW; runs/release_2_3.rst

@@ -4,20 +4,20 @@ iboc_chip,bench_bist_start_ns,4.52398e+06
 iboc_chip,bench_busy_end_ns,6.05205e+06
 iboc_chip,bench_busy_start_ns,5.81331e+06
 iboc_chip,bench_symbol_cycles,24875
-iboc_chip,cell_area_um2,643032
+iboc_chip,cell_area_um2,676583
 iboc_chip,core_area_um2,3.76224e+06
 iboc_chip,die_area_um2,7.74509e+06
 iboc_chip,excepted_endpoints,1048
 iboc_chip,exceptions,20
-iboc_chip,hold_slack_ns,0.032077
+iboc_chip,hold_slack_ns,0.105777
 iboc_chip,max_delays_ns,9.598
 iboc_chip,multicycles,5
 iboc_chip,period_ns,9.598
-iboc_chip,power_mw,64.281
-iboc_chip,setup_slack_ns,0.570988
-iboc_chip,synth_cells,35594
-iboc_chip,timed_endpoints,32074
-iboc_chip,wire_length_um,3.37138e+06
+iboc_chip,power_mw,64.7844
+iboc_chip,setup_slack_ns,0.47893
+iboc_chip,synth_cells,35824
+iboc_chip,timed_endpoints,32533
+iboc_chip,wire_length_um,3.34582e+06
 iboc_chip-clipped,bench_bist_end_ns,4.62238e+06
 iboc_chip-clipped,bench_bist_start_ns,4.52398e+06
 iboc_chip-clipped,bench_busy_end_ns,6.05205e+06
@@ -61,17 +61,17 @@ iboc_single,bench_bist_start_ns,3.10002e+06
 iboc_single,bench_busy_end_ns,3.03114e+06
 iboc_single,bench_busy_start_ns,2.91165e+06
 iboc_single,bench_symbol_cycles,12450
-iboc_single,cell_area_um2,544032
+iboc_single,cell_area_um2,560860
 iboc_single,core_area_um2,2.67753e+06
 iboc_single,die_area_um2,6.1504e+06
-iboc_single,excepted_endpoints,916
+iboc_single,excepted_endpoints,918
 iboc_single,exceptions,20
-iboc_single,hold_slack_ns,0.026745
+iboc_single,hold_slack_ns,0.108748
 iboc_single,max_delays_ns,9.598
 iboc_single,multicycles,5
 iboc_single,period_ns,9.598
-iboc_single,power_mw,39.4643
-iboc_single,setup_slack_ns,0.867677
-iboc_single,synth_cells,33148
-iboc_single,timed_endpoints,25391
-iboc_single,wire_length_um,2.52716e+06
+iboc_single,power_mw,39.8065
+iboc_single,setup_slack_ns,0.849818
+iboc_single,synth_cells,32782
+iboc_single,timed_endpoints,25599
+iboc_single,wire_length_um,2.58265e+06
