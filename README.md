@@ -120,7 +120,7 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 | `make early` | sign-off's early checks on the placed layout |
 | `make ci` | what every landing runs: the README's test command |
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests and the cases' check, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It took 11 min 58 s at 32c84c1 with an empty HOME (13 min 56 s at 0ea60ce, while `make release-2.1` ran beside it). The derivative's layout after placement, the equivalence with release 2.2 and the proofs run in `make signoff` and `make proofs`, not in CI.
+The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests, the cases' check and the unit benches, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It took 15 min 10 s at e2c6c0b with an empty HOME. The layouts after placement and the proofs run in `make signoff` and `make proofs`, not in CI.
 
 ## Tools
 
