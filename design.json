@@ -67,14 +67,14 @@
   "plusargs": [
    "+test=workload",
    "+test=reset_core,reset_pipe",
-   "+test=reset_tuner",
+   "+test=reset_tuner,reset_boundary",
    "+test=reset_chip",
    "+test=spi",
    "+test=modes",
    "+test=offset,window_short",
    "+test=erasure,clipped",
    "+test=mbist",
-   "+test=sign,deviation",
+   "+test=sign,deviation,stereo",
    "+test=pairing,pairing_lead,pairing_cut_b,pairing_cut_a",
    "+test=memory_fault +stuck=cap_a1,xf2,state_b_up,softbit_buf +transition=cap_b0,twiddle,state_a_lo,softbit_buf"
   ]

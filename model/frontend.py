@@ -30,9 +30,12 @@ def cordic_angle(zr, zi):
     return a
 
 
-# the step angles of a block of consecutive pairs are summed, and the block's mean step is its deviation
-BLOCK = 16
-BLOCK_SHIFT = 4
+# The step angles pass a low-pass filter of 23 taps, flat to 53 kHz (within -1.4% and +0.2%) and 35 dB down from
+# 125 kHz, which keeps the stereo multiplex and rejects the sidebands' phase modulation. Coefficients sum to 2^15.
+FILTER = (146, 265, 221, -114, -673, -1121, -955, 219, 2378, 4970, 7092, 7912,
+          7092, 4970, 2378, 219, -955, -1121, -673, -114, 221, 265, 146)
+FILTER_TAPS = len(FILTER)
+FILTER_SHIFT = 15
 
 
 def step_angle(xr, xi, pr, pi):
@@ -42,5 +45,13 @@ def step_angle(xr, xi, pr, pi):
     return np.where((zr == 0) & (zi == 0), 0, cordic_angle(zr, zi))
 
 
-def block_deviation(block_sum):
-    return min(abs(int(block_sum)) >> BLOCK_SHIFT, 65535)
+def filter_step(angle):
+    """The step angle as the filter holds it, 16 bits signed (an angle past half a turn wraps)."""
+    return int(wrap(np.int64(angle), 16))
+
+
+def filtered_deviation(history):
+    """Deviation of one filter output; history holds the last FILTER_TAPS filter steps, newest first."""
+    assert len(history) == FILTER_TAPS
+    total = sum(c * int(h) for c, h in zip(FILTER, history))
+    return min(abs(total) >> FILTER_SHIFT, 65535)

@@ -16,6 +16,44 @@ class Host:
     peak_deviation: float = 50e3
     tones: tuple = ((1000.0, 1.0), (2700.0, 0.6), (6100.0, 0.3))
 
+    def deviation(self, times, random):
+        """Instantaneous deviation in Hz at the given times: the tones at random phases, scaled so that their
+        largest sum over the times reaches the peak deviation."""
+        audio = np.zeros(len(times))
+        for frequency, level in self.tones:
+            audio += level * np.sin(2 * np.pi * frequency * times + random.uniform(0, 2 * np.pi))
+        audio /= np.max(np.abs(audio))
+        return self.peak_deviation * audio
+
+    def largest_deviation(self, times):
+        return self.peak_deviation
+
+
+@dataclass
+class MultiplexHost(Host):
+    """FM stereo multiplex with a tone in the left channel and the right one silent: the sum and, on the 38 kHz
+    subcarrier, the difference signal share 90% of the system deviation, and the 19 kHz pilot has 10%."""
+    peak_deviation: float = 75e3
+    left: float = 1000.0
+    pilot: float = 19000.0
+    pilot_level: float = 0.1
+
+    def deviation(self, times, random):
+        left = np.sin(2 * np.pi * self.left * times)
+        right = np.zeros(len(times))
+        subcarrier = np.sin(2 * 2 * np.pi * self.pilot * times)
+        pilot = np.sin(2 * np.pi * self.pilot * times)
+        audio = (1 - self.pilot_level) * ((left + right) / 2 + (left - right) / 2 * subcarrier)
+        return self.peak_deviation * (audio + self.pilot_level * pilot)
+
+    def largest_deviation(self, times):
+        return float(np.max(np.abs(self.deviation(times, None))))
+
+
+def deviation_units(hertz):
+    """A deviation in Hz in angle units of 2 pi / 65,536 per sample (one bin spacing, 363.4 Hz, is 32)."""
+    return hertz * 65536 / SAMPLE_RATE
+
 
 @dataclass
 class Channel:
@@ -90,13 +128,13 @@ class Generator:
         return signal
 
     def analog(self, pairs):
-        n = np.arange(pairs) / SAMPLE_RATE
-        audio = np.zeros(pairs)
-        for frequency, level in self.host.tones:
-            audio += level * np.sin(2 * np.pi * frequency * n + self.random.uniform(0, 2 * np.pi))
-        audio /= np.max(np.abs(audio))
-        phase = 2 * np.pi * np.cumsum(self.host.peak_deviation * audio) / SAMPLE_RATE
+        deviation = self.host.deviation(np.arange(pairs) / SAMPLE_RATE, self.random)
+        phase = 2 * np.pi * np.cumsum(deviation) / SAMPLE_RATE
         return self.host.amplitude * np.exp(1j * (phase + self.random.uniform(0, 2 * np.pi)))
+
+    def largest_deviation(self, pairs):
+        """The host's largest instantaneous deviation at the sample instants of the first pairs, in Hz."""
+        return self.host.largest_deviation(np.arange(pairs) / SAMPLE_RATE)
 
     def receive(self, composite, channel):
         pairs = len(composite)

@@ -8,11 +8,11 @@ from pathlib import Path
 import numpy as np
 
 from .fixed import to_hex
-from .generator import SYMBOL_PAIRS, Channel, Generator, Host
+from .generator import SYMBOL_PAIRS, Channel, Generator, Host, MultiplexHost, deviation_units
 from .postproc import DEFAULT_METRIC_WIDTH
 from .receiver import (A_LAST_PAIR, PAIR_CYCLES, BIST_END, BIST_START, CHECK_CLIPPED, CHIP_RELEASE, CHIP_RESET, CLIPPED,
                        CORE_RELEASE, CORE_RESET, END, FLAG_ZERO, MARKER, TIMED_CLEAR, TIMED_READ, TIMED_RESET,
-                       TUNER_RELEASE, TUNER_RESET, WRITE, Receiver)
+                       TIMED_TUNER_RESET, TUNER_RELEASE, TUNER_RESET, WRITE, Receiver)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 TAIL_PAIRS = 280
@@ -52,6 +52,18 @@ CUT_SYMBOLS = 2
 DEVIATION_NOISE = 8.63
 DEVIATION_SYMBOLS = 4
 DEVIATION_READ_PAIRS = 40
+STEREO_FIRST = 3
+STEREO_SYMBOLS = 8
+# The sidebands and the noise that pass the filter raise every read: over 40 seeds the model reads 0.5% to 13.3%
+# above the host's largest deviation at the sample instants.
+DEVIATION_BELOW = 0.01
+DEVIATION_ABOVE = 0.15
+# Tuner resets timed to these clk cycles after a boundary pair (write strobe), the last one after a skipped symbol
+# that a window move of BOUNDARY_MOVE starts, each released BOUNDARY_HOLD_PAIRS pairs later. All three fall within
+# the deviation measurement of the boundary pair, which steps in cycle 12 and ends in cycle 111.
+BOUNDARY_RESET_CYCLES = (30, 60, 30)
+BOUNDARY_MOVE = 3
+BOUNDARY_HOLD_PAIRS = 21
 
 
 @dataclass
@@ -92,10 +104,10 @@ def read_deviation(pair):
     return [(pair, READ_DEVIATION, DEV_A, 0), (pair + 1, READ_DEVIATION, DEV_B, 0)]
 
 
-def deviation_bounds(host, below=0.01, above=0.05):
-    """Bounds of a read of the peak deviation around the host's, in angle units of 2 pi / 65,536 per sample, with
-    one bin spacing (363.4 Hz) 32 units."""
-    nominal = round(host.peak_deviation / 363.4 * 32)
+def deviation_bounds(generator, pairs, below=DEVIATION_BELOW, above=DEVIATION_ABOVE):
+    """Bounds of a read of the peak deviation around the host's largest deviation at the sample instants, in angle
+    units."""
+    nominal = round(deviation_units(generator.largest_deviation(pairs)))
     return int(nominal * (1 - below)), int(nominal * (1 + above))
 
 
@@ -192,6 +204,8 @@ def cases():
         Case("pairing_cut_a", CUT_SYMBOLS, Generator(seed=118, host=moderate, channels=two_branches()),
              cut_events(CUT_PAIR), broken_pair=CUT_PAIR, cut=(0, CUT_BIT)),
         deviation_case(),
+        stereo_case(),
+        reset_boundary_case(),
         clipped_case(moderate),
     ]
     # timing_lost is set by the start after rst_n, so every case clears it first
@@ -214,12 +228,42 @@ def deviation_host():
 def deviation_case(seed=119, branches=2):
     """The host's deviation read after every symbol from the second on, for a host with every subcarrier of both
     sidebands 20 dB below it and flat channels."""
-    host = deviation_host()
+    return host_case("deviation", deviation_host(), seed, branches, 1, DEVIATION_SYMBOLS)
+
+
+def stereo_case(seed=120, branches=2):
+    """The same signal with the host modulated by a stereo multiplex, read after five symbols from the fourth on."""
+    return host_case("stereo", MultiplexHost(amplitude=12000.0), seed, branches, STEREO_FIRST, STEREO_SYMBOLS)
+
+
+def reset_boundary_case(seed=121, channels=None, cycles=BOUNDARY_RESET_CYCLES):
+    """Tuner resets timed between the step of a boundary pair and the configuration latch, after two processed
+    symbols and after a skipped one. Each boundary completes: its symbol is sent, with its peak deviation latched,
+    and the pair after the release has position 0."""
+    events = []
+    boundary = 2 * SYMBOL_PAIRS - 1
+    for k, cycle in enumerate(cycles):
+        if k == len(cycles) - 1:
+            events.append(write(boundary - 1000, WINDOW, BOUNDARY_MOVE))
+            boundary += SYMBOL_PAIRS + BOUNDARY_MOVE
+        release = boundary + BOUNDARY_HOLD_PAIRS
+        events += [read_timing_lost(boundary - 100), *read_deviation(boundary - 60),
+                   (boundary, TIMED_TUNER_RESET, CTRL, cycle), read_timing_lost(boundary + 8),
+                   *read_deviation(boundary + 12), (release, TUNER_RELEASE, 0, 0),
+                   read_timing_lost(release + 30), write(release + 40, STATUS, 0x0001)]
+        boundary = release + SYMBOL_PAIRS - 1
+    channels = channels or two_branches()
+    generator = Generator(seed=seed, host=Host(peak_deviation=50e3), channels=channels)
+    return Case("reset_boundary", 2 * len(cycles), generator, events, branches=len(channels))
+
+
+def host_case(name, host, seed, branches, first, symbols):
     flat = Channel(gain=1.0, echo=0.0, noise=DEVIATION_NOISE)
-    events = [read for k in range(1, DEVIATION_SYMBOLS)
+    events = [read for k in range(first, symbols)
               for read in read_deviation(SYMBOL_PAIRS * (k + 1) - 1 + DEVIATION_READ_PAIRS)]
     generator = Generator(seed=seed, amplitude=52.0, host=host, channels=(flat,) * branches)
-    return Case("deviation", DEVIATION_SYMBOLS, generator, events, deviation_bounds=deviation_bounds(host),
+    pairs = SYMBOL_PAIRS * symbols + TAIL_PAIRS
+    return Case(name, symbols, generator, events, deviation_bounds=deviation_bounds(generator, pairs),
                 branches=branches)
 
 
@@ -337,10 +381,13 @@ def build(case, metric_width=DEFAULT_METRIC_WIDTH):
         receiver = Receiver(metric_width=metric_width, branches=case.branches)
         symbols = receiver.run(pairs, events, broken)
     assert len(symbols) == case.symbols, (case.name, len(symbols))
-    # the timed accesses of a boundary come first in time among the events up to its limit events
+    # the timed accesses of a boundary come first in time among the events up to its limit events, and a timed
+    # tuner reset among those of the next pairs
     for pair, kind, _, cycle in events:
-        if kind in (TIMED_CLEAR, TIMED_READ, TIMED_RESET):
-            reach = max(A_LAST_PAIR, int(cycle / PAIR_CYCLES) + 3)
+        if kind in (TIMED_CLEAR, TIMED_READ, TIMED_RESET, TIMED_TUNER_RESET):
+            reach = int(cycle / PAIR_CYCLES) + 3
+            if kind != TIMED_TUNER_RESET:
+                reach = max(A_LAST_PAIR, reach)
             assert all(other[0] <= pair or other[0] > pair + reach for other in events), (case.name, pair)
     return pairs, events, symbols, receiver
 
@@ -366,15 +413,16 @@ def timing_lost_at(case, pairs, events, pair):
     return receiver.timing_lost
 
 
-def deviation_at(symbols, events, pair, addr):
-    """DEV_A or DEV_B as read by an event at the pair: the peak of the last processed symbol whose boundary lies
-    before it. Only cases without resets read it, and no boundary may fall close to the read."""
-    assert not any(e[1] in (CORE_RESET, TUNER_RESET, BIST_START, CHIP_RESET, TIMED_RESET) for e in events), pair
+def deviation_at(case, pairs, events, symbols, pair, addr):
+    """DEV_A or DEV_B as read by an event at the pair: the peak latched at the last processed boundary before it,
+    kept through a tuner reset and cleared by an initialization. No boundary may fall close to the read."""
     assert not any(pair - DEVIATION_GUARD <= s.boundary_pair <= pair + 1 for s in symbols), pair
-    before = [s for s in symbols if s.boundary_pair < pair and not s.flags & FLAG_ZERO]
-    if not before:
+    broken = [case.broken_pair] if case.broken_pair is not None and case.broken_pair < pair else []
+    receiver = Receiver(process=False, branches=case.branches)
+    receiver.run(pairs[:pair], [e for e in events if e[0] < pair], broken)
+    if receiver.core_reset or receiver.bist or receiver.chip_reset or receiver.pending_init:
         return 0
-    return before[-1].dev[0 if addr == DEV_A else 1]
+    return receiver.dev[0 if addr == DEV_A else 1]
 
 
 def expected_reads(case, pairs, events, symbols):
@@ -383,7 +431,7 @@ def expected_reads(case, pairs, events, symbols):
         if event[1] == READ_TIMING_LOST:
             reads[event] = timing_lost_at(case, pairs, events, event[0])
         elif event[1] == READ_DEVIATION:
-            reads[event] = deviation_at(symbols, events, event[0], event[2])
+            reads[event] = deviation_at(case, pairs, events, symbols, event[0], event[2])
     return reads
 
 

@@ -2,9 +2,9 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .fixed import NPOINTS
+from .fixed import NPOINTS, wrap
 from .fft import fft_points
-from .frontend import BLOCK, block_deviation, step_angle
+from .frontend import FILTER, FILTER_SHIFT, FILTER_TAPS, filter_step, filtered_deviation, step_angle
 from .postproc import (DEFAULT_METRIC_WIDTH, Config, block_position, branch_soft, combine, first_active,
                        initialize_state, new_state, output_words, postproc_branch, rotate_estimates, sums_limited)
 
@@ -27,13 +27,15 @@ STATUS = 0x10
 
 FLAG_ZERO = 1
 FLAG_MAY_CUT = 2
-# a symbol's processing and drain end about 29,000 cycles (207 pairs) after its boundary
+# a symbol's processing and drain end about 29,000 cycles (208 pairs) after its boundary
 DRAIN_PAIRS = 240
 # Branch A writes the soft bits of its processing step i (references included) to the buffer in the
 # clk cycles A_WRITE_CYCLE + 2 i (Q) and A_WRITE_CYCLE + 2 i + 1 (I), counted from the first rising edge
-# of clk after the tuner_bclk edge that completes the boundary pair (the RTL's schedule). In pairs the
-# writes end before A_LAST_PAIR after the boundary, with a margin for the SPI frame that reads or clears STATUS.
-A_WRITE_CYCLE = 11393
+# of clk after the tuner_bclk edge that completes the boundary pair (the RTL's schedule). The schedule starts at
+# the configuration latch, when the deviation measurement of that pair ends: the pair steps in cycle 12 and its
+# measurement takes 99 cycles. In pairs the writes end before A_LAST_PAIR after the boundary, with a margin for
+# the SPI frame that reads or clears STATUS.
+A_WRITE_CYCLE = 11445
 A_LAST_PAIR = 95
 CLIPPED = 0x20
 # Branch B's soft bits of its step i, and the sums formed with them, leave the weighting in the cycles
@@ -42,10 +44,11 @@ CLIPPED = 0x20
 B_DELAY = 11333
 # With one branch, the soft-bit word of step i (references counted) is written to the transform bank, and its
 # limit decisions registered with that write, so that the flag is set in clk cycle WORD_CYCLE + 2 i. That is the
-# cycle of branch A's I soft bit with two branches, less the 24 cycles by which one branch starts its transform
-# sooner after the tuner_bclk edge (a deviation meter of one branch, and a front end without pairing; the RTL's
-# schedule). Processing and drain end about 16,500 cycles (118 pairs) after the boundary.
-WORD_CYCLE = 11370
+# cycle of branch A's I soft bit with two branches, less the 50 cycles by which one branch starts its transform
+# sooner after the tuner_bclk edge (a deviation measurement of 50 cycles instead of 99, and a front end that
+# steps a cycle sooner without pairing; the RTL's schedule). Processing and drain end about 16,500 cycles
+# (118 pairs) after the boundary.
+WORD_CYCLE = 11396
 SINGLE_DRAIN_PAIRS = 140
 SINGLE_ID = 0x1B1C
 # A core reset whose write strobe is in cycle N (TIMED_RESET) sets CTRL.core_reset at the end of that cycle. A
@@ -54,6 +57,9 @@ SINGLE_ID = 0x1B1C
 TIMED_RESET = 0x0D
 RESET_COUNTED = 1
 RESET_CUT = 3
+# A tuner reset whose write strobe is in clk cycle N after a boundary pair, between the step of that pair and the
+# configuration latch, acts before the next pair: the boundary completes, and the reset starts from the next pair.
+TIMED_TUNER_RESET = 0x11
 # clk cycles of one pair, and how far outside its pair interval an event can act in clk: a read of STATUS
 # samples it before the end of its frame, and a write or reset acts a few cycles after it
 PAIR_CYCLES = 16 * 83.96 / 9.598
@@ -107,6 +113,7 @@ class Receiver:
         self.expected = {}
         self.symbols = []
         self.state = [new_state() for _ in range(branches)]
+        self.history = [[0] * FILTER_TAPS for _ in range(2)]
         self.core_reset = self.tuner_reset = self.bist = self.chip_reset = False
         self.initialize()
         self.pending_init = False
@@ -121,16 +128,18 @@ class Receiver:
         self.latched_window = 0
         self.state_partitions = WIDEST
         self.dev = (0, 0)
-        self.previous = np.zeros(4, dtype=np.int64)
-        self.previous_index = None
+        self.history = [[0] * FILTER_TAPS for _ in range(2)]
         self.restart()
 
     def restart(self):
         self.position = 0
         self.length = SYMBOL_PAIRS
         self.skipping = False
+        # the step histories are kept: the fill count keeps their older steps out of the peaks
+        self.previous = np.zeros(4, dtype=np.int64)
+        self.previous_index = None
+        self.fill = 0
         self.peak = [0, 0]
-        self.block_sum = [0, 0]
         self.capture = np.zeros((NPOINTS, 4), dtype=np.int64)
         self.first_pair = None
         self.fresh = True
@@ -228,8 +237,8 @@ class Receiver:
 
     @staticmethod
     def acting_pair(event):
-        """The pair before which an event acts: a timed core reset acts in its clk cycle after the boundary pair."""
-        if event[1] == TIMED_RESET:
+        """The pair before which an event acts: a timed reset acts in its clk cycle after the boundary pair."""
+        if event[1] in (TIMED_RESET, TIMED_TUNER_RESET):
             return event[0] + 1 + int(event[3] / PAIR_CYCLES)
         return event[0]
 
@@ -241,6 +250,8 @@ class Receiver:
         if kind == TIMED_RESET:
             self.timed_reset(pair_index, value)
             kind = CORE_RESET
+        if kind == TIMED_TUNER_RESET:
+            kind = TUNER_RESET
         if kind == CHECK_CLIPPED:
             self.expected[(pair_index, kind, addr, value)] = self.clipped
             return
@@ -307,6 +318,8 @@ class Receiver:
         events = sorted((e for e in events if e[1] != END), key=self.acting_pair)
         broken = set(int(j) for j in broken_pairs)
         angles = self.pair_angles(pairs)
+        self.outputs = self.filter_outputs(angles)
+        self.unbroken_from = 0
         next_event = 0
         for j in range(len(pairs)):
             while next_event < len(events) and self.acting_pair(events[next_event]) <= j:
@@ -330,6 +343,7 @@ class Receiver:
             else:
                 angle = (int(step_angle(pairs[j, 0], pairs[j, 1], self.previous[0], self.previous[1])),
                          int(step_angle(pairs[j, 2], pairs[j, 3], self.previous[2], self.previous[3])))
+                self.unbroken_from = j + 1
             self.previous = pairs[j]
             self.previous_index = j
             self.accept(j, pairs[j], angle)
@@ -347,11 +361,30 @@ class Receiver:
         angle_b = step_angle(pairs[:, 2], pairs[:, 3], previous[:, 2], previous[:, 3])
         return [(int(a), int(b)) for a, b in zip(angle_a, angle_b)]
 
+    @staticmethod
+    def filter_outputs(angles):
+        """Filter outputs of each pair for a stream of pairs that are all accepted, one list per branch."""
+        outputs = []
+        for branch in (0, 1):
+            steps = wrap(np.array([angle[branch] for angle in angles], dtype=np.int64), 16)
+            total = np.convolve(steps, np.array(FILTER, dtype=np.int64))[:len(steps)]
+            outputs.append(np.minimum(np.abs(total) >> FILTER_SHIFT, 65535).tolist())
+        return outputs
+
     def accept(self, j, pair, angle):
-        self.block_sum = [self.block_sum[0] + angle[0], self.block_sum[1] + angle[1]]
-        if self.position % BLOCK == BLOCK - 1:
-            self.peak = [max(peak, block_deviation(total)) for peak, total in zip(self.peak, self.block_sum)]
-            self.block_sum = [0, 0]
+        self.fill = min(self.fill + 1, FILTER_TAPS)
+        for branch in (0, 1):
+            history = self.history[branch]
+            history.insert(0, filter_step(angle[branch]))
+            history.pop()
+            if self.fill < FILTER_TAPS:
+                continue
+            # the history's steps are those of the unbroken stream once a window's length has passed a restart
+            if j - FILTER_TAPS + 1 >= self.unbroken_from:
+                output = self.outputs[branch][j]
+            else:
+                output = filtered_deviation(history)
+            self.peak[branch] = max(self.peak[branch], output)
         if self.first_pair is None:
             self.first_pair = j
         if self.fresh:
@@ -382,7 +415,6 @@ class Receiver:
             if self.process:
                 self.process_symbol(symbol)
         self.peak = [0, 0]
-        self.block_sum = [0, 0]
         self.symbols.append(symbol)
         self.symbol_count += 1
         if move:

@@ -8,7 +8,8 @@ import numpy as np
 
 from .generator import SYMBOL_PAIRS, Channel, Generator, Host
 from .make_cases import (BLOCK_PHASE, CASES_DIR, CLIP_GAIN, ERASE, ERASURE_RANGE, MODE, SMOOTH, SOFT_GAIN, SPILL_GAIN,
-                         SPILL_RANGE, STATUS, WINDOW, Case, check_clipped, deviation_case, write, write_case)
+                         SPILL_RANGE, STATUS, WINDOW, Case, check_clipped, deviation_case, reset_boundary_case,
+                         stereo_case, write, write_case)
 from .receiver import (BIST_END, BIST_START, CHIP_RELEASE, CHIP_RESET, CLIPPED, CORE_RELEASE, CORE_RESET, MARKER,
                        RESET_COUNTED, RESET_CUT, TIMED_CLEAR, TIMED_READ, TIMED_RESET, TUNER_RELEASE, TUNER_RESET)
 
@@ -20,6 +21,9 @@ PIPE_RESET_PAIR = SYMBOL_PAIRS - 1 + 84
 CTRL = 0x01
 # a memory test ends about 75 pairs after bist_en rises
 BIST_PAIRS = 120
+# tuner resets timed within the deviation measurement of a boundary sample, which steps in cycle 11 and ends in
+# cycle 61
+BOUNDARY_RESET_CYCLES = (23, 40, 23)
 
 
 def tuner(gain=1.0 * np.exp(0.3j), noise=1.5, **extra):
@@ -87,6 +91,8 @@ def cases():
              [write(10, BLOCK_PHASE, 30), (2168, MARKER, MARK_JUMP, 0)], branches=1),
         clipped_case(moderate),
         deviation_case(seed=219, branches=1),
+        stereo_case(seed=220, branches=1),
+        reset_boundary_case(seed=221, channels=tuner(), cycles=BOUNDARY_RESET_CYCLES),
     ]
     # timing_lost is set by the start after rst_n, so every case clears it first
     for case in result:

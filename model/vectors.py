@@ -6,7 +6,7 @@ import numpy as np
 
 from .fft import POINT_BANK, fft_passes, twiddle_words
 from .fixed import NPOINTS, to_hex
-from .frontend import BLOCK, block_deviation, step_angle
+from .frontend import FILTER_TAPS, filter_step, filtered_deviation, step_angle
 from .make_cases import build, cases
 from .postproc import STATE_WORDS, pack_state_word, rotate_estimates, softbit_buffer, transform_words
 from .receiver import Receiver
@@ -95,7 +95,7 @@ def write_vectors(out, case_name="workload", symbol_index=1):
                 write_lines(out / ("rotate_%+d_%s_%s.hex" % (move, name, STATE_NAMES[side])),
                             state_image(rotated[branch], side))
 
-    # step angles of branch A's first pairs, and the sums and deviations of their blocks of 16
+    # step angles of branch A's first pairs, and the filter's steps and outputs from power-up
     count = 4000
     previous = np.vstack([np.zeros((1, 4), dtype=np.int64), pairs[:count - 1]])
     angles = step_angle(pairs[:count, 0], pairs[:count, 1], previous[:, 0], previous[:, 1])
@@ -103,9 +103,13 @@ def write_vectors(out, case_name="workload", symbol_index=1):
                                                            to_hex(p[1], 16), to_hex(a, 18))
                                           for x, p, a in zip(pairs[:count].tolist(), previous.tolist(),
                                                              angles.tolist())])
-    sums = angles[:count - count % BLOCK].reshape(-1, BLOCK).sum(axis=1)
-    write_lines(out / "deviation_blocks_a.hex", ["%s %s" % (to_hex(total, 22), to_hex(block_deviation(total), 16))
-                                                 for total in sums.tolist()])
+    history = [0] * FILTER_TAPS
+    lines = []
+    for k, angle in enumerate(angles.tolist()):
+        history = [filter_step(angle)] + history[:-1]
+        counted = int(k + 1 >= FILTER_TAPS)
+        lines.append("%s %s %d" % (to_hex(history[0], 16), to_hex(filtered_deviation(history), 16), counted))
+    write_lines(out / "deviation_filter_a.hex", lines)
 
 
 def main(argv=None):

@@ -268,7 +268,6 @@ module front_end #(
     .sample_a(pair_a),
     .sample_b(pair_b),
     .last(at_last),
-    .block_last(position[3:0] == 4'hF),
     .skipped(skip_current),
     .clear(restart),
     .done(meter_done),
@@ -280,6 +279,8 @@ module front_end #(
   // boundary, window offset latch and the skipped symbol
   assign move = $signed({1'b0, window_offset}) - $signed({1'b0, offset_latched});
 
+  // A boundary whose last pair has stepped completes through any later restart, which cancels only the
+  // skip that the boundary would start, since the pair after a restart begins a symbol of 2,160 pairs.
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b1;
@@ -296,27 +297,27 @@ module front_end #(
       skip_boundary <= 1'b0;
       if (restart) begin
         fresh <= 1'b1;
-        pending <= 1'b0;
         skip_current <= 1'b0;
         position_last <= SYMBOL_LAST;
-      end else begin
-        if (step) begin
-          fresh <= 1'b0;
-        end
-        if (step && at_last) begin
-          pending <= 1'b1;
-          pending_skipped <= skip_current;
-        end else if (meter_done && pending) begin
-          pending <= 1'b0;
-          boundary <= !pending_skipped;
-          skip_boundary <= pending_skipped;
-          move_d <= move;
-          offset_latched <= window_offset;
+      end else if (step) begin
+        fresh <= 1'b0;
+      end
+      if (step && at_last) begin
+        pending <= 1'b1;
+        pending_skipped <= skip_current;
+      end else if (meter_done && pending) begin
+        pending <= 1'b0;
+        boundary <= !pending_skipped;
+        skip_boundary <= pending_skipped;
+        move_d <= move;
+        offset_latched <= window_offset;
+        if (!restart && !fresh) begin
           skip_current <= (move != 12'sd0);
           position_last <= SYMBOL_LAST + 13'(move);
         end
       end
-      if (fresh) begin
+      // the move of a boundary still pending is taken against the offset latched before the restart
+      if (fresh && !pending) begin
         offset_latched <= window_offset;
       end
     end

@@ -456,7 +456,7 @@ module iboc_tb;
   function automatic bit spi_event(input int number);
     logic [7:0] kind;
     kind = events[number][31:24];
-    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F} ||
+    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h11} ||
            (kind == 8'h10 && events[number][23:16] < 8'h80);
   endfunction
 
@@ -478,13 +478,14 @@ module iboc_tb;
                                        output realtime target);
     longint index;
     index = longint'(events[number][63:32]);
+    if (timed_event(events[number][31:24])) begin
+      // timed: a write's last edge, or a read's edge 7, 1,200 ns before its last edge
+      target = strobe_edge(index, int'(events[number][14:0])) + (events[number][31:24] == 8'h0C ? 1200.0 : 0.0);
+      earliest = target;
+      latest = target;
+      return;
+    end
     case (events[number][31:24])
-      8'h0B, 8'h0C, 8'h0D: begin
-        // timed: a write's last edge, or a read's edge 7, 1,200 ns before its last edge
-        target = strobe_edge(index, int'(events[number][14:0])) + (events[number][31:24] == 8'h0C ? 1200.0 : 0.0);
-        earliest = target;
-        latest = target;
-      end
       8'h03, 8'h07: begin
         earliest = edge_time(pair_edge(index - 1)) + 100.0;
         latest = edge_time(early_edge(index)) - 100.0;
@@ -573,7 +574,7 @@ module iboc_tb;
       start = u_spi.free_at;
       target = on_spi ? start + SPI_LAST_EDGE : start;
     end
-    if (kind inside {8'h0B, 8'h0C, 8'h0D} && (start < $realtime || target > latest)) begin
+    if (timed_event(kind) && (start < $realtime || target > latest)) begin
       fail($sformatf("event %0d (kind %02h after pair %0d) cannot be timed to clk cycle %0d", number, kind, index,
                      events[number][14:0]));
       return;
@@ -675,6 +676,8 @@ module iboc_tb;
       8'h0D: spi_write(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0001, 1'b0);
       8'h0E: spi_check(ADDR_STATUS, {15'd0, value[0]}, 16'h0001, $sformatf("STATUS.timing_lost at pair %0d", index));
       8'h0F: check_deviation(address, value, index);
+      // tuner reset timed to a clk cycle after a boundary, released by a later 0x05
+      8'h11: spi_write(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0002, 1'b0);
       default: fail($sformatf("event %0d has an unknown kind %02h", number, kind));
     endcase
     note($sformatf("event %0d: kind %02h for pair %0d acted at %0.1f ns; pairs %0d and %0d complete at %0.1f and %0.1f ns",

@@ -18,4 +18,9 @@ package iboc_tb_pkg;
     $display("%0.1f ns: %s", $realtime, message);
   endfunction
 
+  // event kinds timed to a clk cycle after a boundary pair rather than placed between two pairs
+  function automatic bit timed_event(input logic [7:0] kind);
+    return kind inside {8'h0B, 8'h0C, 8'h0D, 8'h11};
+  endfunction
+
 endpackage

@@ -1,14 +1,14 @@
 import numpy as np
 import pytest
 
-from model import (BLOCK, SYNC, Config, Receiver, block_deviation, check_bank_schedule, cordic_angle, fft_bins,
-                   new_state, output_order, point_of, postproc_branch, process_step, step_angle, twiddle_full,
-                   twiddle_table)
-from model.generator import Channel, Generator, Host
-from model.make_cases import CASES_DIR, build, cases, compare
+from model import (FILTER, SYNC, Config, Receiver, check_bank_schedule, cordic_angle, fft_bins, filter_step,
+                   filtered_deviation, new_state, output_order, point_of, postproc_branch, process_step, step_angle,
+                   twiddle_full, twiddle_table)
+from model.generator import SAMPLE_RATE, Channel, Generator, Host, deviation_units
+from model.make_cases import CASES_DIR, WINDOW, build, cases, compare, write
 from model.postproc import branch_soft, output_words
 from model.receiver import (CHECK_CLIPPED, CORE_RELEASE, RESET_COUNTED, RESET_CUT, STATUS as STATUS_ADDRESS,
-                            TIMED_READ, TIMED_RESET, WORD_CYCLE)
+                            TIMED_READ, TIMED_RESET, TIMED_TUNER_RESET, TUNER_RELEASE, TUNER_RESET, WORD_CYCLE)
 from model.single_cases import SINGLE_DIR, cases as single_cases, compare as single_compare
 from model.postproc import HI, HR, LOWER, SUBCARRIERS, UPPER, VAR, is_reference, subcarrier
 
@@ -70,34 +70,83 @@ def test_step_angle_of_a_tone():
     assert step_angle(1000, 0, 0, 0) == 0
 
 
-def test_block_deviation_is_the_mean_step_magnitude():
-    assert BLOCK == 16
-    cases = {0: 0, 15: 0, -15: 0, 16: 1, -16: 1, 17: 1, -17: 1, 16 * 6164: 6164, -16 * 6164 - 15: 6164,
-             16 * 65535 + 15: 65535, 16 * 65536: 65535, (1 << 21) - 1: 65535, -(1 << 21): 65535}
-    for total, dev in cases.items():
-        assert block_deviation(total) == dev
+def test_filter_has_unit_gain_and_wraps_its_steps():
+    assert len(FILTER) == 23 and sum(FILTER) == 1 << 15 and tuple(reversed(FILTER)) == tuple(FILTER)
+    for step in (0, 1, -1, 6164, -6373, 32767, -32768):
+        assert filtered_deviation([step] * 23) == abs(step)
+    assert [filter_step(a) for a in (32767, 32768, -32768, -32769, 40000)] == [32767, -32768, -32768, 32767, -25536]
+    impulse = [0] * 23
+    impulse[11] = 1 << 15
+    assert filtered_deviation(impulse) == FILTER[11]
 
 
 def fm_tone_pairs(frequency, deviation_hz, pairs, amplitude=12000.0, phase=0.3):
     n = np.arange(pairs)
-    rate = 744187.5
-    instantaneous = deviation_hz * np.cos(2 * np.pi * frequency * n / rate + phase)
-    x = amplitude * np.exp(2j * np.pi * np.cumsum(instantaneous) / rate)
+    instantaneous = deviation_hz * np.cos(2 * np.pi * frequency * n / SAMPLE_RATE + phase)
+    x = amplitude * np.exp(2j * np.pi * np.cumsum(instantaneous) / SAMPLE_RATE)
     columns = [np.round(x.real), np.round(x.imag)] * 2
     return np.stack(columns, axis=1).astype(np.int64)
 
 
-def test_host_tone_reads_as_its_block_mean():
-    rate = 744187.5
-    for frequency in (900.0, 7500.0, 15000.0):
+def test_host_tone_reads_through_the_filter():
+    # flat to 53 kHz, so that the stereo multiplex passes, and down to 2% from 125 kHz
+    expected = deviation_units(70e3)
+    for frequency in (900.0, 7500.0, 15000.0, 38000.0, 53000.0, 80000.0, 125000.0, 150000.0):
         pairs = fm_tone_pairs(frequency, 70e3, 3 * 2160)
         symbols = Receiver(process=False).run(pairs)
         assert len(symbols) == 3
-        ratio = np.sin(16 * np.pi * frequency / rate) / (16 * np.sin(np.pi * frequency / rate))
-        expected = ratio * 70e3 * 65536 / rate
+        gain = abs(sum(c * np.exp(-2j * np.pi * frequency / SAMPLE_RATE * k) for k, c in enumerate(FILTER))) / (1 << 15)
         for symbol in symbols[1:]:
             assert symbol.dev[0] == symbol.dev[1]
-            assert abs(symbol.dev[0] - expected) <= 0.003 * expected
+            assert abs(symbol.dev[0] - gain * expected) <= 0.003 * expected
+            if frequency <= 53000.0:
+                assert 0.985 * expected <= symbol.dev[0] <= 1.003 * expected
+
+
+def filter_peak(pairs, first, last):
+    """Peak of branch A's filter outputs over pairs first to last, with the measurement cleared before pair first."""
+    x = pairs[first:last + 1, 0] + 1j * pairs[first:last + 1, 1]
+    previous = np.concatenate([[0], x[:-1]])
+    steps = step_angle(x.real.astype(np.int64), x.imag.astype(np.int64), previous.real.astype(np.int64),
+                       previous.imag.astype(np.int64))
+    steps = [filter_step(a) for a in steps]
+    return max(filtered_deviation(steps[k - 22:k + 1][::-1]) for k in range(22, len(steps)))
+
+
+def test_restart_clears_previous_samples_fill_and_peaks():
+    pairs = fm_tone_pairs(1000.0, 60e3, 3 * 2160)
+    # a half turn at the release, which the clear of the previous samples must hide
+    pairs[3300:, :] = -pairs[3300:, :]
+    events = [(3000, TUNER_RESET, 0, 0), (3300, TUNER_RELEASE, 0, 0)]
+    symbols = Receiver(process=False).run(pairs, events)
+    assert [s.boundary_pair for s in symbols] == [2159, 3300 + 2159]
+    assert symbols[0].dev[0] == filter_peak(pairs, 0, 2159)
+    assert symbols[1].dev[0] == filter_peak(pairs, 3300, 3300 + 2159)
+    assert abs(symbols[1].dev[0] - deviation_units(60e3)) <= 0.002 * deviation_units(60e3)
+
+
+def test_restart_after_a_boundary_pair_leaves_that_boundary():
+    generator = Generator(seed=31, host=Host(peak_deviation=50e3))
+    pairs = generator.pairs(5 * 2160)
+    plain = Receiver().run(pairs, [write(3000, WINDOW, 3)])
+    assert [s.skipped for s in plain] == [False, False, True, False]
+    skipped = plain[2].boundary_pair
+    for boundary, count in ((4319, 2), (skipped, 3)):
+        events = [write(3000, WINDOW, 3), (boundary, TIMED_TUNER_RESET, 0x01, 30),
+                  (boundary + 21, TUNER_RELEASE, 0, 0)]
+        receiver = Receiver()
+        symbols = receiver.run(pairs, events)
+        for ours, theirs in zip(symbols[:count], plain[:count]):
+            assert (ours.words, ours.dev, ours.flags, ours.count) == (theirs.words, theirs.dev, theirs.flags, theirs.count)
+        # the next symbol starts at the release and is never a skipped one
+        assert symbols[count].first_pair == boundary + 21 and not symbols[count].skipped
+        assert symbols[count].count == count and receiver.timing_lost == 1
+
+
+def test_host_peaks_of_the_deviation_cases():
+    peaks = {case.name: round(deviation_units(case.generator.largest_deviation(2160 * case.symbols)))
+             for case in cases() if case.name in ("deviation", "stereo")}
+    assert peaks == {"deviation": 6164, "stereo": 6373}
 
 
 def test_soft_bit_signs_on_clean_channel():

@@ -52,29 +52,32 @@ bench() {
   fi
 }
 
-if python3 "$UNIT/deviation.py" 20000 7 > deviation_vectors.hex 2> deviation_vectors.log; then
-  for branches in 2 1; do
+for branches in 2 1; do
+  if python3 "$UNIT/deviation.py" 20000 7 $branches > "deviation_vectors_$branches.hex" 2> "deviation_vectors_$branches.log"; then
     bench "deviation_meter_$branches" deviation_meter_tb -GBRANCHES=$branches "$UNIT/deviation_meter_tb.sv" \
       "$RTL/deviation_meter.sv" "$RTL/clock_gate.sv"
-  done
-else
-  cp deviation_vectors.log deviation_meter_2.out
-  result deviation_meter_2 1
-fi
+  else
+    cp "deviation_vectors_$branches.log" "deviation_meter_$branches.out"
+    result "deviation_meter_$branches" 1
+  fi
+done
 
 bench pairing pairing_tb "$UNIT/pairing_tb.sv" "$RTL/front_end.sv" "$RTL/deviation_meter.sv" "$RTL/sync_2ff.sv" \
   "$RTL/clock_gate.sv"
 
 python3 "$UNIT/stream.py" stream_a.hex 11 40000
 python3 "$UNIT/stream.py" stream_b.hex 12 40000
-if build front_end front_end_tb "$UNIT/front_end_tb.sv" "$RTL/front_end.sv" "$RTL/deviation_meter.sv" \
-  "$RTL/tuner_rx.sv" "$RTL/sync_2ff.sv" "$RTL/clock_gate.sv"; then
-  ./obj_front_end/tb > front_end.out 2>&1
-  grep -q "simulation done" front_end.out && python3 "$UNIT/check_front_end.py" front_end.log >> front_end.out 2>&1
-  result front_end $?
-else
-  result front_end 1
-fi
+for branches in 2 1; do
+  name=front_end_$branches
+  if build $name front_end_tb -GBRANCHES=$branches "$UNIT/front_end_tb.sv" "$RTL/front_end.sv" \
+    "$RTL/deviation_meter.sv" "$RTL/tuner_rx.sv" "$RTL/sync_2ff.sv" "$RTL/clock_gate.sv"; then
+    "./obj_$name/tb" > $name.out 2>&1
+    grep -q "simulation done" $name.out && python3 "$UNIT/check_front_end.py" $name.log $branches >> $name.out 2>&1
+    result $name $?
+  else
+    result $name 1
+  fi
+done
 
 python3 "$UNIT/softbit_order.py" .
 bench softbit_port softbit_port_tb -DFUNCTIONAL "$UNIT/softbit_port_tb.sv" "$RTL/softbit_port.sv" "$RTL/sram_sp.sv" \
@@ -83,7 +86,7 @@ bench softbit_port softbit_port_tb -DFUNCTIONAL "$UNIT/softbit_port_tb.sv" "$RTL
 bench mbist mbist_tb -DFUNCTIONAL "$UNIT/mbist_tb.sv" "$RTL/mbist.sv" "$RTL/sram_sp.sv" "$RTL/clock_gate.sv" \
   $SRAM_MODELS
 
-grep -h -E "pairs|pairing:|boundar|cycles|symbols|run with" deviation_meter_2.out pairing.out front_end.out \
-  softbit_port.out mbist.out 2> /dev/null | grep -v -e "^- " -e "^FAIL"
+grep -h -E "pairs|pairing:|boundar|cycles|symbols|run with|clears" deviation_meter_2.out deviation_meter_1.out \
+  pairing.out front_end_2.out front_end_1.out softbit_port.out mbist.out 2> /dev/null | grep -v -e "^- " -e "^FAIL"
 echo "front units: $PASSED passed, $FAILED failed"
 [ "$FAILED" = 0 ]

@@ -8,7 +8,7 @@ module pairing_tb;
   localparam int CASES = 10;
   localparam int WRITE_LATE = 20;
   localparam int LOST_LATE = 12;
-  localparam int BOUNDARY_LATE = 100;
+  localparam int BOUNDARY_LATE = 150;
 
   typedef enum int {AT_ONCE, LATER_EDGE} pair_kind_t;
 
