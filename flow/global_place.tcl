@@ -44,7 +44,9 @@ set margin [expr {round(($band_halo + 2 * $row_height) * $dbu)}]
 # the incremental placement can pull a register that was on its side, and so not held, across the
 # strip (the derivative's clip_event went north), so the check is repeated until none is moved. After
 # the first round a register over the strip's near half is left where it is, since legalization takes
-# it to the near edge, and cells that overlap the strip there keep coming back in every round.
+# it to the near edge, and cells that overlap the strip there keep coming back in every round. A
+# placement that still leaves registers across after the first round holds all of them from then on,
+# since each fresh placement can pull others across.
 set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
 set held {}
 for {set round 0} {$round < $clock_gate_rounds} {incr round} {
@@ -74,6 +76,10 @@ for {set round 0} {$round < $clock_gate_rounds} {incr round} {
       } elseif {$side eq "south" && $south_wrong} {
         $register setLocation $x [expr {$strip_bottom - $margin - $height}]
       } else {
+        if {$round > 0} {
+          $register setPlacementStatus LOCKED
+          lappend held $register
+        }
         continue
       }
       $register setPlacementStatus LOCKED
