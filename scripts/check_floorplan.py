@@ -24,7 +24,9 @@ TARGET_UTILIZATION = 0.56
 OUTLINE_TOLERANCE = 0.005
 
 # the derivative: one tuner, nine macros, and an outline that the pad ring binds, so that its
-# synthesized cells and macros fill 52.3% of the core, less than the 56% that would size it
+# synthesized cells and macros filled 52.3% of the core at its freeze, less than the 56% that would size it.
+# Both outlines are frozen, so an RTL change inside them moves the starting utilization, which
+# utilization.py holds to the figure of the current sources (Floorplan and Frame of the specification).
 TOPS = {
     "iboc_chip": {
         "port_sides": PORT_SIDES,
@@ -32,6 +34,7 @@ TOPS = {
         "middle_strip": ("xf0", "xf1", "xf2", "xf3"),
         "strip_between_bands": ("xf0", "xf1", "xf2", "xf3", "state_a_lo", "state_a_up"),
         "utilization": TARGET_UTILIZATION,
+        "starting_utilization": 0.571,
     },
     "iboc_single": {
         "port_sides": dict(PORT_SIDES, west="clk rst_n tuner_bclk tuner_a_ws tuner_a_i tuner_a_q"),
@@ -44,6 +47,7 @@ TOPS = {
         "middle_strip": ("xf0", "xf1", "xf3"),
         "strip_between_bands": ("xf0", "xf1", "xf3"),
         "utilization": 0.523,
+        "starting_utilization": 0.530,
         "outline": {"die": 2480.0, "core_x": 420.0, "core_y": 423.36, "core_width": 1639.68, "core_height": 1632.96},
         "absent_ports": "tuner_b_ws tuner_b_i tuner_b_q",
     },

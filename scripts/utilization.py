@@ -98,7 +98,7 @@ def main():
                 stats[match.group(1)] = float(match.group(3))
         synthesized = stats["standard cells"] + stats["memory macros"]
         print(f"synthesized cells and macros {synthesized:.1f} um2, {synthesized / (core_width * core_height):.4f} of the core")
-    target = TOPS[args.top]["utilization"]
+    target = TOPS[args.top]["starting_utilization"]
     low, high = target - args.tolerance, target + args.tolerance
     print(f"utilization {utilization:.4f} (cells and macros over the core), target {target:.3f} within {low:.3f} to {high:.3f}")
     faults = []
