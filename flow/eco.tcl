@@ -88,10 +88,32 @@ repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # spi_cs_n rising just after a frame's last edge clears the spi frame flops, and the clear reaches the
 # holding flops through the flops' clear arcs, which the timer follows only while they are enabled, so
-# their hold against spi_cs_n is repaired once more with the arcs on, to a margin of its own
+# their hold against spi_cs_n is repaired once more with the arcs on, to a margin of its own. Only the
+# frame flops' clear arcs are followed: through every other register's clear the timer finds setup
+# and hold misses on asynchronous reset paths, and the setup sizing inside the hold repair would act
+# on them and on the clock paths behind them.
+set frame_pattern {^u_core\.u_spi_slave\.(bit_count|frame_done|shift|read_frame|frame_addr)(\[|\$)}
+set other_clears {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm RESET_B] ne "NULL" && [$inst findITerm Q] ne "NULL"
+      && ![regexp $frame_pattern [$inst getName]]} {
+    lappend other_clears [get_cells [$inst getName]]
+  }
+}
+puts "eco: clear arcs of [llength $other_clears] registers left off for the spi frame's hold repair"
+foreach mode $eco_modes {
+  set_mode $mode
+  set_disable_timing -from RESET_B -to Q $other_clears
+}
 set sta_preset_clear_arcs_enabled 1
 repair_timing -hold -hold_margin $eco_clear_hold_margin {*}$hold_repair_options
 set sta_preset_clear_arcs_enabled 0
+foreach mode $eco_modes {
+  set_mode $mode
+  unset_disable_timing -from RESET_B -to Q $other_clears
+}
+# commands go back to the first mode, which the first constraints read took over from the default
+set_mode [lindex $eco_modes 0]
 
 # every memory's mask pins hang on one tie net, which repair buffers into a tree; a weak leaf of that
 # tree that drives more than the fanout limit beside a macro, where repair cannot split the net, is
