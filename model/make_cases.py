@@ -20,8 +20,8 @@ NO_PAIR = 0xFFFFFFFF
 MARK_JUMP, MARK_BROKEN = 0x80, 0x81
 CTRL, MODE, WINDOW, ERASE, SMOOTH, SPILL_RANGE, SPILL_GAIN, SOFT_GAIN, BLOCK_PHASE = 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09
 STATUS, DEV_A, DEV_B = 0x10, 0x13, 0x14
-# reads of STATUS.timing_lost and of DEV_A or DEV_B, checked against the model
-READ_TIMING_LOST, READ_DEVIATION = 0x0E, 0x0F
+# reads of STATUS.timing_lost, of DEV_A or DEV_B and of STATUS.skipped, checked against the model
+READ_TIMING_LOST, READ_DEVIATION, READ_SKIPPED = 0x0E, 0x0F, 0x12
 # a read samples the register before the pair ahead of its own is complete, so no boundary may fall this near
 DEVIATION_GUARD = 4
 # A spillover range that erases the middle partitions for a host at 110 kHz, which reads about 301 bins (the
@@ -64,6 +64,11 @@ DEVIATION_ABOVE = 0.15
 BOUNDARY_RESET_CYCLES = (30, 60, 30)
 BOUNDARY_MOVE = 3
 BOUNDARY_HOLD_PAIRS = 21
+# A move of CANCEL_MOVE latched at a processed boundary, with a tuner reset timed to CANCEL_RESET_CYCLE after it.
+# The release comes CANCEL_MOVE + 1 pairs after the boundary, so the symbol that follows is captured with the moved
+# window, and its boundary falls on the pair that would have ended the cancelled skipped symbol.
+CANCEL_MOVE = 16
+CANCEL_RESET_CYCLE = 30
 
 
 @dataclass
@@ -102,6 +107,11 @@ def read_timing_lost(pair):
 def read_deviation(pair):
     """Reads of DEV_A at the pair and of DEV_B at the next one; the model fills in the values."""
     return [(pair, READ_DEVIATION, DEV_A, 0), (pair + 1, READ_DEVIATION, DEV_B, 0)]
+
+
+def read_skipped(pair):
+    """A read of STATUS at the pair; the model fills in the expected skipped bit."""
+    return (pair, READ_SKIPPED, STATUS, 0)
 
 
 def deviation_bounds(generator, pairs, below=DEVIATION_BELOW, above=DEVIATION_ABOVE):
@@ -239,22 +249,34 @@ def stereo_case(seed=120, branches=2):
 def reset_boundary_case(seed=121, channels=None, cycles=BOUNDARY_RESET_CYCLES):
     """Tuner resets timed between the step of a boundary pair and the configuration latch, after two processed
     symbols and after a skipped one. Each boundary completes: its symbol is sent, with its peak deviation latched,
-    and the pair after the release has position 0."""
+    and the pair after the release has position 0. A last reset follows a processed boundary that latches a window
+    move: the estimates are turned, the skip is cancelled and STATUS.skipped stays clear."""
     events = []
     boundary = 2 * SYMBOL_PAIRS - 1
     for k, cycle in enumerate(cycles):
         if k == len(cycles) - 1:
-            events.append(write(boundary - 1000, WINDOW, BOUNDARY_MOVE))
+            events += [write(boundary - 1000, WINDOW, BOUNDARY_MOVE), read_skipped(boundary + 16)]
             boundary += SYMBOL_PAIRS + BOUNDARY_MOVE
+            events.append(read_skipped(boundary + 16))
         release = boundary + BOUNDARY_HOLD_PAIRS
         events += [read_timing_lost(boundary - 100), *read_deviation(boundary - 60),
                    (boundary, TIMED_TUNER_RESET, CTRL, cycle), read_timing_lost(boundary + 8),
                    *read_deviation(boundary + 12), (release, TUNER_RELEASE, 0, 0),
                    read_timing_lost(release + 30), write(release + 40, STATUS, 0x0001)]
         boundary = release + SYMBOL_PAIRS - 1
+
+    # the cancelled skip
+    release = boundary + CANCEL_MOVE + 1
+    following = release + SYMBOL_PAIRS - 1
+    events += [write(boundary - 1000, WINDOW, BOUNDARY_MOVE + CANCEL_MOVE), write(boundary - 990, STATUS, 0x0010),
+               read_skipped(boundary - 980), read_timing_lost(boundary - 100), *read_deviation(boundary - 60),
+               (boundary, TIMED_TUNER_RESET, CTRL, CANCEL_RESET_CYCLE), read_timing_lost(boundary + 8),
+               read_skipped(boundary + 10), *read_deviation(boundary + 12), (release, TUNER_RELEASE, 0, 0),
+               read_timing_lost(release + 30), write(release + 40, STATUS, 0x0001),
+               *read_deviation(following + 12), read_skipped(following + 16)]
     channels = channels or two_branches()
     generator = Generator(seed=seed, host=Host(peak_deviation=50e3), channels=channels)
-    return Case("reset_boundary", 2 * len(cycles), generator, events, branches=len(channels))
+    return Case("reset_boundary", 2 * len(cycles) + 1, generator, events, branches=len(channels))
 
 
 def host_case(name, host, seed, branches, first, symbols):
@@ -394,32 +416,42 @@ def build(case, metric_width=DEFAULT_METRIC_WIDTH):
 
 def expected_value(receiver, event, reads):
     """The value that an event carries in the case file: the expected flag of a check of STATUS.clipped, or the
-    expected timing_lost or peak deviation of a read (reads, by event)."""
+    expected timing_lost, skipped or peak deviation of a read (reads, by event)."""
     pair, kind, addr, value = event
     if kind == CHECK_CLIPPED:
         return receiver.expected[event]
     if kind == TIMED_READ:
         return receiver.expected[event] << 15 | value
-    if kind in (READ_TIMING_LOST, READ_DEVIATION):
+    if kind in (READ_TIMING_LOST, READ_DEVIATION, READ_SKIPPED):
         return reads[event]
     return value
 
 
-def timing_lost_at(case, pairs, events, pair):
-    """STATUS.timing_lost as read by an event at the pair."""
+def control_before(case, pairs, events, pair):
+    """The model's control state after the pairs and events that come before the pair."""
     broken = [case.broken_pair] if case.broken_pair is not None and case.broken_pair < pair else []
     receiver = Receiver(process=False, branches=case.branches)
     receiver.run(pairs[:pair], [e for e in events if e[0] < pair], broken)
-    return receiver.timing_lost
+    return receiver
+
+
+def timing_lost_at(case, pairs, events, pair):
+    """STATUS.timing_lost as read by an event at the pair."""
+    return control_before(case, pairs, events, pair).timing_lost
+
+
+def skipped_at(case, pairs, events, symbols, pair):
+    """STATUS.skipped as read by an event at the pair, set at the boundary of a skipped symbol. No boundary may fall
+    close to the read."""
+    assert not any(pair - DEVIATION_GUARD <= s.boundary_pair <= pair + 1 for s in symbols), pair
+    return control_before(case, pairs, events, pair).skipped_status
 
 
 def deviation_at(case, pairs, events, symbols, pair, addr):
     """DEV_A or DEV_B as read by an event at the pair: the peak latched at the last processed boundary before it,
     kept through a tuner reset and cleared by an initialization. No boundary may fall close to the read."""
     assert not any(pair - DEVIATION_GUARD <= s.boundary_pair <= pair + 1 for s in symbols), pair
-    broken = [case.broken_pair] if case.broken_pair is not None and case.broken_pair < pair else []
-    receiver = Receiver(process=False, branches=case.branches)
-    receiver.run(pairs[:pair], [e for e in events if e[0] < pair], broken)
+    receiver = control_before(case, pairs, events, pair)
     if receiver.core_reset or receiver.bist or receiver.chip_reset or receiver.pending_init:
         return 0
     return receiver.dev[0 if addr == DEV_A else 1]
@@ -432,6 +464,8 @@ def expected_reads(case, pairs, events, symbols):
             reads[event] = timing_lost_at(case, pairs, events, event[0])
         elif event[1] == READ_DEVIATION:
             reads[event] = deviation_at(case, pairs, events, symbols, event[0], event[2])
+        elif event[1] == READ_SKIPPED:
+            reads[event] = skipped_at(case, pairs, events, symbols, event[0])
     return reads
 
 
@@ -440,10 +474,7 @@ def lost_before_tuner_reset(case, pairs, events):
     starts = [e[0] for e in events if e[1] == TUNER_RESET]
     if not starts:
         return 1
-    broken = [case.broken_pair] if case.broken_pair is not None and case.broken_pair < starts[0] else []
-    receiver = Receiver(process=False, branches=case.branches)
-    receiver.run(pairs[:starts[0]], [e for e in events if e[0] < starts[0]], broken)
-    return receiver.timing_lost
+    return timing_lost_at(case, pairs, events, starts[0])
 
 
 def write_case(case, directory, metric_width=DEFAULT_METRIC_WIDTH):

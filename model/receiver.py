@@ -405,6 +405,7 @@ class Receiver:
         count = 72 * config.partitions
         if self.skipping:
             symbol = Symbol([0] * count, FLAG_ZERO, j, self.symbol_count, b, config, self.dev, move, self.first_pair)
+            self.skipped_status = 1
         else:
             if config.partitions > self.state_partitions:
                 for state in self.state:
@@ -425,7 +426,6 @@ class Receiver:
                 for state in self.state:
                     initialize_state(state)
             self.skipping = True
-            self.skipped_status = 1
             self.length = SYMBOL_PAIRS + move
         else:
             self.skipping = False

@@ -456,7 +456,7 @@ module iboc_tb;
   function automatic bit spi_event(input int number);
     logic [7:0] kind;
     kind = events[number][31:24];
-    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h11} ||
+    return kind inside {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h11, 8'h12} ||
            (kind == 8'h10 && events[number][23:16] < 8'h80);
   endfunction
 
@@ -678,6 +678,7 @@ module iboc_tb;
       8'h0F: check_deviation(address, value, index);
       // tuner reset timed to a clk cycle after a boundary, released by a later 0x05
       8'h11: spi_write(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0002, 1'b0);
+      8'h12: spi_check(ADDR_STATUS, {11'd0, value[0], 4'd0}, 16'h0010, $sformatf("STATUS.skipped at pair %0d", index));
       default: fail($sformatf("event %0d has an unknown kind %02h", number, kind));
     endcase
     note($sformatf("event %0d: kind %02h for pair %0d acted at %0.1f ns; pairs %0d and %0d complete at %0.1f and %0.1f ns",

@@ -141,6 +141,41 @@ def test_restart_after_a_boundary_pair_leaves_that_boundary():
         # the next symbol starts at the release and is never a skipped one
         assert symbols[count].first_pair == boundary + 21 and not symbols[count].skipped
         assert symbols[count].count == count and receiver.timing_lost == 1
+        assert receiver.skipped_status == int(symbols[count - 1].skipped)
+
+
+def test_cancelled_skip_keeps_the_turned_estimates(monkeypatch):
+    generator = Generator(seed=31, host=Host(peak_deviation=50e3))
+    pairs = generator.pairs(5 * 2160)
+    move = [write(3000, WINDOW, 16)]
+    plain = Receiver().run(pairs, move)
+    assert [s.skipped for s in plain] == [False, False, True, False]
+
+    # skipped is set at the skipped symbol's own boundary, not where the move is latched
+    latched = Receiver(process=False)
+    latched.run(pairs[:4330], move)
+    assert latched.skipped_status == 0
+    skipped = Receiver(process=False)
+    skipped.run(pairs[:6500], move)
+    assert skipped.skipped_status == 1
+
+    # a release 17 pairs after the boundary captures the next symbol with the window moved by 16
+    events = move + [(4319, TIMED_TUNER_RESET, 0x01, 30), (4336, TUNER_RELEASE, 0, 0)]
+    receiver = Receiver()
+    symbols = receiver.run(pairs, events)
+    for ours, theirs in zip(symbols[:2], plain[:2]):
+        assert (ours.words, ours.dev, ours.flags, ours.count, ours.move) == \
+            (theirs.words, theirs.dev, theirs.flags, theirs.count, theirs.move)
+    following = symbols[2]
+    assert (following.first_pair, following.boundary_pair, following.count) == (4336, plain[2].boundary_pair, 2)
+    assert not following.skipped and receiver.skipped_status == 0
+    signs = np.array(generator.expected_signs(following.boundary_pair - 2047, output_order(14)))
+    assert np.all(np.sign(following.words) == signs)
+
+    # without the turn the soft bits differ
+    monkeypatch.setattr("model.receiver.rotate_estimates", lambda state, move: None)
+    unturned = Receiver().run(pairs, events)[2]
+    assert np.mean(np.sign(unturned.words) == signs) < 0.95
 
 
 def test_host_peaks_of_the_deviation_cases():
