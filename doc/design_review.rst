@@ -585,6 +585,32 @@ and release 1.1 of ``iboc_single``, built from the same sources.
      - A waiver for the holding flops with the reason that their enables are low at rst_n's release, another for the frame flops held by their clear, and a true comment.
      - sign-off crossings
 
+Findings after release 2.3 and release 1.1 of the derivative
+------------------------------------------------------------
+
+Two faults of the function remained in both configurations. Each fix is in release 2.4 of
+``iboc_chip`` and release 1.2 of ``iboc_single``, built from the same sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The host of the case ``deviation`` modulated by a stereo multiplex (L on both the L+R baseband and the 38 kHz L-R subcarrier, the 19 kHz pilot at 10%), whose largest deviation at the sample instants is 6,373 units: DEV_A and DEV_B read 60% to 64% of it. The mean step over blocks of 16 pairs is a low-pass filter on the host's frequency with a null at 46.5 kHz and 21% at 38 kHz, so a peak that the multiplex reaches was read near its L+R part, and the spillover reach ended about 75 subcarriers short.
+     - serious
+     - A low-pass filter of 23 taps on the step angles, flat to 53 kHz and 35 dB down from 125 kHz, and the peak of its outputs over the symbol (Specification, Deviation measurement). The latch moves to 99 cycles after the boundary (50 in ``iboc_single``).
+     - ``sign`` (cases ``stereo`` and ``deviation`` in both configurations); unit bench ``deviation_meter_tb`` with the filter restated from the specification
+   * - X2
+     - A CTRL write with tuner_reset set applied between the step of the pair at position 2,159 and the configuration latch: the symbol whose boundary had passed was never processed or sent. The restart cleared the pending boundary, and the meter's clear kept done low and dropped the DEV latch of the measurement in flight; a skipped symbol's boundary was lost the same way with its zero symbol.
+     - serious
+     - The boundary, its configuration latch and its DEV latch complete for every symbol whose last pair has stepped, and the restart cancels only the skip that the boundary would start. The meter's clear waits for the measurement in flight. A window move at such a boundary is taken against the offset latched before the restart.
+     - ``reset_tuner`` (case ``reset_boundary`` in both configurations: tuner resets 30 and 60 cycles after the edge, 23 and 40 in ``iboc_single``, one at a skipped boundary, and one after a move of 16 that cancels its skip, with STATUS.skipped read); unit bench ``front_end_tb`` with tuner resets and broken pairs from one cycle after the step to one after the latch
+
 Surviving mutants
 -----------------
 

@@ -85,7 +85,7 @@ Clocks
      - 26.05 MHz (38.392 ns), two clk periods high and two low
      - forwarded with the soft-bit port
 
-The four clocks are asynchronous to each other, so clk need not be locked to the tuners. The chip is timed with clk at 104.19 MHz at most. The symbol schedule is counted in clk cycles and sets the least clk: branch B's transform reads the capture banks until about 13,500 cycles after the boundary, and the front end writes the next symbol's first useful sample 113 sample periods after it, so clk must give at least 13,500 / 113 = 119.5, that is 120, cycles a sample, 120 x 744.1875 kHz = 89.3 MHz. At that clk the tuner_bclk edges are 120 / 16 = 7.5 clk cycles apart, and the pairing still tells them apart (Huangshan-IBOC specification, Sample pairing): the samples of one edge arrive at most two cycles apart and those of the next edge at least 5.5 cycles later, on either side of its four-cycle window. The bound is derived from the schedule, and the testbench runs clk at 104.19 MHz only. tuner_bclk must be routed with the tuners' I, Q and word select lines, which are timed against it. spi_sclk must not run while spi_cs_n is high.
+The four clocks are asynchronous to each other, so clk need not be locked to the tuners. The chip is timed with clk at 104.19 MHz at most. The symbol schedule is counted in clk cycles and sets the least clk: branch B's transform reads the capture banks until about 13,550 cycles after the boundary, and the front end writes the next symbol's first useful sample 113 sample periods after it, so clk must give at least 13,550 / 113 = 119.9, that is 120, cycles a sample, 120 x 744.1875 kHz = 89.3 MHz. The deviation measurement of a pair, 99 cycles, ends within that. At that clk the tuner_bclk edges are 120 / 16 = 7.5 clk cycles apart, and the pairing still tells them apart (Huangshan-IBOC specification, Sample pairing): the samples of one edge arrive at most two cycles apart and those of the next edge at least 5.5 cycles later, on either side of its four-cycle window. The bound is derived from the schedule, and the testbench runs clk at 104.19 MHz only. tuner_bclk must be routed with the tuners' I, Q and word select lines, which are timed against it. spi_sclk must not run while spi_cs_n is high.
 
 Power-up and reset
 ------------------
@@ -329,12 +329,12 @@ Clocks
 
 The clocks are those of ``iboc_chip`` in source, frequency and use, except for the least clk. tuner_bclk carries tuner A's bit clock alone and must be routed with tuner A's I, Q and word select lines.
 
-The derivative's schedule (Huangshan-IBOC specification, Single-tuner derivative, Symbol schedule) is bound by the deviation measurement, which takes about 24 cycles of each sample and must end before the next one is taken, so 24 cycles a sample, 24 x 744.1875 kHz = 17.9 MHz, would serve, while the capture banks (1,060 / 113 = 9.4 cycles a sample) and the drain before the next transform (16,500 / 2,160 = 7.6) need fewer. The testbench runs the derivative's clk at 104.19 MHz only.
+The derivative's schedule (Huangshan-IBOC specification, Single-tuner derivative, Symbol schedule) is bound by the deviation measurement, which takes 49 cycles of each sample and must end before the next one is taken, so 50 cycles a sample, 50 x 744.1875 kHz = 37.2 MHz, would serve, while the capture banks (1,086 / 113 = 9.6 cycles a sample) and the drain before the next transform (16,500 / 2,160 = 7.6) need fewer. The testbench runs the derivative's clk at 104.19 MHz only.
 
 Power-up and reset
 ~~~~~~~~~~~~~~~~~~
 
-The power-up sequence is that of ``iboc_chip``, with one tuner: after the initialization the chip takes the first complete sample of tuner A as position 0. Each symbol then gives 72 P soft-bit words on the port 12,450 clk cycles after its last sample at P = 14, the widest mode, instead of about 25,000 in ``iboc_chip``, and a symbol of fewer partitions is sent earlier. The latency is counted from the tuner_bclk edge that clocks in the last bit of the symbol's last useful sample to the rising edge of sb_clk at which the host first samples its sb_sym_start high, and was measured by the testbench's workload run on the RTL in sign-off (bench_symbol_cycles), against the bound of 26,000 cycles. STATUS.timing_lost is set after rst_n, after the release of core_reset or tuner_reset and after a memory test. With one tuner there is no broken pair.
+The power-up sequence is that of ``iboc_chip``, with one tuner: after the initialization the chip takes the first complete sample of tuner A as position 0. Each symbol then gives 72 P soft-bit words on the port 12,476 clk cycles after its last sample at P = 14, the widest mode, instead of about 25,000 in ``iboc_chip``, and a symbol of fewer partitions is sent earlier. The latency is counted from the tuner_bclk edge that clocks in the last bit of the symbol's last useful sample to the rising edge of sb_clk at which the host first samples its sb_sym_start high, and was measured by the testbench's workload run on the RTL in sign-off (bench_symbol_cycles), against the bound of 26,000 cycles. STATUS.timing_lost is set after rst_n, after the release of core_reset or tuner_reset and after a memory test. With one tuner there is no broken pair.
 
 Registers
 ~~~~~~~~~

@@ -236,7 +236,7 @@ Resets
    * - CTRL.core_reset
      - The core datapath: front end, transform engine, post-processing, sequencer and soft-bit port. The register file and the sb_clk divider keep running. Samples arriving during the reset are ignored, and a sample of one branch that waits for its partner is dropped. A symbol being sent is ended at the next falling edge of sb_clk (sb_valid, sb_sym_start and sb_data go low there, never in between). On release the chip initializes, discards the symbol in flight, sets STATUS.timing_lost, and takes the next complete sample pair as position 0. The sample handshake is reloaded from its synchronizer, so a sample held across the reset is not taken twice.
    * - CTRL.tuner_reset
-     - The tuner receiver alone. Its partial samples are dropped, and a sample of one branch that waits for its partner in the front end is dropped too. While it is in reset the core ignores the handshake, and on release the core discards the symbol in flight, sets STATUS.timing_lost and takes the next complete pair as position 0.
+     - The tuner receiver alone. Its partial samples are dropped, and a sample of one branch that waits for its partner in the front end is dropped too. While it is in reset the core ignores the handshake, and on release the core discards the symbol being captured, sets STATUS.timing_lost and takes the next complete pair as position 0. A symbol whose pair at position 2,159 has stepped before the reset is processed and sent, with the configuration and peak deviation that it would have latched without the reset.
    * - spi_cs_n high
      - The SPI shift register and bit counter. A frame in progress is abandoned with no effect; a completed write is kept.
 
@@ -250,7 +250,7 @@ Shared resources and ordering
    * - Meeting
      - Outcome
    * - A register write and the latch of the per-symbol configuration
-     - The per-symbol configuration is latched 47 cycles after the boundary, when the deviation measurement of its last pair ends. A write applied before the latch cycle is latched at this boundary, one applied in the latch cycle or later at the next.
+     - The per-symbol configuration is latched 99 cycles after the boundary, when the deviation measurement of its last pair ends. A write applied before the latch cycle is latched at this boundary, one applied in the latch cycle or later at the next.
    * - Two writes to one register before one latch
      - The last one is latched.
    * - Capture banks: front end writes and transform pass 0 reads
@@ -340,9 +340,9 @@ The front end takes each complete sample of tuner A as it arrives and never wait
    * - A complete sample of tuner A arrives in normal operation
      - It takes the next position. Positions 0 to 111 are the prefix and are not stored, but their deviation counts in the symbol's peak.
    * - The sample at position 2,159 arrives
-     - It is written to cap_a1 at address 1,023, and the cycle of that write is the symbol boundary. The per-symbol configuration, WINDOW and DEV_A are latched 24 cycles later, when the deviation measurement of that sample ends.
+     - It is written to cap_a1 at address 1,023, and the cycle of that write is the symbol boundary. The per-symbol configuration, WINDOW and DEV_A are latched 50 cycles later, when the deviation measurement of that sample ends.
    * - rst_n, core_reset or tuner_reset is released, or a BIST run ends
-     - Positions restart. STATUS.timing_lost is set, the symbol being captured is discarded, the running peak is cleared and a pending skip is cancelled. The first complete sample accepted after the restart has position 0, and WINDOW is latched once more when it is accepted.
+     - Positions restart. STATUS.timing_lost is set, the symbol being captured is discarded, the deviation measurement is cleared and a pending skip is cancelled. A symbol whose last sample has been written completes its boundary in the latch cycle, as in ``iboc_chip``. The first complete sample accepted after the restart has position 0, and WINDOW is latched once more when it is accepted.
    * - A sample completes while the tuner receiver or the core datapath is in reset, or while a BIST run holds the datapath
      - It is ignored. A sample held in the handshake across a core reset is not taken after the release.
    * - A sample arrives during the initialization after a reset or a BIST run
@@ -355,6 +355,8 @@ The front end takes each complete sample of tuner A as it arrives and never wait
      - The next symbol is skipped: it has 2,160 + d samples, none is stored, and its boundary sends a symbol of zero words with ``sb_sym_start``. State estimates are turned for \|d\| up to 16 and initialized otherwise.
    * - tuner_reset is set and released while a symbol whose boundary has passed is being processed or sent
      - That symbol is processed and sent in full. Only the symbol being captured is discarded.
+   * - tuner_reset or a broken pair between the step of the pair at position 2,159 and the configuration latch
+     - The boundary completes in the latch cycle with the configuration, the window move and DEV_A and DEV_B that it would have latched without the restart, and the symbol is processed and sent. A skipped symbol still sends its zero symbol and sets STATUS.skipped. The restart cancels the skip that a move latched at this boundary would start, and the first pair after it begins a symbol of 2,160 pairs.
 
 Soft-bit port
 ~~~~~~~~~~~~~
@@ -396,7 +398,7 @@ A data subcarrier's Q soft bit leaves the weighting in an odd cycle and its I so
 Latency
 ~~~~~~~
 
-The latency is counted as in ``iboc_chip`` (Soft-bit port), from the tuner_bclk edge that clocks in the last bit of branch A's last useful sample, and has the same bound of 26,000 clk cycles. In ``iboc_single`` one transform and one post-processing run per symbol, and the latency is 12,450 cycles at P = 14, the widest mode, measured by the testbench on the RTL. A symbol of fewer partitions is sent earlier.
+The latency is counted as in ``iboc_chip`` (Soft-bit port), from the tuner_bclk edge that clocks in the last bit of branch A's last useful sample, and has the same bound of 26,000 clk cycles. In ``iboc_single`` one transform and one post-processing run per symbol, and the latency is 12,476 cycles at P = 14, the widest mode, measured by the testbench on the RTL. A symbol of fewer partitions is sent earlier.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -435,10 +437,10 @@ Every meeting listed for ``iboc_chip`` under Shared resources and ordering has t
    * - Meeting
      - Outcome in ``iboc_single``
    * - Capture banks: front end writes and transform pass 0 reads
-     - Never meet: pass 0 reads cap_a0 and cap_a1 within about the first 1,060 cycles after the boundary, and the first useful sample of the next symbol is written 15,820 cycles after it.
+     - Never meet: pass 0 reads cap_a0 and cap_a1 within about the first 1,086 cycles after the boundary, and the first useful sample of the next symbol is written 15,820 cycles after it.
    * - Transform banks: transform, post-processing and drain
      - Never meet: they run in sequence, and the drain of a symbol ends about 16,500 cycles after its boundary.
    * - A register write and the latch of the per-symbol configuration
-     - The latch is 24 cycles after the boundary, when the deviation measurement of its last sample ends, and the rule of ``iboc_chip`` holds.
+     - The latch is 50 cycles after the boundary, when the deviation measurement of its last sample ends, and the rule of ``iboc_chip`` holds.
 
 The meetings of a limited word's write with a datapath reset and with a clearing write of STATUS are given under Limit flag above, and those of samples with resets under Front end with one branch.

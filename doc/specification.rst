@@ -83,7 +83,7 @@ If a sample of one branch waits when that branch delivers its next sample, the p
 Window and position
 ~~~~~~~~~~~~~~~~~~~
 
-A position counter ``pos`` counts pairs from 0 to 2,159. Positions 0 to 111 are the cyclic prefix and are not stored. At position 112 + n, with n from 0 to 2,047, sample n of each branch is written to its capture banks: address n of ``cap_a0`` (``cap_b0``) for n below 1,024, and address n - 1,024 of ``cap_a1`` (``cap_b1``) otherwise. The symbol boundary is the step in which the pair at position 2,159 is written. After a reset of the core datapath or of the tuner receiver, after a BIST run and after a broken pair, positions restart: the first complete pair accepted after the release (or after the broken pair) has position 0. The front end accepts pairs during the initialization that follows a reset, because no capture write falls in the first 112 positions. A restart discards only the symbol being captured. A symbol whose boundary has passed is still processed and sent. The running peaks and block sums are cleared and a pending skip is cancelled. The previous samples of the deviation measurement, the symbol count and the state words are kept, except where the reset itself initializes them.
+A position counter ``pos`` counts pairs from 0 to 2,159. Positions 0 to 111 are the cyclic prefix and are not stored. At position 112 + n, with n from 0 to 2,047, sample n of each branch is written to its capture banks: address n of ``cap_a0`` (``cap_b0``) for n below 1,024, and address n - 1,024 of ``cap_a1`` (``cap_b1``) otherwise. The symbol boundary is the step in which the pair at position 2,159 is written. After a reset of the core datapath or of the tuner receiver, after a BIST run and after a broken pair, positions restart: the first complete pair accepted after the release (or after the broken pair) has position 0. The front end accepts pairs during the initialization that follows a reset, because no capture write falls in the first 112 positions. A restart discards only the symbol being captured. A symbol whose boundary has passed is still processed and sent. Its boundary is complete once its last pair has stepped: a restart between that step and the latch of the per-symbol configuration leaves the latch cycle, the configuration, the peak deviation and the processing as without it, and a skipped symbol still sends its zero symbol and sets STATUS.skipped. The restart cancels only the skip that such a boundary would start, because the first pair after the restart begins a symbol of 2,160 pairs. The deviation measurement is cleared (see Deviation measurement). The symbol count and the state words are kept, except where the reset itself initializes them.
 
 Window offset changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -95,7 +95,7 @@ A move of d samples turns bin k by 2 pi k d / 2,048, where k is the signed subca
 Deviation measurement
 ~~~~~~~~~~~~~~~~~~~~~
 
-For each branch and each pair, with x the new sample and p the previous sample of that branch (zero after an initialization):
+For each branch and each pair, with x the new sample and p the previous sample of that branch (zero after a clear):
 
 .. code-block:: text
 
@@ -109,11 +109,24 @@ For each branch and each pair, with x the new sample and p the previous sample o
        else:      x, y, a = x - (y >>> i), y + (x >>> i), a - ATAN[i]
    step angle = a                       (signed)
 
-The zero vector occurs after every initialization, where the previous sample is zero, and would otherwise read as a large angle. ``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``, that is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The angle unit is 2 pi / 65,536 per sample, so one FFT bin spacing (363.4 Hz) is 32 units.
+The zero vector occurs after every clear of the previous samples and would otherwise read as a large angle. ``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``, that is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The angle unit is 2 pi / 65,536 per sample, so one FFT bin spacing (363.4 Hz) is 32 units.
 
-The step angles of 16 consecutive pairs, at positions 16 m to 16 m + 15, are summed in 22 bits, and the block's deviation is ``dev = min(|sum| >>> 4, 65535)``, the mean step of the block. The peak of ``dev`` over the blocks of a symbol, prefix included, is kept per branch. At the symbol boundary it is latched as that symbol's peak deviation, and the running peak and the block sum are cleared. A skipped symbol's peak is measured and discarded, with its last block, which is incomplete when the skip changes the symbol's length. The measurement of a pair ends 46 cycles after its step.
+The step angle is kept in 16 bits (s = a wrapped to -32,768 to 32,767, a step past half a turn wraps), and the last 23 steps of each branch pass a low-pass filter whose output is that branch's deviation at the pair:
 
-The sidebands and the noise add a phase error to every sample. Within a block the steps add up to the phase difference between its first and last samples, so the error of the mean step is that of two samples divided by 16, while the host's frequency changes little in a block of 21.5 us. For a host of amplitude 12,000 frequency-modulated by a 900 Hz tone to 70 kHz peak deviation (6,164 units), QPSK at 52 per bin on every subcarrier of both sidebands (20 dB below the host), noise of 94 per component and flat channels (the test case ``deviation``), the reference model and the RTL read DEV_A and DEV_B of 6,247 to 6,330 after the second to fourth symbols, 1.3% to 2.7% above 6,164. A host tone of frequency f is read as sin(16 pi f / fs) / (16 sin(pi f / fs)) of its deviation, with fs the sample rate: 99.9% at 900 Hz, 96% at 7.5 kHz and 84% at 15 kHz.
+.. code-block:: text
+
+   y   = C[0] s[n] + C[1] s[n-1] + ... + C[22] s[n-22]
+   dev = min(|y| >>> 15, 65535)
+   C   = 146, 265, 221, -114, -673, -1121, -955, 219, 2378, 4970, 7092, 7912,
+         7092, 4970, 2378, 219, -955, -1121, -673, -114, 221, 265, 146   (sum 32,768)
+
+The filter follows the host's instantaneous frequency through the whole stereo multiplex, whose L-R subcarrier reaches 53 kHz: its gain is 1.000 at 1 kHz, 0.996 at 19 kHz, 1.002 at 38 kHz and 0.986 at 53 kHz, and lies within -1.4% and +0.2% of unity up to 53 kHz. It rejects the sidebands' phase modulation, which beats with the host at 54 kHz and above when the host is at its full deviation of 75 kHz, and mostly well above that: the gain is 0.69 at 80 kHz, 0.31 at 100 kHz and below 0.02 (35 dB) from 125 kHz. The peak of ``dev`` over the pairs of a symbol, prefix included, is kept per branch. At the symbol boundary it is latched as that symbol's peak deviation, and the running peak is cleared. A skipped symbol's peak is measured and discarded.
+
+A restart and an initialization clear the previous samples, so the first step after them is zero, and the running peaks. An output counts in the peak only when its 23 steps all follow the clear, that is from the 23rd pair after it, so no step from before the clear and none across the gap reaches a peak. The clear waits for a measurement in flight, because that pair stepped before the restart and belongs to the symbol before it.
+
+Each branch takes 49 cycles of the pair: six for the products, one to start the rotation and 14 for its steps, one to store the step, 23 for the filter taps (read one a cycle from a history that rotates once a cycle, so the one multiplier of the products serves them) and four for the end of the pipeline, the peak and the latch. The measurement of a pair therefore ends 98 cycles after its step (49 in ``iboc_single``).
+
+The sidebands and the noise add a phase error to every sample, and the part of it that passes the filter adds to the host's frequency. The peak over a symbol takes the largest sum, so the reading lies a few percent above the host's peak, more for a host whose peak lasts longer. For a host of amplitude 12,000 frequency-modulated by a 900 Hz tone to 70 kHz peak deviation (6,164 units), QPSK at 52 per bin on every subcarrier of both sidebands (20 dB below the host), noise of 94 per component and flat channels (the test case ``deviation``), the reference model and the RTL read DEV_A and DEV_B of 6,496 to 6,641 after the second to fourth symbols, 5.4% to 7.7% above 6,164 (6,606 to 6,665 in ``iboc_single``). With the same sidebands, noise and channels and the host modulated by the stereo multiplex 75 kHz x (0.9 x (L/2 + L/2 x sin(2 x 2 pi 19 kHz t)) + 0.1 x sin(2 pi 19 kHz t)), L = sin(2 pi 1 kHz t) and the right channel silent, whose largest deviation at the sample instants is 72.4 kHz (6,373 units, the test case ``stereo``), they read 6,390 to 6,778 after the fourth to eighth symbols, 0.3% to 6.4% above 6,373 (6,492 to 6,807 in ``iboc_single``). Over 40 seeds of the reference model the two cases read 4.4% to 13.3% and 0.5% to 10.3% above the host's peak. Without sidebands and noise they read 6,161 to 6,162 and 6,368 to 6,378, so the filter itself keeps the peak of both hosts.
 
 Transform engine
 ----------------
@@ -324,13 +337,13 @@ Cycle counts are from the symbol boundary, for P = 14.
      - 534 steps x 2 + pipeline = about 1,085
      - xf* (read), state_a_*, softbit_buf (write)
    * - B transform
-     - about 11,380, pass 0 from about 12,465 to 13,500
+     - about 11,380, pass 0 from about 12,517 to 13,552
      - cap_b*, xf*, twiddle
    * - B post-processing
      - about 1,085
      - xf* (read and write), state_b_*, softbit_buf (read)
    * - Total until the drain starts
-     - about 24,930
+     - about 24,982
      -
    * - Drain, overlapping the next capture
      - 72 P x 4 = 4,032
@@ -341,7 +354,7 @@ The requirement is 26,000 cycles from the tuner bit-clock edge that completes th
 Per-symbol configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sideband mode, window offset, erasure ratio, smoothing shifts, spillover range and gain, soft gain and block phase are latched 47 cycles after the symbol boundary, when the deviation measurement of its last pair ends. Both branches and the drain of that symbol use the latched copy. A register write applied before the latch cycle is latched at this boundary, one applied in the latch cycle or later at the next. At a skipped boundary only the window offset and the sideband mode of the zero symbol are latched. When a mode change adds partitions, the state words from the new first active subcarrier up to the old one, exclusive, are initialized before A's post-processing reaches them (during A's transform). The reference at the old first active subcarrier keeps its word. Partitions are compared at processed boundaries only, against the partitions of the last processed symbol, which are 14 after an initialization.
+Sideband mode, window offset, erasure ratio, smoothing shifts, spillover range and gain, soft gain and block phase are latched 99 cycles after the symbol boundary, when the deviation measurement of its last pair ends. Both branches and the drain of that symbol use the latched copy. A register write applied before the latch cycle is latched at this boundary, one applied in the latch cycle or later at the next. At a skipped boundary only the window offset and the sideband mode of the zero symbol are latched. When a mode change adds partitions, the state words from the new first active subcarrier up to the old one, exclusive, are initialized before A's post-processing reaches them (during A's transform). The reference at the old first active subcarrier keeps its word. Partitions are compared at processed boundaries only, against the partitions of the last processed symbol, which are 14 after an initialization.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -532,7 +545,7 @@ array is clocked as a whole from the band that held most of its flip-flops in re
 The transform engine's state write register was split evenly there and is clocked from band S, which
 the state macros' pins face. The layout places the registers of each of these four gates in its own
 band: a register that global placement leaves on the other side of the strip is moved across it and
-held there while placement goes on. The chip has 24 gates.
+held there while placement goes on. The chip has 26 gates.
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +575,11 @@ held there while placement goes on. The chip has 24 gates.
      - front end: held words, pairing, position, capture address, boundary and window latch (265)
      - a toggle edge, an arrival, a pair or a broken pair, a capture write, a boundary, or a pending measurement that ends
    * - ``u_deviation_meter.u_clock_gate``
-     - deviation meter (332)
-     - a start, busy, done or clear
+     - deviation meter, without the step histories (337)
+     - a start, busy, done, a clear, or a clear waiting for the measurement in flight
+   * - ``u_deviation_meter.u_history_a_clock_gate``, ``u_history_b_clock_gate``
+     - the step history of one branch (368 each)
+     - the meter busy with that branch, from the cycle that stores the new step through the last filter tap
    * - ``u_regs.u_clock_gate``
      - register file (125)
      - a write or read request, a boundary, a sent symbol, a counter clear, or a status event
@@ -578,7 +594,7 @@ The transform engine's and post-processing's enables rise with their start pulse
 and hold through the last write-back and the done pulse, so the symbol schedule is the same to the
 cycle as without gates. The sequencer's and the memory test engine's gates are open out of reset, and
 the units' gates open with the initialization start. The memory test engine's gate is opened from the
-chip-reset domain alone, because the sequencer is held in reset during a test. 3,110 of the 3,148
+chip-reset domain alone, because the sequencer is held in reset during a test. 3,851 of the 3,889
 flip-flops on clk are gated.
 
 A gated register that loads read data while its unit is idle (the transform engine's operands and
@@ -624,7 +640,7 @@ Each clock has a tree of its own, built by the layout flow from its pad with a f
 
 The lines are marked do-not-touch, so that timing repair leaves them as sized. Lockup latches are placed beside the flip-flop that launches into them, on its tree, so that a latch does not stretch a small domain's tree across the die.
 
-The clk tree passes through the 24 clock gates of Clock gating. Each gate is placed at the centroid of its registers, and the trees behind the gates are built first, so that the tree in front of them balances the gated branches against the free registers. The memories' clock pins stay on the free tree, because a macro must see the edge of every access. A memory whose output registers are gated gets a leaf buffer of its own at its pins, fed from the net in front of the wrapper's gate and delayed until it arrives with those registers. In shift scan_en is also the test enable of every gate, which has its own setup and hold check, so every gate is a port register too. The 0.300 ns bound applies to the flip-flops and latches that capture data, and the gates are held by their test enables' own checks. Sign-off's clocks check applies unchanged to whatever it counts.
+The clk tree passes through the 26 clock gates of Clock gating. Each gate is placed at the centroid of its registers, and the trees behind the gates are built first, so that the tree in front of them balances the gated branches against the free registers. The memories' clock pins stay on the free tree, because a macro must see the edge of every access. A memory whose output registers are gated gets a leaf buffer of its own at its pins, fed from the net in front of the wrapper's gate and delayed until it arrives with those registers. In shift scan_en is also the test enable of every gate, which has its own setup and hold check, so every gate is a port register too. The 0.300 ns bound applies to the flip-flops and latches that capture data, and the gates are held by their test enables' own checks. Sign-off's clocks check applies unchanged to whatever it counts.
 
 The tree is built on placement estimates, and routing moves its branches apart by up to 0.6 ns, mostly between gated branches. The routed trees are therefore balanced again, on the flow's extraction, which agrees with sign-off's within 20 ps at every register (Clock closure, run record). Timed in shift at the slow corner, every leaf of flip-flops and latches is delayed into a band of 0.2 ns below the latest leaf: first each gated tree, test clock line or leaf of the free tree as a whole by delay cells in front of its gate, mux input or leaf buffer, then each leaf of a gated tree that still arrives early by delay cells in front of its own buffer. No tree is rebuilt. Each memory leaf is delayed to its output registers' mean arrival or gives back delay cells. The stage routes its changes, extracts the layout again and repeats until no leaf needs a change, three rounds at most, and reports the paths into and out of every memory in every mode after each round. Scan enable changes with the clk edge at its pin in shift, so its hold at every flip-flop covers the whole clock insertion delay: a line of delay cells at the root of its tree covers it once, sized at the fast corner. The ECO that follows holds every cell and net of the clock network, and the skew is measured on the final layout.
 
@@ -674,12 +690,12 @@ The plan put the chip at about 31,000 cells with the metric path at 14 bits, and
      - 34,233
      - 466,941
 
-The corrected planned size is 35,400 cells at synthesis. Scan, the clock trees, repair buffers, decap and spare cells come on top in the layout.
+The corrected planned size was 35,400 cells at synthesis, and is 36,700 from release 2.4 on (see RTL freeze). Scan, the clock trees, repair buffers, decap and spare cells come on top in the layout.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge and measures the deviation over blocks of 16 pairs: 35,775 standard cells (34,402 without buffers and ties, 472,713 um2) with synthesis at high effort, 1.1% above the corrected plan, inside the same outline.
+The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge and measures the deviation over blocks of 16 pairs: 35,775 standard cells (34,402 without buffers and ties, 472,713 um2) with synthesis at high effort, 1.1% above the corrected plan, inside the same outline. Release 2.4 measures the deviation through a filter of 23 taps, whose step histories add 736 flip-flops: 36,667 standard cells (34,980 without buffers and ties, 508,591 um2), 3.6% above the corrected plan, so the planned size is corrected again to 36,700 cells at synthesis. The outline stays as frozen, and the starting utilization rises from 56.1% to 57.1%.
 
 Test
 ----
@@ -739,7 +755,7 @@ With one branch the front end takes each of branch A's samples as it arrives. Th
 Symbol schedule
 ~~~~~~~~~~~~~~~
 
-Branch A's post-processing writes the soft bits of each data subcarrier into the transform-bank word that held its bin, as branch B's post-processing writes the sums in ``iboc_chip``. Cycle counts are from the capture write of A's last useful sample, for P = 14, as the RTL gives them in simulation. The per-symbol configuration is latched 24 cycles after that write, when the deviation measurement of the sample ends (47 cycles in ``iboc_chip``, whose meter takes both branches).
+Branch A's post-processing writes the soft bits of each data subcarrier into the transform-bank word that held its bin, as branch B's post-processing writes the sums in ``iboc_chip``. Cycle counts are from the capture write of A's last useful sample, for P = 14, as the RTL gives them in simulation. The per-symbol configuration is latched 50 cycles after that write, when the deviation measurement of the sample ends (99 cycles in ``iboc_chip``, whose meter takes both branches).
 
 .. list-table::
    :header-rows: 1
@@ -748,13 +764,13 @@ Branch A's post-processing writes the soft bits of each data subcarrier into the
      - Cycles
      - Memories
    * - A transform: pass 0 reads cap_a0 and cap_a1, passes 1 to 10 xf0 to xf3
-     - 11,321, from cycle 25 to 11,346, pass 0 within about the first 1,060
+     - 11,321, from cycle 51 to 11,372, pass 0 within about the first 1,086
      - cap_a0, cap_a1, xf*, twiddle
    * - A post-processing
      - 534 steps x 2 + pipeline = 1,078
      - xf* (read and write), state_a_lo, state_a_up
    * - Until sb_sym_start rises
-     - 12,433 to 12,435
+     - 12,459 to 12,461
      -
    * - Drain, overlapping the next capture
      - 72 P x 4 = 4,032
@@ -796,12 +812,12 @@ Memories
      - 784.48 x 191.34
      - estimate, variance and spillover of each subcarrier, one macro per sideband
 
-The owners are those of ``iboc_chip`` without softbit_buf. The front end's capture writes and pass 0 never meet, because pass 0 ends within about 1,060 cycles of the boundary and the first useful sample of the next symbol is written 15,820 cycles after it. The drain of a symbol ends about 16,500 cycles after its boundary, long before the next transform.
+The owners are those of ``iboc_chip`` without softbit_buf. The front end's capture writes and pass 0 never meet, because pass 0 ends within about 1,086 cycles of the boundary and the first useful sample of the next symbol is written 15,820 cycles after it. The drain of a symbol ends about 16,500 cycles after its boundary, long before the next transform.
 
 Size
 ~~~~
 
-The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and synthesis at high effort, synthesizes to 32,736 standard cells (31,123 without buffers and ties, 421,490 um2), 1.1% below its corrected plan.
+The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and synthesis at high effort, synthesizes to 32,736 standard cells (31,123 without buffers and ties, 421,490 um2), 1.1% below its corrected plan. Release 1.2, with release 2.4's deviation measurement, synthesizes to 33,466 standard cells (32,101 without buffers and ties, 440,669 um2), 1.1% above its corrected plan, and its starting utilization in the held outline is 53.0%.
 
 Pads
 ~~~~
@@ -897,6 +913,6 @@ Power, clock gating and test
 
 The grid is that of ``iboc_chip``: Metal1 followpin rails, TopMetal1 and TopMetal2 straps 4 um wide at a pitch of 75.6 um, a core ring on TopMetal1 and TopMetal2 joined to the six VDD and six VSS pads, and Metal5 stripes over each macro joining its supply pins to the TopMetal1 straps. The static drop limit is the same rule, 2% per rail at 1.25 times the heavier of full-load receive and the memory BIST, or 1.6% at the workload's own power. The BIST runs all nine macros at once and receive runs one branch, so the memory test is the heavier load and sign-off's power workload. On the derivative's release layout sign-off measured 39.46 mW for the memory test (26.8 mW of it in the macros) with a static drop of 0.284%, and 33.33 mW for receive over a symbol's busy part. The project's own IR script finds 0.36% on VDD for either load at 1.25 times. Over the symbol window of Power (the same rule as for ``iboc_chip``) the derivative draws 4.515 mW, against 6.785 mW for ``iboc_chip`` release 2.2. Decap of at least 4% of the standard-cell area and spare cells (at least 1% of instances, none farther than 200 um from a core cell) fit inside the outline.
 
-The chip has 19 clock gates: the ten unit gates of Clock gating, with the transform engine's and post-processing's north and south gates and their register partition unchanged, and the gates of the nine memory wrappers. The layout places the registers of each north gate in band N and those of each south gate in band S. The project's port-skew bounds (0.300 ns in shift for flip-flops and latches that capture data, 2% of the period in func and mbist) apply at every corner.
+The chip has 20 clock gates: the eleven unit gates of Clock gating (one step history), with the transform engine's and post-processing's north and south gates and their register partition unchanged, and the gates of the nine memory wrappers. The layout places the registers of each north gate in band N and those of each south gate in band S. The project's port-skew bounds (0.300 ns in shift for flip-flops and latches that capture data, 2% of the period in func and mbist) apply at every corner.
 
 Test is that of ``iboc_chip``. Six scan chains of equal length within one flip-flop are stitched by location, with their pins on the south edge and lockup latches where a chain passes between root clocks. The March C- test runs over the nine macros through their BIST ports in 10 x 1,024 cycles, set by the 1,024-word capture banks, and BIST_MAP keeps its bit positions.

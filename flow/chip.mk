@@ -1,4 +1,4 @@
-# release 2.3 of the two-branch chip from this project's own sources: its layout from synthesis to GDS,
+# release 2.4 of the two-branch chip from this project's own sources: its layout from synthesis to GDS,
 # the hand-off views, the whole sign-off run of signoff/iboc_chip.toml at the release bars in every mode
 # and corner with its faults, the receive load, the power over one symbol (flow/power.mk's window), the
 # project's own checks on its layout, the port timing and the correlation with sign-off on the run's

@@ -77,7 +77,7 @@ define release_steps
 	echo "release: every step passed"
 endef
 
-# make signoff: release 2.3 of the two-branch chip (flow/chip.mk) and release 1.1 of the single-tuner
+# make signoff: release 2.4 of the two-branch chip (flow/chip.mk) and release 1.2 of the single-tuner
 # derivative (flow/single.mk), both from this project's sources, side by side, each step to its end; the
 # failed steps are listed and fail the whole. Release 2.2 (make release-2.2) and the equivalence of the
 # two-branch configuration with its patched RTL (make signoff-equivalence) stay for the commit at which

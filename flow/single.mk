@@ -1,4 +1,4 @@
-# release 1.1 of the single-tuner derivative: its layout from synthesis to GDS, the hand-off views, the
+# release 1.2 of the single-tuner derivative: its layout from synthesis to GDS, the hand-off views, the
 # whole sign-off run of signoff/iboc_single.toml at the release bars in every mode and corner with its
 # faults, the receive load, the power over one symbol, the project's own checks on its layout, the port
 # timing on the run's sign-off parasitics and the pictures
@@ -9,7 +9,7 @@ SINGLE_CONFIG := signoff/$(SINGLE_TOP).toml
 SINGLE_SIGNOFF := build/signoff/$(SINGLE_TOP)
 SINGLE_RECEIVE := build/signoff/$(SINGLE_TOP)_receive
 SINGLE_LOGS := build/single_logs
-# the layout's eight threads on the upper cores, so that it can run beside release 2.2's on the lower
+# the layout's eight threads on the upper cores, so that it can run beside the two-branch chip's on the lower
 SINGLE_THREADS := 8
 SINGLE_CPUS := 7-14
 SINGLE_SETTINGS = TOP=$(SINGLE_TOP) BUILD=$(SINGLE) THREADS=$(SINGLE_THREADS) CPUS=$(SINGLE_CPUS) CHECK_STAGE=final \
