@@ -641,6 +641,9 @@ Test names are runs of the top-level testbench. A proof is run by ``tests/unit/p
    * - 99
      - ``u_core.u_fft.tw_ren`` stuck at 1 (control mutant of release 2.1's draw)
      - Proved equivalent by ``twiddle_read`` (k-induction, depth 8, 13 s), a miter of the transform engine and the twiddle table with the table's read enable as built and tied to 1. ``tw_ren`` reaches only the table, and its read data only the engine and the memory test, which compares it two cycles after its own read; so equal engine outputs (enables always, addresses and write data where their enables are set) and equal table data where the memory test compares it leave every chip port equal. The proof starts in reset, assumes the memory test holds the engine in reset while it owns the macros, gives both sides the same commands and other read data, and cuts the multipliers free with equal products for equal operands. The bad input, the fill taking its fine twiddle from the read data register, fails at step 6.
+   * - 94
+     - ``u_core.u_front_end.u_deviation_meter.counted`` stuck at 1 (control mutant of release 1.2's draw in ``iboc_single``)
+     - Killed by ``reset_tuner`` (case ``reset_tuner`` in both configurations). From the tuner reset on, the signal comes from a host of 5 kHz peak deviation instead of 50 kHz, and DEV is read after the first boundary after the release. With the fill gate the read is the quiet host's peak (623 in ``iboc_single``; 490 and 488 in ``iboc_chip``); with the mutant the first 22 outputs after the release hold the loud host's steps and raise it (2,072; 3,788 and 3,768). Its first draw in ``iboc_single`` survived because the host was the same before and after every restart.
    * - 16
      - ``u_core.u_spi_slave.frame_addr[0]`` inverted (a draw on an intermediate state of release 2.3)
      - Proved equivalent by ``frame_addr_hold``, as above. No test can reach a difference, since every complete write frame reads the address exactly 24 edges after its load.

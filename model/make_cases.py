@@ -69,6 +69,9 @@ BOUNDARY_HOLD_PAIRS = 21
 # window, and its boundary falls on the pair that would have ended the cancelled skipped symbol.
 CANCEL_MOVE = 16
 CANCEL_RESET_CYCLE = 30
+# The host's deviation after a tuner reset, a tenth of that before it. With the old steps counted, the outputs
+# just after the release would read several times higher.
+QUIET_DEVIATION = 5e3
 
 
 @dataclass
@@ -179,8 +182,7 @@ def cases():
              [write(10, BLOCK_PHASE, 6)]),
         Case("reset_core", 2, Generator(seed=102, host=moderate, channels=two_branches()),
              [(3860, CORE_RESET, 0, 0), (4320, CORE_RELEASE, 0, 0), write(4321, BLOCK_PHASE, 3)]),
-        Case("reset_tuner", 2, Generator(seed=103, host=moderate, channels=two_branches()),
-             [(3860, TUNER_RESET, 0, 0), (4320, TUNER_RELEASE, 0, 0)]),
+        reset_tuner_case(),
         Case("reset_chip", 2, Generator(seed=104, host=moderate, channels=two_branches()),
              [write(10, SOFT_GAIN, 6), write(20, BLOCK_PHASE, 5),
               (3860, CHIP_RESET, 0, 0), (4320, CHIP_RELEASE, 0, 0), write(4321, SPILL_GAIN, 0x18)]),
@@ -244,6 +246,19 @@ def deviation_case(seed=119, branches=2):
 def stereo_case(seed=120, branches=2):
     """The same signal with the host modulated by a stereo multiplex, read after five symbols from the fourth on."""
     return host_case("stereo", MultiplexHost(amplitude=12000.0), seed, branches, STEREO_FIRST, STEREO_SYMBOLS)
+
+
+def reset_tuner_case(seed=103, quiet_seed=122, channels=None, reset=3860, release=4320):
+    """A tuner reset during the capture of the second symbol, across which the signal passes to another generator
+    whose host is quiet. DEV_A and DEV_B are read after the boundaries before and after the reset: the peak after it
+    is the quiet host's, because the filter outputs whose windows still hold steps from before the reset stay out."""
+    channels = channels or two_branches()
+    after = release + SYMBOL_PAIRS - 1
+    events = [(reset, TUNER_RESET, 0, 0), (release, TUNER_RELEASE, 0, 0),
+              *read_deviation(SYMBOL_PAIRS - 1 + DEVIATION_READ_PAIRS), *read_deviation(after + DEVIATION_READ_PAIRS)]
+    loud = Generator(seed=seed, host=Host(peak_deviation=50e3), channels=channels)
+    quiet = Generator(seed=quiet_seed, host=Host(peak_deviation=QUIET_DEVIATION), channels=channels)
+    return Case("reset_tuner", 2, loud, events, continued=(reset, quiet), branches=len(channels))
 
 
 def reset_boundary_case(seed=121, channels=None, cycles=BOUNDARY_RESET_CYCLES):

@@ -9,9 +9,9 @@ import numpy as np
 from .generator import SYMBOL_PAIRS, Channel, Generator, Host
 from .make_cases import (BLOCK_PHASE, CASES_DIR, CLIP_GAIN, ERASE, ERASURE_RANGE, MODE, SMOOTH, SOFT_GAIN, SPILL_GAIN,
                          SPILL_RANGE, STATUS, WINDOW, Case, check_clipped, deviation_case, reset_boundary_case,
-                         stereo_case, write, write_case)
+                         reset_tuner_case, stereo_case, write, write_case)
 from .receiver import (BIST_END, BIST_START, CHIP_RELEASE, CHIP_RESET, CLIPPED, CORE_RELEASE, CORE_RESET, MARKER,
-                       RESET_COUNTED, RESET_CUT, TIMED_CLEAR, TIMED_READ, TIMED_RESET, TUNER_RELEASE, TUNER_RESET)
+                       RESET_COUNTED, RESET_CUT, TIMED_CLEAR, TIMED_READ, TIMED_RESET)
 
 SINGLE_DIR = CASES_DIR / "single"
 FILES = ("in.hex", "events.hex", "out.hex", "sym.hex", "params.hex")
@@ -61,8 +61,7 @@ def cases():
              [(2400, CORE_RESET, 0, 0), (2860, CORE_RELEASE, 0, 0), write(2861, BLOCK_PHASE, 3)], branches=1),
         Case("reset_pipe", 2, Generator(seed=214, host=moderate, channels=tuner()),
              [(PIPE_RESET_PAIR, CORE_RESET, 0, 0), (PIPE_RESET_PAIR + 40, CORE_RELEASE, 0, 0)], branches=1),
-        Case("reset_tuner", 2, Generator(seed=203, host=moderate, channels=tuner()),
-             [(2400, TUNER_RESET, 0, 0), (2860, TUNER_RELEASE, 0, 0)], branches=1),
+        reset_tuner_case(seed=203, quiet_seed=222, channels=tuner(), reset=2400, release=2860),
         Case("reset_chip", 2, Generator(seed=204, host=moderate, channels=tuner()),
              [write(10, SOFT_GAIN, 6), write(20, BLOCK_PHASE, 5),
               (2400, CHIP_RESET, 0, 0), (2860, CHIP_RELEASE, 0, 0), write(2861, SPILL_GAIN, 0x18)], branches=1),
