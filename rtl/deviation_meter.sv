@@ -299,7 +299,8 @@ module deviation_meter #(
     end
   end
 
-  // the history takes the new step in step 21 and rotates through the taps in steps 22 to 44
+  // The history takes the new step in step 21 and rotates through the taps in steps 22 to 44. Its
+  // gate opens in the same steps, and the enable keeps it right with the gate held open.
   clock_gate u_history_a_clock_gate (
     .clk(clk),
     .enable(busy && !branch && step > 6'd20 && step < 6'd45),
@@ -312,7 +313,7 @@ module deviation_meter #(
       for (int k = 0; k < TAPS; k++) begin
         history_a[k] <= '0;
       end
-    end else begin
+    end else if (busy && !branch && step > 6'd20 && step < 6'd45) begin
       history_a[0] <= (step == 6'd21) ? new_step : history_a[TAPS - 1];
       for (int k = 1; k < TAPS; k++) begin
         history_a[k] <= history_a[k - 1];
@@ -360,7 +361,7 @@ module deviation_meter #(
         for (int k = 0; k < TAPS; k++) begin
           history_b[k] <= '0;
         end
-      end else begin
+      end else if (busy && branch && step > 6'd20 && step < 6'd45) begin
         history_b[0] <= (step == 6'd21) ? new_step : history_b[TAPS - 1];
         for (int k = 1; k < TAPS; k++) begin
           history_b[k] <= history_b[k - 1];
