@@ -22,11 +22,13 @@ put state_b_lo 0 0 MX
 put state_b_up [expr {$state_width + $macro_gap}] 0 MX
 put softbit_buf [expr {$core_width - $softbit_width}] 0 MX
 
-# middle strip: state macros pins down, transform banks back to back above them pins up
-set middle [expr {$state_height + $south_height}]
+# middle strip: state macros pins down, transform banks back to back above them pins up. The banks
+# start on the first row at least strip_gap above the state macros as placed, since a row taken
+# below that would bring the two macros' wells closer than the well rules allow.
+set middle [expr {floor(($state_height + $south_height) / $row_height + 1e-6) * $row_height}]
 put state_a_lo 0 $middle R0
 put state_a_up [expr {$state_width + $macro_gap}] $middle R0
-set xf_bottom [expr {$middle + $state_height + $strip_gap}]
+set xf_bottom [expr {ceil(($middle + $state_height + $strip_gap) / $row_height - 1e-6) * $row_height}]
 foreach bank {xf0 xf1 xf2 xf3} index {0 1 2 3} {
   put $bank [expr {$index * ($xf_width + $macro_gap)}] $xf_bottom MX
 }

@@ -34,7 +34,7 @@ TOPS = {
         "middle_strip": ("xf0", "xf1", "xf2", "xf3"),
         "strip_between_bands": ("xf0", "xf1", "xf2", "xf3", "state_a_lo", "state_a_up"),
         "utilization": TARGET_UTILIZATION,
-        "starting_utilization": 0.571,
+        "starting_utilization": 0.573,
     },
     "iboc_single": {
         "port_sides": dict(PORT_SIDES, west="clk rst_n tuner_bclk tuner_a_ws tuner_a_i tuner_a_q"),
@@ -47,7 +47,7 @@ TOPS = {
         "middle_strip": ("xf0", "xf1", "xf3"),
         "strip_between_bands": ("xf0", "xf1", "xf3"),
         "utilization": 0.523,
-        "starting_utilization": 0.530,
+        "starting_utilization": 0.532,
         "outline": {"die": 2480.0, "core_x": 420.0, "core_y": 423.36, "core_width": 1639.68, "core_height": 1632.96},
         "absent_ports": "tuner_b_ws tuner_b_i tuner_b_q",
     },
@@ -273,12 +273,20 @@ def main():
     if halo < HALO - 1e-6 or halo > TWIDDLE_HALO_MAX:
         faults.append(f"halo {halo} um outside {HALO} to {TWIDDLE_HALO_MAX}")
     boxes = {wrapper: box(component, sizes) for wrapper, component in macros.items()}
+    strip_gap = float(settings["strip_gap"])
     for wrapper, (x0, y0, x1, y1) in boxes.items():
         if x0 < core[0] - 1e-6 or y0 < core[1] - 1e-6 or x1 > core[2] + 1e-6 or y1 > core[3] + 1e-6:
             faults.append(f"macro {wrapper} outside the core")
         for other, (u0, v0, u1, v1) in boxes.items():
             if other < wrapper and x0 < u1 and u0 < x1 and y0 < v1 and v0 < y1:
                 faults.append(f"macros {wrapper} and {other} overlap")
+            elif other < wrapper:
+                # the macros' wells reach their edges, and the kit wants 1.8 um of p-well between wells of
+                # different nets, so no two macros come closer than the strip gap
+                apart = math.hypot(max(u0 - x1, x0 - u1, 0.0), max(v0 - y1, y0 - v1, 0.0))
+                if apart < strip_gap - 1e-6:
+                    faults.append(f"macros {wrapper} and {other} are {apart:.2f} um apart, below the strip gap of "
+                                  f"{strip_gap:.2f} um")
     keepout = halo - 0.01
     for cell in cells:
         cx0, cy0, cx1, cy1 = box(cell, sizes)

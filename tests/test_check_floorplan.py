@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The floorplan check must reject a layout with a turned macro, a cell in a halo, a short scan set, misplaced lockup latches and a gated register across the strip, and the two-branch layout as the derivative's, whose outline differs from the derivative's frozen one."""
+"""The floorplan check must reject a layout with a turned macro, transform banks 1.44 um above the state macros, a cell in a halo, a short scan set, misplaced lockup latches and a gated register across the strip, and the two-branch layout as the derivative's, whose outline differs from the derivative's frozen one."""
 
 import os
 import subprocess
@@ -15,6 +15,7 @@ LEFS += [os.path.join(KIT, "sg13g2_sram", "lef", f"RM_IHPSG13_1P_{size}_c2_bm_bi
 CASES = [
     ([], [
         "macro twiddle is N, not W",
+        "macros xf2 and state_a_up are 1.44 um apart, below the strip gap of 3.78 um",
         "cell u_core.stray_cell inside the halo of twiddle",
         "5 scan chains, not 6",
         "flip-flops without scan",

@@ -93,10 +93,10 @@ COMPONENTS 97 ;
     - u_core.state_b_lo.g_512x64.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 420000 423360 ) FS ;
     - u_core.state_b_up.g_512x64.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1209120 423360 ) FS ;
     - u_core.twiddle.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 420000 1602720 ) N ;
-    - u_core.xf0.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 420000 1341900 ) FS ;
-    - u_core.xf1.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 841440 1341900 ) FS ;
-    - u_core.xf2.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1263360 1341900 ) FS ;
-    - u_core.xf3.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1684800 1341900 ) FS ;
+    - u_core.xf0.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 420000 1338120 ) FS ;
+    - u_core.xf1.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 841440 1338120 ) FS ;
+    - u_core.xf2.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1263360 1338120 ) FS ;
+    - u_core.xf3.g_512x32.macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1684800 1338120 ) FS ;
     - u_core.stray_cell sg13g2_nand2_1 + PLACED ( 616620 1702890 ) N ;
     - u_core.plain_flop sg13g2_dfrbpq_1 + PLACED ( 720000 1702890 ) N ;
     - u_core.chain0_bit0 sg13g2_sdfrbpq_1 + PLACED ( 1200000 1000000 ) N ;
