@@ -489,6 +489,8 @@ The 14 macros lie in three horizontal strips, with their pins, which are all on 
 
 The strips take 914.26 um of the core's height. The remaining 1,024.88 um is split between the bands in proportion to the cell area that each holds (215,210 um2 south, 252,915 um2 north, giving 460.7 and 564.2 um), after the area that softbit_buf and the twiddle macro take from them. Every strip edge facing a band has a halo of 20 um, and the turned twiddle macro, 416.64 um tall, fits its band with the same halo. The east channel of the middle strip is 257.04 um wide and has a placement density limit of 50%, so that the wires between the bands have room to turn. Scan pins come in through the gap between state_b_up and softbit_buf.
 
+The transform banks start on the first row at least 3.78 um above the state macros, so 3.78 to 7.56 um above them as the rows fall: the wells at the two macros' facing edges need 1.8 um of p-well between them. With release 2.4's cell area the gap is 5.22 um and the middle strip 387.90 um high. The floorplan check fails on two macros closer than 3.78 um.
+
 Pads
 ----
 
@@ -690,12 +692,12 @@ The plan put the chip at about 31,000 cells with the metric path at 14 bits, and
      - 34,233
      - 466,941
 
-The corrected planned size was 35,400 cells at synthesis, and is 36,700 from release 2.4 on (see RTL freeze). Scan, the clock trees, repair buffers, decap and spare cells come on top in the layout.
+The corrected planned size was 35,400 cells at synthesis, and is 37,300 from release 2.4 on (see RTL freeze). Scan, the clock trees, repair buffers, decap and spare cells come on top in the layout.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge and measures the deviation over blocks of 16 pairs: 35,775 standard cells (34,402 without buffers and ties, 472,713 um2) with synthesis at high effort, 1.1% above the corrected plan, inside the same outline. Release 2.4 measures the deviation through a filter of 23 taps, whose step histories add 736 flip-flops: 36,667 standard cells (34,980 without buffers and ties, 508,591 um2), 3.6% above the corrected plan, so the planned size is corrected again to 36,700 cells at synthesis. The outline stays as frozen, and the starting utilization rises from 56.1% to 57.1%.
+The RTL is frozen at the state of the first full layout pass. Its synthesis at METRIC_WIDTH 12 has 35,552 standard cells (34,097 without buffers and ties) of 467,952 um2 by their Liberty areas and 468,124 um2 by their LEF outlines, and the 14 macros take 1,639,414 um2. At 56% this gives the core of 1,940.16 x 1,939.14 um (3.762 mm2) and the die of 2,783 x 2,783 um of Floorplan, which the layout settings now hold fixed. The constraints of the release time the SPI inputs from the falling edge of spi_sclk as well, and with them the same RTL synthesizes to 35,428 standard cells (34,134 without buffers and ties, 465,709 um2), 0.3% fewer, inside the same outline. A later RTL change names, in its commit, the report, review finding or failing test that calls for it. Release 2.0 adds STATUS.clipped and the clock gates, and synthesizes to 35,485 standard cells (34,278 without buffers and ties, 466,099 um2), 0.2% above the corrected plan, inside the same outline. Release 2.1 splits two of the gates by band and is synthesized on the flow platform's standard-cell views, which sign-off reads: 35,545 standard cells (34,211 without buffers and ties, 467,299 um2), 0.4% above the corrected plan, inside the same outline. Release 2.3 pairs samples by tuner_bclk edge and measures the deviation over blocks of 16 pairs: 35,775 standard cells (34,402 without buffers and ties, 472,713 um2) with synthesis at high effort, 1.1% above the corrected plan, inside the same outline. Release 2.4 measures the deviation through a filter of 23 taps, whose step histories add 736 flip-flops: 37,339 standard cells (35,554 without buffers and ties, 516,695 um2), 5.5% above the corrected plan, so the planned size is corrected again to 37,300 cells at synthesis. The outline stays as frozen, and the starting utilization rises from 56.1% to 57.3%.
 
 Test
 ----
@@ -817,7 +819,7 @@ The owners are those of ``iboc_chip`` without softbit_buf. The front end's captu
 Size
 ~~~~
 
-The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and synthesis at high effort, synthesizes to 32,736 standard cells (31,123 without buffers and ties, 421,490 um2), 1.1% below its corrected plan. Release 1.2, with release 2.4's deviation measurement, synthesizes to 33,466 standard cells (32,101 without buffers and ties, 440,669 um2), 1.1% above its corrected plan, and its starting utilization in the held outline is 53.0%.
+The derivative was planned at about 33,000 standard cells at synthesis. The transform engine and post-processing serve both branches in ``iboc_chip`` and stay whole in ``iboc_single``, so one branch removes only the logic that serves branch B alone: tuner B's receiver, the pairing, branch B's deviation measurement, the ports of the five absent macros and the branch sum. The first synthesis of ``iboc_single`` at ``METRIC_WIDTH`` 12 has 33,102 standard cells (31,770 without buffers and ties) of 421,848 um2 by their Liberty areas, with 2,750 flip-flops, and the nine macros take 979,170 um2. The planned size is corrected to about 33,100 cells at synthesis. The RTL at its freeze synthesizes to 33,148 standard cells in the layout flow (31,770 without buffers and ties). Release 1.1, with release 2.3's front end and synthesis at high effort, synthesizes to 32,736 standard cells (31,123 without buffers and ties, 421,490 um2), 1.1% below its corrected plan. Release 1.2, with release 2.4's deviation measurement, synthesizes to 33,794 standard cells (32,119 without buffers and ties, 444,885 um2), 2.1% above its corrected plan, and its starting utilization in the held outline is 53.2%.
 
 Pads
 ~~~~

@@ -25,7 +25,7 @@ RUNS = [
     ("utilization", ["utilization", f"UTILIZATION_DEF={CASES}/overfull.def"],
      ["utilization 0.6564 is outside", "utilization: FAIL"]),
     ("utilization of the derivative", ["utilization", f"UTILIZATION_DEF={CASES}/overfull.def", "TOP=iboc_single"],
-     ["utilization 0.6564 is outside 0.525 to 0.535", "utilization: FAIL"]),
+     ["utilization 0.6564 is outside 0.527 to 0.537", "utilization: FAIL"]),
     ("flat timing in a release without sign-off's parasitics", ["flat-timing", f"CHECK_DEF={CASES}/bad_timing.v", *RELEASE],
      [f"parasitics at slow_1p08V_125C: {NO_SIGNOFF}/parasitics/slow_1p08V_125C.spef",
       "parasitics of its own sign-off run, and these are missing", "flat timing: FAIL"]),
