@@ -16,6 +16,10 @@ STAGES = [("cts", "cts.log"), ("decap_spares", "decap_spares.log"), ("route", "r
           ("clock_balance", "clock_balance.log"), ("eco", "eco.log"), ("final", "finish.log")]
 HOLD_NAME = re.compile(r"^hold\d+$")
 INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.")
+# a design repair that finds a met mode missing repairs it at once and reports no count; the wires of the
+# nets that it changed are removed, which bounds the buffers that it can have added
+REPAIRED_MODE = re.compile(r"\[INFO RSZ-9950\] A mode that was met misses now, and is repaired\.\s*\n"
+                           r"\[WARNING GRT-1347\] This repair removed the detailed wires of (\d+) net\(s\)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[lh])")
 # repair buffers and the logic that synthesis named carry no unit, so a path is followed through them
@@ -53,7 +57,8 @@ def inserted(path):
     if not os.path.isfile(path):
         raise Fault(f"no log {path}")
     with open(path, errors="replace") as handle:
-        return sum(int(count) for count in INSERTED.findall(handle.read()))
+        text = handle.read()
+    return sum(int(count) for count in INSERTED.findall(text) + REPAIRED_MODE.findall(text))
 
 
 def stage_rows(build, masters):
