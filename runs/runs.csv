@@ -64,3 +64,10 @@ r23r2,2026-12-25,6b7f7a9,layouts and part of sign-off (make signoff from a clean
 r23r3,2026-12-25,5b36283,make signoff from a clean checkout: both configurations to GDS and their whole sign-off at the release bars,+0.479 (sign-off; derivative +0.850),0.0,+0.106 (sign-off; derivative +0.108),see route log,0,676583,iboc_chip every own step passed and 31 sign-off checks; faults failed (the gate-test-low fault script read only the first connection line of a net; fixed in e2c6c0b); iboc_single electrical failed (inv_1 mask tie leaf on 20 cap_a0 pins 0.756 ns at slow; fixed in ab0ed45); runs/release_2_3.rst
 r23r4,2026-12-25,e2c6c0b,whole sign-off of iboc_chip at the release bars on the layout of r23r3,+0.479 (sign-off),0.0,+0.106 (sign-off),as r23r3,0,676583,SIGNOFF PASS iboc_chip 32 checks; faults 11 of 11; release 2.3; runs/release_2_3.rst
 s11,2026-12-25,ab0ed45,make single from a clean checkout: the derivative's release 1.1,+0.850 (sign-off),0.0,+0.109 (sign-off),see route log,0,560860,SIGNOFF PASS iboc_single 32 checks at the release bars; every own step passed; SPI holding flops' hold +0.170 ns through the clear arcs; symbol power 4.571 mW; runs/release_2_3.rst
+w24b,2026-12-25,uncommitted,two-branch layout to GDS at four threads (first meter draw before the window-move fix),+0.615 (flow),0.0,+0.104 (flow),see route log,not run,not measured,judge run of the filter meter; placed -1.965 ns in the asynchronous group only as release 2.3 (-1.968)
+w24c,2026-12-25,uncommitted,derivative global placement at three and eight threads,not reached,not reached,not reached,not routed,not run,not measured,global placement stopped: 65 transform engine north registers south of the strip after three rounds; every split-gate register held from the second round on (f555124)
+w24d,2026-12-25,f555124,two-branch layout to GDS at eight threads,-1.141 (flow),-30.699,+0.062 (flow),see route log,not run,not measured,route +0.794 ns; the ECO's clear-arc hold repair sized 4049 cells against reset paths; de50cc9 follows the SPI frame flops' clear arcs only: +0.794/+0.151 (chip) and +0.826/+0.150 (derivative)
+ci24,2026-12-25,e8b3ecb,sign-off lock design bench mutants coverage of both configurations,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,passed; survivor 94 (meter fill gate stuck open) in the derivative; killed by reset_tuner's host change (1457e7b)
+r24a,2026-12-25,e8b3ecb,make signoff from a clean checkout (stopped after both layouts),not analysed,not analysed,not analysed,see route log,not run,not measured,final DEFs equal to the working layouts (68cbba37 and 62ea7cce); stopped to release at the commit with the new test
+r24r1,2026-12-25,1457e7b,make signoff from a clean checkout: both configurations to GDS and their whole sign-off at the release bars,+0.731 (sign-off; derivative +0.852),0.0,+0.150 (sign-off; derivative +0.149),see route log,489 (NW.b1),707632,iboc_single SIGNOFF PASS 32 checks with every own step but the gating check; iboc_chip failed DRC (NW.b1: banks 1.44 um above the state macros) and both failed the gating check (histories rotated with their gates open); fixed in efbd616 and 003bcb0
+r24r2,2026-12-25,b4b285b,make signoff from a clean checkout: both configurations to GDS and their whole sign-off at the release bars,+0.497 (sign-off; derivative +1.003),0.0,+0.149 (sign-off; derivative +0.152),see route log,0,711461,SIGNOFF PASS iboc_chip and iboc_single 32 checks each; every own step passed but the chip's hold-buffer count (script fault; passed at a8647d4 on this build); symbol power 9.340 and 5.647 mW; release 2.4 and 1.2; runs/release_2_4.rst

@@ -1,23 +1,23 @@
 name,figure,value
 iboc_chip,bench_bist_end_ns,4.62238e+06
 iboc_chip,bench_bist_start_ns,4.52398e+06
-iboc_chip,bench_busy_end_ns,6.05205e+06
+iboc_chip,bench_busy_end_ns,6.05255e+06
 iboc_chip,bench_busy_start_ns,5.81331e+06
-iboc_chip,bench_symbol_cycles,24875
-iboc_chip,cell_area_um2,676583
+iboc_chip,bench_symbol_cycles,24927
+iboc_chip,cell_area_um2,711461
 iboc_chip,core_area_um2,3.76224e+06
 iboc_chip,die_area_um2,7.74509e+06
 iboc_chip,excepted_endpoints,1048
 iboc_chip,exceptions,20
-iboc_chip,hold_slack_ns,0.105777
+iboc_chip,hold_slack_ns,0.148553
 iboc_chip,max_delays_ns,9.598
 iboc_chip,multicycles,5
 iboc_chip,period_ns,9.598
-iboc_chip,power_mw,64.7844
-iboc_chip,setup_slack_ns,0.47893
-iboc_chip,synth_cells,35824
-iboc_chip,timed_endpoints,32533
-iboc_chip,wire_length_um,3.34582e+06
+iboc_chip,power_mw,64.2494
+iboc_chip,setup_slack_ns,0.497304
+iboc_chip,synth_cells,37388
+iboc_chip,timed_endpoints,38805
+iboc_chip,wire_length_um,3.46835e+06
 iboc_chip-clipped,bench_bist_end_ns,4.62238e+06
 iboc_chip-clipped,bench_bist_start_ns,4.52398e+06
 iboc_chip-clipped,bench_busy_end_ns,6.05205e+06
@@ -58,20 +58,20 @@ iboc_chip-release_2_2,timed_endpoints,32084
 iboc_chip-release_2_2,wire_length_um,3.37228e+06
 iboc_single,bench_bist_end_ns,3.19842e+06
 iboc_single,bench_bist_start_ns,3.10002e+06
-iboc_single,bench_busy_end_ns,3.03114e+06
-iboc_single,bench_busy_start_ns,2.91165e+06
-iboc_single,bench_symbol_cycles,12450
-iboc_single,cell_area_um2,560860
+iboc_single,bench_busy_end_ns,8.8347e+06
+iboc_single,bench_busy_start_ns,8.71497e+06
+iboc_single,bench_symbol_cycles,12476
+iboc_single,cell_area_um2,583032
 iboc_single,core_area_um2,2.67753e+06
 iboc_single,die_area_um2,6.1504e+06
-iboc_single,excepted_endpoints,918
+iboc_single,excepted_endpoints,916
 iboc_single,exceptions,20
-iboc_single,hold_slack_ns,0.108748
+iboc_single,hold_slack_ns,0.15187
 iboc_single,max_delays_ns,9.598
 iboc_single,multicycles,5
 iboc_single,period_ns,9.598
-iboc_single,power_mw,39.8065
-iboc_single,setup_slack_ns,0.849818
-iboc_single,synth_cells,32782
-iboc_single,timed_endpoints,25599
-iboc_single,wire_length_um,2.58265e+06
+iboc_single,power_mw,39.0765
+iboc_single,setup_slack_ns,1.00299
+iboc_single,synth_cells,33840
+iboc_single,timed_endpoints,28752
+iboc_single,wire_length_um,2.59803e+06
