@@ -215,7 +215,8 @@ def main():
     synthesized = stats["standard cells"] + stats["memory macros"]
     utilization = synthesized / core_area
     frozen = settings.get("frozen_core_side", "")
-    wanted = target["utilization"]
+    # a held outline takes the starting utilization of the current sources, as make utilization does
+    wanted = target.get("starting_utilization", target["utilization"]) if target.get("outline") else target["utilization"]
     if frozen:
         if max(abs(core[2] - core[0] - float(frozen)), abs(core[3] - core[1] - float(frozen))) > float(settings["row_height"]):
             faults.append(f"core is {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, not the frozen {frozen} um")
