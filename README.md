@@ -12,7 +12,7 @@ The picture is the routed and filled chip of release 2.4 (`make signoff`, commit
 
 **Release 1.2 of `iboc_single`**: signed off. The same run built the derivative from the same sources, ended its whole sign-off run at the release bars in **SIGNOFF PASS** (32 checks, lock and the die-area goal among them, ten faults caught) and passed every own step.
 
-Both layouts rebuilt the final DEFs of the working layouts whose hand-off views are committed (3d8578fd... and 3d574de9...). The commits after b4b285b change only the hold-buffer count script, the records, the documents and this README.
+Both layouts rebuilt the final DEFs of the working layouts whose hand-off views are committed (3d8578fd... and 3d574de9...). The commits after b4b285b change only the hold-buffer count script, the floorplan check's figure for a held outline (c12fa96, which `make signoff` does not run), the records, the documents and this README.
 
 Release 2.4 of `iboc_chip` and release 1.2 of `iboc_single` are one new layout of each configuration from the same sources, with these changes (`runs/release_2_4.rst` is the record, `doc/design_review.rst` rows X1 and X2 the findings):
 
@@ -121,7 +121,7 @@ Each release is rebuilt from its own commit, checked out with `build/` a link to
 | `make early` | sign-off's early checks on the placed layout |
 | `make ci` | what every landing runs: the README's test command |
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests, the cases' check and the unit benches, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It took 15 min 10 s at e2c6c0b with an empty HOME. The layouts after placement and the proofs run in `make signoff` and `make proofs`, not in CI.
+The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs the tests, the cases' check and the unit benches, then for the two-branch chip and the derivative side by side, each on seven cores: sign-off's lock, design, bench, mutant and coverage checks, the testbench in the simulator, the flow through global placement with the floorplan check, equivalence of that netlist with the RTL, and sign-off's early checks on the placed layout. It passed in 15 min 13 s at c12fa96 with an empty HOME; at 614758f it had failed the derivative's floorplan check, whose utilization figure for a held outline c12fa96 mends. The layouts after placement and the proofs run in `make signoff` and `make proofs`, not in CI.
 
 ## Tools
 
